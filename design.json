@@ -1,0 +1,54 @@
+{
+  "top": "alstonite_dmc",
+  "files": [
+    "rtl/dmc_pkg.sv",
+    "rtl/dmc_reset_sync.sv",
+    "rtl/dmc_sync.sv",
+    "rtl/dmc_clock_gate.sv",
+    "rtl/dmc_sram_256x48.sv",
+    "rtl/dmc_sram_256x64.sv",
+    "rtl/dmc_axi_front.sv",
+    "rtl/dmc_req_queue.sv",
+    "rtl/dmc_tracker.sv",
+    "rtl/dmc_sched.sv",
+    "rtl/dmc_refresh.sv",
+    "rtl/dmc_wbuf.sv",
+    "rtl/dmc_rbuf.sv",
+    "rtl/dmc_phy_tx.sv",
+    "rtl/dmc_lane_rx.sv",
+    "rtl/dmc_lane_merge.sv",
+    "rtl/dmc_cfg.sv",
+    "rtl/dmc_cam_pipe.sv",
+    "rtl/alstonite_dmc.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.2727, "target_ns": 7.2727},
+    {"port": "clk_cfg", "period_ns": 14.5454, "target_ns": 14.5454},
+    {"port": "rd_clk0", "period_ns": 7.2727, "target_ns": 7.2727},
+    {"port": "rd_clk1", "period_ns": 7.2727, "target_ns": 7.2727},
+    {"port": "rd_clk2", "period_ns": 7.2727, "target_ns": 7.2727},
+    {"port": "rd_clk3", "period_ns": 7.2727, "target_ns": 7.2727}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_cfg_n", "active": "low", "sync": false},
+    {"port": "rst_phy_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "alstonite_dmc_tb",
+    "files": ["tb/alstonite_dmc_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dmc_model.py",
+  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/alstonite_dmc_func.sdc"]},
+  "goal": {"figure": "bench_burst_interval_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Memory Controllers for High-Performance and Real-Time MPSoCs"]}
+}
