@@ -23,32 +23,107 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "clk_cfg", "period_ns": 14.5454, "target_ns": 14.5454},
-    {"port": "rd_clk0", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "rd_clk1", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "rd_clk2", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "rd_clk3", "period_ns": 7.2727, "target_ns": 7.2727}
+    {
+      "port": "clk_core",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 14.5454,
+      "target_ns": 14.5454
+    },
+    {
+      "port": "rd_clk0",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "rd_clk1",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "rd_clk2",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "rd_clk3",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false},
-    {"port": "rst_phy_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_phy_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "alstonite_dmc_tb",
-    "files": ["tb/alstonite_dmc_tb.sv"],
+    "files": [
+      "tb/dmc_tb_pkg.sv",
+      "tb/dmc_tb_axi_master.sv",
+      "tb/dmc_tb_cfg_master.sv",
+      "tb/dmc_tb_lpddr2.sv",
+      "tb/dmc_tb_phy_lane.sv",
+      "tb/dmc_tb_camera.sv",
+      "tb/alstonite_dmc_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_phy",
+      "+test=deadline",
+      "+test=refresh",
+      "+test=lanes",
+      "+test=timing_update",
+      "+test=camera",
+      "+test=hazard",
+      "+test=short_reset"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/dmc_model.py",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/alstonite_dmc_func.sdc"]},
-  "goal": {"figure": "bench_burst_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Memory Controllers for High-Performance and Real-Time MPSoCs"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/alstonite_dmc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_burst_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Memory Controllers for High-Performance and Real-Time MPSoCs"
+    ]
+  }
 }

@@ -362,7 +362,178 @@ module alstonite_dmc
   );
 
   // command engine begin
-  // (tracker, scheduler and refresh with their own wiring)
+  // tracker entries as seen by the pick
+  logic [TRACKER_DEPTH-1:0]     ent_cand_urgent;
+  logic [TRACKER_DEPTH-1:0]     ent_cand_hit;
+  logic [TRACKER_DEPTH-1:0]     ent_cand_other;
+  logic [TRACKER_DEPTH-1:0]     ent_column;
+  logic [TRACKER_DEPTH-1:0]     ent_activate;
+  logic [TRACKER_DEPTH-1:0]     ent_write;
+  logic [TRACKER_DEPTH-1:0]     ent_crit;
+  logic [BankWidth-1:0]         ent_bank [TRACKER_DEPTH];
+  logic [RowWidth-1:0]          ent_row [TRACKER_DEPTH];
+  logic [ColWidth-1:0]          ent_col [TRACKER_DEPTH];
+  logic [SlotWidth-1:0]         ent_slot [TRACKER_DEPTH];
+  logic [BtagWidth-1:0]         ent_btag [TRACKER_DEPTH];
+  logic [MaskWidth-1:0]         ent_mask [TRACKER_DEPTH];
+  logic [DeadlineWidth:0]       ent_deadline [TRACKER_DEPTH];
+  logic [TRACKER_DEPTH-1:0]     ent_older [TRACKER_DEPTH];
+  logic [DeadlineWidth:0]       now;
+  logic [7:0]                   hold_bank;
+  logic [7:0]                   crit_due;
+  logic                         tracker_empty;
+
+  // bank and device state for the tracker flags
+  logic                         pick_enable;
+  logic [7:0]                   bank_open;
+  logic [7:0]                   row_known;
+  logic [RowWidth-1:0]          open_row [8];
+  logic [7:0]                   col_ok;
+  logic [7:0]                   pre_ok;
+  logic [7:0]                   act_ok;
+  logic                         act_dev_ok;
+  logic                         rd_ok;
+  logic                         wr_ok;
+  logic [7:0]                   ref_block;
+  logic [7:0]                   ref_hold;
+  logic                         issue_column;
+  logic [TRACKER_DEPTH-1:0]     issue_onehot;
+
+  // refresh pointer and credit of its bank
+  logic [BankWidth-1:0]         ref_bank;
+  logic                         ref_positive;
+  logic                         ref_forced;
+  logic                         ref_room;
+  logic                         ref_clear;
+  logic                         ref_issued;
+
+  dmc_tracker #(.DEPTH(TRACKER_DEPTH)) u_tracker (
+    .clk             (clk_core),
+    .rst_n           (core_rst_n),
+    .rq_crit_valid   (rq_crit_valid),
+    .rq_crit_unit    (rq_crit_unit),
+    .rq_crit_pop     (rq_crit_pop),
+    .rq_be_valid     (rq_be_valid),
+    .rq_be_unit      (rq_be_unit),
+    .rq_be_pop       (rq_be_pop),
+    .wq_crit_valid   (wq_crit_valid),
+    .wq_crit_unit    (wq_crit_unit),
+    .wq_crit_pop     (wq_crit_pop),
+    .wq_be_valid     (wq_be_valid),
+    .wq_be_unit      (wq_be_unit),
+    .wq_be_pop       (wq_be_pop),
+    .deadline        (cfg_deadline),
+    .urgent          (cfg_urgent),
+    .ref_window      (cfg_ref_window),
+    .upd_pending     (cfg_upd_pending),
+    .drain_rd        (drain_rd),
+    .drain_wr        (drain_wr),
+    .rd_allowed      (rd_allowed),
+    .init_done       (init_done),
+    .pick_enable     (pick_enable),
+    .bank_open       (bank_open),
+    .col_ok          (col_ok),
+    .pre_ok          (pre_ok),
+    .act_ok          (act_ok),
+    .act_dev_ok      (act_dev_ok),
+    .rd_ok           (rd_ok),
+    .wr_ok           (wr_ok),
+    .ref_block       (ref_block),
+    .ref_hold        (ref_hold),
+    .row_known       (row_known),
+    .open_row        (open_row),
+    .issue_column    (issue_column),
+    .issue_onehot    (issue_onehot),
+    .cmd_valid       (cmd_valid),
+    .cmd             (cmd),
+    .ent_cand_urgent (ent_cand_urgent),
+    .ent_cand_hit    (ent_cand_hit),
+    .ent_cand_other  (ent_cand_other),
+    .ent_column      (ent_column),
+    .ent_activate    (ent_activate),
+    .ent_write       (ent_write),
+    .ent_crit        (ent_crit),
+    .ent_bank        (ent_bank),
+    .ent_row         (ent_row),
+    .ent_col         (ent_col),
+    .ent_slot        (ent_slot),
+    .ent_btag        (ent_btag),
+    .ent_mask        (ent_mask),
+    .ent_deadline    (ent_deadline),
+    .ent_older       (ent_older),
+    .now             (now),
+    .hold_bank       (hold_bank),
+    .crit_due        (crit_due),
+    .empty           (tracker_empty)
+  );
+
+  dmc_sched #(.DEPTH(TRACKER_DEPTH)) u_sched (
+    .clk                (clk_core),
+    .rst_n              (core_rst_n),
+    .cfg_timing         (cfg_timing),
+    .cfg_upd_pending    (cfg_upd_pending),
+    .upd_ack            (upd_ack),
+    .cfg_warm_start     (cfg_warm_start),
+    .train_req          (train_req),
+    .ent_cand_urgent    (ent_cand_urgent),
+    .ent_cand_hit       (ent_cand_hit),
+    .ent_cand_other     (ent_cand_other),
+    .ent_column         (ent_column),
+    .ent_activate       (ent_activate),
+    .ent_write          (ent_write),
+    .ent_crit           (ent_crit),
+    .ent_bank           (ent_bank),
+    .ent_row            (ent_row),
+    .ent_col            (ent_col),
+    .ent_slot           (ent_slot),
+    .ent_btag           (ent_btag),
+    .ent_mask           (ent_mask),
+    .ent_deadline       (ent_deadline),
+    .ent_older          (ent_older),
+    .now                (now),
+    .hold_bank          (hold_bank),
+    .crit_due           (crit_due),
+    .tracker_empty      (tracker_empty),
+    .pick_enable        (pick_enable),
+    .bank_open          (bank_open),
+    .row_known          (row_known),
+    .open_row           (open_row),
+    .col_ok             (col_ok),
+    .pre_ok             (pre_ok),
+    .act_ok             (act_ok),
+    .act_dev_ok         (act_dev_ok),
+    .rd_ok              (rd_ok),
+    .wr_ok              (wr_ok),
+    .ref_block          (ref_block),
+    .ref_hold           (ref_hold),
+    .issue_column       (issue_column),
+    .issue_onehot       (issue_onehot),
+    .ref_bank           (ref_bank),
+    .ref_positive       (ref_positive),
+    .ref_forced         (ref_forced),
+    .ref_room           (ref_room),
+    .ref_clear          (ref_clear),
+    .ref_issued         (ref_issued),
+    .cmd_valid          (cmd_valid),
+    .cmd                (cmd),
+    .cmd_cke            (cmd_cke),
+    .init_done          (init_done),
+    .stat_refresh       (stat_refresh),
+    .stat_forced        (stat_forced),
+    .stat_deadline_miss (stat_deadline_miss)
+  );
+
+  dmc_refresh u_refresh (
+    .clk          (clk_core),
+    .rst_n        (core_rst_n),
+    .t_refi       (cfg_t_refi),
+    .clear        (ref_clear),
+    .issued       (ref_issued),
+    .ref_bank     (ref_bank),
+    .ref_positive (ref_positive),
+    .ref_forced   (ref_forced),
+    .ref_room     (ref_room)
+  );
   // command engine end
 
   // PHY transmit registers

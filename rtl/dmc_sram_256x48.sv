@@ -1,0 +1,41 @@
+// Request queue SRAM, 256 x 48
+
+module dmc_sram_256x48 (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  addr,
+  input  logic [47:0] wdata,
+  output logic [47:0] rdata
+);
+
+  logic [47:0] macro_dout;
+
+  // BIST port tied off, read timing at the default delay setting
+  RM_IHPSG13_1P_256x48_c2_bm_bist u_macro (
+    .A_CLK       (clk),
+    .A_MEN       (enable),
+    .A_WEN       (write),
+    .A_REN       (~write),
+    .A_ADDR      (addr),
+    .A_DIN       (wdata),
+    .A_DLY       (1'b1),
+    .A_DOUT      (macro_dout),
+    .A_BM        ({48{1'b1}}),
+    .A_BIST_CLK  (1'b0),
+    .A_BIST_EN   (1'b0),
+    .A_BIST_MEN  (1'b0),
+    .A_BIST_WEN  (1'b0),
+    .A_BIST_REN  (1'b0),
+    .A_BIST_ADDR (8'b0),
+    .A_BIST_DIN  (48'b0),
+    .A_BIST_BM   (48'b0)
+  );
+
+  // The macro holds its output between reads, so this flop samples it every
+  // cycle and keeps the read path free of any mux.
+  always_ff @(posedge clk) begin
+    rdata <= macro_dout;
+  end
+
+endmodule

@@ -1,0 +1,594 @@
+// Command tracker
+
+module dmc_tracker
+  import dmc_pkg::*;
+#(
+  parameter int DEPTH = 32,
+  localparam int IndexWidth = $clog2(DEPTH),
+  localparam int TimeWidth = DeadlineWidth + 1
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  // queue heads
+  input  logic                     rq_crit_valid,
+  input  unit_t                    rq_crit_unit,
+  output logic                     rq_crit_pop,
+  input  logic                     rq_be_valid,
+  input  unit_t                    rq_be_unit,
+  output logic                     rq_be_pop,
+  input  logic                     wq_crit_valid,
+  input  unit_t                    wq_crit_unit,
+  output logic                     wq_crit_pop,
+  input  logic                     wq_be_valid,
+  input  unit_t                    wq_be_unit,
+  output logic                     wq_be_pop,
+
+  // configuration and host pressure
+  input  logic [DeadlineWidth-1:0] deadline [Deadlines],
+  input  logic [DeadlineWidth-1:0] urgent,
+  input  logic [5:0]               ref_window,
+  input  logic                     upd_pending,
+  input  logic                     drain_rd,
+  input  logic                     drain_wr,
+  input  logic                     rd_allowed,
+
+  // scheduler state after the last pick
+  input  logic                     init_done,
+  input  logic                     pick_enable,
+  input  logic [7:0]               bank_open,
+  input  logic [7:0]               col_ok,
+  input  logic [7:0]               pre_ok,
+  input  logic [7:0]               act_ok,
+  input  logic                     act_dev_ok,
+  input  logic                     rd_ok,
+  input  logic                     wr_ok,
+  input  logic [7:0]               ref_block,
+  input  logic [7:0]               ref_hold,
+
+  // open rows after the command register
+  input  logic [7:0]               row_known,
+  input  logic [RowWidth-1:0]      open_row [8],
+
+  // registered pick and command
+  input  logic                     issue_column,
+  input  logic [DEPTH-1:0]         issue_onehot,
+  input  logic                     cmd_valid,
+  input  cmd_t                     cmd,
+
+  // entries for the pick
+  output logic [DEPTH-1:0]         ent_cand_urgent,
+  output logic [DEPTH-1:0]         ent_cand_hit,
+  output logic [DEPTH-1:0]         ent_cand_other,
+  output logic [DEPTH-1:0]         ent_column,
+  output logic [DEPTH-1:0]         ent_activate,
+  output logic [DEPTH-1:0]         ent_write,
+  output logic [DEPTH-1:0]         ent_crit,
+  output logic [BankWidth-1:0]     ent_bank [DEPTH],
+  output logic [RowWidth-1:0]      ent_row [DEPTH],
+  output logic [ColWidth-1:0]      ent_col [DEPTH],
+  output logic [SlotWidth-1:0]     ent_slot [DEPTH],
+  output logic [BtagWidth-1:0]     ent_btag [DEPTH],
+  output logic [MaskWidth-1:0]     ent_mask [DEPTH],
+  output logic [TimeWidth-1:0]     ent_deadline [DEPTH],
+  output logic [DEPTH-1:0]         ent_older [DEPTH],
+  output logic [TimeWidth-1:0]     now,
+
+  // summaries
+  output logic [7:0]               hold_bank,
+  output logic [7:0]               crit_due,
+  output logic                     empty
+);
+
+  localparam int PairCount = DEPTH * (DEPTH - 1) / 2;
+
+  // lowest set bit as one-hot, through a prefix OR
+  function automatic logic [DEPTH-1:0] lowest_one(input logic [DEPTH-1:0] request);
+    logic [DEPTH-1:0] prefix;
+    prefix = request;
+    for (int step = 1; step < DEPTH; step = step * 2) begin
+      prefix = prefix | (prefix << step);
+    end
+    return request & ~(prefix << 1);
+  endfunction
+
+  function automatic logic [IndexWidth-1:0] encode(input logic [DEPTH-1:0] onehot);
+    logic [IndexWidth-1:0] index;
+    index = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      index = index | (onehot[i] ? IndexWidth'(i) : '0);
+    end
+    return index;
+  endfunction
+
+  function automatic int pair(input int low, input int high);
+    return low * DEPTH - low * (low + 1) / 2 + high - low - 1;
+  endfunction
+
+  // entry storage
+  logic [DEPTH-1:0]       valid_q;
+  logic [DEPTH-1:0]       write_q;
+  logic [DEPTH-1:0]       crit_q;
+  logic [RowWidth-1:0]    row_q [DEPTH];
+  logic [BankWidth-1:0]   bank_q [DEPTH];
+  logic [ColWidth-1:0]    col_q [DEPTH];
+  logic [SlotWidth-1:0]   slot_q [DEPTH];
+  logic [BtagWidth-1:0]   btag_q [DEPTH];
+  logic [MaskWidth-1:0]   mask_q [DEPTH];
+  logic [TimeWidth-1:0]   deadline_q [DEPTH];
+  logic [DEPTH-1:0]       dep_q;
+  logic [IndexWidth-1:0]  dep_entry_q [DEPTH];
+  logic [DEPTH-1:0]       tail_q;
+  logic [DEPTH-1:0]       row_open_q;
+  logic [DEPTH-1:0]       inherit_q;
+  logic [DEPTH-1:0]       sent_q;
+  logic [DEPTH-1:0]       drain_mark_q;
+  logic [DEPTH-1:0]       urgent_q;
+  logic [DEPTH-1:0]       due_q;
+  logic [DEPTH-1:0]       wait_q;
+  logic [PairCount-1:0]   older_q;
+
+  logic [IndexWidth:0]    free_count_q;
+  logic                   crit_turn_q;
+  logic                   best_turn_q;
+
+  // decode the command register
+  logic                  cmd_act;
+  logic                  cmd_pre;
+  logic                  cmd_preab;
+  logic [IndexWidth-1:0] issue_entry;
+
+  assign cmd_act = cmd_valid & (cmd.kind == CMD_ACT);
+  assign cmd_pre = cmd_valid & (cmd.kind == CMD_PRE);
+  assign cmd_preab = cmd_valid & (cmd.kind == CMD_PREAB);
+  assign issue_entry = encode(issue_onehot);
+
+  // refill the stage from the queue heads
+
+  logic                  stage_valid_q;
+  logic                  stage_write_q;
+  unit_t                 stage_unit_q;
+  logic                  insert;
+  logic                  stage_free;
+  logic [IndexWidth:0]   unclaimed;
+  logic                  crit_room;
+  logic                  best_room;
+  logic                  crit_waiting;
+  logic                  pop;
+  unit_t                 head_unit;
+
+  // the stage waits while an activate in the command register uses the row comparators, and
+  // while an entry is being freed, so that the address match needs no view of the freeing
+  assign insert = stage_valid_q & ~cmd_act & ~issue_column & (free_count_q != '0);
+  assign stage_free = ~stage_valid_q | insert;
+  assign unclaimed = free_count_q - (IndexWidth + 1)'(stage_valid_q);
+
+  // take critical heads first, best effort only with more than eight entries free
+  assign crit_room = init_done & ~upd_pending & stage_free & (unclaimed != '0);
+  assign best_room = init_done & ~upd_pending & stage_free & (unclaimed > (IndexWidth + 1)'(8));
+  assign crit_waiting = rq_crit_valid | wq_crit_valid;
+
+  assign rq_crit_pop = crit_room & rq_crit_valid & ~(wq_crit_valid & crit_turn_q);
+  assign wq_crit_pop = crit_room & wq_crit_valid & ~(rq_crit_valid & ~crit_turn_q);
+  assign rq_be_pop = best_room & ~crit_waiting & rq_be_valid & ~(wq_be_valid & best_turn_q);
+  assign wq_be_pop = best_room & ~crit_waiting & wq_be_valid & ~(rq_be_valid & ~best_turn_q);
+  assign pop = rq_crit_pop | wq_crit_pop | rq_be_pop | wq_be_pop;
+
+  always_comb begin
+    head_unit = wq_be_unit;
+    if (rq_crit_pop) begin
+      head_unit = rq_crit_unit;
+    end else if (wq_crit_pop) begin
+      head_unit = wq_crit_unit;
+    end else if (rq_be_pop) begin
+      head_unit = rq_be_unit;
+    end
+  end
+
+  // alternate reads and writes within a class
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crit_turn_q <= 1'b0;
+      best_turn_q <= 1'b0;
+      stage_valid_q <= 1'b0;
+    end else begin
+      if (rq_crit_pop | wq_crit_pop) begin
+        crit_turn_q <= rq_crit_pop;
+      end
+      if (rq_be_pop | wq_be_pop) begin
+        best_turn_q <= rq_be_pop;
+      end
+      stage_valid_q <= pop | (stage_valid_q & ~insert);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      stage_unit_q <= head_unit;
+      stage_write_q <= wq_crit_pop | wq_be_pop;
+    end
+  end
+
+  // insert the staged unit
+
+  logic [DEPTH-1:0] free_first;
+  logic [DEPTH-1:0] insert_at;
+  logic [DEPTH-1:0] freeing;
+  logic [DEPTH-1:0] live;
+
+  assign free_first = lowest_one(~valid_q);
+  assign insert_at = insert ? free_first : '0;
+
+  // free entries at their column command
+  assign freeing = issue_column ? issue_onehot : '0;
+  assign live = valid_q & ~freeing;
+
+  // share one row comparator per entry between the activate and the stage
+  logic [BankWidth-1:0]  compare_bank;
+  logic [RowWidth-1:0]   compare_row;
+  logic [DEPTH-1:0]      same_row;
+
+  assign compare_bank = cmd_act ? cmd.bank : stage_unit_q.bank;
+  assign compare_row = cmd_act ? cmd.row : stage_unit_q.row;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_compare
+    assign same_row[i] = (bank_q[i] == compare_bank) & (row_q[i] == compare_row);
+  end
+
+  // wait for the youngest entry of the same address
+  logic [DEPTH-1:0]      address_match;
+  logic                  new_dep;
+  logic [IndexWidth-1:0] new_dep_entry;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_match
+    assign address_match[i] = valid_q[i] & tail_q[i] & same_row[i] & (col_q[i] == stage_unit_q.col);
+  end
+
+  assign new_dep = |address_match;
+  assign new_dep_entry = encode(address_match);
+
+  // compare with the open row of the bank
+  logic new_row_open;
+
+  assign new_row_open = row_known[stage_unit_q.bank] & (open_row[stage_unit_q.bank] == stage_unit_q.row);
+
+  // count time; an entry keeps the cycle its deadline falls on
+  logic [TimeWidth-1:0] now_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      now_q <= '0;
+    end else begin
+      now_q <= now_q + TimeWidth'(1);
+    end
+  end
+
+  assign now = now_q;
+
+  // set slack thresholds as seen at the pick, plus one cycle for the halved compare
+  localparam int UrgentLead = 3;
+  localparam int DueLead = 4;
+
+  logic [TimeWidth-1:0] urgent_limit;
+  logic [TimeWidth-1:0] due_limit;
+  logic [TimeWidth-1:0] check_sum;
+  logic [TimeWidth-1:1] check_time;
+  logic                 check_due;
+  logic [TimeWidth-1:0] new_slack;
+  logic [TimeWidth-1:0] new_deadline;
+  logic                 new_urgent;
+  logic                 new_due;
+
+  assign urgent_limit = {1'b0, urgent} + TimeWidth'(UrgentLead);
+  assign due_limit = TimeWidth'(ref_window) + TimeWidth'(DueLead);
+
+  // even cycles check the urgent threshold and odd cycles the due threshold; without bit 0
+  // every threshold is still met in one of two cycles, at most one cycle early
+  assign check_due = now_q[0];
+  assign check_sum = now_q + (check_due ? due_limit : urgent_limit);
+  assign check_time = check_sum[TimeWidth-1:1];
+  assign new_slack = {1'b0, deadline[stage_unit_q.aux[2:0]]};
+  assign new_deadline = now_q + new_slack;
+  assign new_urgent = stage_unit_q.crit & (new_slack <= urgent_limit);
+  assign new_due = stage_unit_q.crit & (new_slack <= due_limit);
+
+  // a new threshold marks every critical entry, because the equality below may already have passed
+  logic [DeadlineWidth-1:0] urgent_seen_q;
+  logic [5:0]               window_seen_q;
+  logic                     urgent_changed;
+  logic                     window_changed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      urgent_seen_q <= '0;
+      window_seen_q <= '0;
+    end else begin
+      urgent_seen_q <= urgent;
+      window_seen_q <= ref_window;
+    end
+  end
+
+  assign urgent_changed = urgent != urgent_seen_q;
+  assign window_changed = ref_window != window_seen_q;
+
+  // pass urgency to the entry a waiter depends on, one waiter per cycle
+  logic [DEPTH-1:0]      urgent_any;
+  logic [DEPTH-1:0]      pass_request;
+  logic [DEPTH-1:0]      pass_from;
+  logic [IndexWidth-1:0] pass_entry;
+  logic                  pass_valid;
+
+  assign urgent_any = urgent_q | inherit_q | drain_mark_q;
+  assign pass_request = valid_q & urgent_any & dep_q & ~sent_q;
+  assign pass_from = lowest_one(pass_request);
+  assign pass_valid = |pass_request;
+
+  always_comb begin
+    pass_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      pass_entry = pass_entry | (pass_from[i] ? dep_entry_q[i] : '0);
+    end
+  end
+
+  // promote a snapshot of one direction under slot pressure
+  logic marked_reads;
+  logic marked_writes;
+  logic snap_reads;
+  logic snap_writes;
+
+  assign marked_reads = |(drain_mark_q & ~write_q);
+  assign marked_writes = |(drain_mark_q & write_q);
+  assign snap_reads = drain_rd & ~marked_reads;
+  assign snap_writes = drain_wr & ~marked_writes;
+
+  // decode each entry bank once for every per-bank lookup
+  logic [7:0]       bank_onehot [DEPTH];
+  logic [DEPTH-1:0] in_bank [8];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_decode
+    assign bank_onehot[i] = 8'b1 << bank_q[i];
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+      assign in_bank[b][i] = bank_onehot[i][b];
+    end
+  end
+
+  // hold for urgent entries that wait on counters
+  logic hold_reads;
+  logic hold_writes;
+
+  for (genvar b = 0; b < 8; b++) begin : g_hold
+    assign hold_bank[b] = |(wait_q & in_bank[b]);
+  end
+
+  assign hold_reads = |(wait_q & ent_column & write_q);
+  assign hold_writes = |(wait_q & ent_column & ~write_q);
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic bank_hit;
+    logic row_open_next;
+    logic dep_clear;
+    logic dep_live;
+    logic column;
+    logic activate;
+    logic timing_ready;
+    logic read_blocked;
+    logic held;
+    logic eligible;
+    logic reached;
+
+    assign bank_hit = bank_q[i] == cmd.bank;
+    assign dep_clear = issue_column & (issue_entry == dep_entry_q[i]);
+    assign dep_live = dep_q[i] & ~dep_clear;
+    assign reached = deadline_q[i][TimeWidth-1:1] == check_time;
+
+    // follow the row through the command register
+    always_comb begin
+      row_open_next = row_open_q[i];
+      if (cmd_preab) begin
+        row_open_next = 1'b0;
+      end else if (cmd_act & bank_hit) begin
+        row_open_next = same_row[i];
+      end else if (cmd_pre & bank_hit) begin
+        row_open_next = 1'b0;
+      end
+    end
+
+    // look up the entry bank
+    logic bank_is_open;
+    logic bank_col_ok;
+    logic bank_pre_ok;
+    logic bank_act_ok;
+    logic bank_held;
+    logic bank_blocked;
+
+    assign bank_is_open = |(bank_open & bank_onehot[i]);
+    assign bank_col_ok = |(col_ok & bank_onehot[i]);
+    assign bank_pre_ok = |(pre_ok & bank_onehot[i]);
+    assign bank_act_ok = |(act_ok & bank_onehot[i]);
+    assign bank_held = |(ref_hold & bank_onehot[i]);
+    assign bank_blocked = |((hold_bank | ref_block) & bank_onehot[i]);
+
+    // choose the next command; an activate one pick back is masked in the pick
+    assign activate = ~bank_is_open;
+    assign column = ~activate & row_open_next;
+
+    always_comb begin
+      if (column) begin
+        timing_ready = bank_col_ok & (write_q[i] ? wr_ok : rd_ok);
+      end else if (activate) begin
+        timing_ready = bank_act_ok & act_dev_ok;
+      end else begin
+        timing_ready = bank_pre_ok;
+      end
+    end
+
+    assign read_blocked = column & ~write_q[i] & ~rd_allowed;
+    assign held = bank_held | (~urgent_any[i] & bank_blocked) | (column & (write_q[i] ? hold_writes : hold_reads));
+    assign eligible = pick_enable & live[i] & ~dep_live & timing_ready & ~read_blocked & ~held;
+
+    // register the flags
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        ent_cand_urgent[i] <= 1'b0;
+        ent_cand_hit[i] <= 1'b0;
+        ent_cand_other[i] <= 1'b0;
+        ent_column[i] <= 1'b0;
+        ent_activate[i] <= 1'b0;
+        wait_q[i] <= 1'b0;
+      end else begin
+        ent_cand_urgent[i] <= eligible & urgent_any[i];
+        ent_cand_hit[i] <= eligible & ~urgent_any[i] & column;
+        ent_cand_other[i] <= eligible & ~urgent_any[i] & ~column;
+        ent_column[i] <= column;
+        ent_activate[i] <= activate;
+        wait_q[i] <= live[i] & urgent_any[i] & ~dep_live & ~timing_ready & ~read_blocked;
+      end
+    end
+
+    // update control state
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        valid_q[i] <= 1'b0;
+        dep_q[i] <= 1'b0;
+        tail_q[i] <= 1'b0;
+        row_open_q[i] <= 1'b0;
+        inherit_q[i] <= 1'b0;
+        sent_q[i] <= 1'b0;
+        drain_mark_q[i] <= 1'b0;
+        urgent_q[i] <= 1'b0;
+        due_q[i] <= 1'b0;
+      end else if (insert_at[i]) begin
+        valid_q[i] <= 1'b1;
+        dep_q[i] <= new_dep;
+        tail_q[i] <= 1'b1;
+        row_open_q[i] <= new_row_open;
+        inherit_q[i] <= 1'b0;
+        sent_q[i] <= 1'b0;
+        drain_mark_q[i] <= 1'b0;
+        urgent_q[i] <= new_urgent;
+        due_q[i] <= new_due;
+      end else begin
+        valid_q[i] <= live[i];
+        dep_q[i] <= dep_live;
+        tail_q[i] <= tail_q[i] & ~(insert & address_match[i]);
+        row_open_q[i] <= row_open_next;
+        inherit_q[i] <= live[i] & (inherit_q[i] | (pass_valid & (pass_entry == IndexWidth'(i))));
+        sent_q[i] <= sent_q[i] | pass_from[i];
+        if (write_q[i]) begin
+          drain_mark_q[i] <= live[i] & drain_wr & (snap_writes | drain_mark_q[i]);
+        end else begin
+          drain_mark_q[i] <= live[i] & drain_rd & (snap_reads | drain_mark_q[i]);
+        end
+        // the slack passes every value on its way down, so equality is enough
+        urgent_q[i] <= crit_q[i] & (urgent_q[i] | urgent_changed | (reached & ~check_due));
+        due_q[i] <= crit_q[i] & (due_q[i] | window_changed | (reached & check_due));
+      end
+    end
+
+    // write unit fields at insertion
+    logic                  write_r;
+    logic                  crit_r;
+    logic [RowWidth-1:0]   row_r;
+    logic [BankWidth-1:0]  bank_r;
+    logic [ColWidth-1:0]   col_r;
+    logic [SlotWidth-1:0]  slot_r;
+    logic [BtagWidth-1:0]  btag_r;
+    logic [MaskWidth-1:0]  mask_r;
+    logic [IndexWidth-1:0] dep_entry_r;
+    logic [TimeWidth-1:0]  deadline_r;
+
+    always_ff @(posedge clk) begin
+      if (insert_at[i]) begin
+        write_r <= stage_write_q;
+        crit_r <= stage_unit_q.crit;
+        row_r <= stage_unit_q.row;
+        bank_r <= stage_unit_q.bank;
+        col_r <= stage_unit_q.col;
+        slot_r <= stage_unit_q.slot;
+        btag_r <= stage_unit_q.btag;
+        mask_r <= stage_unit_q.mask;
+        dep_entry_r <= new_dep_entry;
+        deadline_r <= new_deadline;
+      end
+    end
+
+    assign write_q[i] = write_r;
+    assign crit_q[i] = crit_r;
+    assign row_q[i] = row_r;
+    assign bank_q[i] = bank_r;
+    assign col_q[i] = col_r;
+    assign slot_q[i] = slot_r;
+    assign btag_q[i] = btag_r;
+    assign mask_q[i] = mask_r;
+    assign dep_entry_q[i] = dep_entry_r;
+    assign deadline_q[i] = deadline_r;
+
+  end
+
+  // keep the age matrix; older_q set means the lower index is older
+  for (genvar i = 0; i < DEPTH; i++) begin : g_age_row
+    for (genvar j = i + 1; j < DEPTH; j++) begin : g_age_col
+      always_ff @(posedge clk) begin
+        older_q[pair(i, j)] <= insert_at[j] | (older_q[pair(i, j)] & ~insert_at[i]);
+      end
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_older_row
+    for (genvar j = 0; j < DEPTH; j++) begin : g_older_col
+      if (i < j) begin : g_upper
+        assign ent_older[i][j] = older_q[pair(i, j)];
+      end else if (i > j) begin : g_lower
+        assign ent_older[i][j] = ~older_q[pair(j, i)];
+      end else begin : g_self
+        assign ent_older[i][j] = 1'b1;
+      end
+    end
+  end
+
+  // collect critical units due per bank
+  logic [7:0] due_bank;
+
+  for (genvar b = 0; b < 8; b++) begin : g_due
+    assign due_bank[b] = |(valid_q & due_q & in_bank[b]);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crit_due <= '0;
+    end else begin
+      crit_due <= due_bank;
+    end
+  end
+
+  // count free entries; empty needs an empty stage too
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_count_q <= (IndexWidth + 1)'(DEPTH);
+    end else begin
+      free_count_q <= free_count_q - (IndexWidth + 1)'(insert) + (IndexWidth + 1)'(issue_column);
+    end
+  end
+
+  assign empty = (free_count_q == (IndexWidth + 1)'(DEPTH)) & ~stage_valid_q;
+
+  // show entry fields to the pick
+  assign ent_write = write_q;
+  assign ent_crit = crit_q;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_fields
+    assign ent_bank[i] = bank_q[i];
+    assign ent_row[i] = row_q[i];
+    assign ent_col[i] = col_q[i];
+    assign ent_slot[i] = slot_q[i];
+    assign ent_btag[i] = btag_q[i];
+    assign ent_mask[i] = mask_q[i];
+    assign ent_deadline[i] = deadline_q[i];
+  end
+
+  // sink unused fields
+  logic unused;
+
+  assign unused = ^{stage_unit_q.aux[6:3], check_sum[0], cmd.col, cmd.ma, cmd.op, cmd.slot, cmd.mask, cmd.btag};
+
+endmodule
