@@ -1,0 +1,1562 @@
+// Alstonite-DMC top-level testbench
+
+module alstonite_dmc_tb;
+  import dmc_tb_pkg::*;
+
+  // clocks
+  real        period_ns = 7.2727;
+  longint     period_ps = 7273;
+  longint     half_low_ps = 3636;
+  longint     half_high_ps = 3637;
+  real        rd_phase_ns [4] = '{3.637, 1.3, 5.1, 6.5};
+  real        rd_shift_ns [4] = '{0.0, 0.0, 0.0, 0.0};
+  logic       clk_core = 1'b0;
+  logic       clk_cfg = 1'b0;
+  logic [3:0] rd_clk = 4'b0000;
+  bit         cfg_phase = 1'b0;
+  realtime    last_core_edge = 0.0;
+  longint     cycle = 0;
+
+  // resets, all asserted at power-up
+  logic rst_core_n = 1'b0;
+  logic rst_cfg_n = 1'b0;
+  logic rst_phy_n = 1'b0;
+
+  // test control
+  string  test_name = "";
+  longint watchdog_cycles = 60000;
+  int     lane_skew [4] = '{0, 0, 0, 0};
+
+  // AXI4 host port
+  logic [5:0]   axi_awid;
+  logic [31:0]  axi_awaddr;
+  logic [7:0]   axi_awlen;
+  logic [2:0]   axi_awsize;
+  logic [1:0]   axi_awburst;
+  logic [3:0]   axi_awqos;
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [63:0]  axi_wdata;
+  logic [7:0]   axi_wstrb;
+  logic         axi_wlast;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [5:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [5:0]   axi_arid;
+  logic [31:0]  axi_araddr;
+  logic [7:0]   axi_arlen;
+  logic [2:0]   axi_arsize;
+  logic [1:0]   axi_arburst;
+  logic [3:0]   axi_arqos;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [5:0]   axi_rid;
+  logic [63:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic         axi_rvalid;
+  logic         axi_rready;
+
+  // AXI4-Lite configuration port
+  logic [31:0]  cfg_awaddr;
+  logic [2:0]   cfg_awprot;
+  logic         cfg_awvalid;
+  logic         cfg_awready;
+  logic [31:0]  cfg_wdata;
+  logic [3:0]   cfg_wstrb;
+  logic         cfg_wvalid;
+  logic         cfg_wready;
+  logic [1:0]   cfg_bresp;
+  logic         cfg_bvalid;
+  logic         cfg_bready;
+  logic [31:0]  cfg_araddr;
+  logic [2:0]   cfg_arprot;
+  logic         cfg_arvalid;
+  logic         cfg_arready;
+  logic [31:0]  cfg_rdata;
+  logic [1:0]   cfg_rresp;
+  logic         cfg_rvalid;
+  logic         cfg_rready;
+
+  // PHY
+  logic         phy_cke;
+  logic         phy_cs_n;
+  logic [19:0]  phy_ca;
+  logic [63:0]  phy_wdata;
+  logic [7:0]   phy_wmask;
+  logic         phy_wvalid;
+  logic [15:0]  lane_data [4];
+  logic [3:0]   lane_valid;
+  logic         burst_valid;
+  logic [255:0] burst_data;
+  longint       burst_cycle;
+
+  // camera and scan
+  logic [127:0] cam_in_data;
+  logic         cam_in_valid;
+  logic [127:0] cam_out_data;
+  logic         cam_out_valid;
+  logic [12:0]  scan_out;
+
+  alstonite_dmc dut (
+    .clk_core      (clk_core),
+    .clk_cfg       (clk_cfg),
+    .rd_clk0       (rd_clk[0]),
+    .rd_clk1       (rd_clk[1]),
+    .rd_clk2       (rd_clk[2]),
+    .rd_clk3       (rd_clk[3]),
+    .rst_core_n    (rst_core_n),
+    .rst_cfg_n     (rst_cfg_n),
+    .rst_phy_n     (rst_phy_n),
+    .scan_en       (1'b0),
+    .test_mode     (1'b0),
+    .scan_in       (13'd0),
+    .scan_out      (scan_out),
+    .axi_awid      (axi_awid),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awlen     (axi_awlen),
+    .axi_awsize    (axi_awsize),
+    .axi_awburst   (axi_awburst),
+    .axi_awqos     (axi_awqos),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_bid       (axi_bid),
+    .axi_bresp     (axi_bresp),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_arid      (axi_arid),
+    .axi_araddr    (axi_araddr),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .axi_arqos     (axi_arqos),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_rid       (axi_rid),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .cfg_awaddr    (cfg_awaddr),
+    .cfg_awprot    (cfg_awprot),
+    .cfg_awvalid   (cfg_awvalid),
+    .cfg_awready   (cfg_awready),
+    .cfg_wdata     (cfg_wdata),
+    .cfg_wstrb     (cfg_wstrb),
+    .cfg_wvalid    (cfg_wvalid),
+    .cfg_wready    (cfg_wready),
+    .cfg_bresp     (cfg_bresp),
+    .cfg_bvalid    (cfg_bvalid),
+    .cfg_bready    (cfg_bready),
+    .cfg_araddr    (cfg_araddr),
+    .cfg_arprot    (cfg_arprot),
+    .cfg_arvalid   (cfg_arvalid),
+    .cfg_arready   (cfg_arready),
+    .cfg_rdata     (cfg_rdata),
+    .cfg_rresp     (cfg_rresp),
+    .cfg_rvalid    (cfg_rvalid),
+    .cfg_rready    (cfg_rready),
+    .phy_cke       (phy_cke),
+    .phy_cs_n      (phy_cs_n),
+    .phy_ca        (phy_ca),
+    .phy_wdata     (phy_wdata),
+    .phy_wmask     (phy_wmask),
+    .phy_wvalid    (phy_wvalid),
+    .lane0_data    (lane_data[0]),
+    .lane0_valid   (lane_valid[0]),
+    .lane1_data    (lane_data[1]),
+    .lane1_valid   (lane_valid[1]),
+    .lane2_data    (lane_data[2]),
+    .lane2_valid   (lane_valid[2]),
+    .lane3_data    (lane_data[3]),
+    .lane3_valid   (lane_valid[3]),
+    .cam_in_data   (cam_in_data),
+    .cam_in_valid  (cam_in_valid),
+    .cam_out_data  (cam_out_data),
+    .cam_out_valid (cam_out_valid)
+  );
+
+  dmc_tb_axi_master u_axi (
+    .clk        (clk_core),
+    .rst_core_n (rst_core_n),
+    .awid       (axi_awid),
+    .awaddr     (axi_awaddr),
+    .awlen      (axi_awlen),
+    .awsize     (axi_awsize),
+    .awburst    (axi_awburst),
+    .awqos      (axi_awqos),
+    .awvalid    (axi_awvalid),
+    .awready    (axi_awready),
+    .wdata      (axi_wdata),
+    .wstrb      (axi_wstrb),
+    .wlast      (axi_wlast),
+    .wvalid     (axi_wvalid),
+    .wready     (axi_wready),
+    .bid        (axi_bid),
+    .bresp      (axi_bresp),
+    .bvalid     (axi_bvalid),
+    .bready     (axi_bready),
+    .arid       (axi_arid),
+    .araddr     (axi_araddr),
+    .arlen      (axi_arlen),
+    .arsize     (axi_arsize),
+    .arburst    (axi_arburst),
+    .arqos      (axi_arqos),
+    .arvalid    (axi_arvalid),
+    .arready    (axi_arready),
+    .rid        (axi_rid),
+    .rdata      (axi_rdata),
+    .rresp      (axi_rresp),
+    .rlast      (axi_rlast),
+    .rvalid     (axi_rvalid),
+    .rready     (axi_rready)
+  );
+
+  dmc_tb_cfg_master u_cfg (
+    .clk       (clk_cfg),
+    .drive_clk (clk_core),
+    .awaddr  (cfg_awaddr),
+    .awprot  (cfg_awprot),
+    .awvalid (cfg_awvalid),
+    .awready (cfg_awready),
+    .wdata   (cfg_wdata),
+    .wstrb   (cfg_wstrb),
+    .wvalid  (cfg_wvalid),
+    .wready  (cfg_wready),
+    .bresp   (cfg_bresp),
+    .bvalid  (cfg_bvalid),
+    .bready  (cfg_bready),
+    .araddr  (cfg_araddr),
+    .arprot  (cfg_arprot),
+    .arvalid (cfg_arvalid),
+    .arready (cfg_arready),
+    .rdata   (cfg_rdata),
+    .rresp   (cfg_rresp),
+    .rvalid  (cfg_rvalid),
+    .rready  (cfg_rready)
+  );
+
+  dmc_tb_lpddr2 u_dev (
+    .clk           (clk_core),
+    .rst_core_n    (rst_core_n),
+    .rst_phy_n     (rst_phy_n),
+    .phy_cke       (phy_cke),
+    .phy_cs_n      (phy_cs_n),
+    .phy_ca        (phy_ca),
+    .phy_wdata     (phy_wdata),
+    .phy_wmask     (phy_wmask),
+    .phy_wvalid    (phy_wvalid),
+    .burst_valid   (burst_valid),
+    .burst_data    (burst_data),
+    .burst_cycle   (burst_cycle)
+  );
+
+  dmc_tb_phy_lane u_lane0 (
+    .rd_clk        (rd_clk[0]),
+    .clk           (clk_core),
+    .lane          (0),
+    .core_cycle    (cycle),
+    .skew_cycles   (lane_skew[0]),
+    .burst_valid   (burst_valid),
+    .burst_data    (burst_data),
+    .burst_cycle   (burst_cycle),
+    .lane_data     (lane_data[0]),
+    .lane_valid    (lane_valid[0])
+  );
+
+  dmc_tb_phy_lane u_lane1 (
+    .rd_clk        (rd_clk[1]),
+    .clk           (clk_core),
+    .lane          (1),
+    .core_cycle    (cycle),
+    .skew_cycles   (lane_skew[1]),
+    .burst_valid   (burst_valid),
+    .burst_data    (burst_data),
+    .burst_cycle   (burst_cycle),
+    .lane_data     (lane_data[1]),
+    .lane_valid    (lane_valid[1])
+  );
+
+  dmc_tb_phy_lane u_lane2 (
+    .rd_clk        (rd_clk[2]),
+    .clk           (clk_core),
+    .lane          (2),
+    .core_cycle    (cycle),
+    .skew_cycles   (lane_skew[2]),
+    .burst_valid   (burst_valid),
+    .burst_data    (burst_data),
+    .burst_cycle   (burst_cycle),
+    .lane_data     (lane_data[2]),
+    .lane_valid    (lane_valid[2])
+  );
+
+  dmc_tb_phy_lane u_lane3 (
+    .rd_clk        (rd_clk[3]),
+    .clk           (clk_core),
+    .lane          (3),
+    .core_cycle    (cycle),
+    .skew_cycles   (lane_skew[3]),
+    .burst_valid   (burst_valid),
+    .burst_data    (burst_data),
+    .burst_cycle   (burst_cycle),
+    .lane_data     (lane_data[3]),
+    .lane_valid    (lane_valid[3])
+  );
+
+  dmc_tb_camera u_cam (
+    .clk           (clk_core),
+    .rst_core_n    (rst_core_n),
+    .cam_in_data   (cam_in_data),
+    .cam_in_valid  (cam_in_valid),
+    .cam_out_data  (cam_out_data),
+    .cam_out_valid (cam_out_valid)
+  );
+
+  // clocks
+
+  task automatic core_clock();
+    forever begin
+      #(real'(half_low_ps) / 1000.0);
+      last_core_edge = $realtime;
+      cycle++;
+      cfg_phase = !cfg_phase;
+      clk_core = 1'b1;
+      clk_cfg = cfg_phase;
+      #(real'(half_high_ps) / 1000.0);
+      clk_core = 1'b0;
+    end
+  endtask
+
+  // a lane clock keeps the core period at its own phase, a shift stretches one low phase
+  task automatic lane_clock(int lane);
+    #(real'(half_low_ps) / 1000.0 + rd_phase_ns[lane]);
+    forever begin
+      rd_clk[lane] = 1'b1;
+      #(real'(half_high_ps) / 1000.0);
+      rd_clk[lane] = 1'b0;
+      #(real'(half_low_ps) / 1000.0 + rd_shift_ns[lane]);
+      rd_shift_ns[lane] = 0.0;
+    end
+  endtask
+
+  // port checks in reset
+
+  int core_reset_edges = 0;
+  int cfg_reset_edges = 0;
+
+  // the host port and the PHY accept and issue nothing in core reset, once the reset has acted
+  bit powered = 1'b0;
+
+  always @(posedge clk_core) begin
+    if (rst_core_n && rst_cfg_n) begin
+      powered = 1'b1;
+    end
+    if (!rst_core_n && cycle > 3) begin
+      core_reset_edges++;
+      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid) begin
+        fail($sformatf("host port ready or valid in core reset (aw %0b w %0b ar %0b b %0b r %0b)", axi_awready,
+                       axi_wready, axi_arready, axi_bvalid, axi_rvalid));
+      end
+      if (core_reset_edges >= 2 && (!phy_cs_n || phy_ca != 20'd0 || phy_wvalid || phy_wmask != 8'hFF)) begin
+        fail($sformatf("PHY not at deselect in core reset (cs_n %0b ca %05h wvalid %0b wmask %02h)", phy_cs_n,
+                       phy_ca, phy_wvalid, phy_wmask));
+      end
+    end else begin
+      core_reset_edges = 0;
+    end
+  end
+
+  // the register file is reset synchronously, so allow one clk_cfg edge
+  always @(posedge clk_cfg) begin
+    if (!rst_cfg_n) begin
+      cfg_reset_edges++;
+      if (cfg_reset_edges >= (powered ? 2 : 3) &&
+          (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid)) begin
+        fail("configuration port ready or valid in configuration reset");
+      end
+    end else begin
+      cfg_reset_edges = 0;
+    end
+  end
+
+  // the PHY outputs change only on clk_core, a reset included
+  always @(phy_cke or phy_cs_n or phy_ca or phy_wdata or phy_wmask or phy_wvalid) begin
+    realtime now;
+    now = $realtime;
+    if (cycle > 2 && now != last_core_edge) begin
+      fail($sformatf("PHY output changed %0.3f ns after the clk_core edge", now - last_core_edge));
+    end
+  end
+
+  // watchdog
+  always @(posedge clk_core) begin
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle));
+      $finish;
+    end
+  end
+
+  // helpers
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk_core);
+  endtask
+
+  // configuration accesses go through the AXI4-Lite master one at a time
+  task automatic cfg_write(logic [31:0] addr, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    wait (u_cfg.served_count == u_cfg.request_count);
+    u_cfg.request_write = 1'b1;
+    u_cfg.request_addr = addr;
+    u_cfg.request_data = data;
+    u_cfg.request_strobe = strobe;
+    u_cfg.request_count++;
+    wait (u_cfg.served_count == u_cfg.request_count);
+  endtask
+
+  task automatic cfg_read(logic [31:0] addr, output logic [31:0] data);
+    wait (u_cfg.served_count == u_cfg.request_count);
+    u_cfg.request_write = 1'b0;
+    u_cfg.request_addr = addr;
+    u_cfg.request_count++;
+    wait (u_cfg.served_count == u_cfg.request_count);
+    data = u_cfg.response_data;
+  endtask
+
+  task automatic cfg_expect(logic [31:0] addr, logic [31:0] expected, string what);
+    logic [31:0] value;
+    cfg_read(addr, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: register %02h reads %08h, expected %08h", what, addr, value, expected));
+    end
+  endtask
+
+  function automatic logic [31:0] timing0(int rcd, int rp, int ras, int rrd, int faw);
+    return 32'(rcd) | (32'(rp) << 5) | (32'(ras) << 10) | (32'(rrd) << 15) | (32'(faw) << 20);
+  endfunction
+
+  function automatic logic [31:0] timing1(int wr, int wtr, int rtp, int rl, int wl);
+    return 32'(wr) | (32'(wtr) << 5) | (32'(rtp) << 10) | (32'(rl) << 15) | (32'(wl) << 20);
+  endfunction
+
+  // release the resets one by one, mid-cycle
+  task automatic power_up();
+    u_dev.next_reset = ResetCold;
+    u_axi.ready_cycle = 64'h7FFF_FFFF;
+    wait_cycles(10);
+    #2.3 rst_cfg_n = 1'b1;
+    wait_cycles(1);
+    #1.7 rst_phy_n = 1'b1;
+    wait_cycles(1);
+    #4.1 rst_core_n = 1'b1;
+    u_dev.next_reset = ResetEither;
+    u_cam.running = 1'b1;
+    $display("cycle %0d: resets released", cycle);
+  endtask
+
+  // wait for initialization and training, then a core reset alone is warm
+  task automatic wait_ready(int limit = 40000);
+    logic [31:0] status;
+    longint      start;
+    start = cycle;
+    status = '0;
+    while (!(status[StatusInitDone] && status[StatusTrainDone])) begin
+      wait_cycles(u_dev.init_complete ? 16 : 512);
+      cfg_read(RegStatus, status);
+      if (cycle - start > limit) begin
+        fail($sformatf("not ready %0d cycles after reset (STATUS %08h)", limit, status));
+      end
+    end
+    wait_cycles(8);
+    cfg_read(RegStatus, status);
+    if (!status[StatusWarmStart]) begin
+      fail($sformatf("STATUS %08h: warm start not set after initialization", status));
+    end
+    u_dev.next_reset = ResetWarm;
+    u_axi.ready_cycle = cycle;
+    $display("cycle %0d: initialized and trained (STATUS %08h, trained latency %0d)", cycle, status,
+             status[12:8]);
+  endtask
+
+  task automatic core_reset_pulse(int cycles, real assert_ns, real release_ns, int expect_kind);
+    u_dev.next_reset = expect_kind;
+    @(posedge clk_core);
+    #(assert_ns) rst_core_n = 1'b0;
+    $display("cycle %0d: core reset asserted", cycle);
+    repeat (cycles) @(posedge clk_core);
+    #(release_ns) rst_core_n = 1'b1;
+    $display("cycle %0d: core reset released", cycle);
+  endtask
+
+  task automatic wait_done(int t, int limit, string what);
+    longint start;
+    start = cycle;
+    while (!u_axi.is_done(t)) begin
+      @(posedge clk_core);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: transaction %0d not finished after %0d cycles", what, t, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_idle(int limit = 30000);
+    longint start;
+    start = cycle;
+    while (!u_axi.idle()) begin
+      @(posedge clk_core);
+      if (cycle - start > limit) begin
+        fail($sformatf("host transactions still open after %0d cycles", limit));
+      end
+    end
+  endtask
+
+  // latency from AxVALID, or from the request's creation behind others on its channel
+  function automatic longint read_latency(int t);
+    return u_axi.tx_first[t] - u_axi.tx_present[t];
+  endfunction
+
+  function automatic longint write_latency(int t);
+    return u_axi.tx_done[t] - u_axi.tx_present[t];
+  endfunction
+
+  function automatic longint read_latency_queued(int t);
+    return u_axi.tx_first[t] - u_axi.tx_create[t];
+  endfunction
+
+  // wait for a command on the pins, 3'b101 READ, 3'b001 WRITE
+  task automatic wait_pin_command(logic [2:0] code);
+    do begin
+      @(posedge clk_core);
+    end while (!(!phy_cs_n && phy_ca[2:0] == code));
+  endtask
+
+  task automatic finish_test();
+    wait_idle();
+    wait_cycles(64);
+    $display("host: %0d reads, %0d writes, %0d beats checked, %0d unchecked, %0d SLVERR, %0d dropped by reset",
+             u_axi.reads_done, u_axi.writes_done, u_axi.beats_checked, u_axi.beats_unchecked, u_axi.beats_slverr,
+             u_axi.lost);
+    $display("device: ACT %0d READ %0d WRITE %0d PRE %0d REFpb %0d REFab %0d MRR %0d MRW %0d, cut beats %0d",
+             u_dev.count_act, u_dev.count_rd, u_dev.count_wr, u_dev.count_pre, u_dev.count_refpb,
+             u_dev.count_refab, u_dev.count_mrr, u_dev.count_mrw, u_dev.count_cut_beats);
+    $display("camera: %0d transfers, %0d cycles checked", u_cam.transfers, u_cam.checked_cycles);
+    if (test_name != "camera" && u_axi.beats_checked == 0) begin
+      fail("no read data was checked");
+    end
+    $display("test %s done at cycle %0d", test_name, cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // background traffic with the bench shadow as reference
+
+  bit          traffic_on = 1'b0;
+  int          traffic_write_percent = 50;
+  int          traffic_crit_percent = 20;
+  int          traffic_partial_percent = 20;
+  int          traffic_max_open = 8;
+  int          traffic_rate_percent = 40;
+  int          traffic_row_base = 40;
+  int          traffic_rows = 2;
+  int          traffic_cols = 16;
+  int          traffic_max_units = 4;
+  int          traffic_id_base = 16;
+  logic [31:0] traffic_state = 32'h5EED_0001;
+  int          traffic_count = 0;
+  int          traffic_open [$];
+
+  function automatic int traffic_random(int range);
+    traffic_state = next_random(traffic_state);
+    return int'(traffic_state % 32'(range));
+  endfunction
+
+  always @(posedge clk_core) begin
+    int bank;
+    int row;
+    int col;
+    int beat;
+    int units;
+    int len;
+    int qos;
+    int id;
+    int t;
+    while (traffic_open.size() > 0 && u_axi.is_done(traffic_open[0])) begin
+      void'(traffic_open.pop_front());
+    end
+    if (traffic_on && rst_core_n && traffic_open.size() < traffic_max_open &&
+        traffic_random(100) < traffic_rate_percent) begin
+      bank = traffic_random(8);
+      row = traffic_row_base + traffic_random(traffic_rows);
+      col = traffic_random(traffic_cols);
+      beat = (traffic_random(4) == 0) ? traffic_random(4) : 0;
+      units = 1 + traffic_random(traffic_max_units);
+      len = units * 4 - 1 - beat;
+      if (col * 4 + beat + len > 255) begin
+        len = 255 - col * 4 - beat;
+      end
+      qos = (traffic_random(100) < traffic_crit_percent) ? 8 + traffic_random(8) : traffic_random(8);
+      id = traffic_id_base + traffic_random(8);
+      if (traffic_random(100) < traffic_write_percent) begin
+        t = u_axi.write(id, dram_address(bank, row, col, beat), len, qos);
+        if (traffic_random(100) < traffic_partial_percent) begin
+          for (int k = 0; k <= len; k++) begin
+            u_axi.set_beat(t, k, u_axi.random_data(), 8'(traffic_random(256)));
+          end
+        end
+      end else begin
+        t = u_axi.read(id, dram_address(bank, row, col, beat), len, qos);
+      end
+      traffic_open.push_back(t);
+      traffic_count++;
+    end
+  end
+
+  // rewrite what resets left unknown, then read back a region once nothing is in flight
+  task automatic verify_region(int row_base, int rows, int cols, int id);
+    logic [31:0] units [$];
+    wait_idle();
+    u_axi.unknown_units(units);
+    foreach (units[i]) begin
+      void'(u_axi.write(id, units[i], 3, 0));
+    end
+    if (units.size() > 0) begin
+      $display("cycle %0d: %0d units left unknown by resets written again", cycle, units.size());
+    end
+    wait_idle();
+    for (int row = row_base; row < row_base + rows; row++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int col = 0; col < cols; col += 4) begin
+          void'(u_axi.read(id, dram_address(bank, row, col), 15, 0));
+        end
+      end
+    end
+    wait_idle();
+    $display("cycle %0d: region of rows %0d to %0d read back", cycle, row_base, row_base + rows - 1);
+  endtask
+
+  // sustained row-hit read stream over one row of all eight banks
+
+  bit stream_on = 1'b0;
+  int stream_row = 64;
+  int stream_unit = 0;
+  int stream_chunk = 0;
+  int stream_sizes [4] = '{64, 16, 32, 16};
+
+  always @(posedge clk_core) begin
+    int units;
+    int bank;
+    int col;
+    if (stream_on && rst_core_n && u_axi.ar_queue.size() < 2) begin
+      units = stream_sizes[stream_chunk % 4];
+      if (units > 64 - stream_unit % 64) begin
+        units = 64 - stream_unit % 64;
+      end
+      bank = (stream_unit / 64) % 8;
+      col = stream_unit % 64;
+      void'(u_axi.read(2 + stream_chunk % 4, dram_address(bank, stream_row, col), units * 4 - 1, 0));
+      stream_unit = (stream_unit + units) % 512;
+      stream_chunk++;
+    end
+  end
+
+  // tests
+
+  // sustained row-hit read stream, refresh running
+  task automatic test_workload();
+    localparam int WarmUp = 2000;
+    localparam int Window = 6000;
+    int    reads_before;
+    int    refresh_before;
+    int    bursts;
+    int    refreshes;
+    real   interval;
+    watchdog_cycles = 45000;
+    power_up();
+    stream_on = 1'b1;
+    wait_ready();
+    wait (u_dev.count_rd > 0);
+    wait_cycles(WarmUp);
+    reads_before = u_dev.count_rd;
+    refresh_before = u_dev.count_refpb;
+    wait_cycles(Window);
+    bursts = u_dev.count_rd - reads_before;
+    refreshes = u_dev.count_refpb - refresh_before;
+    stream_on = 1'b0;
+    interval = real'(Window) / real'(bursts);
+    $display("workload: %0d bursts and %0d REFpb in %0d cycles", bursts, refreshes, Window);
+    $display("FIGURE burst_interval_cycles %0.2f", interval);
+    if (refreshes < 8 * (Window / ResetRefi) - 8) begin
+      fail($sformatf("workload: only %0d REFpb in the window, refresh not running", refreshes));
+    end
+    if (interval > 5.0) begin
+      fail($sformatf("workload: %0.2f cycles per burst, the requirement is at most 5.0", interval));
+    end
+    finish_test();
+  endtask
+
+  // mixed traffic against the reference model's vectors
+  task automatic test_random();
+    logic [31:0] value;
+    watchdog_cycles = 55000;
+    u_axi.load_vectors("tests/cases/random");
+    u_axi.ready_percent = 85;
+    u_axi.wgap_percent = 10;
+    power_up();
+    cfg_write(RegRefresh, 268 | (25 << 16));
+    u_dev.set_refi(268, cycle + ResetRefi + 16);
+    wait_ready();
+    wait_idle(20000);
+    cfg_read(RegStatus, value);
+    if (value[StatusUnderflow]) begin
+      fail("lane underflow during random traffic");
+    end
+    finish_test();
+  endtask
+
+  // core reset alone in mid-traffic, accesses presented across the release
+  task automatic test_reset_core();
+    int          t_read;
+    int          t_write;
+    int          t_check;
+    logic [31:0] status;
+    watchdog_cycles = 50000;
+    power_up();
+    wait_ready();
+    traffic_row_base = 40;
+    traffic_rows = 2;
+    traffic_cols = 16;
+    traffic_on = 1'b1;
+    wait_cycles(1500);
+
+    // a read presented while the core is in reset, a write in the first cycle after
+    traffic_on = 1'b0;
+    u_dev.next_reset = ResetWarm;
+    @(posedge clk_core);
+    #2.1 rst_core_n = 1'b0;
+    $display("cycle %0d: core reset asserted with %0d transactions open", cycle, u_axi.outstanding());
+    wait_cycles(2);
+    t_read = u_axi.read(50, dram_address(5, 90, 7), 7, 8);
+    wait_cycles(18);
+    #3.3 rst_core_n = 1'b1;
+    t_write = u_axi.write(51, dram_address(6, 90, 3), 3, 0);
+    $display("cycle %0d: core reset released", cycle);
+    wait_done(t_read, 40000, "read presented in core reset");
+    wait_done(t_write, 40000, "write presented after core reset");
+    t_check = u_axi.read(52, dram_address(6, 90, 3), 3, 0);
+    wait_done(t_check, 2000, "read after the first write");
+    cfg_read(RegStatus, status);
+    if (!status[StatusWarmStart] || !status[StatusInitDone]) begin
+      fail($sformatf("STATUS %08h after a warm core reset", status));
+    end
+
+    // a second reset under write-heavy traffic
+    traffic_write_percent = 80;
+    traffic_on = 1'b1;
+    wait_cycles(1200);
+    traffic_on = 1'b0;
+    core_reset_pulse(8, 5.3, 1.2, ResetWarm);
+    wait_ready();
+    traffic_write_percent = 50;
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+    traffic_on = 1'b0;
+    verify_region(40, 2, 16, 60);
+    finish_test();
+  endtask
+
+  // configuration reset alone in mid-traffic
+  task automatic test_reset_cfg();
+    logic [31:0] value;
+    int          handshakes;
+    watchdog_cycles = 50000;
+    power_up();
+    wait_ready();
+
+    // core takes slower timing through the update handshake
+    cfg_write(RegTiming0, timing0(4, 4, 8, 3, 9));
+    cfg_write(RegTiming1, timing1(4, 3, 3, 3, 1));
+    cfg_write(RegTiming2, 32'(11) | (32'(22) << 5));
+    cfg_write(RegUpdate, 1);
+    do begin
+      cfg_read(RegUpdate, value);
+    end while (value[0]);
+    u_dev.set_timing(4, 4, 8, 3, 9, 4, 3, 3, 11, 22);
+    cfg_write(RegUrgent, 20);
+    cfg_write(RegDeadline0 + 8, 90);
+    traffic_on = 1'b1;
+    wait_cycles(800);
+
+    // reset with a read presented during it
+    handshakes = u_axi.reads_done + u_axi.writes_done;
+    @(posedge clk_cfg);
+    #5.0 rst_cfg_n = 1'b0;
+    $display("cycle %0d: configuration reset asserted", cycle);
+    fork
+      begin
+        wait_cycles(3);
+        cfg_expect(RegRefresh, ResetRefi | (25 << 16), "read presented in configuration reset");
+      end
+    join_none
+    wait_cycles(24);
+    if (u_axi.reads_done + u_axi.writes_done == handshakes) begin
+      fail("host traffic stopped during the configuration reset");
+    end
+    #4.4 rst_cfg_n = 1'b1;
+    $display("cycle %0d: configuration reset released", cycle);
+    wait_cycles(40);
+
+    // every register back at its reset value, core state kept
+    cfg_expect(RegCtrl, 0, "after configuration reset");
+    cfg_expect(RegTiming0, timing0(3, 3, 6, 2, 7), "after configuration reset");
+    cfg_expect(RegTiming1, timing1(3, 2, 2, 3, 1), "after configuration reset");
+    cfg_expect(RegTiming2, 32'(9) | (32'(18) << 5), "after configuration reset");
+    cfg_expect(RegUpdate, 0, "after configuration reset");
+    cfg_expect(RegUrgent, 16, "after configuration reset");
+    cfg_expect(RegDeadline0 + 8, 80, "after configuration reset");
+    cfg_read(RegStatus, value);
+    if (!value[StatusInitDone] || !value[StatusTrainDone] || !value[StatusWarmStart]) begin
+      fail($sformatf("STATUS %08h after a configuration reset alone", value));
+    end
+    wait_cycles(1500);
+
+    // a later core reset alone is still warm
+    traffic_on = 1'b0;
+    core_reset_pulse(12, 3.0, 2.0, ResetWarm);
+    u_dev.set_timing(3, 3, 6, 2, 7, 3, 2, 2, 9, 18);
+    wait_ready();
+    traffic_on = 1'b1;
+    wait_cycles(800);
+    traffic_on = 1'b0;
+    verify_region(40, 2, 16, 60);
+    finish_test();
+  endtask
+
+  // PHY reset alone in mid-traffic, long and short
+  task automatic test_reset_phy();
+    int          t_held;
+    int          t_first;
+    logic [31:0] status;
+    longint      last_read;
+    watchdog_cycles = 50000;
+    power_up();
+    wait_ready();
+    traffic_write_percent = 30;
+    traffic_on = 1'b1;
+    wait_cycles(800);
+
+    // long reset
+    @(posedge clk_core);
+    #3.3 rst_phy_n = 1'b0;
+    u_axi.allow_read_errors();
+    $display("cycle %0d: PHY reset asserted", cycle);
+    for (int i = 0; i < 5; i++) begin
+      wait_cycles(1);
+      u_axi.allow_read_errors();
+    end
+    cfg_read(RegStatus, status);
+    if (!status[StatusPhyInReset]) begin
+      fail($sformatf("STATUS %08h does not show the PHY reset", status));
+    end
+    traffic_on = 1'b0;
+    t_held = u_axi.read(50, dram_address(2, 40, 5), 3, 8);
+    wait_cycles(30);
+    #2.2 rst_phy_n = 1'b1;
+    t_first = u_axi.read(51, dram_address(3, 41, 9), 7, 0);
+    $display("cycle %0d: PHY reset released", cycle);
+    wait_done(t_held, 3000, "read presented in PHY reset");
+    wait_done(t_first, 3000, "read presented after PHY reset");
+    traffic_on = 1'b1;
+    wait_cycles(1000);
+
+    // short pulse right after a READ on the pins
+    for (int i = 0; i < 3; i++) begin
+      last_read = u_dev.last_rd_cycle;
+      while (u_dev.last_rd_cycle == last_read) begin
+        @(posedge clk_core);
+      end
+      #(0.7 + 2.5 * i) rst_phy_n = 1'b0;
+      u_axi.allow_read_errors();
+      for (int k = 0; k < 3; k++) begin
+        wait_cycles(1);
+        u_axi.allow_read_errors();
+      end
+      #1.0 rst_phy_n = 1'b1;
+      for (int k = 0; k < 3; k++) begin
+        wait_cycles(1);
+        u_axi.allow_read_errors();
+      end
+      $display("cycle %0d: short PHY reset after the READ of cycle %0d", cycle, u_dev.last_rd_cycle);
+      wait_cycles(600);
+    end
+    traffic_on = 1'b0;
+    wait_idle();
+    cfg_read(RegStatus, status);
+    if (status[StatusUnderflow] || !status[StatusTrainDone]) begin
+      fail($sformatf("STATUS %08h after PHY resets", status));
+    end
+    verify_region(40, 2, 16, 60);
+    finish_test();
+  endtask
+
+  // critical deadlines under best-effort load
+  task automatic test_deadline();
+    int t_be;
+    int t_same;
+    int t_other;
+    int t_crit;
+    int t_ids [$];
+    int open;
+    longint latency;
+    longint start;
+    logic [31:0] misses;
+    localparam int Deadline1 = 60;
+    localparam int Margin = 60;
+    localparam int ChopLimit = 2 * 65;
+    watchdog_cycles = 50000;
+    power_up();
+    wait_ready();
+
+    // R3: another ID's critical read behind a class switch
+    t_be = u_axi.read(5, dram_address(0, 10, 0), 255, 0);
+    wait_cycles(2);
+    t_same = u_axi.read(5, dram_address(1, 11, 0), 3, 8 + 1);
+    t_other = u_axi.read(7, dram_address(2, 12, 0), 3, 8 + 1);
+    wait_idle();
+    latency = read_latency_queued(t_other);
+    $display("deadline R3: id 7 critical read %0d cycles, its AR waited %0d cycles", latency,
+             u_axi.tx_accept[t_other] - u_axi.tx_create[t_other]);
+
+    // the chopper may still be cutting the 64-unit read ahead of it
+    if (latency > ChopLimit + Deadline1 + Margin) begin
+      fail($sformatf("R3: critical read of id 7 took %0d cycles behind id 5's best-effort read", latency));
+    end
+
+    // R4: critical read under a best-effort row-hit write stream
+    for (int i = 0; i < 8; i++) begin
+      void'(u_axi.write(3, dram_address(2, 20, (i % 4) * 16), 63, 0));
+    end
+    wait_cycles(120);
+    t_crit = u_axi.read(4, dram_address(5, 30, 2), 3, 8 + 1);
+    wait_idle();
+    latency = read_latency(t_crit);
+    $display("deadline R4: critical read under a write stream %0d cycles", latency);
+    if (latency > Deadline1 + Margin) begin
+      fail($sformatf("R4: critical read took %0d cycles under a write stream", latency));
+    end
+
+    // R4 reversed: critical write under a best-effort read stream
+    void'(u_axi.read(6, dram_address(3, 40, 0), 255, 0));
+    void'(u_axi.read(6, dram_address(3, 40, 0), 255, 0));
+    wait_cycles(120);
+    t_crit = u_axi.write(8, dram_address(6, 50, 1), 3, 8 + 1);
+    wait_idle();
+    latency = write_latency(t_crit);
+    $display("deadline R4: critical write under a read stream %0d cycles to B", latency);
+    if (latency > Deadline1 + Margin) begin
+      fail($sformatf("R4: critical write took %0d cycles under a read stream", latency));
+    end
+
+    // best-effort row-miss writes of a mixed ID ahead of a critical-only ID
+    void'(u_axi.write(1, dram_address(4, 60, 0), 3, 8 + 3));
+    for (int i = 0; i < 40; i++) begin
+      void'(u_axi.write(1, dram_address(4, 61 + i % 7, i % 64), 3, 0));
+    end
+    wait_cycles(60);
+    t_crit = u_axi.write(2, dram_address(7, 70, 0), 3, 8 + 1);
+    wait_done(t_crit, 4000, "critical-only write");
+    latency = write_latency(t_crit);
+    $display("deadline: critical-only write behind another ID's best-effort writes %0d cycles to B", latency);
+    if (latency > Deadline1 + Margin + 20) begin
+      fail($sformatf("deadline: critical-only write took %0d cycles", latency));
+    end
+    wait_idle();
+    cfg_read(RegStatMiss, misses);
+    $display("deadline: %0d critical column commands issued late so far", misses[15:0]);
+
+    // best-effort reads hold every read-buffer slot while a critical write stream runs
+    void'(u_axi.read(9, dram_address(1, 80, 0), 255, 0));
+    void'(u_axi.read(10, dram_address(1, 81, 0), 255, 0));
+    void'(u_axi.read(11, dram_address(1, 82, 0), 255, 0));
+    t_crit = u_axi.read(12, dram_address(6, 90, 0), 3, 8 + 1);
+    start = cycle;
+    open = 0;
+    while (cycle - start < 2400) begin
+      @(posedge clk_core);
+      if (t_ids.size() < 8) begin
+        t_ids.push_back(u_axi.write(13, dram_address(5, 91, open % 64), 3, 8 + 7));
+        open++;
+      end
+      while (t_ids.size() > 0 && u_axi.is_done(t_ids[0])) begin
+        void'(t_ids.pop_front());
+      end
+    end
+    wait_idle();
+    latency = read_latency_queued(t_crit);
+    $display("deadline: critical read behind a full read buffer %0d cycles (%0d critical writes)",
+             latency, open);
+    if (latency > 900) begin
+      fail($sformatf("deadline: critical read took %0d cycles behind best-effort reads", latency));
+    end
+    finish_test();
+  endtask
+
+  // refresh pull-in, deferral to the limit, reset with debt, guard window, row misses
+  task automatic test_refresh();
+    int          previous;
+    int          pointer;
+    int          row;
+    int          t;
+    logic [31:0] value;
+    logic [31:0] forced_before;
+    logic [31:0] misses_before;
+    longint      start;
+    int          highest;
+    watchdog_cycles = 60000;
+    power_up();
+
+    // short interval from the first tick on, so the device counts intervals in step
+    cfg_write(RegRefresh, 200 | (25 << 16));
+    cfg_write(RegDeadline0 + 7 * 4, 20);
+    u_dev.set_refi(200, 0);
+    wait_ready();
+
+    // pull-in while idle
+    previous = u_dev.count_refpb;
+    wait_cycles(1200);
+    $display("refresh: %0d REFpb in 1200 idle cycles", u_dev.count_refpb - previous);
+    if (u_dev.count_refpb - previous < 40) begin
+      fail("refresh: no pull-in while idle");
+    end
+    for (int b = 0; b < 8; b++) begin
+      if (u_dev.debt_of(b) > -4) begin
+        fail($sformatf("refresh: bank %0d owes %0d after idle pull-in", b, u_dev.debt_of(b)));
+      end
+    end
+    cfg_read(RegStatRefresh, value);
+    previous = (u_dev.count_refpb + u_dev.count_refab) % 65536;
+    if (previous - int'(value[15:0]) < 0 || previous - int'(value[15:0]) > 4) begin
+      fail($sformatf("refresh: STAT_REFRESH %0d, the device counted %0d", value[15:0], previous));
+    end
+
+    // deferral: a critical unit is always due on the bank at the device's counter
+    cfg_read(RegStatForced, forced_before);
+    pointer = u_dev.ref_counter;
+    $display("cycle %0d: critical stream to bank %0d", cycle, pointer);
+    u_dev.clear_debt_max();
+    stream_critical(pointer, 4000, 1);
+    highest = u_dev.debt_max[pointer];
+    cfg_read(RegStatForced, value);
+    $display("refresh: bank %0d owed up to %0d, %0d forced refreshes", pointer, highest,
+             value[15:0] - forced_before[15:0]);
+    if (highest < 7) begin
+      fail($sformatf("refresh: bank %0d was refreshed ahead of a due critical unit", pointer));
+    end
+    if (value[15:0] == forced_before[15:0]) begin
+      fail("refresh: STAT_FORCED did not count the forced refresh");
+    end
+
+    // R9: core reset while every bank owes refreshes
+    fork
+      stream_critical(pointer, 1000, 1);
+    join_none
+    wait_cycles(400);
+    $display("cycle %0d: core reset with debts %0d %0d %0d %0d %0d %0d %0d %0d", cycle, u_dev.debt_of(0),
+             u_dev.debt_of(1), u_dev.debt_of(2), u_dev.debt_of(3), u_dev.debt_of(4), u_dev.debt_of(5),
+             u_dev.debt_of(6), u_dev.debt_of(7));
+    core_reset_pulse(10, 2.6, 3.1, ResetWarm);
+    wait_ready();
+    wait_idle();
+    pointer = u_dev.ref_counter;
+    stream_critical(pointer, 3000, 1);
+
+    // R5: critical unit with slack just above the window on the next refresh bank
+    start = cycle;
+    while (!(u_dev.debt_of(0) <= 1 && u_dev.debt_of(7) <= 1)) begin
+      wait_cycles(20);
+      if (cycle - start > 3000) begin
+        fail("refresh: debts not paid back after the critical stream stopped");
+      end
+    end
+    cfg_write(RegDeadline0 + 4, 28);
+    cfg_read(RegStatMiss, misses_before);
+    for (int i = 0; i < 24; i++) begin
+      previous = u_dev.count_refpb;
+      start = cycle;
+      while (u_dev.count_refpb == previous && cycle - start < 600) begin
+        @(posedge clk_core);
+      end
+      pointer = u_dev.ref_counter;
+      row = u_dev.bank_open[pointer] ? int'(u_dev.bank_row[pointer]) : 100;
+      t = u_axi.read(30 + i % 4, dram_address(pointer, row, i % 64), 3, 8 + 1);
+      wait_done(t, 1000, "R5 critical read");
+      $display("refresh R5: critical read to bank %0d in %0d cycles", pointer, read_latency(t));
+    end
+    cfg_read(RegStatMiss, value);
+    if (value[15:0] != misses_before[15:0]) begin
+      fail($sformatf("refresh R5: %0d critical reads missed their deadline next to refresh",
+                     value[15:0] - misses_before[15:0]));
+    end
+
+    // R2: row misses in all banks under refresh
+    traffic_row_base = 120;
+    traffic_rows = 8;
+    traffic_cols = 64;
+    traffic_max_units = 2;
+    traffic_rate_percent = 60;
+    traffic_max_open = 12;
+    traffic_on = 1'b1;
+    wait_cycles(2000);
+    traffic_on = 1'b0;
+    finish_test();
+  endtask
+
+  // stream critical reads with DEADLINE7 to one bank
+  task automatic stream_critical(int bank, int cycles, int row_hit);
+    longint start;
+    int     open [$];
+    int     col;
+    start = cycle;
+    col = 0;
+    while (cycle - start < cycles) begin
+      @(posedge clk_core);
+      if (!rst_core_n) begin
+        break;
+      end
+      if (open.size() < 8) begin
+        open.push_back(u_axi.read(20 + col % 4, dram_address(bank, 100, (col * 8) % 64), 31, 8 + 7));
+        col++;
+      end
+      while (open.size() > 0 && u_axi.is_done(open[0])) begin
+        void'(open.pop_front());
+      end
+    end
+  endtask
+
+  // lane phases and skew, moved after training
+  task automatic test_lanes();
+    logic [31:0] status;
+    longint      latency [3];
+    int          t;
+    int          slverr_before;
+    watchdog_cycles = 50000;
+    lane_skew = '{0, 2, 1, 0};
+    power_up();
+    wait_ready();
+    for (int bank = 0; bank < 8; bank++) begin
+      void'(u_axi.write(40, dram_address(bank, 200, 0), 63, 0));
+    end
+    wait_idle();
+
+    for (int step = 0; step < 3; step++) begin
+      cfg_read(RegStatus, status);
+      latency[step] = 0;
+      for (int i = 0; i < 8; i++) begin
+        t = u_axi.read(41, dram_address(i, 200, i * 2), 3, 0);
+        wait_done(t, 1000, "isolated read");
+        if (i > 0 && u_axi.tx_first[t] - u_dev.last_rd_cycle != latency[step]) begin
+          fail($sformatf("lanes: READ to R latency %0d, earlier %0d with the same training",
+                         u_axi.tx_first[t] - u_dev.last_rd_cycle, latency[step]));
+        end
+        latency[step] = u_axi.tx_first[t] - u_dev.last_rd_cycle;
+      end
+      $display("lanes: skew %0d %0d %0d %0d cycles, READ on the pins to first R beat %0d cycles, trained %0d",
+               lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3], latency[step], status[12:8]);
+      if (step == 1 && latency[1] != latency[0]) begin
+        fail("lanes: read latency moved with the lanes although training did not run");
+      end
+      for (int bank = 0; bank < 8; bank++) begin
+        void'(u_axi.read(42 + bank % 2, dram_address(bank, 200, 0), 63, 0));
+      end
+      wait_idle();
+      cfg_read(RegStatus, status);
+      if (status[StatusUnderflow]) begin
+        fail($sformatf("lanes: underflow with skew %0d %0d %0d %0d", lane_skew[0], lane_skew[1], lane_skew[2],
+                       lane_skew[3]));
+      end
+
+      // move within the trained margin, then retrain with the lanes spread
+      if (step == 0) begin
+        lane_skew = '{1, 0, 2, 2};
+        rd_shift_ns[1] = 0.5;
+        wait_cycles(20);
+      end else if (step == 1) begin
+        lane_skew = '{2, 0, 2, 1};
+        rd_shift_ns[0] = 2.0;
+        wait_cycles(20);
+        cfg_write(RegCtrl, 1);
+        wait_cycles(200);
+        wait_ready();
+      end
+    end
+
+    // two cycles beyond the trained pop time a read ends in SLVERR, never in shifted data
+    lane_skew[3] = 4;
+    slverr_before = u_axi.beats_slverr;
+    t = u_axi.read(41, dram_address(3, 200, 8), 3, 0);
+    u_axi.tx_may_err[t] = 1'b1;
+    wait_done(t, 1000, "read with a late lane");
+    cfg_read(RegStatus, status);
+    $display("lanes: lane 3 two cycles late, %0d SLVERR beats, STATUS %08h", u_axi.beats_slverr - slverr_before,
+             status);
+    if (u_axi.beats_slverr == slverr_before || !status[StatusUnderflow]) begin
+      fail("lanes: a beat missing at the pop time was not reported");
+    end
+
+    // retraining takes the late lane in
+    cfg_write(RegCtrl, 1);
+    wait_cycles(200);
+    wait_ready();
+    cfg_read(RegStatus, status);
+    if (status[StatusUnderflow]) begin
+      fail($sformatf("lanes: STATUS %08h, underflow not cleared by retraining", status));
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      void'(u_axi.read(42 + bank % 2, dram_address(bank, 200, 0), 63, 0));
+    end
+    wait_idle();
+    finish_test();
+  endtask
+
+  // R10: tREFI under the sustained workload, timing values through UPDATE
+  task automatic test_timing_update();
+    int          counts [8];
+    longint      start;
+    logic [31:0] value;
+    localparam int NewRefi = 134;
+    localparam int Intervals = 24;
+    watchdog_cycles = 50000;
+    power_up();
+    stream_on = 1'b1;
+    wait_ready();
+    wait_cycles(5000);
+
+    // new refresh interval, taken at the next tick
+    cfg_write(RegRefresh, NewRefi | (25 << 16));
+    start = cycle + ResetRefi + 16;
+    u_dev.set_refi(NewRefi, start);
+    wait_cycles(ResetRefi + 16);
+    for (int b = 0; b < 8; b++) begin
+      counts[b] = u_dev.refpb_bank[b];
+    end
+    wait_cycles(Intervals * NewRefi);
+    for (int b = 0; b < 8; b++) begin
+      $display("timing update: bank %0d refreshed %0d times in %0d new intervals", b,
+               u_dev.refpb_bank[b] - counts[b], Intervals);
+      if (u_dev.refpb_bank[b] - counts[b] < Intervals - 9) begin
+        fail($sformatf("timing update: bank %0d refreshed at the old rate", b));
+      end
+    end
+
+    // slower device timing through the update handshake, under load
+    cfg_write(RegTiming0, timing0(5, 5, 10, 3, 12));
+    cfg_write(RegTiming1, timing1(5, 3, 3, 3, 1));
+    cfg_write(RegTiming2, 32'(12) | (32'(24) << 5));
+    start = cycle;
+    cfg_write(RegUpdate, 1);
+    do begin
+      cfg_read(RegUpdate, value);
+      if (cycle - start > 3000) begin
+        fail("timing update: UPDATE still pending under load");
+      end
+    end while (value[0]);
+    cfg_read(RegStatus, value);
+    if (value[StatusUpdPending]) begin
+      fail("timing update: STATUS shows the update pending after UPDATE cleared");
+    end
+    u_dev.set_timing(5, 5, 10, 3, 12, 5, 3, 3, 12, 24);
+    $display("timing update: taken %0d cycles after the request", cycle - start);
+
+    // row misses, reads and writes under the new values
+    stream_on = 1'b0;
+    traffic_row_base = 120;
+    traffic_rows = 6;
+    traffic_cols = 64;
+    traffic_max_units = 2;
+    traffic_rate_percent = 60;
+    traffic_max_open = 12;
+    traffic_id_base = 40;
+    traffic_on = 1'b1;
+    wait_cycles(2000);
+    traffic_on = 1'b0;
+    finish_test();
+  endtask
+
+  // camera pass-through and the register map, with each reset alone
+  task automatic test_camera();
+    logic [31:0] value;
+    int          deadlines [8] = '{40, 60, 80, 120, 160, 240, 320, 480};
+    watchdog_cycles = 8000;
+    power_up();
+    wait_cycles(20);
+
+    // reset values
+    cfg_expect(RegCtrl, 0, "reset value");
+    cfg_expect(RegStatus, 0, "reset value");
+    cfg_expect(RegTiming0, timing0(3, 3, 6, 2, 7), "reset value");
+    cfg_expect(RegTiming1, timing1(3, 2, 2, 3, 1), "reset value");
+    cfg_expect(RegTiming2, 32'(9) | (32'(18) << 5), "reset value");
+    cfg_expect(RegUpdate, 0, "reset value");
+    cfg_expect(RegRefresh, ResetRefi | (25 << 16), "reset value");
+    cfg_expect(RegUrgent, 16, "reset value");
+    for (int i = 0; i < 8; i++) begin
+      cfg_expect(RegDeadline0 + 32'(i * 4), 32'(deadlines[i]), "reset value");
+    end
+    cfg_expect(RegStatRefresh, 0, "reset value");
+    cfg_expect(RegStatForced, 0, "reset value");
+    cfg_expect(RegStatMiss, 0, "reset value");
+    cfg_expect(32'h08, 0, "unmapped");
+    cfg_expect(32'h30, 0, "unmapped");
+    cfg_expect(32'hFC, 0, "unmapped");
+
+    // field widths, byte strobes, address aliasing and read-only registers
+    cfg_write(RegDeadline0 + 12, 32'hFFFF_FFFF);
+    cfg_expect(RegDeadline0 + 12, 32'h0000_0FFF, "field width");
+    cfg_write(RegDeadline0 + 12, 32'h0000_0A55, 4'b0001);
+    cfg_expect(RegDeadline0 + 12, 32'h0000_0F55, "byte strobe");
+    cfg_write(32'h1234_5600 | RegUrgent, 32'h0000_0123);
+    cfg_expect(RegUrgent, 32'h0000_0123, "upper address bits ignored");
+    cfg_write(RegTiming0, 32'hFFFF_FFFF);
+    cfg_expect(RegTiming0, 32'h01FF_FFFF, "field width");
+    cfg_write(RegTiming0, timing0(3, 3, 6, 2, 7));
+    cfg_write(RegRefresh, 32'hFFFF_FFFF);
+    cfg_expect(RegRefresh, 32'h003F_FFFF, "field width");
+    cfg_write(RegRefresh, ResetRefi | (25 << 16));
+    cfg_write(RegStatus, 32'hFFFF_FFFF);
+    cfg_write(RegStatMiss, 32'hFFFF_FFFF);
+    cfg_expect(RegStatus, 0, "read-only");
+    cfg_expect(RegStatMiss, 0, "read-only");
+    cfg_write(RegDeadline0 + 12, 120);
+    cfg_write(RegUrgent, 16);
+
+    // each reset alone, the stream keeps its latency
+    wait_cycles(200);
+    core_reset_pulse(10, 1.9, 4.4, ResetEither);
+    wait_cycles(200);
+    cfg_write(RegDeadline0, 99);
+    @(posedge clk_cfg);
+    #6.1 rst_cfg_n = 1'b0;
+    wait_cycles(14);
+    #3.0 rst_cfg_n = 1'b1;
+    wait_cycles(20);
+    cfg_expect(RegDeadline0, 40, "after configuration reset");
+    @(posedge clk_core);
+    #2.8 rst_phy_n = 1'b0;
+    wait_cycles(10);
+    #0.9 rst_phy_n = 1'b1;
+    wait_cycles(300);
+    if (u_cam.transfers < 500) begin
+      fail($sformatf("camera: only %0d transfers", u_cam.transfers));
+    end
+    finish_test();
+  endtask
+
+  // same-address order
+  task automatic test_hazard();
+    int          t_stream;
+    int          t_write;
+    int          t_read;
+    int          t_first;
+    int          t_second;
+    logic [63:0] data;
+    watchdog_cycles = 50000;
+    power_up();
+    wait_ready();
+
+    // an urgent critical read waits on an older best-effort write that a row-hit stream holds back
+    for (int variant = 0; variant < 3; variant++) begin
+      t_stream = u_axi.read(10, dram_address(3 + variant, 9, 0), 255, 0);
+      wait_cycles(6);
+      t_write = u_axi.write(11, dram_address(3 + variant, 7, 5), 3, variant == 2 ? 8 : 0);
+      if (variant == 1) begin
+        for (int k = 0; k < 4; k++) begin
+          u_axi.set_beat(t_write, k, u_axi.random_data(), 8'h5A ^ 8'(k));
+        end
+      end
+      while (u_axi.tx_wlast[t_write] < 0) begin
+        @(posedge clk_core);
+      end
+      wait_cycles(20);
+      t_read = u_axi.read(12, dram_address(3 + variant, 7, 5), 3, variant == 2 ? 0 : 8);
+      u_axi.expect_after(t_read, t_write);
+      wait_done(t_read, 3000, "critical read behind a same-address write");
+      wait_idle();
+
+      // the chopper may first cut the 64-unit read ahead of it
+      if (variant < 2 && read_latency(t_read) > 2 * 65 + 40 + 60) begin
+        fail($sformatf("hazard: critical read took %0d cycles behind the older write", read_latency(t_read)));
+      end
+      $display("hazard: variant %0d, read %0d cycles, write B %0d cycles after its AW, read AR %s the B",
+               variant, read_latency(t_read), write_latency(t_write),
+               u_axi.tx_accept[t_read] < u_axi.tx_done[t_write] ? "before" : "after");
+    end
+
+    // same ID, same address: the later write wins
+    t_first = u_axi.write(20, dram_address(1, 33, 8), 3, 8 + 2);
+    t_second = u_axi.write(20, dram_address(1, 33, 8), 3, 0);
+    for (int k = 0; k < 4; k++) begin
+      u_axi.set_beat(t_second, k, u_axi.random_data(), 8'hF0);
+    end
+    wait_idle();
+    void'(u_axi.read(21, dram_address(1, 33, 8), 3, 0));
+    t_first = u_axi.write(22, dram_address(2, 34, 9), 7, 0);
+    t_second = u_axi.write(22, dram_address(2, 34, 9), 7, 8 + 1);
+    wait_idle();
+    void'(u_axi.read(23, dram_address(2, 34, 9), 7, 8));
+    wait_idle();
+
+    // a read racing a write to the same address gets one of the two
+    void'(u_axi.read(24, dram_address(0, 35, 0), 255, 0));
+    void'(u_axi.read(25, dram_address(0, 36, 4), 3, 0));
+    t_write = u_axi.write(26, dram_address(0, 36, 4), 3, 8);
+    wait_idle();
+    void'(u_axi.read(27, dram_address(0, 36, 4), 3, 0));
+    finish_test();
+  endtask
+
+  // a three-cycle core reset right after a READ or during write data
+  task automatic test_short_reset();
+    int     cut_before;
+    int     t;
+    watchdog_cycles = 50000;
+    power_up();
+    wait_ready();
+    for (int bank = 0; bank < 4; bank++) begin
+      void'(u_axi.write(40, dram_address(bank, 300, 0), 63, 0));
+    end
+    wait_idle();
+
+    // reset for cycles 1 to 3 after a READ, its burst still returns
+    for (int trial = 0; trial < 3; trial++) begin
+      void'(u_axi.read(41, dram_address(trial, 300, 0), 63, 0));
+      wait_pin_command(3'b101);
+      #(0.5 + 2.8 * trial) rst_core_n = 1'b0;
+      u_dev.next_reset = ResetWarm;
+      wait_cycles(3);
+      #0.4 rst_core_n = 1'b1;
+      $display("cycle %0d: three-cycle core reset after a READ", cycle);
+      wait_ready();
+      verify_region(300, 1, 16, 42);
+    end
+
+    // reset while write data is on the pins
+    for (int trial = 0; trial < 2; trial++) begin
+      cut_before = u_dev.count_cut_beats;
+      t = u_axi.write(43, dram_address(4 + trial, 300, 10), 15, 0);
+      wait_pin_command(3'b001);
+      wait_cycles(3 + trial);
+      #2.7 rst_core_n = 1'b0;
+      u_dev.next_reset = ResetWarm;
+      wait_cycles(3);
+      #1.1 rst_core_n = 1'b1;
+      $display("cycle %0d: three-cycle core reset during write data", cycle);
+      wait_ready();
+      if (u_dev.count_cut_beats == cut_before) begin
+        fail("short reset: no write beat was cut, the reset missed the burst");
+      end
+      t = u_axi.write(44, dram_address(4 + trial, 300, 10), 15, 0);
+      wait_idle();
+      verify_region(300, 1, 16, 42);
+    end
+    finish_test();
+  endtask
+
+  // run, each test in a process of its own to keep the simulator's processes small
+  bit started = 1'b0;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      period_ps = longint'(period_ns * 1000.0 + 0.5);
+      half_low_ps = period_ps / 2;
+      half_high_ps = period_ps - half_low_ps;
+    end
+
+    // lane 0 rises with the falling edge of clk_core, which saves simulation time
+    rd_phase_ns[0] = real'(half_high_ps) / 1000.0;
+    fork
+      core_clock();
+      lane_clock(0);
+      lane_clock(1);
+      lane_clock(2);
+      lane_clock(3);
+    join_none
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    $display("test %s, clk_core period %0d ps", test_name, period_ps);
+    if (!(test_name inside {"workload", "random", "reset_core", "reset_cfg", "reset_phy", "deadline", "refresh",
+                            "lanes", "timing_update", "camera", "hazard", "short_reset"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      $finish;
+    end
+    started = 1'b1;
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") test_workload();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "random") test_random();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_core") test_reset_core();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_cfg") test_reset_cfg();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_phy") test_reset_phy();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "deadline") test_deadline();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "refresh") test_refresh();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "lanes") test_lanes();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "timing_update") test_timing_update();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "camera") test_camera();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "hazard") test_hazard();
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "short_reset") test_short_reset();
+  end
+
+endmodule

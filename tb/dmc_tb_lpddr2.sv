@@ -1,0 +1,691 @@
+// LPDDR2 device model with command and timing checks
+
+module dmc_tb_lpddr2
+  import dmc_tb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_core_n,
+  input  logic         rst_phy_n,
+  input  logic         phy_cke,
+  input  logic         phy_cs_n,
+  input  logic [19:0]  phy_ca,
+  input  logic [63:0]  phy_wdata,
+  input  logic [7:0]   phy_wmask,
+  input  logic         phy_wvalid,
+  output logic         burst_valid,
+  output logic [255:0] burst_data,
+  output longint       burst_cycle
+);
+
+  typedef enum int {
+    SeqPower,
+    SeqInit3,
+    SeqInit5,
+    SeqZq,
+    SeqMode,
+    SeqWarm,
+    SeqEither,
+    SeqRefab,
+    SeqRun
+  } seq_e;
+
+  localparam longint Never = -1000000;
+
+  // timing rules in force, set by the test
+  int t_rcd   = 3;
+  int t_rp    = 3;
+  int t_ras   = 6;
+  int t_rrd   = 2;
+  int t_faw   = 7;
+  int t_wr    = 3;
+  int t_wtr   = 2;
+  int t_rtp   = 2;
+  int rl      = 3;
+  int wl      = 1;
+  int t_rfcpb = 9;
+  int t_rfcab = 18;
+
+  // refresh interval of the debt check and a pending change
+  int     refi        = ResetRefi;
+  int     refi_next   = 0;
+  longint refi_switch = -1;
+  localparam int DebtGrace = 250;
+
+  // what the next core reset must be followed by
+  int next_reset = ResetCold;
+
+  // sequence state
+  seq_e   seq = SeqPower;
+  longint seq_mark = 0;
+  int     cke_low_cycles = 0;
+  int     refab_seen = 0;
+  bit     init_complete = 1'b0;
+  bit     mr1_bl8 = 1'b0;
+  bit     need_training = 1'b1;
+  longint cke_rise = 0;
+  bit     cke_last = 1'b0;
+
+  // PHY reset window as the device sees it
+  longint phy_reset_fall = Never;
+  longint phy_reset_rise = Never;
+  bit     phy_reset_active = 1'b0;
+  localparam int PhyResetSlack = 5;
+  localparam int LaneDrain = 48;
+
+  // edges in core reset, the first one after the fall may still carry a command
+  int     reset_edges = 0;
+  bit     powered = 1'b0;
+  bit     reset_pending = 1'b0;
+
+  // core reset history for cut write bursts
+  longint core_reset_fall = Never;
+  longint core_reset_rise = Never;
+  bit     core_reset_active = 1'b1;
+
+  // bank state
+  bit          bank_open [8];
+  logic [13:0] bank_row  [8];
+  longint      act_time  [8];
+  longint      pre_time  [8];
+  longint      rd_time   [8];
+  longint      wr_time   [8];
+  longint      refpb_time[8];
+
+  // device-wide history
+  longint act_any;
+  longint faw_history [4];
+  longint rd_any;
+  longint wr_any;
+  longint mrr_any;
+  longint mrw_any;
+  longint refab_any;
+  longint preab_any;
+  longint refpb_any;
+  int     ref_counter = 0;
+
+  // refresh debt per bank, against the device's own interval clock
+  bit     debt_on = 1'b0;
+  longint next_tick = 0;
+  int     debt      [8];
+  int     debt_max  [8];
+  longint debt_high [8];
+
+  // write bursts in flight, indexed by cycle modulo 16
+  bit          wbeat_due   [16];
+  logic [24:0] wbeat_addr  [16];
+
+  // memory by 8-byte beat address
+  logic [63:0] memory [int unsigned];
+
+  // statistics
+  longint cycle = 0;
+  int     count_act = 0;
+  int     count_pre = 0;
+  int     count_rd = 0;
+  int     count_wr = 0;
+  int     count_refpb = 0;
+  int     count_refab = 0;
+  int     count_mrr = 0;
+  int     count_mrw = 0;
+  int     count_cut_beats = 0;
+  int     refpb_bank [8];
+  longint last_rd_cycle = Never;
+  longint last_wr_cycle = Never;
+  longint last_mrr_cycle = Never;
+  bit     trace = 1'b0;
+
+  initial begin
+    trace = $test$plusargs("trace");
+    for (int b = 0; b < 8; b++) begin
+      bank_open[b] = 1'b0;
+      bank_row[b] = '0;
+      debt[b] = 0;
+      debt_max[b] = 0;
+      refpb_bank[b] = 0;
+      act_time[b] = Never;
+      pre_time[b] = Never;
+      rd_time[b] = Never;
+      wr_time[b] = Never;
+      refpb_time[b] = Never;
+      debt_high[b] = 0;
+    end
+    for (int i = 0; i < 4; i++) begin
+      faw_history[i] = Never;
+    end
+    for (int i = 0; i < 16; i++) begin
+      wbeat_due[i] = 1'b0;
+      wbeat_addr[i] = '0;
+    end
+    act_any = Never;
+    rd_any = Never;
+    wr_any = Never;
+    mrr_any = Never;
+    mrw_any = Never;
+    refab_any = Never;
+    preab_any = Never;
+    refpb_any = Never;
+    burst_valid = 1'b0;
+    burst_data = '0;
+    burst_cycle = 0;
+  end
+
+  // set the timing rules the controller has been told to use
+  function automatic void set_timing(int rcd, int rp, int ras, int rrd, int faw, int wr, int wtr,
+                                     int rtp, int rfcpb, int rfcab);
+    t_rcd = rcd;
+    t_rp = rp;
+    t_ras = ras;
+    t_rrd = rrd;
+    t_faw = faw;
+    t_wr = wr;
+    t_wtr = wtr;
+    t_rtp = rtp;
+    t_rfcpb = rfcpb;
+    t_rfcab = rfcab;
+  endfunction
+
+  // take a new refresh interval at a later cycle
+  function automatic void set_refi(int value, longint at_cycle);
+    refi_next = value;
+    refi_switch = at_cycle;
+  endfunction
+
+  // forget the largest debts seen so far
+  function automatic void clear_debt_max();
+    for (int b = 0; b < 8; b++) begin
+      debt_max[b] = debt[b];
+    end
+  endfunction
+
+  function automatic int debt_of(int bank);
+    return debt[bank];
+  endfunction
+
+  function automatic logic [63:0] read_beat(logic [24:0] beat_addr);
+    if (memory.exists(beat_addr)) begin
+      return memory[beat_addr];
+    end
+    return fill_pattern(beat_addr);
+  endfunction
+
+  function automatic logic [24:0] beat_address(int bank, logic [13:0] row, logic [5:0] col, int beat);
+    return {row, 3'(bank), col, 2'(beat)};
+  endfunction
+
+  function automatic void check(bit ok, string what);
+    if (!ok) begin
+      fail($sformatf("device cycle %0d: %s", cycle, what));
+    end
+  endfunction
+
+  function automatic void check_gap(longint since, int need, string what);
+    if (cycle - since < need) begin
+      fail($sformatf("device cycle %0d: %s needs %0d cycles, got %0d", cycle, what, need,
+                     cycle - since));
+    end
+  endfunction
+
+  function automatic bit refreshing(int bank);
+    return cycle - refpb_time[bank] < t_rfcpb;
+  endfunction
+
+  // count an activate or a per-bank refresh for tRRD and tFAW
+  function automatic void note_activate(string what);
+    check_gap(act_any, t_rrd, {what, " after ACT or REFpb (tRRD)"});
+    check_gap(faw_history[3], t_faw, {what, " as fifth activate in tFAW"});
+    for (int i = 3; i > 0; i--) begin
+      faw_history[i] = faw_history[i-1];
+    end
+    faw_history[0] = cycle;
+    act_any = cycle;
+  endfunction
+
+  function automatic void refresh_bank(int bank);
+    debt[bank] = (debt[bank] > -8) ? debt[bank] - 1 : -8;
+    refpb_bank[bank]++;
+  endfunction
+
+  // rules that hold after every command
+  function automatic void check_common(string what);
+    check_gap(mrw_any, TMrw, {what, " after MRW (tMRW)"});
+    check_gap(mrr_any, TMrr, {what, " after MRR (tMRR)"});
+    check_gap(refab_any, t_rfcab, {what, " after REFab (tRFCab)"});
+    check_gap(preab_any, t_rp + 1, {what, " after PREab (tRPab)"});
+  endfunction
+
+  function automatic void check_all_idle(string what);
+    for (int b = 0; b < 8; b++) begin
+      check(!bank_open[b], $sformatf("%s with bank %0d open", what, b));
+      check(!refreshing(b), $sformatf("%s with bank %0d in tRFCpb", what, b));
+      check_gap(pre_time[b], t_rp, $sformatf("%s after PRE of bank %0d (tRP)", what, b));
+    end
+  endfunction
+
+  // a read picked before the PHY reset reached the scheduler may still come out
+  function automatic bit read_in_flight();
+    return cycle <= phy_reset_fall + PhyResetSlack;
+  endfunction
+
+  function automatic void check_read_allowed(string what);
+    check(!phy_reset_active || read_in_flight(), {what, " while the PHY is in reset"});
+    check(cycle >= phy_reset_rise + LaneDrain || read_in_flight(),
+          {what, " before the lane buffers drained after PHY reset"});
+  endfunction
+
+  // precharge one bank
+  function automatic void precharge(int bank, string what);
+    check(!refreshing(bank), $sformatf("%s to bank %0d in tRFCpb", what, bank));
+    if (bank_open[bank]) begin
+      check_gap(act_time[bank], t_ras, $sformatf("%s of bank %0d after ACT (tRAS)", what, bank));
+      check_gap(rd_time[bank], TCcd + t_rtp - 2, $sformatf("%s of bank %0d after READ", what, bank));
+      check_gap(wr_time[bank], wl + 1 + TCcd + t_wr, $sformatf("%s of bank %0d after WRITE", what, bank));
+      pre_time[bank] = cycle;
+    end
+    bank_open[bank] = 1'b0;
+  endfunction
+
+  // send a burst to the lane models
+  function automatic void return_burst(logic [255:0] data);
+    burst_valid <= 1'b1;
+    burst_data <= data;
+    burst_cycle <= cycle;
+  endfunction
+
+  function automatic void sequence_step(string what, bit is_mrw, logic [7:0] ma, logic [7:0] op,
+                                        bit is_preab, bit is_refab);
+    bit again;
+    do begin
+      again = 1'b0;
+      case (seq)
+        SeqPower: begin
+          fail($sformatf("device cycle %0d: %s before CKE rose after power-up", cycle, what));
+        end
+        SeqInit3: begin
+          check_gap(cke_rise, TInit3, {what, " after CKE rose (tINIT3)"});
+          check(is_mrw && ma == 8'd63, {what, " as first command, MRW RESET expected"});
+          seq = SeqInit5;
+          seq_mark = cycle;
+        end
+        SeqInit5: begin
+          check_gap(seq_mark, TInit5, {what, " after MRW RESET (tINIT5)"});
+          check(is_mrw && ma == 8'd10 && op == 8'hFF, {what, " after RESET, MRW ZQ init expected"});
+          seq = SeqZq;
+          seq_mark = cycle;
+        end
+        SeqZq: begin
+          check_gap(seq_mark, TZqInit, {what, " after ZQ init (tZQINIT)"});
+          seq = SeqMode;
+          again = 1'b1;
+        end
+        SeqMode: begin
+          if (!is_mrw) begin
+            check(is_preab, {what, " after the mode registers, PREab expected"});
+            seq = SeqRefab;
+            refab_seen = 0;
+          end
+        end
+        SeqWarm: begin
+          check(is_preab, {what, " as first command after a warm core reset, PREab expected"});
+          seq = SeqRefab;
+          refab_seen = 0;
+        end
+        SeqEither: begin
+          if (is_mrw && ma == 8'd63) begin
+            check(cke_rise > core_reset_fall, {what, " as RESET without CKE sequence"});
+            seq = SeqInit3;
+          end else begin
+            seq = SeqWarm;
+          end
+          again = 1'b1;
+        end
+        SeqRefab: begin
+          check(is_refab, {what, " during the eight REFab of initialization"});
+          refab_seen++;
+          if (refab_seen == 8) begin
+            seq = SeqRun;
+            init_complete = 1'b1;
+            if (!debt_on) begin
+              debt_on = 1'b1;
+              next_tick = cycle + refi;
+              for (int b = 0; b < 8; b++) begin
+                debt[b] = 0;
+                debt_max[b] = 0;
+              end
+            end
+            if (trace) begin
+              $display("device cycle %0d: initialization complete", cycle);
+            end
+          end
+        end
+        SeqRun: begin
+          check(!(is_mrw && ma == 8'd63), {what, ": RESET outside a cold start"});
+        end
+        default: ;
+      endcase
+    end while (again);
+  endfunction
+
+  // reset edges seen by the device
+  always @(negedge rst_core_n) begin
+    core_reset_fall = cycle;
+    core_reset_active = 1'b1;
+    reset_pending = 1'b1;
+  end
+
+  // the command on the pins at the first edge of a reset is still a whole command
+  function automatic void enter_reset();
+    reset_pending = 1'b0;
+    need_training = 1'b1;
+    case (next_reset)
+      ResetCold: begin
+        seq = SeqPower;
+        cke_low_cycles = 0;
+        mr1_bl8 = 1'b0;
+      end
+      ResetWarm: seq = SeqWarm;
+      default: begin
+        seq = SeqEither;
+        cke_low_cycles = 0;
+      end
+    endcase
+  endfunction
+
+  always @(posedge rst_core_n) begin
+    core_reset_rise = cycle;
+    core_reset_active = 1'b0;
+  end
+
+  always @(negedge rst_phy_n) begin
+    phy_reset_fall = cycle;
+    phy_reset_active = 1'b1;
+  end
+
+  always @(posedge rst_phy_n) begin
+    phy_reset_rise = cycle;
+    phy_reset_active = 1'b0;
+    need_training = 1'b1;
+  end
+
+  // one command per clock edge
+  always @(posedge clk) begin
+    int slot;
+
+    cycle++;
+    burst_valid <= 1'b0;
+
+    // pins mean nothing until the reset has acted, and stay at deselect in reset
+    if (rst_core_n) begin
+      powered = 1'b1;
+      reset_edges = 0;
+    end else begin
+      reset_edges++;
+    end
+
+    // take a new refresh interval
+    if (refi_switch >= 0 && cycle >= refi_switch) begin
+      refi = refi_next;
+      refi_switch = -1;
+      next_tick = cycle + refi;
+    end
+
+    // count refresh debt per bank
+    if (debt_on && cycle >= next_tick) begin
+      next_tick += refi;
+      for (int b = 0; b < 8; b++) begin
+        debt[b]++;
+      end
+    end
+    if (debt_on) begin
+      for (int b = 0; b < 8; b++) begin
+        if (debt[b] > debt_max[b]) begin
+          debt_max[b] = debt[b];
+        end
+        check(debt[b] <= 9, $sformatf("bank %0d owes %0d refreshes, more than eight", b, debt[b]));
+        if (debt[b] == 9) begin
+          if (debt_high[b] == 0) begin
+            debt_high[b] = cycle;
+          end
+          check(cycle - debt_high[b] <= refi + DebtGrace,
+                $sformatf("bank %0d owed nine refreshes for %0d cycles", b, cycle - debt_high[b]));
+        end else begin
+          debt_high[b] = 0;
+        end
+      end
+    end
+
+    if (!powered || reset_edges >= 2) begin
+      cke_last = phy_cke;
+      if (!phy_cke) begin
+        cke_low_cycles++;
+      end
+      slot = int'(cycle % 16);
+      if (wbeat_due[slot]) begin
+        wbeat_due[slot] = 1'b0;
+        count_cut_beats++;
+      end
+    end else begin
+      pins();
+    end
+    if (reset_pending && (reset_edges >= 1 || rst_core_n)) begin
+      enter_reset();
+    end
+  end
+
+  // CKE, write data and one command on the pins
+  function automatic void pins();
+    logic [9:0]  ca_rise;
+    logic [9:0]  ca_fall;
+    logic [2:0]  bank;
+    logic [13:0] row;
+    logic [5:0]  col;
+    logic [7:0]  ma;
+    logic [7:0]  op;
+    logic [255:0] data;
+    int          slot;
+    string       name;
+
+    ca_rise = phy_ca[9:0];
+    ca_fall = phy_ca[19:10];
+
+    // CKE during the power-up sequence
+    if (!phy_cke) begin
+      cke_low_cycles++;
+      check(phy_cs_n, "command while CKE is low");
+      check(!(seq == SeqRun && !core_reset_active && cycle > core_reset_rise + 8),
+            "CKE low outside reset and initialization");
+    end
+    if (phy_cke && !cke_last) begin
+      cke_rise = cycle;
+      if (seq == SeqPower || seq == SeqEither) begin
+        check(cke_low_cycles >= TInit1,
+              $sformatf("CKE low for %0d cycles before rising (tINIT1)", cke_low_cycles));
+        if (seq == SeqPower) begin
+          seq = SeqInit3;
+        end
+      end
+      cke_low_cycles = 0;
+    end
+    cke_last = phy_cke;
+
+    // write data beats
+    slot = int'(cycle % 16);
+    if (wbeat_due[slot]) begin
+      wbeat_due[slot] = 1'b0;
+      if (phy_wvalid) begin
+        memory[wbeat_addr[slot]] = merge_bytes(read_beat(wbeat_addr[slot]), phy_wdata, ~phy_wmask);
+      end else begin
+        check(cycle - core_reset_fall <= 8 && phy_wmask == 8'hFF,
+              "write burst cut short without masking");
+        count_cut_beats++;
+      end
+    end else begin
+      check(!phy_wvalid, "write data without a WRITE command");
+    end
+
+    // deselect carries no command bits
+    if (phy_cs_n) begin
+      check(phy_ca == 20'd0, "CA not zero while deselected");
+    end else begin
+      name = "";
+      bank = ca_rise[9:7];
+      check_gap(cke_rise, 2, "command after CKE rose (tXP)");
+
+      if (!ca_rise[0] && !ca_rise[1] && !ca_rise[2]) begin
+        ma = {ca_fall[1:0], ca_rise[9:4]};
+        op = ca_fall[9:2];
+        if (!ca_rise[3]) begin
+          name = $sformatf("MRW MA%0d OP%02h", ma, op);
+          check_common(name);
+          check_all_idle(name);
+          sequence_step(name, 1'b1, ma, op, 1'b0, 1'b0);
+          if (ma == 8'd63) begin
+            mr1_bl8 = 1'b0;
+            ref_counter = 0;
+          end
+          if (ma == 8'd1) begin
+            mr1_bl8 = (op[2:0] == 3'b011);
+            check(mr1_bl8, $sformatf("MR1 written with burst length code %0d, BL8 expected", op[2:0]));
+          end
+          if (ma == 8'd2) begin
+            check(op[3:0] == 4'd1, "MR2 not RL3/WL1");
+          end
+          mrw_any = cycle;
+          count_mrw++;
+        end else begin
+          name = $sformatf("MRR MA%0d", ma);
+          check(op == 8'd0, {name, " with nonzero falling-edge bits"});
+          check_common(name);
+          check(seq == SeqRun, {name, " during initialization"});
+          check_read_allowed(name);
+          check_gap(rd_any, TCcd, {name, " after READ"});
+          check_gap(mrr_any, TCcd, {name, " after MRR"});
+          check_gap(wr_any, wl + 1 + TCcd + t_wtr, {name, " after WRITE"});
+          if (ma == 8'd32) begin
+            need_training = 1'b0;
+            data = {{64{1'b0}}, {64{1'b1}}, {64{1'b0}}, {64{1'b1}}};
+          end else begin
+            data = '0;
+          end
+          return_burst(data);
+          mrr_any = cycle;
+          last_mrr_cycle = cycle;
+          count_mrr++;
+        end
+      end else if (!ca_rise[0] && !ca_rise[1] && ca_rise[2]) begin
+        check(ca_rise[9:4] == 6'd0 && ca_fall == 10'd0, "refresh with nonzero address bits");
+        if (!ca_rise[3]) begin
+          name = $sformatf("REFpb (counter at bank %0d)", ref_counter);
+          check_common(name);
+          sequence_step(name, 1'b0, 8'd0, 8'd0, 1'b0, 1'b0);
+          check(!bank_open[ref_counter], $sformatf("REFpb to open bank %0d", ref_counter));
+          check(!refreshing(ref_counter), $sformatf("REFpb to bank %0d in tRFCpb", ref_counter));
+          check_gap(refpb_any, t_rfcpb, "REFpb after REFpb (tRFCpb)");
+          check_gap(pre_time[ref_counter], t_rp, "REFpb after PRE (tRP)");
+          note_activate(name);
+          refpb_time[ref_counter] = cycle;
+          refpb_any = cycle;
+          refresh_bank(ref_counter);
+          ref_counter = (ref_counter + 1) % 8;
+          count_refpb++;
+        end else begin
+          name = "REFab";
+          check_common(name);
+          check_all_idle(name);
+          sequence_step(name, 1'b0, 8'd0, 8'd0, 1'b0, 1'b1);
+          refab_any = cycle;
+          ref_counter = 0;
+          for (int b = 0; b < 8; b++) begin
+            refresh_bank(b);
+          end
+          count_refab++;
+        end
+      end else if (!ca_rise[0] && ca_rise[1]) begin
+        row = {ca_fall[8], ca_rise[6:2], ca_fall[7:0]};
+        name = $sformatf("ACT bank %0d row %0h", bank, row);
+        check(!ca_fall[9], {name, " with R14 set"});
+        check_common(name);
+        sequence_step(name, 1'b0, 8'd0, 8'd0, 1'b0, 1'b0);
+        check(!bank_open[bank], {name, " to an open bank"});
+        check(!refreshing(bank), {name, " to a bank in tRFCpb"});
+        check_gap(pre_time[bank], t_rp, {name, " after PRE (tRP)"});
+        check_gap(act_time[bank], t_ras + t_rp, {name, " after ACT of the same bank (tRC)"});
+        note_activate(name);
+        bank_open[bank] = 1'b1;
+        bank_row[bank] = row;
+        act_time[bank] = cycle;
+        count_act++;
+      end else if (ca_rise[0] && !ca_rise[1]) begin
+        col = ca_fall[6:1];
+        check(ca_rise[6:3] == 4'd0 && ca_fall[9:7] == 3'd0 && !ca_fall[0],
+              "column command with nonzero C1, C2, C9 to C11 or auto precharge");
+        if (!ca_rise[2]) begin
+          name = $sformatf("WRITE bank %0d row %0h col %0d", bank, bank_row[bank], col);
+          check_common(name);
+          sequence_step(name, 1'b0, 8'd0, 8'd0, 1'b0, 1'b0);
+          check(mr1_bl8, {name, " before MR1 set BL8"});
+          check(bank_open[bank], {name, " to a closed bank"});
+          check_gap(act_time[bank], t_rcd, {name, " after ACT (tRCD)"});
+          check_gap(wr_any, TCcd, {name, " after WRITE (tCCD)"});
+          check_gap(rd_any, rl + TCcd + 2 - wl, {name, " after READ"});
+          check_gap(mrr_any, rl + TCcd + 2 - wl, {name, " after MRR"});
+          for (int k = 0; k < 4; k++) begin
+            slot = int'((cycle + 3 + k) % 16);
+            check(!wbeat_due[slot], {name, " overlaps the previous write burst"});
+            wbeat_due[slot] = 1'b1;
+            wbeat_addr[slot] = beat_address(bank, bank_row[bank], col, k);
+          end
+          wr_time[bank] = cycle;
+          wr_any = cycle;
+          last_wr_cycle = cycle;
+          count_wr++;
+        end else begin
+          name = $sformatf("READ bank %0d row %0h col %0d", bank, bank_row[bank], col);
+          check_common(name);
+          sequence_step(name, 1'b0, 8'd0, 8'd0, 1'b0, 1'b0);
+          check(mr1_bl8, {name, " before MR1 set BL8"});
+          check(bank_open[bank], {name, " to a closed bank"});
+          check(!need_training || read_in_flight(), {name, " before the MR32 training read"});
+          check_read_allowed(name);
+          check_gap(act_time[bank], t_rcd, {name, " after ACT (tRCD)"});
+          check_gap(rd_any, TCcd, {name, " after READ (tCCD)"});
+          check_gap(mrr_any, TCcd, {name, " after MRR"});
+          check_gap(wr_any, wl + 1 + TCcd + t_wtr, {name, " after WRITE (tWTR)"});
+          for (int k = 0; k < 4; k++) begin
+            data[k*64 +: 64] = read_beat(beat_address(bank, bank_row[bank], col, k));
+          end
+          return_burst(data);
+          rd_time[bank] = cycle;
+          rd_any = cycle;
+          last_rd_cycle = cycle;
+          count_rd++;
+        end
+      end else if (ca_rise[0] && ca_rise[1] && !ca_rise[2]) begin
+        check(ca_rise[3], "burst terminate is not used");
+        check(ca_rise[6:5] == 2'd0 && ca_fall == 10'd0, "PRE with nonzero reserved bits");
+        if (ca_rise[4]) begin
+          name = "PREab";
+          check_common(name);
+          sequence_step(name, 1'b0, 8'd0, 8'd0, 1'b1, 1'b0);
+          for (int b = 0; b < 8; b++) begin
+            precharge(b, name);
+          end
+          preab_any = cycle;
+        end else begin
+          name = $sformatf("PRE bank %0d", bank);
+          check_common(name);
+          sequence_step(name, 1'b0, 8'd0, 8'd0, 1'b0, 1'b0);
+          precharge(bank, name);
+        end
+        count_pre++;
+      end else begin
+        name = "NOP";
+        check(ca_rise[9:3] == 7'd0 && ca_fall == 10'd0, "NOP with nonzero bits");
+      end
+
+      if (trace && name != "NOP") begin
+        $display("device cycle %0d: %s", cycle, name);
+      end
+    end
+  endfunction
+
+endmodule
