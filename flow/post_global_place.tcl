@@ -1,0 +1,4 @@
+# After global placement
+
+source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+source $::env(PROJECT_DIR)/flow/supplies.tcl
