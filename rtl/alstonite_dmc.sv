@@ -3,7 +3,7 @@
 module alstonite_dmc
   import dmc_pkg::*;
 #(
-  parameter int TRACKER_DEPTH = 32
+  parameter int TRACKER_DEPTH = 24
 ) (
   // clocks and resets
   input  logic         clk_core,
