@@ -37,3 +37,12 @@ if [ -z "$total" ] || [ -z "$area" ]; then
   exit 1
 fi
 echo "TRACKER_DEPTH $depth: $total cells, $flops flops, $area um2 of standard cells"
+
+# count each unit in a hierarchical mapping
+sed -e 's/synth -top alstonite_dmc -flatten/synth -top alstonite_dmc/' \
+    -e 's/read_slang /read_slang --best-effort-hierarchy /' \
+    -e "s#stat_$depth.txt#units_$depth.txt#" "$out/count_$depth.ys" > "$out/units_$depth.ys"
+echo "count_cells: mapping each unit at TRACKER_DEPTH $depth"
+yosys -q -l "$out/units_$depth.log" "$out/units_$depth.ys" > /dev/null
+awk '/^=== / {unit = $2} $NF == "cells" && $1 ~ /^[0-9]+$/ && unit != "" {print "  " unit ": " $1 " cells"; unit = ""}' \
+  "$out/units_$depth.txt"
