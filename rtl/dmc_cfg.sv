@@ -229,6 +229,7 @@ module dmc_cfg
 
   // control bits
   logic write_one;
+  logic init_done_q;
 
   assign write_one = do_write && write_strb[0] && write_data[0];
 
@@ -236,6 +237,7 @@ module dmc_cfg
     if (!rst_n) begin
       retrain     <= 1'b0;
       warm_start  <= 1'b0;
+      init_done_q <= 1'b1;
       upd_request <= 1'b0;
       upd_pending <= 1'b0;
     end else begin
@@ -246,7 +248,10 @@ module dmc_cfg
         retrain <= 1'b0;
       end
 
-      if (init_done) begin
+      // Set warm start only when an initialization completes. The previous level resets to 1,
+      // so a configuration reset alone, with the device still initialized, leaves it clear.
+      init_done_q <= init_done;
+      if (init_done && !init_done_q) begin
         warm_start <= 1'b1;
       end
 
