@@ -1,8 +1,8 @@
 # Alstonite-DMC build
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
-TRACKER_DEPTH ?= 32
+NUM_CORES ?= 8
+TRACKER_DEPTH ?= 24
 FLOW_VARIANT ?= base
 BUILD ?= build
 
@@ -15,11 +15,13 @@ VIEWS = $(WORK)/views
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	WORK_HOME=$(abspath $(WORK)) FLOW_VARIANT=$(FLOW_VARIANT) \
-	NUM_CORES=$(NUM_CORES) TRACKER_DEPTH=$(TRACKER_DEPTH)
+	NUM_CORES=$(NUM_CORES) TRACKER_DEPTH=$(TRACKER_DEPTH) $(ORFS_INPUTS)
 
-.PHONY: all views stale synth floorplan place cts route final outline ci-place check-place check-floorplan place-timing clean
+.PHONY: all views stale synth floorplan place cts route final outline ci-place check-place check-floorplan place-timing place-picture clean
 
 all: final
+
+include model/model.mk
 
 # SRAM Liberty copies with the output load limit in picofarads
 SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -34,26 +36,54 @@ $(VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 	grep -q "max_capacitance : 0.064" $@.tmp
 	mv $@.tmp $@
 
-# A newer hook or constraint file removes the result of the stage that reads it, so that
-# the flow redoes that stage and those after it. The flow tracks the other scripts itself.
+# Each result keeps the hashes of the hooks and constraints that made it (RESULT.sha256).
+# A result whose inputs now hash differently is removed, so that the flow redoes that
+# stage and every stage after it. Dates play no part: a touched file with equal content
+# redoes nothing, and an older file with new content is still caught.
 STAGE_INPUTS = \
 	2_1_floorplan.odb:flow/tracks.tcl,flow/scan_replace.tcl \
+	2_2_floorplan_macro.odb:flow/macros.tcl \
+	2_3_floorplan_tapcell.odb:flow/rows.tcl \
+	2_4_floorplan_pdn.odb:flow/pdn.tcl \
 	3_2_place_iop.odb:flow/pins.tcl \
 	3_3_place_gp.odb:flow/post_global_place.tcl,flow/scan_stitch.tcl,flow/supplies.tcl \
-	4_1_cts.odb:flow/post_cts.tcl
+	3_4_place_resized.odb:flow/supplies.tcl \
+	3_5_place_dp.odb:flow/post_detail_place.tcl,flow/supplies.tcl \
+	4_1_cts.odb:flow/post_cts.tcl,flow/supplies.tcl,$(FUNC_SDC) \
+	5_1_grt.odb:flow/supplies.tcl \
+	5_3_fillcell.odb:flow/supplies.tcl
+
+# The flow itself compares dates on a few inputs. It gets copies of them in the build
+# folder that are renewed only when their content changes.
+INPUTS = $(WORK)/inputs
+TRACKED = $(FUNC_SDC) flow/macros.tcl flow/rows.tcl flow/pdn.tcl
+ORFS_INPUTS = SDC_FILE=$(abspath $(INPUTS))/$(notdir $(FUNC_SDC)) \
+	MACRO_PLACEMENT_TCL=$(abspath $(INPUTS))/macros.tcl \
+	TAPCELL_TCL=$(abspath $(INPUTS))/rows.tcl \
+	PDN_TCL=$(abspath $(INPUTS))/pdn.tcl
 
 stale:
+	@mkdir -p $(RESULTS) $(INPUTS)
 	@for entry in $(STAGE_INPUTS); do \
 	  result=$(RESULTS)/$${entry%%:*}; \
-	  for input in $$(echo $${entry#*:} | tr , ' '); do \
-	    if [ -e $$result ] && [ $$input -nt $$result ]; then \
-	      echo "$$input changed, redoing $$result"; rm -f $$result; \
-	    fi; \
-	  done; \
+	  hashes=$$(sha256sum $$(echo $${entry#*:} | tr , ' ')) || exit 1; \
+	  if [ -e $$result ] && [ "$$hashes" != "$$(cat $$result.sha256 2>/dev/null)" ]; then \
+	    echo "inputs of $$(basename $$result) changed, redoing it"; rm -f $$result; \
+	  fi; \
+	  [ -e $$result ] || echo "$$hashes" > $$result.sha256; \
 	done
-	@if [ -e $(RESULTS)/1_2_yosys.sdc ] && [ $(FUNC_SDC) -nt $(RESULTS)/1_2_yosys.sdc ]; then \
-	  echo "$(FUNC_SDC) changed, redoing from 1_synth.odb"; cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc; \
-	fi
+	@for input in $(TRACKED); do \
+	  cmp -s $$input $(INPUTS)/$$(basename $$input) || cp $$input $(INPUTS)/$$(basename $$input); \
+	done
+	@# Synthesis reads only its clock period from the constraints, and config.mk sets that,
+	@# so a new SDC restarts from 1_synth.odb and keeps the netlist.
+	@hash=$$(sha256sum $(FUNC_SDC)); \
+	if [ -e $(RESULTS)/1_synth.odb ] && [ "$$hash" != "$$(cat $(RESULTS)/1_synth.odb.sha256 2>/dev/null)" ]; then \
+	  echo "$(FUNC_SDC) changed, redoing from 1_synth.odb"; rm -f $(RESULTS)/1_synth.odb; \
+	  cp $(FUNC_SDC) $(RESULTS)/1_2_yosys.sdc; \
+	fi; \
+	[ -e $(RESULTS)/1_synth.odb ] || echo "$$hash" > $(RESULTS)/1_synth.odb.sha256; \
+	if [ -e $(RESULTS)/clock_period.txt ]; then touch -r $(RESULTS)/clock_period.txt $(INPUTS)/$(notdir $(FUNC_SDC)); fi
 
 # flow stages, each restarting from the last saved database
 synth: views stale
@@ -81,7 +111,7 @@ outline: synth
 # flow through global placement with its checks, for CI
 ci-place: views stale
 	$(ORFS) $(abspath $(RESULTS))/3_3_place_gp.odb
-	$(MAKE) --no-print-directory check-place check-floorplan
+	$(MAKE) --no-print-directory -k check-place check-floorplan
 
 PLACED ?= $(RESULTS)/3_3_place_gp.odb
 CHECK_PLACE = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(VIEWS) PLACED=$(PLACED) \
@@ -92,15 +122,22 @@ check-place:
 	MODE=func SDC=$(FUNC_SDC) SCAN_FREE=0 $(CHECK_PLACE)
 	MODE=shift SDC=$(SHIFT_SDC) $(CHECK_PLACE)
 
-# setup slack after detailed placement and the worst paths by register pair
+# setup slack after detailed placement, by kind of path and by register group
+PLACE_TIMING_ODB ?= $(RESULTS)/3_place.odb
 place-timing:
-	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(VIEWS) PLACED=$(RESULTS)/3_place.odb \
-	SDC=$(FUNC_SDC) SCAN_FREE=0 \
-	openroad -no_splash -threads $(NUM_CORES) -log $(RESULTS)/place_timing.log -exit flow/place_timing.tcl
+	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(VIEWS) PLACED=$(PLACE_TIMING_ODB) \
+	SDC=$(FUNC_SDC) SCAN_FREE=0 PATHS_FILE=$(WORK)/place_paths.txt \
+	openroad -no_splash -threads $(NUM_CORES) -log $(WORK)/place_timing.log -exit flow/place_timing.tcl
 
+# picture of the placed design, flops coloured by unit (runs/place.png)
+place-picture:
+	openroad -python -exit flow/place_picture.py $(PLACE_TIMING_ODB) runs/place.png
+
+FLOORPLAN ?= $(RESULTS)/2_floorplan.odb
+FLOW_CONFIG ?= flow/config.mk
 check-floorplan:
-	openroad -python -exit scripts/check_floorplan.py --config flow/config.mk \
-		--floorplan $(RESULTS)/2_floorplan.odb --placed $(PLACED) $(CHECK_FLAGS)
+	openroad -python -exit scripts/check_floorplan.py --config $(FLOW_CONFIG) \
+		--floorplan $(FLOORPLAN) --placed $(PLACED) $(CHECK_FLAGS)
 
 clean:
 	rm -rf $(foreach dir,results logs reports objects,$(WORK)/$(dir)/ihp-sg13g2/alstonite_dmc/$(FLOW_VARIANT))

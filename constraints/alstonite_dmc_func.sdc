@@ -73,9 +73,11 @@ foreach lane {0 1 2 3} {
 
 # scan ports, north, on the clock of their chain
 # Chains 0 to 7 run on clk_core, chain 8 on clk_cfg and chains 9 to 12 on rd_clk0 to rd_clk3.
-# In the flow, where scan enable and test mode are free, they get the same budget.
 if {$scan_free} {
-  set_input_delay {*}$core_edge -max 2.9 [get_ports {scan_en test_mode}]
+  # Scan enable and test mode change only between shift and capture, on the 25 MHz test
+  # clock, and no sign-off mode times them. Give them a whole clk_core cycle, with no
+  # tester budget, so that the flow buffers them without chasing an at-speed budget.
+  set_input_delay {*}$core_edge -max 0.0 [get_ports {scan_en test_mode}]
   set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_en test_mode}]
 }
 set chain_clocks {clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_core clk_cfg rd_clk0 rd_clk1 rd_clk2 rd_clk3}

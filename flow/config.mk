@@ -7,7 +7,7 @@ export PLATFORM = ihp-sg13g2
 
 # sources and constraints
 export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export TRACKER_DEPTH ?= 32
+export TRACKER_DEPTH ?= 24
 export VERILOG_TOP_PARAMS = TRACKER_DEPTH $(TRACKER_DEPTH)
 export SDC_FILE = $(PROJECT_DIR)/constraints/alstonite_dmc_func.sdc
 
@@ -43,8 +43,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 7272.7
 
 # floorplan
 # Outline at 52% starting utilization and 1.3:1 from the synthesized netlist (make outline).
-export DIE_AREA = 0 0 2130.24 1648.08
-export CORE_AREA = 10.08 11.34 2120.16 1636.74
+export DIE_AREA = 0 0 2066.40 1598.94
+export CORE_AREA = 10.08 11.34 2056.32 1587.60
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
@@ -62,7 +62,7 @@ export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/post_global_place.tcl
 export POST_RESIZE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
-export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_detail_place.tcl
 export PLACE_DENSITY = 0.60
 
 # clock tree

@@ -102,6 +102,12 @@ check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
 db, block = load(args.placed)
 core = box_um(block, block.getCoreArea())
 die = box_um(block, block.getDieArea())
+section("outline")
+core_width, core_height = core[2] - core[0], core[3] - core[1]
+print(f"  die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, core {core_width:.2f} x {core_height:.2f} um")
+check(abs(core_width / core_height - ASPECT) < 0.02,
+      f"placed core {core_width:.1f} x {core_height:.1f} um is not {ASPECT}:1 wider east-west")
+check(all(abs(a - b) < 0.01 for a, b in zip(core, core_setting)), f"placed core {core} differs from CORE_AREA {core_setting}")
 row_height = microns(block, block.getRows()[0].getSite().getHeight())
 site_width = microns(block, block.getRows()[0].getSite().getWidth())
 
@@ -253,6 +259,33 @@ if groups.get("camera_in") and groups.get("camera_out"):
     for group in ("camera_in", "camera_out"):
         check(band[0] <= min(groups[group]) and max(groups[group]) <= band[1],
               f"{group} pins leave the camera band {band[0]:.1f} to {band[1]:.1f} um")
+
+# routing layers: signals and pins from Metal2 to TopMetal1, nothing on TopMetal2
+section("routing layers")
+ROUTING_LAYERS = ("Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1")
+pin_layers = {}
+for bterm in block.getBTerms():
+    for pin in bterm.getBPins():
+        for pin_box in pin.getBoxes():
+            pin_layers.setdefault(pin_box.getTechLayer().getName(), []).append(bterm.getName())
+for layer, names in sorted(pin_layers.items()):
+    check(layer in ROUTING_LAYERS, f"{len(names)} pins on {layer}, outside Metal2 to TopMetal1: {' '.join(names[:4])}")
+top_metal2 = 0
+for net in block.getNets():
+    wire = net.getWire()
+    if wire is None:
+        continue
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    while True:
+        kind = decoder.next()
+        if kind == odb.dbWireDecoder.END_DECODE:
+            break
+        layer = decoder.getLayer()
+        if layer is not None and layer.getName() == "TopMetal2":
+            top_metal2 += 1
+            break
+check(top_metal2 == 0, f"{top_metal2} signal nets have wires on TopMetal2")
 
 # power grid
 section("power grid")

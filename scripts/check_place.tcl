@@ -120,6 +120,42 @@ if {[info exists ::env(LAYOUT)] && $::env(LAYOUT)} {
         fail "macros $name and [$other getName] overlap"
       }
     }
+
+    # Allow only unrotated orientations, because the Metal5 straps run east-west and must
+    # cross the upright Metal4 supply pins.
+    set orient [$inst getOrient]
+    set symmetry [list R0 [expr {[[$inst getMaster] getSymmetryX] ? "MX" : ""}] \
+      [expr {[[$inst getMaster] getSymmetryY] ? "MY" : ""}] \
+      [expr {[[$inst getMaster] getSymmetryX] && [[$inst getMaster] getSymmetryY] ? "R180" : ""}]]
+    if {$orient ni $symmetry} {
+      fail "macro $name has orientation $orient, allowed are [string trim [join $symmetry]]"
+    }
+
+    # halo of 20 um on every side, kept clear of other macros and rows
+    set halo [$inst getHalo]
+    if {$halo eq "NULL"} {
+      fail "macro $name has no halo"
+      continue
+    }
+    set needed [expr {round(20.0 * $dbu)}]
+    if {[$halo xMin] < $needed || [$halo yMin] < $needed || [$halo xMax] < $needed || [$halo yMax] < $needed} {
+      fail "macro $name has a halo under 20 um"
+    }
+    set keep [list [expr {[$box xMin] - $needed}] [expr {[$box yMin] - $needed}] [expr {[$box xMax] + $needed}] [expr {[$box yMax] + $needed}]]
+    foreach other $macros {
+      if {$other eq $inst} continue
+      set other_box [$other getBBox]
+      if {[$other_box xMin] < [lindex $keep 2] && [$other_box xMax] > [lindex $keep 0] && [$other_box yMin] < [lindex $keep 3] && [$other_box yMax] > [lindex $keep 1]} {
+        fail "macro [$other getName] lies in the halo of $name"
+      }
+    }
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if {[$row_box xMin] < [lindex $keep 2] && [$row_box xMax] > [lindex $keep 0] && [$row_box yMin] < [lindex $keep 3] && [$row_box yMax] > [lindex $keep 1]} {
+        fail "row [$row getName] enters the halo of $name"
+        break
+      }
+    }
   }
 
   # supplies: every supply pin on its net, and the grid whole

@@ -24,3 +24,24 @@ sdc = ["constraints/alstonite_dmc_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/alstonite_dmc_shift.sdc"]
+
+# port environment
+# Every port is driven by a mid-size buffer and loads 10 fF at the chip top.
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# scan ports in the functional mode, where scan enable holds them out of every register path
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.9]
+output_ns = [0.0, 2.9]
+
+# tester budget in scan shift, a quarter of the 40 ns test clock
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
