@@ -348,6 +348,21 @@ module alstonite_dmc_tb;
     end
   endtask
 
+  // A miss of a named check is reported at once and the test goes on, so that one design
+  // fault does not hide the rest of the run. The run still ends in BENCH FAIL.
+  int    misses = 0;
+  string first_miss = "";
+
+  function automatic void miss(string message);
+    if (misses == 0) begin
+      $display("BENCH FAIL: %s (cycle %0d, %0.3f ns), the test goes on", message, cycle, $realtime);
+      first_miss = message;
+    end else if (misses < 8) begin
+      $display("miss: %s (cycle %0d, %0.3f ns)", message, cycle, $realtime);
+    end
+    misses++;
+  endfunction
+
   // port checks in reset
 
   int core_reset_edges = 0;
@@ -367,8 +382,8 @@ module alstonite_dmc_tb;
                        axi_wready, axi_arready, axi_bvalid, axi_rvalid));
       end
       if (core_reset_edges >= 2 && (!phy_cs_n || phy_ca != 20'd0 || phy_wvalid || phy_wmask != 8'hFF)) begin
-        fail($sformatf("PHY not at deselect in core reset (cs_n %0b ca %05h wvalid %0b wmask %02h)", phy_cs_n,
-                       phy_ca, phy_wvalid, phy_wmask));
+        miss($sformatf("C4: PHY not at deselect after edge %0d of the core reset (cs_n %0b ca %05h wvalid %0b wmask %02h)",
+                       core_reset_edges - 1, phy_cs_n, phy_ca, phy_wvalid, phy_wmask));
       end
     end else begin
       core_reset_edges = 0;
@@ -552,7 +567,14 @@ module alstonite_dmc_tb;
       fail("no read data was checked");
     end
     $display("test %s done at cycle %0d", test_name, cycle);
-    $display("BENCH PASS");
+    if (u_dev.misses > 0) begin
+      $display("BENCH FAIL: %0d misses in the device model, the first: %s", u_dev.misses, u_dev.first_miss);
+    end
+    if (misses > 0) begin
+      $display("BENCH FAIL: %0d misses, the first: %s", misses, first_miss);
+    end else if (u_dev.misses == 0) begin
+      $display("BENCH PASS");
+    end
     $finish;
   endtask
 
@@ -768,15 +790,98 @@ module alstonite_dmc_tb;
     traffic_on = 1'b1;
     wait_cycles(1000);
     traffic_on = 1'b0;
+
+    // C4: resets between edges during a WRITE
+    for (int trial = 0; trial < 3; trial++) begin
+      reset_during_write(trial);
+    end
+    traffic_write_percent = 50;
+    traffic_on = 1'b1;
+    wait_cycles(500);
+    traffic_on = 1'b0;
     verify_region(40, 2, 16, 60);
+
+    // C3: one cold start at power-up, every core reset since then warm
+    $display("C3: %0d cold and %0d warm starts, %0d device RESET", u_dev.count_cold, u_dev.count_warm,
+             u_dev.count_device_reset);
+    if (u_dev.count_cold != 1 || u_dev.count_warm != 5 || u_dev.count_device_reset != 1) begin
+      fail("C3: a warm core reset ran the cold sequence or issued a device RESET");
+    end
     finish_test();
+  endtask
+
+  // PHY outputs as one word, to compare them between edges
+  function automatic logic [94:0] phy_pins();
+    return {phy_cke, phy_cs_n, phy_ca, phy_wdata, phy_wmask, phy_wvalid};
+  endfunction
+
+  function automatic bit phy_deselected();
+    return phy_cs_n === 1'b1 && phy_ca === 20'd0 && phy_wvalid === 1'b0 && phy_wmask === 8'hFF;
+  endfunction
+
+  // C4: the core reset falls between edges during a WRITE, with the command or its data on the pins
+  task automatic reset_during_write(int trial);
+    logic [94:0] held;
+    real         offset;
+    real         to_edge;
+    string       what;
+    traffic_write_percent = 90;
+    traffic_on = 1'b1;
+    wait_cycles(200);
+    if (trial == 0) begin
+      do begin
+        @(negedge clk_core);
+      end while (!(!phy_cs_n && phy_ca[2:0] == 3'b001));
+      offset = real'(half_high_ps) / 1000.0;
+      what = "WRITE command";
+    end else begin
+      wait_pin_command(3'b001);
+      wait_cycles(1 + trial);
+      offset = (trial == 1) ? 1.1 : 5.9;
+      #(offset);
+      what = "write data";
+    end
+    traffic_on = 1'b0;
+    held = phy_pins();
+    if (trial > 0 && !phy_wvalid) begin
+      fail("C4: no write beat on the pins when the core reset fell, the case was not exercised");
+    end
+    u_dev.next_reset = ResetWarm;
+    rst_core_n = 1'b0;
+    $display("cycle %0d: C4: core reset %0.1f ns into the period with the %s on the pins", cycle, offset, what);
+
+    // outputs hold until the next edge
+    #0.2;
+    if (phy_pins() !== held) begin
+      miss("C4: PHY outputs changed when the core reset fell");
+    end
+    to_edge = last_core_edge + real'(period_ps) / 1000.0 - $realtime;
+    #(to_edge - 0.1);
+    if (phy_pins() !== held) begin
+      miss("C4: PHY outputs changed before the first edge of the core reset");
+    end
+
+    // deselect and every byte masked from the first edge on, sampled between edges
+    for (int edge_index = 1; edge_index <= 3; edge_index++) begin
+      @(posedge clk_core);
+      #1.0;
+      if (!phy_deselected()) begin
+        miss($sformatf("C4: after edge %0d of a core reset during %s, cs_n %0b ca %05h wvalid %0b wmask %02h",
+                       edge_index, what, phy_cs_n, phy_ca, phy_wvalid, phy_wmask));
+      end
+    end
+    wait_cycles(3 + trial);
+    #2.0 rst_core_n = 1'b1;
+    $display("cycle %0d: core reset released", cycle);
+    wait_ready();
   endtask
 
   // configuration reset alone in mid-traffic
   task automatic test_reset_cfg();
     logic [31:0] value;
     int          handshakes;
-    watchdog_cycles = 50000;
+    int          next_start;
+    watchdog_cycles = 80000;
     power_up();
     wait_ready();
 
@@ -822,14 +927,22 @@ module alstonite_dmc_tb;
     cfg_expect(RegUrgent, 16, "after configuration reset");
     cfg_expect(RegDeadline0 + 8, 80, "after configuration reset");
     cfg_read(RegStatus, value);
-    if (!value[StatusInitDone] || !value[StatusTrainDone] || !value[StatusWarmStart]) begin
+    if (!value[StatusInitDone] || !value[StatusTrainDone]) begin
       fail($sformatf("STATUS %08h after a configuration reset alone", value));
+    end
+
+    // C3: warm_start is cleared, so the next core reset is a cold start
+    if (value[StatusWarmStart]) begin
+      miss($sformatf("C3: STATUS %08h, warm_start set again after a configuration reset alone", value));
+      next_start = ResetEither;
+    end else begin
+      next_start = ResetCold;
     end
     wait_cycles(1500);
 
-    // a later core reset alone is still warm
+    // a later core reset alone
     traffic_on = 1'b0;
-    core_reset_pulse(12, 3.0, 2.0, ResetWarm);
+    core_reset_pulse(12, 3.0, 2.0, next_start);
     u_dev.set_timing(3, 3, 6, 2, 7, 3, 2, 2, 9, 18);
     wait_ready();
     traffic_on = 1'b1;
@@ -841,6 +954,9 @@ module alstonite_dmc_tb;
 
   // PHY reset alone in mid-traffic, long and short
   task automatic test_reset_phy();
+    int          t_mask [26];
+    int          accepted;
+    int          writes_before;
     int          t_held;
     int          t_first;
     logic [31:0] status;
@@ -898,6 +1014,38 @@ module alstonite_dmc_tb;
     end
     traffic_on = 1'b0;
     wait_idle();
+
+    // Sixteen partial units take the sixteen mask entries, and full units after them need none.
+    // Reads held by a PHY reset fill the tracker's best-effort entries, so the writes stay
+    // queued and keep their entries.
+    @(posedge clk_core);
+    #1.9 rst_phy_n = 1'b0;
+    wait_cycles(4);
+    for (int i = 0; i < 40; i++) begin
+      void'(u_axi.read(54, dram_address(6, 60 + i, 0), 3, 0));
+    end
+    wait_cycles(120);
+    writes_before = u_dev.count_wr;
+    for (int i = 0; i < 26; i++) begin
+      t_mask[i] = u_axi.write(55, dram_address(7, 61, i * 2), 3, 0);
+      if (i < 16) begin
+        for (int k = 0; k < 4; k++) begin
+          u_axi.set_beat(t_mask[i], k, u_axi.random_data(), (k == 3) ? 8'h3C : 8'hFF);
+        end
+      end
+    end
+    wait_cycles(250);
+    accepted = 0;
+    for (int i = 0; i < 26; i++) begin
+      accepted += (u_axi.tx_wlast[t_mask[i]] >= 0) ? 1 : 0;
+    end
+    $display("cycle %0d: %0d of 16 partial and 10 full units accepted on W with the reads held, %0d WRITE commands",
+             cycle, accepted, u_dev.count_wr - writes_before);
+    if (accepted != 26) begin
+      fail($sformatf("mask entries: only %0d of 26 units accepted while none could be written", accepted));
+    end
+    #2.2 rst_phy_n = 1'b1;
+    wait_idle();
     cfg_read(RegStatus, status);
     if (status[StatusUnderflow] || !status[StatusTrainDone]) begin
       fail($sformatf("STATUS %08h after PHY resets", status));
@@ -914,9 +1062,20 @@ module alstonite_dmc_tb;
     int t_crit;
     int t_ids [$];
     int open;
+    int t_mixed;
+    int t_first_be;
+    int t_c5 [4];
+    int busy [4];
+    int count;
+    int issued;
+    longint next_time;
+    int t_held [3];
     longint latency;
     longint start;
-    logic [31:0] misses;
+    longint bound;
+    logic [31:0] status;
+    logic [31:0] stat_miss;
+    logic [31:0] stat_miss_before;
     localparam int Deadline1 = 60;
     localparam int Margin = 60;
     localparam int ChopLimit = 2 * 65;
@@ -964,27 +1123,91 @@ module alstonite_dmc_tb;
       fail($sformatf("R4: critical write took %0d cycles under a read stream", latency));
     end
 
-    // best-effort row-miss writes of a mixed ID ahead of a critical-only ID
-    void'(u_axi.write(1, dram_address(4, 60, 0), 3, 8 + 3));
-    for (int i = 0; i < 40; i++) begin
-      void'(u_axi.write(1, dram_address(4, 61 + i % 7, i % 64), 3, 0));
+    // M3: a best-effort read to another row of a bank that urgent critical row hits keep busy,
+    // with URGENT above DEADLINE0 so that every critical unit is urgent from its insertion
+    cfg_write(RegRefresh, ResetRefi | (63 << 16));
+    cfg_write(RegUrgent, 60);
+    fork
+      stream_critical(3, 1500, 6, 4, 8);
+    join_none
+    wait_cycles(100);
+    t_be = u_axi.read(14, dram_address(3, 101, 0), 3, 0);
+    wait_done(t_be, 3000, "M3 best-effort read");
+    latency = read_latency(t_be);
+    cfg_read(RegStatus, status);
+
+    // aged after 512 cycles as the oldest, which it is once the eight older stream units are out
+    bound = 512 + 63 + 8 * 19 + 1 + 2 + 2 + 1 + 1 + longint'(status[12:8]) + 5 + 4 + 3 + 4;
+    $display("deadline M3: best-effort read behind urgent row hits %0d cycles (bound %0d)", latency, bound);
+    if (latency > bound) begin
+      miss($sformatf("M3: best-effort read took %0d cycles behind urgent critical row hits, the bound is %0d", latency,
+                     bound));
     end
-    wait_cycles(60);
-    t_crit = u_axi.write(2, dram_address(7, 70, 0), 3, 8 + 1);
-    wait_done(t_crit, 4000, "critical-only write");
-    latency = write_latency(t_crit);
-    $display("deadline: critical-only write behind another ID's best-effort writes %0d cycles to B", latency);
-    if (latency > Deadline1 + Margin + 20) begin
-      fail($sformatf("deadline: critical-only write took %0d cycles", latency));
+    if (latency < 512) begin
+      fail("M3: the best-effort read was not held back by the urgent row hits, the case was not exercised");
     end
     wait_idle();
-    cfg_read(RegStatMiss, misses);
-    $display("deadline: %0d critical column commands issued late so far", misses[15:0]);
+    cfg_write(RegUrgent, 16);
+    cfg_write(RegRefresh, ResetRefi | (25 << 16));
 
-    // best-effort reads hold every read-buffer slot while a critical write stream runs
-    void'(u_axi.read(9, dram_address(1, 80, 0), 255, 0));
-    void'(u_axi.read(10, dram_address(1, 81, 0), 255, 0));
-    void'(u_axi.read(11, dram_address(1, 82, 0), 255, 0));
+    // C5: best-effort row-miss writes of ID 1 stream behind its own critical write, while a
+    // critical-only ID 2 writes now and then
+    wait_idle();
+    cfg_read(RegStatMiss, stat_miss_before);
+    t_mixed = u_axi.write(1, dram_address(4, 60, 0), 3, 8 + 3);
+    t_first_be = -1;
+    count = 0;
+    issued = 0;
+    next_time = cycle + 60;
+    while (count < 4 || !u_axi.is_done(t_c5[3])) begin
+      @(posedge clk_core);
+      while (t_ids.size() > 0 && u_axi.is_done(t_ids[0])) begin
+        void'(t_ids.pop_front());
+      end
+      if (t_ids.size() < 24) begin
+        t_ids.push_back(u_axi.write(1, dram_address(4, 61 + issued % 7, issued % 64), 3, 0));
+        if (t_first_be < 0) begin
+          t_first_be = t_ids[0];
+        end
+        issued++;
+      end
+      if (count < 4 && cycle >= next_time) begin
+        busy[count] = t_ids.size();
+        t_c5[count] = u_axi.write(2, dram_address(7, 70, count), 3, 8 + 1);
+        count++;
+        next_time = cycle + 150 + 7 * count;
+      end
+    end
+    while (t_ids.size() > 0) begin
+      wait_done(t_ids.pop_front(), 4000, "best-effort write of ID 1");
+    end
+    cfg_read(RegStatMiss, stat_miss);
+
+    // bound of the specification for a one-unit critical write: AW, W, chop, ring and refill, tracker, B
+    bound = 1 + 4 + 2 + 3 + (Deadline1 - 16 + 1 + 63) + 2;
+    for (int k = 0; k < 4; k++) begin
+      latency = write_latency(t_c5[k]);
+      $display("deadline C5: critical-only write %0d with %0d best-effort writes of ID 1 open, %0d cycles to B (bound %0d)",
+               k, busy[k], latency, bound);
+      if (latency > bound) begin
+        fail($sformatf("C5: critical-only write took %0d cycles, the bound is %0d", latency, bound));
+      end
+    end
+    $display("deadline C5: %0d best-effort writes of ID 1, %0d late column commands", issued,
+             stat_miss[15:0] - stat_miss_before[15:0]);
+    if (u_axi.tx_accept[t_first_be] >= u_axi.tx_done[t_mixed]) begin
+      fail("C5: ID 1's critical write was answered before its best-effort writes arrived, the case was not exercised");
+    end
+    if (stat_miss[15:0] != stat_miss_before[15:0]) begin
+      fail($sformatf("C5: %0d critical column commands issued after their deadline",
+                     stat_miss[15:0] - stat_miss_before[15:0]));
+    end
+    wait_idle();
+
+    // C6: best-effort reads hold every read-buffer slot while a critical write stream runs
+    t_held[0] = u_axi.read(9, dram_address(1, 80, 0), 255, 0);
+    t_held[1] = u_axi.read(10, dram_address(1, 81, 0), 255, 0);
+    t_held[2] = u_axi.read(11, dram_address(1, 82, 0), 255, 0);
     t_crit = u_axi.read(12, dram_address(6, 90, 0), 3, 8 + 1);
     start = cycle;
     open = 0;
@@ -1000,10 +1223,26 @@ module alstonite_dmc_tb;
     end
     wait_idle();
     latency = read_latency_queued(t_crit);
-    $display("deadline: critical read behind a full read buffer %0d cycles (%0d critical writes)",
-             latency, open);
+    cfg_read(RegStatus, status);
+
+    // Bound of the specification from AR to the last beat: slot drain for the 64 units ahead
+    // and its own, eight older urgent critical writes in conflict, three other IDs on R.
+    bound = 1 + (longint'(status[12:8]) + 14 + 10 * 65) + 2 + 2 + 1 + (Deadline1 - 16 + 1 + 63 + 19 * 8) +
+            (1 + longint'(status[12:8]) + 5) + 4 * 3 + 3 + 4;
+    $display("deadline C6: critical read behind a full read buffer %0d cycles from its creation, %0d from AR (bound %0d), its AR waited %0d cycles, %0d critical writes",
+             latency, u_axi.tx_done[t_crit] - u_axi.tx_present[t_crit], bound,
+             u_axi.tx_accept[t_crit] - u_axi.tx_present[t_crit], open);
+
+    // the third read sits in the AR skid buffer waiting for slots, so the critical AR waits on the port
+    if (u_axi.tx_accept[t_crit] - u_axi.tx_present[t_crit] < 20) begin
+      fail("C6: the critical AR did not wait for read-buffer slots, the case was not exercised");
+    end
+    if (u_axi.tx_done[t_crit] - u_axi.tx_present[t_crit] > bound) begin
+      fail($sformatf("C6: critical read took %0d cycles from AR, the bound is %0d",
+                     u_axi.tx_done[t_crit] - u_axi.tx_present[t_crit], bound));
+    end
     if (latency > 900) begin
-      fail($sformatf("deadline: critical read took %0d cycles behind best-effort reads", latency));
+      fail($sformatf("C6: critical read took %0d cycles behind best-effort reads", latency));
     end
     finish_test();
   endtask
@@ -1030,8 +1269,9 @@ module alstonite_dmc_tb;
 
     // pull-in while idle
     previous = u_dev.count_refpb;
-    wait_cycles(1200);
-    $display("refresh: %0d REFpb in 1200 idle cycles", u_dev.count_refpb - previous);
+    // ten intervals, so a bank that gains credit it never spends reaches +8
+    wait_cycles(2000);
+    $display("refresh: %0d REFpb in 2000 idle cycles", u_dev.count_refpb - previous);
     if (u_dev.count_refpb - previous < 40) begin
       fail("refresh: no pull-in while idle");
     end
@@ -1046,18 +1286,23 @@ module alstonite_dmc_tb;
       fail($sformatf("refresh: STAT_REFRESH %0d, the device counted %0d", value[15:0], previous));
     end
 
-    // deferral: a critical unit is always due on the bank at the device's counter
+    // no bank reaches +8 while idle, so no refresh was forced
     cfg_read(RegStatForced, forced_before);
+    if (forced_before[15:0] != 0) begin
+      fail($sformatf("refresh: %0d forced refreshes while idle", forced_before[15:0]));
+    end
+
+    // deferral: a critical unit is always due on the bank at the device's counter
     pointer = u_dev.ref_counter;
     $display("cycle %0d: critical stream to bank %0d", cycle, pointer);
     u_dev.clear_debt_max();
-    stream_critical(pointer, 4000, 1);
+    stream_critical(pointer, 4000);
     highest = u_dev.debt_max[pointer];
     cfg_read(RegStatForced, value);
-    $display("refresh: bank %0d owed up to %0d, %0d forced refreshes", pointer, highest,
+    $display("refresh R1: bank %0d owed up to %0d, %0d forced refreshes", pointer, highest,
              value[15:0] - forced_before[15:0]);
     if (highest < 7) begin
-      fail($sformatf("refresh: bank %0d was refreshed ahead of a due critical unit", pointer));
+      fail($sformatf("R1: bank %0d was refreshed ahead of a due critical unit", pointer));
     end
     if (value[15:0] == forced_before[15:0]) begin
       fail("refresh: STAT_FORCED did not count the forced refresh");
@@ -1065,17 +1310,17 @@ module alstonite_dmc_tb;
 
     // R9: core reset while every bank owes refreshes
     fork
-      stream_critical(pointer, 1000, 1);
+      stream_critical(pointer, 1000);
     join_none
     wait_cycles(400);
-    $display("cycle %0d: core reset with debts %0d %0d %0d %0d %0d %0d %0d %0d", cycle, u_dev.debt_of(0),
+    $display("cycle %0d: R9: core reset with debts %0d %0d %0d %0d %0d %0d %0d %0d", cycle, u_dev.debt_of(0),
              u_dev.debt_of(1), u_dev.debt_of(2), u_dev.debt_of(3), u_dev.debt_of(4), u_dev.debt_of(5),
              u_dev.debt_of(6), u_dev.debt_of(7));
     core_reset_pulse(10, 2.6, 3.1, ResetWarm);
     wait_ready();
     wait_idle();
     pointer = u_dev.ref_counter;
-    stream_critical(pointer, 3000, 1);
+    stream_critical(pointer, 3000);
 
     // R5: critical unit with slack just above the window on the next refresh bank
     start = cycle;
@@ -1118,8 +1363,8 @@ module alstonite_dmc_tb;
     finish_test();
   endtask
 
-  // stream critical reads with DEADLINE7 to one bank
-  task automatic stream_critical(int bank, int cycles, int row_hit);
+  // stream critical row-hit reads to row 100 of one bank
+  task automatic stream_critical(int bank, int cycles, int max_open = 8, int units = 8, int qos = 8 + 7);
     longint start;
     int     open [$];
     int     col;
@@ -1130,8 +1375,8 @@ module alstonite_dmc_tb;
       if (!rst_core_n) begin
         break;
       end
-      if (open.size() < 8) begin
-        open.push_back(u_axi.read(20 + col % 4, dram_address(bank, 100, (col * 8) % 64), 31, 8 + 7));
+      if (open.size() < max_open) begin
+        open.push_back(u_axi.read(20 + col % 4, dram_address(bank, 100, (col * units) % 64), units * 4 - 1, qos));
         col++;
       end
       while (open.size() > 0 && u_axi.is_done(open[0])) begin
@@ -1140,10 +1385,27 @@ module alstonite_dmc_tb;
     end
   endtask
 
+  // print when each lane launched the last burst, against its READ and its first R beat
+  function automatic void report_launch(int t);
+    longint launch [4];
+    launch[0] = u_lane0.last_launch;
+    launch[1] = u_lane1.last_launch;
+    launch[2] = u_lane2.last_launch;
+    launch[3] = u_lane3.last_launch;
+    for (int lane = 0; lane < 4; lane++) begin
+      $display("lanes R7: lane %0d launched %0d cycles after the READ, %0d cycles before the first R beat", lane,
+               launch[lane] - u_dev.last_rd_cycle, u_axi.tx_first[t] - launch[lane]);
+    end
+  endfunction
+
   // lane phases and skew, moved after training
   task automatic test_lanes();
+    logic [63:0] seen;
+    int          window;
+    int          reads_before;
     logic [31:0] status;
     longint      latency [3];
+    longint      offset;
     int          t;
     int          slverr_before;
     watchdog_cycles = 50000;
@@ -1169,8 +1431,17 @@ module alstonite_dmc_tb;
       end
       $display("lanes: skew %0d %0d %0d %0d cycles, READ on the pins to first R beat %0d cycles, trained %0d",
                lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3], latency[step], status[12:8]);
+      report_launch(t);
       if (step == 1 && latency[1] != latency[0]) begin
-        fail("lanes: read latency moved with the lanes although training did not run");
+        fail("R6: read latency moved with the lanes although training did not run");
+      end
+
+      // R7: every beat is written at the trained pop time, whatever the lane phases
+      if (step == 0) begin
+        offset = latency[0] - longint'(status[12:8]);
+      end else if (latency[step] - longint'(status[12:8]) != offset) begin
+        fail($sformatf("R7: READ to R latency %0d with trained latency %0d, earlier %0d more than the trained latency",
+                       latency[step], status[12:8], offset));
       end
       for (int bank = 0; bank < 8; bank++) begin
         void'(u_axi.read(42 + bank % 2, dram_address(bank, 200, 0), 63, 0));
@@ -1218,10 +1489,59 @@ module alstonite_dmc_tb;
     if (status[StatusUnderflow]) begin
       fail($sformatf("lanes: STATUS %08h, underflow not cleared by retraining", status));
     end
+    t = u_axi.read(41, dram_address(3, 200, 12), 3, 0);
+    wait_done(t, 1000, "isolated read after retraining");
+    report_launch(t);
+    $display("lanes: lane 3 at a skew of 4 cycles, READ on the pins to first R beat %0d cycles, trained %0d",
+             u_axi.tx_first[t] - u_dev.last_rd_cycle, status[12:8]);
+    if (u_axi.tx_first[t] - u_dev.last_rd_cycle - longint'(status[12:8]) != offset) begin
+      fail($sformatf("R7: READ to R latency %0d with trained latency %0d after retraining",
+                     u_axi.tx_first[t] - u_dev.last_rd_cycle, status[12:8]));
+    end
     for (int bank = 0; bank < 8; bank++) begin
       void'(u_axi.read(42 + bank % 2, dram_address(bank, 200, 0), 63, 0));
     end
     wait_idle();
+
+    // seventeen IDs at once: every read context in use, the last ID waits for one
+    for (int round = 0; round < 3; round++) begin
+      for (int id = 0; id < 17; id++) begin
+        void'(u_axi.read(id, dram_address(id % 8, 200, (id * 3 + round) % 64), 7, (id % 3 == 0) ? 8 + 2 : 0));
+      end
+    end
+    wait_idle(4000);
+
+    // R round robin: sixteen IDs with every unit waiting in the read buffer while R is held
+    u_axi.rready_hold = 1'b1;
+    reads_before = u_dev.count_rd;
+    for (int id = 0; id < 16; id++) begin
+      void'(u_axi.read(id + 1, dram_address(id % 8, 200, id * 4 % 56), 31, 0));
+    end
+    while (u_dev.count_rd - reads_before < 128) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(60);
+    u_axi.unit_ids.delete();
+    u_axi.log_units = 1'b1;
+    u_axi.rready_hold = 1'b0;
+    wait_idle(4000);
+    u_axi.log_units = 1'b0;
+
+    // units picked before the other IDs were filled may come first
+    window = -1;
+    for (int first = 0; first <= 8 && window < 0; first++) begin
+      seen = '0;
+      for (int i = first; i < first + 16; i++) begin
+        seen[u_axi.unit_ids[i]] = 1'b1;
+      end
+      if (seen[16:1] == '1) begin
+        window = first;
+      end
+    end
+    $display("lanes: R order of the first 24 units with 16 IDs ready: %p", u_axi.unit_ids[0:23]);
+    if (window < 0) begin
+      fail("R order: no 16 consecutive units among the first 24 take every ready ID once (round robin)");
+    end
     finish_test();
   endtask
 
@@ -1256,7 +1576,7 @@ module alstonite_dmc_tb;
     end
 
     // slower device timing through the update handshake, under load
-    cfg_write(RegTiming0, timing0(5, 5, 10, 3, 12));
+    cfg_write(RegTiming0, timing0(5, 5, 10, 3, 16));
     cfg_write(RegTiming1, timing1(5, 3, 3, 3, 1));
     cfg_write(RegTiming2, 32'(12) | (32'(24) << 5));
     start = cycle;
@@ -1271,27 +1591,42 @@ module alstonite_dmc_tb;
     if (value[StatusUpdPending]) begin
       fail("timing update: STATUS shows the update pending after UPDATE cleared");
     end
-    u_dev.set_timing(5, 5, 10, 3, 12, 5, 3, 3, 12, 24);
+    u_dev.set_timing(5, 5, 10, 3, 16, 5, 3, 3, 12, 24);
     $display("timing update: taken %0d cycles after the request", cycle - start);
 
-    // row misses, reads and writes under the new values
+    // Row misses in every bank under the new values, dense enough for tRRD of 3 and a tFAW of
+    // 16 that binds, since four activates at tRRD span only 9 cycles.
     stream_on = 1'b0;
+    wait_idle();
+    u_dev.faw_tightest = 1000;
+    u_dev.rrd_tightest = 1000;
     traffic_row_base = 120;
     traffic_rows = 6;
     traffic_cols = 64;
-    traffic_max_units = 2;
-    traffic_rate_percent = 60;
-    traffic_max_open = 12;
+    traffic_max_units = 1;
+    traffic_rate_percent = 90;
+    traffic_write_percent = 30;
+    traffic_max_open = 24;
     traffic_id_base = 40;
     traffic_on = 1'b1;
     wait_cycles(2000);
     traffic_on = 1'b0;
+    $display("timing update: closest activates %0d cycles apart, five activates within %0d cycles (tRRD 3, tFAW 16)",
+             u_dev.rrd_tightest, u_dev.faw_tightest);
+    if (u_dev.rrd_tightest > 3 || u_dev.faw_tightest > 16) begin
+      fail("timing update: the activates never came close to tRRD and tFAW, the case was not exercised");
+    end
     finish_test();
   endtask
 
   // camera pass-through and the register map, with each reset alone
   task automatic test_camera();
     logic [31:0] value;
+    logic [31:0] address;
+    logic [31:0] width;
+    logic [31:0] reset_value;
+    logic [31:0] rw_address [5] = '{RegTiming0, RegTiming1, RegTiming2, RegRefresh, RegUrgent};
+    logic [31:0] rw_width [5] = '{32'h01FF_FFFF, 32'h01FF_FFFF, 32'h0000_03FF, 32'h003F_FFFF, 32'h0000_0FFF};
     int          deadlines [8] = '{40, 60, 80, 120, 160, 240, 320, 480};
     watchdog_cycles = 8000;
     power_up();
@@ -1336,6 +1671,22 @@ module alstonite_dmc_tb;
     cfg_write(RegDeadline0 + 12, 120);
     cfg_write(RegUrgent, 16);
 
+    // every bit of every read-write field takes both values, then the reset value comes back
+    for (int r = 0; r < 13; r++) begin
+      address = (r < 8) ? RegDeadline0 + 32'(r * 4) : rw_address[r - 8];
+      width = (r < 8) ? 32'h0000_0FFF : rw_width[r - 8];
+      cfg_read(address, reset_value);
+      cfg_write(address, 32'hAAAA_AAAA);
+      cfg_expect(address, 32'hAAAA_AAAA & width, "alternate bits");
+      cfg_write(address, 32'h5555_5555);
+      cfg_expect(address, 32'h5555_5555 & width, "alternate bits");
+      cfg_write(address, 32'hFFFF_FFFF, 4'b1010);
+      cfg_expect(address, 32'hFF55_FF55 & width, "byte strobes");
+      cfg_write(address, 32'h0000_0000, 4'b0101);
+      cfg_expect(address, 32'hFF00_FF00 & width, "byte strobes");
+      cfg_write(address, reset_value);
+    end
+
     // each reset alone, the stream keeps its latency
     wait_cycles(200);
     core_reset_pulse(10, 1.9, 4.4, ResetEither);
@@ -1360,6 +1711,8 @@ module alstonite_dmc_tb;
 
   // same-address order
   task automatic test_hazard();
+    int          checked;
+    int          t_other;
     int          t_stream;
     int          t_write;
     int          t_read;
@@ -1370,10 +1723,12 @@ module alstonite_dmc_tb;
     power_up();
     wait_ready();
 
-    // an urgent critical read waits on an older best-effort write that a row-hit stream holds back
+    // C1: an urgent critical read waits on an older best-effort write that a row-hit stream holds back
     for (int variant = 0; variant < 3; variant++) begin
       t_stream = u_axi.read(10, dram_address(3 + variant, 9, 0), 255, 0);
       wait_cycles(6);
+      u_dev.watch(3 + variant, 7, 5);
+      checked = u_axi.beats_checked;
       t_write = u_axi.write(11, dram_address(3 + variant, 7, 5), 3, variant == 2 ? 8 : 0);
       if (variant == 1) begin
         for (int k = 0; k < 4; k++) begin
@@ -1389,13 +1744,47 @@ module alstonite_dmc_tb;
       wait_done(t_read, 3000, "critical read behind a same-address write");
       wait_idle();
 
+      // both were in the block at once, the WRITE went first and the read saw its data
+      if (u_axi.tx_accept[t_read] >= u_axi.tx_done[t_write]) begin
+        fail("C1: the read was accepted after the write's B, the case was not exercised");
+      end
+      if (u_dev.watch_write < 0 || u_dev.watch_read < 0 || u_dev.watch_read <= u_dev.watch_write) begin
+        fail($sformatf("C1: READ at cycle %0d, the older WRITE to the same unit at cycle %0d", u_dev.watch_read,
+                       u_dev.watch_write));
+      end
+      if (u_axi.beats_checked - checked < 4 + 256) begin
+        fail("C1: the read's data was not checked against the write");
+      end
+
       // the chopper may first cut the 64-unit read ahead of it
       if (variant < 2 && read_latency(t_read) > 2 * 65 + 40 + 60) begin
-        fail($sformatf("hazard: critical read took %0d cycles behind the older write", read_latency(t_read)));
+        fail($sformatf("C1: critical read took %0d cycles behind the older write", read_latency(t_read)));
       end
-      $display("hazard: variant %0d, read %0d cycles, write B %0d cycles after its AW, read AR %s the B",
-               variant, read_latency(t_read), write_latency(t_write),
-               u_axi.tx_accept[t_read] < u_axi.tx_done[t_write] ? "before" : "after");
+      $display("hazard C1: variant %0d, read %0d cycles, write B %0d cycles after its AW, WRITE %0d and READ %0d on the pins",
+               variant, read_latency(t_read), write_latency(t_write), u_dev.watch_write, u_dev.watch_read);
+    end
+
+    // M5: two reads and then a write at one address, all in the tracker behind older row misses
+    for (int i = 0; i < 10; i++) begin
+      void'(u_axi.read(33, dram_address(2, 50 + i, 0), 3, 0));
+    end
+    u_dev.watch(2, 44, 3);
+    t_first = u_axi.read(30, dram_address(2, 44, 3), 3, 0);
+    t_second = u_axi.read(31, dram_address(2, 44, 3), 3, 8 + 7);
+    u_axi.expect_before_writes(t_first);
+    u_axi.expect_before_writes(t_second);
+    while (u_axi.tx_state[t_second] != u_axi.TxAccepted && !u_axi.is_done(t_second)) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(30);
+    if (u_axi.is_done(t_first) || u_axi.is_done(t_second)) begin
+      fail("M5: a read finished before the write arrived, the case was not exercised");
+    end
+    t_write = u_axi.write(32, dram_address(2, 44, 3), 3, 0);
+    wait_idle();
+    $display("hazard M5: %0d READs before the WRITE at cycle %0d", u_dev.watch_reads_at_write, u_dev.watch_write);
+    if (u_dev.watch_reads_at_write != 2) begin
+      fail($sformatf("M5: %0d of the two older reads issued before the write", u_dev.watch_reads_at_write));
     end
 
     // same ID, same address: the later write wins
@@ -1412,6 +1801,41 @@ module alstonite_dmc_tb;
     void'(u_axi.read(23, dram_address(2, 34, 9), 7, 8));
     wait_idle();
 
+    // R3: a critical write joins its ID's best-effort write still queued, while another ID's
+    // critical write passes through the critical ring. Reads held by a PHY reset fill the
+    // tracker's best-effort entries, so the best-effort writes stay in their ring. The second
+    // pass has 23 writes of another ID queued ahead, so the B table is mostly in use.
+    for (int pass = 0; pass < 2; pass++) begin
+      @(posedge clk_core);
+      #1.3 rst_phy_n = 1'b0;
+      wait_cycles(4);
+      for (int i = 0; i < 40; i++) begin
+        void'(u_axi.read(64, dram_address(4, 80 + i, pass), 3, 0));
+      end
+      wait_cycles(120);
+      for (int i = 0; i < 23 * pass; i++) begin
+        void'(u_axi.write(60, dram_address(5, 40 + i, 3), 3, 0));
+      end
+      t_first = u_axi.write(61, dram_address(6, 41, 17 + pass), 3, 0);
+      t_other = u_axi.write(62, dram_address(3, 42, 1), 3, 8 + 1);
+      wait_done(t_other, 1000, "critical write of another ID");
+      t_second = u_axi.write(61, dram_address(6, 41, 17 + pass), 3, 8 + 1);
+      while (u_axi.tx_wlast[t_second] < 0) begin
+        @(posedge clk_core);
+      end
+      wait_cycles(60);
+      if (u_axi.is_done(t_first) || u_axi.is_done(t_second)) begin
+        fail("R3: a write of ID 61 finished while its best-effort unit should be held, the case was not exercised");
+      end
+      #2.0 rst_phy_n = 1'b1;
+      wait_idle();
+      if (u_axi.tx_done[t_first] >= u_axi.tx_done[t_second]) begin
+        fail("R3: write B responses of one ID out of AW order");
+      end
+      void'(u_axi.read(63, dram_address(6, 41, 17 + pass), 3, 0));
+      wait_idle();
+    end
+
     // a read racing a write to the same address gets one of the two
     void'(u_axi.read(24, dram_address(0, 35, 0), 255, 0));
     void'(u_axi.read(25, dram_address(0, 36, 4), 3, 0));
@@ -1419,6 +1843,23 @@ module alstonite_dmc_tb;
     wait_idle();
     void'(u_axi.read(27, dram_address(0, 36, 4), 3, 0));
     finish_test();
+  endtask
+
+  // read back a region with exact data and no lane fault after a short reset
+  task automatic check_lanes_clean(string which, int trial);
+    int          checked;
+    logic [31:0] status;
+    checked = u_axi.beats_checked;
+    verify_region(300, 1, 16, 42);
+    cfg_read(RegStatus, status);
+    $display("C2: %s reset %0d, %0d beats read back exactly, STATUS %08h", which, trial,
+             u_axi.beats_checked - checked, status);
+    if (u_axi.beats_checked - checked < 8 * 4 * 16) begin
+      fail($sformatf("C2: only %0d beats read back after the %s reset", u_axi.beats_checked - checked, which));
+    end
+    if (status[StatusUnderflow]) begin
+      fail($sformatf("C2: lane fault after the %s reset (STATUS %08h)", which, status));
+    end
   endtask
 
   // a three-cycle core reset right after a READ or during write data
@@ -1433,7 +1874,7 @@ module alstonite_dmc_tb;
     end
     wait_idle();
 
-    // reset for cycles 1 to 3 after a READ, its burst still returns
+    // C2: core reset for cycles 1 to 3 after a READ, its burst still returns into the lanes
     for (int trial = 0; trial < 3; trial++) begin
       void'(u_axi.read(41, dram_address(trial, 300, 0), 63, 0));
       wait_pin_command(3'b101);
@@ -1441,9 +1882,30 @@ module alstonite_dmc_tb;
       u_dev.next_reset = ResetWarm;
       wait_cycles(3);
       #0.4 rst_core_n = 1'b1;
-      $display("cycle %0d: three-cycle core reset after a READ", cycle);
+      $display("cycle %0d: C2: three-cycle core reset after a READ", cycle);
       wait_ready();
-      verify_region(300, 1, 16, 42);
+      check_lanes_clean("core", trial);
+    end
+
+    // C2: PHY reset of 1 to 3 cycles right after a READ
+    for (int trial = 0; trial < 3; trial++) begin
+      void'(u_axi.read(45, dram_address(trial + 3, 300, 0), 63, 0));
+      wait_pin_command(3'b101);
+      #(0.9 + 2.1 * trial) rst_phy_n = 1'b0;
+      u_axi.allow_read_errors();
+      for (int k = 0; k <= trial; k++) begin
+        wait_cycles(1);
+        u_axi.allow_read_errors();
+      end
+      #1.3 rst_phy_n = 1'b1;
+      for (int k = 0; k < 6; k++) begin
+        wait_cycles(1);
+        u_axi.allow_read_errors();
+      end
+      $display("cycle %0d: C2: %0d-cycle PHY reset after a READ", cycle, trial + 1);
+      wait_idle();
+      wait_ready();
+      check_lanes_clean("PHY", trial);
     end
 
     // reset while write data is on the pins

@@ -80,6 +80,7 @@ module dmc_tb_axi_master
   bit          tx_vector  [MaxTxns];
   bit          tx_may_err [MaxTxns];
   bit          tx_custom  [MaxTxns];
+  bit          tx_fixed   [MaxTxns];
   int          tx_after   [MaxTxns];
   tx_state_e   tx_state   [MaxTxns];
   longint      tx_create  [MaxTxns];
@@ -124,6 +125,9 @@ module dmc_tb_axi_master
   longint ready_cycle = 64'h7FFF_FFFF;
   bit     trace = 1'b0;
   int     ready_percent = 100;
+  bit     rready_hold = 1'b0;
+  bit     log_units = 1'b0;
+  int     unit_ids [$];
   int     wgap_percent = 0;
   logic [31:0] random_state = 32'h2545_F491;
   logic [31:0] data_state = 32'h9E37_79B9;
@@ -203,6 +207,7 @@ module dmc_tb_axi_master
       tx_vector[t] = 1'b0;
       tx_may_err[t] = 1'b0;
       tx_custom[t] = 1'b0;
+      tx_fixed[t] = 1'b0;
       tx_after[t] = -1;
       tx_beat[t] = 0;
       tx_first[t] = -1;
@@ -311,6 +316,12 @@ module dmc_tb_axi_master
   // a read that must see the data of an earlier write still in flight
   function automatic void expect_after(int read_t, int write_t);
     tx_after[read_t] = write_t;
+  endfunction
+
+  // a read whose data is fixed when AR is accepted, because the test knows it enters the
+  // tracker ahead of every later write to its address
+  function automatic void expect_before_writes(int read_t);
+    tx_fixed[read_t] = 1'b1;
   endfunction
 
   // only 8-byte INCR bursts reach the device
@@ -466,7 +477,7 @@ module dmc_tb_axi_master
       foreach (reads_open[i]) begin
         int r;
         r = reads_open[i];
-        if (!tx_vector[r] && overlaps(r, t)) begin
+        if (!tx_vector[r] && !tx_fixed[r] && overlaps(r, t)) begin
           for (int k = tx_beat[r]; k <= int'(tx_request[r].len); k++) begin
             beat_expect[tx_base[r] + k] = ExpectNone;
           end
@@ -633,6 +644,9 @@ module dmc_tb_axi_master
         fail($sformatf("R beat for id %0d with no read outstanding", rid));
       end else begin
         t = read_fifo[rid][0];
+        if (log_units && tx_beat[t] % 4 == 0) begin
+          unit_ids.push_back(int'(rid));
+        end
         check_read_beat(t, rdata, rresp, rlast);
         if (rlast) begin
           void'(read_fifo[rid].pop_front());
@@ -743,7 +757,10 @@ module dmc_tb_axi_master
     end
 
     // response backpressure
-    if (ready_percent >= 100) begin
+    if (rready_hold) begin
+      rready_next = 1'b0;
+      bready_next = 1'b1;
+    end else if (ready_percent >= 100) begin
       rready_next = 1'b1;
       bready_next = 1'b1;
     end else begin

@@ -65,6 +65,18 @@ module dmc_tb_lpddr2
   longint cke_rise = 0;
   bit     cke_last = 1'b0;
 
+  // cycles of the last initialization, for the report
+  longint init_cke = Never;
+  longint init_reset = Never;
+  longint init_zq = Never;
+  longint init_mode [4];
+  longint init_preab = Never;
+  longint init_refab_first = Never;
+  int     count_device_reset = 0;
+  bit     init_cold = 1'b0;
+  int     count_cold = 0;
+  int     count_warm = 0;
+
   // PHY reset window as the device sees it
   longint phy_reset_fall = Never;
   longint phy_reset_rise = Never;
@@ -103,8 +115,10 @@ module dmc_tb_lpddr2
   longint refpb_any;
   int     ref_counter = 0;
 
-  // refresh debt per bank, against the device's own interval clock
+  // refresh debt per bank, against the device's own interval clock; a cold start ends it, and
+  // after a core reset that may be either it is not judged until the first command decides
   bit     debt_on = 1'b0;
+  bit     debt_hold = 1'b0;
   longint next_tick = 0;
   int     debt      [8];
   int     debt_max  [8];
@@ -113,6 +127,13 @@ module dmc_tb_lpddr2
   // write bursts in flight, indexed by cycle modulo 16
   bit          wbeat_due   [16];
   logic [24:0] wbeat_addr  [16];
+
+  // last WRITE and READ to one watched unit
+  logic [22:0] watch_unit = '1;
+  longint      watch_write = Never;
+  longint      watch_read = Never;
+  int          watch_reads = 0;
+  int          watch_reads_at_write = 0;
 
   // memory by 8-byte beat address
   logic [63:0] memory [int unsigned];
@@ -151,6 +172,7 @@ module dmc_tb_lpddr2
     end
     for (int i = 0; i < 4; i++) begin
       faw_history[i] = Never;
+      init_mode[i] = Never;
     end
     for (int i = 0; i < 16; i++) begin
       wbeat_due[i] = 1'b0;
@@ -197,6 +219,14 @@ module dmc_tb_lpddr2
     end
   endfunction
 
+  function automatic void watch(int bank, int row, int col);
+    watch_unit = {14'(row), 3'(bank), 6'(col)};
+    watch_write = Never;
+    watch_read = Never;
+    watch_reads = 0;
+    watch_reads_at_write = 0;
+  endfunction
+
   function automatic int debt_of(int bank);
     return debt[bank];
   endfunction
@@ -229,8 +259,18 @@ module dmc_tb_lpddr2
     return cycle - refpb_time[bank] < t_rfcpb;
   endfunction
 
+  // closest activates seen, for tests that need tRRD and tFAW to bind
+  longint rrd_tightest = 1000;
+  longint faw_tightest = 1000;
+
   // count an activate or a per-bank refresh for tRRD and tFAW
   function automatic void note_activate(string what);
+    if (cycle - act_any < rrd_tightest) begin
+      rrd_tightest = cycle - act_any;
+    end
+    if (cycle - faw_history[3] < faw_tightest) begin
+      faw_tightest = cycle - faw_history[3];
+    end
     check_gap(act_any, t_rrd, {what, " after ACT or REFpb (tRRD)"});
     check_gap(faw_history[3], t_faw, {what, " as fifth activate in tFAW"});
     for (int i = 3; i > 0; i--) begin
@@ -238,6 +278,11 @@ module dmc_tb_lpddr2
     end
     faw_history[0] = cycle;
     act_any = cycle;
+  endfunction
+
+  // refreshed more than eight intervals ahead, one interval of phase to the controller's ticks allowed
+  function automatic void refresh_ahead(int bank);
+    check(!debt_on || debt[bank] > -9, $sformatf("REFpb to bank %0d, already %0d intervals ahead", bank, -debt[bank]));
   endfunction
 
   function automatic void refresh_bank(int bank);
@@ -251,6 +296,24 @@ module dmc_tb_lpddr2
     check_gap(mrr_any, TMrr, {what, " after MRR (tMRR)"});
     check_gap(refab_any, t_rfcab, {what, " after REFab (tRFCab)"});
     check_gap(preab_any, t_rp + 1, {what, " after PREab (tRPab)"});
+  endfunction
+
+  // A RESET on a running device finds the rows the controller left open. It is reported and
+  // the test goes on, so that the rest of the cold start is still checked.
+  int    misses = 0;
+  string first_miss = "";
+
+  function automatic void reset_idle(string what);
+    for (int b = 0; b < 8; b++) begin
+      if (bank_open[b] || refreshing(b)) begin
+        if (misses == 0) begin
+          first_miss = $sformatf("device cycle %0d: C3: %s with bank %0d open or refreshing", cycle, what, b);
+          $display("BENCH FAIL: %s (at %0.3f ns), the test goes on", first_miss, $realtime);
+        end
+        misses++;
+        return;
+      end
+    end
   endfunction
 
   function automatic void check_all_idle(string what);
@@ -291,78 +354,166 @@ module dmc_tb_lpddr2
     burst_cycle <= cycle;
   endfunction
 
-  function automatic void sequence_step(string what, bit is_mrw, logic [7:0] ma, logic [7:0] op,
-                                        bit is_preab, bit is_refab);
-    bit again;
-    do begin
-      again = 1'b0;
-      case (seq)
-        SeqPower: begin
-          fail($sformatf("device cycle %0d: %s before CKE rose after power-up", cycle, what));
+  // command kinds as the initialization check sees them
+  localparam int KindMrw   = 0;
+  localparam int KindMrr   = 1;
+  localparam int KindRefpb = 2;
+  localparam int KindRefab = 3;
+  localparam int KindAct   = 4;
+  localparam int KindWrite = 5;
+  localparam int KindRead  = 6;
+  localparam int KindPre   = 7;
+  localparam int KindPreab = 8;
+
+  function automatic string kind_name(int kind, logic [7:0] ma, logic [7:0] op);
+    case (kind)
+      KindMrw:   return $sformatf("MRW MA%0d OP%02h", ma, op);
+      KindMrr:   return $sformatf("MRR MA%0d", ma);
+      KindRefpb: return "REFpb";
+      KindRefab: return "REFab";
+      KindAct:   return "ACT";
+      KindWrite: return "WRITE";
+      KindRead:  return "READ";
+      KindPre:   return "PRE";
+      default:   return "PREab";
+    endcase
+  endfunction
+
+  function automatic void seq_fail(int kind, logic [7:0] ma, logic [7:0] op, string rule);
+    fail($sformatf("device cycle %0d: C3: %s %s", cycle, kind_name(kind, ma, op), rule));
+  endfunction
+
+  // cold start: RESET after tINIT3, ZQ after tINIT5, mode registers after tZQINIT
+  function automatic void seq_cold(int kind, logic [7:0] ma, logic [7:0] op);
+    if (seq == SeqInit3) begin
+      if (cycle - cke_rise < TInit3) begin
+        seq_fail(kind, ma, op, $sformatf("%0d cycles after CKE rose, tINIT3 needs %0d", cycle - cke_rise, TInit3));
+      end
+      if (!(kind == KindMrw && ma == 8'd63)) begin
+        seq_fail(kind, ma, op, "as first command after power-up, MRW RESET expected");
+      end
+      seq = SeqInit5;
+      seq_mark = cycle;
+      init_cold = 1'b1;
+      init_reset = cycle;
+    end else if (seq == SeqInit5) begin
+      if (cycle - seq_mark < TInit5) begin
+        seq_fail(kind, ma, op, $sformatf("%0d cycles after RESET, tINIT5 needs %0d", cycle - seq_mark, TInit5));
+      end
+      if (!(kind == KindMrw && ma == 8'd10 && op == 8'hFF)) begin
+        seq_fail(kind, ma, op, "after RESET, MRW ZQ initialization expected");
+      end
+      seq = SeqZq;
+      seq_mark = cycle;
+      init_zq = cycle;
+    end else begin
+      if (cycle - seq_mark < TZqInit) begin
+        seq_fail(kind, ma, op, $sformatf("%0d cycles after ZQ initialization, tZQINIT needs %0d", cycle - seq_mark,
+                                         TZqInit));
+      end
+      seq = SeqMode;
+    end
+  endfunction
+
+  // mode registers, then PREab and eight REFab on every start
+  function automatic void seq_refresh(int kind, logic [7:0] ma, logic [7:0] op);
+    if (seq == SeqMode) begin
+      if (kind == KindMrw) begin
+        if (ma == 8'd1 || ma == 8'd2 || ma == 8'd3) begin
+          init_mode[ma] = cycle;
         end
-        SeqInit3: begin
-          check_gap(cke_rise, TInit3, {what, " after CKE rose (tINIT3)"});
-          check(is_mrw && ma == 8'd63, {what, " as first command, MRW RESET expected"});
-          seq = SeqInit5;
-          seq_mark = cycle;
+        return;
+      end
+      if (kind != KindPreab) begin
+        seq_fail(kind, ma, op, "after the mode registers, PREab expected");
+      end
+      seq = SeqRefab;
+      refab_seen = 0;
+      init_preab = cycle;
+    end else if (seq == SeqWarm) begin
+      if (kind != KindPreab) begin
+        seq_fail(kind, ma, op, "as first command after a warm core reset, PREab expected");
+      end
+      seq = SeqRefab;
+      refab_seen = 0;
+      init_preab = cycle;
+    end else begin
+      if (kind != KindRefab) begin
+        seq_fail(kind, ma, op, "during the eight REFab of initialization");
+      end
+      if (refab_seen == 0) begin
+        init_refab_first = cycle;
+      end
+      refab_seen++;
+      if (refab_seen == 8) begin
+        finish_init();
+      end
+    end
+  endfunction
+
+  function automatic void finish_init();
+    seq = SeqRun;
+    init_complete = 1'b1;
+
+    // the controller restarts its credits at 0, so a lead the warm start gave is forgotten
+    for (int b = 0; b < 8; b++) begin
+      if (debt[b] < 0) begin
+        debt[b] = 0;
+      end
+    end
+    if (!debt_on) begin
+      debt_on = 1'b1;
+      next_tick = cycle + refi;
+      for (int b = 0; b < 8; b++) begin
+        debt[b] = 0;
+        debt_max[b] = 0;
+      end
+    end
+    if (init_cold) begin
+      count_cold++;
+      $display("device cycle %0d: C3: cold start seen, CKE high %0d, RESET %0d, ZQ %0d, MR1 %0d, MR2 %0d, MR3 %0d, PREab %0d, eight REFab from %0d",
+               cycle, init_cke, init_reset, init_zq, init_mode[1], init_mode[2], init_mode[3], init_preab,
+               init_refab_first);
+    end else begin
+      count_warm++;
+      $display("device cycle %0d: C3: warm start seen, no RESET, PREab %0d, eight REFab from %0d", cycle, init_preab,
+               init_refab_first);
+    end
+    init_cold = 1'b0;
+  endfunction
+
+  // one command against the power-up and initialization sequence
+  function automatic void sequence_step(int kind, logic [7:0] ma, logic [7:0] op);
+    if (kind == KindMrw && ma == 8'd63) begin
+      count_device_reset++;
+    end
+    if (seq == SeqEither) begin
+      debt_hold = 1'b0;
+      if (kind == KindMrw && ma == 8'd63) begin
+        if (cke_rise <= core_reset_fall) begin
+          seq_fail(kind, ma, op, "as RESET without CKE sequence");
         end
-        SeqInit5: begin
-          check_gap(seq_mark, TInit5, {what, " after MRW RESET (tINIT5)"});
-          check(is_mrw && ma == 8'd10 && op == 8'hFF, {what, " after RESET, MRW ZQ init expected"});
-          seq = SeqZq;
-          seq_mark = cycle;
+        seq = SeqInit3;
+        debt_on = 1'b0;
+      end else begin
+        seq = SeqWarm;
+      end
+    end
+    case (seq)
+      SeqPower: seq_fail(kind, ma, op, "before CKE rose after power-up");
+      SeqInit3, SeqInit5: seq_cold(kind, ma, op);
+      SeqZq: begin
+        seq_cold(kind, ma, op);
+        seq_refresh(kind, ma, op);
+      end
+      SeqMode, SeqWarm, SeqRefab: seq_refresh(kind, ma, op);
+      SeqRun: begin
+        if (kind == KindMrw && ma == 8'd63) begin
+          seq_fail(kind, ma, op, "outside a cold start");
         end
-        SeqZq: begin
-          check_gap(seq_mark, TZqInit, {what, " after ZQ init (tZQINIT)"});
-          seq = SeqMode;
-          again = 1'b1;
-        end
-        SeqMode: begin
-          if (!is_mrw) begin
-            check(is_preab, {what, " after the mode registers, PREab expected"});
-            seq = SeqRefab;
-            refab_seen = 0;
-          end
-        end
-        SeqWarm: begin
-          check(is_preab, {what, " as first command after a warm core reset, PREab expected"});
-          seq = SeqRefab;
-          refab_seen = 0;
-        end
-        SeqEither: begin
-          if (is_mrw && ma == 8'd63) begin
-            check(cke_rise > core_reset_fall, {what, " as RESET without CKE sequence"});
-            seq = SeqInit3;
-          end else begin
-            seq = SeqWarm;
-          end
-          again = 1'b1;
-        end
-        SeqRefab: begin
-          check(is_refab, {what, " during the eight REFab of initialization"});
-          refab_seen++;
-          if (refab_seen == 8) begin
-            seq = SeqRun;
-            init_complete = 1'b1;
-            if (!debt_on) begin
-              debt_on = 1'b1;
-              next_tick = cycle + refi;
-              for (int b = 0; b < 8; b++) begin
-                debt[b] = 0;
-                debt_max[b] = 0;
-              end
-            end
-            if (trace) begin
-              $display("device cycle %0d: initialization complete", cycle);
-            end
-          end
-        end
-        SeqRun: begin
-          check(!(is_mrw && ma == 8'd63), {what, ": RESET outside a cold start"});
-        end
-        default: ;
-      endcase
-    end while (again);
+      end
+      default: ;
+    endcase
   endfunction
 
   // reset edges seen by the device
@@ -381,11 +532,13 @@ module dmc_tb_lpddr2
         seq = SeqPower;
         cke_low_cycles = 0;
         mr1_bl8 = 1'b0;
+        debt_on = 1'b0;
       end
       ResetWarm: seq = SeqWarm;
       default: begin
         seq = SeqEither;
         cke_low_cycles = 0;
+        debt_hold = 1'b1;
       end
     endcase
   endfunction
@@ -440,8 +593,8 @@ module dmc_tb_lpddr2
         if (debt[b] > debt_max[b]) begin
           debt_max[b] = debt[b];
         end
-        check(debt[b] <= 9, $sformatf("bank %0d owes %0d refreshes, more than eight", b, debt[b]));
-        if (debt[b] == 9) begin
+        check(debt_hold || debt[b] <= 9, $sformatf("bank %0d owes %0d refreshes, more than eight", b, debt[b]));
+        if (debt[b] == 9 && !debt_hold) begin
           if (debt_high[b] == 0) begin
             debt_high[b] = cycle;
           end
@@ -496,6 +649,7 @@ module dmc_tb_lpddr2
     end
     if (phy_cke && !cke_last) begin
       cke_rise = cycle;
+      init_cke = cycle;
       if (seq == SeqPower || seq == SeqEither) begin
         check(cke_low_cycles >= TInit1,
               $sformatf("CKE low for %0d cycles before rising (tINIT1)", cke_low_cycles));
@@ -536,11 +690,19 @@ module dmc_tb_lpddr2
         if (!ca_rise[3]) begin
           name = $sformatf("MRW MA%0d OP%02h", ma, op);
           check_common(name);
-          check_all_idle(name);
-          sequence_step(name, 1'b1, ma, op, 1'b0, 1'b0);
+          if (ma == 8'd63) begin
+            reset_idle(name);
+          end else begin
+            check_all_idle(name);
+          end
+          sequence_step(KindMrw, ma, op);
+          // RESET returns every bank to idle and the mode registers to their defaults
           if (ma == 8'd63) begin
             mr1_bl8 = 1'b0;
             ref_counter = 0;
+            for (int b = 0; b < 8; b++) begin
+              bank_open[b] = 1'b0;
+            end
           end
           if (ma == 8'd1) begin
             mr1_bl8 = (op[2:0] == 3'b011);
@@ -576,12 +738,13 @@ module dmc_tb_lpddr2
         if (!ca_rise[3]) begin
           name = $sformatf("REFpb (counter at bank %0d)", ref_counter);
           check_common(name);
-          sequence_step(name, 1'b0, 8'd0, 8'd0, 1'b0, 1'b0);
+          sequence_step(KindRefpb, 8'd0, 8'd0);
           check(!bank_open[ref_counter], $sformatf("REFpb to open bank %0d", ref_counter));
           check(!refreshing(ref_counter), $sformatf("REFpb to bank %0d in tRFCpb", ref_counter));
           check_gap(refpb_any, t_rfcpb, "REFpb after REFpb (tRFCpb)");
           check_gap(pre_time[ref_counter], t_rp, "REFpb after PRE (tRP)");
           note_activate(name);
+          refresh_ahead(ref_counter);
           refpb_time[ref_counter] = cycle;
           refpb_any = cycle;
           refresh_bank(ref_counter);
@@ -591,7 +754,7 @@ module dmc_tb_lpddr2
           name = "REFab";
           check_common(name);
           check_all_idle(name);
-          sequence_step(name, 1'b0, 8'd0, 8'd0, 1'b0, 1'b1);
+          sequence_step(KindRefab, 8'd0, 8'd0);
           refab_any = cycle;
           ref_counter = 0;
           for (int b = 0; b < 8; b++) begin
@@ -604,7 +767,7 @@ module dmc_tb_lpddr2
         name = $sformatf("ACT bank %0d row %0h", bank, row);
         check(!ca_fall[9], {name, " with R14 set"});
         check_common(name);
-        sequence_step(name, 1'b0, 8'd0, 8'd0, 1'b0, 1'b0);
+        sequence_step(KindAct, 8'd0, 8'd0);
         check(!bank_open[bank], {name, " to an open bank"});
         check(!refreshing(bank), {name, " to a bank in tRFCpb"});
         check_gap(pre_time[bank], t_rp, {name, " after PRE (tRP)"});
@@ -621,7 +784,7 @@ module dmc_tb_lpddr2
         if (!ca_rise[2]) begin
           name = $sformatf("WRITE bank %0d row %0h col %0d", bank, bank_row[bank], col);
           check_common(name);
-          sequence_step(name, 1'b0, 8'd0, 8'd0, 1'b0, 1'b0);
+          sequence_step(KindWrite, 8'd0, 8'd0);
           check(mr1_bl8, {name, " before MR1 set BL8"});
           check(bank_open[bank], {name, " to a closed bank"});
           check_gap(act_time[bank], t_rcd, {name, " after ACT (tRCD)"});
@@ -634,6 +797,10 @@ module dmc_tb_lpddr2
             wbeat_due[slot] = 1'b1;
             wbeat_addr[slot] = beat_address(bank, bank_row[bank], col, k);
           end
+          if ({bank_row[bank], bank, col} == watch_unit) begin
+            watch_write = cycle;
+            watch_reads_at_write = watch_reads;
+          end
           wr_time[bank] = cycle;
           wr_any = cycle;
           last_wr_cycle = cycle;
@@ -641,7 +808,7 @@ module dmc_tb_lpddr2
         end else begin
           name = $sformatf("READ bank %0d row %0h col %0d", bank, bank_row[bank], col);
           check_common(name);
-          sequence_step(name, 1'b0, 8'd0, 8'd0, 1'b0, 1'b0);
+          sequence_step(KindRead, 8'd0, 8'd0);
           check(mr1_bl8, {name, " before MR1 set BL8"});
           check(bank_open[bank], {name, " to a closed bank"});
           check(!need_training || read_in_flight(), {name, " before the MR32 training read"});
@@ -654,6 +821,10 @@ module dmc_tb_lpddr2
             data[k*64 +: 64] = read_beat(beat_address(bank, bank_row[bank], col, k));
           end
           return_burst(data);
+          if ({bank_row[bank], bank, col} == watch_unit) begin
+            watch_read = cycle;
+            watch_reads++;
+          end
           rd_time[bank] = cycle;
           rd_any = cycle;
           last_rd_cycle = cycle;
@@ -665,7 +836,7 @@ module dmc_tb_lpddr2
         if (ca_rise[4]) begin
           name = "PREab";
           check_common(name);
-          sequence_step(name, 1'b0, 8'd0, 8'd0, 1'b1, 1'b0);
+          sequence_step(KindPreab, 8'd0, 8'd0);
           for (int b = 0; b < 8; b++) begin
             precharge(b, name);
           end
@@ -673,7 +844,7 @@ module dmc_tb_lpddr2
         end else begin
           name = $sformatf("PRE bank %0d", bank);
           check_common(name);
-          sequence_step(name, 1'b0, 8'd0, 8'd0, 1'b0, 1'b0);
+          sequence_step(KindPre, 8'd0, 8'd0);
           precharge(bank, name);
         end
         count_pre++;
