@@ -109,8 +109,11 @@ module alstonite_dmc
   output logic         cam_out_valid
 );
 
-  // scan outputs are stitched after synthesis
+  // scan ports are stitched after synthesis
+  logic scan_unused;
+
   assign scan_out = '0;
+  assign scan_unused = ^{scan_en, scan_in};
 
   // reset synchronizers
   logic core_rst_n;
@@ -205,6 +208,7 @@ module alstonite_dmc
 
   // registered command from the scheduler
   logic cmd_valid;
+  logic cmd_act;
   cmd_t cmd;
   logic cmd_cke;
 
@@ -396,6 +400,7 @@ module alstonite_dmc
   logic                         wr_ok;
   logic [7:0]                   ref_block;
   logic [7:0]                   ref_hold;
+  logic [7:0]                   act_banks;
   logic                         issue_column;
   logic [TRACKER_DEPTH-1:0]     issue_onehot;
 
@@ -440,11 +445,13 @@ module alstonite_dmc
     .wr_ok           (wr_ok),
     .ref_block       (ref_block),
     .ref_hold        (ref_hold),
+    .act_banks       (act_banks),
     .row_known       (row_known),
     .open_row        (open_row),
     .issue_column    (issue_column),
     .issue_onehot    (issue_onehot),
     .cmd_valid       (cmd_valid),
+    .cmd_act         (cmd_act),
     .cmd             (cmd),
     .ent_cand_urgent (ent_cand_urgent),
     .ent_cand_hit    (ent_cand_hit),
@@ -506,6 +513,7 @@ module alstonite_dmc
     .wr_ok              (wr_ok),
     .ref_block          (ref_block),
     .ref_hold           (ref_hold),
+    .act_banks          (act_banks),
     .issue_column       (issue_column),
     .issue_onehot       (issue_onehot),
     .ref_bank           (ref_bank),
@@ -515,6 +523,7 @@ module alstonite_dmc
     .ref_clear          (ref_clear),
     .ref_issued         (ref_issued),
     .cmd_valid          (cmd_valid),
+    .cmd_act            (cmd_act),
     .cmd                (cmd),
     .cmd_cke            (cmd_cke),
     .init_done          (init_done),

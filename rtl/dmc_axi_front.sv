@@ -120,6 +120,7 @@ module dmc_axi_front
   typedef struct packed {
     logic [63:0] data;
     logic [7:0]  strb;
+    logic        full;
   } write_beat_t;
 
   // accepted write burst waiting for its data
@@ -222,6 +223,7 @@ module dmc_axi_front
 
   assign w_in.data = axi_wdata;
   assign w_in.strb = axi_wstrb;
+  assign w_in.full = &axi_wstrb;
   assign w_fire    = axi_wvalid && axi_wready;
 
   // Hold AW
@@ -304,6 +306,8 @@ module dmc_axi_front
   logic [7:0]           ar_units;
   logic                 ar_fits;
   logic [7:0]           read_avail;
+  logic [7:0]           read_avail_kept;
+  logic [7:0]           read_avail_taken;
 
   logic [IdWidth-1:0]   ctx_id   [Contexts];
   logic [SlotWidth-1:0] ctx_head [Contexts];
@@ -405,6 +409,10 @@ module dmc_axi_front
     end
   end
 
+  // Count free slots both ways, so that the acceptance only selects
+  assign read_avail_kept  = read_avail + {7'd0, read_release};
+  assign read_avail_taken = read_avail_kept - ar_units;
+
   // Allocate read-buffer slots
   // A taken candidate is replaced two cycles later, which matches the one
   // unit per two cycles that the queue accepts.
@@ -423,7 +431,7 @@ module dmc_axi_front
       end
       read_slot_valid <= (|read_free) && !chop_step;
       read_slot       <= lowest_set(read_free);
-      read_avail      <= read_avail - (ar_take ? ar_units : 8'd0) + {7'd0, read_release};
+      read_avail      <= ar_take ? read_avail_taken : read_avail_kept;
     end
   end
 
@@ -457,14 +465,43 @@ module dmc_axi_front
   assign alloc_empty = !ctx_busy[chop_ctx]
                      || (advance_valid && advance_is_tail && (advance_ctx == chop_ctx));
 
+  // Decide at the pick whether the picked slot is its list's last. Only a unit chopped
+  // into the same context in the pick cycle moves that tail, and its slot is never the head.
+  logic [SlotWidth-1:0] pick_head;
+  logic                 pick_is_tail;
+
+  assign pick_head    = ctx_head[pick_ctx];
+  assign pick_is_tail = (ctx_tail[pick_ctx] == pick_head) && !(chop_step && (chop_ctx == pick_ctx));
+
   // Pick a context whose oldest slot is filled, round robin
   assign pick_index = lowest_set(128'({ctx_ready, ctx_ready & rr_mask}));
   assign pick_ctx   = pick_index[CtxWidth-1:0];
   assign pick_valid = (|ctx_ready) && ({1'b0, task_count} + {2'b0, advance_valid} < 3'(TaskDepth));
 
   // Advance the list past the picked slot
-  assign advance_next        = slot_next[advance_slot];
-  assign advance_is_tail     = (ctx_tail[advance_ctx] == advance_slot);
+  // The slot arrives one-hot as well, so that the lookups of its fields are AND-OR trees
+  // and no select line fans out over all 128 slots.
+  logic [Slots-1:0]     advance_onehot;
+  logic [1:0]           advance_first;
+  logic [1:0]           advance_last;
+  logic                 advance_ends;
+  logic                 advance_err;
+
+  always_comb begin
+    advance_next  = '0;
+    advance_first = '0;
+    advance_last  = '0;
+    advance_ends  = 1'b0;
+    advance_err   = 1'b0;
+    for (int s = 0; s < Slots; s++) begin
+      advance_next  = advance_next | (advance_onehot[s] ? slot_next[s] : '0);
+      advance_first = advance_first | (advance_onehot[s] ? slot_first[s] : '0);
+      advance_last  = advance_last | (advance_onehot[s] ? slot_last[s] : '0);
+      advance_ends  = advance_ends | (advance_onehot[s] & slot_ends[s]);
+      advance_err   = advance_err | (advance_onehot[s] & slot_err[s]);
+    end
+  end
+
   assign advance_next_filled = slot_filled[advance_next]
                              || (rb_fill_valid && (rb_fill_slot == advance_next));
 
@@ -481,9 +518,11 @@ module dmc_axi_front
   end
 
   always_ff @(posedge clk) begin
-    advance_ctx  <= pick_ctx;
-    advance_id   <= ctx_id[pick_ctx];
-    advance_slot <= ctx_head[pick_ctx];
+    advance_ctx     <= pick_ctx;
+    advance_id      <= ctx_id[pick_ctx];
+    advance_slot    <= pick_head;
+    advance_onehot  <= Slots'(1) << pick_head;
+    advance_is_tail <= pick_is_tail;
   end
 
   // Track which contexts have a list and a filled head
@@ -580,10 +619,10 @@ module dmc_axi_front
     if (advance_valid) begin
       task_q[task_wr].slot  <= advance_slot;
       task_q[task_wr].id    <= advance_id;
-      task_q[task_wr].first <= slot_first[advance_slot];
-      task_q[task_wr].last  <= slot_last[advance_slot];
-      task_q[task_wr].ends  <= slot_ends[advance_slot];
-      task_q[task_wr].err   <= slot_err[advance_slot];
+      task_q[task_wr].first <= advance_first;
+      task_q[task_wr].last  <= advance_last;
+      task_q[task_wr].ends  <= advance_ends;
+      task_q[task_wr].err   <= advance_err;
     end
   end
 
@@ -742,6 +781,7 @@ module dmc_axi_front
   logic [6:0]           b_pick_index;
   logic [BtagWidth-1:0] b_pick;
   logic [6:0]           aw_pred_index;
+  logic                 aw_pred_live;
   logic [6:0]           btag_index;
   logic                 btag_valid;
   logic [BtagWidth-1:0] btag;
@@ -771,16 +811,19 @@ module dmc_axi_front
   assign cmd_write = cmd_valid && (cmd.kind == CMD_WR);
   assign wq_fire   = wq_enq_valid && wq_enq_ready;
 
-  // Find the ID's youngest entry, skipping one that answers this cycle
+  // Find the ID's youngest entry
   always_comb begin
     for (int e = 0; e < Btags; e++) begin
-      aw_tail_match[e] = b_valid[e] && b_tail[e] && (b_id[e] == aw_main.id)
-                       && !(b_load && (b_pick == BtagWidth'(e)));
+      aw_tail_match[e] = b_valid[e] && b_tail[e] && (b_id[e] == aw_main.id);
       b_ready[e]       = b_valid[e] && b_data_done[e] && (b_left[e] == 7'd0) && !b_pred_valid[e];
     end
   end
 
   assign aw_pred_index = lowest_set(128'(aw_tail_match));
+
+  // Drop a predecessor that answers this cycle. Each ID has one youngest entry, so the
+  // check comes after the search and keeps axi_bready off the search.
+  assign aw_pred_live = (|aw_tail_match) && !(b_load && (aw_pred_index[BtagWidth-1:0] == b_pick));
   assign btag_index    = lowest_set(128'(~b_valid));
 
   // Notice when a burst's youngest queued unit leaves its ring
@@ -833,7 +876,7 @@ module dmc_axi_front
           b_err[e]        <= aw_main.err;
           b_data_done[e]  <= 1'b0;
           b_tail[e]       <= 1'b1;
-          b_pred_valid[e] <= |aw_tail_match;
+          b_pred_valid[e] <= aw_pred_live;
           b_pred[e]       <= aw_pred_index[BtagWidth-1:0];
           b_id[e]         <= aw_main.id;
           b_left[e]       <= aw_main.err ? 7'd0 : aw_units[6:0];
@@ -966,7 +1009,19 @@ module dmc_axi_front
   assign unit_end     = (cb_beat == 2'd3) || (cb_left == 9'd1);
   assign strobe_lanes = {24'd0, w_main.strb} << {cb_beat, 3'b000};
   assign mask_next    = cb_mask | strobe_lanes;
-  assign partial      = !(&mask_next);
+
+  // Decide a partial unit from whole lanes. The lane of the current beat is still empty
+  // in cb_mask, so the beat's own strobes decide it, without the shift. The skid buffers
+  // carry the AND of the strobes, because the strobe register also drives the write buffer.
+  logic [3:0] lane_full;
+  logic [3:0] beat_lane;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane_full
+    assign lane_full[lane] = &cb_mask[8*lane +: 8];
+  end
+
+  assign beat_lane = 4'b0001 << cb_beat;
+  assign partial   = !(w_main.full && (&(lane_full | beat_lane)));
   assign slot_ok      = cb_open || write_slot_valid;
   assign end_ok       = !unit_end || (!wq_enq_valid && (!partial || mask_slot_valid));
 

@@ -53,6 +53,8 @@ module dmc_sched
   output logic                  wr_ok,
   output logic [7:0]            ref_block,
   output logic [7:0]            ref_hold,
+  output logic [7:0]            act_banks,
+  // registered copies of decodes of the pick and command registers, for the tracker
   output logic                  issue_column,
   output logic [DEPTH-1:0]      issue_onehot,
 
@@ -66,6 +68,7 @@ module dmc_sched
 
   // command register
   output logic                  cmd_valid,
+  output logic                  cmd_act,
   output cmd_t                  cmd,
   output logic                  cmd_cke,
   output logic                  init_done,
@@ -197,6 +200,7 @@ module dmc_sched
   logic                  picked_valid;
   cmd_kind_e             picked_kind;
   logic [BankWidth-1:0]  picked_bank;
+  logic [7:0]            picked_banks;
   logic                  picked_forced;
   logic [7:0]            picked_ma;
   logic [7:0]            picked_op;
@@ -228,10 +232,7 @@ module dmc_sched
   assign c_refpb = picked_valid & (picked_kind == CMD_REFPB);
   assign ref_issued = c_refpb;
 
-  always_comb begin
-    c_bank = '0;
-    c_bank[picked_bank] = 1'b1;
-  end
+  assign c_bank = picked_banks;
 
   logic [7:0]            bank_open_q;
   logic [CountWidth-1:0] act_wait_q [8];
@@ -345,6 +346,7 @@ module dmc_sched
 
   assign c_read_like = c_rd | c_mrr;
   assign c_act_like = c_act | c_refpb;
+  assign act_banks = c_act_like ? c_bank : '0;
 
   assign rd_ok = soon(rd_wait_q) & ~(c_read_like & GapBurst.blocks) & ~(c_wr & gaps_q.wr_rd.blocks);
   assign wr_ok = soon(wr_wait_q) & ~(c_wr & GapBurst.blocks) & ~(c_read_like & gaps_q.rd_wr.blocks);
@@ -635,47 +637,50 @@ module dmc_sched
     end
   end
 
-  // mask what the flags have not seen: the last pick, and an activate one pick earlier
+  // mask what the flags have not seen: the last pick; the tracker masks an activate one pick earlier
   logic [DEPTH-1:0] masked;
+  logic [DEPTH-1:0] cand;
+  logic [DEPTH-1:0] cand_urgent;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_mask
-    assign masked[i] = last_all_q | (last_bank_valid_q & (ent_bank[i] == last_bank_q)) | (prev_activate_q & (ent_bank[i] == prev_bank_q)) | (ent_column[i] & last_column_q) | (ent_activate[i] & last_activate_q);
+    assign masked[i] = last_all_q | (last_bank_valid_q & (ent_bank[i] == last_bank_q)) | (ent_column[i] & last_column_q) | (ent_activate[i] & last_activate_q);
   end
 
-  // split ranks by class, critical ahead of best effort
-  logic [DEPTH-1:0] cand_urgent_crit;
-  logic [DEPTH-1:0] cand_urgent_best;
-  logic [DEPTH-1:0] cand_hit_crit;
-  logic [DEPTH-1:0] cand_hit_best;
-  logic [DEPTH-1:0] cand_other_crit;
-  logic [DEPTH-1:0] cand_other_best;
+  assign cand = (ent_cand_urgent | ent_cand_hit | ent_cand_other) & ~masked;
+  assign cand_urgent = ent_cand_urgent & ~masked;
 
-  assign cand_urgent_crit = ent_cand_urgent & ent_crit & ~masked;
-  assign cand_urgent_best = ent_cand_urgent & ~ent_crit & ~masked;
-  assign cand_hit_crit = ent_cand_hit & ent_crit & ~masked;
-  assign cand_hit_best = ent_cand_hit & ~ent_crit & ~masked;
-  assign cand_other_crit = ent_cand_other & ent_crit & ~masked;
-  assign cand_other_best = ent_cand_other & ~ent_crit & ~masked;
+  // order every pair by rank and class, then by age
+  // The rank key comes straight from the flag registers, so this runs beside the mask and
+  // the winner needs one AND over its row instead of a search for the leading rank first.
+  logic [2:0]       rank_key [DEPTH];
+  logic [DEPTH-1:0] ahead [DEPTH];
 
-  // order the ranks
+  for (genvar i = 0; i < DEPTH; i++) begin : g_key
+    assign rank_key[i] = {ent_cand_urgent[i], ent_cand_hit[i], ent_crit[i]};
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_ahead_row
+    for (genvar j = 0; j < DEPTH; j++) begin : g_ahead_col
+      if (i < j) begin : g_upper
+        assign ahead[i][j] = (rank_key[i] > rank_key[j]) | ((rank_key[i] == rank_key[j]) & ent_older[i][j]);
+      end else if (i > j) begin : g_lower
+        assign ahead[i][j] = ~ahead[j][i];
+      end else begin : g_self
+        assign ahead[i][j] = 1'b1;
+      end
+    end
+  end
+
+  // order the ranks around the tracker
   logic rc_mask;
   logic go_ref_forced;
   logic go_ref_due;
   logic go_ref_pull;
   logic go_mrr;
-  logic any_urgent_crit;
-  logic any_urgent_best;
-  logic any_hit_crit;
-  logic any_hit_best;
-  logic any_other_crit;
-  logic any_other_best;
-  logic take_urgent_crit;
-  logic take_urgent_best;
+  logic any_urgent;
+  logic any_cand;
+  logic tracker_open;
   logic take_ref_due;
-  logic take_hit_crit;
-  logic take_hit_best;
-  logic take_other_crit;
-  logic take_other_best;
   logic take_ref_pull;
   logic take_ref;
   logic take_tracker;
@@ -687,56 +692,22 @@ module dmc_sched
   assign go_ref_pull = rc_pull_q & ~rc_mask;
   assign go_mrr = mrr_cand_q & ~last_all_q & ~last_column_q;
 
-  assign any_urgent_crit = |cand_urgent_crit;
-  assign any_urgent_best = |cand_urgent_best;
-  assign any_hit_crit = |cand_hit_crit;
-  assign any_hit_best = |cand_hit_best;
-  assign any_other_crit = |cand_other_crit;
-  assign any_other_best = |cand_other_best;
+  assign any_urgent = |cand_urgent;
+  assign any_cand = |cand;
+  assign tracker_open = ~go_ref_forced & ~go_mrr;
 
-  always_comb begin
-    logic taken;
-    take_mrr = 1'b0;
-    take_urgent_crit = 1'b0;
-    take_urgent_best = 1'b0;
-    take_ref_due = 1'b0;
-    take_hit_crit = 1'b0;
-    take_hit_best = 1'b0;
-    take_other_crit = 1'b0;
-    take_other_best = 1'b0;
-    take_ref_pull = 1'b0;
-    taken = go_ref_forced;
-    take_mrr = ~taken & go_mrr;
-    taken = taken | go_mrr;
-    take_urgent_crit = ~taken & any_urgent_crit;
-    taken = taken | any_urgent_crit;
-    take_urgent_best = ~taken & any_urgent_best;
-    taken = taken | any_urgent_best;
-    take_ref_due = ~taken & go_ref_due;
-    taken = taken | go_ref_due;
-    take_hit_crit = ~taken & any_hit_crit;
-    taken = taken | any_hit_crit;
-    take_hit_best = ~taken & any_hit_best;
-    taken = taken | any_hit_best;
-    take_other_crit = ~taken & any_other_crit;
-    taken = taken | any_other_crit;
-    take_other_best = ~taken & any_other_best;
-    taken = taken | any_other_best;
-    take_ref_pull = ~taken & go_ref_pull;
-  end
-
+  assign take_mrr = ~go_ref_forced & go_mrr;
+  assign take_ref_due = tracker_open & ~any_urgent & go_ref_due;
+  assign take_ref_pull = tracker_open & ~go_ref_due & ~any_cand & go_ref_pull;
   assign take_ref = go_ref_forced | take_ref_due | take_ref_pull;
-  assign take_tracker = take_urgent_crit | take_urgent_best | take_hit_crit | take_hit_best | take_other_crit | take_other_best;
+  assign take_tracker = tracker_open & (any_urgent | (any_cand & ~go_ref_due));
   assign seq_go = seq_kind != CMD_NOP;
 
-  // pick the oldest of the leading class, one AND over each age row
-  logic [DEPTH-1:0] rank;
+  // pick the entry ahead of every other candidate; a due refresh goes before non-urgent entries
   logic [DEPTH-1:0] win;
 
-  assign rank = (take_urgent_crit ? cand_urgent_crit : '0) | (take_urgent_best ? cand_urgent_best : '0) | (take_hit_crit ? cand_hit_crit : '0) | (take_hit_best ? cand_hit_best : '0) | (take_other_crit ? cand_other_crit : '0) | (take_other_best ? cand_other_best : '0);
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_age
-    assign win[i] = rank[i] & (&(~rank | ent_older[i]));
+  for (genvar i = 0; i < DEPTH; i++) begin : g_win
+    assign win[i] = cand[i] & tracker_open & (ent_cand_urgent[i] | ~go_ref_due) & (&(~cand | ahead[i]));
   end
 
   // select kind and bank of the winner
@@ -755,6 +726,9 @@ module dmc_sched
   end
 
   // register the next pick
+  // The bank goes into three registers of different content (binary, one-hot, and binary
+  // cleared without a pick), so that synthesis keeps them apart and the bank-state update,
+  // the command and the pick mask each get their own driver.
   logic [3:0]           ref_kind;
   cmd_kind_e            next_kind;
   logic [BankWidth-1:0] next_bank;
@@ -770,10 +744,12 @@ module dmc_sched
       picked_valid <= 1'b0;
       picked_kind <= CMD_NOP;
       picked_bank <= '0;
+      picked_banks <= 8'd1;
       picked_forced <= 1'b0;
       picked_ma <= '0;
       picked_op <= '0;
       issue_onehot <= '0;
+      issue_column <= 1'b0;
       last_bank_valid_q <= 1'b0;
       last_bank_q <= '0;
       last_column_q <= 1'b0;
@@ -785,12 +761,14 @@ module dmc_sched
       picked_valid <= next_valid;
       picked_kind <= next_kind;
       picked_bank <= next_bank;
+      picked_banks <= 8'd1 << next_bank;
       picked_forced <= go_ref_forced & ~rc_pre_q;
       picked_ma <= (take_mrr ? 8'd32 : 8'd0) | seq_ma;
       picked_op <= seq_op;
       issue_onehot <= win;
+      issue_column <= next_valid & ((next_kind == CMD_RD) | (next_kind == CMD_WR));
       last_bank_valid_q <= take_tracker | take_ref;
-      last_bank_q <= next_bank;
+      last_bank_q <= (take_tracker | take_ref) ? next_bank : '0;
       last_column_q <= (take_tracker & win_kind[2]) | take_mrr;
       last_activate_q <= (take_tracker & (win_kind == CMD_ACT)) | (take_ref & ~rc_pre_q);
       last_all_q <= take_mrr | seq_go | ~init_done;
@@ -799,7 +777,6 @@ module dmc_sched
     end
   end
 
-  assign issue_column = c_rd | c_wr;
 
   // fetch command fields of the entry picked one cycle earlier
 
@@ -842,11 +819,13 @@ module dmc_sched
   always_ff @(posedge clk) begin
     if (!sync_rst_n) begin
       cmd_valid <= 1'b0;
+      cmd_act <= 1'b0;
       cmd <= '0;
       late_q <= 1'b0;
     end else begin
       late_q <= field_late;
       cmd_valid <= picked_valid & issue_allowed_q;
+      cmd_act <= picked_valid & issue_allowed_q & (picked_kind == CMD_ACT);
       cmd.kind <= picked_kind;
       cmd.bank <= picked_bank;
       cmd.row <= field_row;

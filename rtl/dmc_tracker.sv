@@ -45,6 +45,7 @@ module dmc_tracker
   input  logic                     wr_ok,
   input  logic [7:0]               ref_block,
   input  logic [7:0]               ref_hold,
+  input  logic [7:0]               act_banks,
 
   // open rows after the command register
   input  logic [7:0]               row_known,
@@ -54,6 +55,7 @@ module dmc_tracker
   input  logic                     issue_column,
   input  logic [DEPTH-1:0]         issue_onehot,
   input  logic                     cmd_valid,
+  input  logic                     cmd_act,
   input  cmd_t                     cmd,
 
   // entries for the pick
@@ -133,12 +135,10 @@ module dmc_tracker
   logic                   best_turn_q;
 
   // decode the command register
-  logic                  cmd_act;
   logic                  cmd_pre;
   logic                  cmd_preab;
   logic [IndexWidth-1:0] issue_entry;
 
-  assign cmd_act = cmd_valid & (cmd.kind == CMD_ACT);
   assign cmd_pre = cmd_valid & (cmd.kind == CMD_PRE);
   assign cmd_preab = cmd_valid & (cmd.kind == CMD_PREAB);
   assign issue_entry = encode(issue_onehot);
@@ -211,17 +211,34 @@ module dmc_tracker
 
   // insert the staged unit
 
-  logic [DEPTH-1:0] free_first;
+  logic [DEPTH-1:0] free_first_q;
   logic [DEPTH-1:0] insert_at;
+  logic [DEPTH-1:0] load_at;
   logic [DEPTH-1:0] freeing;
   logic [DEPTH-1:0] live;
+  logic [DEPTH-1:0] valid_next;
 
-  assign free_first = lowest_one(~valid_q);
-  assign insert_at = insert ? free_first : '0;
+  assign insert_at = insert ? free_first_q : '0;
+
+  // Write the unit fields and the age of the first free entry whenever the stage holds a
+  // unit, because a free entry's fields are never read. Only the control state waits for
+  // the insertion itself, which keeps the insertion enable off the wide field loads.
+  assign load_at = stage_valid_q ? free_first_q : '0;
 
   // free entries at their column command
   assign freeing = issue_column ? issue_onehot : '0;
   assign live = valid_q & ~freeing;
+
+  // find the next free entry one cycle ahead
+  assign valid_next = live | insert_at;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      free_first_q <= DEPTH'(1);
+    end else begin
+      free_first_q <= lowest_one(~valid_next);
+    end
+  end
 
   // share one row comparator per entry between the activate and the stage
   logic [BankWidth-1:0]  compare_bank;
@@ -285,8 +302,22 @@ module dmc_tracker
   // even cycles check the urgent threshold and odd cycles the due threshold; without bit 0
   // every threshold is still met in one of two cycles, at most one cycle early
   assign check_due = now_q[0];
-  assign check_sum = now_q + (check_due ? due_limit : urgent_limit);
-  assign check_time = check_sum[TimeWidth-1:1];
+
+  // add the threshold one cycle ahead, to keep the configuration adder off the compare;
+  // a threshold that changes in between marks every critical entry anyway
+  logic [TimeWidth-1:1] check_time_q;
+
+  assign check_sum = (now_q + TimeWidth'(1)) + (check_due ? urgent_limit : due_limit);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      check_time_q <= '0;
+    end else begin
+      check_time_q <= check_sum[TimeWidth-1:1];
+    end
+  end
+
+  assign check_time = check_time_q;
   assign new_slack = {1'b0, deadline[stage_unit_q.aux[2:0]]};
   assign new_deadline = now_q + new_slack;
   assign new_urgent = stage_unit_q.crit & (new_slack <= urgent_limit);
@@ -321,13 +352,25 @@ module dmc_tracker
   assign urgent_any = urgent_q | inherit_q | drain_mark_q;
   assign pass_request = valid_q & urgent_any & dep_q & ~sent_q;
   assign pass_from = lowest_one(pass_request);
-  assign pass_valid = |pass_request;
+
+  // find the entry that the first waiter depends on through a tree of two-way choices
+  localparam int Leaves = 1 << IndexWidth;
 
   always_comb begin
-    pass_entry = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      pass_entry = pass_entry | (pass_from[i] ? dep_entry_q[i] : '0);
+    logic [Leaves-1:0]     any;
+    logic [IndexWidth-1:0] link [Leaves];
+    any = Leaves'(pass_request);
+    for (int i = 0; i < Leaves; i++) begin
+      link[i] = (i < DEPTH) ? dep_entry_q[i % DEPTH] : '0;
     end
+    for (int level = 0; level < IndexWidth; level++) begin
+      for (int j = 0; j < (Leaves >> (level + 1)); j++) begin
+        link[j] = any[2*j] ? link[2*j] : link[2*j+1];
+        any[j] = any[2*j] | any[2*j+1];
+      end
+    end
+    pass_valid = any[0];
+    pass_entry = link[0];
   end
 
   // promote a snapshot of one direction under slot pressure
@@ -400,6 +443,7 @@ module dmc_tracker
     logic bank_act_ok;
     logic bank_held;
     logic bank_blocked;
+    logic bank_activated;
 
     assign bank_is_open = |(bank_open & bank_onehot[i]);
     assign bank_col_ok = |(col_ok & bank_onehot[i]);
@@ -407,8 +451,9 @@ module dmc_tracker
     assign bank_act_ok = |(act_ok & bank_onehot[i]);
     assign bank_held = |(ref_hold & bank_onehot[i]);
     assign bank_blocked = |((hold_bank | ref_block) & bank_onehot[i]);
+    assign bank_activated = |(act_banks & bank_onehot[i]);
 
-    // choose the next command; an activate one pick back is masked in the pick
+    // choose the next command
     assign activate = ~bank_is_open;
     assign column = ~activate & row_open_next;
 
@@ -424,7 +469,9 @@ module dmc_tracker
 
     assign read_blocked = column & ~write_q[i] & ~rd_allowed;
     assign held = bank_held | (~urgent_any[i] & bank_blocked) | (column & (write_q[i] ? hold_writes : hold_reads));
-    assign eligible = pick_enable & live[i] & ~dep_live & timing_ready & ~read_blocked & ~held;
+    // skip the bank of an activate or refresh in the pick register, whose row these flags
+    // cannot see yet; the pick masks its own last command
+    assign eligible = pick_enable & live[i] & ~dep_live & timing_ready & ~read_blocked & ~held & ~bank_activated;
 
     // register the flags
     always_ff @(posedge clk or negedge rst_n) begin
@@ -498,7 +545,7 @@ module dmc_tracker
     logic [TimeWidth-1:0]  deadline_r;
 
     always_ff @(posedge clk) begin
-      if (insert_at[i]) begin
+      if (load_at[i]) begin
         write_r <= stage_write_q;
         crit_r <= stage_unit_q.crit;
         row_r <= stage_unit_q.row;
@@ -529,7 +576,7 @@ module dmc_tracker
   for (genvar i = 0; i < DEPTH; i++) begin : g_age_row
     for (genvar j = i + 1; j < DEPTH; j++) begin : g_age_col
       always_ff @(posedge clk) begin
-        older_q[pair(i, j)] <= insert_at[j] | (older_q[pair(i, j)] & ~insert_at[i]);
+        older_q[pair(i, j)] <= load_at[j] | (older_q[pair(i, j)] & ~load_at[i]);
       end
     end
   end
