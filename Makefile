@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(abspath $(WORK)) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) TRACKER_DEPTH=$(TRACKER_DEPTH) $(ORFS_INPUTS)
 
-.PHONY: all views stale synth floorplan place cts route final outline ci-place check-place check-floorplan place-timing place-picture clean
+.PHONY: all size views stale synth floorplan place cts route final outline ci-place check-place check-floorplan place-timing place-picture clean
 
 all: final
 
@@ -138,6 +138,10 @@ FLOW_CONFIG ?= flow/config.mk
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --config $(FLOW_CONFIG) \
 		--floorplan $(FLOORPLAN) --placed $(PLACED) $(CHECK_FLAGS)
+
+# cell counts at the tracker depths of the size record
+size:
+	for depth in 24 32 48; do scripts/count_cells.sh $$depth $(BUILD)/size || exit 1; done
 
 clean:
 	rm -rf $(foreach dir,results logs reports objects,$(WORK)/$(dir)/ihp-sg13g2/alstonite_dmc/$(FLOW_VARIANT))

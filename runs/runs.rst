@@ -51,6 +51,14 @@ and the utilization of the core with the SRAMs.
      - 27.1
      - not routed
      - 1,246,545 um², 54.6 %
+   * - ``place_rtl_paths.rst``, commit ``b2741ae``
+     - detailed placement
+     - 0.259
+     - 0.0
+     - -0.277
+     - 28.9
+     - not routed
+     - 1,691,844 um² with SRAMs, 52 % at the floorplan
 
 ``runs/place.png`` shows the database of ``place_repair.rst`` and is written by
 ``make place-picture PLACE_TIMING_ODB=...`` (``flow/place_picture.py``). SRAMs are slate
