@@ -58,7 +58,7 @@ and the utilization of the core with the SRAMs.
      - -0.277
      - 28.9
      - not routed
-     - 1,691,844 um² with SRAMs, 52 % at the floorplan
+     - 1,263,225 um², 55.0 %
 
 ``runs/place.png`` shows the database of ``place_repair.rst`` and is written by
 ``make place-picture PLACE_TIMING_ODB=...`` (``flow/place_picture.py``). SRAMs are slate
