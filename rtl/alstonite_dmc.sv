@@ -386,6 +386,8 @@ module alstonite_dmc
   logic [7:0]                   hold_bank;
   logic [7:0]                   crit_due;
   logic                         tracker_empty;
+  logic                         oldest_valid;
+  logic                         age_expired;
 
   // bank and device state for the tracker flags
   logic                         pick_enable;
@@ -434,6 +436,7 @@ module alstonite_dmc
     .drain_rd        (drain_rd),
     .drain_wr        (drain_wr),
     .rd_allowed      (rd_allowed),
+    .age_expired     (age_expired),
     .init_done       (init_done),
     .pick_enable     (pick_enable),
     .bank_open       (bank_open),
@@ -471,6 +474,7 @@ module alstonite_dmc
     .now             (now),
     .hold_bank       (hold_bank),
     .crit_due        (crit_due),
+    .oldest_valid    (oldest_valid),
     .empty           (tracker_empty)
   );
 
@@ -501,6 +505,8 @@ module alstonite_dmc
     .hold_bank          (hold_bank),
     .crit_due           (crit_due),
     .tracker_empty      (tracker_empty),
+    .oldest_valid       (oldest_valid),
+    .age_expired        (age_expired),
     .pick_enable        (pick_enable),
     .bank_open          (bank_open),
     .row_known          (row_known),

@@ -4,6 +4,7 @@ module dmc_sched
   import dmc_pkg::*;
 #(
   parameter int DEPTH = 32,
+  parameter int AGE_LIMIT = 512,
   localparam int TimeWidth = DeadlineWidth + 1
 ) (
   input  logic                  clk,
@@ -39,6 +40,8 @@ module dmc_sched
   input  logic [7:0]            hold_bank,
   input  logic [7:0]            crit_due,
   input  logic                  tracker_empty,
+  input  logic                  oldest_valid,
+  output logic                  age_expired,
 
   // bank and device state for the tracker flags
   output logic                  pick_enable,
@@ -155,6 +158,7 @@ module dmc_sched
   typedef enum logic [3:0] {
     STEP_START,
     STEP_CKE,
+    STEP_COLD_PREAB,
     STEP_MR_RESET,
     STEP_MR_ZQ,
     STEP_MR1,
@@ -422,6 +426,9 @@ module dmc_sched
     seq_op = '0;
     if (step_fire) begin
       case (step_q)
+        STEP_COLD_PREAB: begin
+          seq_kind = CMD_PREAB;
+        end
         STEP_MR_RESET: begin
           seq_kind = CMD_MRW;
           seq_ma = 8'd63;
@@ -482,8 +489,13 @@ module dmc_sched
           end
         end
         STEP_CKE: begin
-          step_q <= STEP_MR_RESET;
+          step_q <= STEP_COLD_PREAB;
           step_wait_q <= 15'd27499;
+        end
+        // close rows that a running device still has open, because RESET needs every bank idle
+        STEP_COLD_PREAB: begin
+          step_q <= STEP_MR_RESET;
+          step_wait_q <= 15'(gaps_q.rp_all);
         end
         STEP_MR_RESET: begin
           step_q <= STEP_MR_ZQ;
@@ -634,6 +646,24 @@ module dmc_sched
       rc_bank_q <= ref_bank;
       ref_block <= ref_want ? ref_bank_onehot : '0;
       ref_hold <= (ref_forced_now & ~ref_ready) ? ref_bank_onehot : '0;
+    end
+  end
+
+  // age the oldest entry; the tracker names it one cycle late, and its departure restarts the count
+  localparam int AgeWidth = $clog2(AGE_LIMIT);
+
+  logic [AgeWidth-1:0] age_count_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age_count_q <= '0;
+      age_expired <= 1'b0;
+    end else if (!oldest_valid) begin
+      age_count_q <= '0;
+      age_expired <= 1'b0;
+    end else if (!age_expired) begin
+      age_count_q <= age_count_q + AgeWidth'(1);
+      age_expired <= age_count_q == AgeWidth'(AGE_LIMIT - 2);
     end
   end
 

@@ -32,6 +32,7 @@ module dmc_tracker
   input  logic                     drain_rd,
   input  logic                     drain_wr,
   input  logic                     rd_allowed,
+  input  logic                     age_expired,
 
   // scheduler state after the last pick
   input  logic                     init_done,
@@ -79,6 +80,7 @@ module dmc_tracker
   // summaries
   output logic [7:0]               hold_bank,
   output logic [7:0]               crit_due,
+  output logic                     oldest_valid,
   output logic                     empty
 );
 
@@ -129,6 +131,7 @@ module dmc_tracker
   logic [DEPTH-1:0]       due_q;
   logic [DEPTH-1:0]       wait_q;
   logic [PairCount-1:0]   older_q;
+  logic [DEPTH-1:0]       oldest_q;
 
   logic [IndexWidth:0]    free_count_q;
   logic                   crit_turn_q;
@@ -395,12 +398,18 @@ module dmc_tracker
     end
   end
 
-  // hold for urgent entries that wait on counters
-  logic hold_reads;
-  logic hold_writes;
+  // hold for urgent and aged entries that wait on counters
+  logic             hold_reads;
+  logic             hold_writes;
+  logic [DEPTH-1:0] aged;
+  logic [7:0]       age_hold_bank;
+
+  // keep the mark off an entry that has left, because the oldest is found one cycle late
+  assign aged = age_expired ? oldest_q & valid_q : '0;
 
   for (genvar b = 0; b < 8; b++) begin : g_hold
     assign hold_bank[b] = |(wait_q & in_bank[b]);
+    assign age_hold_bank[b] = |(wait_q & aged & in_bank[b]);
   end
 
   assign hold_reads = |(wait_q & ent_column & write_q);
@@ -415,7 +424,6 @@ module dmc_tracker
     logic activate;
     logic timing_ready;
     logic read_blocked;
-    logic held;
     logic eligible;
     logic reached;
 
@@ -443,6 +451,7 @@ module dmc_tracker
     logic bank_act_ok;
     logic bank_held;
     logic bank_blocked;
+    logic bank_aged;
     logic bank_activated;
 
     assign bank_is_open = |(bank_open & bank_onehot[i]);
@@ -451,6 +460,7 @@ module dmc_tracker
     assign bank_act_ok = |(act_ok & bank_onehot[i]);
     assign bank_held = |(ref_hold & bank_onehot[i]);
     assign bank_blocked = |((hold_bank | ref_block) & bank_onehot[i]);
+    assign bank_aged = |(age_hold_bank & bank_onehot[i]);
     assign bank_activated = |(act_banks & bank_onehot[i]);
 
     // choose the next command
@@ -467,13 +477,23 @@ module dmc_tracker
       end
     end
 
+    // The aged entry is held only by a forced refresh, and holds urgent entries off its bank.
+    // Every term but the timing and the column choice comes from registers, so both of those
+    // late inputs meet the early terms only at the last gates.
+    logic ranked;
+    logic bank_stop;
+    logic column_stop;
+
+    assign ranked = urgent_any[i] | aged[i];
     assign read_blocked = column & ~write_q[i] & ~rd_allowed;
-    assign held = bank_held | (~urgent_any[i] & bank_blocked) | (column & (write_q[i] ? hold_writes : hold_reads));
+    assign column_stop = (~aged[i] & (write_q[i] ? hold_writes : hold_reads)) | (~write_q[i] & ~rd_allowed);
     // skip the bank of an activate or refresh in the pick register, whose row these flags
     // cannot see yet; the pick masks its own last command
-    assign eligible = pick_enable & live[i] & ~dep_live & timing_ready & ~read_blocked & ~held & ~bank_activated;
+    assign bank_stop = bank_held | bank_activated | (~ranked & bank_blocked) | (~aged[i] & bank_aged);
+    assign eligible = pick_enable & live[i] & ~dep_live & ~bank_stop & timing_ready & ~(column & column_stop);
 
-    // register the flags
+    // Register the flags. The aged entry shows both urgent and hit, which no other entry
+    // does, so its rank key is above every urgent entry without a key bit of its own.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         ent_cand_urgent[i] <= 1'b0;
@@ -483,12 +503,12 @@ module dmc_tracker
         ent_activate[i] <= 1'b0;
         wait_q[i] <= 1'b0;
       end else begin
-        ent_cand_urgent[i] <= eligible & urgent_any[i];
-        ent_cand_hit[i] <= eligible & ~urgent_any[i] & column;
-        ent_cand_other[i] <= eligible & ~urgent_any[i] & ~column;
+        ent_cand_urgent[i] <= eligible & ranked;
+        ent_cand_hit[i] <= eligible & (aged[i] | (~ranked & column));
+        ent_cand_other[i] <= eligible & ~ranked & ~column;
         ent_column[i] <= column;
         ent_activate[i] <= activate;
-        wait_q[i] <= live[i] & urgent_any[i] & ~dep_live & ~timing_ready & ~read_blocked;
+        wait_q[i] <= live[i] & ranked & ~dep_live & ~timing_ready & ~read_blocked;
       end
     end
 
@@ -592,6 +612,24 @@ module dmc_tracker
       end
     end
   end
+
+  // Find the oldest entry from the registered valid bits, which keeps the pick off this
+  // search. It lags one cycle, so the scheduler's age counter makes up for that cycle.
+  logic [DEPTH-1:0] oldest_next;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_oldest
+    assign oldest_next[i] = valid_q[i] & (&(~valid_q | ent_older[i]));
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      oldest_q <= '0;
+    end else begin
+      oldest_q <= oldest_next;
+    end
+  end
+
+  assign oldest_valid = |(oldest_q & valid_q);
 
   // collect critical units due per bank
   logic [7:0] due_bank;
