@@ -16,6 +16,16 @@ name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
+# scan
+# The flow swaps every flop for a scan flop at the floorplan and stitches the chains after
+# global placement, so the RTL's scan outputs are rewired and scan enable reaches every flop
+# only in the layout. Test mode opens the clock gates only on the tester.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0, "sg13g2_slgcp_1/SCE" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the flow after synthesis, and test mode is held at 0 in the functional mode"
+
 # modes
 [[mode]]
 name = "func"

@@ -22,6 +22,11 @@ module dmc_tb_camera
   bit           running = 1'b0;
   int           transfers = 0;
   int           checked_cycles = 0;
+  logic [127:0] last_out_data = '0;
+  bit           have_last = 1'b0;
+  int           held_cycles = 0;
+  int           reset_edges = 0;
+  logic [127:0] reset_data = '0;
 
   // values for the inputs, applied at the falling edge
   logic cam_in_valid_next = '0;
@@ -68,6 +73,38 @@ module dmc_tb_camera
         end
         transfers++;
       end
+    end
+
+    // check that the data output holds the last valid word between transfers
+    // A core reset may leave the word that was in the pipe on the output, so the check
+    // starts again from the first valid word after it.
+    if (!rst_core_n) begin
+      have_last = 1'b0;
+    end else if (cam_out_valid) begin
+      last_out_data = cam_out_data;
+      have_last = 1'b1;
+    end else if (have_last) begin
+      if (cam_out_data != last_out_data) begin
+        fail($sformatf("camera data changed to %032h without valid, last word %032h", cam_out_data,
+                       last_out_data));
+      end
+      held_cycles++;
+    end
+
+    // check that the data output holds in reset once the word in the pipe has landed
+    if (!rst_core_n && cycle > 3) begin
+      reset_edges++;
+      if (reset_edges == 2) begin
+        reset_data = cam_out_data;
+      end else if (reset_edges > 2) begin
+        if (cam_out_data != reset_data) begin
+          fail($sformatf("camera data changed to %032h in core reset, held %032h", cam_out_data,
+                         reset_data));
+        end
+        held_cycles++;
+      end
+    end else begin
+      reset_edges = 0;
     end
 
     // drive the next input

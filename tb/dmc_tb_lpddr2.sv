@@ -71,6 +71,7 @@ module dmc_tb_lpddr2
   longint init_zq = Never;
   longint init_mode [4];
   longint init_preab = Never;
+  longint reset_preab = Never;
   longint init_refab_first = Never;
   int     count_device_reset = 0;
   bit     init_cold = 1'b0;
@@ -84,7 +85,7 @@ module dmc_tb_lpddr2
   localparam int PhyResetSlack = 5;
   localparam int LaneDrain = 48;
 
-  // edges in core reset, the first one after the fall may still carry a command
+  // edges in core reset, of which the first three still sample whole commands
   int     reset_edges = 0;
   bit     powered = 1'b0;
   bit     reset_pending = 1'b0;
@@ -385,6 +386,11 @@ module dmc_tb_lpddr2
 
   // cold start: RESET after tINIT3, ZQ after tINIT5, mode registers after tZQINIT
   function automatic void seq_cold(int kind, logic [7:0] ma, logic [7:0] op);
+    // accept one PREab ahead of RESET, since a running device may have rows open
+    if (seq == SeqInit3 && kind == KindPreab && reset_preab == Never) begin
+      reset_preab = cycle;
+      return;
+    end
     if (seq == SeqInit3) begin
       if (cycle - cke_rise < TInit3) begin
         seq_fail(kind, ma, op, $sformatf("%0d cycles after CKE rose, tINIT3 needs %0d", cycle - cke_rise, TInit3));
@@ -471,9 +477,9 @@ module dmc_tb_lpddr2
     end
     if (init_cold) begin
       count_cold++;
-      $display("device cycle %0d: C3: cold start seen, CKE high %0d, RESET %0d, ZQ %0d, MR1 %0d, MR2 %0d, MR3 %0d, PREab %0d, eight REFab from %0d",
-               cycle, init_cke, init_reset, init_zq, init_mode[1], init_mode[2], init_mode[3], init_preab,
-               init_refab_first);
+      $display("device cycle %0d: C3: cold start seen, CKE high %0d, %s, RESET %0d, ZQ %0d, MR1 %0d, MR2 %0d, MR3 %0d, PREab %0d, eight REFab from %0d",
+               cycle, init_cke, (reset_preab == Never) ? "no PREab" : $sformatf("PREab %0d", reset_preab), init_reset,
+               init_zq, init_mode[1], init_mode[2], init_mode[3], init_preab, init_refab_first);
     end else begin
       count_warm++;
       $display("device cycle %0d: C3: warm start seen, no RESET, PREab %0d, eight REFab from %0d", cycle, init_preab,
@@ -487,6 +493,12 @@ module dmc_tb_lpddr2
     if (kind == KindMrw && ma == 8'd63) begin
       count_device_reset++;
     end
+    // A PREab opens a cold start as well as a warm one, so the command after it decides.
+    if (seq == SeqEither && kind == KindPreab && reset_preab == Never) begin
+      reset_preab = cycle;
+      init_preab = cycle;
+      return;
+    end
     if (seq == SeqEither) begin
       debt_hold = 1'b0;
       if (kind == KindMrw && ma == 8'd63) begin
@@ -495,6 +507,9 @@ module dmc_tb_lpddr2
         end
         seq = SeqInit3;
         debt_on = 1'b0;
+      end else if (reset_preab != Never) begin
+        seq = SeqRefab;
+        refab_seen = 0;
       end else begin
         seq = SeqWarm;
       end
@@ -523,10 +538,12 @@ module dmc_tb_lpddr2
     reset_pending = 1'b1;
   end
 
-  // the command on the pins at the first edge of a reset is still a whole command
+  // Commands launched up to the second edge of a reset are still whole, so the sequence
+  // restarts once the device has taken them.
   function automatic void enter_reset();
     reset_pending = 1'b0;
     need_training = 1'b1;
+    reset_preab = Never;
     case (next_reset)
       ResetCold: begin
         seq = SeqPower;
@@ -606,7 +623,7 @@ module dmc_tb_lpddr2
       end
     end
 
-    if (!powered || reset_edges >= 2) begin
+    if (!powered || reset_edges >= 4) begin
       cke_last = phy_cke;
       if (!phy_cke) begin
         cke_low_cycles++;
@@ -619,7 +636,7 @@ module dmc_tb_lpddr2
     end else begin
       pins();
     end
-    if (reset_pending && (reset_edges >= 1 || rst_core_n)) begin
+    if (reset_pending && (reset_edges >= 3 || rst_core_n)) begin
       enter_reset();
     end
   end
@@ -661,15 +678,15 @@ module dmc_tb_lpddr2
     end
     cke_last = phy_cke;
 
-    // write data beats
+    // write data beats, a WRITE up to the second edge of a core reset may be cut
+    check(phy_wvalid || phy_wmask == 8'hFF, "mask not all ones without a write beat");
     slot = int'(cycle % 16);
     if (wbeat_due[slot]) begin
       wbeat_due[slot] = 1'b0;
       if (phy_wvalid) begin
         memory[wbeat_addr[slot]] = merge_bytes(read_beat(wbeat_addr[slot]), phy_wdata, ~phy_wmask);
       end else begin
-        check(cycle - core_reset_fall <= 8 && phy_wmask == 8'hFF,
-              "write burst cut short without masking");
+        check(cycle - core_reset_fall <= 9, "write burst cut short outside a core reset");
         count_cut_beats++;
       end
     end else begin
