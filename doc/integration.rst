@@ -2,8 +2,9 @@
 Alstonite-DMC integration notes
 =================================
 
-``alstonite_dmc`` is a hard block of 1,713.60 × 1,319.22 um core, hardened flat in IHP SG13G2
-with signals on Metal1 to TopMetal1 and its supply on TopMetal1 straps. This note covers what you
+``alstonite_dmc`` is a hard block of 2,066.40 × 1,598.94 um (core 2,046.24 × 1,576.26 um),
+hardened flat in IHP SG13G2 with signals on Metal2 to TopMetal1 and its supply on TopMetal1
+straps. This note covers what you
 need at the chip top. The ports and their behaviour are in the interface specification, and the
 design itself in the specification.
 
@@ -119,18 +120,19 @@ Pins
    * - north
      - ``axi_*``, ``cfg_*``, ``clk_core``, ``clk_cfg``, ``rst_core_n``, ``rst_cfg_n``,
        ``rst_phy_n``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - all in the central gap of 480 um between the two request SRAMs, ``cfg_*`` at its east end,
-       Metal2
+     - all in the central gap of 813 um between the two request SRAMs' halos (about 627 to
+       1,440 um from the west die edge), ``cfg_*`` at its east end, Metal2
    * - south
      - ``phy_*``, ``lane0_*`` to ``lane3_*``, ``rd_clk0`` to ``rd_clk3``
      - ``phy_*`` command pins on the west flank and write-data pins on the east flank, lanes and
        their clocks in the centre, Metal2
    * - west
      - ``cam_in_data``, ``cam_in_valid``
-     - between 1,040 and 1,164 um from the south core edge, Metal3
+     - in the band between the write buffer and the request SRAMs, about 1,290 to 1,445 um from
+       the south die edge, Metal3
    * - east
      - ``cam_out_data``, ``cam_out_valid``
-     - between 1,040 and 1,164 um, Metal3
+     - in the same band, Metal3
 
 Port budgets, outside the block, are 2.9 ns for ``axi_*``, 8.0 ns for ``cfg_*``, 3.3 ns for the
 ``phy_*`` outputs and 3.6 ns for ``cam_*``, each against its clock. The lane inputs arrive 0.6 to

@@ -123,7 +123,7 @@ not supported and must not be routed to this port.
    * - ``axi_wlast``
      - in
      - 1
-     - last beat of the burst
+     - last beat of the burst, not checked
    * - ``axi_wvalid``, ``axi_wready``
      - in, out
      - 1, 1
@@ -228,12 +228,21 @@ with SLVERR and does not reach the device. A read returns all its beats with SLV
 data, in its place in its ID's read order. A write consumes all its W beats and returns SLVERR
 on B in its place in its ID's write order.
 
-AR is accepted when the chopper is free, the read buffer has a free slot for every unit of the
-request, and either the ID already has reads outstanding or one of the 16 read contexts is free.
-At most 16 IDs can have reads outstanding at once. AW is accepted when the B table (32 entries) has a free entry, and never waits for
-anything else. W is accepted only after its AW. A W beat is refused (``axi_wready`` low) while
-its unit has no write-buffer slot, while the unit's last beat needs a mask entry and none is
-free, or while the write buffer's port is taken by a PHY read.
+Each of AR, AW and W has a two-entry skid buffer, and its ready is high while the skid buffer
+has room, so up to two requests or beats are taken before the conditions below are checked.
+
+* A read request leaves the AR skid buffer when the chopper is free, the read buffer has a free
+  slot for every unit of the request, and either the ID already has reads outstanding or one of
+  the 16 read contexts is free. At most 16 IDs can have reads outstanding at once.
+* A write request leaves the AW skid buffer when the B table (32 entries) has a free entry and
+  fewer than two earlier bursts are still waiting for their first W beat. AW never waits for
+  anything else, in particular not for a ring.
+* W data is taken in AW order. Up to two beats can wait in the W skid buffer before their AW
+  has arrived. A beat stays in the skid buffer while its unit has no write-buffer slot, while the
+  unit's last beat needs a mask entry and none is free, while the previous unit still waits to
+  enter its ring, or while the write buffer's port is taken by a PHY read.
+
+The number of beats of a write comes from ``axi_awlen``, and ``axi_wlast`` is not checked.
 
 Critical requests
 -----------------
@@ -315,15 +324,17 @@ Registers
    * - 0x00
      - ``CTRL``
      - RW
-     - ``[0]`` RETRAIN (0): a write of 1 starts training again and clears
-       ``STATUS.lane_underflow``. The bit reads 1 until training has restarted and then clears
-       itself.
+     - ``[0]`` RETRAIN (0): a write of 1 stops new reads, waits for the reads in flight,
+       starts training again and clears ``STATUS.lane_underflow``. The bit reads 1 until
+       ``train_done`` has fallen and then clears itself. A write of 0 has no effect.
    * - 0x04
      - ``STATUS``
      - RO
-     - ``[0]`` init_done, ``[1]`` train_done, ``[2]`` phy_in_reset, ``[3]`` update_pending,
-       ``[4]`` lane_underflow (set when a lane is empty at a pop or overflows, cleared by
-       ``CTRL.RETRAIN``), ``[12:8]`` trained_latency, ``[16]`` warm_start
+     - ``[0]`` init_done, ``[1]`` train_done, ``[2]`` phy_in_reset, ``[3]`` update_pending
+       (a requested or running update), ``[4]`` lane_underflow (set when a lane is empty at a pop
+       or overflows, cleared by ``CTRL.RETRAIN``), ``[12:8]`` trained_latency, ``[16]``
+       warm_start (set when ``init_done`` rises, cleared only by ``rst_cfg_n``). All 0 after
+       reset.
    * - 0x10
      - ``TIMING0``
      - RW
@@ -341,7 +352,8 @@ Registers
    * - 0x1C
      - ``UPDATE``
      - RW
-     - ``[0]`` a write of 1 requests a timing update; reads 1 while the update is pending
+     - ``[0]`` a write of 1 requests a timing update, and a write of 1 while one is pending
+       queues one more; reads 1 while an update is requested or running
    * - 0x20
      - ``REFRESH``
      - RW
@@ -367,13 +379,16 @@ Registers
      - RO
      - ``[15:0]`` critical column commands issued with negative slack, wrapping
 
-``TIMING0`` to ``TIMING2`` hold what software wrote. The core uses them only after an update:
-write 1 to ``UPDATE``, then poll until it reads 0. ``REFRESH``, ``URGENT`` and the deadlines act
-without an update. A new ``t_refi`` is taken at the next refresh tick, a new deadline applies to
-units that enter the tracker afterwards, and ``URGENT`` and ``ref_window`` apply from the next
-cycle. ``STATUS.trained_latency`` is the common pop time in cycles from a READ on the PHY pins.
-``STATUS.warm_start`` is set once initialization has completed and is cleared only by
-``rst_cfg_n``. A read of a register sees core status at most two ``clk_cfg`` cycles old.
+Offset 0x08 and every offset not listed are unmapped. ``TIMING0`` to ``TIMING2`` hold what
+software wrote. The core copies them when it leaves a core reset and after an update, and at no
+other time: write 1 to ``UPDATE``, then poll until it reads 0. ``REFRESH``, ``URGENT`` and the
+deadlines act without an update. A new ``t_refi`` is taken at the next refresh tick, and a new
+deadline applies to units that enter the tracker afterwards. A write that changes ``URGENT``
+(``ref_window``) makes every critical unit in the tracker urgent (due) at once, and units that
+enter afterwards use the new value. A unit becomes urgent when the cycles left to its deadline
+reach ``URGENT``, and due when they reach ``ref_window``, either up to one cycle early.
+``STATUS.trained_latency`` is the common pop time in cycles from a READ on the PHY pins. A read of
+a register sees core status at most two ``clk_cfg`` cycles old.
 
 PHY command and write side
 ==========================
@@ -413,7 +428,8 @@ PHY command and write side
 
 All these outputs are registered on ``clk_core`` and change only on its rising edge. A deselect
 is ``phy_cs_n`` high with ``phy_ca`` 0. Between commands the block drives deselect. The registers
-take the core reset synchronously, so a command is never cut in half.
+take the core reset synchronously, through two flops of their own, so a command is never cut in
+half.
 
 Command encoding
 ----------------
@@ -467,7 +483,8 @@ Write data timing
 For a WRITE on the pins in cycle P, ``phy_wvalid`` is high in cycles P+3 to P+6, with beats 0 to
 3 of the unit on ``phy_wdata`` and ``phy_wmask``. Beat k holds bytes 8k to 8k+7 of the unit,
 which is AXI beat k of the unit, with byte 0 in bits ``[7:0]``. A full unit has ``phy_wmask`` 0.
-After a core reset the write side drives ``phy_wvalid`` 0 and ``phy_wmask`` all ones.
+In every cycle without a write beat, and in reset, ``phy_wvalid`` is 0 and ``phy_wmask`` all ones.
+WRITE commands are at least four cycles apart, so two bursts of write data never overlap.
 
 PHY read lanes
 ==============
@@ -520,7 +537,11 @@ Camera stream
      - the same stream two ``clk_core`` cycles later, east edge
 
 The stream passes with a latency of exactly two cycles and no flow control. While the core is in
-reset ``cam_out_valid`` is 0. ``cam_out_data`` is undefined while ``cam_out_valid`` is 0.
+reset ``cam_out_valid`` is 0. ``cam_out_data`` keeps the last word that was valid until the next valid word
+arrives, because each data stage loads only with the valid it carries. It is undefined until the
+first valid word after power-up. A core reset may let the word that was in the pipe reach
+``cam_out_data`` at the first edge, and from then on the output holds until the next valid word
+after the reset.
 
 Where requests meet
 ===================
@@ -534,7 +555,8 @@ Where requests meet
    * - two units at one address in the tracker
      - They are issued in the order in which they entered the tracker, whatever their
        directions, classes and IDs. A read sees every write that entered before it and no write
-       that entered after it.
+       that entered after it. The order in which units of different requests enter the tracker
+       is free, except as the rows below state.
    * - a read and a write to one address before the write's B
      - The order is free: the read may return the old or the new data, or for a burst that
        spans several units, a mix per unit. If both are in the tracker at the same time, the
@@ -554,38 +576,50 @@ Where requests meet
      - One ID's writes are answered in AW order. Writes of different IDs are answered in any
        order.
    * - critical and best-effort writes of one ID
-     - A critical write of an ID that still has best-effort write units queued joins the
-       best-effort ring and keeps its deadline once in the tracker. A best-effort write of an ID
-       with critical write units queued waits at the best-effort head until every earlier
-       critical write unit has entered the tracker. An ID's write units enter the tracker in AW
-       order.
+     - The first unit of a burst chooses its ring for the whole burst. A critical write of an ID
+       that still has best-effort write units queued joins the best-effort ring and keeps its
+       deadline once in the tracker. A best-effort write always uses the best-effort ring. While
+       its ID has critical write units queued, it waits at the best-effort head until every
+       critical write unit queued before it, of any ID, has entered the tracker. An ID's write
+       units enter the tracker in AW order.
+   * - critical and best-effort rings
+     - The tracker takes critical heads first and best-effort heads only while more than 8 of
+       its 24 entries are free. The critical ring never waits for the best-effort ring. Units of
+       different IDs enter the tracker in any order.
    * - critical and best-effort reads of one ID
      - Each class has its own ring, so a critical read may be issued before an earlier
        best-effort read of its ID. R order is still AR order, so the critical read's data waits
        in the read buffer for the earlier read.
    * - read-buffer slots
-     - A slot is taken per unit as the request is chopped and is freed after the unit's last beat
-       on R. AR waits while fewer slots are free than the request has units, and ``drain_rd``
-       then ranks the oldest read units urgent so that slots come back.
+     - A slot is taken per unit as the request is chopped and is freed once the unit's last
+       beats have been read out of the read buffer for R. A request waits in the AR skid buffer
+       while fewer slots are free than it has units, and ``drain_rd`` then marks every read unit
+       in the tracker urgent so that slots come back.
    * - read contexts
      - An ID takes a context with its first outstanding read and frees it when its last read has
-       returned. AR of a new ID waits while all 16 are taken, with ``drain_rd``.
+       returned. A request of a new ID waits while all 16 are taken, with ``drain_rd``.
    * - write-buffer slots
-     - A slot is taken by the first beat of a unit and freed once the unit's data has been read
-       out for its WRITE. W waits while none is free, and ``drain_wr`` ranks the oldest write
-       units urgent.
+     - A slot is taken by the first beat of a unit and freed five cycles after its WRITE has
+       left the command register, once the data has been read out. W waits while none is free,
+       and ``drain_wr`` marks every write unit in the tracker urgent.
    * - mask entries
      - A unit that does not write all 32 bytes takes one of 16 entries at its last beat, freed
        with its slot. W waits at that beat while none is free, with ``drain_wr``.
    * - B table entries
-     - One per write request from AW to B. AW waits while all 32 are taken, with ``drain_wr``.
+     - One per write request from AW to B. A request waits in the AW skid buffer while all 32
+       are taken. This wait raises no drain, so a critical write can wait here for
+       best-effort writes of other IDs.
    * - refresh and critical units
      - A refresh of a bank is held back while a critical unit for that bank is due, until the
        bank owes eight intervals. A forced refresh then goes ahead of every unit, including
        urgent critical ones, and a refresh once issued always completes.
-   * - aged best-effort unit and critical units
-     - The oldest unit, once it has waited 512 cycles as the oldest, is issued ahead of urgent
-       critical units. This happens at most once in any 512 cycles.
+   * - best-effort units and critical units
+     - An urgent critical unit goes ahead of every unit that is not urgent. A best-effort unit
+       becomes urgent when an urgent unit at its address waits for it, or through a drain mark.
+   * - aged unit and critical units
+     - The oldest unit, once it has been the oldest for 512 cycles, is issued ahead of urgent
+       critical units. This happens at most once in any 512 cycles, so every unit is issued
+       within 512 cycles of becoming the oldest plus the time to serve it.
    * - training and reads
      - No READ or MRR is issued from a PHY reset, a core reset, ``CTRL.RETRAIN`` or a lane fault
        until the lanes have been drained for 48 cycles and trained. Reads wait in the block
@@ -595,7 +629,12 @@ Where requests meet
    * - timing update and traffic
      - From the write of 1 to ``UPDATE`` the block takes no new unit into the tracker. Units
        already there complete with the old timing. Units entering afterwards see the new timing.
-       AXI requests are still accepted while buffer space lasts.
+       AXI requests are still accepted while buffer space lasts. The update takes effect within
+       about 500 cycles.
+   * - threshold and deadline writes and traffic
+     - A new deadline applies to units that enter the tracker afterwards. A changed ``URGENT`` or
+       ``ref_window`` makes every critical unit already in the tracker urgent or due at once.
+       A new ``t_refi`` is taken at the next refresh tick.
    * - camera stream and everything else
      - No interaction.
 
@@ -615,11 +654,14 @@ release is accepted as soon as ready rises.
    * - Reset
      - What you see
    * - ``rst_core_n``
-     - AXI4 ready and valid outputs 0, ``cam_out_valid`` 0, a deselect on the PHY pins,
-       ``phy_cke`` 0, ``phy_wvalid`` 0 and ``phy_wmask`` all ones. Requests in flight are never
-       answered and a write burst on the PHY is cut off. After release the AXI4 port accepts new
-       requests, which are served once initialization and training are done. ``STATUS.init_done``
-       and ``train_done`` show the progress.
+     - AXI4 ready and valid outputs 0 and ``cam_out_valid`` 0 from the assertion. Within three
+       ``clk_core`` edges a deselect on the PHY pins, ``phy_cke`` 0, ``phy_wvalid`` 0 and
+       ``phy_wmask`` all ones, with every command before that whole. Requests in flight are never
+       answered and a write burst on the PHY is cut off. After release the core copies
+       ``TIMING0`` to ``TIMING2``, runs the warm start, or the cold start if
+       ``STATUS.warm_start`` is 0, and trains. The AXI4 port accepts new requests, which are served
+       once initialization and training are done. ``STATUS.init_done`` and ``train_done`` show
+       the progress.
    * - ``rst_phy_n``
      - No READ or MRR is issued. Reads already issued return SLVERR for their units. AXI4 traffic
        is still accepted, writes and refresh continue, and reads wait. ``STATUS.phy_in_reset`` is

@@ -7,13 +7,13 @@ It takes AXI4 requests from the host, chops every request into 32-byte service u
 schedules the units onto one x32, 8-bank, 2 Gb LPDDR2-S4 device at 275 MT/s, so one BL8 burst
 moves one unit. Requests marked critical carry a deadline and are served oldest-critical-first
 with a bounded worst case. The block is hardened flat in IHP SG13G2 as ``alstonite_dmc``, with six
-SRAMs and about 31,000 cells.
+SRAMs.
 
 The chopping into fixed service units and the bounded service of critical clients follow
 "Memory Controllers for High-Performance and Real-Time MPSoCs", section 3.5 (the atomizer and
 predictable arbitration for mixed time-criticality). The bank, turnaround and refresh behaviour
 that the scheduler works around is the one described in its section 3.1, and the row-hit
-preference of its section 3.4 is used for best-effort traffic.
+preference of its section 3.4 is used for units that are not urgent.
 
 The ports, registers and every ordering rule that you can observe at the ports are specified in
 the interface specification. This document describes how the block works and derives its sizes,
@@ -22,7 +22,7 @@ latencies and bounds.
 Data flow
 =========
 
-A read request is accepted on AR once the read buffer has a free slot for each of its units.
+A read request is taken from AR once the read buffer has a free slot for each of its units.
 The chopper splits it into units, gives each unit a read-buffer slot, and writes it into the
 critical or the best-effort ring of the read queue. The tracker takes units from the ring heads,
 and the scheduler issues ACT, READ and PRE commands for them on the PHY command pins. The four
@@ -88,21 +88,21 @@ Units and pipeline
    * - Host front end
      - ``dmc_axi_front``
      - AXI4 skid buffers, QoS decode, the chopper, slot and mask-entry allocation, 16 read
-       contexts (one per ID with reads outstanding) that keep each ID's slots in order, the B
-       table of 32 entries, per-ID order of B responses, ``drain_rd`` and ``drain_wr``
+       contexts that keep each ID's slots in order, the B table of 32 entries, per-ID order of
+       B responses, the ring choice for writes, ``drain_rd`` and ``drain_wr``
    * - Request queues
      - ``dmc_req_queue`` (two)
-     - one 256x48 SRAM each, a critical ring of 64 units in rows 0 to 63 and a best-effort
-       ring of 192 units in rows 64 to 255, with a prefetched head register for each ring
+     - one 256x48 SRAM each, a critical ring in rows 0 to 63 and a best-effort ring of 192
+       units in rows 64 to 255, with two prefetched head registers for each ring
    * - Tracker
      - ``dmc_tracker``
-     - ``TRACKER_DEPTH`` entries in flops (32 planned, 24 to 48 accepted), each with bank,
-       row, column, slack counter, class, direction, slot and same-address link, an age
-       matrix, and the registered flags
+     - ``TRACKER_DEPTH`` entries in flops (24), each with bank, row, column, deadline, class,
+       direction, slot and same-address link, an age matrix, the stage register that refills it,
+       and the registered flags
    * - Scheduler
      - ``dmc_sched``
-     - pick, bank state, per-bank and device timing counters, the initialization sequencer,
-       one command per cycle into the command register
+     - pick, pick register, bank state, per-bank and device timing counters, the age counter
+       of the oldest entry, the initialization sequencer, the command register
    * - Refresh
      - ``dmc_refresh``
      - per-bank credits, the pointer that mirrors the device's REFpb counter
@@ -120,7 +120,7 @@ Units and pipeline
      - eight-entry elastic buffer with Gray pointers and both synchronizers, at the lane's pins
    * - Lane merge
      - ``dmc_lane_merge``
-     - training, the common pop time, the 64-bit merge and the 128-bit read-buffer writes
+     - drain, training, the common pop time, the 64-bit merge and the 128-bit read-buffer writes
    * - Register file
      - ``dmc_cfg``
      - AXI4-Lite registers on ``clk_cfg``
@@ -134,7 +134,49 @@ Units and pipeline
        synchronizers with the ``test_mode`` bypass
 
 Every output port is driven straight from a register, and every SRAM output goes into a flop in
-the wrapper with no logic in between.
+the wrapper with no logic in between. Only the camera pipe uses ``dmc_clock_gate``. The tracker
+has no clock gates, because the simulator races flops on a gated clock against flops on the
+ungated one.
+
+Host front end
+==============
+
+A request waits in a two-entry skid buffer on each of AR, AW and W. The chopper cuts one read
+burst at a time, one unit per enqueue cycle of the read queue, and takes a slot for each unit
+as it goes. A read request leaves its skid buffer only while the chopper is idle, the read
+buffer has a slot for every unit of the burst, and the ID already owns one of the 16 read
+contexts or one is free. A context
+holds the linked list of its ID's slots, so R returns each ID's units in the order in which their
+slots were taken, whatever the order of the commands. A slot is freed when the R engine's last
+read-buffer grant for the unit has been given, and a context when its list is empty.
+
+A write request leaves its skid buffer into the 32-entry B table and may run up to two bursts
+ahead of W. W follows
+its AW in order. The number of beats comes from ``AWLEN``, and ``WLAST`` is not checked. A unit
+takes a write-buffer slot at its first beat and, if it does not write all 32 bytes, a mask entry
+at its last beat. The write buffer stores even beats in its first SRAM and odd beats in its
+second. For a WRITE in the command register in cycle S, the PHY side reads the unit in cycles
+S+1 to S+4 and releases the slot and the mask entry in cycle S+5. WRITE commands are at least
+tCCD = 4 cycles apart, so the reads of two units never overlap. The read buffer stores bits
+63:0 of each 128-bit row (the even beat) in its first SRAM.
+
+Reads go to the ring of their own class. Writes follow two rules that keep every ID's write
+units in AW order up to the tracker, and the first unit of a burst fixes the ring of the whole
+burst.
+
+* A critical write burst goes to the critical ring, unless its ID still has units in the
+  best-effort ring. Then it joins the best-effort ring and keeps its class and deadline.
+* A best-effort write burst always goes to the best-effort ring. While its ID has units in the
+  critical ring, each of its units carries a barrier, the critical ring's write pointer at
+  enqueue. The best-effort head is held while critical units enqueued before the barrier are
+  still in the critical ring, its head registers included. The critical ring never waits for
+  the best-effort ring.
+
+The write queue keeps the critical ring below 64 units, head registers included, so that the
+six-bit barrier pointer is never ambiguous, and it therefore holds at most 63. The barrier holds
+the head behind every earlier critical unit, not only those of the same ID, which costs nothing
+because the critical ring never waits. A critical unit therefore never sits behind a best-effort
+unit in the critical ring, and AW never stalls for a ring choice.
 
 Request queues and tracker
 ==========================
@@ -142,56 +184,53 @@ Request queues and tracker
 Each queue SRAM alternates enqueue and dequeue cycles. The chopper and the W path offer at most
 one unit per cycle and see ``enq_ready`` only on enqueue cycles, so they emit one unit every other
 cycle, twice the rate that one burst every four cycles needs. The head registers are refilled on
-dequeue cycles, the critical head first.
+dequeue cycles, the critical ring first.
 
-Reads go to the ring of their own class, because the read buffer returns each ID in the order
-in which its slots were taken, whatever the order of the commands. Writes follow two rules that
-keep every ID's write units in AW order up to the tracker.
-
-* A critical write unit goes to the critical ring, unless its ID still has units in the
-  best-effort ring. Then it joins the best-effort ring and keeps its class and deadline.
-* A best-effort write unit always goes to the best-effort ring. If its ID has units in the
-  critical ring, the unit carries a barrier, which is the critical ring's write position at
-  enqueue. The best-effort head is held while critical units enqueued before the barrier are
-  still in the critical ring, its head register included. The critical ring never waits for the
-  best-effort ring.
-
-A critical unit therefore never sits behind a best-effort unit in the critical ring, and AW
-never stalls for a ring choice.
-
-The tracker refills at most one unit per cycle from the four heads, critical heads first.
-Best-effort heads are taken only while more than eight entries are free, so eight entries are
-kept for critical units. Refill stops while a timing update is pending. A critical unit loads its
-slack counter from the deadline register it selected. A best-effort unit has no deadline.
+The tracker refills through a stage register, at most one unit per cycle, critical heads first
+and reads and writes in turn within a class. Best-effort heads are taken only while more than
+eight entries are free, so with ``TRACKER_DEPTH`` 24 at most 16 entries hold best-effort units
+and 8 are kept for critical units. Refill stops while a timing update is pending and before
+``init_done``. The staged unit is inserted into the lowest free entry, except in a cycle in which
+an ACT is in the command register, because that ACT uses the same row comparators, or in which
+an entry is being freed. At most three cycles in any four are lost this way, so a staged unit is
+inserted within four cycles.
 
 At insertion the new unit compares its bank, row and column with every valid entry and links to
-the youngest older entry at the same address, whatever the two directions. It is not eligible
-until that entry has issued its column command. The link is a pointer and a valid bit that is
-cleared in the cycle in which the linked entry issues, because the freed entry can be reused at
-once and a stale pointer would then name an unrelated unit. The chain gives every pair of units
-at one address the order in which they entered the tracker. Linking only units of which one is a
-write is not enough: with two reads and then a write at one address, the write would wait only
-for the younger read and could pass the older one (see the AXI ordering model below).
+the youngest entry at the same address, whatever the two directions. It is not eligible until
+that entry has issued its column command. The link is a pointer and a valid bit that is cleared
+in the cycle in which the linked entry issues, because the freed entry can be reused at once and
+a stale pointer would then name an unrelated unit. The chain gives every pair of units at one
+address the order in which they entered the tracker. Linking only units of which one is a write
+is not enough: with two reads and then a write at one address, the write would wait only for the
+younger read and could pass the older one (case M5 below).
+
+A critical unit stores its deadline as an absolute time, the insertion time plus the deadline
+register that its ``AxQOS[2:0]`` selected, on a 13-bit time base that counts every cycle. Its
+``urgent`` flag is set once the time reaches the deadline less ``URGENT``, and its ``due`` flag
+once it reaches the deadline less ``REFRESH.ref_window``. Both flags are sticky. Even cycles
+compare the urgency threshold and odd cycles the due threshold, so either flag can be set up to
+one cycle early. A write that changes ``URGENT`` or ``ref_window`` sets the flag on every critical
+entry, because the comparison for the new value may already have passed. A best-effort unit has
+no deadline.
 
 Pick and bank-state update
 ==========================
 
-The pick and the bank-state update are the critical path. At the end of cycle N-1 every entry
-registers its flags, computed from the state at the start of that cycle.
+The pick and the bank-state update are the critical path, so the scheduler registers every pick
+in the pick register and moves it into the command register one cycle later. The bank state and
+counters are updated from the pick register, and the open rows that the tracker compares against
+from the command register. At the end of each cycle every entry registers its flags from the
+state of that cycle, for the pick in the next cycle.
 
-* row hit: the bank is open at the entry's row, so its next command is READ or WRITE.
-* ready: the bank's and the device's counters allow the entry's next command in cycle N.
-* linked: the entry still waits for an older entry at its address.
-* urgent: a critical entry whose slack is at or below ``URGENT``, or an entry that an urgent
-  entry is linked to. The inherited part uses the registered flag of the linked entry, so
-  urgency moves one step down a same-address chain per cycle.
-* due: a critical entry whose slack is within the refresh window.
+* hit: the bank is open at the entry's row, so its next command is READ or WRITE.
+* ready: the bank's and the device's counters allow the entry's next command in the cycle after
+  the next.
+* linked: the entry still waits for the entry at its address that it is linked to.
+* urgent: a critical entry whose urgent flag is set, an entry that has inherited urgency, or an
+  entry marked by ``drain_rd`` or ``drain_wr``.
 
-The refresh unit registers the same flags for its candidate (forced, due, pull-in, ready), and
-the oldest entry registers ``aged`` once it has been the oldest for ``AGE_LIMIT`` cycles
-(512, a parameter of ``dmc_sched``).
-
-In cycle N the scheduler selects one command over the whole tracker in this order of rank.
+The refresh unit registers the same kind of flags for its candidate (forced, due, pull-in,
+ready). In each cycle the scheduler selects one command in this order of rank.
 
 .. list-table::
    :header-rows: 1
@@ -208,69 +247,95 @@ In cycle N the scheduler selects one command over the whole tracker in this orde
      - while ``train_req`` is high no tracker entry is picked until the MRR has issued
    * - 3
      - aged oldest entry
-     - exempt from the holds of urgent entries
+     - the oldest entry once it has been the oldest for ``AGE_LIMIT`` cycles (512, a parameter
+       of ``dmc_sched``), held only by a forced refresh
    * - 4
-     - urgent entries
-     - critical before best effort, then oldest; exempt from the holds of other urgent entries
+     - urgent critical entries
+     - then oldest by the age matrix
    * - 5
-     - best-effort entries ranked urgent by ``drain_rd`` or ``drain_wr``
-     - the oldest reads or writes while the host side waits for slots or entries
+     - urgent best-effort entries
+     - inherited urgency or a drain mark
    * - 6
      - due refresh
      - credit above 0 and no critical unit due on the pointer bank
    * - 7
-     - row hits
-     - critical before best effort, then oldest
+     - hits, critical before best effort
+     - then oldest
    * - 8
-     - oldest remaining command
-     - PRE or ACT of a row miss, critical before best effort, then oldest
+     - other commands, critical before best effort
+     - PRE or ACT of a row miss, then oldest
    * - 9
      - pull-in refresh
-     - only when the tracker is empty
+     - only when the tracker and the stage are empty
 
-A linked entry is never a candidate. The scheduler updates the bank state and the counters and
-registers the command in the same cycle.
+A linked entry is never a candidate. The initialization sequencer owns the command bus until
+``init_done`` and picks nothing else meanwhile.
 
 Mask
 ----
 
-Because the flags did not see the command of cycle N-1, the pick in cycle N ignores:
+Because the flags did not see the pick of the last cycle, the pick ignores:
 
-* every candidate for the bank of that command,
-* every column command if N-1 issued a column command,
-* every activate and refresh if N-1 issued an activate or a refresh,
-* the refresh candidate if N-1 issued a REFpb, because its flags still describe the bank at the
-  old pointer.
+* every candidate for the bank of that pick,
+* every column command if that pick was a column command or the MRR,
+* every activate and refresh if that pick was an activate or a refresh,
+* every command after an MRR, an MRW, PREab or REFab.
 
-tCCD, tRRD and the spacing from a refresh to an activate are all at least two cycles, so the
-mask costs no bandwidth. The last term was found by the pick-pipeline model.
+The tracker marks no entry of the bank of an ACT or REFpb in the pick register as a candidate,
+because its row reaches the entries' comparators only from the command register. The refresh
+candidate is masked in the same way for the bank of an ACT or REFpb two picks back. tCCD, tRRD
+and the spacing from a refresh to an activate are all at least two cycles, so the mask costs no
+bandwidth. After a REFpb the refresh candidate needs no mask of its own, because the pointer moves
+one cycle after the pick register and the candidate of the old pointer is registered not ready
+in between (the pick-pipeline model checks this, case M1).
 
 Hold rule
 ---------
 
-While an urgent entry that is not linked has not issued, the pick holds back every lower-ranked
-command that would restart its wait: column commands of the other direction and any command to
-its bank. The aged entry and the entries ranked by ``drain_rd`` or ``drain_wr`` hold
-lower-ranked commands the same way, and a forced refresh holds every command to its bank but its
-own. The hold applies whether or not the waiting entry's registered ready flag is set. An entry
-that is masked in the cycle after its own command still shows the ready flag of the command it
-has just issued, and a hold keyed on "not ready" would let an other-direction column command
-through in that cycle (also found by the pick-pipeline model).
+An entry is waiting when it is urgent or aged, not linked, and its counters do not allow its
+next command. Each waiting entry, registered for the next cycle, holds back every command that
+would restart its wait.
+
+* Entries that are not urgent are held off its bank, and urgent entries too if it is the aged
+  entry.
+* Column commands of the other direction are held, urgent ones included.
+* A forced refresh that is not ready holds every entry of its bank, urgent ones included, and a
+  refresh that is wanted at all holds the entries of its bank that are not urgent.
+* A due or pull-in refresh is not registered while a waiting entry holds its bank.
+
+The aged entry is held only by a forced refresh that is not ready, and never by its own hold
+(case M4). The hold applies whatever the waiting entry's registered ready flag says, because an
+entry in the cycle after its own command still shows the ready flag of that command (case M2).
 
 A link never calls the hold. A linked entry holds nothing, and the entry it waits for inherits
-its urgency instead. If the link called the hold, a critical read waiting for an older
-best-effort write at its address would hold that write back forever. A read that is not allowed
-because training is running is not eligible and holds nothing.
+its urgency instead, one link per cycle. If a link called the
+hold, a critical read linked to an older best-effort write at its address would hold that write
+back for good (review case C1). Without inheritance the write is a best-effort row miss that
+hits of other rows can pass without bound, and the critical read waits with it. A read that is
+not allowed because training is running is not eligible and holds nothing.
 
 No other stall or bypass exists.
+
+Drain
+-----
+
+While AR waits because the read buffer has too few slots or no read context is free,
+``drain_rd`` is high, and while W waits for a write-buffer slot or a mask entry, ``drain_wr`` is
+high. When the signal rises and no entry of its direction is marked, every read (write) in the
+tracker at that moment is marked and ranks as urgent. Marks stay until the entry issues or the
+signal falls, and a new snapshot is taken once the marked entries have all issued. A marked
+best-effort entry ranks below every urgent critical entry, and its hold can delay an urgent
+critical unit of the other direction by one turnaround, which the critical bound counts.
 
 Aging
 -----
 
-The age counter restarts whenever the oldest entry issues its column command, so at most one
-aged entry can interfere with a critical unit in any 512 cycles. Without the rule a best-effort
-unit can wait without bound behind row hits to its bank or behind a steady stream of critical
-units (found by the pick-pipeline model), and its ID would never get its R data or B response.
+A counter in ``dmc_sched`` counts the cycles for which the same entry has been the oldest in the
+tracker, and restarts when that entry issues its column command. After ``AGE_LIMIT`` cycles the
+oldest entry is aged. It then ranks above every urgent entry and is exempt from their holds. At
+most one aged entry can therefore interfere with a critical unit in any 512 cycles. Without the
+rule a best-effort unit can wait without bound behind hits to other rows of its bank or behind a
+steady stream of critical units (case M3), and its ID would never get its R data or B response.
 Ranked below the urgent entries, the rule does not help under a steady critical stream, so it
 ranks above them, below only a forced refresh and the training MRR.
 
@@ -281,13 +346,13 @@ An LPDDR2 REFpb carries no bank address. The device refreshes the bank that its 
 names, in the order 0 to 7, and only REFab returns that counter to 0. The refresh unit keeps a
 pointer that mirrors the device's counter and refreshes only that bank.
 
-Every bank holds a credit from -8 to +8, the refreshes it owes. Every interval of
-``REFRESH.t_refi`` cycles adds one to every bank, and a new interval length is taken at the next
-tick whatever the traffic. The bank at the pointer is refreshed:
+Every bank holds a credit from -8 to +8, the refreshes it owes, which saturates at both ends.
+Every interval of ``REFRESH.t_refi`` cycles adds one to every bank, and a new interval length is
+taken at the next tick whatever the traffic. The bank at the pointer is refreshed:
 
 * when its credit is above 0 and no critical unit for it is due within the refresh window,
 * ahead of everything when its credit reaches +8, after its row is closed,
-* ahead of time down to -8 when the tracker is empty.
+* ahead of time down to -8 when the tracker and its stage are empty.
 
 Due and pull-in refreshes also wait while a timing update is pending or the training MRR has not
 yet issued. A forced refresh never waits for either.
@@ -297,6 +362,11 @@ tFAW, and a bank under refresh is blocked for tRFCpb by a counter that nothing e
 refresh once issued always completes. The credit never passes +8, because the bank at the pointer
 always holds the largest credit, and a forced sequence of all eight banks takes about
 8 × (9 + 9) = 144 cycles, well inside one interval of 536.
+
+A bank that was pulled in to -8 and is then deferred to +8 goes 16 intervals between two of its
+refreshes, and the testbench measured up to 11.5 intervals in mixed traffic. The LPDDR2 standard
+limits the number of postponed refreshes, not the time between two of them, so the device model
+checks each bank's debt against 8 postponed refreshes.
 
 The refresh window is the time from the decision to refresh a bank to the earliest column
 command of a unit that waits for it.
@@ -330,9 +400,10 @@ Initialization
 
 The sequencer in ``dmc_sched`` runs after every core reset, before the first refresh or
 training. The register-file bit ``warm_start`` decides which sequence runs. The register file
-sets it when it sees ``init_done``, and only a configuration reset clears it, so a configuration
+sets it when ``init_done`` rises and only a configuration reset clears it, so a configuration
 reset together with a core reset, or a configuration reset alone followed by a core reset, is a
-cold start.
+cold start. The cold start covers what a core reset alone cannot clear in the device: power-up
+state, mode registers and calibration.
 
 .. list-table::
    :header-rows: 1
@@ -347,6 +418,9 @@ cold start.
    * - CKE high, wait
      - 27,500
      - tINIT3, 200 us
+   * - PREab, wait tRPab
+     - 1 + 4
+     - RESET needs every bank idle
    * - MRW MR63, op 0x00 (RESET), wait
      - 1 + 1,375
      - tINIT5, 10 us
@@ -386,32 +460,38 @@ cold start.
      -
      -
 
-A cold start takes 29,214 cycles (212 us) and a warm start 167 cycles (1.2 us). Training
+A cold start takes 29,219 cycles (212 us) and a warm start 167 cycles (1.2 us). Training
 follows. The 10 us wait after RESET is the longest device auto-initialization time, so the
 sequencer does not poll MR0.
+
+The PREab before the RESET matters after a configuration reset and a core reset with the device
+still powered, which can leave rows open from before.
 
 Training and timing update
 ==========================
 
 After ``init_done``, after a PHY reset is released, after any lane's write side returns to active,
-and after ``CTRL.RETRAIN``, the lane buffers are drained for 48 cycles with no READ or MRR issued.
-Then ``dmc_lane_merge`` raises ``train_req``. From then until the MRR of MR32 has issued, the
-scheduler picks no tracker entry and refreshes only when forced, so the MRR goes out as soon as
-its turnaround allows. Reads are not eligible until ``train_done``. Writes and refresh go on
-during the drain and after the MRR.
+after a lane fault and after ``CTRL.RETRAIN``, the lane buffers are drained for 48 cycles with no
+READ or MRR issued. ``CTRL.RETRAIN`` first stops new reads and waits until the reads in flight
+have returned. Then ``dmc_lane_merge`` raises ``train_req``. From then until the MRR of MR32 has
+issued, the scheduler picks no tracker entry and refreshes only when forced, so the MRR goes out
+as soon as its turnaround allows. Reads are not eligible until ``train_done``. Writes and refresh
+go on during the drain and after the MRR.
 
 The 48 cycles cover a READ issued just before the reset, which arrives no later than the
 longest trained latency the status field can hold (31 cycles) plus the burst (4), the lane skew
-(2) and the synchronizer (3), that is 40 cycles.
+(2) and the synchronizer (3), that is 40 cycles. Both sides of all four lane buffers stay in
+reset or drained meanwhile, so no old beat is taken as the first beat of training.
 
-A write of 1 to ``UPDATE`` raises ``upd_pending``. The tracker stops refilling, and the units
-already in it complete with the old timing. Once the tracker is empty and no counter is running,
-the scheduler copies ``TIMING0`` to ``TIMING2`` into its own registers and raises ``upd_ack``
-until ``upd_pending`` falls. The tracker holds at most 32 units and gets no new ones, each needs
-at most about 20 cycles when every unit misses in one bank, and the last counters run out within
-tRFCab, so an update takes effect within about 32 × 20 + 18 = 658 cycles, even under the
-sustained workload. ``t_refi``, ``ref_window``, ``URGENT`` and the deadlines are read directly
-and need no handshake.
+The scheduler keeps its own copy of the device timing, loaded from ``TIMING0`` to ``TIMING2``
+when the core leaves reset. A write of 1 to ``UPDATE`` raises ``upd_pending``, and a second write
+while one is pending is queued behind it. The tracker stops refilling, and the units already in
+it complete with the old timing. Once the tracker is empty and no counter is running, the
+scheduler copies ``TIMING0`` to ``TIMING2`` and raises ``upd_ack`` until ``upd_pending`` falls.
+The tracker holds at most 24 units and gets no new ones, each needs at most about 20 cycles when
+every unit misses in one bank, and the last counters run out within tRFCab, so an update takes
+effect within about 24 × 20 + 18 = 498 cycles, even under the sustained workload. ``t_refi``,
+``ref_window``, ``URGENT`` and the deadlines are read directly and need no handshake.
 
 Read capture and merge
 ======================
@@ -422,14 +502,20 @@ pointer crosses back the same way. The buffer, both pointers and both synchroniz
 sit together at that lane's pins, so its two Gray buses are tens of microns long. Only the popped
 16-bit word, already in ``clk_core``, travels to the merge unit.
 
-Training records the cycle, counted from the MRR on the pins, at which each lane first shows a
-beat, and sets one common pop time for all four lanes one cycle after the latest lane. That cycle
-of margin covers a synchronizer that resolves one edge later than in training and a lane that
-drifts after training. For every READ the four lanes are popped together at the pop time and the
-three cycles after it, merged into 64-bit words, paired into 128-bit rows, and written to the
-unit's slot. A lane that is empty at a pop, or that overflows, marks the unit with an error
-(SLVERR on R), sets the sticky ``STATUS.lane_underflow``, and sends the lanes back to the drain
-and training.
+The writer does not wait for the returned read pointer, which lags by up to four cycles and would
+stall a stream of bursts. The fixed pop time frees every entry before it is written again, and the
+writer stops only when 15 beats are outstanding, where the four-bit distance would wrap. Each
+entry keeps the lap bit of the pointer that wrote it, so an entry overwritten by the next lap is
+reported as missing rather than popped.
+
+Training records the cycle, counted from the MRR on the pins, at which the latest lane first
+shows a beat, and sets one common pop time for all four lanes one cycle later. That cycle of
+margin covers a synchronizer that resolves one edge later than in training and a lane that drifts
+after training. For every READ the four lanes are popped together at the pop time and the three
+cycles after it, merged into 64-bit words, paired into 128-bit rows, and written to the unit's
+slot. A lane that is empty at a pop, or that overflows, marks the unit with an error (SLVERR on
+R), sets the sticky ``STATUS.lane_underflow``, and sends the lanes back to the drain and
+training by themselves.
 
 .. list-table::
    :header-rows: 1
@@ -439,10 +525,9 @@ and training.
      - Core cycles
    * - capture into the lane buffer on ``rd_clkN``
      - 1
-   * - Gray write pointer through the synchronizer, with the unknown phase
-     - 2 to 3
-   * - margin of the trained pop time
-     - 1
+   * - Gray write pointer through the synchronizer with the unknown phase, and the trained
+       margin
+     - 3, or 4 if training saw the late resolution
    * - pop and merge register
      - 1
    * - wait for the second beat of a 128-bit row
@@ -451,17 +536,17 @@ and training.
      - 1
    * - wait for the latest lane, up to two cycles of lane skew
      - 0 to 2
-   * - pin to read buffer, worst case
-     - at most 10
+   * - pin to read buffer, worst lane
+     - 9, or 10 if training saw the late resolution
 
 All four lanes of a beat are written in the same cycle, at a latency fixed by training, so the
-latency is the same for every lane's bytes of a beat. Counted from the latest lane it is at most
-8 cycles, and the earliest lane waits up to 2 cycles more. The limit of 10 is met with no cycle to
-spare. Writing the two read-buffer SRAMs one beat apart would remove the pairing wait, and
-remains the way to win a cycle back if the routed design needs one.
+latency is the same for every lane's bytes of a beat. The limit of 10 is met with one cycle to
+spare unless training happened to see the synchronizer resolve late. Writing the two read-buffer
+SRAMs one beat apart would remove the pairing wait, and remains the way to win a cycle back if
+the routed design needs one.
 
-A lane buffer holds a beat from its capture to its pop, at most 3 + 1 + 2 = 6 cycles, plus the
-beat being written, so at most 7 of its 8 entries are in use under back-to-back bursts.
+A lane buffer holds a beat from its capture to its pop, at most 4 + 1 + 2 = 7 cycles, plus the
+beat being written, so at most 8 entries are in use under back-to-back bursts.
 
 Data buffers
 ============
@@ -472,8 +557,6 @@ whenever they come and lets the R engine read in the other cycles, with the data
 the grant. At one burst every four cycles that is exactly half each. The write buffer gives its
 port to PHY reads first and to W writes in the other cycles. A W beat that cannot be written
 holds ``axi_wready`` low. The 16 byte-mask entries of 32 bits each are flops in ``dmc_wbuf``.
-A write-buffer slot and its mask entry are released once the unit's four beats have been read
-out for the PHY.
 
 The SRAMs' clock-to-output at the slow corner is 5.2 to 5.35 ns, about 5.62 ns with the 5%
 derate. With 0.22 ns of uncertainty and the flop's setup of about 0.31 ns, the read path has
@@ -512,11 +595,12 @@ A signal from the core to the register file is a level or a toggle, because a on
 qualify.
 
 Resets are active low, asserted asynchronously and released through a two-flop synchronizer in
-each domain. The registers that drive ``phy_*`` take the synchronized core reset as a synchronous
-reset, so the PHY always captures a whole command. A lane's write side is also held in reset while
-the core is in reset, and the core side of a lane is held while that lane's write side is in
-reset, so the two pointers of one buffer always start together. While the logic behind a port is
-in reset, that port accepts nothing.
+each domain. The registers that drive ``phy_*`` and the scheduler's pick and command registers
+take the core reset through two more flops as a synchronous reset, so every output changes only
+on a clock edge and the PHY always captures a whole command. A lane's write side is also held in
+reset while the core is in reset, and the core side of a lane is held while that lane's write
+side is in reset, so the two pointers of one buffer always start together. While the logic
+behind a port is in reset, that port accepts nothing.
 
 .. list-table::
    :header-rows: 1
@@ -526,16 +610,16 @@ in reset, that port accepts nothing.
      - Effect on traffic in flight
    * - ``rst_core_n``
      - Every ``clk_core`` register restarts. Requests, data and responses held in the block are
-       dropped and never answered, so the host must reset its side of the AXI port with it. A
-       command on the PHY pins is replaced by a deselect at the next edge, a write burst in
+       dropped and never answered, so the host must reset its side of the AXI port with it.
+       Within three edges the PHY pins show a deselect with ``phy_cke`` low, a write burst in
        progress is cut off with every byte masked, and the unit it was writing is left undefined.
-       ``phy_cke`` falls. The camera stages are cleared, so the camera stream is lost for the
-       length of the reset. Lane write sides are held. After release the sequencer runs the warm
-       or the cold sequence and training follows. The AXI ports accept requests from the first
-       cycles after release, and the requests wait in the queues until initialization and
-       training are done. Because the refresh debt can already be +8, the device keeps its data
-       across a warm core reset only if the reset is shorter than one refresh interval (3.9 us)
-       less the 1.2 us of the warm sequence.
+       The camera stages are cleared, so the camera stream is lost for the length of the reset.
+       Lane write sides are held. After release the timing copy is reloaded from the register
+       file, the sequencer runs the warm or the cold sequence, and training follows. The AXI
+       ports accept requests from the third cycle after release, and the requests wait in the
+       queues until initialization and training are done. Because the refresh debt can already be
+       +8, the device keeps its data across a warm core reset only if the reset is shorter than
+       one refresh interval (3.9 us) less the 1.2 us of the warm sequence.
    * - ``rst_phy_n``
      - The lane write sides are reset on their own clocks, and the core stops issuing READ and
        MRR. Reads in flight still write their slots at the trained time, marked with an error, so
@@ -546,11 +630,12 @@ in reset, that port accepts nothing.
    * - ``rst_cfg_n``
      - The register file returns to its reset values and an AXI4-Lite transfer in flight is
        dropped. The core keeps the device timing it copied and reloads it only through the update
-       handshake. ``t_refi``, ``ref_window``, ``URGENT`` and the deadlines take their reset values
-       at once, and the deadlines apply to units inserted afterwards. A timing update in
-       progress is abandoned and the tracker refills again. ``warm_start`` is cleared,
-       so the next core reset is a cold start and the device contents are lost then. Traffic on
-       the AXI4 port continues.
+       handshake or at the next core reset. ``t_refi``, ``ref_window``, ``URGENT`` and the
+       deadlines take their reset values at the next ``clk_cfg`` edge, the deadlines apply to
+       units inserted afterwards, and a changed ``URGENT`` or ``ref_window`` makes every critical
+       unit in the tracker urgent or due. A timing update in progress is abandoned and the
+       tracker refills again. ``warm_start`` is cleared, so the next core reset is a cold start
+       and the device contents are lost then. Traffic on the AXI4 port continues.
 
 .. list-table::
    :header-rows: 1
@@ -578,8 +663,12 @@ Floorplan and clocking
 Core size
 ---------
 
-The first estimate is 0.66 mm² of standard cells, about 6,500 scan flops and 24,500 other cells,
-and 0.514 mm² of SRAMs.
+The plan estimated 0.66 mm² of standard cells (about 6,500 scan flops and 24,500 other cells)
+and 0.514 mm² of SRAMs, a core of 2.26 mm² at 52% utilization. The first synthesis came out
+larger, mostly in the host front end (see the size record below), so the outline was set again
+from the netlist at ``TRACKER_DEPTH`` 24 by ``make outline``, at 52% utilization counted as
+standard cells with their scan twins and tie cells, without the buffers that the floorplan step
+removes, plus the SRAMs, over the core.
 
 .. list-table::
    :header-rows: 1
@@ -597,70 +686,65 @@ and 0.514 mm² of SRAMs.
    * - SRAMs
      -
      - 514,422 um²
-   * - standard cells with scan flops
+   * - core, 2,046.24 × 1,576.26 um on the placement grid (1.298:1)
      -
-     - 660,000 um²
-   * - core at 52% utilization, (660,000 + 514,422) / 0.52
+     - 3,225,390 um²
+   * - cells and SRAMs at the 51.9% that the outline reached
      -
-     - 2,258,504 um²
+     - 1,674,000 um²
+   * - standard cells with scan twins and tie cells, by difference
+     -
+     - about 1,160,000 um²
 
-At 1.3:1, wider east-west, the core is √(2,258,504 × 1.3) = 1,713.5 um wide and 1,318.1 um
-tall. On the placement grid (sites of 0.48 um, rows of 3.78 um) the core is 3,570 sites by 349
-rows, 1,713.60 × 1,319.22 um, a ratio of 1.299 and a utilization of 51.95%. The outline is set
-again from the first synthesis and fixed at RTL freeze.
+The die is 2,066.40 × 1,598.94 um, with the core 10.08 um (21 sites) in from the west and east
+edges and 11.34 um (3 rows) in from the south and north. The outline is fixed at RTL freeze.
 
 Macros, halos and channels
 --------------------------
 
 The kit SRAMs have their signal pins on Metal2 along one long edge (south in R0) and their supply
-pins on Metal4. Positions are lower-left corners in core coordinates, snapped to the grid.
+pins on Metal4. The placement script finds each unit's SRAMs by name and places them relative to
+the core edges, snapped down onto the site grid.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 12 22 44
+   :widths: 22 12 66
 
    * - Instance
      - Orientation
-     - Position (um)
      - Placement
    * - read queue SRAM
      - R0
-     - 0.00, 1198.26
      - north-west corner, flush with the north edge, pins south into the queue control
    * - write queue SRAM
      - R0
-     - 1116.96, 1198.26
      - north-east corner, flush with the north edge, pins south
    * - write buffer, upper
      - R0
-     - 909.12, 880.74
-     - east, high, pins south into the common channel
+     - flush with the east edge, its top 200 um below the request SRAMs, pins south into the
+       common channel
    * - write buffer, lower
      - MX
-     - 909.12, 699.30
-     - mirrored, pins north into the same channel
-   * - read buffer, upper
-     - R0
-     - 20.16, 340.20
-     - west, low, pins south into the common channel
+     - 60 um below the upper one, mirrored, pins north into the same channel
    * - read buffer, lower
      - MX
-     - 20.16, 158.76
-     - mirrored, pins north into the same channel
+     - flush with the west edge, 150 um above the south edge, pins north into the common channel
+   * - read buffer, upper
+     - R0
+     - 60 um above the lower one, pins south into the same channel
 
-Each buffer pair is stacked face to face, so both SRAMs of a pair face one channel of
-62.66 um, which holds their output flops and the buffer control. The read stack spans 158.76 to
-458.98 um in height and the write stack 699.30 to 999.52 um, so no horizontal line crosses both
-stacks and the tracker and scheduler sit in the middle with routes to both. Every macro keeps a
-halo of at least 20 um toward the core. The band below the read stack (0 to 138.76 um) holds the
-command side of ``dmc_phy_tx`` on the west flank, the four lane receivers and lane merge in the
-centre, and the data side of ``dmc_phy_tx`` on the east flank.
+Each buffer pair is stacked face to face, so both SRAMs of a pair face one channel of 60 um,
+which holds their output flops and the buffer control. In core coordinates the read stack spans
+150 to 448 um in height and the write stack 960 to 1,257 um, so no horizontal line crosses both
+stacks, and the tracker and scheduler sit in the middle with routes to both. Every macro keeps a
+halo of 20 um. The band of 150 um below the read stack holds the command side of ``dmc_phy_tx``
+on the west flank, the four lane receivers and lane merge in the centre, and the data side of
+``dmc_phy_tx`` on the east flank.
 
-The camera bus runs west to east on Metal5 in the band between the write stack's halo
-(1,019.52 um) and the request SRAMs' halo (1,178.26 um). The SRAMs block Metal1 to Metal4, and
-the standard-cell grid leaves Metal5 free outside the SRAMs, so the bus crosses over standard
-cells only. The two camera stages sit at their own pins, and every bus that crosses more than half
-the die is registered at both ends.
+The camera bus runs west to east on Metal5 in the band of 200 um between the write stack and the
+request SRAMs. The SRAMs block Metal1 to Metal4, and the standard-cell grid leaves Metal5 free
+outside the SRAMs, so the bus crosses over standard cells only. The two camera stages sit at
+their own pins, and every bus that crosses more than half the die is registered at both ends.
 
 Pins
 ----
@@ -681,7 +765,7 @@ Pins
    * - south
      - ``phy_*`` (95) on the flanks, ``lane*`` (68) and ``rd_clk0`` to ``rd_clk3`` in the centre
      - 167
-     - 140.3 um of 1,713.6 um
+     - 140.3 um of 2,046 um
    * - west
      - ``cam_in_data``, ``cam_in_valid``
      - 129
@@ -692,9 +776,9 @@ Pins
      - 123.8 um
 
 The request SRAMs cover the north edge up to the edge itself, so every north pin goes into the
-central gap between their halos, 1,116.96 - 596.48 - 2 × 20 = 480.5 um wide. The 459 pins take
+central gap between their halos, 2,046.24 - 2 × 596.48 - 2 × 20 = 813 um wide. The 459 pins take
 385.6 um of it, with ``cfg_*`` (127.7 um) at its east end beside the register file. The camera
-pins sit between 1,040 and 1,164 um on both side edges, level with their band.
+pins sit on both side edges, level with their band.
 
 Power grid
 ----------
@@ -702,7 +786,7 @@ Power grid
 The grid has Metal1 rails, TopMetal1 straps across the whole core as the block's supply pins,
 and Metal5 straps only over the SRAMs, where they cross the SRAMs' Metal4 supply pins (``VDD!``,
 ``VDDARRAY!``, ``VSS!``). TopMetal2 is left free for the chip, which joins the TopMetal1 straps
-from it. Signals route on Metal1 to TopMetal1. The block is one level, so the whole static drop
+from it. Signals route on Metal2 to TopMetal1. The block is one level, so the whole static drop
 limit of 3% per rail is its own, measured from the TopMetal1 straps.
 
 Clock budgets
@@ -740,13 +824,13 @@ Clock budgets
      - 3.3 ns outside leaves 3.75 ns from the clock to the pin
    * - camera ports
      - 3.6 ns outside leaves 3.45 ns to stage 1 and from stage 2. The stage-to-stage path crosses
-       the whole die width of 1.7 mm in one cycle of 7.27 ns.
+       the whole die width of 2.07 mm in one cycle of 7.27 ns.
    * - SRAM read path
      - 1.12 ns after clock-to-output, derate, uncertainty and setup. The SRAM clock pins may be up
        to 0.5 ns early.
    * - pick path
      - 7.27 ns less 0.22 ns uncertainty, the scan multiplexer and 5% OCV, about 6.6 ns of logic
-       and wire from the flag registers through the tracker-wide select to the command register
+       and wire from the flag registers through the tracker-wide select to the pick register
 
 The north clock pins reach the centre of the die, where the ``clk_core`` tree is rooted. Each
 ``rd_clkN`` enters at its lane's pins and drives only that lane's write side.
@@ -758,8 +842,8 @@ This section bounds the time that a request of an ID that carries only critical 
 spend in the block. The bound holds under these conditions.
 
 * The host holds ``axi_rready`` and ``axi_bready`` high. A stalled R or B channel stalls every ID.
-* At most K critical units of other requests are in the block ahead of it, in rings and tracker.
-  The system must limit its critical traffic, which the block cannot do.
+* At most K critical units of other requests are in the block ahead of it or become urgent
+  while it waits. The system must limit its critical traffic, which the block cannot do.
 * ``REFRESH.ref_window`` is at least ``URGENT``, so an urgent unit is also due.
 * Every deadline register is at most ``AGE_LIMIT`` (512), so at most one aged unit interferes.
 * The request ahead of it on the same AXI channel has at most 65 units (the AXI port is in order).
@@ -767,9 +851,10 @@ spend in the block. The bound holds under these conditions.
 Service of one urgent unit
 --------------------------
 
-Take the cycle u in which a unit's urgent flag first acts. The following are the worst cases of
-everything that can stand between u and the unit's column command, for a read that needs another
-row in a bank that has just received a write.
+Take the cycle u in which a unit's urgent flag is first registered. Its hold acts on the flags
+registered at the end of cycle u + 1, so the picks of cycles u and u + 1 are not yet held. The
+following are the worst cases of everything that can stand between u and the unit's column
+command, for a read that needs another row in a bank that has just received a write.
 
 .. list-table::
    :header-rows: 1
@@ -778,9 +863,9 @@ row in a bank that has just received a write.
    * - Term
      - Cycles
      - Derivation
-   * - close the bank after a WRITE issued in cycle u-1
-     - 8
-     - WR to PRE 9, less the cycle before u
+   * - close the bank after a WRITE picked in cycle u + 1, before the hold acts
+     - 10
+     - WR to PRE 9, plus one
    * - PRE to ACT
      - 3
      - tRP
@@ -794,19 +879,22 @@ row in a bank that has just received a write.
      - 3
      - tCCD - 1
    * - base
-     - 18
+     - 20
      -
    * - one refresh of its own bank, just after its ACT, and the next bank's forced REFpb on its
        second ACT
      - 20
      - tRAS 6 + tRP 3 + tRFCpb 9 + tRRD 2
+   * - a drain-marked unit of the other direction that waits on its counters
+     - 8
+     - one turnaround, WR to RD or RD to WR
    * - one aged write to its own bank in another row
      - 25
      - tRAS 6 + tRP 3 + tRCD 3 + WR to PRE 9 + tRP 3 + 1
    * - S\ :sub:`0`, one urgent unit alone
-     - 63
+     - 73
      -
-   * - each older urgent critical unit in conflict with it
+   * - each other urgent critical unit in conflict with it, older or younger
      - 19
      - WR to PRE 9 + tRP 3 + 1 + tRCD 3 + tCCD - 1
    * - each link of a same-address chain ahead of it
@@ -814,19 +902,26 @@ row in a bank that has just received a write.
      - one cycle of inherited urgency + the turnaround of 8
 
 Only one refresh of the unit's own bank fits, because the pointer needs eight more REFpb, at
-least 72 cycles, to return to the bank, and a due unit holds an unforced refresh back. An urgent
-unit is therefore served within S = 63 + 19 K\ :sub:`u` + 9 K\ :sub:`c` cycles, where
-K\ :sub:`u` ≤ K counts the older urgent critical units and K\ :sub:`c` the chain links ahead of
-it.
+least 72 cycles, to return to the bank, and a due unit holds an unforced refresh back. Units that
+are not urgent are held off its bank and off the other direction once the hold acts. Marked units
+rank below it, so a drain costs it at most one turnaround, and only one aged unit fits in its
+wait. A younger urgent critical unit whose
+counters allow it earlier can still go first, so K\ :sub:`u` counts every other urgent critical
+unit in conflict, not only the older ones. An urgent unit is therefore served within
+S = 73 + 19 K\ :sub:`u` + 9 K\ :sub:`c` cycles, where K\ :sub:`u` ≤ K and K\ :sub:`c` counts the
+chain links ahead of it. The pick-pipeline model checks that the hold and inheritance leave every
+urgent unit a bound, but it does not measure S, which rests on this derivation and on
+``+test=deadline``.
 
 A critical unit can legally wait in the tracker until its slack reaches ``URGENT``, then its flag
 acts one cycle later. Its column command is therefore issued within max(D, D - ``URGENT`` + 1 + S)
 cycles of its insertion, where D is its deadline. The deadline is always met when ``URGENT`` is at
-least S + 1, which is 64 for a unit alone. With the reset values (``URGENT`` 16, window 25) a
-deadline can be missed by up to S + 1 - 16 = 48 cycles, and ``STAT_MISS`` counts such misses.
+least S + 1, which is 74 for a unit alone. With the reset values (``URGENT`` 16, window 25) a
+deadline can be missed by up to S + 1 - 16 = 58 cycles, and ``STAT_MISS`` counts such misses.
 DEADLINE0 (40) and DEADLINE1 (60) are shorter than S\ :sub:`0` + 1 and are met only when no
-refresh, aged unit or bank conflict coincides. For guaranteed deadlines, program ``URGENT`` and
-``ref_window`` to 64 or more and use deadline registers of at least that value.
+refresh, aged unit, drain or bank conflict coincides. For guaranteed deadlines, program
+``URGENT`` and ``ref_window`` to S + 1 or more for the K that the system allows (93 for one other
+urgent unit), and use deadline registers of at least that value.
 
 From the port to the last beat
 ------------------------------
@@ -841,11 +936,10 @@ From the port to the last beat
    * - AR skid buffer and acceptance
      - 1
      -
-   * - slot drain (design review case C6), only if fewer than n slots or no read context are
-       free
+   * - slot drain (review case C6), only if fewer than n slots or no read context are free
      - L\ :sub:`free` + 10 (m - 1)
      - m ≤ 65 + n slots for the request ahead and this one, freed one unit at a time by the
-       ``drain_rd`` urgency, 10 cycles a unit when every drained unit misses in one bank
+       ``drain_rd`` marks, 10 cycles a unit when every drained unit misses in one bank
        (RD to PRE 4 + tRP 3 + tRCD 3). The chopper of the request ahead runs meanwhile.
    * - chop into the critical ring
      - 2
@@ -853,13 +947,14 @@ From the port to the last beat
    * - ring wait and head refill
      - 2 + 2 K\ :sub:`r`
      - K\ :sub:`r` ≤ K critical units ahead in the ring leave one per dequeue cycle
-   * - tracker refill
-     - 1
-     - a critical unit always finds one of the eight reserved entries unless eight critical
-       entries are already in the tracker, which K counts
+   * - stage and insertion
+     - 1 to 4
+     - a critical unit always finds one of the 8 entries that best-effort units cannot take,
+       unless 8 critical units are already in the tracker, which K counts. The 16 other entries
+       may all hold best-effort units.
    * - tracker to column command
      - max(D, D - ``URGENT`` + 1 + S)
-     - as above, with S including the hold rule and a forced refresh
+     - as above, with S including the hold rule, the drain and a forced refresh
    * - command to read buffer
      - 1 + L\ :sub:`t` + 5
      - command register to pins, trained latency L\ :sub:`t` (``STATUS.trained_latency``), merge,
@@ -876,17 +971,18 @@ L\ :sub:`free`, the time from a READ in the command register to its slot being f
 
 As a worked example take a one-unit critical read with K = 0, ``URGENT`` at 64 so the unit is
 urgent at once, L\ :sub:`t` = 12 cycles and one other ID with data waiting. With free slots the
-read takes at most 1 + 2 + 2 + 1 + 63 + 1 + 12 + 5 + 4 + 3 + 4 = 98 cycles (713 ns) from AR to
-the last R beat. In case C6 of the design review, with all 128 slots taken and a best-effort request
-of 65 units waiting ahead of it, the drain adds 26 + 10 × 65 = 676 cycles, 774 cycles (5.6 us) in
-all. Each further critical unit ahead adds up to 19 + 2 cycles.
+read takes at most 1 + 2 + 2 + 4 + 74 + 18 + 4 + 7 = 112 cycles (815 ns) from AR to the last R
+beat. In review case C6, with all 128 slots taken and a best-effort request of 65 units waiting
+ahead of it, the drain adds 26 + 10 × 65 = 676 cycles, 788 cycles (5.7 us) in all. Each further
+critical unit ahead adds up to 19 + 2 cycles.
 
-A one-unit critical write takes the AW skid (1), its four W beats (4), the chop (2), the ring and
-refill (3), the tracker (max(D, D - ``URGENT`` + 1 + S)), and two cycles from its WRITE command to
-``axi_bvalid``, 75 cycles in the same example. It waits in addition for write-buffer slots or mask
-entries when W has none, and for a B table entry when AW has none. Both waits raise ``drain_wr``,
-which drains the oldest writes the same way as ``drain_rd`` drains reads. A critical-only ID never
-has best-effort writes, so its writes always use the critical ring.
+A one-unit critical write takes the AW skid (1), its four W beats (4), the chop (2), the ring
+and refill (2), the stage (up to 4), the tracker (max(D, D - ``URGENT`` + 1 + S)), and two cycles
+from its WRITE command to ``axi_bvalid``, 89 cycles in the same example. It waits in addition for
+write-buffer slots or mask entries when W has none, and for a B table entry when AW has none.
+Slot and mask waits raise ``drain_wr``, which drains the oldest writes the same way as
+``drain_rd`` drains reads. A critical-only ID never has best-effort writes, so its writes always
+use the critical ring and no barrier ever holds them.
 
 Sustained throughput
 ====================
@@ -993,7 +1089,8 @@ minimum in nanoseconds rounded up to whole cycles, and is the reset value of its
      - 5, 2
      - fixed
 
-The scheduler derives the spacings between commands from these fields.
+The scheduler derives the spacings between commands from these fields. ACT to ACT of one bank
+needs no counter of its own, because a PRE lies between them, and tRAS + tRP covers tRC.
 
 .. list-table::
    :header-rows: 1
@@ -1037,39 +1134,59 @@ Verification
 Models
 ------
 
-Two Murphi models under ``model/`` were checked with rumur before the RTL, at the smallest size
-at which requests collide. ``make model`` builds and runs both outside CI with three threads,
-and fails on any error, on a run past 300 seconds, or on a missing verdict. Fields of empty
-entries are undefined so that they do not multiply the states.
+Two Murphi models under ``model/`` are checked with rumur at the smallest sizes at which requests
+collide. ``make model`` builds and runs them outside CI with three threads and the verifier
+compiled with ``-O2 -mcx16``, and fails on any error, on a run past 300 seconds, or on a missing
+verdict. Fields of empty entries and of commands that do not use them are undefined, so that they
+do not multiply the states. No single size of the pick model fits in five minutes, so it runs
+four times at different sizes, derived from the checked-in file by ``sed``. ``make model`` took
+8 minutes in all. The models follow
+``dmc_axi_front``, ``dmc_req_queue``, ``dmc_tracker``, ``dmc_sched`` and ``dmc_refresh`` as they
+stand in this revision. The times below were measured on a machine shared with other jobs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 38 14 14 16
+   :widths: 22 40 14 12 12
 
-   * - Model
+   * - Run
      - Size
      - States
      - Rules fired
      - Time
-   * - ``axi_order.m``
+   * - ``axi_order``
      - 2 IDs, 2 unit addresses, 3 requests of 1 or 2 units, 3 read slots, 2 write slots,
        2 B entries, rings of 2, 3 tracker entries with 1 reserved
-     - 3,196,891
-     - 9,417,095
+     - 3,245,984
+     - 9,539,316
      - 83 s
-   * - ``pick_pipeline.m``
-     - 2 banks, 2 rows, 2 tracker entries with 1 reserved, scaled timing, credits of -2 to +2,
-       a tick every 24 cycles, ``AGE_LIMIT`` 4
-     - 30,408,785
-     - 38,875,617
-     - 153 s
+   * - ``pick_pipeline``
+     - 2 banks, 2 rows, 2 tracker entries with 1 reserved, no drain
+     - 10,120,393
+     - 20,244,633
+     - 144 s
+   * - ``pick_pipeline_deep``
+     - 1 bank, 2 rows, 3 tracker entries with 1 reserved, no drain
+     - 8,500,064
+     - 18,603,038
+     - 102 s
+   * - ``pick_pipeline_drain``
+     - 1 bank, 2 rows, 2 tracker entries with 1 reserved, drain marks
+     - 7,414,733
+     - 28,646,986
+     - 74 s
+   * - ``pick_pipeline_aging``
+     - 1 bank, 2 rows, 2 tracker entries with 1 reserved, aging
+     - 2,753,828
+     - 5,634,422
+     - 24 s
 
-Both runs end with no error found.
+Every run ends with no error found.
 
 ``axi_order.m`` models AXI ordering through acceptance, chopping, both rings of both queues with
-the ring rules and the barrier, tracker insertion with the same-address link, the read-buffer
-slots, R per ID and the B table. Any unlinked entry may issue in any order, which covers every
-choice the scheduler can make. It checks that:
+the ring rules, the ring fixed per burst and the barrier, tracker insertion with the same-address
+link, the read-buffer slots, R per ID and the B table. Any unlinked entry may issue in any order,
+and any ring head may refill the tracker, which covers every choice the scheduler and the refill
+can make. Messages that a state does not expect are assertion failures. It checks that:
 
 * no two units at one address leave the tracker out of insertion order,
 * an ID's writes to one address reach the device in AW order,
@@ -1078,47 +1195,111 @@ choice the scheduler can make. It checks that:
 * R returns each ID's reads in AR order and each burst's units in order,
 * B is sent only after every unit's WRITE command, in AW order per ID,
 * a slot is held only by a live read unit,
-* every request completes (a liveness property, with deadlock detection).
+* from every state all requests can still complete (rumur's liveness check, which finds
+  deadlocks).
 
 It leaves out timing and the scheduler's ranks, bank state, the alternate-cycle SRAM access,
-beats (R moves whole units), errors and resets, the mask entries, ``drain_rd`` and ``drain_wr``,
-the time a write-buffer slot is held after its WRITE, and the barrier's pointer arithmetic (a
-count of critical units ahead stands in for it). Four requests ran past ten minutes (88 million
-states and rising), so the model is cut to three, which still lets two reads and a write meet at
-one address and three writes exercise the barrier.
+beats (R moves whole units), errors and resets, the mask entries, the read contexts,
+``drain_rd`` and ``drain_wr``, the time a write-buffer slot is held after its WRITE, and the
+barrier's pointer arithmetic (a count of critical units ahead stands in for it). Four requests ran
+past ten minutes (88 million states and rising), so the model is cut to three, which still lets
+two reads and a write meet at one address and three writes exercise the barrier.
 
-``pick_pipeline.m`` models the pick cycle by cycle with the registered flags, the mask, the ranks,
-the hold rule, urgency inheritance along same-address links, aging, bank state, all timing
-counters and the refresh pointer and credits, with a unit able to arrive in any cycle. The
-device's rules are checked against the true counters in the issue cycle, and the device refreshes
-the bank its own counter names. It checks that no command breaks a device rule, that no refresh
-goes to an open bank or past the credit limits, that units at one address issue in order, and
-that the oldest entry issues its column command within 40 cycles of becoming the oldest, which
-bounds every unit and rules out deadlock and starvation. It leaves out tFAW (it cannot bind, as
-shown above), MRR, MRW and initialization, training, ``drain_rd`` and ``drain_wr``, the rings and
-refill (arrivals are free within the reserved entries), columns (an address is a bank and a row),
-and the data bus itself. Its timing keeps the order of the device's values with the mask-relevant
-spacings at exactly 2: tRCD 2, tRP 2, tRAS 3, tRC 5, tRRD 2, tCCD 2, READ to WRITE 3, WRITE to
-READ 3, READ to PRE 2, WRITE to PRE 3, tRFCpb 3, window 11, deadline 12, ``URGENT`` 8. It does not
-measure a critical unit's lateness, which would need a slack range of about 50 values per entry,
-so the bound S above rests on its derivation and on ``+test=deadline``. A tracker of three entries
-ran past five minutes (50 million states in 278 s with the queue still growing), so the model is
-cut to two. A tick every 12 cycles made the refresh load more than half of all cycles, far above
-the device's 3%, and gave a false livelock of forced refreshes closing a unit's row, so the tick
-is every 24 cycles.
+``pick_pipeline.m`` models the pick cycle by cycle as the RTL registers it: the registered flags,
+the pick register and the command register, the mask and the tracker's skip of an activated bank,
+the ranks, the hold rule, urgency inheritance along same-address links, drain marks, aging, bank
+state, every timing counter with its load one cycle after the pick, the open rows as the command
+register shows them, insertion blocked by an ACT in the command register or a freed entry, the
+refresh pointer and credits with the registered candidate, and a unit able to arrive in any cycle.
+Critical units become urgent at any time, a drain snapshot can be taken or dropped at any time,
+and the oldest entry ages after any number of cycles, which covers every value of ``AGE_LIMIT``.
+The device's rules are checked against the counters in the pick cycle, and the device refreshes
+the bank its own counter names. It checks that:
 
-Each model was seen to fail on its own faults. With the refresh mask term removed, the pick
-model breaks WRITE to PRE at once. With the hold called by a link and aging switched off, it
-reports a unit past its bound. With the link limited to pairs that include a write, with the ring
-rule that case C5 of the design review replaced, with no barrier, or with a link that is never
-released, the ordering model reports, in turn, same-address order broken, a best-effort unit in
-the critical ring, an ID's write order split between the rings, and a deadlock.
+* no command breaks a device spacing, no ACT goes to an open bank, no PRE to a closed one, and
+  no column command to another row,
+* no refresh goes to an open bank, to a bank other than the device counter's, or past the credit
+  limits,
+* units at one address issue their column commands in insertion order,
+* entries never go 18 cycles without a command while the tracker holds units, which rules out
+  deadlock,
+* while an urgent unit waits, at most 3 column commands that serve no urgent unit go first, where
+  serving includes the command of the entry an urgent unit is linked to, which rules out
+  starvation of urgent units (a column command of the aged entry is not counted),
+* once the oldest entry has aged, it issues its column command within 22 cycles, which rules
+  out starvation of any unit.
+
+The three limits are set one above the longest case that the runs reach, so that a change that
+lengthens one is reported. The longest stalls reached are 11 cycles with two banks, 13 with three
+entries and 17 with drain marks, each a due or forced refresh of the waiting units' bank, twice
+in a row when there is one bank. The most column commands that go first are 3, same-direction
+hits to another bank while a forced refresh closes and refreshes the urgent unit's bank just
+after its ACT. The longest wait of an aged entry is 21 cycles, an urgent write to its bank and
+then a forced refresh that closes its row just after its ACT.
+
+It leaves out tFAW (it cannot bind, as shown above), MRR, MRW and initialization, training, the
+timing update, the rings (arrivals are free within the reserved entry), columns (an address is a
+bank and a row), the data bus and a critical unit's lateness, which would need a slack counter per
+entry. It passes urgency from the oldest waiting entry first, where the RTL takes the lowest entry
+index, which only changes which of two passes comes a cycle later. Timing is scaled down in the
+order of the device's values, with every gap that the mask relies on at 2 or more: tRCD 3, tRP 3,
+tRAS 4, tRRD 2, tCCD 4, READ to WRITE 4, WRITE to READ 4, READ to PRE 3, WRITE to PRE 4, tRFCpb 4,
+a refresh tick every 24 cycles and credits of -1 to +2. Counter values 0 to 2 are stored as 0,
+because no signal tells them apart. The model raises a unit's due and urgent flags together, so
+the window in which only the refresh is held back is left out. Only one run each has drain marks
+or aging, at one bank, because with either of them the two-bank run passed 60 million states
+without finishing in five minutes. A tick every 20 cycles made two forced refreshes back to back
+miss the next tick, which the scaled timing does not allow, so the tick is every 24 cycles.
+
+Seeded faults
+-------------
+
+``make model-faults`` seeds one fault at a time into a copy of a model and passes only if the
+verifier reports the expected error. Each was seen to fail as listed, in 2 minutes for all seven.
+The state counts of a failing run vary from run to run, because the threads reach the error in
+different orders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 46 24
+
+   * - Model and fault
+     - Error reported
+     - States, time
+   * - ``axi_order``: a best-effort write follows its ID into the critical ring (the rule that
+       review case C5 replaced)
+     - best-effort unit in the critical ring
+     - 5,773 states, under 1 s
+   * - ``axi_order``: no barrier
+     - write order of one ID split between the rings
+     - 32,386 states, under 1 s
+   * - ``axi_order``: links only between a read and a write
+     - same-address order broken in the tracker (case M5)
+     - 28,315 states, under 1 s
+   * - ``pick_pipeline``: a link calls the hold (review case C1)
+     - tracker entries stalled: a best-effort read that inherited urgency and an urgent critical
+       write linked to it at one open row, the write's hold stops the read's column command, and
+       nothing issues again
+     - 2,920,702 states, 35 s
+   * - ``pick_pipeline_deep``: no urgency inheritance
+     - urgent unit overtaken without bound: a best-effort read waits to close its bank, an urgent
+       critical unit at its address is linked to it, and critical units that hit the open row
+       arrive every four cycles and go first for ever (case M6)
+     - 377,022 states, 4 s
+   * - ``pick_pipeline``: no refresh mask after an activate
+     - REFpb too early: an ACT to one bank and a REFpb to the other in consecutive picks, inside
+       tRRD
+     - 965,692 states, 10 s
+   * - ``pick_pipeline_aging``: the aged entry gets no rank and no exemption
+     - oldest unit past its bound: the oldest unit, a critical write that is not urgent, has its
+       row closed by a younger urgent unit to another row of its bank, and waits on (case M3)
+     - 215,598 states, 2 s
 
 Counterexamples
 ---------------
 
-Each counterexample found while the models were built changed the design, and each is a directed
-case of the testbench.
+Each counterexample found while the models were built changed the design or the model, and each
+is a directed case of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -1130,13 +1311,13 @@ case of the testbench.
      - Test
    * - M1
      - The pointer is at bank k and bank k has no queued unit. A lone WRITE goes to open bank
-       k+1 in cycle t. In cycle t+1 a pull-in REFpb goes to bank k and moves the pointer to k+1.
-       In cycle t+2 the refresh candidate still carries the flags of bank k, so it precharges bank
+       k+1. A pull-in REFpb then goes to bank k and moves the pointer to k+1. If the refresh
+       candidate in the next cycle still carried the flags of bank k, it would precharge bank
        k+1 seven cycles before WRITE to PRE allows.
-     - mask the refresh candidate in the cycle after a REFpb
+     - the candidate of the old pointer is registered not ready until the pointer has moved
      - ``+test=refresh``
    * - M2
-     - A critical read to bank b becomes urgent and its ACT issues in cycle N. In cycle N+1 it is
+     - A critical read to bank b becomes urgent and its ACT issues. In the next cycle it is
        masked but shows the ready flag of that ACT, so it holds nothing, and a best-effort WRITE
        to open bank c issues. The read's READ then waits WRITE to READ (8) instead of tRCD (3),
        and a forced refresh can follow and close its row again.
@@ -1144,9 +1325,8 @@ case of the testbench.
      - ``+test=deadline``
    * - M3
      - A best-effort read to bank b, row r2, waits while critical reads to bank b, row r1,
-       arrive one after another. Each becomes urgent before the best-effort read's column command
-       and closes its row. The best-effort read never issues, with or without an aging rule
-       ranked below the urgent entries.
+       arrive one after another and become urgent or hit the open row. The best-effort read never
+       issues, with or without an aging rule ranked below the urgent entries.
      - aged oldest entry ranked above the urgent entries
      - ``+test=deadline``
    * - M4
@@ -1160,20 +1340,37 @@ case of the testbench.
        the tracker first.
      - link to the youngest older entry at the address, reads included
      - ``+test=hazard``
+   * - M6
+     - An urgent critical unit is linked to an older best-effort read at its address that needs
+       to close its bank, and critical units that hit the open row keep arriving. Without
+       inheritance the older read ranks below every hit and never issues (seeded fault above).
+     - urgency inheritance, one link per cycle
+     - ``+test=hazard``
+   * - M7
+     - An urgent critical write is linked to a best-effort read at one open row, and the read
+       has inherited its urgency. If the link called the hold, the write would hold every read
+       column command and the read would never issue (seeded fault above, review case C1).
+     - only counter waits call the hold
+     - not covered yet
 
 For M5 the testbench keeps the bank busy with an older row-miss stream, issues R1 and R2, waits
-until both are in the tracker, then issues W, and expects R1 and R2 to return the old data. For M3
-it streams row hits to one row of a bank and expects a best-effort unit to another row of that
-bank to complete within ``AGE_LIMIT`` plus S\ :sub:`0` after it becomes the oldest.
+until both are in the tracker, then issues W, and expects R1 and R2 to return the old data. For
+M6 it holds an urgent critical read behind an older best-effort write to the same address under a
+row-hit stream. For M3 it streams urgent critical row hits to one row of a bank and expects a
+best-effort read to another row of that bank to complete within ``AGE_LIMIT`` and the service
+time of one aged unit. M7 needs a best-effort read followed by a critical write to the same open
+row, which no run makes yet.
 
 Testbench
 ---------
 
-A Python reference model runs beside the self-checking testbench, which is written from this
-specification and the interface specification alone. Its device model checks every rule of the
-timing table, refreshes by its own bank counter, checks each bank's refresh debt against -8 and
-+8 intervals, flags any illegal command, and checks the initialization sequence and mode
-registers. Its lane model gives the lanes distinct phases and up to two cycles of skew.
+A Python reference model (``model/dmc_model.py``) gives the expected data of the random run
+through the vectors that ``model/gen_vectors.py`` writes into ``tests/cases/``. The self-checking
+testbench is written from this specification and the interface specification alone. Its device
+model checks every rule of the timing table, refreshes by its own bank counter, checks each
+bank's refresh debt against 8 postponed refreshes, flags any illegal command, and checks the
+initialization sequence and mode registers. Its lane model gives the lanes distinct phases and up
+to two cycles of skew.
 
 .. list-table::
    :header-rows: 1
@@ -1185,55 +1382,71 @@ registers. Its lane model gives the lanes distinct phases and up to two cycles o
      - sustained row-hit read stream with refresh, prints ``FIGURE burst_interval_cycles``, gives
        the activity for power
    * - ``random``
-     - mixed reads and writes, classes, lengths, strobes and IDs against the reference model
+     - mixed reads and writes, classes, lengths, strobes, errors and IDs against the reference
+       model's vectors
    * - ``reset_core``
-     - core reset alone in mid-traffic, including during a WRITE burst, cold and warm start, an
-       access in the first cycle after release
+     - core reset alone in mid-traffic, a read presented during the reset, a write in the first
+       cycle after release, a second reset under write-heavy traffic
    * - ``reset_cfg``
-     - configuration reset alone in mid-traffic, the next core reset is a cold start
+     - configuration reset alone in mid-traffic, a register read during it, every register back
+       at its reset value, the next core reset still warm
    * - ``reset_phy``
-     - PHY reset alone in mid-traffic, reads in flight return SLVERR, retraining
+     - PHY reset alone in mid-traffic, reads in flight return SLVERR, a read in the first cycle
+       after release, short pulses right after a READ
    * - ``short_reset``
-     - core and PHY resets of 1 to 3 cycles with a burst in flight (design review case C2)
+     - three-cycle core resets right after a READ and during write data (review cases C2, C4)
    * - ``deadline``
-     - critical deadlines under best-effort load, slot drain, urgency inheritance, M2, M3, M4
+     - critical deadlines under best-effort load, a class switch of one ID, a critical-only ID
+       behind another ID's best-effort writes, the slot drain under a critical write stream, a
+       best-effort read behind urgent critical hits (M3)
    * - ``refresh``
-     - deferral, pull-in, the eight-interval limit, the device's own counter, M1
+     - pull-in, deferral to the limit, the device's own counter, a core reset with debts,
+       critical units next to refresh, row misses under refresh
    * - ``lanes``
-     - lane phases and skew, moved after training, with no lost or repeated beat, the latency on
-       every lane
+     - lane phases and skew, moved after training, with no lost or repeated beat, a late lane
+       reported as SLVERR, retraining
    * - ``timing_update``
-     - a timing update and a new ``t_refi`` under the sustained workload
+     - a new ``t_refi`` and a timing update under the sustained workload
    * - ``camera``
-     - pass-through latency of exactly two cycles
+     - pass-through latency of exactly two cycles, register reset values and field widths, each
+       reset alone
    * - ``hazard``
-     - same-address order in the tracker, M5, read after B, write ring joining and the barrier
+     - same-address order in the tracker, an urgent critical read behind an older best-effort
+       write under a row-hit stream, per-ID write order across classes, a read racing a write
 
 Size record
 ===========
 
-The tracker depth moves the size most. The counts below are taken from the first synthesis at
-``TRACKER_DEPTH`` 32, and the depth is then set within 24 to 48 to come nearest 31,000 cells.
+The tracker depth moves the size most. The first synthesis, at ``TRACKER_DEPTH`` 32, gave these
+counts, and the depth was then set within 24 to 48 to come nearest 31,000 cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 50 50
 
-   * - Figure
-     - First synthesis
-     - Chosen depth
-   * - ``TRACKER_DEPTH``
-     - 32
-     - (to be filled in)
-   * - cells, total
-     - (to be filled in)
-     - (to be filled in)
-   * - flops, scan flops after insertion
-     - (to be filled in)
-     - (to be filled in)
-   * - standard-cell area
-     - (to be filled in)
-     - (to be filled in)
-   * - utilization at the fixed outline
-     - (to be filled in)
-     - (to be filled in)
+   * - Figure, first synthesis at ``TRACKER_DEPTH`` 32
+     - Value
+   * - cells
+     - 132,488, of which about 61,000 are buffers that ABC leaves, so about 70,000 logic cells
+   * - ``dmc_axi_front``
+     - 20,769 cells, 4,799 flops
+   * - engine (tracker, scheduler, refresh)
+     - 27,136 cells (tracker about 17,500, scheduler about 10,000, refresh about 600); about
+       21,400 at depth 24
+   * - request queues
+     - about 1,000 cells each
+   * - ``dmc_wbuf``, ``dmc_rbuf``
+     - about 1,700 and 200 cells
+   * - ``dmc_lane_rx``
+     - about 550 cells each, four of them
+   * - ``dmc_lane_merge``, ``dmc_cfg``
+     - about 740 and 1,300 cells
+   * - ``dmc_cam_pipe``, ``dmc_phy_tx``
+     - about 260 and 250 cells
+
+Every depth in the accepted range is above the planned 31,000 cells, so ``TRACKER_DEPTH`` is 24,
+the nearest, with 16 entries open to best-effort units and 8 kept for critical units. The
+synthesis and placement figures at depth 24 are those of the run records *Tracker depth and
+size* and *Placement at the real clock*. All cell counts before routing are estimates, and
+figures that rest on the typical-only or abstract SRAM models are marked as estimates in the run
+records.

@@ -12,6 +12,10 @@ const
   DEPTH : 3;
   RESERVED : 1;
 
+  -- seeded fault for make model-faults, 0 in the checked model: 1 a best-effort write follows
+  -- its ID into the critical ring, 2 no barrier, 3 links only between a read and a write
+  FAULT : 0;
+
 type
   id_t : scalarset(IDS);
   addr_t : 0..ADDRS-1;
@@ -35,6 +39,7 @@ type
     crit : boolean;
     start : addr_t;
     len : len_t;
+    ring : queue_t;
     accepted : boolean;
     chopped : cnt_t;
     issued : cnt_t;
@@ -134,6 +139,7 @@ end;
 -- two reads included, so that a write cannot pass the older of two reads
 function same_address(a : entry_rec; b : entry_rec) : boolean;
 begin
+  if FAULT = 3 then return conflict(a, b); endif;
   return addr_of(a.tx, a.idx) = addr_of(b.tx, b.idx);
 end;
 
@@ -212,6 +218,7 @@ ruleset i : id_t; w : boolean; c : boolean; a : addr_t; n : len_t do
     tx[ntx].crit := c;
     tx[ntx].start := a;
     tx[ntx].len := n;
+    undefine tx[ntx].ring;
     tx[ntx].accepted := false;
     tx[ntx].chopped := 0;
     tx[ntx].issued := 0;
@@ -287,18 +294,28 @@ begin
     endif;
   endfor;
 
-  -- pick the ring: a critical write follows its ID into the best-effort ring
-  barrier := 0;
-  if tx[t].crit & !id_in_ring(WQ_BE, tx[t].id) then
-    q := WQ_CRIT;
-  else
-    q := WQ_BE;
-    if !tx[t].crit & id_in_ring(WQ_CRIT, tx[t].id) then
-      barrier := ring[WQ_CRIT].cnt;
+  -- the first unit fixes the ring of its burst, and a critical burst follows its ID into
+  -- the best-effort ring
+  if tx[t].chopped = 0 then
+    if tx[t].crit & !id_in_ring(WQ_BE, tx[t].id) then
+      q := WQ_CRIT;
+    elsif FAULT = 1 & id_in_ring(WQ_CRIT, tx[t].id) then
+      q := WQ_CRIT;
+    else
+      q := WQ_BE;
     endif;
+  else
+    q := tx[t].ring;
+  endif;
+
+  -- a best-effort unit waits behind every critical unit already queued while its ID has one
+  barrier := 0;
+  if !tx[t].crit & q = WQ_BE & id_in_ring(WQ_CRIT, tx[t].id) & FAULT != 2 then
+    barrier := ring[WQ_CRIT].cnt;
   endif;
   if wslot_used < WSLOTS & ring[q].cnt < RING then
     wslot_used := wslot_used + 1;
+    tx[t].ring := q;
     push(q, t, tx[t].chopped, barrier);
     tx[t].chopped := tx[t].chopped + 1;
   endif;

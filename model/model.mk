@@ -1,15 +1,40 @@
 # Murphi models, run outside CI
 
 MODEL_BUILD ?= build/model
-MODELS := axi_order pick_pipeline
 RUMUR_FLAGS := --threads 3 --deadlock-detection stuck --pack-state off
 
-.PHONY: model
-model: $(MODELS:%=$(MODEL_BUILD)/%.log)
+# The pick model runs at two banks and two entries as written, and again at one bank with
+# three entries, with the drain marks and with aging, because no one size fits five minutes.
+PICK_DEEP := -e 's/^  BANKS : 2;/  BANKS : 1;/' -e 's/^  DEPTH : 2;/  DEPTH : 3;/'
+PICK_DRAIN := -e 's/^  BANKS : 2;/  BANKS : 1;/' -e 's/^  DRAIN : false;/  DRAIN : true;/'
+PICK_AGING := -e 's/^  BANKS : 2;/  BANKS : 1;/' -e 's/^  AGING : false;/  AGING : true;/'
+MODEL_RUNS := axi_order pick_pipeline pick_pipeline_deep pick_pipeline_drain pick_pipeline_aging
+
+.PHONY: model model-faults
+model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
+
+# copy or derive each checked model
+$(MODEL_BUILD)/axi_order.m $(MODEL_BUILD)/pick_pipeline.m: $(MODEL_BUILD)/%.m: model/%.m
+	@mkdir -p $(MODEL_BUILD)
+	cp $< $@
+
+$(MODEL_BUILD)/pick_pipeline_deep.m: model/pick_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed $(PICK_DEEP) $< > $@
+	grep -q "^  DEPTH : 3;" $@
+
+$(MODEL_BUILD)/pick_pipeline_drain.m: model/pick_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed $(PICK_DRAIN) $< > $@
+	grep -q "^  DRAIN : true;" $@
+
+$(MODEL_BUILD)/pick_pipeline_aging.m: model/pick_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed $(PICK_AGING) $< > $@
+	grep -q "^  AGING : true;" $@
 
 # a verifier that errors, times out or prints no verdict fails the target
-$(MODEL_BUILD)/%.log: model/%.m
-	@mkdir -p $(MODEL_BUILD)
+$(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.m
 	@echo "model $*: generating the verifier"
 	rumur $(RUMUR_FLAGS) --output $(MODEL_BUILD)/$*.c $<
 	cc -O2 -mcx16 -o $(MODEL_BUILD)/$* $(MODEL_BUILD)/$*.c -lpthread
@@ -18,3 +43,28 @@ $(MODEL_BUILD)/%.log: model/%.m
 	grep -q "No error found" $@.part
 	mv $@.part $@
 	@grep -E "states, .* rules fired" $@
+
+# Seed one fault into a copy and expect the verifier to report it with the given message.
+# Arguments: model, extra sed expressions, fault number, expected message.
+define seed_fault
+	@echo "model fault: $(1) FAULT $(3), expecting \"$(4)\""
+	sed $(2) -e 's/^  FAULT : 0;/  FAULT : $(3);/' model/$(1).m > $(MODEL_BUILD)/faults/$(1)_$(3).m
+	grep -q "^  FAULT : $(3);" $(MODEL_BUILD)/faults/$(1)_$(3).m
+	rumur $(RUMUR_FLAGS) --output $(MODEL_BUILD)/faults/$(1)_$(3).c $(MODEL_BUILD)/faults/$(1)_$(3).m
+	cc -O2 -mcx16 -o $(MODEL_BUILD)/faults/$(1)_$(3) $(MODEL_BUILD)/faults/$(1)_$(3).c -lpthread
+	timeout 300 $(MODEL_BUILD)/faults/$(1)_$(3) > $(MODEL_BUILD)/faults/$(1)_$(3).log 2>&1; \
+	  status=$$?; [ $$status -ne 124 ] || { echo "model fault: time-out"; exit 1; }
+	grep -q "$(4)" $(MODEL_BUILD)/faults/$(1)_$(3).log || \
+	  { tail -20 $(MODEL_BUILD)/faults/$(1)_$(3).log; echo "model fault: not reported"; exit 1; }
+	@grep -E "states, .* rules fired" $(MODEL_BUILD)/faults/$(1)_$(3).log
+endef
+
+model-faults:
+	@mkdir -p $(MODEL_BUILD)/faults
+	$(call seed_fault,axi_order,,1,best-effort unit in the critical ring)
+	$(call seed_fault,axi_order,,2,write order of one ID split between the rings)
+	$(call seed_fault,axi_order,,3,same-address order broken in the tracker)
+	$(call seed_fault,pick_pipeline,,1,tracker entries stalled)
+	$(call seed_fault,pick_pipeline,$(PICK_DEEP),2,urgent unit overtaken without bound)
+	$(call seed_fault,pick_pipeline,,3,REFpb too early)
+	$(call seed_fault,pick_pipeline,$(PICK_AGING),4,oldest unit past its bound)
