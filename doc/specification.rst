@@ -1351,15 +1351,17 @@ is a directed case of the testbench.
        has inherited its urgency. If the link called the hold, the write would hold every read
        column command and the read would never issue (seeded fault above, review case C1).
      - only counter waits call the hold
-     - not covered yet
+     - ``+test=hazard``
 
 For M5 the testbench keeps the bank busy with an older row-miss stream, issues R1 and R2, waits
 until both are in the tracker, then issues W, and expects R1 and R2 to return the old data. For
 M6 it holds an urgent critical read behind an older best-effort write to the same address under a
 row-hit stream. For M3 it streams urgent critical row hits to one row of a bank and expects a
 best-effort read to another row of that bank to complete within ``AGE_LIMIT`` and the service
-time of one aged unit. M7 needs a best-effort read followed by a critical write to the same open
-row, which no run makes yet.
+time of one aged unit. For M7 it opens a row under a critical row-hit stream to another bank,
+issues a best-effort read and then an urgent critical write to the same address, and expects the
+read to return the old data within 53 cycles of the write's last beat and the write's B within its
+deadline. With the hold called by the link, the read waits until it ages (513 cycles).
 
 Testbench
 ---------

@@ -1754,7 +1754,16 @@ module alstonite_dmc_tb;
     int          t_read;
     int          t_first;
     int          t_second;
+    int          passed;
+    longint      opened;
+    longint      stream_end;
+    longint      bound;
+    logic [31:0] stat_miss;
+    logic [31:0] stat_miss_before;
     logic [63:0] data;
+    localparam int M7Urgent = 83;
+    localparam int M7Deadline = 120;
+    localparam int M7Stream = 900;
     watchdog_cycles = 50000;
     power_up();
     wait_ready();
@@ -1830,6 +1839,83 @@ module alstonite_dmc_tb;
     if (u_dev.watch_reads_at_write != 2) begin
       fail($sformatf("M5: %0d of the two older reads issued before the write", u_dev.watch_reads_at_write));
     end
+
+    // M7: an urgent critical write linked to an older best-effort read in an open row. Critical
+    // row hits to another bank rank above the read, so only the urgency it inherits from the
+    // write lets it go first. URGENT is raised to S + 1 for one link, so the deadline must hold.
+    cfg_write(RegUrgent, M7Urgent);
+    cfg_read(RegStatMiss, stat_miss_before);
+
+    // Open the row with a critical write under the row hits, because an idle bus would pull in
+    // a refresh that closes it again. The write waits for its urgency to turn the bus around.
+    stream_end = cycle + M7Stream;
+    fork
+      stream_critical(7, M7Stream, 4, 4, 8 + 7);
+    join_none
+    wait_cycles(80);
+    t_first = u_axi.write(40, dram_address(5, 45, 6), 3, 8 + 3);
+    wait_done(t_first, 1000, "M7 write that opens the row");
+    opened = u_dev.act_time[5];
+
+    // put the best-effort read behind the row hits
+    u_dev.watch(5, 45, 6);
+    t_read = u_axi.read(41, dram_address(5, 45, 6), 3, 0);
+    u_axi.expect_before_writes(t_read);
+    while (u_axi.tx_state[t_read] != u_axi.TxAccepted && !u_axi.is_done(t_read)) begin
+      @(posedge clk_core);
+    end
+    passed = u_dev.count_rd;
+    wait_cycles(40);
+    passed = u_dev.count_rd - passed;
+    $display("hazard M7: best-effort read passed by %0d critical row hits in 40 cycles", passed);
+    if (u_dev.watch_reads > 0 || passed < 6) begin
+      fail("M7: the best-effort read was not held back by the critical row hits, the case was not exercised");
+    end
+
+    // add the urgent critical write at the read's address
+    t_write = u_axi.write(42, dram_address(5, 45, 6), 3, 8 + 3);
+    wait_done(t_write, 2000, "M7 critical write");
+    wait_done(t_read, 2000, "M7 best-effort read");
+    cfg_read(RegStatMiss, stat_miss);
+
+    // last beat to the chopper 1, chop 2, ring 2, stage 4, the write's urgency, inheritance 1,
+    // flags 1, tCCD 3, to the pins 2
+    bound = 9 + (M7Deadline - M7Urgent) + 1 + 1 + 3 + 2;
+    $display("hazard M7: READ %0d and WRITE %0d cycles after the write's last beat (READ bound %0d), write B %0d cycles, %0d late column commands",
+             u_dev.watch_read - u_axi.tx_wlast[t_write], u_dev.watch_write - u_axi.tx_wlast[t_write], bound,
+             write_latency(t_write), stat_miss[15:0] - stat_miss_before[15:0]);
+    if (u_dev.act_time[5] != opened) begin
+      fail("M7: bank 5 was activated again during the case, the row was not open, the case was not exercised");
+    end
+    if (u_axi.tx_wlast[t_write] + bound + 100 > stream_end) begin
+      fail("M7: the critical row hits ended before the write turned urgent, the case was not exercised");
+    end
+    if (u_dev.watch_reads != 1 || u_dev.watch_reads_at_write != 1 || u_dev.watch_write <= u_dev.watch_read) begin
+      fail($sformatf("M7: %0d READs of the address, %0d before the critical WRITE at cycle %0d", u_dev.watch_reads,
+                     u_dev.watch_reads_at_write, u_dev.watch_write));
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (u_axi.beat_expect[u_axi.tx_base[t_read] + k] != u_axi.ExpectExact ||
+          u_axi.beat_data[u_axi.tx_base[t_read] + k] == u_axi.beat_data[u_axi.tx_base[t_write] + k]) begin
+        fail($sformatf("M7: beat %0d of the read was not checked against the old data", k));
+      end
+    end
+    if (u_dev.watch_read - u_axi.tx_wlast[t_write] > bound) begin
+      miss($sformatf("M7: the older read's READ came %0d cycles after the write's last beat, the bound is %0d",
+                     u_dev.watch_read - u_axi.tx_wlast[t_write], bound));
+    end
+
+    // AW skid 1, W 4, chop 2, ring 2, stage 4, the deadline, B 2
+    if (write_latency(t_write) > 1 + 4 + 2 + 2 + 4 + M7Deadline + 2) begin
+      miss($sformatf("M7: critical write took %0d cycles to B, the bound is %0d", write_latency(t_write),
+                     1 + 4 + 2 + 2 + 4 + M7Deadline + 2));
+    end
+    if (stat_miss[15:0] != stat_miss_before[15:0]) begin
+      miss($sformatf("M7: %0d critical column commands issued after their deadline",
+                     stat_miss[15:0] - stat_miss_before[15:0]));
+    end
+    wait_idle();
+    cfg_write(RegUrgent, 16);
 
     // same ID, same address: the later write wins
     t_first = u_axi.write(20, dram_address(1, 33, 8), 3, 8 + 2);
