@@ -370,6 +370,7 @@ module alstonite_dmc
   logic [TRACKER_DEPTH-1:0]     ent_cand_urgent;
   logic [TRACKER_DEPTH-1:0]     ent_cand_hit;
   logic [TRACKER_DEPTH-1:0]     ent_cand_other;
+  logic [TRACKER_DEPTH-1:0]     ent_aged;
   logic [TRACKER_DEPTH-1:0]     ent_column;
   logic [TRACKER_DEPTH-1:0]     ent_activate;
   logic [TRACKER_DEPTH-1:0]     ent_write;
@@ -459,6 +460,7 @@ module alstonite_dmc
     .ent_cand_urgent (ent_cand_urgent),
     .ent_cand_hit    (ent_cand_hit),
     .ent_cand_other  (ent_cand_other),
+    .ent_aged        (ent_aged),
     .ent_column      (ent_column),
     .ent_activate    (ent_activate),
     .ent_write       (ent_write),
@@ -489,6 +491,7 @@ module alstonite_dmc
     .ent_cand_urgent    (ent_cand_urgent),
     .ent_cand_hit       (ent_cand_hit),
     .ent_cand_other     (ent_cand_other),
+    .ent_aged           (ent_aged),
     .ent_column         (ent_column),
     .ent_activate       (ent_activate),
     .ent_write          (ent_write),

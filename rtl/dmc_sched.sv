@@ -24,6 +24,7 @@ module dmc_sched
   input  logic [DEPTH-1:0]      ent_cand_urgent,
   input  logic [DEPTH-1:0]      ent_cand_hit,
   input  logic [DEPTH-1:0]      ent_cand_other,
+  input  logic [DEPTH-1:0]      ent_aged,
   input  logic [DEPTH-1:0]      ent_column,
   input  logic [DEPTH-1:0]      ent_activate,
   input  logic [DEPTH-1:0]      ent_write,
@@ -649,7 +650,8 @@ module dmc_sched
     end
   end
 
-  // age the oldest entry; the tracker names it one cycle late, and its departure restarts the count
+  // Age the oldest entry. The tracker names it one cycle late and registers the mark, so the
+  // count ends two cycles early. The departure of the oldest entry restarts it.
   localparam int AgeWidth = $clog2(AGE_LIMIT);
 
   logic [AgeWidth-1:0] age_count_q;
@@ -663,7 +665,7 @@ module dmc_sched
       age_expired <= 1'b0;
     end else if (!age_expired) begin
       age_count_q <= age_count_q + AgeWidth'(1);
-      age_expired <= age_count_q == AgeWidth'(AGE_LIMIT - 2);
+      age_expired <= age_count_q == AgeWidth'(AGE_LIMIT - 3);
     end
   end
 
@@ -676,17 +678,22 @@ module dmc_sched
     assign masked[i] = last_all_q | (last_bank_valid_q & (ent_bank[i] == last_bank_q)) | (ent_column[i] & last_column_q) | (ent_activate[i] & last_activate_q);
   end
 
-  assign cand = (ent_cand_urgent | ent_cand_hit | ent_cand_other) & ~masked;
-  assign cand_urgent = ent_cand_urgent & ~masked;
+  // rank an eligible aged entry above every urgent one; its mark comes from registers
+  logic [DEPTH-1:0] flagged;
+
+  assign flagged = ent_cand_urgent | ent_cand_hit | ent_cand_other;
+  assign cand = flagged & ~masked;
+  assign cand_urgent = (ent_cand_urgent | (ent_aged & flagged)) & ~masked;
 
   // order every pair by rank and class, then by age
   // The rank key comes straight from the flag registers, so this runs beside the mask and
   // the winner needs one AND over its row instead of a search for the leading rank first.
+  // The aged entry takes the key of an urgent hit, which no other entry can show.
   logic [2:0]       rank_key [DEPTH];
   logic [DEPTH-1:0] ahead [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_key
-    assign rank_key[i] = {ent_cand_urgent[i], ent_cand_hit[i], ent_crit[i]};
+    assign rank_key[i] = {ent_cand_urgent[i] | ent_aged[i], ent_cand_hit[i] | ent_aged[i], ent_crit[i]};
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_ahead_row
@@ -737,7 +744,7 @@ module dmc_sched
   logic [DEPTH-1:0] win;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_win
-    assign win[i] = cand[i] & tracker_open & (ent_cand_urgent[i] | ~go_ref_due) & (&(~cand | ahead[i]));
+    assign win[i] = cand[i] & tracker_open & (ent_cand_urgent[i] | ent_aged[i] | ~go_ref_due) & (&(~cand | ahead[i]));
   end
 
   // select kind and bank of the winner

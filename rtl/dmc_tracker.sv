@@ -63,6 +63,7 @@ module dmc_tracker
   output logic [DEPTH-1:0]         ent_cand_urgent,
   output logic [DEPTH-1:0]         ent_cand_hit,
   output logic [DEPTH-1:0]         ent_cand_other,
+  output logic [DEPTH-1:0]         ent_aged,
   output logic [DEPTH-1:0]         ent_column,
   output logic [DEPTH-1:0]         ent_activate,
   output logic [DEPTH-1:0]         ent_write,
@@ -404,8 +405,15 @@ module dmc_tracker
   logic [DEPTH-1:0] aged;
   logic [7:0]       age_hold_bank;
 
-  // keep the mark off an entry that has left, because the oldest is found one cycle late
-  assign aged = age_expired ? oldest_q & valid_q : '0;
+  // Register the aged mark, and drop it with the column command that frees the entry. The
+  // scheduler's count ends a cycle early to make up for this register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aged <= '0;
+    end else begin
+      aged <= age_expired ? oldest_q & live : '0;
+    end
+  end
 
   for (genvar b = 0; b < 8; b++) begin : g_hold
     assign hold_bank[b] = |(wait_q & in_bank[b]);
@@ -492,8 +500,7 @@ module dmc_tracker
     assign bank_stop = bank_held | bank_activated | (~ranked & bank_blocked) | (~aged[i] & bank_aged);
     assign eligible = pick_enable & live[i] & ~dep_live & ~bank_stop & timing_ready & ~(column & column_stop);
 
-    // Register the flags. The aged entry shows both urgent and hit, which no other entry
-    // does, so its rank key is above every urgent entry without a key bit of its own.
+    // register the flags; the pick ranks the aged entry from its own mark
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         ent_cand_urgent[i] <= 1'b0;
@@ -503,9 +510,9 @@ module dmc_tracker
         ent_activate[i] <= 1'b0;
         wait_q[i] <= 1'b0;
       end else begin
-        ent_cand_urgent[i] <= eligible & ranked;
-        ent_cand_hit[i] <= eligible & (aged[i] | (~ranked & column));
-        ent_cand_other[i] <= eligible & ~ranked & ~column;
+        ent_cand_urgent[i] <= eligible & urgent_any[i];
+        ent_cand_hit[i] <= eligible & ~urgent_any[i] & column;
+        ent_cand_other[i] <= eligible & ~urgent_any[i] & ~column;
         ent_column[i] <= column;
         ent_activate[i] <= activate;
         wait_q[i] <= live[i] & ranked & ~dep_live & ~timing_ready & ~read_blocked;
@@ -659,6 +666,7 @@ module dmc_tracker
 
   // show entry fields to the pick
   assign ent_write = write_q;
+  assign ent_aged = aged;
   assign ent_crit = crit_q;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_fields
