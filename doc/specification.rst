@@ -1419,36 +1419,33 @@ to two cycles of skew.
 Size record
 ===========
 
-The tracker depth moves the size most. The first synthesis, at ``TRACKER_DEPTH`` 32, gave these
-counts, and the depth was then set within 24 to 48 to come nearest 31,000 cells.
+The tracker depth moves the size most. The counts below come from ``make size``, which maps the
+RTL against the slow corner without ABC's buffering, in the run record *Tracker depth and size*
+(RTL of commit ``9d5474f``, before the path fixes).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 25 25 25 25
 
-   * - Figure, first synthesis at ``TRACKER_DEPTH`` 32
-     - Value
-   * - cells
-     - 132,488, of which about 61,000 are buffers that ABC leaves, so about 70,000 logic cells
-   * - ``dmc_axi_front``
-     - 20,769 cells, 4,799 flops
-   * - engine (tracker, scheduler, refresh)
-     - 27,136 cells (tracker about 17,500, scheduler about 10,000, refresh about 600); about
-       21,400 at depth 24
-   * - request queues
-     - about 1,000 cells each
-   * - ``dmc_wbuf``, ``dmc_rbuf``
-     - about 1,700 and 200 cells
-   * - ``dmc_lane_rx``
-     - about 550 cells each, four of them
-   * - ``dmc_lane_merge``, ``dmc_cfg``
-     - about 740 and 1,300 cells
-   * - ``dmc_cam_pipe``, ``dmc_phy_tx``
-     - about 260 and 250 cells
+   * - ``TRACKER_DEPTH``
+     - Cells
+     - Flops
+     - Standard-cell area (um²)
+   * - 24
+     - 45,768
+     - 10,692
+     - 907,287
+   * - 32, the first synthesis
+     - 51,232
+     - 11,520
+     - 992,186
+   * - 48
+     - 62,663
+     - 13,417
+     - 1,176,492
 
 Every depth in the accepted range is above the planned 31,000 cells, so ``TRACKER_DEPTH`` is 24,
-the nearest, with 16 entries open to best-effort units and 8 kept for critical units. The
-synthesis and placement figures at depth 24 are those of the run records *Tracker depth and
-size* and *Placement at the real clock*. All cell counts before routing are estimates, and
-figures that rest on the typical-only or abstract SRAM models are marked as estimates in the run
-records.
+the nearest, with 16 entries open to best-effort units and 8 kept for critical units. The host
+front end is 20,930 of the cells at depth 24 (4,799 flops), the tracker 10,612 and the scheduler
+5,791. The path fixes and the aging rank added about 2,300 cells, and the run table gives the
+count of each placed run. All cell counts before routing are estimates.
