@@ -331,8 +331,13 @@ Aging
 -----
 
 A counter in ``dmc_sched`` counts the cycles for which the same entry has been the oldest in the
-tracker, and restarts when that entry issues its column command. After ``AGE_LIMIT`` cycles the
-oldest entry is aged. It then ranks above every urgent entry and is exempt from their holds. At
+tracker, and restarts when that entry leaves, which happens only when its column command is
+picked or the tracker empties. The tracker finds the oldest entry from its registered valid bits
+and age matrix and registers the mark, so the mark is present exactly ``AGE_LIMIT`` cycles after
+the entry became the oldest and the counter compares with ``AGE_LIMIT`` less 3. The aged entry
+takes the rank key of an urgent critical row hit, which no other entry can show, so it ranks above
+every urgent entry and a due refresh, still obeys the mask, and is exempt from the holds of
+urgent entries. At
 most one aged entry can therefore interfere with a critical unit in any 512 cycles. Without the
 rule a best-effort unit can wait without bound behind hits to other rows of its bank or behind a
 steady stream of critical units (case M3), and its ID would never get its R data or B response.
@@ -419,7 +424,7 @@ state, mode registers and calibration.
      - 27,500
      - tINIT3, 200 us
    * - PREab, wait tRPab
-     - 1 + 4
+     - 1 + 3
      - RESET needs every bank idle
    * - MRW MR63, op 0x00 (RESET), wait
      - 1 + 1,375
@@ -437,7 +442,7 @@ state, mode registers and calibration.
      - 1 + 5
      - tMRW
    * - then the warm sequence
-     - 167
+     - 166
      -
 
 .. list-table::
@@ -451,7 +456,7 @@ state, mode registers and calibration.
      - 18
      - a refresh cut off by the reset still completes
    * - PREab, wait tRPab
-     - 1 + 4
+     - 1 + 3
      - closes every row left open
    * - eight REFab, spaced by tRFCab
      - 144
@@ -460,7 +465,8 @@ state, mode registers and calibration.
      -
      -
 
-A cold start takes 29,219 cycles (212 us) and a warm start 167 cycles (1.2 us). Training
+A cold start takes 29,217 cycles (212 us) and a warm start 166 cycles (1.2 us), the sums of the
+tables above. The reset_cfg run sees RESET 4 cycles after the PREab. Training
 follows. The 10 us wait after RESET is the longest device auto-initialization time, so the
 sequencer does not poll MR0.
 
@@ -1447,5 +1453,5 @@ RTL against the slow corner without ABC's buffering, in the run record *Tracker 
 Every depth in the accepted range is above the planned 31,000 cells, so ``TRACKER_DEPTH`` is 24,
 the nearest, with 16 entries open to best-effort units and 8 kept for critical units. The host
 front end is 20,930 of the cells at depth 24 (4,799 flops), the tracker 10,612 and the scheduler
-5,791. The path fixes and the aging rank added about 2,300 cells, and the run table gives the
-count of each placed run. All cell counts before routing are estimates.
+5,791. The path fixes and the aging rank took the count to 49,715 cells and 10,935 flops (run
+record *Placement with aging*). All cell counts before routing are estimates.

@@ -59,8 +59,16 @@ and the utilization of the core with the SRAMs.
      - 28.9
      - not routed
      - 1,263,225 um², 55.0 %
+   * - ``place_aging.rst``, commit ``8f50b04``
+     - detailed placement
+     - 0.040
+     - 0.0
+     - -0.279
+     - 28.3
+     - not routed
+     - 1,287,960 um², 56 %
 
-``runs/place.png`` shows the database of ``place_repair.rst`` and is written by
+``runs/place.png`` shows the database of ``place_aging.rst`` and is written by
 ``make place-picture PLACE_TIMING_ODB=...`` (``flow/place_picture.py``). SRAMs are slate
 blue with their halos dotted, and each area of cells takes the colour of the unit owning
 most flip-flops there: host front end blue, tracker orange, scheduler red, refresh pink,
