@@ -2,10 +2,10 @@
 Alstonite-DMC design review
 ===============================
 
-The plan was reviewed twice against the requirements, by reading and arithmetic, before any
-design work. The first review gave findings R1 to R14 and the second gave cases C1 to C6. Every
-one held against the plan and changed it. Testbench runs are named by their ``+test=`` argument.
-Checks on the routed design have not been run yet.
+The plan was reviewed twice against the requirements, by reading and arithmetic. The first
+review gave findings R1 to R14 and the second gave cases C1 to C6. Every one held against the
+plan and changed it. Testbench runs are named by their ``+test=`` argument. Checks on the routed
+design have not been run yet.
 
 .. list-table::
    :header-rows: 1
@@ -142,10 +142,11 @@ Checks on the routed design have not been run yet.
        low with half of the command changed, and the mask had no reset value, so a cut-off
        write wrote zeros.
      - high
-     - The ``phy_*`` registers take the synchronized reset synchronously, to deselect, CKE low
-       and every byte masked.
-     - ``+test=short_reset`` (reset during write data), ``+test=reset_core``; netlist check that
-       no ``phy_*`` flop has an asynchronous reset
+     - The ``phy_*`` registers take the core reset synchronously after two synchronizing edges,
+       so the pins carry only whole commands and show deselect, CKE low and every byte masked
+       from the third edge.
+     - ``+test=short_reset`` (reset during write data), ``+test=reset_core``; a netlist check
+       that no ``phy_*`` flop has an asynchronous reset is not written yet
    * - C5
      - ID 1's critical write pulled its later best-effort writes into the critical ring, and a
        critical-only ID 2 then waited behind up to 64 best-effort units.
@@ -162,4 +163,5 @@ Checks on the routed design have not been run yet.
      - While AR or W waits for slots, contexts or mask entries, the reads or writes in the
        tracker are marked urgent, and the drain is part of the critical bound.
      - ``+test=deadline`` (critical read behind a full read buffer), ``pick_pipeline_drain``
-       model
+       model. The run also meets its bound with the drain removed, so it does not yet show the
+       drain at work.

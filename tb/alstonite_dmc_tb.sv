@@ -442,7 +442,7 @@ module alstonite_dmc_tb;
     end
   end
 
-  // helpers
+  // common tasks
 
   task automatic wait_cycles(int count);
     repeat (count) @(posedge clk_core);

@@ -1,4 +1,4 @@
-// Testbench constants and helpers
+// Testbench constants and functions
 
 package dmc_tb_pkg;
 
