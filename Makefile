@@ -50,7 +50,7 @@ STAGE_INPUTS = \
 	3_4_place_resized.odb:flow/supplies.tcl \
 	3_5_place_dp.odb:flow/post_detail_place.tcl,flow/supplies.tcl \
 	4_1_cts.odb:flow/post_cts.tcl,flow/supplies.tcl,$(FUNC_SDC) \
-	5_1_grt.odb:flow/supplies.tcl \
+	5_1_grt.odb:flow/route_layers.tcl,flow/supplies.tcl \
 	5_3_fillcell.odb:flow/supplies.tcl
 
 # The flow itself compares dates on a few inputs. It gets copies of them in the build

@@ -78,6 +78,9 @@ export HOLD_SLACK_MARGIN = 0.03
 export SKIP_REPORT_METRICS ?= 1
 
 # routing and finish
+# The layer adjustments are set again just before global routing, so that the placer
+# keeps the platform's lighter ones.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export POST_FILLCELL_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 
