@@ -17,7 +17,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	WORK_HOME=$(abspath $(WORK)) FLOW_VARIANT=$(FLOW_VARIANT) \
 	NUM_CORES=$(NUM_CORES) TRACKER_DEPTH=$(TRACKER_DEPTH) $(ORFS_INPUTS)
 
-.PHONY: all size views stale synth floorplan place cts route final outline ci-place check-place check-floorplan place-timing place-picture clean
+.PHONY: all size views stale synth floorplan place cts route final outline ci-place check-place check-floorplan place-timing place-picture clean \
+	clock-report gray-report lane-latency scan-flush scan-flush-faults reset-xcheck phy-reset own-checks signoff
 
 all: final
 
@@ -49,7 +50,7 @@ STAGE_INPUTS = \
 	3_3_place_gp.odb:flow/post_global_place.tcl,flow/scan_stitch.tcl,flow/supplies.tcl \
 	3_4_place_resized.odb:flow/supplies.tcl \
 	3_5_place_dp.odb:flow/post_detail_place.tcl,flow/supplies.tcl \
-	4_1_cts.odb:flow/post_cts.tcl,flow/supplies.tcl,$(FUNC_SDC) \
+	4_1_cts.odb:flow/pre_cts.tcl,flow/clock_balance.tcl,flow/post_cts.tcl,flow/supplies.tcl,$(FUNC_SDC) \
 	5_1_grt.odb:flow/route_layers.tcl,flow/supplies.tcl \
 	5_3_fillcell.odb:flow/supplies.tcl
 
@@ -138,6 +139,66 @@ FLOW_CONFIG ?= flow/config.mk
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py --config $(FLOW_CONFIG) \
 		--floorplan $(FLOORPLAN) --placed $(PLACED) $(CHECK_FLAGS)
+
+# own checks on a built database
+# Routed figures take the sign-off run's extracted parasitics when they exist, and the
+# router's estimate otherwise. Each report says which it used.
+CHECK_ODB ?= $(RESULTS)/6_final.odb
+CHECKS = $(BUILD)/checks
+SIGNOFF_OUT = $(BUILD)/signoff/alstonite_dmc
+SPEF_SLOW ?= $(wildcard $(SIGNOFF_OUT)/parasitics/slow.spef)
+SPEF_FAST ?= $(wildcard $(SIGNOFF_OUT)/parasitics/fast.spef)
+CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(VIEWS) ODB=$(CHECK_ODB) SDC=$(FUNC_SDC)
+
+clock-report:
+	mkdir -p $(CHECKS)
+	status=0; for corner in slow fast; do \
+	  spef=$$([ $$corner = slow ] && echo "$(SPEF_SLOW)" || echo "$(SPEF_FAST)"); \
+	  $(CHECK_ENV) CORNER=$$corner SPEF=$$spef openroad -no_splash -threads 4 \
+	    -log $(CHECKS)/clock_$$corner.log -exit scripts/clock_report.tcl > /dev/null 2>&1; \
+	  grep -E "^(clock|corner|clk|rd_clk|u_|FAIL|CLOCK)" $(CHECKS)/clock_$$corner.log; \
+	  grep -q "^CLOCK REPORT PASS" $(CHECKS)/clock_$$corner.log || status=1; \
+	done; exit $$status
+
+gray-report:
+	SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) THREADS=4 scripts/gray_report.sh $(CHECK_ODB) $(CHECKS)/gray_report
+
+# The script crashes without a verdict line on a corrupt database, so the line is required.
+lane-latency:
+	mkdir -p $(CHECKS)
+	openroad -python -exit scripts/lane_latency.py $(CHECK_ODB) > $(CHECKS)/lane_latency.log 2>&1; \
+	status=$$?; sed -n '/^lane_latency: reading/,$$p' $(CHECKS)/lane_latency.log; \
+	if [ $$status -ne 0 ] || ! grep -q '^lane_latency: PASS$$' $(CHECKS)/lane_latency.log; then \
+	  echo "FAIL lane_latency: exit $$status, see $(CHECKS)/lane_latency.log"; exit 1; \
+	fi
+
+scan-flush:
+	scripts/scan_flush.sh $(CHECK_ODB) $(CHECKS)/scan_flush
+
+# each seeded fault must make the flush fail
+scan-flush-faults:
+	mkdir -p $(CHECKS)/scan_faults
+	for fault in skip enable reset; do \
+	  ODB=$(CHECK_ODB) FAULT=$$fault OUT=$(CHECKS)/scan_faults/$$fault.odb \
+	    openroad -no_splash -threads 4 -exit scripts/scan_flush_fault.tcl || exit 1; \
+	  if scripts/scan_flush.sh $(CHECKS)/scan_faults/$$fault.odb $(CHECKS)/scan_faults/$$fault; then \
+	    echo "FAIL scan flush passed with fault $$fault"; exit 1; fi; \
+	done
+
+RESET_NETLIST ?= $(RESULTS)/1_2_yosys.v
+reset-xcheck:
+	scripts/reset_xcheck.sh $(RESET_NETLIST) $(CHECKS)/reset_xcheck
+
+phy-reset:
+	python3 scripts/check_phy_reset.py $(RESET_NETLIST)
+
+own-checks:
+	$(MAKE) --no-print-directory -k clock-report gray-report lane-latency scan-flush reset-xcheck phy-reset
+
+# the level from a clean checkout: flow to GDS, the sign-off run, then the own checks
+signoff: final
+	signoff run signoff/alstonite_dmc.toml -j $(NUM_CORES) --out $(SIGNOFF_OUT); \
+	status=$$?; $(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # cell counts at the tracker depths of the size record
 size:

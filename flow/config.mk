@@ -66,8 +66,11 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/post_detail_place.tcl
 export PLACE_DENSITY = 0.60
 
 # clock tree
+# Buffers 300 um apart on the trunk took clk_core's insertion from 2.9 to 2.2 ns at the
+# slow corner against 100 um, with the same spread.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 300
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
