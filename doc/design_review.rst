@@ -145,8 +145,9 @@ design have not been run yet.
      - The ``phy_*`` registers take the core reset synchronously after two synchronizing edges,
        so the pins carry only whole commands and show deselect, CKE low and every byte masked
        from the third edge.
-     - ``+test=short_reset`` (reset during write data), ``+test=reset_core``; a netlist check
-       that no ``phy_*`` flop has an asynchronous reset is not written yet
+     - ``+test=short_reset`` (reset during write data), ``+test=reset_core``,
+       ``scripts/check_phy_reset.py`` on the synthesized netlist (every ``phy_*`` bit traced to its
+       flops, none with an active asynchronous set or reset)
    * - C5
      - ID 1's critical write pulled its later best-effort writes into the critical ring, and a
        critical-only ID 2 then waited behind up to 64 best-effort units.
@@ -162,6 +163,5 @@ design have not been run yet.
      - high
      - While AR or W waits for slots, contexts or mask entries, the reads or writes in the
        tracker are marked urgent, and the drain is part of the critical bound.
-     - ``+test=deadline`` (critical read behind a full read buffer), ``pick_pipeline_drain``
-       model. The run also meets its bound with the drain removed, so it does not yet show the
-       drain at work.
+     - ``+test=deadline`` (critical read behind a full read buffer of one-unit row misses, which
+       misses its bound with the drain removed), ``pick_pipeline_drain`` model

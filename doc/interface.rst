@@ -357,7 +357,7 @@ Registers
    * - 0x20
      - ``REFRESH``
      - RW
-     - ``[15:0]`` t_refi (536), ``[21:16]`` ref_window (25)
+     - ``[15:0]`` t_refi (536), ``[27:16]`` ref_window (25)
    * - 0x24
      - ``URGENT``
      - RW
@@ -607,8 +607,8 @@ Where requests meet
        with its slot. W waits at that beat while none is free, with ``drain_wr``.
    * - B table entries
      - One per write request from AW to B. A request waits in the AW skid buffer while all 32
-       are taken. This wait raises no drain, so a critical write can wait here for
-       best-effort writes of other IDs.
+       are taken, with ``drain_wr``, so that the write units in the tracker go ahead of units
+       that are not urgent and entries come back.
    * - refresh and critical units
      - A refresh of a bank is held back while a critical unit for that bank is due, until the
        bank owes eight intervals. A forced refresh then goes ahead of every unit, including

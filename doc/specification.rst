@@ -298,13 +298,17 @@ would restart its wait.
 
 * Entries that are not urgent are held off its bank, and urgent entries too if it is the aged
   entry.
+* While its next command is a column command, so its row is open, the PRE and ACT of every
+  other entry of its bank are held, urgent ones included. Without this an urgent unit to another
+  row closes the row after tRAS (6 cycles), before a turnaround of 8 cycles ends, and two urgent
+  units of one bank reopen their rows in turn until one of them ages.
 * Column commands of the other direction are held, urgent ones included.
 * A forced refresh that is not ready holds every entry of its bank, urgent ones included, and a
   refresh that is wanted at all holds the entries of its bank that are not urgent.
 * A due or pull-in refresh is not registered while a waiting entry holds its bank.
 
 The aged entry is held only by a forced refresh that is not ready, and never by its own hold
-(case M4). The hold applies whatever the waiting entry's registered ready flag says, because an
+(case M4), so it may close the open row of an urgent waiting entry, which the bound counts. The hold applies whatever the waiting entry's registered ready flag says, because an
 entry in the cycle after its own command still shows the ready flag of that command (case M2).
 
 A link never calls the hold. A linked entry holds nothing, and the entry it waits for inherits
@@ -320,8 +324,8 @@ Drain
 -----
 
 While AR waits because the read buffer has too few slots or no read context is free,
-``drain_rd`` is high, and while W waits for a write-buffer slot or a mask entry, ``drain_wr`` is
-high. When the signal rises and no entry of its direction is marked, every read (write) in the
+``drain_rd`` is high. While W waits for a write-buffer slot or a mask entry, or AW waits because
+every entry of the B table is taken, ``drain_wr`` is high. When the signal rises and no entry of its direction is marked, every read (write) in the
 tracker at that moment is marked and ranks as urgent. Marks stay until the entry issues or the
 signal falls, and a new snapshot is taken once the marked entries have all issued. A marked
 best-effort entry ranks below every urgent critical entry, and its hold can delay an urgent
@@ -398,7 +402,8 @@ command of a unit that waits for it.
 A critical unit that is due on the pointer bank holds the whole refresh sequence back, because
 every later bank waits for the pointer. It can do so until the bank's credit reaches +8. The
 window must not be shorter than ``URGENT``, so that an urgent unit is always also due and no
-unforced refresh starts on its bank.
+unforced refresh starts on its bank. ``ref_window`` is as wide as ``URGENT`` (12 bits), so it can
+always be set to match, and the reset values (window 25, ``URGENT`` 16) meet the rule.
 
 Initialization
 ==============
@@ -986,9 +991,11 @@ A one-unit critical write takes the AW skid (1), its four W beats (4), the chop 
 and refill (2), the stage (up to 4), the tracker (max(D, D - ``URGENT`` + 1 + S)), and two cycles
 from its WRITE command to ``axi_bvalid``, 89 cycles in the same example. It waits in addition for
 write-buffer slots or mask entries when W has none, and for a B table entry when AW has none.
-Slot and mask waits raise ``drain_wr``, which drains the oldest writes the same way as
-``drain_rd`` drains reads. A critical-only ID never has best-effort writes, so its writes always
-use the critical ring and no barrier ever holds them.
+Each of these waits raises ``drain_wr``, which marks the writes in the tracker the same way as
+``drain_rd`` marks reads. A B entry is freed two cycles after the WRITE of its burst's last
+unit, so the first marked write that ends a burst frees one. Like the slot drain, the marks
+reach only units in the tracker. A critical-only ID never has best-effort writes, so its writes
+always use the critical ring and no barrier ever holds them.
 
 Sustained throughput
 ====================
@@ -1148,7 +1155,10 @@ do not multiply the states. No single size of the pick model fits in five minute
 four times at different sizes, derived from the checked-in file by ``sed``. ``make model`` took
 8 minutes in all. The models follow
 ``dmc_axi_front``, ``dmc_req_queue``, ``dmc_tracker``, ``dmc_sched`` and ``dmc_refresh`` as they
-stand in this revision. The times below were measured on a machine shared with other jobs.
+stand in this revision, except that the pick model does not have the hold of an open row (the
+second rule of the hold) yet. Its runs cannot reach the case that the rule answers, which needs two
+urgent entries in one bank and column commands of the other direction to another bank, so at least
+three entries in two banks. The times below were measured on a machine shared with other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -1405,11 +1415,14 @@ to two cycles of skew.
      - three-cycle core resets right after a READ and during write data (review cases C2, C4)
    * - ``deadline``
      - critical deadlines under best-effort load, a class switch of one ID, a critical-only ID
-       behind another ID's best-effort writes, the slot drain under a critical write stream, a
-       best-effort read behind urgent critical hits (M3)
+       behind another ID's best-effort writes, the slot drain of row misses under a critical write
+       stream, a best-effort read behind urgent critical hits (M3) and behind urgent critical
+       writes, a critical write behind a full B table, three urgent critical writes to three rows
+       of one bank under read hits
    * - ``refresh``
      - pull-in, deferral to the limit, the device's own counter, a core reset with debts,
-       critical units next to refresh, row misses under refresh
+       critical units next to refresh, guaranteed deadlines with ``URGENT`` and the window at 74
+       and more, row misses under refresh
    * - ``lanes``
      - lane phases and skew, moved after training, with no lost or repeated beat, a late lane
        reported as SLVERR, retraining

@@ -161,7 +161,7 @@ module alstonite_dmc
   // configuration values, clk_cfg registers read by the core
   timing_t                 cfg_timing;
   logic [15:0]             cfg_t_refi;
-  logic [5:0]              cfg_ref_window;
+  logic [DeadlineWidth-1:0] cfg_ref_window;
   logic [DeadlineWidth-1:0] cfg_urgent;
   logic [DeadlineWidth-1:0] cfg_deadline [Deadlines];
   logic                    cfg_upd_pending;

@@ -1199,8 +1199,9 @@ module dmc_axi_front
       drain_wr <= 1'b0;
     end else begin
       drain_rd <= ar_main_valid && !(ar_fits && ctx_ok);
-      drain_wr <= w_main_valid && cb_valid && !cb.err
-                && ((!cb_open && !(|write_free)) || (unit_end && partial && !(|mask_free)));
+      drain_wr <= (aw_main_valid && (&b_valid))
+                || (w_main_valid && cb_valid && !cb.err
+                    && ((!cb_open && !(|write_free)) || (unit_end && partial && !(|mask_free))));
     end
   end
 

@@ -35,7 +35,7 @@ module dmc_cfg
   input  logic                     cfg_rready,
   output timing_t                  timing,
   output logic [15:0]              t_refi,
-  output logic [5:0]               ref_window,
+  output logic [DeadlineWidth-1:0] ref_window,
   output logic [DeadlineWidth-1:0] urgent,
   output logic [DeadlineWidth-1:0] deadline [Deadlines],
   output logic                     upd_pending,
@@ -136,7 +136,7 @@ module dmc_cfg
     image[AddrTiming1][24:0] = {timing.wl, timing.rl, timing.t_rtp, timing.t_wtr, timing.t_wr};
     image[AddrTiming2][9:0]  = {timing.t_rfcab, timing.t_rfcpb};
     image[AddrUpdate][0]     = upd_pending || upd_request;
-    image[AddrRefresh][21:0] = {ref_window, t_refi};
+    image[AddrRefresh][27:0] = {ref_window, t_refi};
     image[AddrUrgent][11:0]  = urgent;
     for (int index = 0; index < Deadlines; index++) begin
       image[AddrDeadline + 6'(index)][11:0] = deadline[index];
@@ -191,7 +191,7 @@ module dmc_cfg
       timing.t_rfcpb <= 5'd9;
       timing.t_rfcab <= 5'd18;
       t_refi         <= 16'd536;
-      ref_window     <= 6'd25;
+      ref_window     <= 12'd25;
       urgent         <= 12'd16;
       deadline[0]    <= 12'd40;
       deadline[1]    <= 12'd60;
@@ -213,7 +213,7 @@ module dmc_cfg
           {timing.t_rfcab, timing.t_rfcpb} <= timing2_next[9:0];
         end
         AddrRefresh: begin
-          {ref_window, t_refi} <= refresh_next[21:0];
+          {ref_window, t_refi} <= refresh_next[27:0];
         end
         AddrUrgent: begin
           urgent <= urgent_next[11:0];

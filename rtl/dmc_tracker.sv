@@ -27,7 +27,7 @@ module dmc_tracker
   // configuration and host pressure
   input  logic [DeadlineWidth-1:0] deadline [Deadlines],
   input  logic [DeadlineWidth-1:0] urgent,
-  input  logic [5:0]               ref_window,
+  input  logic [DeadlineWidth-1:0] ref_window,
   input  logic                     upd_pending,
   input  logic                     drain_rd,
   input  logic                     drain_wr,
@@ -329,7 +329,7 @@ module dmc_tracker
 
   // a new threshold marks every critical entry, because the equality below may already have passed
   logic [DeadlineWidth-1:0] urgent_seen_q;
-  logic [5:0]               window_seen_q;
+  logic [DeadlineWidth-1:0] window_seen_q;
   logic                     urgent_changed;
   logic                     window_changed;
 
@@ -415,9 +415,15 @@ module dmc_tracker
     end
   end
 
+  // A waiting entry whose row is open keeps that row open against every other entry, urgent
+  // ones too. Otherwise an urgent unit to another row closes it within tRAS, before the
+  // waiter's turnaround ends, and the two reopen their rows in turn.
+  logic [7:0]       row_hold_bank;
+
   for (genvar b = 0; b < 8; b++) begin : g_hold
     assign hold_bank[b] = |(wait_q & in_bank[b]);
     assign age_hold_bank[b] = |(wait_q & aged & in_bank[b]);
+    assign row_hold_bank[b] = |(wait_q & ent_column & in_bank[b]);
   end
 
   assign hold_reads = |(wait_q & ent_column & write_q);
@@ -461,6 +467,7 @@ module dmc_tracker
     logic bank_blocked;
     logic bank_aged;
     logic bank_activated;
+    logic bank_row_held;
 
     assign bank_is_open = |(bank_open & bank_onehot[i]);
     assign bank_col_ok = |(col_ok & bank_onehot[i]);
@@ -470,6 +477,7 @@ module dmc_tracker
     assign bank_blocked = |((hold_bank | ref_block) & bank_onehot[i]);
     assign bank_aged = |(age_hold_bank & bank_onehot[i]);
     assign bank_activated = |(act_banks & bank_onehot[i]);
+    assign bank_row_held = |(row_hold_bank & bank_onehot[i]);
 
     // choose the next command
     assign activate = ~bank_is_open;
@@ -498,7 +506,8 @@ module dmc_tracker
     // skip the bank of an activate or refresh in the pick register, whose row these flags
     // cannot see yet; the pick masks its own last command
     assign bank_stop = bank_held | bank_activated | (~ranked & bank_blocked) | (~aged[i] & bank_aged);
-    assign eligible = pick_enable & live[i] & ~dep_live & ~bank_stop & timing_ready & ~(column & column_stop);
+    assign eligible = pick_enable & live[i] & ~dep_live & ~bank_stop & timing_ready & ~(column & column_stop)
+                    & ~(~column & ~aged[i] & bank_row_held);
 
     // register the flags; the pick ranks the aged entry from its own mark
     always_ff @(posedge clk or negedge rst_n) begin

@@ -1088,6 +1088,7 @@ module alstonite_dmc_tb;
     int issued;
     longint next_time;
     int t_held [3];
+    int t_btab [32];
     longint latency;
     longint start;
     longint bound;
@@ -1097,6 +1098,8 @@ module alstonite_dmc_tb;
     localparam int Deadline1 = 60;
     localparam int Margin = 60;
     localparam int ChopLimit = 2 * 65;
+    localparam int BStream = 1500;
+    localparam int RowUrgent = 112;
     watchdog_cycles = 50000;
     power_up();
     wait_ready();
@@ -1179,6 +1182,39 @@ module alstonite_dmc_tb;
       fail("M3: the best-effort read was not held back by the urgent row hits, the case was not exercised");
     end
     wait_idle();
+
+    // Aged entry against the other direction: a best-effort read waits behind urgent critical
+    // write hits to another bank, which keep the bus turned to writes until the read has aged.
+    // Its hold then stops the urgent writes' column commands for its turnaround, and the bound
+    // of M3 holds with the writes in place of the row hits.
+    t_be = -1;
+    start = cycle;
+    open = 0;
+    while ((t_be < 0 || !u_axi.is_done(t_be)) && cycle - start < 2500) begin
+      @(posedge clk_core);
+      if (t_be < 0 && cycle - start == 100) begin
+        t_be = u_axi.read(14, dram_address(6, 102, 0), 3, 0);
+      end
+      if (t_ids.size() < 6) begin
+        t_ids.push_back(u_axi.write(15 + open % 2, dram_address(4, 103, (open * 2) % 64), 7, 8 + 1));
+        open++;
+      end
+      while (t_ids.size() > 0 && u_axi.is_done(t_ids[0])) begin
+        void'(t_ids.pop_front());
+      end
+    end
+    wait_idle();
+    t_ids.delete();
+    latency = read_latency(t_be);
+    $display("deadline aged: best-effort read behind urgent critical write hits %0d cycles (bound %0d), %0d writes",
+             latency, bound, open);
+    if (latency < 512) begin
+      fail("aged: the best-effort read was not held back by the urgent writes, the case was not exercised");
+    end
+    if (latency > bound) begin
+      fail($sformatf("aged: best-effort read took %0d cycles behind urgent critical writes, the bound is %0d", latency,
+                     bound));
+    end
     cfg_write(RegUrgent, 16);
     cfg_write(RegRefresh, ResetRefi | (25 << 16));
 
@@ -1237,16 +1273,20 @@ module alstonite_dmc_tb;
     end
     wait_idle();
 
-    // C6: best-effort reads hold every read-buffer slot while a critical write stream runs
-    t_held[0] = u_axi.read(9, dram_address(1, 80, 0), 255, 0);
-    t_held[1] = u_axi.read(10, dram_address(1, 81, 0), 255, 0);
-    t_held[2] = u_axi.read(11, dram_address(1, 82, 0), 255, 0);
+    // C6: one-unit best-effort reads alternating between two rows of a bank hold every
+    // read-buffer slot, so each drained unit is a row miss, while critical writes to another
+    // bank would turn the bus around inside every row change.
+    for (int i = 0; i < 128; i++) begin
+      void'(u_axi.read(9, dram_address(1, 80 + i % 2, i / 2), 3, 0));
+    end
+    t_held[1] = u_axi.read(11, dram_address(1, 82, 0), 255, 0);
+    t_held[2] = u_axi.read(11, dram_address(1, 83, 0), 3, 0);
     t_crit = u_axi.read(12, dram_address(6, 90, 0), 3, 8 + 1);
     start = cycle;
     open = 0;
     while (cycle - start < 2400) begin
       @(posedge clk_core);
-      if (t_ids.size() < 8) begin
+      if (cycle - start >= 20 && t_ids.size() < 8) begin
         t_ids.push_back(u_axi.write(13, dram_address(5, 91, open % 64), 3, 8 + 7));
         open++;
       end
@@ -1277,6 +1317,71 @@ module alstonite_dmc_tb;
     if (latency > 900) begin
       fail($sformatf("C6: critical read took %0d cycles behind best-effort reads", latency));
     end
+
+    // B table: best-effort writes of eight IDs to 32 rows of one bank take every entry while
+    // critical row-hit reads keep the bus in the read direction, then a critical-only ID writes.
+    // Its AW waits for an entry, and the drained writes are row misses of one bank.
+    wait_idle();
+    fork
+      stream_critical(0, BStream, 4, 4, 8 + 7);
+    join_none
+    wait_cycles(150);
+    for (int i = 0; i < 32; i++) begin
+      t_btab[i] = u_axi.write(30 + i % 8, dram_address(2, 40 + i, i % 64), 3, 0);
+    end
+    t_crit = u_axi.write(29, dram_address(6, 44, 0), 3, 8 + 1);
+    wait_done(t_crit, 3000, "critical write behind a full B table");
+    count = 0;
+    for (int i = 0; i < 32; i++) begin
+      count += (u_axi.tx_done[t_btab[i]] >= 0 && u_axi.tx_done[t_btab[i]] <= u_axi.tx_present[t_crit]) ? 1 : 0;
+    end
+
+    // drain flag 1, snapshot 1, one marked unit S0, B 2 and a new entry 1, then the write itself
+    bound = 1 + 1 + 73 + 2 + 1 + (1 + 4 + 2 + 2 + 4 + (Deadline1 - 16 + 1 + 73) + 2);
+    latency = write_latency(t_crit);
+    $display("deadline B table: critical write behind 32 best-effort writes, %0d cycles to B (bound %0d), %0d entries answered before its AW",
+             latency, bound, count);
+    if (count > 0) begin
+      fail("B table: an entry was free when the critical AW arrived, the case was not exercised");
+    end
+    if (latency > bound) begin
+      fail($sformatf("B table: critical write took %0d cycles behind a full B table, the bound is %0d", latency, bound));
+    end
+    wait_idle();
+
+    // Three critical-only IDs write three rows of one bank under critical row-hit reads to
+    // another bank, with URGENT, the window and the deadline set for two other urgent units.
+    // Each write waits for the turnaround with its row open, which no other write may close.
+    cfg_write(RegUrgent, RowUrgent);
+    cfg_write(RegRefresh, ResetRefi | (RowUrgent << 16));
+    cfg_read(RegStatMiss, stat_miss_before);
+    fork
+      stream_critical(0, 1000, 4, 4, 8 + 7);
+    join_none
+    wait_cycles(150);
+    for (int i = 0; i < 3; i++) begin
+      t_btab[i] = u_axi.write(24 + i, dram_address(2, 40 + i, i), 3, 8 + 3);
+    end
+
+    // AW 1, W 4, chop 2, ring 2, stage 4, the deadline of 120, B 2
+    bound = 1 + 4 + 2 + 2 + 4 + 120 + 2;
+    for (int i = 0; i < 3; i++) begin
+      wait_done(t_btab[i], 3000, "urgent write to a shared bank");
+      $display("deadline rows: urgent critical write %0d to row %0d of bank 2, %0d cycles to B (bound %0d)", i, 40 + i,
+               write_latency(t_btab[i]), bound);
+      if (write_latency(t_btab[i]) > bound) begin
+        fail($sformatf("rows: urgent critical write %0d took %0d cycles, the bound is %0d", i, write_latency(t_btab[i]),
+                       bound));
+      end
+    end
+    wait_idle();
+    cfg_read(RegStatMiss, stat_miss);
+    if (stat_miss[15:0] != stat_miss_before[15:0]) begin
+      fail($sformatf("rows: %0d critical column commands issued after their deadline",
+                     stat_miss[15:0] - stat_miss_before[15:0]));
+    end
+    cfg_write(RegUrgent, 16);
+    cfg_write(RegRefresh, ResetRefi | (25 << 16));
     finish_test();
   endtask
 
@@ -1290,7 +1395,11 @@ module alstonite_dmc_tb;
     logic [31:0] forced_before;
     logic [31:0] misses_before;
     longint      start;
+    longint      bound;
+    longint      slowest;
     int          highest;
+    localparam int BoundUrgent = 74;
+    localparam int BoundWindow = 80;
     watchdog_cycles = 60000;
     power_up();
 
@@ -1382,6 +1491,58 @@ module alstonite_dmc_tb;
       fail($sformatf("refresh R5: %0d critical reads missed their deadline next to refresh",
                      value[15:0] - misses_before[15:0]));
     end
+
+    // Guaranteed deadline for a unit alone: URGENT and DEADLINE1 at S0 + 1 = 74 and a window
+    // longer than the six bits it once had. Single critical reads go to the bank at the refresh
+    // pointer under best-effort row misses in every bank and both directions.
+    cfg_write(RegUrgent, BoundUrgent);
+    cfg_write(RegRefresh, 200 | (BoundWindow << 16));
+    cfg_write(RegDeadline0 + 4, BoundUrgent);
+    cfg_expect(RegRefresh, 200 | (BoundWindow << 16), "refresh window above 63");
+    cfg_read(RegStatMiss, misses_before);
+    cfg_read(RegStatus, value);
+    traffic_row_base = 120;
+    traffic_rows = 8;
+    traffic_cols = 64;
+    traffic_max_units = 2;
+    traffic_rate_percent = 60;
+    traffic_max_open = 12;
+    traffic_crit_percent = 0;
+    traffic_on = 1'b1;
+    wait_cycles(200);
+
+    // AR 1, chop 2, ring 2, stage 4, the deadline, READ to buffer 1 + Lt + 5, R behind 8 IDs, R 3 + 4
+    bound = 1 + 2 + 2 + 4 + BoundUrgent + 1 + longint'(value[12:8]) + 5 + 4 * 8 + 3 + 4;
+    slowest = 0;
+    for (int i = 0; i < 24; i++) begin
+      previous = u_dev.count_refpb;
+      start = cycle;
+      while (u_dev.count_refpb == previous && cycle - start < 600) begin
+        @(posedge clk_core);
+      end
+      pointer = u_dev.ref_counter;
+      t = u_axi.read(34 + i % 2, dram_address(pointer, 110 + i % 5, (i * 7) % 64), 3, 8 + 1);
+      wait_done(t, 1000, "critical read with URGENT 74");
+      if (read_latency(t) > slowest) begin
+        slowest = read_latency(t);
+      end
+      if (u_axi.tx_done[t] - u_axi.tx_present[t] > bound) begin
+        fail($sformatf("refresh bound: critical read to bank %0d took %0d cycles from AR, the bound is %0d", pointer,
+                       u_axi.tx_done[t] - u_axi.tx_present[t], bound));
+      end
+    end
+    traffic_on = 1'b0;
+    wait_idle();
+    cfg_read(RegStatMiss, value);
+    $display("refresh bound: URGENT %0d, window %0d, 24 critical reads next to refresh, slowest %0d cycles to its first beat (bound %0d to the last), %0d late",
+             BoundUrgent, BoundWindow, slowest, bound, value[15:0] - misses_before[15:0]);
+    if (value[15:0] != misses_before[15:0]) begin
+      fail($sformatf("refresh bound: %0d critical reads missed a deadline of %0d with URGENT %0d",
+                     value[15:0] - misses_before[15:0], BoundUrgent, BoundUrgent));
+    end
+    cfg_write(RegUrgent, 16);
+    cfg_write(RegRefresh, 200 | (25 << 16));
+    traffic_crit_percent = 20;
 
     // R2: row misses in all banks under refresh
     traffic_row_base = 120;
@@ -1659,7 +1820,7 @@ module alstonite_dmc_tb;
     logic [31:0] width;
     logic [31:0] reset_value;
     logic [31:0] rw_address [5] = '{RegTiming0, RegTiming1, RegTiming2, RegRefresh, RegUrgent};
-    logic [31:0] rw_width [5] = '{32'h01FF_FFFF, 32'h01FF_FFFF, 32'h0000_03FF, 32'h003F_FFFF, 32'h0000_0FFF};
+    logic [31:0] rw_width [5] = '{32'h01FF_FFFF, 32'h01FF_FFFF, 32'h0000_03FF, 32'h0FFF_FFFF, 32'h0000_0FFF};
     int          deadlines [8] = '{40, 60, 80, 120, 160, 240, 320, 480};
     watchdog_cycles = 8000;
     power_up();
@@ -1695,7 +1856,18 @@ module alstonite_dmc_tb;
     cfg_expect(RegTiming0, 32'h01FF_FFFF, "field width");
     cfg_write(RegTiming0, timing0(3, 3, 6, 2, 7));
     cfg_write(RegRefresh, 32'hFFFF_FFFF);
-    cfg_expect(RegRefresh, 32'h003F_FFFF, "field width");
+    cfg_expect(RegRefresh, 32'h0FFF_FFFF, "field width");
+
+    // ref_window holds twelve bits, each on its own and each cleared alone
+    cfg_write(RegRefresh, 32'h0FFF_0000);
+    cfg_expect(RegRefresh, 32'h0FFF_0000, "ref_window all ones");
+    for (int k = 0; k < 12; k++) begin
+      cfg_write(RegRefresh, ResetRefi | (32'd1 << (16 + k)));
+      cfg_expect(RegRefresh, ResetRefi | (32'd1 << (16 + k)), $sformatf("ref_window walking one, bit %0d", k));
+      cfg_write(RegRefresh, ResetRefi | (32'h0FFF_0000 & ~(32'd1 << (16 + k))));
+      cfg_expect(RegRefresh, ResetRefi | (32'h0FFF_0000 & ~(32'd1 << (16 + k))),
+                 $sformatf("ref_window walking zero, bit %0d", k));
+    end
     cfg_write(RegRefresh, ResetRefi | (25 << 16));
     cfg_write(RegStatus, 32'hFFFF_FFFF);
     cfg_write(RegStatMiss, 32'hFFFF_FFFF);
