@@ -148,12 +148,13 @@ CHECKS = $(BUILD)/checks
 SIGNOFF_OUT = $(BUILD)/signoff/alstonite_dmc
 SPEF_SLOW ?= $(wildcard $(SIGNOFF_OUT)/parasitics/slow.spef)
 SPEF_FAST ?= $(wildcard $(SIGNOFF_OUT)/parasitics/fast.spef)
+SPEF_TYP ?= $(wildcard $(SIGNOFF_OUT)/parasitics/typ.spef)
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(VIEWS) ODB=$(CHECK_ODB) SDC=$(FUNC_SDC)
 
 clock-report:
 	mkdir -p $(CHECKS)
-	status=0; for corner in slow fast; do \
-	  spef=$$([ $$corner = slow ] && echo "$(SPEF_SLOW)" || echo "$(SPEF_FAST)"); \
+	status=0; for corner in slow fast typ; do \
+	  spef=$$(case $$corner in slow) echo "$(SPEF_SLOW)";; fast) echo "$(SPEF_FAST)";; typ) echo "$(SPEF_TYP)";; esac); \
 	  $(CHECK_ENV) CORNER=$$corner SPEF=$$spef openroad -no_splash -threads 4 \
 	    -log $(CHECKS)/clock_$$corner.log -exit scripts/clock_report.tcl > /dev/null 2>&1; \
 	  grep -E "^(clock|corner|clk|rd_clk|u_|FAIL|CLOCK)" $(CHECKS)/clock_$$corner.log; \

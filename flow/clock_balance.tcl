@@ -46,13 +46,19 @@ proc balance_location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Put a delay cell in front of one input pin, next to that pin's instance.
-proc balance_insert {pin_name cell} {
+proc balance_pin_location {iterm} {
+  set box [$iterm getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Put a cell in front of one input pin, next to the pin.
+proc balance_insert {pin_name cell {prefix clock_delay}} {
   set iterm [[ord::get_db_block] findITerm $pin_name]
-  set name "clock_delay_$::balance_count"
+  set name "${prefix}_$::balance_count"
   incr ::balance_count
   insert_buffer -buffer_cell $cell -load_pins [get_pins $pin_name] -buffer_name $name \
-    -net_name "${name}_net" -location [balance_location [$iterm getInst]]
+    -net_name "${name}_net" -location [balance_pin_location $iterm]
 }
 
 # Delay one input pin until the mean of the sinks behind it reaches the target. Each step
@@ -107,6 +113,61 @@ proc balance_leaf_input {net sinks} {
   return ""
 }
 
+# Far sinks
+# The tree builder hangs some registers straight on a branch net, up to 1,100 um from its
+# buffer, where the clock slew reaches 0.38 ns at the typical corner. Give each group of
+# such registers a buffer of its own at their centre. A register on a branch net also
+# arrives one buffer earlier than its neighbours under leaf buffers, so this balances too.
+set far_limit 150.0
+set group_reach 100.0
+set far_groups 0
+# The nets that the tree builder makes behind a clock gate are not marked as clock nets,
+# so a tree net is also known by its buffer's name.
+foreach net [$balance_block getNets] {
+  set driver ""
+  set far {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} continue
+  if {[$net getSigType] ne "CLOCK" && ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  lassign [balance_pin_location $driver] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || [$master getType] eq "BLOCK"} continue
+    if {[regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]]} continue
+    lassign [balance_pin_location $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_limit} {
+      lappend far [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    }
+  }
+  set far [lsort -real -index 0 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] seed_x seed_y
+    set group {}
+    set rest {}
+    foreach sink $far {
+      lassign $sink x y
+      if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $group_reach} {
+        lappend group $sink
+      } else {
+        lappend rest $sink
+      }
+    }
+    set far $rest
+    set center_x [balance_mean [lmap sink $group {lindex $sink 0}]]
+    set center_y [balance_mean [lmap sink $group {lindex $sink 1}]]
+    set name "clock_local_$::balance_count"
+    incr ::balance_count
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap sink $group {lindex $sink 2}]] \
+      -buffer_name $name -net_name "${name}_net" -location [list $center_x $center_y]
+    incr far_groups
+  }
+}
+puts "registers more than $far_limit um from their clock driver: $far_groups local buffers"
+
 estimate_parasitics -placement
 lassign [balance_range clk_core] core_low core_mean core_high
 set core_middle [expr {($core_low + $core_high) / 2}]
@@ -153,7 +214,7 @@ puts [format "clk_cfg after: %.3f to %.3f ns, %d delay cells" $cfg_low $cfg_high
 # Hang each SRAM on a new buffer next to the latest clk_core tree buffer that is early
 # enough for it, then delay its pin to a fixed lead on the clk_core mean.
 set sram_lead 0.25
-set sram_buffer sg13g2_buf_8
+set sram_buffer sg13g2_buf_16
 set taps {}
 foreach inst [$balance_block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
@@ -198,17 +259,20 @@ foreach inst [$balance_block getInsts] {
   }
   lassign $best tap_inst tap_net tap_arrival
 
-  set name "sram_clock_$sram_count"
+  # Join the pin to the tap's net, then split it off behind a buffer at the tap.
   incr sram_count
-  set buffer [odb::dbInst_create $balance_block [[ord::get_db] findMaster $sram_buffer] $name]
-  $buffer setLocation [[$tap_inst getBBox] xMin] [[$tap_inst getBBox] yMin]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $tap_net
-  set net [odb::dbNet_create $balance_block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm X] connect $net
-  $clock_pin connect $net
+  $clock_pin connect $tap_net
   estimate_parasitics -placement
+  lassign [balance_location $tap_inst] tap_x tap_y
+  insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins [$inst getName]/A_CLK] \
+    -buffer_name "sram_clock_$::balance_count" -net_name "sram_clock_${::balance_count}_net" \
+    -location [list $tap_x $tap_y]
+  incr ::balance_count
+
+  # A second buffer at the pin keeps the clock slew there low after a long wire.
+  if {$best_distance > 200.0} {
+    balance_insert [$inst getName]/A_CLK sg13g2_buf_8 sram_repeater
+  }
 
   set pin [get_pins [$inst getName]/A_CLK]
   set arrival [balance_pin [$inst getName]/A_CLK [list $pin] $target]

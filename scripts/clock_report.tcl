@@ -2,7 +2,7 @@
 
 # One corner a session, since the timer mixes corners' latencies when several are loaded.
 set corner $::env(CORNER)
-set corner_libs {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
+set corner_libs {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C} typ {typ_1p20V_25C typ_1p20V_25C}}
 if {![dict exists $corner_libs $corner]} {
   error "unknown corner $corner"
 }
@@ -14,6 +14,7 @@ set core_spread_limit 0.7
 set lane_insertion_limit 1.0
 set lane_skew_limit 0.5
 set sram_early_limit 0.5
+set slew_limit 0.150
 
 read_liberty $::env(PLATFORM_DIR)/lib/sg13g2_stdcell_$cell_corner.lib
 foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
@@ -96,6 +97,25 @@ foreach clock {clk_core clk_cfg rd_clk0 rd_clk1 rd_clk2 rd_clk3} {
   set high [tcl::mathfunc::max {*}$values]
   dict set arrivals $clock [list $low [mean $values] $high]
   puts [format "%-9s %6d %8.3f %8.3f %8.3f %8.3f" $clock [llength $values] $low [mean $values] $high [expr {$high - $low}]]
+}
+
+# clock slew at the register and SRAM clock pins, held to its limit at the typical corner
+set slew_worst 0.0
+set slew_pin ""
+set slew_over 0
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set slew [get_property $pin slew_max_rise]
+  if {$slew > $slew_limit} {
+    incr slew_over
+  }
+  if {$slew > $slew_worst} {
+    set slew_worst $slew
+    set slew_pin [get_full_name $pin]
+  }
+}
+puts [format "clock pin slew: worst %.3f ns at %s, %d pins over %.3f ns" $slew_worst $slew_pin $slew_over $slew_limit]
+if {$corner eq "typ"} {
+  check [expr {$slew_over == 0}] [format "%d clock pins over %.3f ns of slew, worst %.3f ns" $slew_over $slew_limit $slew_worst]
 }
 
 # clk_core and clk_cfg as one tree
