@@ -161,7 +161,14 @@ foreach net [$balance_block getNets] {
     set center_y [balance_mean [lmap sink $group {lindex $sink 1}]]
     set name "clock_local_$::balance_count"
     incr ::balance_count
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins [lmap sink $group {lindex $sink 2}]] \
+    set pins {}
+    foreach sink $group {
+      lappend pins {*}[get_pins [lindex $sink 2]]
+    }
+    if {[llength $pins] != [llength $group]} {
+      error "found [llength $pins] of the [llength $group] far clock pins on [$net getName]"
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
       -buffer_name $name -net_name "${name}_net" -location [list $center_x $center_y]
     incr far_groups
   }
