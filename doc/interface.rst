@@ -339,7 +339,9 @@ Registers
      - ``TIMING0``
      - RW
      - ``[4:0]`` t_rcd (3), ``[9:5]`` t_rp (3), ``[14:10]`` t_ras (6), ``[19:15]`` t_rrd (2),
-       ``[24:20]`` t_faw (7)
+       ``[24:20]`` t_faw (7). t_ras must be at least t_rcd + 2, because with less an urgent
+       unit whose row has just opened can lose it to a best-effort PRE before its wait is
+       registered, again after each ACT.
    * - 0x14
      - ``TIMING1``
      - RW

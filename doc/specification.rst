@@ -1152,13 +1152,14 @@ collide. ``make model`` builds and runs them outside CI with three threads and t
 compiled with ``-O2 -mcx16``, and fails on any error, on a run past 300 seconds, or on a missing
 verdict. Fields of empty entries and of commands that do not use them are undefined, so that they
 do not multiply the states. No single size of the pick model fits in five minutes, so it runs
-four times at different sizes, derived from the checked-in file by ``sed``. ``make model`` took
-8 minutes in all. The models follow
-``dmc_axi_front``, ``dmc_req_queue``, ``dmc_tracker``, ``dmc_sched`` and ``dmc_refresh`` as they
-stand in this revision, except that the pick model does not have the hold of an open row (the
-second rule of the hold) yet. Its runs cannot reach the case that the rule answers, which needs two
-urgent entries in one bank and column commands of the other direction to another bank, so at least
-three entries in two banks. The times below were measured on a machine shared with other jobs.
+five times at different sizes, derived from the checked-in file by ``sed``. ``make model`` took
+12.6 minutes in all. The models follow ``dmc_axi_front``, ``dmc_req_queue``, ``dmc_tracker``,
+``dmc_sched`` and ``dmc_refresh`` as they stand in this revision, the hold of an open row (the
+second rule of the hold) included. Only ``pick_pipeline_rows`` reaches the case that this rule
+answers, which needs two urgent entries in one bank and a column command to another bank, so
+three entries in two banks. Three entries in two banks with refresh passed 11 million states
+without finishing in five minutes, so that run leaves refresh out. The times below were measured
+on a machine shared with other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -1174,27 +1175,32 @@ three entries in two banks. The times below were measured on a machine shared wi
        2 B entries, rings of 2, 3 tracker entries with 1 reserved
      - 3,245,984
      - 9,539,316
-     - 83 s
+     - 106 s
    * - ``pick_pipeline``
      - 2 banks, 2 rows, 2 tracker entries with 1 reserved, no drain
-     - 10,120,393
-     - 20,244,633
-     - 144 s
+     - 10,113,485
+     - 20,237,725
+     - 206 s
    * - ``pick_pipeline_deep``
      - 1 bank, 2 rows, 3 tracker entries with 1 reserved, no drain
-     - 8,500,064
-     - 18,603,038
-     - 102 s
+     - 8,177,094
+     - 18,013,272
+     - 155 s
    * - ``pick_pipeline_drain``
      - 1 bank, 2 rows, 2 tracker entries with 1 reserved, drain marks
-     - 7,414,733
-     - 28,646,986
-     - 74 s
+     - 7,412,729
+     - 28,638,330
+     - 95 s
    * - ``pick_pipeline_aging``
      - 1 bank, 2 rows, 2 tracker entries with 1 reserved, aging
-     - 2,753,828
-     - 5,634,422
-     - 24 s
+     - 2,752,956
+     - 5,633,114
+     - 35 s
+   * - ``pick_pipeline_rows``
+     - 2 banks, 2 rows, 3 tracker entries with 1 reserved, no drain, no refresh, tRAS 5
+     - 2,148,813
+     - 4,794,741
+     - 57 s
 
 Every run ends with no error found.
 
@@ -1267,11 +1273,20 @@ or aging, at one bank, because with either of them the two-bank run passed 60 mi
 without finishing in five minutes. A tick every 20 cycles made two forced refreshes back to back
 miss the next tick, which the scaled timing does not allow, so the tick is every 24 cycles.
 
+``pick_pipeline_rows`` runs with tRAS at 5 instead of 4. At 4, which is tRCD + 1, it found a gap
+of one cycle in the hold: an urgent unit whose row has just opened turns ready in the cycle in
+which a column command to the other bank is picked, is masked in the next cycle, and registers as
+waiting one cycle too late, so a best-effort PRE picked in between closes its row. With a column
+command to the other bank after each of its ACTs the unit never issues until another entry ages.
+The gap needs tRAS of at most tRCD + 1. The device's tRAS of 6 against a tRCD of 3 closes it, as
+tRAS of 5 does in the model, so ``TIMING0`` must keep ``t_ras`` at least ``t_rcd`` + 2.
+
 Seeded faults
 -------------
 
 ``make model-faults`` seeds one fault at a time into a copy of a model and passes only if the
-verifier reports the expected error. Each was seen to fail as listed, in 2 minutes for all seven.
+verifier reports the expected error. Each was seen to fail as listed, in 3.6 minutes for all
+eight.
 The state counts of a failing run vary from run to run, because the threads reach the error in
 different orders.
 
@@ -1310,6 +1325,12 @@ different orders.
      - oldest unit past its bound: the oldest unit, a critical write that is not urgent, has its
        row closed by a younger urgent unit to another row of its bank, and waits on (case M3)
      - 215,598 states, 2 s
+   * - ``pick_pipeline_rows``: no hold of a waiting entry's open row
+     - urgent unit overtaken without bound: an urgent critical read waits for tCCD after a read
+       to the other bank with its row open, a younger urgent read to another row of its bank
+       closes that row, the two reopen their rows in turn, and reads to the other bank go first
+       every time
+     - 2,286,955 states, 45 s
 
 Counterexamples
 ---------------
@@ -1379,6 +1400,18 @@ issues a best-effort read and then an urgent critical write to the same address,
 read to return the old data within 53 cycles of the write's last beat and the write's B within its
 deadline. With the hold called by the link, the read waits until it ages (513 cycles).
 
+The aged entry's hold on a refresh is tested at the end of ``+test=refresh``. Critical write hits
+to banks 2 and 5 (deadline 320, so never due) keep best-effort reads to bank 3 waiting until each
+ages, because ``TIMING1.t_wtr`` is raised to 20 for the case and a read needs 26 cycles without a
+WRITE. The aged read then holds the writes for its turnaround, so its wait shows on the pins as a
+bus without WRITE. Nine reads are presented one at a time, each timed from the first one's aging
+so that it ages shortly before a refresh tick moves the pointer from bank 2 to bank 3. The test
+fails on a PRE or REFpb to bank 3 during such a wait, and when fewer than two of the waits saw the
+pointer arrive (six did). With the aged entry left out of ``hold_bank`` in a copy of the RTL, the
+due refresh closed the aged read's row 16 cycles into its wait and the test failed. A forced
+refresh during aging has no directed test, because the forced refresh is exempt from the hold and
+ranks above the aged entry, so the difference that a changed rule makes lasts only a few cycles.
+
 Testbench
 ---------
 
@@ -1422,7 +1455,7 @@ to two cycles of skew.
    * - ``refresh``
      - pull-in, deferral to the limit, the device's own counter, a core reset with debts,
        critical units next to refresh, guaranteed deadlines with ``URGENT`` and the window at 74
-       and more, row misses under refresh
+       and more, row misses under refresh, an aged read's hold on the due refresh of its bank
    * - ``lanes``
      - lane phases and skew, moved after training, with no lost or repeated beat, a late lane
        reported as SLVERR, retraining

@@ -8,7 +8,14 @@ RUMUR_FLAGS := --threads 3 --deadlock-detection stuck --pack-state off
 PICK_DEEP := -e 's/^  BANKS : 2;/  BANKS : 1;/' -e 's/^  DEPTH : 2;/  DEPTH : 3;/'
 PICK_DRAIN := -e 's/^  BANKS : 2;/  BANKS : 1;/' -e 's/^  DRAIN : false;/  DRAIN : true;/'
 PICK_AGING := -e 's/^  BANKS : 2;/  BANKS : 1;/' -e 's/^  AGING : false;/  AGING : true;/'
-MODEL_RUNS := axi_order pick_pipeline pick_pipeline_deep pick_pipeline_drain pick_pipeline_aging
+
+# Three entries in two banks fit only without refresh. tRAS goes up to 5, one above tRCD + 1
+# like the device's 6 against 3, because at 4 an urgent unit that turns ready just as a column
+# command to the other bank is picked loses its row to a PRE that its hold misses by a cycle.
+PICK_ROWS := -e 's/^  DEPTH : 2;/  DEPTH : 3;/' -e 's/^  REFRESH : true;/  REFRESH : false;/' \
+	-e 's/^  G_RAS : 4;/  G_RAS : 5;/' -e 's/^  G_MAX : 4;/  G_MAX : 5;/'
+MODEL_RUNS := axi_order pick_pipeline pick_pipeline_deep pick_pipeline_drain pick_pipeline_aging \
+	pick_pipeline_rows
 
 .PHONY: model model-faults
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
@@ -32,6 +39,12 @@ $(MODEL_BUILD)/pick_pipeline_aging.m: model/pick_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
 	sed $(PICK_AGING) $< > $@
 	grep -q "^  AGING : true;" $@
+
+$(MODEL_BUILD)/pick_pipeline_rows.m: model/pick_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed $(PICK_ROWS) $< > $@
+	grep -q "^  REFRESH : false;" $@
+	grep -q "^  G_RAS : 5;" $@
 
 # a verifier that errors, times out or prints no verdict fails the target
 $(MODEL_BUILD)/%.log: $(MODEL_BUILD)/%.m
@@ -68,3 +81,4 @@ model-faults:
 	$(call seed_fault,pick_pipeline,$(PICK_DEEP),2,urgent unit overtaken without bound)
 	$(call seed_fault,pick_pipeline,,3,REFpb too early)
 	$(call seed_fault,pick_pipeline,$(PICK_AGING),4,oldest unit past its bound)
+	$(call seed_fault,pick_pipeline,$(PICK_ROWS),5,urgent unit overtaken without bound)

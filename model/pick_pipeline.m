@@ -30,12 +30,14 @@ const
   OVERTAKE_MAX : 4;
   AGED_MAX : 22;
 
-  -- let the front end raise drain_rd and drain_wr, and let the oldest entry age
+  -- let the front end raise drain_rd and drain_wr, let the oldest entry age, and run refresh
   DRAIN : false;
   AGING : false;
+  REFRESH : true;
 
   -- seeded fault for make model-faults, 0 in the checked model: 1 a link calls the hold,
-  -- 2 no urgency inheritance, 3 no refresh mask after an activate, 4 no aged rank
+  -- 2 no urgency inheritance, 3 no refresh mask after an activate, 4 no aged rank,
+  -- 5 no hold of a waiting entry's open row
   FAULT : 0;
 
 type
@@ -193,6 +195,7 @@ var
   oldest_live : boolean;
   hold_bank : array[bank_t] of boolean;
   age_hold_bank : array[bank_t] of boolean;
+  row_hold_bank : array[bank_t] of boolean;
   hold_reads : boolean;
   hold_writes : boolean;
   column : boolean;
@@ -308,6 +311,7 @@ begin
   for b : bank_t do
     hold_bank[b] := false;
     age_hold_bank[b] := false;
+    row_hold_bank[b] := false;
   endfor;
   hold_reads := false;
   hold_writes := false;
@@ -316,6 +320,7 @@ begin
       if ent[i].waiting then
         hold_bank[ent[i].bank] := true;
         if aged[i] then age_hold_bank[ent[i].bank] := true; endif;
+        if ent[i].column & FAULT != 5 then row_hold_bank[ent[i].bank] := true; endif;
         if ent[i].column & ent[i].wr then hold_reads := true; endif;
         if ent[i].column & !ent[i].wr then hold_writes := true; endif;
       endif;
@@ -330,9 +335,9 @@ begin
   else
     ref_ready := act_ok[pointer] & act_dev_ok & refpb_ok;
   endif;
-  forced_now := credit_now = CREDIT_MAX;
-  due_now := credit_now > 0 & !forced_now & !crit_due[pointer];
-  pull_now := credit_now <= 0 & credit_now > CREDIT_MIN & count = 0;
+  forced_now := REFRESH & credit_now = CREDIT_MAX;
+  due_now := REFRESH & credit_now > 0 & !forced_now & !crit_due[pointer];
+  pull_now := REFRESH & credit_now <= 0 & credit_now > CREDIT_MIN & count = 0;
 
   -- mask what the registered flags have not seen; the tracker itself skips the bank of an
   -- activate or refresh in the pick register, whose row the flags cannot see yet
@@ -472,7 +477,8 @@ begin
       held := ref_hold[ent[i].bank]
               | (!aged[i] & (age_hold_bank[ent[i].bank]
                              | (!urgent_any[i] & (hold_bank[ent[i].bank] | ref_block[ent[i].bank]))))
-              | (column & !aged[i] & ((ent[i].wr & hold_writes) | (!ent[i].wr & hold_reads)));
+              | (column & !aged[i] & ((ent[i].wr & hold_writes) | (!ent[i].wr & hold_reads)))
+              | (!column & !aged[i] & row_hold_bank[ent[i].bank]);
       eligible := live[i] & !dep_live[i] & ready & !held
                   & !p_act[ent[i].bank] & !p_ref[ent[i].bank];
       if !eligible then
@@ -556,7 +562,7 @@ begin
   rc_forced := forced_now & ref_ready;
   rc_due := due_now & ref_ready & !hold_bank[pointer];
   rc_pull := pull_now & ref_ready & !hold_bank[pointer];
-  rc_pre := ref_open;
+  rc_pre := REFRESH & ref_open;
   rc_bank := pointer;
   for b : bank_t do
     ref_block[b] := (forced_now | due_now | pull_now) & b = pointer;
@@ -565,7 +571,7 @@ begin
   endfor;
   for i : idx_t do
     if i < count then
-      if ent[i].urgent then crit_due[ent[i].bank] := true; endif;
+      if REFRESH & ent[i].urgent then crit_due[ent[i].bank] := true; endif;
     endif;
   endfor;
 
@@ -573,7 +579,7 @@ begin
   if !oldest_live then age_expired := false; endif;
 
   -- gain and spend credits; the pointer follows the picked REFpb
-  tick := tick_count = 0;
+  tick := REFRESH & tick_count = 0;
   for b : bank_t do
     if tick then
       assert credit[b] < CREDIT_MAX "refresh deferred past the device limit";
@@ -585,7 +591,11 @@ begin
     endif;
   endfor;
   if any_ref then pointer := other(pointer); endif;
-  if tick then tick_count := T_REFI - 1; else tick_count := tick_count - 1; endif;
+  if tick then
+    tick_count := T_REFI - 1;
+  elsif REFRESH then
+    tick_count := tick_count - 1;
+  endif;
 
   -- store the flags and drop the freed entry
   n := 0;

@@ -1400,7 +1400,7 @@ module alstonite_dmc_tb;
     int          highest;
     localparam int BoundUrgent = 74;
     localparam int BoundWindow = 80;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 75000;
     power_up();
 
     // short interval from the first tick on, so the device counts intervals in step
@@ -1554,10 +1554,157 @@ module alstonite_dmc_tb;
     traffic_on = 1'b1;
     wait_cycles(2000);
     traffic_on = 1'b0;
+    wait_idle();
+    aged_against_refresh();
     finish_test();
   endtask
 
-  // stream critical row-hit reads to row 100 of one bank
+  // critical writes of two units with a deadline of 320, three open at a time, to row 106 of one bank
+  bit write_stream_on = 1'b0;
+
+  task automatic write_stream(int bank, int id);
+    int open [$];
+    int count;
+    count = 0;
+    while (write_stream_on) begin
+      @(posedge clk_core);
+      if (open.size() < 3) begin
+        open.push_back(u_axi.write(id, dram_address(bank, 106, (count * 2) % 64), 7, 8 + 6));
+        count++;
+      end
+      while (open.size() > 0 && u_axi.is_done(open[0])) begin
+        void'(open.pop_front());
+      end
+    end
+  endtask
+
+  // An aged read waits for its turnaround with the write streams held, so a quiet bus of 10
+  // cycles or more, with no READ to bank 3 since the last stream WRITE, means that it waits.
+  bit     aged_watch = 1'b0;
+  int     aged_exercised = 0;
+  longint aged_last_write = 0;
+  longint aged_wait_start = 0;
+  longint aged_next_tick = 0;
+  longint aged_ref2 [$];
+  longint aged_tick [$];
+
+  always @(posedge clk_core) begin
+    bit quiet;
+    if (aged_watch) begin
+      #0.1;
+      quiet = cycle - aged_last_write >= 10 && u_dev.rd_time[3] < aged_last_write;
+      if (u_dev.refpb_time[2] == cycle) begin
+        aged_ref2.push_back(cycle);
+        if (cycle - aged_last_write >= 7 && u_dev.rd_time[3] < aged_last_write) begin
+          aged_exercised++;
+          $display("cycle %0d: refresh pointer moves to bank 3, %0d cycles into the aged read's wait", cycle,
+                   cycle - aged_last_write);
+        end
+      end
+      if (quiet && u_dev.pre_time[3] == cycle) begin
+        miss($sformatf("aged refresh: PRE to bank 3 %0d cycles into the wait of its aged read, the due refresh must wait for the READ",
+                       cycle - aged_last_write));
+      end
+      if (quiet && u_dev.refpb_time[3] == cycle) begin
+        miss($sformatf("aged refresh: REFpb to bank 3 %0d cycles into the wait of its aged read, the due refresh must wait for the READ",
+                       cycle - aged_last_write));
+      end
+      if (u_dev.rd_time[3] == cycle) begin
+        aged_wait_start = aged_last_write;
+      end
+      if (u_dev.wr_time[2] == cycle || u_dev.wr_time[5] == cycle) begin
+        aged_last_write = cycle;
+      end
+      if (u_dev.next_tick != aged_next_tick) begin
+        aged_tick.push_back(aged_next_tick);
+        aged_next_tick = u_dev.next_tick;
+      end
+    end
+  end
+
+  // Aged entry against a due refresh of its bank. Critical write hits to banks 2 and 5 hold
+  // back best-effort reads to bank 3 until each ages, one at a time, because a read needs the
+  // bus free of writes for a turnaround of 26 cycles (tWTR programmed to 20). Each read is
+  // presented so that it ages shortly before the refresh pointer moves from bank 2 to bank 3,
+  // whose refresh is then due. The aged read's wait must hold that refresh until its READ.
+  task automatic aged_against_refresh();
+    int          t;
+    int          trials;
+    longint      start;
+    longint      age_offset;
+    longint      pointer_offset;
+    longint      target;
+    longint      last_tick;
+    logic [31:0] value;
+    int          shifts [8] = '{0, -4, 4, -8, 8, 0, -4, 4};
+    localparam int AgedWtr = 20;
+    localparam int Refi = 200;
+    cfg_write(RegTiming1, timing1(3, AgedWtr, 2, 3, 1));
+    cfg_write(RegUpdate, 1);
+    do begin
+      cfg_read(RegUpdate, value);
+    end while (value[0]);
+    u_dev.set_timing(3, 3, 6, 2, 7, 3, AgedWtr, 2, 9, 18);
+    write_stream_on = 1'b1;
+    fork
+      write_stream(2, 38);
+      write_stream(5, 39);
+    join_none
+    aged_last_write = cycle;
+    aged_watch = 1'b1;
+    wait_cycles(450);
+
+    // measure the first read's time to age and the pointer's time from a tick to bank 3
+    start = cycle;
+    t = u_axi.read(37, dram_address(3, 105, 0), 3, 0);
+    wait_done(t, 2000, "aged read");
+    age_offset = aged_wait_start - start;
+    pointer_offset = 0;
+    foreach (aged_ref2[i]) begin
+      last_tick = 0;
+      foreach (aged_tick[j]) begin
+        if (aged_tick[j] <= aged_ref2[i]) begin
+          last_tick = aged_tick[j];
+        end
+      end
+      if (last_tick > 0) begin
+        pointer_offset = aged_ref2[i] - last_tick;
+      end
+    end
+    $display("aged refresh: a read ages about %0d cycles after it is presented, bank 2 is refreshed %0d cycles after a tick",
+             age_offset, pointer_offset);
+
+    // Present each read to age about 12 cycles before the pointer moves, shifted to cover the
+    // spread. A read ages some 13 cycles later than the first one did.
+    trials = 0;
+    foreach (shifts[k]) begin
+      target = u_dev.next_tick + pointer_offset - 25 + shifts[k] - age_offset;
+      while (target < cycle + 2) begin
+        target += Refi;
+      end
+      wait_cycles(int'(target - cycle));
+      t = u_axi.read(37, dram_address(3, 105, 2 + 2 * k), 3, 0);
+      wait_done(t, 2000, "aged read");
+      trials++;
+    end
+    $display("aged refresh: the pointer moved to bank 3 during %0d of %0d aged reads' waits", aged_exercised, trials + 1);
+    if (aged_exercised < 2) begin
+      fail("aged refresh: the refresh of bank 3 came due during fewer than two aged waits, the case was not exercised");
+    end
+    write_stream_on = 1'b0;
+    aged_watch = 1'b0;
+    wait_idle();
+    cfg_write(RegTiming1, timing1(3, 2, 2, 3, 1));
+    cfg_write(RegUpdate, 1);
+    do begin
+      cfg_read(RegUpdate, value);
+    end while (value[0]);
+    u_dev.set_timing(3, 3, 6, 2, 7, 3, 2, 2, 9, 18);
+  endtask
+
+  // stream critical row-hit reads to row 100 of one bank, until the time is up or stream_stop
+  bit stream_stop = 1'b0;
+
   task automatic stream_critical(int bank, int cycles, int max_open = 8, int units = 8, int qos = 8 + 7);
     longint start;
     int     open [$];
@@ -1566,7 +1713,7 @@ module alstonite_dmc_tb;
     col = 0;
     while (cycle - start < cycles) begin
       @(posedge clk_core);
-      if (!rst_core_n) begin
+      if (!rst_core_n || stream_stop) begin
         break;
       end
       if (open.size() < max_open) begin
