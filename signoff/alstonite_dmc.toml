@@ -4,6 +4,10 @@ include = "signoff/alstonite_dmc.limits.toml"
 design = "design.json"
 patience = 4
 
+# clk_cfg runs at half the clk_core rate with rising edges aligned, and its tree is balanced into
+# the clk_core sink range, so the SDC times the two together
+related_clocks = [["clk_cfg", "clk_core"]]
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/alstonite_dmc/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/alstonite_dmc/base/6_final.odb"
@@ -55,3 +59,106 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# lane crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.wr_gray"]
+reason = "Gray write pointer into clk_core through u_wr_ptr_sync, with wr_bin[3] merged into wr_gray[3] by synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.rd_gray", "g_lane[*].u_lane_rx.rd_bin[3]"]
+reason = "Gray read pointer back into rd_clkN through u_rd_ptr_sync, with rd_gray[3] merged into rd_bin[3] by synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_lane_rx.wr_alive"]
+reason = "level that the write side is out of reset, into clk_core through u_active_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_lane_rx.entry", "g_lane[*].u_lane_rx.entry_lap"]
+reason = "buffer entries and their lap bits, read at the core's read pointer, which passes an entry only once the synchronised write pointer covers it"
+
+# resets
+# The test-mode bypass of each reset synchroniser is held off in func, and shift is not searched.
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through u_rst_core on clk_core and, with rst_phy_n, through each lane's u_rst_lane on rd_clkN"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_phy_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through u_rst_phy_core on clk_core and each lane's u_rst_lane on rd_clkN"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_cfg_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released through u_rst_cfg on clk_cfg"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = [
+  "axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]",
+]
+reason = "byte in beat, taken as 0 because every beat is 8 bytes (interface specification, AXI4 host port)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "axi_araddr[28]", "axi_araddr[29]", "axi_araddr[30]", "axi_araddr[31]",
+  "axi_awaddr[28]", "axi_awaddr[29]", "axi_awaddr[30]", "axi_awaddr[31]",
+]
+reason = "above the 256 MB device, ignored, so the device appears 16 times (specification, Address map)"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast"]
+reason = "the number of write beats comes from AWLEN and WLAST is not checked (interface specification, Requests)"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "cfg_awaddr[0]", "cfg_awaddr[1]", "cfg_awaddr[8]", "cfg_awaddr[9]", "cfg_awaddr[10]", "cfg_awaddr[11]",
+  "cfg_awaddr[12]", "cfg_awaddr[13]", "cfg_awaddr[14]", "cfg_awaddr[15]", "cfg_awaddr[16]", "cfg_awaddr[17]",
+  "cfg_awaddr[18]", "cfg_awaddr[19]", "cfg_awaddr[20]", "cfg_awaddr[21]", "cfg_awaddr[22]", "cfg_awaddr[23]",
+  "cfg_awaddr[24]", "cfg_awaddr[25]", "cfg_awaddr[26]", "cfg_awaddr[27]", "cfg_awaddr[28]", "cfg_awaddr[29]",
+  "cfg_awaddr[30]", "cfg_awaddr[31]", "cfg_araddr[0]", "cfg_araddr[1]", "cfg_araddr[8]", "cfg_araddr[9]",
+  "cfg_araddr[10]", "cfg_araddr[11]", "cfg_araddr[12]", "cfg_araddr[13]", "cfg_araddr[14]", "cfg_araddr[15]",
+  "cfg_araddr[16]", "cfg_araddr[17]", "cfg_araddr[18]", "cfg_araddr[19]", "cfg_araddr[20]", "cfg_araddr[21]",
+  "cfg_araddr[22]", "cfg_araddr[23]", "cfg_araddr[24]", "cfg_araddr[25]", "cfg_araddr[26]", "cfg_araddr[27]",
+  "cfg_araddr[28]", "cfg_araddr[29]", "cfg_araddr[30]", "cfg_araddr[31]",
+]
+reason = "only the register offset in bits [7:2] is decoded (interface specification, AXI4-Lite configuration port)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_awprot", "cfg_arprot"]
+reason = "AXI4-Lite protection is ignored (interface specification, AXI4-Lite configuration port)"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register has a field above bit 27, the top of REFRESH.ref_window (interface specification, Registers)"
+
+# constant outputs
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY (0) or SLVERR (2) only, since exclusive access is not supported and every address decodes (interface specification, AXI4 host port)"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_bresp", "cfg_rresp"]
+reason = "every AXI4-Lite response is OKAY (interface specification, AXI4-Lite configuration port)"
+
+[[allow]]
+what = "constant_output"
+names = ["cfg_rdata[28]", "cfg_rdata[29]", "cfg_rdata[30]", "cfg_rdata[31]"]
+reason = "no register has a field above bit 27, so these bits read 0 (interface specification, Registers)"

@@ -63,12 +63,12 @@ Figures come from run `place_aging` of runs/ on commit `8f50b04` (from a clean c
 
 ## Tools
 
-You need the installed `signoff` command, which is the project's sign-off, and OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`), Verilator, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. `make model` also needs Debian's `rumur` and a C compiler.
+You need the installed `signoff` command, which is the project's sign-off, and OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`), Verilator, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. The scan flush and the four-state reset simulation need Icarus Verilog. `make model` also needs Debian's `rumur` and a C compiler.
 
 ## Test command
 
 ```
-signoff run signoff/alstonite_dmc.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+signoff run signoff/alstonite_dmc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 ```
 
 `.ci/run` runs this command, then the flow through global placement with its checks (`make ci-place`), and `signoff run --early` on the placed database. It took 21 min 6 s on 8 threads from an empty build folder with the mutants (run `place_aging` of runs/).
@@ -86,6 +86,14 @@ signoff run signoff/alstonite_dmc.toml --only lock,design,bench,mutants -j 8 --o
 | `make outline` | the outline at the starting utilization from the synthesized netlist |
 | `make size` | cell counts at tracker depths 24, 32 and 48 |
 | `make model` | the two Murphi models (outside CI) |
+| `make signoff` | the flow to GDS, the whole sign-off run into `build/signoff/alstonite_dmc`, then `make own-checks` |
+| `make own-checks` | the project's own checks on `CHECK_ODB` (default `6_final.odb`): `clock-report`, `gray-report`, `lane-latency`, `scan-flush`, `reset-xcheck` and `phy-reset` |
+| `make clock-report` | insertion, spread, SRAM lead and clock-pin slew of every clock at the slow, fast and typical corners |
+| `make gray-report` | delay and bit-to-bit spread of the eight Gray pointer buses at the slow and fast corners |
+| `make lane-latency` | register stages from each lane's pins to the read buffer, in core cycles |
+| `make scan-flush` | shift through all 13 scan chains in Icarus on the netlist written from `CHECK_ODB`; `scan-flush-faults` seeds three bad chains, each of which must fail |
+| `make reset-xcheck` | four-state simulation of the synthesized netlist (`RESET_NETLIST`) in which no control output may be unknown after reset |
+| `make phy-reset` | no `phy_*` output register may have an asynchronous reset |
 
 Results go to `build/`, which you can point at a cache folder with a symbolic link.
 
