@@ -81,9 +81,10 @@ export HOLD_SLACK_MARGIN = 0.03
 export SKIP_REPORT_METRICS ?= 1
 
 # routing and finish
-# Detailed routing stops after eight passes. In the first routing trial the markers at the
-# SRAM channels fell from 22,916 to 297 in eight passes and then took over ten minutes a
-# pass for little gain, so what remains is left to be found by the sign-off run.
+# Detailed routing stops after eight passes. With Metal5 kept off the SRAMs the markers
+# fell from 23,362 to none in seven passes. Before that, in the first routing trial, they
+# crept from 297 after eight passes at over ten minutes a pass, and a run that does the same
+# should stop and leave its markers to the sign-off run.
 export DETAILED_ROUTE_END_ITERATION ?= 8
 # The layer adjustments are set again just before global routing, so that the placer
 # keeps the platform's lighter ones.

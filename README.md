@@ -28,14 +28,14 @@ Not signed off. The trial netlist is complete at full size and placed at the rea
 
 ## Known weaknesses
 
-- `REFRESH.ref_window` is 6 bits, so the critical bound's condition that `ref_window` is at least `URGENT` holds only for `URGENT` up to 63, below the 74 that a guaranteed deadline needs for a unit alone. The field must be widened or the bound derived again.
-- A full B table raises no drain, so a critical AW can wait behind best-effort writes of other IDs. Aging bounds that wait, but the critical bound does not count it.
-- The C6 run does not show the read drain at work: without the drain the critical read still met the bound, which assumes row misses, while the run drains row hits.
-- The C5 run has little margin (96 to 105 cycles against a bound of 120).
-- The aged entry's hold on a refresh and on the other direction, and a forced refresh during aging, have no directed test.
+- The sign-off check `rtl` fails because synthesis merges equal registers (the top Gray and binary pointer bits of each lane, the three reset synchronizers of the core, and a few more) and widens `u_sched.open_row_q` from 8 words of 14 bits to 2 of 56, so that registers cannot be paired by name. A synthesis that keeps them apart (`-keepdc` on every `opt` pass, `memory -nomap -nowiden`) passed `rtl` with no difference in a trial, and was not yet taken through the layout. The lane entries of `signoff/alstonite_dmc.toml` name `rd_bin[3]` because of the merge and must change with it.
+- In `dmc_lane_rx`, the head entry's lap bit (written on `rd_clkN`) feeds `empty` in the `clk_core` domain directly, and from there `rd_bin` and the returned Gray pointer. While the buffer is empty, the pointer compare masks it only through an OR, and when the writer laps onto the unread head (a fault case) nothing masks it. The crossing check accepts the structure as qualified data.
+- Detailed routing stops after eight passes, and markers remain in the channels between the two read-buffer SRAMs and between the two write-buffer SRAMs. Pin access in those channels needs a layout change (wider channels, or the SRAMs of a pair facing away from each other).
+- The C5 bound of the bench (120 cycles) leaves out the wait of a critical write's W data behind earlier best-effort W data of another ID on the in-order W channel, which was about 70 cycles in the run, and the specification's bound for a one-unit write does not count it either. A case with that wait and a tracker worst case would exceed the bound, so the bound must be derived again with a W term.
+- A forced refresh during aging has no directed test. The forced refresh ranks above the aged entry and is exempt from every hold, and removing either rule changes the order only within a few cycles.
+- Seven mutants survive (three in logic and four in control logic, among them `cmd.kind == CMD_PRE` stuck at 0 in the tracker); both bars are met, and no test has been written for them yet.
 - The host front end is 21,000 cells, so the block is about 60% above the planned size.
-- Placed setup margin is small (+0.040 ns) before the clock tree, and placements of the same logic moved by up to about 0.6 ns in trial runs.
-- The kit's SRAM Liberty gives the output load limit in farads where the file's unit is picofarads. The flow reads run-time copies with the value in picofarads (`make views`). How the sign-off's timing checks read the kit's files is not known yet, since they have not run.
+- The kit's SRAM Liberty gives the output load limit in farads where the file's unit is picofarads. The flow reads run-time copies with the value in picofarads (`make views`).
 
 ## Targets
 
