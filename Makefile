@@ -146,9 +146,9 @@ check-floorplan:
 CHECK_ODB ?= $(RESULTS)/6_final.odb
 CHECKS = $(BUILD)/checks
 SIGNOFF_OUT = $(BUILD)/signoff/alstonite_dmc
-SPEF_SLOW ?= $(wildcard $(SIGNOFF_OUT)/parasitics/slow.spef)
-SPEF_FAST ?= $(wildcard $(SIGNOFF_OUT)/parasitics/fast.spef)
-SPEF_TYP ?= $(wildcard $(SIGNOFF_OUT)/parasitics/typ.spef)
+SPEF_SLOW ?= $(wildcard $(SIGNOFF_OUT)/parasitics/slow_*.spef)
+SPEF_FAST ?= $(wildcard $(SIGNOFF_OUT)/parasitics/fast_*.spef)
+SPEF_TYP ?= $(wildcard $(SIGNOFF_OUT)/parasitics/typ_*.spef)
 CHECK_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(VIEWS) ODB=$(CHECK_ODB) SDC=$(FUNC_SDC)
 
 clock-report:

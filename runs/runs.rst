@@ -67,6 +67,35 @@ and the utilization of the core with the SRAMs.
      - 28.3
      - not routed
      - 1,287,960 um², 56 %
+   * - ``cts_balance.rst``, run ``cts_run2``, commit ``aa98084``
+     - clock tree with balancing and repair
+     - 0.043
+     - 0.0
+     - 0.030 (flow, placement estimate)
+     - not routed
+     - not routed
+     - not measured
+   * - ``route_trial.rst``, commit ``907b8f6``, stock tree
+     - detailed routing, stopped
+     - 0.003 (global route estimate)
+     - 0.0
+     - 0.031 (flow)
+     - 0 (global route)
+     - 112 markers after 15 passes
+     - not measured
+   * - ``signoff_full1.rst``, run ``full1``, commit ``033c587``
+     - GDS and sign-off
+     - -1.058 (extracted)
+     - -44.3
+     - -0.122 (slow), -0.035 (fast)
+     - 0 (global route)
+     - 0 markers
+     - see the record
+
+From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for
+``signoff_full1.rst``, from the sign-off run on extracted parasitics, and the overflow is
+the global router's. The routed picture ``runs/route.png`` is drawn from the GDS of
+``signoff_full1.rst`` by ``flow/route_picture.py``.
 
 ``runs/place.png`` shows the database of ``place_aging.rst`` and is written by
 ``make place-picture PLACE_TIMING_ODB=...`` (``flow/place_picture.py``). SRAMs are slate

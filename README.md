@@ -2,35 +2,39 @@
 
 Alstonite-DMC is the LPDDR2 memory controller of the domain-controller SoC. It takes AXI4 requests (64-bit data, 32-bit address, 6-bit ID) from the host, chops them into 32-byte service units and schedules them onto one x32, 8-bank LPDDR2 device at 275 MT/s, one BL8 burst per unit. Critical requests (`AxQOS[3]`) carry a programmable deadline and are served oldest-critical-first with a bounded worst case. Per-bank refresh runs from a credit tracker, and four byte lanes are captured on their own PHY read clocks and merged at a trained offset. The block is hardened flat in IHP SG13G2 as `alstonite_dmc`, at a 137.5 MHz core clock, with six kit SRAMs.
 
-![Placed design](runs/place.png)
+![Routed design](runs/route.png)
 
-The picture is the placed design of run `place_aging` (commit `8f50b04`): SRAMs in slate blue, cells coloured by the unit that owns most flip-flops nearby.
+The picture is the routed GDS of run `full1` (commit `033c587`), Metal1 to TopMetal1. The six SRAMs are the blocks along the north edge, on the east side and in the south-west, each with its Metal5 supply straps.
 
 ## Status
 
-Not signed off. The trial netlist is complete at full size and placed at the real clock. Clock trees, routing, GDS and a whole sign-off run have not been done yet, so every target that needs a routed database is open.
+Not signed off. The whole design has been taken to GDS once (run `full1` of runs/, built from a clean checkout of commit `033c587` with `make final`, then `signoff run signoff/alstonite_dmc.toml --record` and the own checks). The sign-off run ends in FAIL: setup, hold and the electrical limits are missed after extraction, and the `rtl` check cannot pair registers that synthesis merged. Each miss stands in `signoff/pending` with its figure, and the next step for each is in `runs/signoff_full1.rst`.
+
+The RTL is frozen at commit `b0f3067`. Later RTL changes need a reason from a report, a review or a failing test.
+
+Flat timing across a hierarchy of partitions does not apply to this block: it is hardened flat as one level, so the sign-off run times the whole block at once.
 
 | Item | State |
 |---|---|
 | Specification, interface, integration notes, design review table (R1 to R14, C1 to C6) | written, in `doc/` |
-| Murphi models of AXI ordering and of the pick pipeline | pass under `make model` (five runs, each under five minutes), seven seeded faults each reported; not run in CI |
-| Python reference model | used by the bench through generated vectors in `tests/cases/` |
-| RTL at full size, `TRACKER_DEPTH` 24 | complete, every unit of the plan |
-| Testbench, twelve runs | all pass (BENCH PASS), about 24 s together |
-| Mutants | 26 of 30 and 16 of 20 caught, both bars met |
-| Constraints for `func` and `shift` | written; the early sign-off passes on the placed database |
-| Flow through detailed placement at 7.2727 ns | placed timing within the target, hold not yet repaired |
-| Floorplan and placement checks | pass in CI, each seen to fail on a bad input |
-| Scan chains, clock trees, routing, GDS, hand-off views | open |
-| Whole sign-off run in both modes | open, not run yet |
-| Gray-bus report, read-latency check, four-state reset simulation, scan shift simulation | open, not written yet |
-| Coverage in CI, RTL freeze | open |
+| Murphi models of AXI ordering and of the pick pipeline | pass under `make model` (six runs, each under five minutes), eight seeded faults each reported; not run in CI |
+| RTL at full size, `TRACKER_DEPTH` 24 | frozen at `b0f3067` |
+| Testbench, twelve runs | all pass, about 26 s together |
+| Coverage | 99.36% of lines and 98.61% of branches, in CI |
+| Mutants | 27 of 30 and 16 of 20 caught, both bars met |
+| Scan | 13 chains stitched by place inside one clock each (8 on `clk_core`, 1 on `clk_cfg`, 1 per lane), flushed on the routed netlist |
+| Clock trees | own balancing of `clk_cfg` and the SRAM clock pins after the tree builder; routed figures in the table below |
+| Routing and GDS | no routing marker, no antenna violation, DRC and LVS by the sign-off run |
+| Whole sign-off run, `func` and `shift`, slow, typical and fast corners | run; open items in `signoff/pending` |
+| Own checks on the routed database | Gray buses, lane latency, scan flush, reset simulation and PHY reset pass; the clock report fails on one SRAM's lead |
+| Hand-off views (LEF, Liberty, SPEF per corner, SDC, Gray-bus report) | not yet written as committed views |
 
 ## Known weaknesses
 
 - The sign-off check `rtl` fails because synthesis merges equal registers (the top Gray and binary pointer bits of each lane, the three reset synchronizers of the core, and a few more) and widens `u_sched.open_row_q` from 8 words of 14 bits to 2 of 56, so that registers cannot be paired by name. A synthesis that keeps them apart (`-keepdc` on every `opt` pass, `memory -nomap -nowiden`) passed `rtl` with no difference in a trial, and was not yet taken through the layout. The lane entries of `signoff/alstonite_dmc.toml` name `rd_bin[3]` because of the merge and must change with it.
 - In `dmc_lane_rx`, the head entry's lap bit (written on `rd_clkN`) feeds `empty` in the `clk_core` domain directly, and from there `rd_bin` and the returned Gray pointer. While the buffer is empty, the pointer compare masks it only through an OR, and when the writer laps onto the unread head (a fault case) nothing masks it. The crossing check accepts the structure as qualified data.
-- Detailed routing stops after eight passes, and markers remain in the channels between the two read-buffer SRAMs and between the two write-buffer SRAMs. Pin access in those channels needs a layout change (wider channels, or the SRAMs of a pair facing away from each other).
+- Detailed routing is capped at eight passes. It cleared every marker in seven passes in run `full1`, once Metal5 was kept off the SRAMs, but a run that does not converge stops with markers for the sign-off run to find.
+- The write-queue SRAM's clock comes from a tap 770 um away, and after routing it is no longer early; the hold misses on its data pins come from it.
 - The C5 bound of the bench (120 cycles) leaves out the wait of a critical write's W data behind earlier best-effort W data of another ID on the in-order W channel, which was about 70 cycles in the run, and the specification's bound for a one-unit write does not count it either. A case with that wait and a tracker worst case would exceed the bound, so the bound must be derived again with a W term.
 - A forced refresh during aging has no directed test. The forced refresh ranks above the aged entry and is exempt from every hold, and removing either rule changes the order only within a few cycles.
 - Seven mutants survive (three in logic and four in control logic, among them `cmd.kind == CMD_PRE` stuck at 0 in the tracker); both bars are met, and no test has been written for them yet.
@@ -39,27 +43,31 @@ Not signed off. The trial netlist is complete at full size and placed at the rea
 
 ## Targets
 
-Figures come from run `place_aging` of runs/ on commit `8f50b04` (from a clean checkout, `.ci/run` and then `make place place-timing`), unless the row says otherwise. Timing is placed, before the clock tree, at the slow corner with scan flops, clock gates, 5% derates and 0.22 ns uncertainty.
+Figures come from run `full1` of runs/ (commit `033c587`, RTL of `b0f3067`, from a clean checkout): the sign-off run on the routed database with parasitics extracted at each corner, and the own checks on the same database, unless the row says otherwise.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| `clk_core` setup, placed | within about 5% of 7.2727 ns (WNS no worse than -0.36 ns) | +0.040 ns, 0 failing endpoints | met at placement |
-| pick path, placed | closes in one cycle | +0.206 ns | met at placement |
-| hold, fast corner | 0 ns | -0.279 ns with ideal clocks | open, repaired after the clock tree |
+| `clk_core` setup, slow corner | 0 ns | -1.058 ns, 146 endpoints, -44.3 ns in all (pick path into the tracker's candidate registers) | open, in `signoff/pending` |
+| hold, all corners, `func` and `shift` | 0 ns | -0.122 ns at the slow corner, 43 endpoints, all on the write-queue SRAM's data pins | open, in `signoff/pending` |
+| slew, capacitance, fanout | Liberty's and the kit's limits | 18 slew, 54 capacitance and 5 fanout misses at the slow corner | open, in `signoff/pending` |
+| final netlist against the RTL (`rtl`) | proved equal | 2,617 registers not paired after synthesis merged and widened registers; `equiv` to the synthesized netlist passes | open, in `signoff/pending` |
 | sustained row-hit read stream, refresh running | at most 5.0 core cycles a burst | 4.17 | met (workload run) |
-| peak throughput | one burst every 4 cycles | 4.08 cycles a burst with critical row hits filling the tracker | met (deadline run) |
-| cells | about 31,000, ceiling 62,000 | 49,715 at `TRACKER_DEPTH` 24 (`make size`) | above the plan, under the ceiling |
+| cells | about 31,000, ceiling 62,000 | 49,715 at `TRACKER_DEPTH` 24 (`make size`, before the RTL freeze) | above the plan, under the ceiling (`size` passes) |
 | SRAMs | six kit SRAMs placed | 6, by script, with halos | met |
-| starting utilization | 52% | 53.1% at the floorplan | met (`make check-floorplan`, 52% within 2 points) |
-| outline | 1.3:1, wider east-west | core 2,046.24 × 1,576.26 um (1.298:1) | met; to be fixed at RTL freeze |
-| layers | Metal1 to TopMetal1, nothing on TopMetal2 | flow settings and placed database checked | met at placement, routing not run |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30, 16 of 20 | met |
-| `clk_core` and `clk_cfg` insertion, combined skew | at most 2.7 ns, 0.7 ns | no clock tree yet | open |
-| each `rd_clkN` insertion and skew | at most 1.0 ns and 0.5 ns | no clock tree yet | open |
-| Gray pointer buses | at most 5.5 ns, spread at most 1.0 ns | bounded by `set_max_delay 5.5`; the report needs routing | open |
-| lane pin to read buffer | at most 10 cycles, equal on all lanes | 9 by design (10 if training saw a late synchronizer); not measured on the routed database | open |
-| static IR drop | at most 3% per rail | not run | open |
-| DRC, LVS, antennas, full sign-off in both modes | SIGNOFF PASS | not run | open |
+| starting utilization, outline | 52%, 1.3:1 | 53.1%, core 2,046.24 × 1,576.26 um (1.298:1), `make check-floorplan` | met |
+| layers | signals on Metal1 to TopMetal1, supply pins on the TopMetal1 straps | `routing` passes with the top layer TopMetal1 | met |
+| routing, antennas, DRC, LVS | no marker | routing, antenna and LVS pass; DRC see `runs/signoff_full1.rst` | see the record |
+| `clk_core` and `clk_cfg` insertion, combined spread (R12) | at most 2.7 ns, 0.7 ns, `clk_cfg` inside the `clk_core` range | slow 1.522 to 2.198 ns, spread 0.675 ns, `clk_cfg` 1.938 to 2.010 ns | met, little margin on the spread |
+| each `rd_clkN` insertion and skew | at most 1.0 ns and 0.5 ns | at most 0.702 ns and 0.142 ns (slow) | met; the lane roots break the fanout limit |
+| SRAM clock pins early (R14) | 0 to 0.5 ns before the `clk_core` mean | 0.006 to 0.320 ns at the slow corner; the write queue's is 0.007 ns late at the fast corner | open (clock report fails) |
+| clock-pin slew, typical corner | at most 0.15 ns | 0.132 ns worst (slow), none over at typical | met |
+| Gray pointer buses | at most 5.5 ns, spread at most 1.0 ns, both corners | 0.530 ns and 0.163 ns worst (slow) | met |
+| lane pin to read buffer (R7) | at most 10 cycles, equal on all lanes | 9 cycles, 10 with a late synchronizer, on every lane | met |
+| scan | every chain shifts | 13 chains flush on the routed netlist | met |
+| control outputs after reset | none unknown | 23 outputs known, four-state simulation of the synthesized netlist | met |
+| static IR drop | at most 3% per rail | 0.11% on VDD, 0.16% on VSS, 146 mW, fed over the TopMetal1 pins | met |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30, 16 of 20 | met |
+| coverage | 90% of lines and branches | 99.36% and 98.61% | met |
 
 ## Tools
 
@@ -71,7 +79,7 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 signoff run signoff/alstonite_dmc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 ```
 
-`.ci/run` runs this command, then the flow through global placement with its checks (`make ci-place`), and `signoff run --early` on the placed database. It took 21 min 6 s on 8 threads from an empty build folder with the mutants (run `place_aging` of runs/).
+`.ci/run` runs this command, then the flow through global placement with its checks (`make ci-place`), and `signoff run --early` on the placed database. From a clean clone of commit `53b8681` with an empty `HOME` it took 30 min 33 s on 4 threads, beside a layout run (3 passed, 0 failed).
 
 ## Make targets
 
