@@ -4,8 +4,8 @@ Alstonite-DMC design review
 
 The plan was reviewed twice against the requirements, by reading and arithmetic. The first
 review gave findings R1 to R14 and the second gave cases C1 to C6. Every one held against the
-plan and changed it. Testbench runs are named by their ``+test=`` argument. Checks on the routed
-design have not been run yet.
+plan and changed it. Testbench runs are named by their ``+test=`` argument. The checks on the
+routed design ran on run ``full1``, whose record is in the runs folder.
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +66,7 @@ design have not been run yet.
      - The transport register between lanes and merge was removed, giving 9, or 10 if training
        saw a late synchronizer.
      - ``+test=lanes`` (equal latency on every lane); read-latency check on the routed design
-       not run yet
+       (9 cycles, 10 with a late synchronizer, on every lane)
    * - R8
      - A READ just before ``rst_phy_n`` never filled its slot and its ID stalled for good. A
        READ during the reset straddled the lanes' releases and misaligned every later word.
@@ -98,7 +98,8 @@ design have not been run yet.
      - medium
      - Every ``clk_cfg`` sink lies inside the ``clk_core`` sink range, the combined spread is at
        most 0.7 ns, and every sink is at most 2.7 ns.
-     - clock report after the tree is built and on the routed design, not run yet
+     - clock report after the tree is built and on the routed design (slow corner: ``clk_core``
+       1.522 to 2.198 ns, ``clk_cfg`` 1.938 to 2.010 ns, spread 0.675 ns)
    * - R13
      - The request SRAMs reach the north edge, and ``cfg_*`` was planned over one of them. The
        about 465 north pins had no room.
@@ -112,7 +113,8 @@ design have not been run yet.
      - low
      - The budget says 1.1 ns, the output flop sits in the SRAM's channel, and the SRAM clock
        may be early.
-     - timing of the SRAM read paths after placement and routing, routed check not run yet
+     - timing of the SRAM read paths after placement and routing; on the routed design the
+       write queue's SRAM clock is no longer early at the fast corner, which is open
    * - C1
      - A critical read turned urgent while linked to an older best-effort write at its address.
        If the link called the hold, the write was held for good. If the link were dropped, the
