@@ -8,7 +8,7 @@ The picture is the routed GDS of run `full1` (commit `033c587`), Metal1 to TopMe
 
 ## Status
 
-Not signed off. The whole design has been taken to GDS once (run `full1` of runs/, built from a clean checkout of commit `033c587` with `make final`, then `signoff run signoff/alstonite_dmc.toml --record` and the own checks). The sign-off run ends in FAIL: setup, hold and the electrical limits are missed after extraction, and the `rtl` check cannot pair registers that synthesis merged. Each miss stands in `signoff/pending` with its figure, and the next step for each is in `runs/signoff_full1.rst`.
+Not signed off. The whole design has been taken to GDS once (run `full1` of runs/, built from a clean checkout of commit `033c587`). The run took the steps of `make signoff` one at a time: `make final`, then `signoff run signoff/alstonite_dmc.toml --record`, then the own checks with the sign-off run's extracted parasitics. `make signoff` itself has not been run from end to end. The sign-off run ends in FAIL: setup, hold and the electrical limits are missed after extraction, and the `rtl` check cannot pair registers that synthesis merged. Each miss stands in `signoff/pending` with its figure, and the next step for each is in `runs/signoff_full1.rst`.
 
 The RTL is frozen at commit `b0f3067`. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -39,7 +39,7 @@ Flat timing across a hierarchy of partitions does not apply to this block: it is
 - A forced refresh during aging has no directed test. The forced refresh ranks above the aged entry and is exempt from every hold, and removing either rule changes the order only within a few cycles.
 - Seven mutants survive (three in logic and four in control logic, among them `cmd.kind == CMD_PRE` stuck at 0 in the tracker); both bars are met, and no test has been written for them yet.
 - The host front end is 21,000 cells, so the block is about 60% above the planned size.
-- The kit's SRAM Liberty gives the output load limit in farads where the file's unit is picofarads. The flow reads run-time copies with the value in picofarads (`make views`).
+- The kit's SRAM Liberty gives the output load limit in farads where the file's unit is picofarads. The flow reads run-time copies with the value in picofarads (`make views`); the sign-off run reads the kit's files and takes the limit as 64 fF, the same value.
 
 ## Targets
 
