@@ -4,8 +4,8 @@ First full run to GDS and sign-off
 
 Run ``full1`` built commit ``033c587`` (RTL of ``b0f3067``) from a clean checkout with
 ``make final`` on 7 to 11 threads, and then ran ``signoff run signoff/alstonite_dmc.toml
---record -j 10`` and the own checks on the routed database. Three checks failed and the DRC
-had not finished when this record was written. Every failure stands in ``signoff/pending``;
+--record -j 10`` and the own checks on the routed database. Three checks failed. Every
+failure stands in ``signoff/pending``;
 this record gives the figures and what each asks for.
 
 Flow
@@ -41,7 +41,7 @@ Sign-off
    PASS  lock, design, bench, coverage, mutants, gatesim, size, equiv, structure, crossings
    PASS  placement, macros, grid, routing, antenna, power, ir, lvs
    PASS  corners, parasitics, clocks, sdc, constrained, exceptions
-   (drc still running, see below)
+   PASS  drc, goals
    FAIL  slack        29 of 36 items passed
    FAIL  electrical   2 of 19 items passed
    FAIL  rtl          4 of 6 items passed
@@ -121,11 +121,11 @@ DRC
 ~~~
 
 The sign-off run streams the database into ``drc/checked.gds`` and runs the kit's deck in
-parts. When this record was written, 63 minutes into the DRC, the front-end, back-end and
-wells parts and five of the six extra-rule parts had finished with no marker (``extra1``
-took 16 minutes and ``extra2`` 30), and the part ``extra0`` was still running. The run's
-verdict line, its ``report.json`` and the recorded ``runs/signoff.csv`` therefore do not
-exist yet, and the ``drc`` and ``record`` checks are open.
+parts (front end, back end, wells and six extra-rule parts). Every part found no marker;
+the DRC ran from 13 minutes into the run to its end at 99 minutes. The SRAMs
+are checked as black boxes, and density was not checked. The run then ended with
+``SIGNOFF FAIL alstonite_dmc (not signed off): 26 passed; failed: rtl, slack, electrical``
+and wrote its main figures to ``runs/signoff.csv``.
 
 Own checks on the routed database
 ---------------------------------

@@ -8,7 +8,7 @@ The picture is the routed GDS of run `full1` (commit `033c587`), Metal1 to TopMe
 
 ## Status
 
-Not signed off. The whole design has been taken to GDS once (run `full1` of runs/, built from a clean checkout of commit `033c587`). The run took the steps of `make signoff` one at a time: `make final`, then `signoff run signoff/alstonite_dmc.toml --record`, then the own checks with the sign-off run's extracted parasitics. `make signoff` itself has not been run from end to end. The sign-off run fails on setup, hold and the electrical limits after extraction, and the `rtl` check cannot pair registers that synthesis merged; its DRC was still running when this was written, with no marker in the parts that had finished. Each miss stands in `signoff/pending` with its figure, and the next step for each is in `runs/signoff_full1.rst`.
+Not signed off. The whole design has been taken to GDS once (run `full1` of runs/, built from a clean checkout of commit `033c587`). The run took the steps of `make signoff` one at a time: `make final`, then `signoff run signoff/alstonite_dmc.toml --record`, then the own checks with the sign-off run's extracted parasitics. `make signoff` itself has not been run from end to end. The sign-off run fails on setup, hold and the electrical limits after extraction, and the `rtl` check cannot pair registers that synthesis merged; DRC, LVS, routing and antennas pass (verdict SIGNOFF FAIL, 26 checks passed). The run's main figures are recorded in `runs/signoff.csv` (written by `signoff run --record`). Each miss stands in `signoff/pending` with its figure, and the next step for each is in `runs/signoff_full1.rst`.
 
 The RTL is frozen at commit `b0f3067`. Later RTL changes need a reason from a report, a review or a failing test.
 
@@ -56,7 +56,7 @@ Figures come from run `full1` of runs/ (commit `033c587`, RTL of `b0f3067`, from
 | SRAMs | six kit SRAMs placed | 6, by script, with halos | met |
 | starting utilization, outline | 52%, 1.3:1 | 53.1%, core 2,046.24 × 1,576.26 um (1.298:1), `make check-floorplan` | met |
 | layers | signals on Metal1 to TopMetal1, supply pins on the TopMetal1 straps | `routing` passes with the top layer TopMetal1 | met |
-| routing, antennas, DRC, LVS | no marker | routing, antenna and LVS pass; DRC: every part of the deck that had finished when this was written (front end, back end, wells and five of the six extra-rule parts) found no marker, and one extra-rule part was still running | DRC open until that part ends |
+| routing, antennas, DRC, LVS | no marker | all four pass; the whole sign-off run took 99 minutes, most of it in the DRC (SRAMs as black boxes, density not checked) | met |
 | `clk_core` and `clk_cfg` insertion, combined spread (R12) | at most 2.7 ns, 0.7 ns, `clk_cfg` inside the `clk_core` range | slow 1.522 to 2.198 ns, spread 0.675 ns, `clk_cfg` 1.938 to 2.010 ns | met, little margin on the spread |
 | each `rd_clkN` insertion and skew | at most 1.0 ns and 0.5 ns | at most 0.702 ns and 0.142 ns (slow) | met; the lane roots break the fanout limit |
 | SRAM clock pins early (R14) | 0 to 0.5 ns before the `clk_core` mean | 0.006 to 0.320 ns at the slow corner; the write queue's is 0.007 ns late at the fast corner | open (clock report fails) |
