@@ -407,6 +407,13 @@ set latest 0.0
 dict for {net sinks} $leaves {
   set latest [expr {max($latest, [balance_mean [balance_arrivals $sinks]])}]
 }
+# clk_cfg is delayed by buffers alone. With delay cells at its root, a tree balanced at the
+# slow corner (clk_cfg 1.959 to 2.149 ns inside clk_core's 1.686 to 2.177 ns, commit 2998c6d,
+# placement estimate) fell below clk_core at the fast corner (0.862 to 1.003 ns against
+# 0.892 to 1.270 ns): from slow to fast the clk_cfg mean fell to 0.45 of its value, the
+# clk_core mean, whose tree is all buffers, to 0.54. A buffer chain scales as that tree does.
+set balance_saved_cells $::balance_cells
+set ::balance_cells {sg13g2_buf_2}
 set root_input ""
 foreach iterm [[[$balance_block findBTerm clk_cfg] getNet] getITerms] {
   if {[$iterm isInputSignal]} {
@@ -425,6 +432,7 @@ dict for {net sinks} $leaves {
   }
   balance_pin $input $sinks $core_middle
 }
+set ::balance_cells $balance_saved_cells
 lassign [balance_range clk_cfg] cfg_low cfg_mean cfg_high
 puts [format "clk_cfg after: %.3f to %.3f ns, %d delay cells" $cfg_low $cfg_high $::balance_count]
 
