@@ -116,28 +116,32 @@ route: views stale
 # as it goes and an edit during the run breaks it.
 ECO_VARIANT = eco
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/alstonite_dmc/$(ECO_VARIANT)
-# One round: in a second round the router stopped on nets whose pins had changed but whose
-# old wires were still in place (DRT-0206, run full3), so later rounds wait for that fix.
-ECO_ROUNDS ?= 1
+# Each round runs in a session of its own (flow/eco_round.tcl). The hold margin covers the
+# 0.064 ns that the routed wires took from the first round's estimate in run full3 (+0.034
+# on the estimate, -0.030 ns extracted at the fast corner); the capacitance margin, in
+# percent of the cell library's 0.3 pF, covers the gap between this extraction and the
+# sign-off run's.
+ECO_ROUNDS ?= 3
 ECO_SETUP_MARGIN ?= 0.2
-ECO_HOLD_MARGIN ?= 0.05
+ECO_HOLD_MARGIN ?= 0.1
+ECO_CAP_MARGIN ?= 5
 ECO_ROUTE_ITERATIONS ?= 16
 ORFS_ECO = $(ORFS_CALL) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_DIR = $(abspath $(WORK))/objects/ihp-sg13g2/alstonite_dmc/$(ECO_VARIANT)/rounds
-ECO_INPUTS = flow/eco.tcl flow/eco_extract.tcl flow/route_layers.tcl flow/layer_rc.tcl $(FUNC_SDC) $(RESULTS)/5_route.odb
+ECO_INPUTS = flow/eco.tcl flow/eco_round.tcl flow/eco_extract.tcl flow/route_layers.tcl flow/layer_rc.tcl $(FUNC_SDC) $(RESULTS)/5_route.odb
 
 eco: route
 	@mkdir -p $(ECO_RESULTS)
-	@hashes=$$(sha256sum $(ECO_INPUTS) && echo "$(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_ROUTE_ITERATIONS)") || exit 1; \
+	@hashes=$$(sha256sum $(ECO_INPUTS) && echo "$(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ROUTE_ITERATIONS)") || exit 1; \
 	if [ -e $(ECO_RESULTS)/5_route.odb ] && [ "$$hashes" = "$$(cat $(ECO_RESULTS)/5_route.odb.sha256 2>/dev/null)" ]; then \
 	  echo "eco: $(ECO_RESULTS)/5_route.odb is up to date"; exit 0; \
 	fi; \
 	rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_*; \
-	mkdir -p $(ECO_DIR)/scripts && cp flow/eco.tcl flow/eco_extract.tcl flow/route_layers.tcl $(ECO_DIR)/scripts/ && \
+	mkdir -p $(ECO_DIR)/scripts && cp flow/eco.tcl flow/eco_round.tcl flow/eco_extract.tcl flow/route_layers.tcl $(ECO_DIR)/scripts/ && \
 	ECO_INPUT=$(abspath $(RESULTS))/5_route.odb \
 	ECO_INPUT_DRC=$(abspath $(WORK))/reports/ihp-sg13g2/alstonite_dmc/$(FLOW_VARIANT)/5_route_drc.rpt \
 	ECO_DIR=$(ECO_DIR) ECO_RESULT=$(abspath $(ECO_RESULTS))/5_route.odb ECO_ROUNDS=$(ECO_ROUNDS) \
-	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
 	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(ECO_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	echo "$$hashes" > $(ECO_RESULTS)/5_route.odb.sha256

@@ -1,77 +1,17 @@
-# Timing and electrical ECO on the routed design
+# Post-route ECO on the routed design
+#
+# Runs flow/eco_round.tcl once a round, each in a session of its own that reads the
+# database the round before wrote (see that script). Round 0 reports the routed input;
+# a round runs while something is missed or the last database has antenna nets or routing
+# markers, up to ECO_ROUNDS rounds, and the rounds stop early when one gains nothing or
+# leaves markers or antenna nets. The best clean round is copied to ECO_RESULT with its
+# constraints.
 
-set platform $::env(PLATFORM_DIR)
 set out $::env(ECO_DIR)
 set script_dir [file dirname [file normalize [info script]]]
-set threads $::env(NUM_CORES)
-set_thread_count $threads
 set block_start [clock seconds]
-set step_start $block_start
+set corners {slow fast typ}
 file mkdir $out
-
-proc step_done {name} {
-  set now [clock seconds]
-  puts [format "eco: %-48s %5d s (%d min in all)" $name [expr {$now - $::step_start}] \
-    [expr {($now - $::block_start) / 60}]]
-  set ::step_start $now
-}
-
-# Misses by kind in a report of report_check_types
-# The timer's fanout counts antenna diodes, which the sign-off run leaves aside, so a
-# fanout miss is counted again without them.
-proc count_checks {report} {
-  set counts {slew 0 capacitance 0 fanout 0}
-  set section ""
-  set stream [open $report]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
-    if {![string match "*(VIOLATED)*" $line]} continue
-    if {$section eq "fanout"} {
-      regexp {^(\S+)\s+([0-9]+)} $line -> name limit
-      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-      set loads [llength [$net getBTerms]]
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-          incr loads
-        }
-      }
-      if {$loads <= $limit} continue
-    }
-    dict incr counts $section
-  }
-  close $stream
-  return $counts
-}
-
-proc endpoint_count {corner kind} {
-  llength [find_timing_paths -path_delay $kind -scenes $corner \
-    -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-}
-
-# Figures of a round, as the sign-off run counts them
-proc round_figures {round} {
-  set figures {}
-  foreach corner $::corners {
-    set report [file join $::out "checks_${round}_$corner.rpt"]
-    report_check_types -scenes $corner -max_slew -max_capacitance -max_fanout -violators > $report
-    set counts [count_checks $report]
-    set setup_wns [sta::worst_slack -corner $corner -max]
-    set setup_tns [sta::total_negative_slack -corner $corner -max]
-    set setup_count [endpoint_count $corner max]
-    set hold_wns [sta::worst_slack -corner $corner -min]
-    set hold_count [endpoint_count $corner min]
-    dict set figures $corner [dict create setup_wns $setup_wns setup_tns $setup_tns \
-      setup_count $setup_count hold_wns $hold_wns hold_count $hold_count \
-      slew [dict get $counts slew] capacitance [dict get $counts capacitance] \
-      fanout [dict get $counts fanout]]
-    puts [format "eco: round %s %-4s setup %7.3f ns tns %8.3f ns %4d endpoints, hold %7.3f ns %3d endpoints, over: slew %d cap %d fanout %d" \
-      $round $corner $setup_wns $setup_tns $setup_count $hold_wns $hold_count \
-      [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
-  }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits \
-    > [file join $::out "checks_$round.rpt"]
-  return $figures
-}
 
 # Misses that a round can repair, worst first: electrical and hold, then setup
 proc miss_score {figures} {
@@ -99,407 +39,34 @@ proc nothing_missed {figures} {
   return [expr {$misses == 0 && $tns >= 0.0}]
 }
 
-# Markers in a report of the detailed router, which is empty when clean
-proc marker_count {report} {
-  if {![file exists $report]} {
-    error "eco: the router wrote no report $report"
-  }
-  if {[file size $report] == 0} {
-    return 0
-  }
-  set count [llength [regexp -all -inline -line {violation type} [exec cat $report]]]
-  if {$count == 0} {
-    error "eco: $report is not empty and lists no marker that can be counted"
-  }
-  return $count
-}
-
-# Signal nets named by the markers of a report of the detailed router
-proc marker_nets {report} {
-  set block [ord::get_db_block]
-  set nets {}
-  if {![file exists $report]} {
-    return $nets
-  }
-  foreach {all names} [regexp -all -inline -line {^\s*srcs:(.*)$} [exec cat $report]] {
-    foreach {match name} [regexp -all -inline {net:(\S+)} $names] {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set nets [$net getId] $net
-      }
-    }
-  }
-  return $nets
-}
-
-proc read_parasitics {prefix} {
-  foreach corner $::corners {
-    read_spef -corner $corner ${prefix}$corner.spef
-  }
-}
-
-# Extract a written database in a session of its own.
-proc extract {odb prefix} {
-  set ::env(ODB) $odb
-  set ::env(SPEF_PREFIX) $prefix
+# Run one round in a session of its own; its output goes to this log as it comes.
+proc run_round {round input input_drc} {
+  set ::env(ECO_ROUND) $round
+  set ::env(ECO_ROUND_INPUT) $input
+  set ::env(ECO_ROUND_DRC) $input_drc
+  file delete $::out/round_$round.record
   set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-  if {[catch {exec $openroad -no_splash -threads $::threads -exit $::script_dir/eco_extract.tcl \
-    >& ${prefix}extract.log} message]} {
-    error "eco: extraction of $odb failed, see ${prefix}extract.log: $message"
+  if {[catch {exec $openroad -no_splash -threads $::env(NUM_CORES) -exit \
+    $::script_dir/eco_round.tcl >@ stdout 2>@ stderr} message]} {
+    error "eco: round $round stopped: $message"
   }
-}
-
-# Libraries of every corner
-set corners {slow fast typ}
-define_corners {*}$corners
-foreach {corner suffix sram_suffix} {
-  slow slow_1p08V_125C slow_1p08V_125C
-  fast fast_1p32V_m40C fast_1p32V_m55C
-  typ typ_1p20V_25C typ_1p20V_25C
-} {
-  read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$suffix.lib
-  foreach sram {RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
-    read_liberty -corner $corner $::env(SRAM_VIEWS)/${sram}_$sram_suffix.lib
+  set record $::out/round_$round.record
+  if {![file exists $record]} {
+    error "eco: round $round wrote no $record"
   }
-}
-read_db $::env(ECO_INPUT)
-set block [ord::get_db_block]
-step_done "read database"
-
-# Check the input's antennas
-set antennas [check_antennas -report_file $out/antennas_0.rpt]
-set markers [marker_count $::env(ECO_INPUT_DRC)]
-puts "eco: round 0 antenna nets $antennas, routing markers $markers"
-step_done "check the input"
-
-# Extract the input and read the constraints
-# The constraints come after the parasitics, as at sign-off, so that the port budgets
-# count from the mean clock arrival on the extracted tree. The parasitics are then read
-# once more, since the timer takes a port load set after them only from the next read.
-extract $::env(ECO_INPUT) $out/round_0_
-read_parasitics $out/round_0_
-set ::clock_tree_built 1
-set ::env(SCAN_FREE) 1
-source $::env(FUNC_SDC)
-read_parasitics $out/round_0_
-step_done "extract and read constraints"
-
-set figures [round_figures 0]
-set history [list [dict create round 0 odb $::env(ECO_INPUT) figures $figures antennas $antennas \
-  markers $markers minutes [expr {([clock seconds] - $block_start) / 60.0}]]]
-step_done "report round 0"
-
-# Keep the clock tree and the synchronizers
-# Repairs leave the clock tree's cells as they are, so that its balance stays. A clock
-# driver is changed only by the electrical fixes below. Cells marked dont_touch in the
-# database (synchronizers, if the netlist marks them) are left alone by the script's
-# own edits too.
-set clock_cells {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] isBlock]} continue
-    dict set clock_cells [$inst getName] 1
-  }
-}
-set held 0
-foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    incr held
-  }
-}
-puts "eco: [dict size $clock_cells] clock tree cells kept, $held cells marked dont_touch"
-
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
-# Routing settings of the route stage
-# The routed database already holds the non-default rules that the hook creates, and
-# create_ndr stops on a name that exists (ODB-1005), so a rule is created only if missing.
-rename create_ndr flow_create_ndr
-proc create_ndr {args} {
-  set name [lindex $args [expr {[lsearch -exact $args -name] + 1}]]
-  if {[[ord::get_db_block] findNonDefaultRule $name] eq "NULL"} {
-    flow_create_ndr {*}$args
-  } else {
-    puts "eco: non-default rule $name kept from the routed database"
-  }
-}
-source $script_dir/route_layers.tcl
-if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
-  source $::env(LAYER_PARASITICS_FILE)
-} else {
-  source $platform/setRC.tcl
-}
-set fanout_limit 8
-set route_iterations $::env(ECO_ROUTE_ITERATIONS)
-
-# Split clock drivers
-# The tree builder left some roots driving 32 buffers, against the fanout limit of 8.
-# Each such driver gets copies that share its input, one for every group of up to 8
-# loads, placed in the middle of its group. The depth of the tree stays the same, so
-# the branches stay balanced.
-proc clock_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
-    set box [$iterm getBBox]
-    lappend loads [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm]
-  }
-  return $loads
-}
-
-# Halve a group across its longer side until no part holds more than the limit.
-proc split_group {loads limit} {
-  if {[llength $loads] <= $limit} {
-    return [list $loads]
-  }
-  set xs [lmap load $loads {lindex $load 0}]
-  set ys [lmap load $loads {lindex $load 1}]
-  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $loads]
-  set half [expr {[llength $sorted] / 2}]
-  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [split_group [lrange $sorted $half end] $limit]]
-}
-
-proc split_clock_drivers {} {
-  set block [ord::get_db_block]
-  set count 0
-  foreach name [dict keys $::clock_cells] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst isDoNotTouch]} continue
-    set input [$inst getFirstInput]
-    set output [$inst getFirstOutput]
-    if {$input eq "NULL" || $output eq "NULL" || [llength [$inst getITerms]] > 4} continue
-    set net [$output getNet]
-    if {$net eq "NULL" || [llength [clock_loads $net]] <= $::fanout_limit} continue
-    set groups [split_group [clock_loads $net] $::fanout_limit]
-
-    # The group nearest the driver stays on it.
-    lassign [$inst getLocation] driver_x driver_y
-    set ranked {}
-    foreach group $groups {
-      set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
-      lappend ranked [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $group]
-    }
-    set ranked [lsort -real -index 0 $ranked]
-    set index 0
-    foreach entry [lrange $ranked 1 end] {
-      lassign $entry distance x y group
-      incr index
-      while {[$block findInst "[$inst getName]_split$index"] ne "NULL"} {
-        incr index
-      }
-      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split$index"]
-      $copy setLocation [expr {int($x)}] [expr {int($y)}]
-      $copy setPlacementStatus PLACED
-      [$copy getFirstInput] connect [$input getNet]
-      set copy_net [odb::dbNet_create $block "[$net getName]_split$index"]
-      $copy_net setSigType CLOCK
-      if {[$net getNonDefaultRule] ne "NULL"} {
-        $copy_net setNonDefaultRule [$net getNonDefaultRule]
-      }
-      [$copy getFirstOutput] connect $copy_net
-      lappend ::edited [$copy getName]
-      dict set ::clock_cells [$copy getName] 1
-      foreach load $group {
-        set iterm [lindex $load 2]
-        $iterm disconnect
-        $iterm connect $copy_net
-      }
-    }
-    puts [format "eco: %s drove %d loads, now %d drivers" [$inst getName] \
-      [tcl::mathop::+ {*}[lmap group $groups {llength $group}]] [llength $groups]]
-    lappend ::edited [$inst getName]
-    incr count
-  }
-  return $count
-}
-
-# Buffer slew and capacitance misses
-# repair_design judges a net by its own estimate of the wire, which is far shorter than
-# the routed one on these nets, and leaves them. A driver over its limit gets a buffer next
-# to it that takes its whole net, and an input pin over the slew limit, on a net whose
-# driver is within its limits, gets one next to the pin. A clock driver is upsized in its
-# own family instead, so that the tree keeps its depth.
-proc pin_location {pin} {
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
-}
-
-proc stronger_master {master} {
-  if {![regexp {^(.*_)([0-9]+)$} [$master getName] -> family size]} {
-    return NULL
-  }
-  foreach larger {2 4 8 16} {
-    if {$larger <= $size} continue
-    set candidate [[ord::get_db] findMaster $family$larger]
-    if {$candidate ne "NULL"} {
-      return $candidate
-    }
-  }
-  return NULL
-}
-
-proc buffer_electrical_misses {report} {
-  set drivers {}
-  set loads {}
-  set section ""
-  set stream [open $report]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {^max (slew|capacitance|fanout)} $line -> section]} continue
-    if {$section eq "fanout" || ![string match "*(VIOLATED)*" $line]} continue
-    regexp {^(\S+)} $line -> name
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      error "eco: no single pin matches $name"
-    }
-    if {[get_property $pin direction] eq "output"} {
-      dict set drivers [get_full_name $pin] $pin
-    } else {
-      dict set loads [get_full_name $pin] $pin
-    }
-  }
+  set stream [open $record]
+  set entry [string trim [read $stream]]
   close $stream
-
-  # Loads behind a driver that gets a buffer need none of their own.
-  dict for {name pin} $loads {
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      if {[dict exists $drivers [get_full_name $driver]]} {
-        dict unset loads $name
-        break
-      }
+  foreach key {round odb figures antennas markers} {
+    if {![dict exists $entry $key]} {
+      error "eco: $record has no $key"
     }
   }
-
-  set count 0
-  dict for {name pin} [dict merge $drivers $loads] {
-    set db_pin [sta::sta_to_db_pin $pin]
-    set net [$db_pin getNet]
-    if {$net eq "NULL" || [$net isDoNotTouch]} continue
-    set inst [$db_pin getInst]
-    if {[$inst isDoNotTouch]} continue
-    if {[$net getSigType] eq "CLOCK"} {
-      set driver ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          set driver $iterm
-        }
-      }
-      if {$driver eq "" || [[$driver getInst] isDoNotTouch]} continue
-      set master [stronger_master [[$driver getInst] getMaster]]
-      if {$master eq "NULL"} {
-        puts "eco: no stronger cell for clock driver [[$driver getInst] getName]"
-        continue
-      }
-      [$driver getInst] swapMaster $master
-      lappend ::edited [[$driver getInst] getName]
-      incr count
-      continue
-    }
-    set name_args [list -buffer_name eco_drive_$::buffer_index -net_name eco_drive_${::buffer_index}_net]
-    if {[get_property $pin direction] eq "output"} {
-      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
-        -location [pin_location $pin] {*}$name_args]
-    } else {
-      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
-        -location [pin_location $pin] {*}$name_args]
-    }
-    lappend ::edited [[sta::sta_to_db_inst $buffer] getName]
-    incr ::buffer_index
-    incr count
-  }
-  return $count
-}
-set buffer_index 0
-
-# Pins of every net and place of every cell, keyed by id
-proc record_design {} {
-  set ::net_pins {}
-  set ::places {}
-  set ::statuses {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    dict set ::net_pins [$net getId] [list [$net getName] [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]]
-  }
-  foreach inst [[ord::get_db_block] getInsts] {
-    dict set ::places [$inst getId] [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    dict set ::statuses [$inst getId] [$inst getPlacementStatus]
-  }
+  dict set entry minutes [expr {([clock seconds] - $::block_start) / 60.0}]
+  return $entry
 }
 
-proc net_changed {net} {
-  set id [$net getId]
-  set pins [lsort -integer [lmap iterm [$net getITerms] {$iterm getId}]]
-  return [expr {![dict exists $::net_pins $id] || [dict get $::net_pins $id] ne [list [$net getName] $pins]}]
-}
-
-# Read the extracted parasitics again and estimate only the nets whose pins changed.
-# A move that repair_timing tries and takes back still leaves its nets on the estimate,
-# which is far shorter than the routed wire on the nets that miss here, so a path can
-# look mended with no change made.
-proc restore_parasitics {prefix} {
-  read_parasitics $prefix
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial] || ![net_changed $net]} continue
-    set sta_net [get_nets -quiet [$net getName]]
-    if {[llength $sta_net] == 1} {
-      est::estimate_parasitic_net $sta_net
-      incr count
-    }
-  }
-  puts "eco: extracted parasitics restored, $count changed nets estimated"
-}
-
-# Mark the clock tree's cells dont_touch for the repairs, and clear only those marks.
-proc hold_clock_cells {hold} {
-  set block [ord::get_db_block]
-  foreach name [dict keys $::clock_cells] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} continue
-    if {$hold && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      dict set ::clock_holds $name 1
-    } elseif {!$hold && [dict exists $::clock_holds $name]} {
-      $inst setDoNotTouch 0
-    }
-  }
-  if {!$hold} {
-    set ::clock_holds {}
-  }
-}
-set clock_holds {}
-
-# Detailed routing, then antenna repair until no antenna violation is left
-proc route_round {round} {
-  set report $::out/drc_$round.rpt
-  file delete $report
-  detailed_route -output_drc $report -droute_end_iter $::route_iterations -verbose 1
-  step_done "round $round detailed_route"
-  set antenna_pass 0
-  while {[set antennas [check_antennas -report_file $::out/antennas_${round}_$antenna_pass.rpt]] > 0} {
-    if {$antenna_pass == 3} break
-    incr antenna_pass
-    puts "eco: round $round antenna nets $antennas, repair $antenna_pass"
-    repair_antennas
-    step_done "round $round repair_antennas $antenna_pass"
-    file delete $report
-    detailed_route -output_drc $report -droute_end_iter $::route_iterations -verbose 1
-    step_done "round $round detailed_route after antenna repair $antenna_pass"
-  }
-  set markers [marker_count $report]
-  if {![design_is_routed -verbose]} {
-    error "eco: round $round left unrouted nets"
-  }
-  return [list $antennas $markers]
-}
-
+set history [list [run_round 0 $::env(ECO_INPUT) $::env(ECO_INPUT_DRC)]]
 for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set previous [lindex $history end]
   if {[nothing_missed [dict get $previous figures]] && [dict get $previous antennas] == 0 &&
@@ -507,131 +74,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     puts "eco: nothing left to repair after round [dict get $previous round]"
     break
   }
-  set prefix $out/round_[expr {$round - 1}]_
-  set edited {}
-
-  # Open the routing
-  remove_fillers
-  global_route -start_incremental
-  record_design
-  step_done "round $round open routing"
-
-  # Fix electrical misses by script
-  set split_count [split_clock_drivers]
-  set fixed_count [buffer_electrical_misses $out/checks_[expr {$round - 1}].rpt]
-  global_connect
-  step_done "round $round split $split_count clock drivers, fix $fixed_count electrical misses"
-
-  # Estimate every net, then put the extracted parasitics back over the estimates
-  # The repairs estimate again only the nets they change, and stop (EST-0104) if any net
-  # was changed outside them after the estimate. So every edit made by script comes first.
-  estimate_parasitics -placement
-  restore_parasitics $prefix
-  step_done "round $round estimate changed nets"
-
-  # Repair slew, capacitance and fanout
-  hold_clock_cells 1
-  repair_design -match_cell_footprint -verbose
-  step_done "round $round repair_design"
-
-  # Repair setup, then hold
-  # After each pass the extracted parasitics are read again. A pass that leaves the
-  # extracted slack negative is followed by another, three in all. The setup margin
-  # covers the wire that the router adds over the estimate on changed nets.
-  for {set pass 1} {$pass <= 3} {incr pass} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -match_cell_footprint -verbose
-    restore_parasitics $prefix
-    set slack [sta::worst_slack -max]
-    step_done [format "round %d repair_timing -setup pass %d, %.3f ns" $round $pass $slack]
-    if {$slack >= $::env(ECO_SETUP_MARGIN) / 2.0} break
-  }
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -match_cell_footprint -verbose
-  restore_parasitics $prefix
-  hold_clock_cells 0
-  step_done [format "round %d repair_timing -hold, %.3f ns setup, %.3f ns hold" $round \
-    [sta::worst_slack -max] [sta::worst_slack -min]]
-
-  # Legalize new and resized cells only
-  # Cells that the repairs left as they were are locked, so that their wires stay.
-  set locked 0
-  foreach inst [$block getInsts] {
-    set id [$inst getId]
-    if {![dict exists $places $id]} continue
-    lassign [dict get $places $id] name master
-    if {$name ne [$inst getName] || $master ne [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      incr locked
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    set id [$inst getId]
-    if {[dict exists $statuses $id] && [$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus [dict get $statuses $id]
-    }
-  }
-  check_placement -verbose
-  step_done "round $round detailed_placement, $locked cells locked"
-
-  # Remove the wires of changed nets
-  # A net changed if its pins changed or one of its cells is new, resized or moved.
-  set changed {}
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    if {[net_changed $net]} {
-      dict set changed [$net getId] $net
-    }
-  }
-  foreach inst [$block getInsts] {
-    set id [$inst getId]
-    if {[dict exists $places $id] && [dict get $places $id] eq \
-      [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set changed [$net getId] $net
-      }
-    }
-  }
-  # The nets at the markers that the last routing left are routed again from scratch.
-  set marker_report [expr {$round == 1 ? $::env(ECO_INPUT_DRC) : "$::out/drc_[expr {$round - 1}].rpt"}]
-  set marked [marker_nets $marker_report]
-  dict for {id net} $marked {
-    dict set changed $id $net
-  }
-  puts "eco: round $round [dict size $marked] nets at the markers of [file tail $marker_report] rerouted"
-  set unwired 0
-  dict for {id net} $changed {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr unwired
-    }
-  }
-  global_route -end_incremental
-  step_done "round $round global route, [dict size $changed] changed nets, $unwired wires removed"
-
-  # Route, repair antennas, fill
-  lassign [route_round $round] antennas markers
-  filler_placement $::env(FILL_CELLS)
-  global_connect
-  check_placement -verbose
-  set odb $out/round_$round.odb
-  write_db $odb
-  step_done "round $round fill and write, $antennas antenna nets, $markers markers"
-
-  # Extract and report
-  extract $odb $out/round_${round}_
-  read_parasitics $out/round_${round}_
-  source $::env(FUNC_SDC)
-  read_parasitics $out/round_${round}_
-  step_done "round $round extract and read constraints"
-  set figures [round_figures $round]
-  lappend history [dict create round $round odb $odb figures $figures antennas $antennas \
-    markers $markers minutes [expr {([clock seconds] - $block_start) / 60.0}]]
-  step_done "report round $round"
-
+  set input_drc [expr {$round == 1 ? $::env(ECO_INPUT_DRC) : "$out/drc_[expr {$round - 1}].rpt"}]
+  set entry [run_round $round [dict get $previous odb] $input_drc]
+  lappend history $entry
+  set figures [dict get $entry figures]
+  set antennas [dict get $entry antennas]
+  set markers [dict get $entry markers]
   if {$antennas > 0 || $markers > 0} {
     puts "eco: ROUND $round LEFT $antennas ANTENNA NETS AND $markers ROUTING MARKERS, no further round"
     break
@@ -678,5 +126,5 @@ if {[dict get $best antennas] != 0 || [dict get $best markers] != 0} {
   error "eco: round [dict get $best round] has [dict get $best antennas] antenna nets and [dict get $best markers] routing markers"
 }
 file copy -force [dict get $best odb] $::env(ECO_RESULT)
-write_sdc -no_timestamp [file rootname $::env(ECO_RESULT)].sdc
-step_done "write [file tail $::env(ECO_RESULT)]"
+file copy -force $out/round_[dict get $best round].sdc [file rootname $::env(ECO_RESULT)].sdc
+puts "eco: [file tail $::env(ECO_RESULT)] written from round [dict get $best round], [expr {([clock seconds] - $block_start) / 60}] min in all"

@@ -127,24 +127,27 @@ Results go to `build/`, which you can point at a cache folder with a symbolic li
 
 ## Post-route ECO
 
-`make eco` takes the routed database (`5_route.odb`) through rounds of repair and writes the result as `5_route.odb` and `5_route.sdc` of the flow variant `eco`. `make final` then runs the flow's finish stage and the GDS merge in that variant, so the final files are `build/flow/results/ihp-sg13g2/alstonite_dmc/eco/6_final.{odb,gds,v}`. The ECO is redone when `flow/eco.tcl`, `flow/eco_extract.tcl`, `flow/route_layers.tcl`, `flow/layer_rc.tcl`, the functional constraints, the routed database or the variables below change.
+`make eco` takes the routed database (`5_route.odb`) through rounds of repair and writes the result as `5_route.odb` and `5_route.sdc` of the flow variant `eco`. `make final` then runs the flow's finish stage and the GDS merge in that variant, so the final files are `build/flow/results/ihp-sg13g2/alstonite_dmc/eco/6_final.{odb,gds,v}`. The ECO is redone when `flow/eco.tcl`, `flow/eco_round.tcl`, `flow/eco_extract.tcl`, `flow/route_layers.tcl`, `flow/layer_rc.tcl`, the functional constraints, the routed database or the variables below change.
 
-Each round starts from the parasitics that OpenRCX extracts with the platform's rules, at nominal for the typical corner and with capacitance scaled by 1.12 and 0.88 for the slow and fast corners, as the sign-off run does. A round then
+`flow/eco.tcl` runs `flow/eco_round.tcl` once a round, each round in an OpenROAD session of its own that reads the database the round before wrote. Round 0 checks the routed database's antennas and the route stage's markers, extracts it and reports its figures. Each round hands its figures to the driver in `round_N.record` and its constraints in `round_N.sdc`.
 
-1. splits clock drivers above the fanout limit into copies at the same depth, and buffers or upsizes the drivers of the remaining slew and capacitance misses,
+Each round starts from the parasitics that OpenRCX extracts with the platform's rules, at nominal for the typical corner and with capacitance scaled by 1.12 and 0.88 for the slow and fast corners, as the sign-off run does. The capacitance limit is counted and repaired `ECO_CAP_MARGIN` percent under the cell library's 0.3 pF (the timer keeps any lower limit of a pin's own, such as the SRAM outputs' 0.064 pF). A round then
+
+1. splits clock drivers above the fanout limit into copies at the same depth, and buffers or upsizes the drivers (cell outputs or input ports) of the remaining slew and capacitance misses,
 2. runs `repair_design`, then `repair_timing` for setup and hold at the slow, fast and typical corners, with the clock tree's cells held as they are,
 3. legalizes only new and resized cells, removes the wires of changed nets and of the nets at the markers that the last routing left, and routes them again (incremental global route, then detailed route),
 4. repairs antennas and routes again until none is left, fills, writes `round_N.odb` and extracts it.
 
 The rounds stop when one gains nothing, when nothing is left to repair and the previous round left no antenna violation and no marker, when one leaves an antenna violation or a routing marker, or after `ECO_ROUNDS` rounds. A round that clears the markers or antennas of its input counts as a gain. The best round without either is kept, and the stage fails if every round has either.
 
-A second round does not work yet: in run full3 its detailed routing stopped with DRT-0206 on nets whose pins the round had changed while their old wires were still in place, and the script had found no wire to remove on any of its 114 changed nets. The first round reads the routed database from its file and works; a later round continues in the same session. Until each round runs in a session of its own, `ECO_ROUNDS` is 1. The log (`logs/.../eco/5_4_eco.log`) ends with a table of every round. The round databases, parasitics and reports are under `objects/.../eco/rounds/`.
+Run full3 ran every round in one session, and its second round's detailed routing stopped with DRT-0206 on nets whose pins the round had changed while their old wires were still in place. Hence a session per round. The log (`logs/.../eco/5_4_eco.log`) ends with a table of every round. The round databases, parasitics, records and reports are under `objects/.../eco/rounds/`.
 
 | Variable | Default | Meaning |
 |---|---|---|
-| `ECO_ROUNDS` | 1 | most rounds (see above) |
+| `ECO_ROUNDS` | 3 | most rounds (see above) |
 | `ECO_SETUP_MARGIN` | 0.2 ns | setup margin of the repair, which covers the wire that routing adds over the estimate on changed nets |
-| `ECO_HOLD_MARGIN` | 0.05 ns | hold margin of the repair |
+| `ECO_HOLD_MARGIN` | 0.1 ns | hold margin of the repair; in full3 the first round's hold went from +0.034 ns on its estimate to -0.030 ns extracted |
+| `ECO_CAP_MARGIN` | 5 | percent under the 0.3 pF capacitance limit; full3's sign-off extraction put one output at 300.2 fF that the ECO's extraction had under the limit |
 | `ECO_ROUTE_ITERATIONS` | 16 | most passes of each detailed route, above the flow's 8 because the late passes of an ECO work on a few tiles and are short |
 
 Every detailed route redoes pin access for every cell (about 10 minutes on 6 threads) and its first two passes over the whole die (about 7 minutes each), however small the change, so a round takes 40 minutes, or 70 when antennas need a second route (full3, 14 threads: 42 minutes for round 0's extraction and round 1 with one antenna repair). Reusing the access points stored in the database (`detailed_route -no_pin_access`) is not possible, since new cells have none and the router then aborts, and a separate `pin_access` takes as long as the router's own.
