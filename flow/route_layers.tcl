@@ -56,15 +56,23 @@ foreach net [$ndr_block getNets] {
 }
 puts "inner clock nets with the wide-spacing rule: $clock_ndr_nets, left without it near the SRAMs: $clock_near_sram"
 
-# Keep Metal5 off the SRAMs. Their supply straps run there on a pitch of their own, and signal
-# wires between them left spacing markers that detailed routing could not clear.
+# Keep Metal4 and Metal5 off the SRAMs, so that a net crossing one goes over on TopMetal1.
+# Metal5 carries their supply straps on a pitch of their own, and signal wires between them
+# left spacing markers that detailed routing could not clear. On Metal4 the SRAM's view
+# leaves gaps of about 3 um between its supply pins and blocked stripes, which count as
+# routing room; nets from the channel between the two read buffer SRAMs to the logic north
+# of them were routed through those gaps and ended in 287 to 430 shorts with the SRAM's
+# supply on 13 nets that no pass cleared (commit f5aefdf), as 15 markers across a write
+# buffer SRAM had in run full3.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
   set box [$inst getBBox]
-  set_global_routing_region_adjustment \
-    [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] \
-    -layer Metal5 -adjustment 1.0
+  foreach layer {Metal4 Metal5} {
+    set_global_routing_region_adjustment \
+      [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] \
+      -layer $layer -adjustment 1.0
+  }
 }
