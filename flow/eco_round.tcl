@@ -180,6 +180,28 @@ proc write_record {round odb antennas markers figures} {
   close $stream
 }
 
+# Take out the Metal4 obstructions that the route stage puts over the SRAMs
+# (flow/route_layers.tcl), so that no database the ECO writes holds them: every Metal4
+# obstruction whose box is an SRAM's outline.
+proc remove_sram_obstructions {} {
+  set block [ord::get_db_block]
+  set outlines {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    lappend outlines [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set removed 0
+  foreach obs [$block getObstructions] {
+    set box [$obs getBBox]
+    if {[[$box getTechLayer] getName] ne "Metal4"} continue
+    if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ni $outlines} continue
+    odb::dbObstruction_destroy $obs
+    incr removed
+  }
+  puts "eco: $removed Metal4 obstructions over the SRAMs removed, [llength [$block getObstructions]] obstructions left"
+}
+
 if {$round == 0} {
   # Check the input's antennas and markers
   set antennas [check_antennas -report_file $out/antennas_0.rpt]
@@ -187,10 +209,14 @@ if {$round == 0} {
   puts "eco: round 0 antenna nets $antennas, routing markers $markers"
   step_done "check the input"
 
-  extract $input $out/round_0_
+  # The routed database without the obstructions is round 0's database.
+  remove_sram_obstructions
+  set odb $out/round_0.odb
+  write_db $odb
+  extract $odb $out/round_0_
   read_constraints $out/round_0_ $out/round_0.sdc
   step_done "extract and read constraints"
-  write_record 0 $input $antennas $markers [round_figures 0]
+  write_record 0 $odb $antennas $markers [round_figures 0]
   step_done "report round 0"
   exit
 }
@@ -647,6 +673,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 set odb $out/round_$round.odb
+remove_sram_obstructions
 write_db $odb
 step_done "round $round fill and write, $antennas antenna nets, $markers markers"
 

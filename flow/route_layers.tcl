@@ -56,23 +56,56 @@ foreach net [$ndr_block getNets] {
 }
 puts "inner clock nets with the wide-spacing rule: $clock_ndr_nets, left without it near the SRAMs: $clock_near_sram"
 
-# Keep Metal4 and Metal5 off the SRAMs, so that a net crossing one goes over on TopMetal1.
+# Keep signal wires off Metal4 and Metal5 over the SRAMs, so that a net crossing one goes over
+# on TopMetal1.
 # Metal5 carries their supply straps on a pitch of their own, and signal wires between them
-# left spacing markers that detailed routing could not clear. On Metal4 the SRAM's view
-# leaves gaps of about 3 um between its supply pins and blocked stripes, which count as
-# routing room; nets from the channel between the two read buffer SRAMs to the logic north
-# of them were routed through those gaps and ended in 287 to 430 shorts with the SRAM's
-# supply on 13 nets that no pass cleared (commit f5aefdf), as 15 markers across a write
-# buffer SRAM had in run full3.
+# left spacing markers that detailed routing could not clear; it gets a global routing
+# adjustment. Such an adjustment on Metal4 changed nothing (commit c0e68f2: equal resources,
+# equal wirelength), so Metal4 gets a routing obstruction over each SRAM instead. On Metal4
+# the SRAM's view leaves gaps of about 3 um between its supply pins and blocked stripes,
+# which count as routing room; nets from the channel between the two read buffer SRAMs to
+# the logic north of them were routed through those gaps and ended in 287 to 430 shorts
+# with the SRAM's supply on 13 nets that no pass cleared (commit f5aefdf), as 15 markers
+# across a write buffer SRAM had in run full3. The SRAM pins are on Metal2 at one edge.
+# The obstructions stay in the database through detailed routing; the post-route ECO
+# sources this script again and takes them out before it writes a database, so that the
+# finished layout holds none.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set ::sram_obstruction_layer [[ord::get_db_tech] findLayer Metal4]
+proc sram_obstructions {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set box [$inst getBBox]
+    set key [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set match ""
+    foreach obs [$block getObstructions] {
+      set obs_box [$obs getBBox]
+      if {[$obs_box getTechLayer] eq $::sram_obstruction_layer &&
+        [list [$obs_box xMin] [$obs_box yMin] [$obs_box xMax] [$obs_box yMax]] eq $key} {
+        set match $obs
+      }
+    }
+    lappend found [list $inst $match]
+  }
+  return $found
+}
+set sram_blocked 0
+foreach entry [sram_obstructions] {
+  lassign $entry inst match
+  if {$match ne ""} continue
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $::sram_obstruction_layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  incr sram_blocked
+}
+puts "Metal4 obstructions over the SRAMs: $sram_blocked created, [llength [sram_obstructions]] SRAMs"
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} continue
   set box [$inst getBBox]
-  foreach layer {Metal4 Metal5} {
-    set_global_routing_region_adjustment \
-      [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
-        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] \
-      -layer $layer -adjustment 1.0
-  }
+  set_global_routing_region_adjustment \
+    [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+      [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]] \
+    -layer Metal5 -adjustment 1.0
 }
