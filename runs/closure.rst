@@ -701,3 +701,147 @@ The run wrote its figures to ``runs/signoff.csv`` (setup -0.011225 ns, hold -0.0
 146.3 mW, 130,229 synthesized cells, 5,242,140 um of wire). Every failing item lies under
 a row of ``signoff/pending``, and no row is left without a failing item, so the verdict is
 OPEN, not PASS: the block is not signed off.
+
+ECO rounds in sessions of their own (trial ``eco_rounds`` on full3)
+-------------------------------------------------------------------
+
+Full3's second ECO round stopped in detailed routing:
+
+.. code-block:: none
+
+   INSTTERM: (INST/CELL/TERM/NET) hold41053 sg13g2_dlygate4sd3_1 X net41048
+   [INFO DRT-0180] Post processing.
+   [ERROR DRT-0206] checkConnectivity error.
+
+The round had found no old wire to remove on any of the nets it had changed, because it
+ran in the session that had routed the round before. From ``b02c295`` on,
+``flow/eco.tcl`` runs each round as ``flow/eco_round.tcl`` in an OpenROAD session of its
+own, which reads the database the round before wrote and hands its figures back in a
+record file. The same commit counts and repairs capacitance 5% under the 0.3 pF limit,
+buffers an input port over it, repairs hold to a margin of 0.1 ns (full3's first round had
++0.034 ns on its estimate and -0.030 ns extracted), and leaves the clock gates out of the
+cells it holds: with them held, ``repair_design`` stopped on a net into a gate's enable
+pin (``RSZ-3006 Failed to insert buffer before loads for net net37833``, after
+``ODB-1211 ... Load pin 'u_cam_pipe.u_west_gate.u_cell/SCE' is dont_touch``). A first
+try of the port buffering stopped on ``STA-0100 unsupported object type Port``; each of
+these stops was fixed and the trial run again.
+
+Trial ``eco_rounds``: the ECO of ``b02c295`` (without the obstruction handling of
+``c4b32c9``) on full3's ECO result (``round_1.odb`` of full3, so its round 1 is full3's
+second ECO round), in a scratch build at 3 threads:
+
+.. code-block:: none
+
+   eco: round 0 slow setup  -0.011 ns tns   -0.023 ns    3 endpoints, hold  -0.024 ns   2 endpoints, over: slew 0 cap 28 fanout 0
+   eco: round 0 fast setup   2.670 ns tns    0.000 ns    0 endpoints, hold  -0.030 ns  10 endpoints, over: slew 0 cap 7 fanout 0
+   eco: round 0 typ  setup   1.882 ns tns    0.000 ns    0 endpoints, hold  -0.004 ns   3 endpoints, over: slew 0 cap 18 fanout 0
+   eco: round 1 repair_timing -setup pass 1, 0.169 ns      109 s (9 min in this round)
+   eco: round 1 repair_timing -hold, 0.062 ns setup, -0.003 ns hold   119 s (11 min in this round)
+   eco: round 1 detailed_route                            2885 s (59 min in this round)
+   eco: round 1 detailed_route after antenna repair 1     2351 s (99 min in this round)
+   eco: round 1 detailed_route after antenna repair 2     1706 s (129 min in this round)
+   eco: round 1 fill and write, 0 antenna nets, 0 markers    28 s (130 min in this round)
+   eco: round 1 slow setup  -0.010 ns tns   -0.010 ns    1 endpoints, hold   0.016 ns   0 endpoints, over: slew 0 cap 13 fanout 0
+   eco: round 1 fast setup   2.670 ns tns    0.000 ns    0 endpoints, hold  -0.016 ns   1 endpoints, over: slew 0 cap 5 fanout 0
+   eco: round 1 typ  setup   1.883 ns tns    0.000 ns    0 endpoints, hold   0.001 ns   0 endpoints, over: slew 0 cap 7 fanout 0
+   eco: read round 1 parasitics and constraints            206 s (3 min in this round)
+   eco: round 2 repair_timing -setup pass 1, 0.195 ns      104 s (6 min in this round)
+
+The round after a routed round now starts from a fresh database and repairs; the trial's
+round 1 routed clean and took hold from -0.030 to -0.016 ns at the fast corner (one
+endpoint) and from -0.024 to +0.016 ns at the slow corner. Capacitance counts are against
+285 fF. Not settled by the trial:
+
+- Hold repair fell short of its margin on the estimate (-0.003 ns after 108 hold buffers),
+  and took setup from +0.169 to +0.062 ns there; routed, setup came out at -0.010 ns on one
+  endpoint. The hold margin and the setup margin pull against each other on some paths.
+- Seven clock tree drivers (``sg13g2_buf_16``) load 285 to 300 fF; no stronger cell
+  exists, so they stay in the count against the margin and no round ends with nothing
+  missed. They are inside the 300 fF limit.
+- Each antenna repair costs a whole detailed route (40 to 48 minutes at 3 threads).
+
+The trial's round 2 was still running when this record was written; its figures are not
+here.
+
+Run full4 (not finished)
+------------------------
+
+Run ``full4`` was built in a clean worktree with 12 threads from synthesis on, by the Make
+targets (``make route NUM_CORES=12``), from ``2998c6d``, and restarted from the stage that
+changed: from the clock tree stage at ``f5aefdf``, from global routing at ``c0e68f2`` and
+again at ``c4b32c9``. It had not finished detailed routing when this record was written,
+so it has no ECO, no GDS and no sign-off figures.
+
+Clock tree. The tree of ``2998c6d`` (with the last balancing step of ``3e73e1d``) failed
+the clock report at the fast corner on the placement estimate, as full3's had:
+
+.. code-block:: none
+
+   corner slow:  clk_core 1.686 to 2.177 ns, clk_cfg 1.959 to 2.149 ns       PASS
+   corner fast:  clk_core 0.892 to 1.270 ns, clk_cfg 0.862 to 1.003 ns       FAIL: clk_cfg sinks outside clk_core's
+   corner typ:   clk_core 1.185 to 1.603 ns, clk_cfg 1.256 to 1.413 ns       PASS
+
+From slow to fast the clk_cfg mean fell to 0.45 of its value and the clk_core mean to
+0.54. With clk_cfg delayed by buffers alone (``f5aefdf``; 121 cells on clk_cfg) the fast
+corner gave clk_cfg 0.876 to 1.017 ns, still 0.016 ns early; slow 1.948 to 2.135 ns and
+typical 1.257 to 1.414 ns pass. The rest of the difference is wire: clk_core's tree spans
+the die with long wires, whose delay scales less with the corner than a cell's, while
+clk_cfg's 280 sinks sit close together. Full3's extracted tree put clk_core's earliest
+sink 0.117 ns before clk_cfg's at the fast corner, since routed it starts earlier than the
+estimate; full4 has no routed report.
+
+Global routing (``5_1_grt``): no overflow on any layer; repair reached the 0.1 ns setup
+margin on the estimate (146 cells resized, 74 inserted) and +0.031 ns hold (163 hold
+buffers):
+
+.. code-block:: none
+
+   Metal2          246243        153275           62.25%             0 /  0 /  0
+   Metal3          433387        243863           56.27%             0 /  0 /  0
+   Metal4          595909        157642           26.45%             0 /  0 /  0
+   Metal5          743111        147360           19.83%             0 /  0 /  0
+   TopMetal1         120360          9970            8.28%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 6798420 um
+
+Detailed routing at ``f5aefdf`` (markers after each pass, then after two antenna repairs):
+
+.. code-block:: none
+
+   24771 6216 5576 339 198 183 178 152 144 | 787 382 342 288 288 288 288 287 287 | 475 433 432 430 430 430 430 430
+
+Every marker lay on 13 nets: six SRAM output buffer nets of the second read buffer SRAM
+(``u_rbuf.g_sram[1]``) and the address nets that both read buffer SRAMs share. They run
+from the channel between the two SRAMs (y 277 to 336 um) to logic north of the first SRAM
+(capture registers at y 481 um, address buffers at y 492 to 500 um), so they must cross
+``u_rbuf.g_sram[0]`` (y 336 to 455 um). The detailed router took them through the gaps of
+about 3 um that the SRAM's view leaves on Metal4 between its supply pins and blocked
+stripes, and shorted them there:
+
+.. code-block:: none
+
+   violation type: Short | srcs: net:net33104 inst:u_rbuf.g_sram\[0\].u_sram.u_macro | bbox = (408.3790, 378.6950) - (408.3810, 382.3450) on Layer Metal4
+   violation type: Short | srcs: net:net33104 net:VDD | bbox = (405.4950, 388.3550) - (405.7050, 388.6450) on Layer Metal4
+
+A global routing region adjustment on Metal4 over the SRAMs (``c0e68f2``) changed nothing:
+the same resources and the same wirelength, since global routing already gave Metal4 no
+room over the SRAMs; the detailed router had left its guides there. ``c4b32c9`` puts a
+Metal4 routing obstruction over each SRAM. Detailed routing then went:
+
+.. code-block:: none
+
+   24577 5927 5419 247 124 116 115 82
+
+better at every pass than before, but the nets still cross the same SRAM between x 297 and
+410 um, now also on TopMetal1 next to its 3 um supply straps (pitch 75.6 um), and some
+still through the obstruction:
+
+.. code-block:: none
+
+   violation type: Short | srcs: net:net33102 net:VDD | bbox = (370.0000, 338.9600) - (370.6800, 422.0800) on Layer TopMetal1
+   violation type: Short | srcs: net:net32947 net:sram_output_69_net9166 | bbox = (383.6800, 377.6000) - (385.3200, 383.0200) on Layer TopMetal1
+   violation type: Short | srcs: obstruction:  net:sram_output_79_net9176 | bbox = (297.9800, 336.4200) - (298.1800, 362.1850) on Layer Metal4
+
+The cause lies in placement: the logic of the second read buffer SRAM sits on the far side
+of the first. The fix not yet made is to place it on the near side (in or beside the
+channel) or to lead its nets round the SRAMs' east end, and the same for the write buffer
+pair, whose channel nets cross the upper SRAM (full3's 15 route markers).

@@ -107,6 +107,22 @@ and the utilization of the core with the SRAMs.
      - 0 (global route)
      - 0 markers after the ECO
      - see the record
+   * - ``closure.rst``, trial ``eco_rounds`` on full3's ECO result, commit ``b02c295``
+     - one more ECO round, routed
+     - -0.010 (ECO's extraction)
+     - -0.010
+     - +0.016 (slow), -0.016 (fast)
+     - not run
+     - 0 markers
+     - see the record
+   * - ``closure.rst``, run ``full4``, commits ``f5aefdf`` (tree) and ``c4b32c9`` (routing)
+     - detailed routing, not finished
+     - +0.100 on the global-route estimate, after repair with a 0.1 ns margin
+     - 0.0
+     - +0.031 (estimate)
+     - 0 (global route)
+     - 82 markers after seven passes, 13 to 15 nets crossing a read buffer SRAM
+     - see the record
 
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for
 ``signoff_full1.rst`` and full3, from the sign-off run on extracted parasitics, and the

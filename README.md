@@ -17,9 +17,16 @@ Run `full1` (commit `033c587`) had failed on setup (-1.058 ns), hold (-0.122 ns)
 - The platform's estimate gave Metal5 less than half its extracted capacitance. The flow's estimates use figures fitted to full1's extraction (`flow/layer_rc.tcl`), and repair keeps margins.
 - Clock trees: no driver above eight loads, each SRAM on a branch of its own from an early tree buffer, far registers and far clock gates fed from earlier buffers and judged by the registers behind them, the lane pins grouped by lane, and the inner clock nets at twice the spacing. The clock report passes at all three corners on full3's routed database.
 - SRAM output buffers are placed before global placement, so that the tie cells of the SRAM pins stay in the channels; full2, which placed them afterwards, did not converge in detailed routing, and full3 did.
-- A scripted post-route ECO (`make eco`) repairs on the kit's extraction, reroutes incrementally and reroutes the nets at the router's last markers. On full3 its first round took setup from -0.231 to -0.011 ns and hold from -0.259 to -0.030 ns, and cleared the route stage's 15 markers. Its second round stopped with DRT-0206, so the stage runs one round for now.
+- A scripted post-route ECO (`make eco`) repairs on the kit's extraction, reroutes incrementally and reroutes the nets at the router's last markers. On full3 its first round took setup from -0.231 to -0.011 ns and hold from -0.259 to -0.030 ns, and cleared the route stage's 15 markers. Its second round stopped with DRT-0206 (changed nets kept their old wires in the same session), so full3's ECO result is its first round; each round now runs in a session of its own.
 
-Open for the next run, each with its cause found: the ECO's second round (nets whose pins changed kept their old wires, so a later round must start from a freshly read database), the remaining hold and setup misses, which that second round had repaired on its estimate (+0.211 ns setup, -0.003 ns hold) before routing stopped, and the capacitance miss, which the ECO's own count did not see. The scan ports get buffers in the flow from `8989fb7` on (the chains are stitched after the flow buffers the ports); that change came after full3 and has been through global placement in CI only. The ECO result of full3 is the database of its first round, copied from the stopped run by hand (`runs/closure.rst` says how, and how the stage was run again with one round to compare). `make signoff` was not run from end to end: its steps (final, the sign-off extraction, `make handoff`, the whole sign-off run with `--record`, the own checks) were run one at a time on the same worktree. Release 1.0 waits for a signed-off run.
+After full3 the flow changed in four places, none of them yet through a whole sign-off run:
+
+- The post-route ECO runs each round in a session of its own (`b02c295`), with a 0.1 ns hold margin and a 5% capacitance margin. A trial on full3's ECO result (`runs/closure.rst`, *ECO rounds in sessions of their own*) ran a second round to a clean route: setup -0.010 ns on one endpoint, hold -0.016 ns at the fast corner on one endpoint and +0.016 ns at the slow corner, against full3's -0.011, -0.030 and -0.024 ns.
+- The scan ports get buffers after the chains are stitched (`8989fb7`).
+- `clk_cfg` is delayed by buffers alone (`f5aefdf`), so that its tree scales with `clk_core`'s from slow to fast; on the placement estimate it still starts 0.016 ns before `clk_core` at the fast corner (0.030 ns with delay cells).
+- Metal4 is blocked over the SRAMs by routing obstructions (`c4b32c9`), which the ECO takes out before it writes a database.
+
+Run `full4` (from `2998c6d`, restarted at the clock tree stage at `f5aefdf` and at global routing at `c4b32c9`, 12 threads) had not finished detailed routing when this state was written, so it gives no sign-off figures. Its detailed routing showed the cause of the route stage's last markers in full3 and full4: the second read buffer SRAM's output and address nets run from the channel between the two read buffer SRAMs to logic north of the first one, over that SRAM, and the detailed router shorts them with its supply on Metal4 and on TopMetal1 (287 to 430 markers on 13 nets without the obstructions, 82 after seven passes with them). `runs/closure.rst`, *Run full4*, has the figures. `make signoff` has not been run from end to end. Release 1.0 waits for a signed-off run.
 
 The RTL is frozen at commit `b0f3067`, with two later changes that a review finding asked for: the lane buffer overrun check (`777abda`) and the `keep` marks on the synchronizer stages (`c7712cc`).
 
@@ -42,9 +49,9 @@ Flat timing across a hierarchy of partitions does not apply to this block: it is
 
 ## Known weaknesses
 
-- The post-route ECO runs one round (see *Post-route ECO*). Full3's last setup, hold and capacitance misses are small, but nothing in the flow repairs them yet.
-- Nets into the channel between the two write buffer SRAMs reach it over the SRAMs, where only TopMetal1 runs: a clk_core leaf net feeds buffers on both sides of the upper SRAM, and repair buffers above and below drive SRAM pins in the channel. The route stage of full3 left 15 markers on five such nets, which the ECO cleared by routing them again.
-- On the placement estimate, full3's tree put `clk_cfg`'s earliest sink 0.042 ns before `clk_core`'s at the fast corner (one leaf left 0.1 ns early), so the clock report failed there after the tree stage; on the routed database it passes at all corners with room. A change to the last balancing step that mends the leaf was tried on full3's placement (`runs/closure.rst`) and is in the flow from `3e73e1d` on, after full3; it has not been through a whole run.
+- The ECO's repairs pull against each other: in the trial on full3, hold repair to its 0.1 ns margin took the estimated setup slack from +0.169 to +0.062 ns and stopped at -0.003 ns hold, and the routed round missed setup by 0.010 ns on one endpoint. Seven clock tree drivers load 285 to 300 fF with no stronger cell, so they stay in the ECO's count against its margin and every round runs.
+- Nets cross SRAMs where the placer puts their logic on the far side: the second read buffer SRAM's output and address nets cross the first read buffer SRAM, and nets into the channel between the write buffer SRAMs cross the upper one. Over an SRAM only TopMetal1 runs upright between the supply straps (Metal4 is blocked from `c4b32c9` on), and the detailed router leaves shorts there that its passes do not clear (15 markers in full3, which the ECO cleared; 82 and more in full4). Placing that logic on the near side of each SRAM, or leading its nets round the SRAM's end, is the fix not yet made.
+- On the placement estimate the tree puts `clk_cfg`'s earliest sink before `clk_core`'s at the fast corner (0.042 ns in full3, 0.016 ns in full4): `clk_core`'s tree carries long wires, whose delay scales less from slow to fast than the cells' delay. On full3's routed database the report passed at all corners with 0.117 ns to spare at the fast corner; full4 has no routed report.
 
 - A lane buffer overrun is found from the synchronized write pointer, so it is reported in the third core cycle after the overwritten entry is popped (the fourth with a late synchronizer). A unit that completes before then can return OKAY with a wrong beat, and stray beats count as data until the buffer overruns. An overrun during training restarts training and is not reported in `STATUS`; no test covers it. The overrun case of the bench also passes on the RTL before the change (its lap bits caught the same cases in a zero-delay simulation), so the crossing fix itself is shown by the sign-off check `crossings`, not by the bench. A seeded fault that stops `overflow` from holding `empty` survives the case.
 - The write bound counts the W data of up to five earlier bursts (specification, *Critical worst-case bound*). `URGENT` and deadlines cannot cover that wait, so a system that needs a short write bound must limit the burst length on W.
