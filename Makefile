@@ -18,7 +18,7 @@ ORFS_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) TRACKER_DEPTH=$(TRACKER_DEPTH) $(ORFS_INPUTS)
 ORFS = $(ORFS_CALL) FLOW_VARIANT=$(FLOW_VARIANT)
 
-.PHONY: all size views stale synth floorplan place cts grt route eco final outline ci-place check-place check-floorplan place-timing place-picture clean \
+.PHONY: all size views stale synth floorplan place cts grt route eco final outline ci-place check-place check-floorplan place-timing place-picture sram-crossings clean \
 	clock-report gray-report lane-latency scan-flush scan-flush-faults reset-xcheck phy-reset own-checks signoff
 
 all: final
@@ -179,6 +179,11 @@ place-timing:
 	PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(VIEWS) PLACED=$(PLACE_TIMING_ODB) \
 	SDC=$(FUNC_SDC) SCAN_FREE=0 PATHS_FILE=$(WORK)/place_paths.txt \
 	openroad -no_splash -threads $(NUM_CORES) -log $(WORK)/place_timing.log -exit flow/place_timing.tcl
+
+# nets that must cross each SRAM, to judge a placement before routing
+CROSSINGS_ODB ?= $(RESULTS)/5_1_grt.odb
+sram-crossings:
+	ODB=$(CROSSINGS_ODB) openroad -no_splash -exit scripts/sram_crossings.tcl 2>&1 | grep "^sram_crossings:"
 
 # picture of the placed design, flops coloured by unit (runs/place.png)
 place-picture:

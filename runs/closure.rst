@@ -841,7 +841,19 @@ still through the obstruction:
    violation type: Short | srcs: net:net32947 net:sram_output_69_net9166 | bbox = (383.6800, 377.6000) - (385.3200, 383.0200) on Layer TopMetal1
    violation type: Short | srcs: obstruction:  net:sram_output_79_net9176 | bbox = (297.9800, 336.4200) - (298.1800, 362.1850) on Layer Metal4
 
-The cause lies in placement: the logic of the second read buffer SRAM sits on the far side
-of the first. The fix not yet made is to place it on the near side (in or beside the
-channel) or to lead its nets round the SRAMs' east end, and the same for the write buffer
-pair, whose channel nets cross the upper SRAM (full3's 15 route markers).
+Nets whose pins all lie within an SRAM's width and on both sides of it, counted on the
+global-route databases (``make sram-crossings``, ``scripts/sram_crossings.tcl``):
+
+.. code-block:: none
+
+   full4, 5_1_grt   u_rbuf.g_sram[0] 153   u_rbuf.g_sram[1] 50   u_wbuf.g_sram[0] 120   u_wbuf.g_sram[1] 122   queues 0
+   full3, 5_1_grt   u_rbuf.g_sram[0] 152   u_rbuf.g_sram[1] 49   u_wbuf.g_sram[0] 112   u_wbuf.g_sram[1] 113   queues 0
+
+The upper SRAM of each pair faces the channel, so its own 64 output buffer nets cross it
+back to the logic on its far side, with the lower SRAM's outputs and the shared address
+nets. Full3 routed with 15 markers at the same count, full4 with 82 and more: the crossing
+room is used up, and which nets fail depends on the run. The cause lies in the floorplan
+and placement: the logic of both SRAMs of a pair sits beyond the upper SRAM. The fix not yet made is to turn the upper SRAM of each pair to face its
+logic (the floorplan check now requires the pair to face each other across the channel),
+to place the logic on the near side, or to lead the nets round the SRAMs' ends; each is
+judged by this count at placement before a route is started.
