@@ -856,4 +856,7 @@ room is used up, and which nets fail depends on the run. The cause lies in the f
 and placement: the logic of both SRAMs of a pair sits beyond the upper SRAM. The fix not yet made is to turn the upper SRAM of each pair to face its
 logic (the floorplan check now requires the pair to face each other across the channel),
 to place the logic on the near side, or to lead the nets round the SRAMs' ends; each is
-judged by this count at placement before a route is started.
+judged by this count at placement before a route is started. The specification (*Data
+buffers*) places each SRAM output flop in the SRAM's own channel, which trial A above
+gave up for a late clock before far register groups were fed from earlier tree buffers;
+with that balancing in the flow it is the first change to judge.
