@@ -858,5 +858,15 @@ logic (the floorplan check now requires the pair to face each other across the c
 to place the logic on the near side, or to lead the nets round the SRAMs' ends; each is
 judged by this count at placement before a route is started. The specification (*Data
 buffers*) places each SRAM output flop in the SRAM's own channel, which trial A above
-gave up for a late clock before far register groups were fed from earlier tree buffers;
-with that balancing in the flow it is the first change to judge.
+gave up for a late clock. Trial ``capflop`` (``ce2fb1c`` with the 256 capture flops of
+the buffer pairs held under their pins during global placement in place of the
+buffers; the queue SRAMs kept their 92 buffers; 8 threads, stopped after placement)
+made the count worse on ``3_place.odb``:
+
+.. code-block:: none
+
+   capflop  u_rbuf.g_sram[0] 187   u_rbuf.g_sram[1] 86   u_wbuf.g_sram[0] 124   u_wbuf.g_sram[1] 181
+   full4    u_rbuf.g_sram[0] 146   u_rbuf.g_sram[1] 45   u_wbuf.g_sram[0] 120   u_wbuf.g_sram[1] 114
+
+The flops' outputs, clock, reset and scan nets then cross in place of the SRAM outputs,
+and the read data selection stayed beyond the upper SRAM. The change was not kept.
