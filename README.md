@@ -101,7 +101,7 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 signoff run signoff/alstonite_dmc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 ```
 
-`.ci/run` runs this command, then the flow through global placement with its checks (`make ci-place`), and `signoff run --early` on the placed database. From a clean clone of commit `8989fb7` with an empty `HOME` it took about 39 minutes on 4 threads, beside the sign-off run of full3 (3 passed, 0 failed).
+`.ci/run` runs this command, then the flow through global placement with its checks (`make ci-place`), and `signoff run --early` on the placed database. From a clean clone of commit `7bff395` with an empty `HOME` it took 15 minutes on 6 threads, beside run full4 (3 passed, 0 failed).
 
 ## Make targets
 
