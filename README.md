@@ -21,7 +21,7 @@ Run `full1` (commit `033c587`) had failed on setup (-1.058 ns), hold (-0.122 ns)
 
 After full3 the flow changed in four places, none of them yet through a whole sign-off run:
 
-- The post-route ECO runs each round in a session of its own (`b02c295`), with a 0.1 ns hold margin and a 5% capacitance margin. A trial on full3's ECO result (`runs/closure.rst`, *ECO rounds in sessions of their own*) ran a second round to a clean route: setup -0.010 ns on one endpoint, hold -0.016 ns at the fast corner on one endpoint and +0.016 ns at the slow corner, against full3's -0.011, -0.030 and -0.024 ns.
+- The post-route ECO runs each round in a session of its own (`b02c295`), with a 0.1 ns hold margin and a 5% capacitance margin. Trial `eco_rounds` on full3's ECO result (`runs/closure.rst`, *ECO rounds in sessions of their own*) ran a second round to a clean route; on the ECO's own extraction: setup -0.010 ns on one endpoint, hold -0.016 ns at the fast corner on one endpoint and +0.016 ns at the slow corner, against full3's -0.011, -0.030 and -0.024 ns.
 - The scan ports get buffers after the chains are stitched (`8989fb7`).
 - `clk_cfg` is delayed by buffers alone (`f5aefdf`), so that its tree scales with `clk_core`'s from slow to fast; on the placement estimate it still starts 0.016 ns before `clk_core` at the fast corner (0.030 ns with delay cells).
 - Metal4 is blocked over the SRAMs by routing obstructions (`c4b32c9`), which the ECO takes out before it writes a database.
