@@ -769,8 +769,10 @@ Run full4 (not finished)
 Run ``full4`` was built in a clean worktree with 12 threads from synthesis on, by the Make
 targets (``make route NUM_CORES=12``), from ``2998c6d``, and restarted from the stage that
 changed: from the clock tree stage at ``f5aefdf``, from global routing at ``c0e68f2`` and
-again at ``c4b32c9``. It had not finished detailed routing when this record was written,
-so it has no ECO, no GDS and no sign-off figures.
+again at ``c4b32c9``. It was in its second antenna repair route when this record was
+written, so it has no ECO, no GDS and no sign-off figures. The 41 markers after the first
+antenna repair lay on Metal4 (8), Metal5 (12), TopMetal1 (20) and TopVia1 (1), on about
+ten nets, most of them read buffer SRAM output nets (``sram_output_79_net9176`` 18).
 
 Clock tree. The tree of ``2998c6d`` (with the last balancing step of ``3e73e1d``) failed
 the clock report at the fast corner on the placement estimate, as full3's had:
@@ -829,9 +831,11 @@ Metal4 routing obstruction over each SRAM. Detailed routing then went:
 
 .. code-block:: none
 
-   24577 5927 5419 247 124 116 115 82
+   24577 5927 5419 247 124 116 115 82 33 | 550 164 121 65 55 55 42 41 41 | 108 ...
 
-better at every pass than before, but the nets still cross the same SRAM between x 297 and
+better at every pass than before (the eighth pass ran on one thread for about an hour),
+ending the first route at 33 markers and the route after the first antenna repair at 41,
+against 144 and 287 without the obstructions, but the nets still cross the same SRAM between x 297 and
 410 um, now also on TopMetal1 next to its 3 um supply straps (pitch 75.6 um), and some
 still through the obstruction:
 

@@ -121,7 +121,7 @@ and the utilization of the core with the SRAMs.
      - 0.0
      - +0.031 (estimate)
      - 0 (global route)
-     - 82 markers after seven passes, 13 to 15 nets crossing a read buffer SRAM
+     - 41 markers after the first antenna repair, about ten nets crossing SRAMs (287 to 430 without the Metal4 obstructions)
      - see the record
 
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for

@@ -26,7 +26,7 @@ After full3 the flow changed in four places, none of them yet through a whole si
 - `clk_cfg` is delayed by buffers alone (`f5aefdf`), so that its tree scales with `clk_core`'s from slow to fast; on the placement estimate it still starts 0.016 ns before `clk_core` at the fast corner (0.030 ns with delay cells).
 - Metal4 is blocked over the SRAMs by routing obstructions (`c4b32c9`), which the ECO takes out before it writes a database.
 
-Run `full4` (from `2998c6d`, restarted at the clock tree stage at `f5aefdf` and at global routing at `c4b32c9`, 12 threads) had not finished detailed routing when this state was written, so it gives no sign-off figures. Its detailed routing showed the cause of the route stage's last markers in full3 and full4: the second read buffer SRAM's output and address nets run from the channel between the two read buffer SRAMs to logic north of the first one, over that SRAM, and the detailed router shorts them with its supply on Metal4 and on TopMetal1 (287 to 430 markers on 13 nets without the obstructions, 82 after seven passes with them). `runs/closure.rst`, *Run full4*, has the figures. `make signoff` has not been run from end to end. Release 1.0 waits for a signed-off run.
+Run `full4` (from `2998c6d`, restarted at the clock tree stage at `f5aefdf` and at global routing at `c4b32c9`, 12 threads) had not finished detailed routing when this state was written, so it gives no sign-off figures. Its detailed routing showed the cause of the route stage's last markers in full3 and full4: the second read buffer SRAM's output and address nets run from the channel between the two read buffer SRAMs to logic north of the first one, over that SRAM, and the detailed router shorts them with its supply on Metal4 and on TopMetal1 (287 to 430 markers on 13 nets without the obstructions, 41 on about ten nets with them, after the first antenna repair). `runs/closure.rst`, *Run full4*, has the figures. `make signoff` has not been run from end to end. Release 1.0 waits for a signed-off run.
 
 The RTL is frozen at commit `b0f3067`, with two later changes that a review finding asked for: the lane buffer overrun check (`777abda`) and the `keep` marks on the synchronizer stages (`c7712cc`).
 
@@ -50,7 +50,7 @@ Flat timing across a hierarchy of partitions does not apply to this block: it is
 ## Known weaknesses
 
 - The ECO's repairs pull against each other: in the trial on full3, hold repair to its 0.1 ns margin took the estimated setup slack from +0.169 to +0.062 ns and stopped at -0.003 ns hold, and the routed round missed setup by 0.010 ns on one endpoint. Seven clock tree drivers load 285 to 300 fF with no stronger cell, so they stay in the ECO's count against its margin and every round runs.
-- Nets cross SRAMs where the placer puts their logic on the far side: the second read buffer SRAM's output and address nets cross the first read buffer SRAM, and nets into the channel between the write buffer SRAMs cross the upper one. Over an SRAM only TopMetal1 runs upright between the supply straps (Metal4 is blocked from `c4b32c9` on), and the detailed router leaves shorts there that its passes do not clear (15 markers in full3, which the ECO cleared; 82 and more in full4). About 150 nets cross the upper read buffer SRAM and about 120 each write buffer SRAM (full3 and full4 alike), since the upper SRAM of each pair faces the channel while the logic of both lies beyond it. Turning the upper SRAM to face its logic, or placing the logic on the near side, is the fix not yet made. The specification (*Data buffers*) places each SRAM output flop in the SRAM's own channel; the flow puts a buffer there and leaves the flop to the placer, because a trial on full1's placement put the flops' clock 0.3 ns late behind the channel's one open end (`runs/closure.rst`, trial A). Putting the 256 capture flops of the two buffer pairs under their pins in place of the buffers was judged at placement on this count (trial `capflop`, `runs/closure.rst`) and made it worse (upper read buffer SRAM 187 nets against 146, lower write buffer SRAM 181 against 114 on `3_place.odb`): the flops' outputs, clock, reset and scan nets cross instead, and the read data selection did not follow them into the channel. It was not kept.
+- Nets cross SRAMs where the placer puts their logic on the far side: the second read buffer SRAM's output and address nets cross the first read buffer SRAM, and nets into the channel between the write buffer SRAMs cross the upper one. Over an SRAM only TopMetal1 runs upright between the supply straps (Metal4 is blocked from `c4b32c9` on), and the detailed router leaves shorts there that its passes do not clear (15 markers in full3, which the ECO cleared; 41 in full4 with the obstructions). About 150 nets cross the upper read buffer SRAM and about 120 each write buffer SRAM (full3 and full4 alike), since the upper SRAM of each pair faces the channel while the logic of both lies beyond it. Turning the upper SRAM to face its logic, or placing the logic on the near side, is the fix not yet made. The specification (*Data buffers*) places each SRAM output flop in the SRAM's own channel; the flow puts a buffer there and leaves the flop to the placer, because a trial on full1's placement put the flops' clock 0.3 ns late behind the channel's one open end (`runs/closure.rst`, trial A). Putting the 256 capture flops of the two buffer pairs under their pins in place of the buffers was judged at placement on this count (trial `capflop`, `runs/closure.rst`) and made it worse (upper read buffer SRAM 187 nets against 146, lower write buffer SRAM 181 against 114 on `3_place.odb`): the flops' outputs, clock, reset and scan nets cross instead, and the read data selection did not follow them into the channel. It was not kept.
 - On the placement estimate the tree puts `clk_cfg`'s earliest sink before `clk_core`'s at the fast corner (0.042 ns in full3, 0.016 ns in full4): `clk_core`'s tree carries long wires, whose delay scales less from slow to fast than the cells' delay. On full3's routed database the report passed at all corners with 0.117 ns to spare at the fast corner; full4 has no routed report.
 
 - A lane buffer overrun is found from the synchronized write pointer, so it is reported in the third core cycle after the overwritten entry is popped (the fourth with a late synchronizer). A unit that completes before then can return OKAY with a wrong beat, and stray beats count as data until the buffer overruns. An overrun during training restarts training and is not reported in `STATUS`; no test covers it. The overrun case of the bench also passes on the RTL before the change (its lap bits caught the same cases in a zero-delay simulation), so the crossing fix itself is shown by the sign-off check `crossings`, not by the bench. A seeded fault that stops `overflow` from holding `empty` survives the case.
