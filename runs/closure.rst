@@ -769,8 +769,20 @@ Run full4 (not finished)
 Run ``full4`` was built in a clean worktree with 12 threads from synthesis on, by the Make
 targets (``make route NUM_CORES=12``), from ``2998c6d``, and restarted from the stage that
 changed: from the clock tree stage at ``f5aefdf``, from global routing at ``c0e68f2`` and
-again at ``c4b32c9``. It was in its second antenna repair route when this record was
-written, so it has no ECO, no GDS and no sign-off figures. The 41 markers after the first
+again at ``c4b32c9``. Its route stage ended at 01:20 with 49 markers after the second
+antenna repair, and its ECO (``make final NUM_CORES=12`` at ``c4b32c9``) was in its first
+round when this record was written, so it has no GDS and no sign-off figures. The ECO's
+round 0 took the six obstructions out and read the routed database on its own extraction:
+
+.. code-block:: none
+
+   eco: round 0 antenna nets 0, routing markers 49
+   eco: 6 Metal4 obstructions over the SRAMs removed, 0 obstructions left
+   eco: round 0 slow setup  -0.222 ns tns   -1.483 ns   17 endpoints, hold  -0.183 ns  67 endpoints, over: slew 3 cap 24 fanout 1
+   eco: round 0 fast setup   2.756 ns tns    0.000 ns    0 endpoints, hold  -0.094 ns  66 endpoints, over: slew 0 cap 5 fanout 1
+   eco: round 0 typ  setup   1.937 ns tns    0.000 ns    0 endpoints, hold  -0.118 ns  47 endpoints, over: slew 0 cap 8 fanout 1
+
+Full3's round 0 had read -0.231 ns setup and -0.259, -0.131 and -0.169 ns hold. The 41 markers after the first
 antenna repair lay on Metal4 (8), Metal5 (12), TopMetal1 (20) and TopVia1 (1), on about
 ten nets, most of them read buffer SRAM output nets (``sram_output_79_net9176`` 18).
 

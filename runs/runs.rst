@@ -116,7 +116,7 @@ and the utilization of the core with the SRAMs.
      - 0 markers
      - see the record
    * - ``closure.rst``, run ``full4``, commits ``f5aefdf`` (tree) and ``c4b32c9`` (routing)
-     - detailed routing, not finished
+     - routed (49 markers), ECO not finished
      - +0.100 on the global-route estimate, after repair with a 0.1 ns margin
      - 0.0
      - +0.031 (estimate)

@@ -26,7 +26,7 @@ After full3 the flow changed in four places, none of them yet through a whole si
 - `clk_cfg` is delayed by buffers alone (`f5aefdf`), so that its tree scales with `clk_core`'s from slow to fast; on the placement estimate it still starts 0.016 ns before `clk_core` at the fast corner (0.030 ns with delay cells).
 - Metal4 is blocked over the SRAMs by routing obstructions (`c4b32c9`), which the ECO takes out before it writes a database.
 
-Run `full4` (from `2998c6d`, restarted at the clock tree stage at `f5aefdf` and at global routing at `c4b32c9`, 12 threads) had not finished detailed routing when this state was written, so it gives no sign-off figures. Its detailed routing showed the cause of the route stage's last markers in full3 and full4: the second read buffer SRAM's output and address nets run from the channel between the two read buffer SRAMs to logic north of the first one, over that SRAM, and the detailed router shorts them with its supply on Metal4 and on TopMetal1 (287 to 430 markers on 13 nets without the obstructions, 41 on about ten nets with them, after the first antenna repair). `runs/closure.rst`, *Run full4*, has the figures. `make signoff` has not been run from end to end. Release 1.0 waits for a signed-off run.
+Run `full4` (from `2998c6d`, restarted at the clock tree stage at `f5aefdf` and at global routing at `c4b32c9`, 12 threads) ended its route stage with 49 markers, and its ECO was in its first round when this state was written, so it gives no sign-off figures; on the ECO's extraction the routed database read setup -0.222 ns and hold -0.183 ns slow, -0.094 ns fast (full3: -0.231, -0.259, -0.131 ns). Its detailed routing showed the cause of the route stage's last markers in full3 and full4: the second read buffer SRAM's output and address nets run from the channel between the two read buffer SRAMs to logic north of the first one, over that SRAM, and the detailed router shorts them with its supply on Metal4 and on TopMetal1 (287 to 430 markers on 13 nets without the obstructions, 41 on about ten nets with them, after the first antenna repair). `runs/closure.rst`, *Run full4*, has the figures. `make signoff` has not been run from end to end. Release 1.0 waits for a signed-off run.
 
 The RTL is frozen at commit `b0f3067`, with two later changes that a review finding asked for: the lane buffer overrun check (`777abda`) and the `keep` marks on the synchronizer stages (`c7712cc`).
 
