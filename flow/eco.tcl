@@ -4,8 +4,8 @@
 # database the round before wrote (see that script). Round 0 reports the routed input;
 # a round runs while something is missed or the last database has antenna nets or routing
 # markers, up to ECO_ROUNDS rounds, and the rounds stop early when one gains nothing or
-# leaves markers or antenna nets. The best clean round is copied to ECO_RESULT with its
-# constraints.
+# leaves as many markers and antenna nets as the round before. The best clean round is
+# copied to ECO_RESULT with its constraints.
 
 set out $::env(ECO_DIR)
 set script_dir [file dirname [file normalize [info script]]]
@@ -80,7 +80,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set figures [dict get $entry figures]
   set antennas [dict get $entry antennas]
   set markers [dict get $entry markers]
+  # A round that leaves markers or antenna nets is followed by another only if it left
+  # fewer than the round before, since the next round reroutes the nets at them again.
   if {$antennas > 0 || $markers > 0} {
+    set before [expr {[dict get $previous antennas] + [dict get $previous markers]}]
+    if {$antennas + $markers < $before && $round < $::env(ECO_ROUNDS)} {
+      puts "eco: round $round left $antennas antenna nets and $markers routing markers, fewer than $before, so another round follows"
+      continue
+    }
     puts "eco: ROUND $round LEFT $antennas ANTENNA NETS AND $markers ROUTING MARKERS, no further round"
     break
   }
