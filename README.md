@@ -146,7 +146,7 @@ Each round starts from the parasitics that OpenRCX extracts with the platform's 
 3. legalizes only new and resized cells, removes the wires of changed nets and of the nets at the markers that the last routing left, and routes them again (incremental global route, then detailed route),
 4. repairs antennas and routes again until none is left, fills, writes `round_N.odb` and extracts it.
 
-The rounds stop when one gains nothing, when nothing is left to repair and the previous round left no antenna violation and no marker, when one leaves an antenna violation or a routing marker, or after `ECO_ROUNDS` rounds. A round that clears the markers or antennas of its input counts as a gain. The best round without either is kept, and the stage fails if every round has either.
+The rounds stop when one gains nothing, when nothing is left to repair and the previous round left no antenna violation and no marker, when one leaves as many antenna violations and routing markers as the round before or more, or after `ECO_ROUNDS` rounds. A round that leaves fewer is followed by another, which routes the nets at them again (from `1a71a16`; before, any marker ended the rounds). A round that clears the markers or antennas of its input counts as a gain. The best round without either is kept, and the stage fails if every round has either.
 
 Run full3 ran every round in one session, and its second round's detailed routing stopped with DRT-0206 on nets whose pins the round had changed while their old wires were still in place. Hence a session per round. The log (`logs/.../eco/5_4_eco.log`) ends with a table of every round. The round databases, parasitics, records and reports are under `objects/.../eco/rounds/`.
 
