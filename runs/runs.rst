@@ -123,6 +123,22 @@ and the utilization of the core with the SRAMs.
      - 0 (global route)
      - 41 markers after the first antenna repair, about ten nets crossing SRAMs (287 to 430 without the Metal4 obstructions)
      - see the record
+   * - ``closure.rst``, run ``full4``, its ECO at ``524d01e`` (scripts of ``c4b32c9``)
+     - ECO round 1 routed with 2 markers
+     - +0.039 (ECO's extraction)
+     - 0.0
+     - +0.034 (slow), +0.011 (fast)
+     - not run
+     - 2 markers on TopMetal1 over the upper read buffer SRAM
+     - see the record
+   * - ``closure.rst``, run ``full5``, commit ``086cce8`` (TopMetal1 tracks at 3.28 um)
+     - ECO round 1 routed clean, round 2 running
+     - +0.086 on the global-route estimate, after repair with a 0.1 ns margin
+     - 0.0
+     - +0.014 (estimate)
+     - 0 (global route)
+     - 0 markers and 0 antenna nets after the route stage and after ECO round 1; ECO round 1: setup -0.011, hold +0.015 (fast), on the ECO's extraction
+     - see the record
 
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for
 ``signoff_full1.rst`` and full3, from the sign-off run on extracted parasitics, and the
