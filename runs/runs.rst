@@ -132,12 +132,12 @@ and the utilization of the core with the SRAMs.
      - 2 markers on TopMetal1 over the upper read buffer SRAM
      - see the record
    * - ``closure.rst``, run ``full5``, commit ``086cce8`` (TopMetal1 tracks at 3.28 um)
-     - ECO round 1 routed clean, round 2 running
+     - ECO rounds 1 and 2 routed clean, round 3 running
      - +0.086 on the global-route estimate, after repair with a 0.1 ns margin
      - 0.0
      - +0.014 (estimate)
      - 0 (global route)
-     - 0 markers and 0 antenna nets after the route stage and after ECO round 1; ECO round 1: setup -0.011, hold +0.015 (fast), on the ECO's extraction
+     - 0 markers and 0 antenna nets after the route stage and after ECO round 1; ECO round 2: setup +0.012, hold +0.100 (fast), on the ECO's extraction
      - see the record
 
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for

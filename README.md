@@ -28,7 +28,7 @@ After full3 the flow changed in six places, none of them yet through a whole sig
 - A round of the ECO that leaves fewer markers than its input is followed by another (`1a71a16`); before, any marker ended the stage.
 - TopMetal1 tracks are at 3.28 um, its width plus spacing (`086cce8`). The kit's 2.28 um pitch let global routing count 1.44 times the TopMetal1 wires that fit, and the last markers of full3 and full4 were TopMetal1 spacing markers and shorts over the upper read buffer SRAM.
 
-Run `full4` (from `2998c6d`, restarted at the clock tree stage at `f5aefdf` and at global routing at `c4b32c9`, 12 threads) ended its route stage with 49 markers. Its ECO took setup from -0.222 to +0.039 ns and hold from -0.183 and -0.094 ns to +0.034 and +0.011 ns (slow, fast) in one round on its own extraction, but left two TopMetal1 markers over the upper read buffer SRAM, so the stage failed; a continuation was stopped in favour of full5. Run `full5` is full4 with the TopMetal1 tracks of `086cce8`, with the same placement and tree: its route stage ended with no marker and no antenna violation (77 minutes on 8 threads), and its ECO's first round, at 14 threads in 38 minutes, routed clean and read setup -0.011 ns on 2 endpoints, hold +0.043, +0.015 and +0.045 ns (slow, fast, typical) on the ECO's extraction, with a clock tree driver (`clkbuf_8_230__f_clk_core_regs`) at 0.46 pF against 0.3 pF and three SRAM data inputs over their 0.6 ns slew limit. Its second round was running when this state was written, so full5 has no GDS and no sign-off figures yet. `runs/closure.rst`, *Run full4*, *TopMetal1 tracks* and *Run full5*, has the figures. `make signoff` has not been run from end to end. Release 1.0 waits for a signed-off run.
+Run `full4` (from `2998c6d`, restarted at the clock tree stage at `f5aefdf` and at global routing at `c4b32c9`, 12 threads) ended its route stage with 49 markers. Its ECO took setup from -0.222 to +0.039 ns and hold from -0.183 and -0.094 ns to +0.034 and +0.011 ns (slow, fast) in one round on its own extraction, but left two TopMetal1 markers over the upper read buffer SRAM, so the stage failed; a continuation was stopped in favour of full5. Run `full5` is full4 with the TopMetal1 tracks of `086cce8`, with the same placement and tree: its route stage ended with no marker and no antenna violation (77 minutes on 8 threads), and its ECO's first round, at 14 threads in 38 minutes, routed clean and read setup -0.011 ns on 2 endpoints, hold +0.043, +0.015 and +0.045 ns (slow, fast, typical) on the ECO's extraction, with a clock tree driver (`clkbuf_8_230__f_clk_core_regs`) at 0.46 pF against 0.3 pF and three SRAM data inputs over their 0.6 ns slew limit. Its second round routed clean and read setup +0.012 ns and hold +0.153, +0.100 and +0.131 ns with no slew miss, the clock tree drivers still over; its third round was running when this state was written, so full5 has no GDS and no sign-off figures yet. `runs/closure.rst`, *Run full4*, *TopMetal1 tracks* and *Run full5*, has the figures. `make signoff` has not been run from end to end. Release 1.0 waits for a signed-off run.
 
 The RTL is frozen at commit `b0f3067`, with two later changes that a review finding asked for: the lane buffer overrun check (`777abda`) and the `keep` marks on the synchronizer stages (`c7712cc`).
 
