@@ -91,7 +91,7 @@ with all sinks of both clocks within 0.7 ns of each other, and every ``rd_clkN``
 (``max_clock_tree_path`` and ``min_clock_tree_path``), and every arc counts from the clock pin
 with the insertion included. With propagated clocks the timer uses the arcs as they stand. With
 ideal clocks it takes the clock tree path off every arc, so an ideal edge stands for the clock at
-the block's registers. The figures of run ``full3`` are:
+the block's registers. The figures of run ``full5`` are:
 
 .. list-table::
    :header-rows: 1
@@ -102,23 +102,23 @@ the block's registers. The figures of run ``full3`` are:
      - typical 1.20 V 25 C
      - fast 1.32 V −40 C
    * - ``clk_core``
-     - 1.83
-     - 1.29
-     - 0.98
+     - 1.74
+     - 1.13
+     - 0.82
    * - ``clk_cfg``
-     - 1.81
-     - 1.14
-     - 0.78
+     - 1.80
+     - 1.16
+     - 0.79
    * - ``rd_clk0`` to ``rd_clk3``
-     - 0.47 to 0.57
-     - 0.31 to 0.37
-     - 0.21 to 0.25
+     - 0.45 to 0.55
+     - 0.30 to 0.36
+     - 0.20 to 0.25
 
 Clock your registers that face ``axi_*``, ``cfg_*``, ``phy_*`` and ``cam_*`` as late as the
 block's registers, that is with ``clk_core`` and ``clk_cfg`` arriving about one insertion delay
 after the block's clock pins. The port budgets below count from that arrival. Early chip
-registers see large hold requirements at the block's inputs (``cam_in_data`` must hold for up
-to 1.25 ns after the clock pin at the slow corner).
+registers see large hold requirements at the block's inputs (in run ``full5``, ``cfg_wstrb``
+must hold for up to 1.16 ns after the clock pin, by the slow model).
 
 Port budgets
 ============
@@ -255,15 +255,15 @@ cell, and the block uses this share of it:
      - Left for the chip, down to the straps
      - Limit
    * - ``VDD``
-     - 0.12% (1.44 mV)
-     - 2.88%
+     - 0.11% (1.37 mV)
+     - 2.89%
      - 3%
    * - ``VSS``
-     - 0.12% (1.45 mV)
-     - 2.88%
+     - 0.11% (1.30 mV)
+     - 2.89%
      - 3%
 
-The block's figures come from the sign-off run of ``full3``, at 146 mW (typical corner, with the
+The block's figures come from the sign-off run of ``full5``, at 146 mW (typical corner, with the
 activity of the sustained workload), with every TopMetal1 strap fed along its whole length. Your
 share therefore also covers your TopVia2 arrays and the TopMetal1 between your feed points. The
 block draws about 122 mA, or about 4.5 mA for each strap.
@@ -276,9 +276,9 @@ sign-off run's parasitics, and ``make signoff`` builds them as part of the sign-
 three Liberty models, the SDC and the Gray-bus report are also kept under ``views/``, and the
 pin table in this folder. Each of them says in its first line that it is generated and by what.
 The sign-off run compares them with the ones just built, so the committed copies belong to the
-layout that was signed off. The copies now committed were built from the database of run ``full3``
-(``6_final.odb`` of the ECO variant and the sign-off SPEFs of it). That run is not signed off:
-its open items are listed in the README.
+layout that was signed off. The copies now committed were built from the database of run ``full5``
+(``6_final.odb`` of the ECO variant and the sign-off SPEFs of it), which is signed off
+(SIGNOFF PASS) and is release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -321,7 +321,7 @@ To build the views from another run, point ``make handoff`` at its database and 
 
 ``make handoff`` checks the views and reads the LEF, each model and the SDC back at a top of
 their own. It times every port with ideal clocks, then the lanes again with their clocks
-propagated. The views of run ``full3`` meet every budget:
+propagated. The views of run ``full5`` meet every budget:
 
 .. list-table::
    :header-rows: 1
@@ -332,23 +332,24 @@ propagated. The views of run ``full3`` meet every budget:
      - typical
      - fast
    * - setup, ideal clocks
-     - 0.993
-     - 2.324
-     - 2.985
+     - 1.081
+     - 2.076
+     - 2.591
    * - hold, ideal clocks
-     - 0.297
-     - 0.195
-     - 0.126
+     - 0.433
+     - 0.251
+     - 0.149
    * - lanes from their pins, setup
-     - 1.411
-     - 2.700
-     - 3.368
+     - 1.763
+     - 2.908
+     - 3.505
    * - lanes from their pins, hold
-     - 0.824
-     - 0.702
-     - 0.639
+     - 0.831
+     - 0.707
+     - 0.643
 
-The model's clock-to-output at the smallest load shows the three corners apart:
+The model's clock-to-output at the smallest load (the larger of rise and fall) shows the three
+corners apart:
 
 .. list-table::
    :header-rows: 1
@@ -359,21 +360,21 @@ The model's clock-to-output at the smallest load shows the three corners apart:
      - typical
      - fast
    * - ``axi_rvalid`` on ``clk_core``
-     - 2.370
-     - 1.499
-     - 1.006
+     - 2.314
+     - 1.486
+     - 1.018
    * - ``phy_cs_n`` on ``clk_core``
-     - 1.817
-     - 1.186
-     - 0.830
+     - 1.882
+     - 1.241
+     - 0.876
    * - ``cfg_rvalid`` on ``clk_cfg``
-     - 2.273
-     - 1.426
-     - 0.959
+     - 2.184
+     - 1.373
+     - 0.930
    * - all 360 outputs with an arc
-     - 0.854 to 3.238
-     - 0.562 to 2.049
-     - 0.399 to 1.393
+     - 1.824 to 3.944
+     - 1.150 to 2.483
+     - 0.734 to 1.669
 
 Crossings and latency
 =====================
@@ -381,7 +382,7 @@ Crossings and latency
 Each lane crosses into ``clk_core`` only through its own buffer. The SDC bounds every path
 between a ``rd_clkN`` and ``clk_core`` by 5.5 ns with ``set_max_delay -ignore_clock_latency``
 and removes hold on them, and you must keep these bounds if you time the netlist flat. Do not
-replace them with clock groups. The Gray-bus report of run ``full3`` (sign-off SPEFs,
+replace them with clock groups. The Gray-bus report of run ``full5`` (sign-off SPEFs,
 ``views/alstonite_dmc_gray_report.txt``) gives:
 
 .. list-table::
@@ -393,16 +394,16 @@ replace them with clock groups. The Gray-bus report of run ``full3`` (sign-off S
      - Fast
      - Limit
    * - path delay
-     - 0.611 ns
-     - 0.232 ns
+     - 0.459 ns
+     - 0.189 ns
      - 5.5 ns
    * - bit-to-bit spread
-     - 0.238 ns
-     - 0.078 ns
+     - 0.067 ns
+     - 0.026 ns
      - 1.0 ns
 
 The read latency from a lane's pins to the read buffer, counted by ``make lane-latency`` on the
-database of run ``full3``, is 9 ``clk_core`` cycles on every lane and 10 when a synchronizer
+database of run ``full5``, is 9 ``clk_core`` cycles on every lane and 10 when a synchronizer
 resolves one edge late, against the limit of 10. Training adds the PHY's own delay and sets one
 pop time for all four lanes.
 

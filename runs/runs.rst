@@ -131,21 +131,21 @@ and the utilization of the core with the SRAMs.
      - not run
      - 2 markers on TopMetal1 over the upper read buffer SRAM
      - see the record
-   * - ``closure.rst``, run ``full5``, commit ``086cce8`` (TopMetal1 tracks at 3.28 um)
-     - ECO rounds 1 and 2 routed clean, round 3 running
-     - +0.086 on the global-route estimate, after repair with a 0.1 ns margin
+   * - ``closure.rst``, run ``full5``, flow of ``086cce8`` (TopMetal1 tracks at 3.28 um), sign-off at ``0b02077``, release at ``6f3d553``
+     - SIGNOFF PASS (30 passed), release run SIGNOFF PASS (31 passed)
+     - +0.012 (sign-off, slow)
      - 0.0
-     - +0.014 (estimate)
+     - +0.100 (sign-off, fast)
      - 0 (global route)
-     - 0 markers and 0 antenna nets after the route stage and after ECO round 1; ECO round 2: setup +0.012, hold +0.100 (fast), on the ECO's extraction
-     - see the record
+     - 0 markers, 0 antenna nets; DRC and LVS pass
+     - own checks pass
 
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for
 ``signoff_full1.rst`` and full3, from the sign-off run on extracted parasitics, and the
 overflow is the global router's. The routed picture ``runs/route.png`` is drawn from the GDS
-of full3 by ``flow/route_picture.py`` (full1's picture is replaced). ``handoff_full1.rst``
+of full5 by ``flow/route_picture.py`` with the kit's layer properties (earlier pictures are replaced). ``handoff_full1.rst``
 records the hand-off views built from full1's database; the committed views are now those
-of full3 (``closure.rst``).
+of full5 (``closure.rst``).
 
 ``runs/place.png`` shows the database of ``place_aging.rst`` and is written by
 ``make place-picture PLACE_TIMING_ODB=...`` (``flow/place_picture.py``). SRAMs are slate
