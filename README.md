@@ -8,27 +8,11 @@ The picture is the routed GDS of run `full3` (commit `8d54092`), Metal1 to TopMe
 
 ## Status
 
-Not signed off. The last whole sign-off run is that of run `full3` (commit `8d54092`, flow of `e44b466`, verdict SIGNOFF OPEN with 28 checks passed, open: slack and electrical; figures in `runs/signoff.csv`, record in `runs/closure.rst`, *Run full3*). It leaves four open items, all in `signoff/pending`: setup -0.011 ns on 3 endpoints at the slow corner, hold -0.030 ns at the fast corner (10 endpoints, write buffer SRAM data pins), one flop output 0.2 fF over its 300 fF limit, and 15 scan ports with no buffer between port and flop. Every other check passes, DRC (every part of the deck, no marker) and LVS among them, and the committed hand-off views pass `rebuilt`.
+Signed off. Run `full5` (flow of `086cce8`, views of `0b02077`) gave SIGNOFF PASS in the whole sign-off run (30 checks passed; not applicable: frozen, levels, faults, record; figures in `runs/signoff.csv`), and the own checks (clock report at three corners, Gray buses, lane latency, scan flush, reset simulation, PHY reset) pass on the same database. Record: `runs/closure.rst`, *Run full5* and *Release run*. Sign-off figures: setup +0.012 ns (slow), hold +0.100 ns (fast), +0.131 ns (typical), +0.153 ns (slow), no slew, capacitance or fanout miss, every port buffered, DRC and LVS pass, static IR drop 0.11% on each rail, 145.9 mW.
 
-Run `full1` (commit `033c587`) had failed on setup (-1.058 ns), hold (-0.122 ns), 77 electrical misses and 2,617 registers that `rtl` could not pair. Each class was traced to its cause and fixed (`runs/closure.rst`):
+Release 1.0 is commit `6f3d553`: `signoff run signoff/alstonite_dmc.toml --release` on full5's database gave SIGNOFF PASS, 31 checks passed. The committed views in `views/` are built from that database.
 
-- Synthesis keeps every register apart (`flow/synth.tcl`), and the synchronizer stages are marked `keep` in the RTL: `rtl` passes on full3.
-- The lane buffer no longer reads its entry lap bits into `clk_core`; an overrun is found from the synchronized pointers (RTL change of `777abda`, with a bench case); `crossings` passes.
-- The platform's estimate gave Metal5 less than half its extracted capacitance. The flow's estimates use figures fitted to full1's extraction (`flow/layer_rc.tcl`), and repair keeps margins.
-- Clock trees: no driver above eight loads, each SRAM on a branch of its own from an early tree buffer, far registers and far clock gates fed from earlier buffers and judged by the registers behind them, the lane pins grouped by lane, and the inner clock nets at twice the spacing. The clock report passes at all three corners on full3's routed database.
-- SRAM output buffers are placed before global placement, so that the tie cells of the SRAM pins stay in the channels; full2, which placed them afterwards, did not converge in detailed routing, and full3 did.
-- A scripted post-route ECO (`make eco`) repairs on the kit's extraction, reroutes incrementally and reroutes the nets at the router's last markers. On full3 its first round took setup from -0.231 to -0.011 ns and hold from -0.259 to -0.030 ns, and cleared the route stage's 15 markers. Its second round stopped with DRT-0206 (changed nets kept their old wires in the same session), so full3's ECO result is its first round; each round now runs in a session of its own.
-
-After full3 the flow changed in six places, none of them yet through a whole sign-off run:
-
-- The post-route ECO runs each round in a session of its own (`b02c295`), with a 0.1 ns hold margin and a 5% capacitance margin. Trial `eco_rounds` on full3's ECO result (`runs/closure.rst`, *ECO rounds in sessions of their own*) ran a second round to a clean route; on the ECO's own extraction: setup -0.010 ns on one endpoint, hold -0.016 ns at the fast corner on one endpoint and +0.016 ns at the slow corner, against full3's -0.011, -0.030 and -0.024 ns.
-- The scan ports get buffers after the chains are stitched (`8989fb7`).
-- `clk_cfg` is delayed by buffers alone (`f5aefdf`), so that its tree scales with `clk_core`'s from slow to fast; on the placement estimate it still starts 0.016 ns before `clk_core` at the fast corner (0.030 ns with delay cells).
-- Metal4 is blocked over the SRAMs by routing obstructions (`c4b32c9`), which the ECO takes out before it writes a database.
-- A round of the ECO that leaves fewer markers than its input is followed by another (`1a71a16`); before, any marker ended the stage.
-- TopMetal1 tracks are at 3.28 um, its width plus spacing (`086cce8`). The kit's 2.28 um pitch let global routing count 1.44 times the TopMetal1 wires that fit, and the last markers of full3 and full4 were TopMetal1 spacing markers and shorts over the upper read buffer SRAM.
-
-Run `full4` (from `2998c6d`, restarted at the clock tree stage at `f5aefdf` and at global routing at `c4b32c9`, 12 threads) ended its route stage with 49 markers. Its ECO took setup from -0.222 to +0.039 ns and hold from -0.183 and -0.094 ns to +0.034 and +0.011 ns (slow, fast) in one round on its own extraction, but left two TopMetal1 markers over the upper read buffer SRAM, so the stage failed; a continuation was stopped in favour of full5. Run `full5` is full4 with the TopMetal1 tracks of `086cce8`, with the same placement and tree: its route stage ended with no marker and no antenna violation (77 minutes on 8 threads), and its ECO's first round, at 14 threads in 38 minutes, routed clean and read setup -0.011 ns on 2 endpoints, hold +0.043, +0.015 and +0.045 ns (slow, fast, typical) on the ECO's extraction, with a clock tree driver (`clkbuf_8_230__f_clk_core_regs`) at 0.46 pF against 0.3 pF and three SRAM data inputs over their 0.6 ns slew limit. Its second round routed clean and read setup +0.012 ns and hold +0.153, +0.100 and +0.131 ns with no slew miss, the clock tree drivers still over; its third round was running when this state was written, so full5 has no GDS and no sign-off figures yet. `runs/closure.rst`, *Run full4*, *TopMetal1 tracks* and *Run full5*, has the figures. `make signoff` has not been run from end to end. Release 1.0 waits for a signed-off run.
+What is still open: full5 was built in a clean worktree over two sessions (`make grt NUM_CORES=6`, `make route NUM_CORES=8`, `make final NUM_CORES=14`, each stage resuming from its saved database); one `make signoff` from a clean checkout, end to end at one pinned thread count, has not been run. The figures in the *Targets* table below are still those of run `full3` except where this section gives full5's; full5's complete figures are in `runs/closure.rst`.
 
 The RTL is frozen at commit `b0f3067`, with two later changes that a review finding asked for: the lane buffer overrun check (`777abda`) and the `keep` marks on the synchronizer stages (`c7712cc`).
 
@@ -53,7 +37,7 @@ Flat timing across a hierarchy of partitions does not apply to this block: it is
 
 - The ECO's repairs pull against each other: in the trial on full3, hold repair to its 0.1 ns margin took the estimated setup slack from +0.169 to +0.062 ns and stopped at -0.003 ns hold, and the routed round missed setup by 0.010 ns on one endpoint. Seven clock tree drivers load 285 to 300 fF with no stronger cell, so they stay in the ECO's count against its margin and every round runs.
 - Nets cross SRAMs where the placer puts their logic on the far side: the second read buffer SRAM's output and address nets cross the first read buffer SRAM, and nets into the channel between the write buffer SRAMs cross the upper one. Over an SRAM only TopMetal1 runs upright between the supply straps (Metal4 is blocked from `c4b32c9` on), and the detailed router left shorts there that its passes did not clear (15 markers in full3, which the ECO cleared; 41 in full4 with the obstructions). The kit's TopMetal1 tracks were the larger part of that: at their real pitch (`086cce8`) full5's detailed routing reached no marker at the same crossing count. About 150 nets cross the upper read buffer SRAM and about 120 each write buffer SRAM (full3 and full4 alike), since the upper SRAM of each pair faces the channel while the logic of both lies beyond it. Turning the upper read buffer SRAM to face north would not lower the count: its output nets would no longer cross it, but its write data, which comes from the lane merge south of the pair, would. Placing the read data logic on the near side is the fix not yet made. The specification (*Data buffers*) places each SRAM output flop in the SRAM's own channel; the flow puts a buffer there and leaves the flop to the placer, because a trial on full1's placement put the flops' clock 0.3 ns late behind the channel's one open end (`runs/closure.rst`, trial A). Putting the 256 capture flops of the two buffer pairs under their pins in place of the buffers was judged at placement on this count (trial `capflop`, `runs/closure.rst`) and made it worse (upper read buffer SRAM 187 nets against 146, lower write buffer SRAM 181 against 114 on `3_place.odb`): the flops' outputs, clock, reset and scan nets cross instead, and the read data selection did not follow them into the channel. It was not kept.
-- Clock tree drivers of the largest buffer with loads far apart are over the 0.3 pF limit after routing: in full5, `clkbuf_8_230__f_clk_core_regs` drives leaf buffers on both sides of the lower write buffer SRAM at 0.46 pF, and three others read 0.32 pF (ECO round 1's extraction). The ECO splits a clock driver only above the fanout limit and otherwise upsizes it, and these have eight loads or fewer and no stronger cell, so no round repairs them. A split of such a driver's loads by place, or a tree that keeps a leaf group on one side of an SRAM, is not yet written.
+- The post-route ECO holds every pin to 0.3 pF, the library's default, so it counts `sg13g2_buf_16` clock tree drivers at 0.32 to 0.46 pF as misses (their Liberty limit is 4.8 pF, and the sign-off run finds none). It cannot repair them and runs extra rounds for them.
 - On the placement estimate the tree puts `clk_cfg`'s earliest sink before `clk_core`'s at the fast corner (0.042 ns in full3, 0.016 ns in full4): `clk_core`'s tree carries long wires, whose delay scales less from slow to fast than the cells' delay. On full3's routed database the report passed at all corners with 0.117 ns to spare at the fast corner; full4 has no routed report.
 
 - A lane buffer overrun is found from the synchronized write pointer, so it is reported in the third core cycle after the overwritten entry is popped (the fourth with a late synchronizer). A unit that completes before then can return OKAY with a wrong beat, and stray beats count as data until the buffer overruns. An overrun during training restarts training and is not reported in `STATUS`; no test covers it. The overrun case of the bench also passes on the RTL before the change (its lap bits caught the same cases in a zero-delay simulation), so the crossing fix itself is shown by the sign-off check `crossings`, not by the bench. A seeded fault that stops `overflow` from holding `empty` survives the case.
