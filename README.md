@@ -4,15 +4,15 @@ Alstonite-DMC is the LPDDR2 memory controller of the domain-controller SoC. It t
 
 ![Routed design](runs/route.png)
 
-The picture is the routed GDS of run `full3` (commit `8d54092`), Metal1 to TopMetal1. The six SRAMs are the blocks along the north edge, on the east side and in the south-west, each with its Metal5 supply straps.
+The picture is the routed GDS of run `full5` (flow of `086cce8`), Metal1 to TopMetal1, drawn by `flow/route_picture.py`. The six SRAMs are the blocks along the north edge, on the east side and in the south-west, each with its Metal5 supply straps.
 
 ## Status
 
-Signed off. Run `full5` (flow of `086cce8`, views of `0b02077`) gave SIGNOFF PASS in the whole sign-off run (30 checks passed; not applicable: frozen, levels, faults, record; figures in `runs/signoff.csv`), and the own checks (clock report at three corners, Gray buses, lane latency, scan flush, reset simulation, PHY reset) pass on the same database. Record: `runs/closure.rst`, *Run full5* and *Release run*. Sign-off figures: setup +0.012 ns (slow), hold +0.100 ns (fast), +0.131 ns (typical), +0.153 ns (slow), no slew, capacitance or fanout miss, every port buffered, DRC and LVS pass, static IR drop 0.11% on each rail, 145.9 mW.
+Signed off. Run `full5` (flow of `086cce8`, views of `0b02077`) gave SIGNOFF PASS in the whole sign-off run (30 checks passed; not applicable: frozen, levels, faults, record; figures in `runs/signoff.csv`), and the own checks (clock report at three corners, Gray buses, lane latency, scan flush, reset simulation, PHY reset) pass on the same database. The record is in `runs/closure.rst`, sections *Run full5* and *Release run*, and the figures are in the *Targets* table below.
 
 Release 1.0 is commit `6f3d553`: `signoff run signoff/alstonite_dmc.toml --release` on full5's database gave SIGNOFF PASS, 31 checks passed. The committed views in `views/` are built from that database.
 
-What is still open: full5 was built in a clean worktree over two sessions (`make grt NUM_CORES=6`, `make route NUM_CORES=8`, `make final NUM_CORES=14`, each stage resuming from its saved database); one `make signoff` from a clean checkout, end to end at one pinned thread count, has not been run. The figures in the *Targets* table below are still those of run `full3` except where this section gives full5's; full5's complete figures are in `runs/closure.rst`.
+What is still open: full5 was built in a clean worktree over two sessions (`make grt NUM_CORES=6`, `make route NUM_CORES=8`, `make final NUM_CORES=14`, each stage resuming from its saved database). One `make signoff` from a clean checkout, end to end at one pinned thread count, has not yet given its result.
 
 The RTL is frozen at commit `b0f3067`, with two later changes that a review finding asked for: the lane buffer overrun check (`777abda`) and the `keep` marks on the synchronizer stages (`c7712cc`).
 
@@ -26,20 +26,20 @@ Flat timing across a hierarchy of partitions does not apply to this block: it is
 | Testbench, twelve runs | all pass, 27 to 40 s together depending on the load of the machine; new cases for the W wait of C5, a forced refresh against aged reads, a stopped lane clock, lane overruns and lane phases and skew with beat counts (`runs/lane_skew.rst`) |
 | Coverage | 99.36% of lines and 98.61% of branches, in CI |
 | Mutants | 29 of 30 and 17 of 20 caught, both bars met |
-| Scan | 13 chains stitched by place inside one clock each (8 on `clk_core`, 1 on `clk_cfg`, 1 per lane), flushed on the routed netlist of full3; the scan ports get buffers from `8989fb7` on, after full3 |
-| Clock trees | own balancing after the tree builder; full3's routed trees pass the clock report at slow, typical and fast with the sign-off parasitics |
-| Routing and GDS | full3: no global-route overflow, no routing marker and no antenna violation after the ECO; DRC (every part of the deck, no marker; SRAMs as black boxes, density not checked) and LVS pass |
-| Whole sign-off run, `func` and `shift`, slow, typical and fast corners | run on full3 (SIGNOFF OPEN with 28 checks passed, open: slack and electrical); open items in `signoff/pending` |
-| Own checks on the routed database | full3: clock report (three corners), Gray buses, lane latency, scan flush, reset simulation and PHY reset all pass |
-| Hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC, Gray-bus report) | built by `make handoff`; the views of run `full3` are committed in `views/` and pass `rebuilt` in its sign-off run |
+| Scan | 13 chains stitched by place inside one clock each (8 on `clk_core`, 1 on `clk_cfg`, 1 per lane), every scan port buffered, flushed on the routed netlist of full5 |
+| Clock trees | own balancing after the tree builder; full5's routed trees pass the clock report at slow, typical and fast with the sign-off parasitics |
+| Routing and GDS | full5: no global-route overflow, no routing marker and no antenna violation after the route stage and after each ECO round; DRC (every part of the deck, no marker; SRAMs as black boxes, density not checked) and LVS pass |
+| Whole sign-off run, `func` and `shift`, slow, typical and fast corners | full5: SIGNOFF PASS, 30 checks passed; release run SIGNOFF PASS, 31 checks passed; nothing in `signoff/pending` |
+| Own checks on the routed database | full5: clock report (three corners), Gray buses, lane latency, scan flush, reset simulation and PHY reset all pass |
+| Hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC, Gray-bus report) | built by `make handoff`; the views of run `full5` are committed in `views/` and pass `rebuilt` in its sign-off and release runs |
 
 ## Known weaknesses
 
-- The ECO's repairs pull against each other: in the trial on full3, hold repair to its 0.1 ns margin took the estimated setup slack from +0.169 to +0.062 ns and stopped at -0.003 ns hold, and the routed round missed setup by 0.010 ns on one endpoint. Seven clock tree drivers load 285 to 300 fF with no stronger cell, so they stay in the ECO's count against its margin and every round runs.
-- Nets cross SRAMs where the placer puts their logic on the far side: the second read buffer SRAM's output and address nets cross the first read buffer SRAM, and nets into the channel between the write buffer SRAMs cross the upper one. Over an SRAM only TopMetal1 runs upright between the supply straps (Metal4 is blocked from `c4b32c9` on), and the detailed router left shorts there that its passes did not clear (15 markers in full3, which the ECO cleared; 41 in full4 with the obstructions). The kit's TopMetal1 tracks were the larger part of that: at their real pitch (`086cce8`) full5's detailed routing reached no marker at the same crossing count. About 150 nets cross the upper read buffer SRAM and about 120 each write buffer SRAM (full3 and full4 alike), since the upper SRAM of each pair faces the channel while the logic of both lies beyond it. Turning the upper read buffer SRAM to face north would not lower the count: its output nets would no longer cross it, but its write data, which comes from the lane merge south of the pair, would. Placing the read data logic on the near side is the fix not yet made. The specification (*Data buffers*) places each SRAM output flop in the SRAM's own channel; the flow puts a buffer there and leaves the flop to the placer, because a trial on full1's placement put the flops' clock 0.3 ns late behind the channel's one open end (`runs/closure.rst`, trial A). Putting the 256 capture flops of the two buffer pairs under their pins in place of the buffers was judged at placement on this count (trial `capflop`, `runs/closure.rst`) and made it worse (upper read buffer SRAM 187 nets against 146, lower write buffer SRAM 181 against 114 on `3_place.odb`): the flops' outputs, clock, reset and scan nets cross instead, and the read data selection did not follow them into the channel. It was not kept.
+- The ECO's repairs pull against each other: in the trial on full3, hold repair to its 0.1 ns margin took the estimated setup slack from +0.169 to +0.062 ns and stopped at -0.003 ns hold, and the routed round missed setup by 0.010 ns on one endpoint. Full5 needed two rounds to reach +0.012 ns setup with +0.100 ns hold, and its third round gained nothing.
+- Nets cross SRAMs where the placer puts their logic on the far side: the second read buffer SRAM's output and address nets cross the first read buffer SRAM, and nets into the channel between the write buffer SRAMs cross the upper one. Over an SRAM only TopMetal1 runs upright between the supply straps (Metal4 is blocked from `c4b32c9` on), and the detailed router left shorts there that its passes did not clear (15 markers in full3, which the ECO cleared; 41 in full4 with the obstructions). The kit's TopMetal1 tracks were the larger part of that: at their real pitch (`086cce8`) full5's detailed routing reached no marker at the same crossing count. About 150 nets cross the upper read buffer SRAM and about 120 each write buffer SRAM (full3, full4 and full5 alike), since the upper SRAM of each pair faces the channel while the logic of both lies beyond it. Turning the upper read buffer SRAM to face north would not lower the count: its output nets would no longer cross it, but its write data, which comes from the lane merge south of the pair, would. Placing the read data logic on the near side is the fix not yet made. The specification (*Data buffers*) places each SRAM output flop in the SRAM's own channel; the flow puts a buffer there and leaves the flop to the placer, because a trial on full1's placement put the flops' clock 0.3 ns late behind the channel's one open end (`runs/closure.rst`, trial A). Putting the 256 capture flops of the two buffer pairs under their pins in place of the buffers was judged at placement on this count (trial `capflop`, `runs/closure.rst`) and made it worse (upper read buffer SRAM 187 nets against 146, lower write buffer SRAM 181 against 114 on `3_place.odb`): the flops' outputs, clock, reset and scan nets cross instead, and the read data selection did not follow them into the channel. It was not kept.
 - The post-route ECO holds every pin to 0.3 pF, the library's default, so it counts `sg13g2_buf_16` clock tree drivers at 0.32 to 0.46 pF as misses (their Liberty limit is 4.8 pF, and the sign-off run finds none). It cannot repair them and runs extra rounds for them.
-- On the placement estimate the tree puts `clk_cfg`'s earliest sink before `clk_core`'s at the fast corner (0.042 ns in full3, 0.016 ns in full4): `clk_core`'s tree carries long wires, whose delay scales less from slow to fast than the cells' delay. On full3's routed database the report passed at all corners with 0.117 ns to spare at the fast corner; full4 has no routed report.
-
+- The setup margin at sign-off is small (+0.012 ns at the slow corner in full5), so a rebuild at another thread count, whose placement and routing can differ, may need another ECO round.
+- On the placement estimate the tree puts `clk_cfg`'s earliest sink before `clk_core`'s at the fast corner (0.042 ns in full3, 0.016 ns in full4): `clk_core`'s tree carries long wires, whose delay scales less from slow to fast than the cells' delay. On the routed databases the report passes at all corners.
 - A lane buffer overrun is found from the synchronized write pointer, so it is reported in the third core cycle after the overwritten entry is popped (the fourth with a late synchronizer). A unit that completes before then can return OKAY with a wrong beat, and stray beats count as data until the buffer overruns. An overrun during training restarts training and is not reported in `STATUS`; no test covers it. The overrun case of the bench also passes on the RTL before the change (its lap bits caught the same cases in a zero-delay simulation), so the crossing fix itself is shown by the sign-off check `crossings`, not by the bench. A seeded fault that stops `overflow` from holding `empty` survives the case.
 - The write bound counts the W data of up to five earlier bursts (specification, *Critical worst-case bound*). `URGENT` and deadlines cannot cover that wait, so a system that needs a short write bound must limit the burst length on W.
 - Four mutants survive (20, 97, 98 and 105; 29 of 30 and 17 of 20 caught). No test at the ports can tell them apart, for the reasons in the design review table.
@@ -51,30 +51,30 @@ Flat timing across a hierarchy of partitions does not apply to this block: it is
 
 ## Targets
 
-Figures come from run `full3` (commit `8d54092`, flow of `e44b466`, RTL of `b0f3067` with `777abda` and `c7712cc`, built from a clean worktree with 14 threads): the sign-off run on the routed database with parasitics extracted at each corner, and the own checks on the same database with the same parasitics, unless the row says otherwise. Full1's figures are given where they show what the closure changed.
+Figures come from run `full5` (flow of `086cce8`, views of `0b02077`, RTL of `b0f3067` with `777abda` and `c7712cc`, built in a clean worktree as described under *Status*): the whole sign-off run with `--record -j 14` on the routed and repaired database, with parasitics extracted at each corner, and the own checks on the same database with the same parasitics, unless the row says otherwise. Full1's figures are given where they show what the closure changed.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| `clk_core` setup, slow corner | 0 ns | -0.011 ns, 3 endpoints, -0.023 ns in all (`u_tracker.wait_q[0]` to `u_tracker.ent_cand_hit[6]`); full1: -1.058 ns | open, in `signoff/pending` |
-| hold, all corners, `func` and `shift` | 0 ns | -0.030 ns fast (10 endpoints, write buffer SRAM data pins), -0.024 ns slow (write queue SRAM `A_ADDR[7]`), -0.004 ns typical; full1: -0.122 ns | open, in `signoff/pending` |
-| slew, capacitance, fanout | Liberty's and the kit's limits | no slew or fanout miss; one capacitance miss, `u_cam_pipe.west_data[52]` Q 300.2 fF against 300 fF at the slow corner; full1: 18, 54 and 5 misses | open, in `signoff/pending` |
-| a buffer or pad at every digital port | every port | 15 scan ports meet a flop directly (stitched after the ports were buffered); fixed in the flow after full3 (`8989fb7`) | open, in `signoff/pending` |
-| final netlist against the RTL (`rtl`) | proved equal | 7 of 7 items pass (full1: 2,617 registers unpaired); `equiv` to the synthesized netlist passes | met |
+| `clk_core` setup, slow corner | 0 ns | +0.012 ns (`u_wr_queue.crit_total[2]` to `u_axi_front.b_seq[240]`); `shift` +2.708 ns; full1: -1.058 ns | met |
+| hold, all corners, `func` and `shift` | 0 ns | +0.100 ns fast, +0.131 ns typical, +0.153 ns slow, the same in `shift`; full1: -0.122 ns | met |
+| slew, capacitance, fanout | Liberty's and the kit's limits | no miss at any corner; worst slew 0.580 ns against 0.595 ns (`u_rbuf.g_sram[1]` `A_DIN[11]`, slow), capacitance 274.2 fF against 300 fF, fanout 8 of 8; full1: 18, 54 and 5 misses | met |
+| a buffer or pad at every digital port | every port | no port meets logic without a buffer | met |
+| final netlist against the RTL (`rtl`) | proved equal | passes (full1: 2,617 registers unpaired); `equiv` to the synthesized netlist passes | met |
 | sustained row-hit read stream, refresh running | at most 5.0 core cycles a burst | 4.17 | met (workload run) |
 | cells | about 31,000, ceiling 62,000 | 49,715 at `TRACKER_DEPTH` 24 (`make size`, before the RTL freeze) | above the plan, under the ceiling (`size` passes) |
 | SRAMs | six kit SRAMs placed | 6, by script, with halos | met |
-| starting utilization, outline | 52%, 1.3:1 | 53.1%, core 2,046.24 × 1,576.26 um (1.298:1), `make check-floorplan` | met |
+| starting utilization, outline | 52%, 1.3:1 | 53.1%, core 2,046.24 × 1,576.26 um (1.298:1), die 3,304,050 um², `make check-floorplan` | met |
 | layers | signals on Metal1 to TopMetal1, supply pins on the TopMetal1 straps | `routing` passes with the top layer TopMetal1 | met |
-| routing, antennas, DRC, LVS | no marker | all four pass; the whole sign-off run took 115 minutes beside other runs, most of it in the DRC (SRAMs as black boxes, density not checked) | met |
-| `clk_core` and `clk_cfg` insertion, combined spread (R12) | at most 2.7 ns, 0.7 ns, `clk_cfg` inside the `clk_core` range | slow: `clk_core` 1.535 to 2.149 ns, `clk_cfg` 1.938 to 2.078 ns, spread 0.614 ns; typical 0.492 ns; fast 0.417 ns | met at all three corners |
-| each `rd_clkN` insertion and skew | at most 1.0 ns and 0.5 ns | at most 0.789 ns and 0.158 ns (slow); no tree driver above eight loads | met |
-| SRAM clock pins early (R14) | 0 to 0.5 ns before the `clk_core` mean | 0.086 to 0.334 ns (slow), 0.064 to 0.229 ns (typical), 0.050 to 0.166 ns (fast) | met |
-| clock-pin slew, typical corner | at most 0.15 ns | 0.078 ns worst (typical), 0.106 ns (slow) | met |
-| Gray pointer buses | at most 5.5 ns, spread at most 1.0 ns, both corners | 0.611 ns and 0.238 ns worst (slow, lane 0 `wr_gray`), 0.232 ns and 0.078 ns (fast) | met |
+| routing, antennas, DRC, LVS | no marker | all four pass; the whole sign-off run took 99 minutes on 14 threads, 75 of them in the DRC (SRAMs as black boxes, density not checked) | met |
+| `clk_core` and `clk_cfg` insertion, combined spread (R12) | at most 2.7 ns, 0.7 ns, `clk_cfg` inside the `clk_core` range | slow: `clk_core` 1.531 to 2.073 ns, `clk_cfg` 1.975 to 2.043 ns, spread 0.542 ns; typical 0.314 ns; fast 0.238 ns | met at all three corners |
+| each `rd_clkN` insertion and skew | at most 1.0 ns and 0.5 ns | at most 0.737 ns and 0.128 ns (slow); no tree driver above eight loads | met |
+| SRAM clock pins early (R14) | 0 to 0.5 ns before the `clk_core` mean | 0.141 to 0.283 ns (slow), 0.136 to 0.194 ns (typical), 0.104 to 0.140 ns (fast) | met |
+| clock-pin slew, typical corner | at most 0.15 ns | 0.092 ns worst (typical), 0.176 ns (slow) | met |
+| Gray pointer buses | at most 5.5 ns, spread at most 1.0 ns, both corners | 0.459 ns and 0.067 ns worst (slow), 0.189 ns and 0.026 ns (fast) | met |
 | lane pin to read buffer (R7) | at most 10 cycles, equal on all lanes | 9 cycles, 10 with a late synchronizer, on every lane | met |
-| scan | every chain shifts | 13 chains flush on the routed netlist (longest 1,268 flops, 516 s in Icarus) | met |
+| scan | every chain shifts | 13 chains flush on the routed netlist (longest 1,268 flops, 325 s in Icarus for all) | met |
 | control outputs after reset | none unknown | 23 outputs known, four-state simulation of the synthesized netlist | met |
-| static IR drop | at most 3% per rail | 0.12% on VDD (1.44 mV), 0.12% on VSS (1.45 mV), 146 mW, fed over the TopMetal1 pins | met |
+| static IR drop | at most 3% per rail | 0.11% on VDD (1.37 mV), 0.11% on VSS (1.30 mV), 145.9 mW, fed over the TopMetal1 pins | met |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20 | met |
 | coverage | 90% of lines and branches | 99.36% and 98.61% | met |
 
@@ -88,7 +88,7 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 signoff run signoff/alstonite_dmc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 ```
 
-`.ci/run` runs this command, then the flow through global placement with its checks (`make ci-place`), and `signoff run --early` on the placed database. From a clean clone of commit `7bff395` with an empty `HOME` it took 15 minutes on 6 threads, beside run full4 (3 passed, 0 failed).
+`.ci/run` runs this command, then the flow through global placement with its checks (`make ci-place`), and `signoff run --early` on the placed database. CI on commit `7e388a1` passed in 21 minutes (1,265 s).
 
 ## Make targets
 
@@ -145,7 +145,7 @@ Run full3 ran every round in one session, and its second round's detailed routin
 | `ECO_CAP_MARGIN` | 5 | percent under the 0.3 pF capacitance limit; full3's sign-off extraction put one output at 300.2 fF that the ECO's extraction had under the limit |
 | `ECO_ROUTE_ITERATIONS` | 16 | most passes of each detailed route, above the flow's 8 because the late passes of an ECO work on a few tiles and are short |
 
-Every detailed route redoes pin access for every cell (about 10 minutes on 6 threads) and its first two passes over the whole die (about 7 minutes each), however small the change, so a round takes 40 minutes, or 70 when antennas need a second route (full3, 14 threads: 42 minutes for round 0's extraction and round 1 with one antenna repair). Reusing the access points stored in the database (`detailed_route -no_pin_access`) is not possible, since new cells have none and the router then aborts, and a separate `pin_access` takes as long as the router's own.
+Every detailed route redoes pin access for every cell (about 10 minutes on 6 threads) and its first two passes over the whole die (about 7 minutes each), however small the change, so a round takes 40 minutes, or 70 when antennas need a second route (full5, 14 threads: 36 to 41 minutes for each of rounds 1 to 3, each with one antenna repair, and 121 minutes for the stage). Reusing the access points stored in the database (`detailed_route -no_pin_access`) is not possible, since new cells have none and the router then aborts, and a separate `pin_access` takes as long as the router's own.
 
 ## Documents
 
