@@ -3,9 +3,10 @@ Alstonite-DMC interface
 ===========================
 
 This document specifies what you can see at the ports and registers of ``alstonite_dmc``,
-fully enough to verify the block from it. Every output is driven straight from a register. A
-cycle is a ``clk_core`` cycle unless a port table names another clock. Where this document gives
-an order as free, a testbench must accept every order allowed.
+fully enough to verify the block from it. Every output is driven straight from a register,
+except ``cfg_bresp`` and ``cfg_rresp``, which are tied to OKAY. A cycle is a ``clk_core`` cycle
+unless a port table names another clock. Where this document gives an order as free, a testbench
+must accept every order allowed.
 
 Clocks, resets and test
 =======================
@@ -29,7 +30,8 @@ Clocks, resets and test
    * - ``rd_clk0`` to ``rd_clk3``
      - in
      - 1
-     - lane read clocks from the PHY, 137.5 MHz, any phase
+     - lane read clocks from the PHY, 137.5 MHz, of unknown phase, asynchronous to ``clk_core``
+       and to each other
    * - ``rst_core_n``
      - in
      - 1
@@ -251,7 +253,9 @@ Critical requests
 ``DEADLINE7``. A critical unit's column command is issued within its deadline, counted in
 ``clk_core`` cycles from its entry into the tracker, under the conditions and bound of the
 specification's section on the critical worst-case bound. A critical column command issued with
-negative slack increments ``STAT_MISS``.
+negative slack increments ``STAT_MISS``. The deadline does not cover the time before a unit enters
+the tracker. In particular a write's W data follows the data of every burst accepted on AW before
+it, whatever their ID and class, and that wait comes on top of the deadline.
 
 AXI4-Lite configuration port
 ============================
@@ -515,8 +519,9 @@ the command on the pins, and the four lanes may be up to two cycles apart. The P
 lane offsets must stay within one cycle of what training saw. The lanes have no ready, and
 ``laneN_valid`` is ignored while the lane's write side is in reset.
 
-A beat reaches the read buffer at most 10 cycles after it was launched on the earliest lane, and
-all four lanes of one beat are written in the same cycle.
+A beat reaches the read buffer at most 9 cycles after it was launched on the earliest lane, or
+10 if training saw a synchronizer resolve one edge late, and all four lanes of one beat are
+written in the same cycle.
 
 Each lane buffer holds eight beats. A lane that sends beats that no READ or MRR asked for, or that
 moves early by more than that one cycle while reads stream, can overrun its buffer. The block
@@ -524,7 +529,9 @@ then returns SLVERR for every read in flight, sets ``STATUS.lane_underflow``, dr
 lanes and trains them again by itself, and holds new reads until training is done. The first read
 after that training returns exact data at the trained latency. The overrun is found up to four
 cycles after the beat that caused it, and stray beats count as data until then, so a read that
-completed in those cycles can return OKAY with a wrong beat.
+completed in those cycles can return OKAY with a wrong beat. An overrun during training, or a
+lane that is empty at a pop of the calibration burst, only restarts the training and does not set
+``STATUS.lane_underflow``.
 
 Camera stream
 =============
@@ -655,7 +662,8 @@ While the logic behind a port is in reset, the port accepts nothing: every ready
 output of that port is 0, and the PHY command outputs show a deselect. Each reset is released
 through a two-flop synchronizer, so a port's ready can rise at the earliest on the third rising
 edge of its clock after the reset input rises. A request presented in the first cycle after
-release is accepted as soon as ready rises.
+release is accepted as soon as ready rises. At power-up, release ``rst_cfg_n`` before or
+together with ``rst_core_n``, and ``rst_phy_n`` once the lane read clocks run.
 
 .. list-table::
    :header-rows: 1

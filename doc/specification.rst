@@ -117,7 +117,8 @@ Units and pipeline
      - command, address, write data and mask registers on the pins
    * - Lane receive
      - ``dmc_lane_rx`` (four)
-     - eight-entry elastic buffer with Gray pointers and both synchronizers, at the lane's pins
+     - eight-entry elastic buffer with Gray pointers, both synchronizers and the overrun check,
+       at the lane's pins
    * - Lane merge
      - ``dmc_lane_merge``
      - drain, training, the common pop time, the 64-bit merge and the 128-bit read-buffer writes
@@ -131,12 +132,13 @@ Units and pipeline
      - ``dmc_sram_256x48``, ``dmc_sram_256x64``, ``dmc_clock_gate``, ``dmc_sync``,
        ``dmc_reset_sync``
      - kit SRAMs with their output flop, ``sg13g2_slgcp_1``, two-flop synchronizers, reset
-       synchronizers with the ``test_mode`` bypass
+       synchronizers with the ``test_mode`` bypass. The stages of both synchronizers are marked
+       ``keep``, so that synthesis never merges stages of different crossings.
 
-Every output port is driven straight from a register, and every SRAM output goes into a flop in
-the wrapper with no logic in between. Only the camera pipe uses ``dmc_clock_gate``. The tracker
-has no clock gates, because the simulator races flops on a gated clock against flops on the
-ungated one.
+Every output port is driven straight from a register, except ``cfg_bresp`` and ``cfg_rresp``,
+which are tied to OKAY. Every SRAM output goes into a flop in the wrapper with no logic in
+between. Only the camera pipe uses ``dmc_clock_gate``. The tracker has no clock gates, because
+the simulator races flops on a gated clock against flops on the ungated one.
 
 Host front end
 ==============
@@ -511,7 +513,10 @@ Each lane writes its 16 bits into an entry on ``rd_clkN`` while ``laneN_valid`` 
 write pointer crosses to ``clk_core`` as Gray code through a two-flop synchronizer, and the read
 pointer crosses back the same way. The buffer, both pointers and both synchronizers of one lane
 sit together at that lane's pins, so its two Gray buses are tens of microns long. Only the popped
-16-bit word, already in ``clk_core``, travels to the merge unit.
+16-bit word, already in ``clk_core``, travels to the merge unit. On the routed database of run
+``full5`` the Gray-bus report gives at most 0.459 ns of path delay and 0.067 ns of bit-to-bit
+spread at the slow corner, and 0.189 ns and 0.026 ns at the fast corner, well inside the budgets
+under *Clock budgets*.
 
 The writer does not wait for the returned read pointer, which lags by up to four cycles and would
 stall a stream of bursts. The fixed pop time frees every entry before it is written again, and the
@@ -538,7 +543,8 @@ cycles after it, merged into 64-bit words, paired into 128-bit rows, and written
 slot. A lane that is empty at a pop, or whose buffer is overrun, marks the unit with an error
 (SLVERR on R), sets the sticky ``STATUS.lane_underflow``, and sends the lanes back to the drain
 and training by themselves. Every read in flight at that moment returns SLVERR, and reads issued
-after the new training are exact.
+after the new training are exact. An overrun during training, or a lane that is empty at a pop
+of the calibration burst, only restarts the training and is not reported in ``STATUS``.
 
 An overrun is found in the third cycle after the pop of the overwritten entry, or the fourth if
 the synchronizer resolves the write one edge late. A unit whose last pop comes earlier can
@@ -571,9 +577,10 @@ wrong.
 
 All four lanes of a beat are written in the same cycle, at a latency fixed by training, so the
 latency is the same for every lane's bytes of a beat. The limit of 10 is met with one cycle to
-spare unless training happened to see the synchronizer resolve late. Writing the two read-buffer
-SRAMs one beat apart would remove the pairing wait, and remains the way to win a cycle back if
-the routed design needs one.
+spare unless training happened to see the synchronizer resolve late. On the routed database of
+run ``full5``, ``make lane-latency`` counts 9 cycles on every lane, and 10 with a late
+synchronizer. Writing the two read-buffer SRAMs one beat apart would remove the pairing wait, but
+the released design does not need that cycle and keeps the paired write.
 
 A lane buffer holds a beat from its capture to its pop, at most 4 + 1 + 2 = 7 cycles, plus the
 beat being written, so at most 8 entries are in use under back-to-back bursts. An overrun
@@ -592,9 +599,13 @@ holds ``axi_wready`` low. The 16 byte-mask entries of 32 bits each are flops in 
 
 The SRAMs' clock-to-output at the slow corner is 5.2 to 5.35 ns, about 5.62 ns with the 5%
 derate. With 0.22 ns of uncertainty and the flop's setup of about 0.31 ns, the read path has
-7.27 - 5.62 - 0.22 - 0.31 = 1.12 ns left, so no logic may sit between the SRAM pin and its flop.
-The flop is placed in the SRAM's own channel, and the SRAM clock pins may be clocked up to 0.5 ns
-early to widen the path, at the cost of the same time on the SRAM's input side.
+7.27 - 5.62 - 0.22 - 0.31 = 1.12 ns left, so nothing but a buffer may sit between the SRAM pin
+and its flop. A buffer is placed under each SRAM output pin, just outside the halo, and drives the
+wire to the flop, which the placer puts beside its neighbours on the clock tree. The flop itself
+is not placed in the channel, because the channel is open at one end only and a flop there gets
+its clock late. The SRAM clock pins may be clocked up to 0.5 ns early to widen the path, at the
+cost of the same time on the SRAM's input side. In run ``full5`` they lead the ``clk_core`` mean
+by 0.141 to 0.283 ns at the slow corner.
 
 Clocks, resets and modes
 ========================
@@ -623,8 +634,9 @@ Clocks, resets and modes
 Paths between ``clk_cfg`` and ``clk_core`` are timed as synchronous paths, with no exception.
 A signal from the core to the register file is a level or a toggle, because a one-cycle
 ``clk_core`` pulse can fall between two ``clk_cfg`` edges. The lane clocks are asynchronous to
-``clk_core`` and to each other, and cross only through the Gray pointers and the data they
-qualify.
+``clk_core`` and to each other. A lane crosses only through its two Gray pointers, the level that
+shows its write side out of reset (``wr_alive``), each through a two-flop synchronizer, and the
+buffer entries that the synchronized write pointer qualifies.
 
 Resets are active low, asserted asynchronously and released through a two-flop synchronizer in
 each domain. The registers that drive ``phy_*`` and the scheduler's pick and command registers
@@ -766,12 +778,12 @@ the core edges, snapped down onto the site grid.
      - 60 um above the lower one, pins south into the same channel
 
 Each buffer pair is stacked face to face, so both SRAMs of a pair face one channel of 60 um,
-which holds their output flops and the buffer control. In core coordinates the read stack spans
-150 to 448 um in height and the write stack 960 to 1,257 um, so no horizontal line crosses both
-stacks, and the tracker and scheduler sit in the middle with routes to both. Every macro keeps a
-halo of 20 um. The band of 150 um below the read stack holds the command side of ``dmc_phy_tx``
-on the west flank, the four lane receivers and lane merge in the centre, and the data side of
-``dmc_phy_tx`` on the east flank.
+which holds the buffers under their output pins and the buffer control. In core coordinates the
+read stack spans 150 to 448 um in height and the write stack 960 to 1,257 um, so no horizontal
+line crosses both stacks, and the tracker and scheduler sit in the middle with routes to both.
+Every macro keeps a halo of 20 um. The band of 150 um below the read stack holds the command side
+of ``dmc_phy_tx`` on the west flank, the four lane receivers and lane merge in the centre, and the
+data side of ``dmc_phy_tx`` on the east flank.
 
 The camera bus runs west to east on Metal5 in the band of 200 um between the write stack and the
 request SRAMs. The SRAMs block Metal1 to Metal4, and the standard-cell grid leaves Metal5 free
@@ -788,29 +800,33 @@ Pins
    * - Edge
      - Ports
      - Count
-     - Room
+     - Placed in run ``full5``
    * - north
      - ``axi_*`` (274), ``cfg_*`` (152), ``clk_core``, ``clk_cfg``, three resets, ``scan_en``,
        ``test_mode``, ``scan_in[12:0]``, ``scan_out[12:0]``
      - 459
-     - 385.6 um at two Metal2 tracks (0.84 um) a pin
+     - 627.36 to 1,439.52 um on Metal2
    * - south
      - ``phy_*`` (95) on the flanks, ``lane*`` (68) and ``rd_clk0`` to ``rd_clk3`` in the centre
      - 167
-     - 140.3 um of 2,046 um
+     - ``phy_*`` 805.92 to 2,046.24 um, lanes 900.96 to 1,227.36 um, on Metal2
    * - west
      - ``cam_in_data``, ``cam_in_valid``
      - 129
-     - 123.8 um at two Metal3 tracks (0.96 um) a pin
+     - 1,288.14 to 1,395.66 um on Metal3
    * - east
      - ``cam_out_data``, ``cam_out_valid``
      - 129
-     - 123.8 um
+     - 1,288.14 to 1,395.66 um on Metal3
 
+Positions are pin centres, along the north and south edges from the west die edge and along the
+side edges from the south die edge, as the pin table of the integration notes (*Pins*) gives them.
 The request SRAMs cover the north edge up to the edge itself, so every north pin goes into the
-central gap between their halos, 2,046.24 - 2 × 596.48 - 2 × 20 = 813 um wide. The 459 pins take
-385.6 um of it, with ``cfg_*`` (127.7 um) at its east end beside the register file. The camera
-pins sit on both side edges, level with their band.
+central gap between their halos, 2,046.24 - 2 × 596.48 - 2 × 20 = 813 um wide. The pins are
+spread over the whole gap, with ``cfg_*`` at its east end (1,170.72 to 1,439.52 um) beside the
+register file. Pins sit on the block's own Metal2 to Metal5 tracks, 0.48 um across and 0.42 um
+up, which differ from the kit's default tracks. The camera pins sit on both side edges, level with
+their band.
 
 Power grid
 ----------
@@ -1102,7 +1118,9 @@ cycles, which holds 134 bursts, so the stream moves one burst every (536 + 20) /
 cycles at worst, against the limit of 5.0. The read buffer is then split exactly between capture
 and R, the chopper offers twice the needed rate, and 128 slots cover the round trip of a unit many
 times over, so none of them limits the stream. ``+test=workload`` measures the figure and prints
-it as ``FIGURE burst_interval_cycles``.
+it as ``FIGURE burst_interval_cycles``. In the sign-off run of ``full5`` it gave 4.17 cycles a
+burst, which meets the limit but lies 0.02 cycles above the 4.15 derived here. The difference has
+not been analysed.
 
 LPDDR2 device timing
 ====================

@@ -36,7 +36,7 @@ Flat timing across a hierarchy of partitions does not apply to this block: it is
 ## Known weaknesses
 
 - The ECO's repairs pull against each other: in the trial on full3, hold repair to its 0.1 ns margin took the estimated setup slack from +0.169 to +0.062 ns and stopped at -0.003 ns hold, and the routed round missed setup by 0.010 ns on one endpoint. Full5 needed two rounds to reach +0.012 ns setup with +0.100 ns hold, and its third round gained nothing.
-- Nets cross SRAMs where the placer puts their logic on the far side: the second read buffer SRAM's output and address nets cross the first read buffer SRAM, and nets into the channel between the write buffer SRAMs cross the upper one. Over an SRAM only TopMetal1 runs upright between the supply straps (Metal4 is blocked from `c4b32c9` on), and the detailed router left shorts there that its passes did not clear (15 markers in full3, which the ECO cleared; 41 in full4 with the obstructions). The kit's TopMetal1 tracks were the larger part of that: at their real pitch (`086cce8`) full5's detailed routing reached no marker at the same crossing count. About 150 nets cross the upper read buffer SRAM and about 120 each write buffer SRAM (full3, full4 and full5 alike), since the upper SRAM of each pair faces the channel while the logic of both lies beyond it. Turning the upper read buffer SRAM to face north would not lower the count: its output nets would no longer cross it, but its write data, which comes from the lane merge south of the pair, would. Placing the read data logic on the near side is the fix not yet made. The specification (*Data buffers*) places each SRAM output flop in the SRAM's own channel; the flow puts a buffer there and leaves the flop to the placer, because a trial on full1's placement put the flops' clock 0.3 ns late behind the channel's one open end (`runs/closure.rst`, trial A). Putting the 256 capture flops of the two buffer pairs under their pins in place of the buffers was judged at placement on this count (trial `capflop`, `runs/closure.rst`) and made it worse (upper read buffer SRAM 187 nets against 146, lower write buffer SRAM 181 against 114 on `3_place.odb`): the flops' outputs, clock, reset and scan nets cross instead, and the read data selection did not follow them into the channel. It was not kept.
+- Nets cross SRAMs where the placer puts their logic on the far side: the second read buffer SRAM's output and address nets cross the first read buffer SRAM, and nets into the channel between the write buffer SRAMs cross the upper one. Over an SRAM only TopMetal1 runs upright between the supply straps (Metal4 is blocked from `c4b32c9` on), and the detailed router left shorts there that its passes did not clear (15 markers in full3, which the ECO cleared; 41 in full4 with the obstructions). The kit's TopMetal1 tracks were the larger part of that: at their real pitch (`086cce8`) full5's detailed routing reached no marker at the same crossing count. About 150 nets cross the upper read buffer SRAM and about 120 each write buffer SRAM (full3, full4 and full5 alike), since the upper SRAM of each pair faces the channel while the logic of both lies beyond it. Turning the upper read buffer SRAM to face north would not lower the count: its output nets would no longer cross it, but its write data, which comes from the lane merge south of the pair, would. Placing the read data logic on the near side is the fix not yet made. The first plan placed each SRAM output flop in the SRAM's own channel. The flow puts a buffer under each output pin instead and leaves the flop to the placer (specification, *Data buffers*), because a trial on full1's placement put the flops' clock 0.3 ns late behind the channel's one open end (`runs/closure.rst`, trial A). Putting the 256 capture flops of the two buffer pairs under their pins in place of the buffers was judged at placement on this count (trial `capflop`, `runs/closure.rst`) and made it worse (upper read buffer SRAM 187 nets against 146, lower write buffer SRAM 181 against 114 on `3_place.odb`): the flops' outputs, clock, reset and scan nets cross instead, and the read data selection did not follow them into the channel. It was not kept.
 - The post-route ECO holds every pin to 0.3 pF, the library's default, so it counts `sg13g2_buf_16` clock tree drivers at 0.32 to 0.46 pF as misses (their Liberty limit is 4.8 pF, and the sign-off run finds none). It cannot repair them and runs extra rounds for them.
 - The setup margin at sign-off is small (+0.012 ns at the slow corner in full5), so a rebuild at another thread count, whose placement and routing can differ, may need another ECO round.
 - On the placement estimate the tree puts `clk_cfg`'s earliest sink before `clk_core`'s at the fast corner (0.042 ns in full3, 0.016 ns in full4): `clk_core`'s tree carries long wires, whose delay scales less from slow to fast than the cells' delay. On the routed databases the report passes at all corners.
@@ -44,6 +44,7 @@ Flat timing across a hierarchy of partitions does not apply to this block: it is
 - The write bound counts the W data of up to five earlier bursts (specification, *Critical worst-case bound*). `URGENT` and deadlines cannot cover that wait, so a system that needs a short write bound must limit the burst length on W.
 - Four mutants survive (20, 97, 98 and 105; 29 of 30 and 17 of 20 caught). No test at the ports can tell them apart, for the reasons in the design review table.
 - The aged-read refresh check of the bench fails on any PRE or REFpb to the aged entry's bank during its wait. A forced refresh there is legal, so the check could misfire on a bench change that makes one.
+- The sustained row-hit stream measured 4.17 cycles a burst in full5's sign-off run, 0.02 cycles above the worst case that the specification derives (*Sustained throughput*, 4.15). The derivation counts only the refresh of the streamed bank, and the cause of the difference has not been traced. The limit of 5.0 is met.
 - The host front end is 21,000 cells, so the block is about 60% above the planned size.
 - The kit's SRAM Liberty gives the output load limit in farads where the file's unit is picofarads. The flow reads run-time copies with the value in picofarads (`make views`); the sign-off run reads the kit's files and takes the limit as 64 fF, the same value.
 - The platform's wire figures give Metal5 0.086 fF/um, against 0.208 fF/um fitted on the extracted nets of run full1. The flow's estimates use the fitted figure (`flow/layer_rc.tcl`); the fit comes from that one run's nets.
