@@ -8,11 +8,9 @@ The picture is the routed GDS of run `full5` (flow of `086cce8`), Metal1 to TopM
 
 ## Status
 
-Signed off. Run `full5` (flow of `086cce8`, views of `0b02077`) gave SIGNOFF PASS in the whole sign-off run (30 checks passed; not applicable: frozen, levels, faults, record; figures in `runs/signoff.csv`), and the own checks (clock report at three corners, Gray buses, lane latency, scan flush, reset simulation, PHY reset) pass on the same database. The record is in `runs/closure.rst`, sections *Run full5* and *Release run*, and the figures are in the *Targets* table below.
+Signed off. Run `full6`, one `make signoff NUM_CORES=14` from a clean clone of commit `7e388a1`, gave SIGNOFF PASS in the whole sign-off run (30 checks passed; not applicable: frozen, levels, faults, record), and the own checks (clock report at three corners, Gray buses, lane latency, scan flush, reset simulation, PHY reset) passed on the same database in the same command, in 2 hours 23 minutes. Full6 repeated run `full5` (flow of `086cce8`, built over two sessions at 6, 8 and 14 threads) exactly: the same global-route usage, routing markers, ECO rounds and sign-off figures, and hand-off views byte for byte the committed ones. `runs/signoff.csv` was rewritten by full6's run with `--record` and did not change. The record is in `runs/closure.rst`, sections *Run full5*, *Release run* and *Run full6*, and the figures are in the *Targets* table below.
 
-Release 1.0 is commit `6f3d553`: `signoff run signoff/alstonite_dmc.toml --release` on full5's database gave SIGNOFF PASS, 31 checks passed. The committed views in `views/` are built from that database.
-
-What is still open: full5 was built in a clean worktree over two sessions (`make grt NUM_CORES=6`, `make route NUM_CORES=8`, `make final NUM_CORES=14`, each stage resuming from its saved database). One `make signoff` from a clean checkout, end to end at one pinned thread count, has not yet given its result.
+Release 1.0 was first marked at commit `6f3d553` on full5's database (`--release`: SIGNOFF PASS, 31 checks passed). The committed views in `views/` are built from that database and equal full6's.
 
 The RTL is frozen at commit `b0f3067`, with two later changes that a review finding asked for: the lane buffer overrun check (`777abda`) and the `keep` marks on the synchronizer stages (`c7712cc`).
 
@@ -29,7 +27,7 @@ Flat timing across a hierarchy of partitions does not apply to this block: it is
 | Scan | 13 chains stitched by place inside one clock each (8 on `clk_core`, 1 on `clk_cfg`, 1 per lane), every scan port buffered, flushed on the routed netlist of full5 |
 | Clock trees | own balancing after the tree builder; full5's routed trees pass the clock report at slow, typical and fast with the sign-off parasitics |
 | Routing and GDS | full5: no global-route overflow, no routing marker and no antenna violation after the route stage and after each ECO round; DRC (every part of the deck, no marker; SRAMs as black boxes, density not checked) and LVS pass |
-| Whole sign-off run, `func` and `shift`, slow, typical and fast corners | full5: SIGNOFF PASS, 30 checks passed; release run SIGNOFF PASS, 31 checks passed; nothing in `signoff/pending` |
+| Whole sign-off run, `func` and `shift`, slow, typical and fast corners | full5 and full6 (`make signoff` from a clean checkout): SIGNOFF PASS, 30 checks passed; release run SIGNOFF PASS, 31 checks passed; nothing in `signoff/pending` |
 | Own checks on the routed database | full5: clock report (three corners), Gray buses, lane latency, scan flush, reset simulation and PHY reset all pass |
 | Hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC, Gray-bus report) | built by `make handoff`; the views of run `full5` are committed in `views/` and pass `rebuilt` in its sign-off and release runs |
 
@@ -44,6 +42,7 @@ Flat timing across a hierarchy of partitions does not apply to this block: it is
 - The write bound counts the W data of up to five earlier bursts (specification, *Critical worst-case bound*). `URGENT` and deadlines cannot cover that wait, so a system that needs a short write bound must limit the burst length on W.
 - Four mutants survive (20, 97, 98 and 105; 29 of 30 and 17 of 20 caught). No test at the ports can tell them apart, for the reasons in the design review table.
 - The aged-read refresh check of the bench fails on any PRE or REFpb to the aged entry's bank during its wait. A forced refresh there is legal, so the check could misfire on a bench change that makes one.
+- The `rtl` check (final netlist against the RTL) passes with a note: 16 of its 35,006 compare points (`u_axi_front.cb_mask[24]` to `[26]` and 13 more) are settled by 20,000 random cycles of simulation, not by proof.
 - The sustained row-hit stream measured 4.17 cycles a burst in full5's sign-off run, 0.02 cycles above the worst case that the specification derives (*Sustained throughput*, 4.15). The derivation counts only the refresh of the streamed bank, and the cause of the difference has not been traced. The limit of 5.0 is met.
 - The host front end is 21,000 cells, so the block is about 60% above the planned size.
 - The kit's SRAM Liberty gives the output load limit in farads where the file's unit is picofarads. The flow reads run-time copies with the value in picofarads (`make views`); the sign-off run reads the kit's files and takes the limit as 64 fF, the same value.
@@ -52,7 +51,7 @@ Flat timing across a hierarchy of partitions does not apply to this block: it is
 
 ## Targets
 
-Figures come from run `full5` (flow of `086cce8`, views of `0b02077`, RTL of `b0f3067` with `777abda` and `c7712cc`, built in a clean worktree as described under *Status*): the whole sign-off run with `--record -j 14` on the routed and repaired database, with parasitics extracted at each corner, and the own checks on the same database with the same parasitics, unless the row says otherwise. Full1's figures are given where they show what the closure changed.
+Figures come from run `full5` (flow of `086cce8`, views of `0b02077`, RTL of `b0f3067` with `777abda` and `c7712cc`, built in a clean worktree as described under *Status*), which run `full6` (`make signoff NUM_CORES=14` from a clean clone of `7e388a1`) repeated with the same figures: the whole sign-off run with `--record -j 14` on the routed and repaired database, with parasitics extracted at each corner, and the own checks on the same database with the same parasitics, unless the row says otherwise. Full1's figures are given where they show what the closure changed.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -66,14 +65,14 @@ Figures come from run `full5` (flow of `086cce8`, views of `0b02077`, RTL of `b0
 | SRAMs | six kit SRAMs placed | 6, by script, with halos | met |
 | starting utilization, outline | 52%, 1.3:1 | 53.1%, core 2,046.24 × 1,576.26 um (1.298:1), die 3,304,050 um², `make check-floorplan` | met |
 | layers | signals on Metal1 to TopMetal1, supply pins on the TopMetal1 straps | `routing` passes with the top layer TopMetal1 | met |
-| routing, antennas, DRC, LVS | no marker | all four pass; the whole sign-off run took 99 minutes on 14 threads, 75 of them in the DRC (SRAMs as black boxes, density not checked) | met |
+| routing, antennas, DRC, LVS | no marker | all four pass; the whole sign-off run took 99 minutes on 14 threads in full5, 75 of them in the DRC, and 40 minutes in full6, 39 of them in the DRC (SRAMs as black boxes, density not checked) | met |
 | `clk_core` and `clk_cfg` insertion, combined spread (R12) | at most 2.7 ns, 0.7 ns, `clk_cfg` inside the `clk_core` range | slow: `clk_core` 1.531 to 2.073 ns, `clk_cfg` 1.975 to 2.043 ns, spread 0.542 ns; typical 0.314 ns; fast 0.238 ns | met at all three corners |
 | each `rd_clkN` insertion and skew | at most 1.0 ns and 0.5 ns | at most 0.737 ns and 0.128 ns (slow); no tree driver above eight loads | met |
 | SRAM clock pins early (R14) | 0 to 0.5 ns before the `clk_core` mean | 0.141 to 0.283 ns (slow), 0.136 to 0.194 ns (typical), 0.104 to 0.140 ns (fast) | met |
 | clock-pin slew, typical corner | at most 0.15 ns | 0.092 ns worst (typical), 0.176 ns (slow) | met |
 | Gray pointer buses | at most 5.5 ns, spread at most 1.0 ns, both corners | 0.459 ns and 0.067 ns worst (slow), 0.189 ns and 0.026 ns (fast) | met |
 | lane pin to read buffer (R7) | at most 10 cycles, equal on all lanes | 9 cycles, 10 with a late synchronizer, on every lane | met |
-| scan | every chain shifts | 13 chains flush on the routed netlist (longest 1,268 flops, 325 s in Icarus for all) | met |
+| scan | every chain shifts | 13 chains flush on the routed netlist (longest 1,268 flops, 325 s in Icarus for all in full5, 135 s in full6) | met |
 | control outputs after reset | none unknown | 23 outputs known, four-state simulation of the synthesized netlist | met |
 | static IR drop | at most 3% per rail | 0.11% on VDD (1.37 mV), 0.11% on VSS (1.30 mV), 145.9 mW, fed over the TopMetal1 pins | met |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20 | met |
