@@ -278,7 +278,9 @@ pin table in this folder. Each of them says in its first line that it is generat
 The sign-off run compares them with the ones just built, so the committed copies belong to the
 layout that was signed off. The copies now committed were built from the database of run ``full5``
 (``6_final.odb`` of the ECO variant and the sign-off SPEFs of it), which is signed off
-(SIGNOFF PASS) and is release 1.0.
+(SIGNOFF PASS). Release 1.0 is the database of run ``full7``, one ``make signoff`` from a clean
+checkout, which rebuilt every one of these views byte for byte and passed the sign-off with the
+same figures, so the figures of ``full5`` given in this document are also those of release 1.0.
 
 .. list-table::
    :header-rows: 1

@@ -783,12 +783,16 @@ read stack spans 150 to 448 um in height and the write stack 960 to 1,257 um, so
 line crosses both stacks, and the tracker and scheduler sit in the middle with routes to both.
 Every macro keeps a halo of 20 um. The band of 150 um below the read stack holds the command side
 of ``dmc_phy_tx`` on the west flank, the four lane receivers and lane merge in the centre, and the
-data side of ``dmc_phy_tx`` on the east flank.
+data side of ``dmc_phy_tx`` on the east flank. The macro script leaves these bands free; no
+region or fence holds a unit to its band, so the placer puts each unit where its connections to
+the pins and SRAMs draw it.
 
 The camera bus runs west to east on Metal5 in the band of 200 um between the write stack and the
 request SRAMs. The SRAMs block Metal1 to Metal4, and the standard-cell grid leaves Metal5 free
 outside the SRAMs, so the bus crosses over standard cells only. The two camera stages sit at
 their own pins, and every bus that crosses more than half the die is registered at both ends.
+The flow does not hold the bus to Metal5: the router chooses its layers, and the layers that the
+routed bus takes were not read out of the routed database.
 
 Pins
 ----

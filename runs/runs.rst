@@ -147,11 +147,20 @@ and the utilization of the core with the SRAMs.
      - 0 (global route)
      - 0 markers, 0 antenna nets; DRC and LVS pass
      - own checks pass
+   * - ``closure.rst``, run ``full7``, ``make signoff NUM_CORES=14`` from a clean clone of ``797defd`` on a new machine, release at ``797defd``
+     - SIGNOFF PASS (30 passed), release run SIGNOFF PASS (31 passed), the same figures and views as full5; release 1.0
+     - +0.012 (sign-off, slow)
+     - 0.0
+     - +0.100 (sign-off, fast)
+     - 0 (global route)
+     - 0 markers, 0 antenna nets; DRC and LVS pass
+     - own checks pass
 
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for
 ``signoff_full1.rst`` and full3, from the sign-off run on extracted parasitics, and the
 overflow is the global router's. The routed picture ``runs/route.png`` is drawn from the GDS
-of full5 (full6's GDS draws the same picture) by ``flow/route_picture.py`` with the kit's layer properties (earlier pictures are replaced). ``handoff_full1.rst``
+of full7, the database of release 1.0 (full6's GDS drew full5's picture byte for byte; full7's
+differs from it in 0.5% of the pixels, see ``closure.rst``), by ``flow/route_picture.py`` with the kit's layer properties (earlier pictures are replaced). ``handoff_full1.rst``
 records the hand-off views built from full1's database; the committed views are now those
 of full5 (``closure.rst``).
 

@@ -4,13 +4,11 @@ Alstonite-DMC is the LPDDR2 memory controller of the domain-controller SoC. It t
 
 ![Routed design](runs/route.png)
 
-The picture is the routed GDS of run `full5` (flow of `086cce8`), Metal1 to TopMetal1, drawn by `flow/route_picture.py`. The six SRAMs are the blocks along the north edge, on the east side and in the south-west, each with its Metal5 supply straps.
+The picture is the routed GDS of run `full7` (one `make signoff` from a clean clone of `797defd`), the database of release 1.0, Metal1 to TopMetal1, drawn by `flow/route_picture.py`. The six SRAMs are the blocks along the north edge, on the east side and in the south-west, each with its Metal5 supply straps.
 
 ## Status
 
-Signed off. Run `full6`, one `make signoff NUM_CORES=14` from a clean clone of commit `7e388a1`, gave SIGNOFF PASS in the whole sign-off run (30 checks passed; not applicable: frozen, levels, faults, record), and the own checks (clock report at three corners, Gray buses, lane latency, scan flush, reset simulation, PHY reset) passed on the same database in the same command, in 2 hours 23 minutes. Full6 repeated run `full5` (flow of `086cce8`, built over two sessions at 6, 8 and 14 threads) exactly: the same global-route usage, routing markers, ECO rounds and sign-off figures, and hand-off views byte for byte the committed ones. `runs/signoff.csv` was rewritten by full6's run with `--record` and did not change. The record is in `runs/closure.rst`, sections *Run full5*, *Release run* and *Run full6*, and the figures are in the *Targets* table below.
-
-Release 1.0 was first marked at commit `6f3d553` on full5's database (`--release`: SIGNOFF PASS, 31 checks passed). The committed views in `views/` are built from that database and equal full6's.
+Signed off, and released as 1.0 at commit `797defd`. Run `full7`, one `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` from a clean clone of `797defd` on a new machine with an empty `build/`, gave SIGNOFF PASS in the whole sign-off run (30 checks passed; not applicable: frozen, levels, faults, record), and the own checks (clock report at three corners, Gray buses, lane latency, scan flush, reset simulation, PHY reset) passed on the same database in the same command, in 2 hours 29 minutes. The release run (`--release`) on full7's database then gave SIGNOFF PASS, 31 checks passed, with `record` matching `runs/signoff.csv`. Full7 repeated runs `full5` (flow of `086cce8`, built over two sessions at 6, 8 and 14 threads) and `full6` (`make signoff NUM_CORES=14` from a clean clone of `7e388a1`) exactly in every figure compared: global-route wire length, routing markers after each pass, ECO rounds and sign-off figures, and hand-off views byte for byte the committed ones. `runs/signoff.csv` was rewritten by full6's and full7's runs with `--record` and did not change. The records are in `runs/closure.rst`, sections *Run full5*, *Release run*, *Run full6* and *Run full7*, and the figures are in the *Targets* table below.
 
 The RTL is frozen at commit `b0f3067`, with two later changes that a review finding asked for: the lane buffer overrun check (`777abda`) and the `keep` marks on the synchronizer stages (`c7712cc`).
 
@@ -24,20 +22,26 @@ Flat timing across a hierarchy of partitions does not apply to this block: it is
 | Testbench, twelve runs | all pass, 27 to 40 s together depending on the load of the machine; new cases for the W wait of C5, a forced refresh against aged reads, a stopped lane clock, lane overruns and lane phases and skew with beat counts (`runs/lane_skew.rst`) |
 | Coverage | 99.36% of lines and 98.61% of branches, in CI |
 | Mutants | 29 of 30 and 17 of 20 caught, both bars met |
-| Scan | 13 chains stitched by place inside one clock each (8 on `clk_core`, 1 on `clk_cfg`, 1 per lane), every scan port buffered, flushed on the routed netlist of full5 |
-| Clock trees | own balancing after the tree builder; full5's routed trees pass the clock report at slow, typical and fast with the sign-off parasitics |
-| Routing and GDS | full5: no global-route overflow, no routing marker and no antenna violation after the route stage and after each ECO round; DRC (every part of the deck, no marker; SRAMs as black boxes, density not checked) and LVS pass |
-| Whole sign-off run, `func` and `shift`, slow, typical and fast corners | full5 and full6 (`make signoff` from a clean checkout): SIGNOFF PASS, 30 checks passed; release run SIGNOFF PASS, 31 checks passed; nothing in `signoff/pending` |
-| Own checks on the routed database | full5: clock report (three corners), Gray buses, lane latency, scan flush, reset simulation and PHY reset all pass |
-| Hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC, Gray-bus report) | built by `make handoff`; the views of run `full5` are committed in `views/` and pass `rebuilt` in its sign-off and release runs |
+| Scan | 13 chains stitched by place inside one clock each (8 on `clk_core`, 1 on `clk_cfg`, 1 per lane), every scan port buffered, flushed on the routed netlists of full5, full6 and full7 |
+| Clock trees | own balancing after the tree builder; the routed trees of full5, full6 and full7 pass the clock report at slow, typical and fast with the sign-off parasitics |
+| Routing and GDS | full5, full6 and full7: no global-route overflow, no routing marker and no antenna violation after the route stage and after each ECO round; DRC (every part of the deck, no marker; SRAMs as black boxes, density not checked) and LVS pass |
+| Whole sign-off run, `func` and `shift`, slow, typical and fast corners | full5, full6 and full7 (`make signoff` from a clean checkout for the last two): SIGNOFF PASS, 30 checks passed; release runs on full5 and full7 SIGNOFF PASS, 31 checks passed; nothing in `signoff/pending` |
+| Own checks on the routed database | full5, full6 and full7: clock report (three corners), Gray buses, lane latency, scan flush, reset simulation and PHY reset all pass |
+| Hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC, Gray-bus report) | built by `make handoff`; the views of run `full5` are committed in `views/` and pass `rebuilt` in the sign-off and release runs of full5 and full7 and in full6's sign-off run (full6 and full7 rebuilt them byte for byte) |
+
+## Release 1.0
+
+Release 1.0 is commit `797defd` with the database of run `full7`: `make signoff NUM_CORES=14` from a clean checkout of that commit, then `signoff run signoff/alstonite_dmc.toml --release -j 14` on its database, SIGNOFF PASS (31 checks passed; not applicable: frozen, levels, faults). The views that the chip receives are built by `make handoff` (GDS, netlist and SPEF per corner in `build/handoff/`); the LEF, the three Liberty models, the integration SDC and the Gray-bus report are committed in `views/` and equal full7's byte for byte. An earlier release run at commit `6f3d553` on full5's database also passed; `797defd` replaces it because full5 was not one `make signoff` from a clean checkout. Nothing is open in the sign-off (`signoff/pending` is empty); the known weaknesses are listed below.
 
 ## Known weaknesses
 
 - The ECO's repairs pull against each other: in the trial on full3, hold repair to its 0.1 ns margin took the estimated setup slack from +0.169 to +0.062 ns and stopped at -0.003 ns hold, and the routed round missed setup by 0.010 ns on one endpoint. Full5 needed two rounds to reach +0.012 ns setup with +0.100 ns hold, and its third round gained nothing.
 - Nets cross SRAMs where the placer puts their logic on the far side: the second read buffer SRAM's output and address nets cross the first read buffer SRAM, and nets into the channel between the write buffer SRAMs cross the upper one. Over an SRAM only TopMetal1 runs upright between the supply straps (Metal4 is blocked from `c4b32c9` on), and the detailed router left shorts there that its passes did not clear (15 markers in full3, which the ECO cleared; 41 in full4 with the obstructions). The kit's TopMetal1 tracks were the larger part of that: at their real pitch (`086cce8`) full5's detailed routing reached no marker at the same crossing count. About 150 nets cross the upper read buffer SRAM and about 120 each write buffer SRAM (full3, full4 and full5 alike), since the upper SRAM of each pair faces the channel while the logic of both lies beyond it. Turning the upper read buffer SRAM to face north would not lower the count: its output nets would no longer cross it, but its write data, which comes from the lane merge south of the pair, would. Placing the read data logic on the near side is the fix not yet made. The first plan placed each SRAM output flop in the SRAM's own channel. The flow puts a buffer under each output pin instead and leaves the flop to the placer (specification, *Data buffers*), because a trial on full1's placement put the flops' clock 0.3 ns late behind the channel's one open end (`runs/closure.rst`, trial A). Putting the 256 capture flops of the two buffer pairs under their pins in place of the buffers was judged at placement on this count (trial `capflop`, `runs/closure.rst`) and made it worse (upper read buffer SRAM 187 nets against 146, lower write buffer SRAM 181 against 114 on `3_place.odb`): the flops' outputs, clock, reset and scan nets cross instead, and the read data selection did not follow them into the channel. It was not kept.
 - The post-route ECO holds every pin to 0.3 pF, the library's default, so it counts `sg13g2_buf_16` clock tree drivers at 0.32 to 0.46 pF as misses (their Liberty limit is 4.8 pF, and the sign-off run finds none). It cannot repair them and runs extra rounds for them.
-- The setup margin at sign-off is small (+0.012 ns at the slow corner in full5), so a rebuild at another thread count, whose placement and routing can differ, may need another ECO round.
-- The worst setup path (`u_wr_queue.crit_total[2]` to `u_axi_front.b_seq[240]`, +0.012 ns at the slow corner in full5 and full6) carries slow stages: a `sg13g2_nand4_1` drives 102 fF at a 1.85 ns transition and a `sg13g2_buf_1` inserted by placement drives 133 fF. Both are inside the Liberty limits (the library's default maximum transition is 2.507 ns, and the SDC sets no tighter one). ECO round 2's repair estimated the worst setup slack at +0.196 ns, with estimated parasitics on the nets it changed, while extraction after the round gave +0.012 ns, so repair stopped with its margin apparently met. A tighter maximum transition in the SDC (about 1.0 ns) or a larger ECO setup margin would attack this; neither was tried.
+- The setup margin at sign-off is small (+0.012 ns at the slow corner in full5, full6 and full7), so a rebuild at another thread count, whose placement and routing can differ, may need another ECO round.
+- The worst setup path (`u_wr_queue.crit_total[2]` to `u_axi_front.b_seq[240]`, +0.012 ns at the slow corner in full5, full6 and full7) carries slow stages: a `sg13g2_nand4_1` drives 102 fF at a 1.85 ns transition and a `sg13g2_buf_1` inserted by placement drives 133 fF. Both are inside the Liberty limits (the library's default maximum transition is 2.507 ns, and the SDC sets no tighter one). ECO round 2's repair estimated the worst setup slack at +0.196 ns, with estimated parasitics on the nets it changed, while extraction after the round gave +0.012 ns, so repair stopped with its margin apparently met. A tighter maximum transition in the SDC (about 1.0 ns) or a larger ECO setup margin would attack this; neither was tried.
+- The specification's placement bands below the read stack and the camera bus on Metal5 are a plan that the flow leaves to the tools: the macro script keeps the bands free, but no region holds a unit to its band, and no rule holds the camera bus to Metal5 (specification, *Macros, halos and channels*). Where the units and the bus ended up in the routed database was not read out.
+- The layout picture drawn from full7's GDS differs from the one drawn from full5's in 9,701 of 1,984,000 pixels, spread thinly over the block; full5's GDS is not kept, so whether the GDS or only the drawing on the new machine differs was not settled. Every other figure compared, and every committed view, is the same.
 - On the placement estimate the tree puts `clk_cfg`'s earliest sink before `clk_core`'s at the fast corner (0.042 ns in full3, 0.016 ns in full4): `clk_core`'s tree carries long wires, whose delay scales less from slow to fast than the cells' delay. On the routed databases the report passes at all corners.
 - A lane buffer overrun is found from the synchronized write pointer, so it is reported in the third core cycle after the overwritten entry is popped (the fourth with a late synchronizer). A unit that completes before then can return OKAY with a wrong beat, and stray beats count as data until the buffer overruns. An overrun during training restarts training and is not reported in `STATUS`; no test covers it. The overrun case of the bench also passes on the RTL before the change (its lap bits caught the same cases in a zero-delay simulation), so the crossing fix itself is shown by the sign-off check `crossings`, not by the bench. A seeded fault that stops `overflow` from holding `empty` survives the case.
 - The write bound counts the W data of up to five earlier bursts (specification, *Critical worst-case bound*). `URGENT` and deadlines cannot cover that wait, so a system that needs a short write bound must limit the burst length on W.
@@ -52,7 +56,7 @@ Flat timing across a hierarchy of partitions does not apply to this block: it is
 
 ## Targets
 
-Figures come from run `full5` (flow of `086cce8`, views of `0b02077`, RTL of `b0f3067` with `777abda` and `c7712cc`, built in a clean worktree as described under *Status*), which run `full6` (`make signoff NUM_CORES=14` from a clean clone of `7e388a1`) repeated with the same figures: the whole sign-off run with `--record -j 14` on the routed and repaired database, with parasitics extracted at each corner, and the own checks on the same database with the same parasitics, unless the row says otherwise. Full1's figures are given where they show what the closure changed.
+Figures come from run `full7` (`make signoff NUM_CORES=14` from a clean clone of `797defd`, the database of release 1.0; flow of `086cce8`, views of `0b02077`, RTL of `b0f3067` with `777abda` and `c7712cc`), which gave the same figures as runs `full5` and `full6`: the whole sign-off run with `--record -j 14` on the routed and repaired database, with parasitics extracted at each corner, and the own checks on the same database with the same parasitics, unless the row says otherwise. Full1's figures are given where they show what the closure changed.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
@@ -66,14 +70,14 @@ Figures come from run `full5` (flow of `086cce8`, views of `0b02077`, RTL of `b0
 | SRAMs | six kit SRAMs placed | 6, by script, with halos | met |
 | starting utilization, outline | 52%, 1.3:1 | 53.1%, core 2,046.24 × 1,576.26 um (1.298:1), die 3,304,050 um², `make check-floorplan` | met |
 | layers | signals on Metal1 to TopMetal1, supply pins on the TopMetal1 straps | `routing` passes with the top layer TopMetal1 | met |
-| routing, antennas, DRC, LVS | no marker | all four pass; the whole sign-off run took 99 minutes on 14 threads in full5, 75 of them in the DRC, and 40 minutes in full6, 39 of them in the DRC (SRAMs as black boxes, density not checked) | met |
+| routing, antennas, DRC, LVS | no marker | all four pass; the whole sign-off run took 99 minutes on 14 threads in full5, 75 of them in the DRC, 40 minutes in full6, 39 of them in the DRC, and 39 minutes in full7 (DRC 2,356 s; 12 minutes for the release run, DRC 678 s) (SRAMs as black boxes, density not checked) | met |
 | `clk_core` and `clk_cfg` insertion, combined spread (R12) | at most 2.7 ns, 0.7 ns, `clk_cfg` inside the `clk_core` range | slow: `clk_core` 1.531 to 2.073 ns, `clk_cfg` 1.975 to 2.043 ns, spread 0.542 ns; typical 0.314 ns; fast 0.238 ns | met at all three corners |
 | each `rd_clkN` insertion and skew | at most 1.0 ns and 0.5 ns | at most 0.737 ns and 0.128 ns (slow); no tree driver above eight loads | met |
 | SRAM clock pins early (R14) | 0 to 0.5 ns before the `clk_core` mean | 0.141 to 0.283 ns (slow), 0.136 to 0.194 ns (typical), 0.104 to 0.140 ns (fast) | met |
 | clock-pin slew, typical corner | at most 0.15 ns | 0.092 ns worst (typical), 0.176 ns (slow) | met |
 | Gray pointer buses | at most 5.5 ns, spread at most 1.0 ns, both corners | 0.459 ns and 0.067 ns worst (slow), 0.189 ns and 0.026 ns (fast) | met |
 | lane pin to read buffer (R7) | at most 10 cycles, equal on all lanes | 9 cycles, 10 with a late synchronizer, on every lane | met |
-| scan | every chain shifts | 13 chains flush on the routed netlist (longest 1,268 flops, 325 s in Icarus for all in full5, 135 s in full6) | met |
+| scan | every chain shifts | 13 chains flush on the routed netlist (longest 1,268 flops, 325 s in Icarus for all in full5, 135 s in full6, 118 s in full7) | met |
 | control outputs after reset | none unknown | 23 outputs known, four-state simulation of the synthesized netlist | met |
 | static IR drop | at most 3% per rail | 0.11% on VDD (1.37 mV), 0.11% on VSS (1.30 mV), 145.9 mW, fed over the TopMetal1 pins | met |
 | mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20 | met |
