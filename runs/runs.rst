@@ -155,6 +155,14 @@ and the utilization of the core with the SRAMs.
      - 0 (global route)
      - 0 markers, 0 antenna nets; DRC and LVS pass
      - own checks pass
+   * - ``closure.rst``, trial ``m04``, ECO with a 0.4 ns setup margin on full7's ``5_route.odb``
+     - ECO round 3 kept (not kept for the release)
+     - +0.010 (ECO's extraction)
+     - 0.0
+     - +0.100 (fast)
+     - 0 (global route)
+     - 0 markers, 0 antenna nets
+     - not run
 
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for
 ``signoff_full1.rst`` and full3, from the sign-off run on extracted parasitics, and the
