@@ -19,7 +19,7 @@ proc miss_score {figures} {
   set tns 0.0
   dict for {corner values} $figures {
     incr misses [expr {[dict get $values hold_count] + [dict get $values slew] \
-      + [dict get $values capacitance] + [dict get $values fanout]}]
+      + [dict get $values capacitance] + [dict get $values fanout] + [dict get $values clock]}]
     set tns [expr {$tns + [dict get $values setup_tns]}]
   }
   return [list $misses $tns [dict get $figures slow setup_wns]]
@@ -113,14 +113,16 @@ if {$best eq ""} {
 }
 
 # Round table
-puts "eco: round  setup slow (ns)   tns (ns)  endpoints  hold slow  hold fast  hold typ  slew  cap  fanout  antennas  markers  minutes"
+puts "eco: round  setup slow (ns)   tns (ns)  endpoints  hold slow  hold fast  hold typ  slew  cap  fanout  clock  antennas  markers  minutes"
 foreach entry $history {
   set figures [dict get $entry figures]
   set electrical {}
   foreach kind {slew capacitance fanout} {
     lappend electrical [tcl::mathfunc::max {*}[lmap corner $corners {dict get $figures $corner $kind}]]
   }
-  puts [format "eco: %5d  %15.3f  %9.3f  %9d  %9.3f  %9.3f  %8.3f  %4d  %3d  %6d  %8d  %7d  %7.1f" \
+  # corners where a clk_cfg sink lies outside the clk_core range
+  lappend electrical [tcl::mathop::+ {*}[lmap corner $corners {dict get $figures $corner clock}]]
+  puts [format "eco: %5d  %15.3f  %9.3f  %9d  %9.3f  %9.3f  %8.3f  %4d  %3d  %6d  %5d  %8d  %7d  %7.1f" \
     [dict get $entry round] [dict get $figures slow setup_wns] [dict get $figures slow setup_tns] \
     [dict get $figures slow setup_count] [dict get $figures slow hold_wns] [dict get $figures fast hold_wns] \
     [dict get $figures typ hold_wns] {*}$electrical [dict get $entry antennas] [dict get $entry markers] \

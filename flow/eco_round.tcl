@@ -254,6 +254,122 @@ proc remove_sram_obstructions {} {
   puts "eco: $removed Metal4 obstructions over the SRAMs removed, [llength [$block getObstructions]] obstructions left"
 }
 
+# clk_cfg against clk_core on the extracted database
+# The balancing before routing sets clk_cfg on the placement estimate. Extracted, clk_core
+# ended 0.127 ns earlier and clk_cfg 0.097 ns later than estimated at the slow corner in run
+# full8, so clk_cfg's latest sinks came after clk_core's latest (0.086 ns slow, 0.064 typ,
+# 0.011 fast), against the rule that every clk_cfg sink lies inside the clk_core sink range
+# (design review R12). flow/eco_clock.tcl measures both ranges and the delay buffers at the
+# clk_cfg root at each corner, one corner a session, and each round hands them to the next.
+set clock_target_margin 0.05
+proc clock_windows {odb prefix} {
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  set commands {}
+  foreach corner $::corners {
+    file delete ${prefix}clock_$corner.txt
+    lappend commands "CORNER=$corner ODB=$odb SPEF=${prefix}$corner.spef SDC=$::env(FUNC_SDC) \
+      OUT=${prefix}clock_$corner.txt $openroad -no_splash -threads 1 -exit $::script_dir/eco_clock.tcl \
+      > ${prefix}clock_$corner.log 2>&1 &"
+  }
+  lappend commands wait
+  exec sh -c [join $commands \n]
+  set windows {}
+  foreach corner $::corners {
+    if {![file exists ${prefix}clock_$corner.txt]} {
+      error "eco: no clock measure at the $corner corner, see ${prefix}clock_$corner.log"
+    }
+    set stream [open ${prefix}clock_$corner.txt]
+    dict set windows $corner [string trim [read $stream]]
+    close $stream
+  }
+  return $windows
+}
+
+# Distance of clk_cfg's sinks inside the clk_core range at one corner, with clk_cfg moved
+# earlier by a shift: negative where a sink lies outside.
+proc clock_margin {window shift} {
+  lassign [dict get $window core] core_low core_mean core_high
+  lassign [dict get $window cfg] cfg_low cfg_mean cfg_high
+  return [expr {min($cfg_low - $shift - $core_low, $core_high - $cfg_high + $shift)}]
+}
+
+# Per corner, 1 where a clk_cfg sink lies outside the clk_core range
+proc clock_misses {windows figures} {
+  dict for {corner window} $windows {
+    set margin [clock_margin $window 0.0]
+    dict set figures $corner clock [expr {$margin < 0.0 ? 1 : 0}]
+    lassign [dict get $window core] core_low core_mean core_high
+    lassign [dict get $window cfg] cfg_low cfg_mean cfg_high
+    puts [format "eco: clock %-4s clk_core %.3f to %.3f ns, clk_cfg %.3f to %.3f ns, clk_cfg %.3f ns inside" \
+      $corner $core_low $core_high $cfg_low $cfg_high $margin]
+  }
+  return $figures
+}
+
+# Take delay buffers out of the clk_cfg root chain, from the port on, so that the smallest
+# margin over the corners is largest. Taking out the first k buffers moves every clk_cfg
+# sink earlier by the arrival at the (k+1)th buffer's input less that at the first's, at
+# each corner: the port then drives the same buffer input. Nothing is taken out while every
+# corner keeps the target margin.
+proc balance_cfg_root {windows} {
+  set block [ord::get_db_block]
+  set chain [dict get [dict get $windows slow] chain]
+  set count [expr {[llength $chain] - 1}]
+  dict for {corner window} $windows {
+    if {[lmap link [dict get $window chain] {lindex $link 0}] ne [lmap link $chain {lindex $link 0}]} {
+      error "eco: the clk_cfg root chain differs between corners"
+    }
+  }
+  set best_k 0
+  set best_margin -1e9
+  for {set k 0} {$k <= $count} {incr k} {
+    set margins {}
+    set worst 1e9
+    dict for {corner window} $windows {
+      set links [dict get $window chain]
+      set shift [expr {[lindex $links $k 1] - [lindex $links 0 1]}]
+      lappend margins [format "%s %.3f ns" $corner [clock_margin $window $shift]]
+      set worst [expr {min($worst, [clock_margin $window $shift])}]
+    }
+    if {$k == 0} {
+      set margin_now $worst
+    }
+    puts "eco: clk_cfg with $k root buffers taken out: inside the clk_core range by [join $margins {, }]"
+    if {$worst > $best_margin + 0.001} {
+      set best_k $k
+      set best_margin $worst
+    }
+  }
+  if {$margin_now >= $::clock_target_margin || $best_k == 0} {
+    puts [format "eco: clk_cfg root chain of %d buffers kept, %.3f ns inside the clk_core range" $count $margin_now]
+    return 0
+  }
+  set names [lmap link [lrange $chain 0 [expr {$best_k - 1}]] {lindex $link 0}]
+  set first [$block findInst [lindex $names 0]]
+  set port_net [[$first getFirstInput] getNet]
+  set last [$block findInst [lindex $names end]]
+  set next [$block findInst [lindex $chain $best_k 0]]
+  set next_input [$next getFirstInput]
+  if {[$next_input getNet] ne [[$last getFirstOutput] getNet]} {
+    error "eco: [lindex $chain $best_k 0] is not driven by [lindex $names end]"
+  }
+  $next_input disconnect
+  $next_input connect $port_net
+  # The nets inside the chain are left with antenna diodes at most, which stay unconnected.
+  foreach name $names {
+    set inst [$block findInst $name]
+    set net [[$inst getFirstOutput] getNet]
+    odb::dbInst_destroy $inst
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+    }
+    odb::dbNet_destroy $net
+  }
+  puts [format "eco: %d of %d clk_cfg root buffers taken out (%s), %.3f ns inside the clk_core range expected from the measured arrivals, was %.3f ns" \
+    $best_k $count [join $names {, }] $best_margin $margin_now]
+  return $best_k
+}
+
 if {$round == 0} {
   # Check the input's antennas and markers
   set antennas [check_antennas -report_file $out/antennas_0.rpt]
@@ -268,7 +384,8 @@ if {$round == 0} {
   extract $odb $out/round_0_
   read_constraints $out/round_0_ $out/round_0.sdc
   step_done "extract and read constraints"
-  write_record 0 $odb $antennas $markers [round_figures 0]
+  set figures [round_figures 0]
+  write_record 0 $odb $antennas $markers [clock_misses [clock_windows $odb $out/round_0_] $figures]
   step_done "report round 0"
   exit
 }
@@ -750,6 +867,16 @@ global_route -start_incremental
 record_design
 step_done "round $round open routing"
 
+# Move clk_cfg into the clk_core range
+set windows {}
+foreach corner $corners {
+  set stream [open ${prefix}clock_$corner.txt]
+  dict set windows $corner [string trim [read $stream]]
+  close $stream
+}
+set cfg_removed [balance_cfg_root $windows]
+step_done "round $round clk_cfg root, $cfg_removed buffers taken out"
+
 # Fix electrical misses by script
 set split_count [split_clock_drivers]
 set fixed_count [buffer_electrical_misses $out/checks_[expr {$round - 1}].rpt]
@@ -865,5 +992,6 @@ step_done "round $round fill and write, $antennas antenna nets, $markers markers
 extract $odb $out/round_${round}_
 read_constraints $out/round_${round}_ $out/round_$round.sdc
 step_done "round $round extract and read constraints"
-write_record $round $odb $antennas $markers [round_figures $round]
+set figures [round_figures $round]
+write_record $round $odb $antennas $markers [clock_misses [clock_windows $odb $out/round_${round}_] $figures]
 step_done "report round $round"
