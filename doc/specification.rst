@@ -911,7 +911,11 @@ Clock budgets
    * - ``clk_core`` and ``clk_cfg`` insertion
      - at most 2.7 ns at every sink. ``clk_cfg`` is delayed at its root so that every one of its
        sinks lies inside the range of ``clk_core``'s sinks, and the spread of both together is at
-       most 0.7 ns, checked after the tree is built.
+       most 0.7 ns, checked after the tree is built and on the routed design at every corner.
+       The tree stage sets the root delay on the placement estimate; each round of the
+       post-route stage measures both ranges on its extraction and takes out the root delay
+       buffers that leave ``clk_cfg`` furthest inside ``clk_core``'s range at all three corners,
+       since the extracted ``clk_core`` tree ends earlier and ``clk_cfg``'s later than estimated.
    * - ``rd_clkN`` insertion and skew
      - at most 1.0 ns and 0.5 ns. Each lane's tree holds about 150 flops (128 entry bits, both
        pointers, the write side of both synchronizers, the reset synchronizer).

@@ -307,10 +307,17 @@ proc clock_misses {windows figures} {
 }
 
 # Take delay buffers out of the clk_cfg root chain, from the port on, so that the smallest
-# margin over the corners is largest. Taking out the first k buffers moves every clk_cfg
-# sink earlier by the arrival at the (k+1)th buffer's input less that at the first's, at
-# each corner: the port then drives the same buffer input. Nothing is taken out while every
-# corner keeps the target margin.
+# margin over the corners is largest. The first buffer after the port is the slowest of the
+# chain, since the port's edge is slower than a buffer's: on run full8's routed database it
+# took 0.171 ns at the slow corner where the others took 0.11 to 0.14 ns. After the first k
+# buffers are taken out, the next one takes that place, so the move is estimated as the
+# arrival at the (k+2)th buffer's input less that at the second's, at each corner (with the
+# whole chain taken out, as the arrival at the chain's end less that at its start). Two
+# buffers taken out of full8's chain moved clk_cfg by 0.198 ns at the slow corner on the
+# extraction, where this estimate gives 0.240 ns and the arrival difference at the first and
+# third inputs 0.288 ns. The choice is judged again on the round's own extraction, and a later
+# round takes out more if a corner is still short of the target margin. Nothing is taken out
+# while every corner keeps the target margin.
 proc balance_cfg_root {windows} {
   set block [ord::get_db_block]
   set chain [dict get [dict get $windows slow] chain]
@@ -327,7 +334,13 @@ proc balance_cfg_root {windows} {
     set worst 1e9
     dict for {corner window} $windows {
       set links [dict get $window chain]
-      set shift [expr {[lindex $links $k 1] - [lindex $links 0 1]}]
+      if {$k == 0} {
+        set shift 0.0
+      } elseif {$k < $count} {
+        set shift [expr {[lindex $links [expr {$k + 1}] 1] - [lindex $links 1 1]}]
+      } else {
+        set shift [expr {[lindex $links $k 1] - [lindex $links 0 1]}]
+      }
       lappend margins [format "%s %.3f ns" $corner [clock_margin $window $shift]]
       set worst [expr {min($worst, [clock_margin $window $shift])}]
     }
@@ -365,7 +378,7 @@ proc balance_cfg_root {windows} {
     }
     odb::dbNet_destroy $net
   }
-  puts [format "eco: %d of %d clk_cfg root buffers taken out (%s), %.3f ns inside the clk_core range expected from the measured arrivals, was %.3f ns" \
+  puts [format "eco: %d of %d clk_cfg root buffers taken out (%s), %.3f ns inside the clk_core range estimated from the measured arrivals, was %.3f ns" \
     $best_k $count [join $names {, }] $best_margin $margin_now]
   return $best_k
 }
