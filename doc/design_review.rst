@@ -7,7 +7,7 @@ review gave findings R1 to R14 and the second gave cases C1 to C6. Every one hel
 plan and changed it. Testbench runs are named by their ``+test=`` argument. The checks on the
 routed design ran on run ``full1``, whose record is in the runs folder. The production base of
 release 1.1 (spare cells, decap, transition limits) was reviewed against release 1.0 and gave
-cases P1 to P5, each shown handled in run ``full8``.
+cases P1 to P5, each shown handled in run ``full9``, the database of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,12 @@ cases P1 to P5, each shown handled in run ``full8``.
      - Every ``clk_cfg`` sink lies inside the ``clk_core`` sink range, the combined spread is at
        most 0.7 ns, and every sink is at most 2.7 ns.
      - clock report after the tree is built and on the routed design (slow corner: ``clk_core``
-       1.522 to 2.198 ns, ``clk_cfg`` 1.938 to 2.010 ns, spread 0.675 ns)
+       1.522 to 2.198 ns, ``clk_cfg`` 1.938 to 2.010 ns, spread 0.675 ns). Run ``full8`` missed it
+       on the routed design (``clk_cfg`` to 2.129 ns against ``clk_core``'s 2.043 ns, slow), since
+       the tree stage balances on the placement estimate; the post-route stage now takes delay
+       buffers out of the ``clk_cfg`` root on its extraction, and run ``full9`` passes at all
+       three corners (slow: ``clk_core`` 1.493 to 2.043 ns, ``clk_cfg`` 1.779 to 1.922 ns,
+       spread 0.550 ns)
    * - R13
      - The request SRAMs reach the north edge, and ``cfg_*`` was planned over one of them. The
        about 465 north pins had no room.
@@ -187,7 +192,7 @@ cases P1 to P5, each shown handled in run ``full8``.
        every spare flop is a ``clk_core`` scan flop on one of the eight ``clk_core`` chains, with
        its reset from ``u_rst_core`` and its D tied low. A tied D marks it as a synchronizer's
        first stage to the stitcher, so no chain ends on one.
-     - ``make check-floorplan`` (every flop on a chain) and ``make scan-flush`` on ``full8``'s
+     - ``make check-floorplan`` (every flop on a chain) and ``make scan-flush`` on ``full9``'s
        routed netlist
    * - P2
      - Decap placed after detailed routing, as the filler is, breaks the kit's rule M1.b, and
@@ -197,8 +202,8 @@ cases P1 to P5, each shown handled in run ``full8``.
      - Decap goes in by ``insert_decap`` in the hook ahead of the detailed route and is locked
        there and again before each round's ``remove_fillers``, which keeps locked cells.
        ``FILL_CELLS`` holds fill cells only.
-     - ``drc`` and ``routing`` of ``full8``'s sign-off run on the final GDS, the decap count of
-       ``flow/decap.tcl`` against the final database (run record *Production base of release 1.1*, *Run full8*)
+     - ``drc`` and ``routing`` of ``full9``'s sign-off run on the final GDS, the decap count of
+       ``flow/decap.tcl`` against the final database (run record *Production base of release 1.1*, *Run full9*)
    * - P3
      - A clock transition limit copied from the ``clocks`` check's 0.15 ns bar, which holds at the
        typical corner only, would bind the trunk at the slow corner, where it reaches 0.38 ns, and
@@ -207,15 +212,15 @@ cases P1 to P5, each shown handled in run ``full8``.
      - The clock limit is argued at the slow corner (0.45 ns, specification, *Transition limits*).
        OpenSTA leaves ``-clock_path`` limits out of its slew check, so the clock report holds
        every clock net pin to it at each corner.
-     - ``make clock-report`` on ``full8`` (slow, typical, fast), and its failure on a database
-       with a weakened clock driver (run record *Production base of release 1.1*, *Run full8*)
+     - ``make clock-report`` on ``full9`` (slow, typical, fast), and its failure on a database
+       with a weakened clock driver (run record *Production base of release 1.1*, *Run full9*)
    * - P4
      - No antenna diode among the spares: every post-route round so far needed an antenna repair,
        and a metal-only change cannot add a diode.
      - medium
      - Each spare cluster holds two ``sg13g2_antennanp``, kept by ``dont_touch`` and left
        unconnected, for a metal-only change to join to a net.
-     - ``make spare-picture`` and the spare count of ``flow/spares.tcl`` on ``full8``; ``lvs`` of
+     - ``make spare-picture`` and the spare count of ``flow/spares.tcl`` on ``full9``; ``lvs`` of
        its sign-off run with the diodes in place
    * - P5
      - An exclusive fence around an SRAM's data logic would shut out the spares, the buffers under
@@ -224,7 +229,7 @@ cases P1 to P5, each shown handled in run ``full8``.
      - No fence is kept. Regions at the channel mouths were tried at placement only and removed
        right after global placement, and the spare clusters stay 120 um clear of every SRAM.
      - run record *SRAM crossings at placement* (trials A to N), ``make sram-crossings`` on
-       ``full8``
+       ``full9``
 
 Mutants that no test at the ports catches
 -----------------------------------------

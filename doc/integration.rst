@@ -279,11 +279,11 @@ The block's own decoupling, for your supply design:
      - Basis
    * - decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``)
      - 1.0 nF
-     - placed by ``flow/decap.tcl`` in run ``full8``, 35.5 and 17.9 fF a cell from ngspice at the
+     - placed by ``flow/decap.tcl`` in runs ``full8`` and ``full9`` (release 1.1), 35.5 and 17.9 fF a cell from ngspice at the
        typical corner
    * - signal and clock nets, wire and pins
      - 1.58 nF
-     - extraction of run ``full8`` before the post-route stage, typical corner. A net that does not
+     - extraction of run ``full8`` before the post-route stage, typical corner (full9 routed the same). A net that does not
        switch in a cycle holds its charge against one rail through its driver, so most of this
        acts as decoupling in any one cycle.
    * - SRAMs

@@ -1022,7 +1022,7 @@ routing overflow there in a trial (run record *Production base of release 1.1*).
 
 A cell is named after its cluster, kind and index (``spare_lane21_mux_0``, ``spare_merge0_flop_1``).
 The 1,330 spare cells take 18,289 um², 1.40% of the 1,310,361 um² of standard cells after global
-placement in run ``full8``. The lane receivers, the lane merge and the
+placement in runs ``full8`` and ``full9``. The lane receivers, the lane merge and the
 read buffer, which a fix of the overrun report (*Read capture and merge*) would touch, hold 20
 clusters between them, with 40 flops and 220 gates.
 
@@ -1035,7 +1035,7 @@ The spare flops are ordinary sinks of ``clk_core``. Each has CLK on the ``clk_co
 other flops and RESET_B on the core reset behind ``u_rst_core``, the net that the other
 ``clk_core`` flops share, so the raw reset still reaches only synchronizers. They are stitched
 like any other ``clk_core`` flop, with Q feeding only the next scan input, and the eight
-``clk_core`` chains hold 1,285 or 1,286 flops each in run ``full8``, against 1,267 or 1,268
+``clk_core`` chains hold 1,285 or 1,286 flops each in runs ``full8`` and ``full9``, against 1,267 or 1,268
 without spares. A
 spare flop's D is tied, so the stitcher takes it for the first stage of a synchronizer and never
 ends a chain on one. The flops are not marked ``dont_touch``, because the tree builder stops on

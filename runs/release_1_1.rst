@@ -266,3 +266,183 @@ After the run, the hand-off views built in it were copied over the committed one
 as ``make handoff-update`` does), and ``runs/signoff.csv`` is the one that its ``--record`` wrote.
 The pictures ``runs/route.png`` and ``runs/spares.png`` are drawn from full8's GDS and final
 database.
+
+Trial trial9: ``clk_cfg`` moved on the routed database
+------------------------------------------------------
+
+The post-route stage of commit ``2dd6c7d`` measures the ``clk_core`` and ``clk_cfg`` sink
+ranges on each round's extraction, one corner a session (``flow/eco_clock.tcl``), counts a
+corner where a ``clk_cfg`` sink lies outside ``clk_core``'s range as a miss, and takes delay
+buffers out of the ``clk_cfg`` root chain (nine ``sg13g2_buf_2`` between the port and the tree's
+root) so that the smallest margin over the three corners is largest. Trial ``trial9`` ran that
+stage, the finish stage, ``make handoff``, the whole sign-off run and the own checks
+(``make signoff NUM_CORES=14``) in a clone of ``2dd6c7d`` on a copy of full8's build folder, so
+that every stage up to the detailed route was full8's. On round 0's extraction:
+
+.. code-block:: none
+
+   eco: clk_cfg with 0 root buffers taken out: inside the clk_core range by slow -0.077 ns, fast 0.001 ns, typ -0.060 ns
+   eco: clk_cfg with 1 root buffers taken out: inside the clk_core range by slow 0.094 ns, fast 0.063 ns, typ 0.043 ns
+   eco: clk_cfg with 2 root buffers taken out: inside the clk_core range by slow 0.196 ns, fast 0.061 ns, typ 0.108 ns
+   eco: clk_cfg with 3 root buffers taken out: inside the clk_core range by slow 0.072 ns, fast 0.011 ns, typ 0.032 ns
+   eco: 2 of 9 clk_cfg root buffers taken out (clock_delay_6242098, clock_delay_6342099), 0.061 ns inside the clk_core range expected from the measured arrivals, was -0.077 ns
+
+The stage's own extraction differs a little from the sign-off run's (fast: +0.001 ns here,
+-0.011 ns in full8's clock report). Extracted after round 1, ``clk_cfg`` had moved by 0.198 ns
+at the slow corner, not the 0.288 ns that the arrivals at the first and third buffers' inputs
+differ by: the buffer that the port now drives took 0.192 ns where it took 0.124 ns behind two
+buffers, since the first buffer after the port is the slowest of the chain (0.171 ns in full8,
+the others 0.11 to 0.14 ns), as the port's edge is slower than a buffer's. Commit ``a3135ee``
+estimates the move from the second buffer's input on (0.240 ns for the same two buffers) and
+makes the same choice on this database. Round 2 found every corner inside the target margin
+of 0.05 ns and took nothing out:
+
+.. code-block:: none
+
+   eco: round  setup slow (ns)   tns (ns)  endpoints  hold slow  hold fast  hold typ  slew  cap  fanout  clock  antennas  markers  minutes
+   eco:     0            0.158      0.000          0     -0.091     -0.059    -0.054     2    0       2      2         0        0      4.9
+   eco:     1            0.211      0.000          0      0.038      0.023     0.031     1    0       0      0         0        0     29.7
+   eco:     2            0.211      0.000          0      0.172      0.073     0.133     0    0       0      0         0        0     52.5
+   eco: round 2 kept
+
+The whole sign-off run passed 30 checks and failed only ``rebuilt`` (the clone held full8's
+views), with setup +0.211 ns slow and hold +0.073 ns fast, as in full8. The clock report passed
+at all three corners on the sign-off parasitics:
+
+.. code-block:: none
+
+   corner    clk_core          clk_cfg           spread    clock net slew
+   slow      1.493 to 2.043    1.779 to 1.922    0.550     0.310 ns
+   typical   0.945 to 1.286    1.106 to 1.223    0.341     0.274 ns
+   fast      0.638 to 0.907    0.728 to 0.834    0.270     0.251 ns
+
+``clk_cfg`` now lies 0.121 ns (slow), 0.063 ns (typical) and 0.073 ns (fast) inside
+``clk_core``'s range, and the combined spread is ``clk_core``'s own. The Gray buses, lane
+latency, scan flush (13 chains, longest 1,286), reset simulation and PHY reset passed. The views
+it built differ from full8's in the LEF's antenna area on ``clk_cfg`` and in the Liberty
+models' ``clk_cfg`` arcs; they were committed (``85b2d2c``) before run full9, which makes the same
+stages from a clean clone.
+
+Run full9: release 1.1
+----------------------
+
+Run ``full9`` is one ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` in a fresh clone of
+commit ``85b2d2c`` (the post-route stage of ``a3135ee`` and the views of trial ``trial9``) with an
+empty ``build/`` and an empty ``HOME``. It took 2 hours 52 minutes and exited with status 0. Stage times from the logs'
+``Elapsed time`` lines:
+
+.. code-block:: none
+
+   1_2_yosys           1:02     4_1_cts            5:19     5_4_eco (rounds 0 to 2)   57 min
+   3_3_place_gp        5:56     5_1_grt            9:31     6_report                  5:01
+   3_5_place_dp        1:00     5_2_route         26:03
+
+The stages up to the detailed route repeated full8's: the same placement database byte for
+byte, the same spare clusters (``spares: 70 clusters (42 on the grid, 28 at units), 1190 kept
+cells and 140 flops, 18289 um2, 1.40% of 1310361 um2 of standard cells``), 6,888,578 um and
+716,125 vias of global route, and the detailed router's markers after each pass:
+
+.. code-block:: none
+
+   full9   25086 6392 5367 166 11 0 | 385 35 29 0
+
+The post-route stage repeated trial ``trial9`` (two ``clk_cfg`` root buffers taken out in round 1,
+the same round table) and wrote the same DEF; the views it built equal the committed ones.
+
+.. code-block:: none
+
+   eco: round  setup slow (ns)   tns (ns)  endpoints  hold slow  hold fast  hold typ  slew  cap  fanout  clock  antennas  markers  minutes
+   eco:     0            0.158      0.000          0     -0.091     -0.059    -0.054     2    0       2      2         0        0      4.2
+   eco:     1            0.211      0.000          0      0.038      0.023     0.031     1    0       0      0         0        0     28.8
+   eco:     2            0.211      0.000          0      0.172      0.073     0.133     0    0       0      0         0        0     56.7
+   eco: round 2 kept
+
+The whole sign-off run (``--record -j 14``) passed:
+
+.. code-block:: none
+
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  electrical   19 of 19 items passed, 169 s
+   PASS  slack        36 of 36 items passed, 180 s
+   PASS  rtl          7 of 7 items passed, 607 s
+   PASS  lvs          11 of 11 items passed, 825 s
+   PASS  drc          3 of 3 items passed, 2651 s
+   SIGNOFF PASS alstonite_dmc: 30 passed; not applicable: frozen, levels, faults, record
+
+Then ``signoff run signoff/alstonite_dmc.toml --release -j 14 --out build/signoff/release`` on the
+same database, in the same clone, took 13 minutes 25 seconds:
+
+.. code-block:: none
+
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 797 s
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS alstonite_dmc: 31 passed; not applicable: frozen, levels, faults
+
+Release 1.1 is commit ``85b2d2c`` with full9's database.
+
+Figures of that run (``report.json``) beside release 1.0's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - full7 (release 1.0)
+     - full9 (release 1.1)
+   * - setup, slow corner
+     - +0.012 ns
+     - +0.211 ns (``u_tracker.g_entry[19].bank_r[0]`` to ``u_tracker.ent_cand_urgent[1]``)
+   * - setup in ``shift``, slow corner
+     - +2.708 ns
+     - +3.356 ns
+   * - hold, fast, typical, slow
+     - +0.100, +0.131, +0.153 ns
+     - +0.073, +0.133, +0.172 ns
+   * - worst data slew on the worst setup path
+     - 1.85 ns (``sg13g2_nand4_1``)
+     - 0.70 ns (``sg13g2_nand3_1`` into 50 fF)
+   * - power, typical corner, workload
+     - 145.9 mW
+     - 147.8 mW (clock network 73.0 mW)
+   * - static IR drop
+     - 0.11% (1.37 mV)
+     - 0.28% (3.38 mV)
+   * - ``logic_cells``, ``placed_cells``
+     - 60,159, not recorded
+     - 60,159, 88,026 (no fill, decap or tap)
+   * - spare cells, decap
+     - none, none
+     - 1,330 (70 clusters, 1.40%), 31,606 cells (1.0 nF)
+   * - signal wire length
+     - 5,186,900 um
+     - 5,247,277 um
+   * - ``clk_cfg`` inside ``clk_core``'s range, slow, typical, fast
+     - 0.030, not recorded, not recorded ns
+     - 0.121, 0.063, 0.073 ns
+   * - DRC, routing markers
+     - 0, 0
+     - 0, 0
+
+The worst path is drawn in ``runs/full9_worst_path.png`` (``scripts/path_picture.tcl`` with the
+path's 21 combinational cells and two flops, net ``_079596_``, the output of the
+``sg13g2_nand3_1`` at 0.70 ns, and the window 1230, 260 to 1730, 620 um, 1000 pixels wide); it
+is the path of full8. ``runs/route.png`` is drawn from full9's GDS and ``runs/spares.png`` from
+its final database. ``runs/signoff.csv`` is the record that full9's ``--record`` wrote.
+
+Own checks on full9
+~~~~~~~~~~~~~~~~~~~
+
+The clock report, Gray buses, lane latency, scan flush (13 chains, longest 1,286 flops), reset
+simulation (23 control outputs known) and PHY reset passed on full9's final database with its
+sign-off parasitics. The clock report at each corner:
+
+.. code-block:: none
+
+   corner    clk_core          clk_cfg           spread    clock net slew   SRAM lead on the clk_core mean
+   slow      1.493 to 2.043    1.779 to 1.922    0.550     0.310 ns         0.092 to 0.321 ns
+   typical   0.945 to 1.286    1.106 to 1.223    0.341     0.274 ns         0.087 to 0.219 ns
+   fast      0.638 to 0.907    0.728 to 0.834    0.270     0.251 ns         0.074 to 0.157 ns
+
+With ``clk_cfg`` inside ``clk_core``'s range at every corner, the pending row for R12 is removed,
+and no pending row is left.

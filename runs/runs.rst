@@ -211,14 +211,31 @@ and the utilization of the core with the SRAMs.
      - 0 (global route)
      - 0 markers, 0 antenna nets; DRC and LVS pass
      - 1,466,356 um², 61.4 %
+   * - ``release_1_1.rst``, trial ``trial9``, post-route stage of ``2dd6c7d`` on a copy of full8's build folder
+     - 30 passed, ``rebuilt`` failed (full8's views); clock report passes
+     - +0.211 (sign-off, slow)
+     - 0.0
+     - +0.073 (sign-off, fast)
+     - 0 (global route)
+     - 0 markers, 0 antenna nets; DRC and LVS pass
+     - 1,466,306 um², 61.4 %
+   * - ``release_1_1.rst``, run ``full9``, ``make signoff NUM_CORES=14`` from a clean clone of ``85b2d2c`` (release 1.1)
+     - SIGNOFF PASS, release run SIGNOFF PASS, own checks pass
+     - +0.211 (sign-off, slow)
+     - 0.0
+     - +0.073 (sign-off, fast)
+     - 0 (global route)
+     - 0 markers, 0 antenna nets; DRC and LVS pass
+     - 1,466,306 um², 61.4 %
 
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for
 ``signoff_full1.rst`` and full3, from the sign-off run on extracted parasitics, and the
 overflow is the global router's. The routed picture ``runs/route.png`` is drawn from the GDS
-of full7, the database of release 1.0 (full6's GDS drew full5's picture byte for byte; full7's
-differs from it in 0.5% of the pixels, see ``closure.rst``), by ``flow/route_picture.py`` with the kit's layer properties (earlier pictures are replaced). ``handoff_full1.rst``
+of full9, the database of release 1.1, by ``flow/route_picture.py`` with the kit's layer
+properties; earlier pictures are replaced (full6's GDS drew full5's picture byte for byte, and
+full7's differed from it in 0.5% of the pixels, see ``closure.rst``). ``handoff_full1.rst``
 records the hand-off views built from full1's database; the committed views are now those
-of full5 (``closure.rst``).
+of full9 (release 1.1).
 
 ``runs/place.png`` shows the database of ``place_aging.rst`` and is written by
 ``make place-picture PLACE_TIMING_ODB=...`` (``flow/place_picture.py``). SRAMs are slate

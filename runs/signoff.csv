@@ -1,15 +1,15 @@
 name,figure,value
 alstonite_dmc,bench_burst_interval_cycles,4.17
-alstonite_dmc,cell_area_um2,1.46636e+06
+alstonite_dmc,cell_area_um2,1.46631e+06
 alstonite_dmc,core_area_um2,3.22541e+06
 alstonite_dmc,die_area_um2,3.30405e+06
 alstonite_dmc,excepted_endpoints,436
 alstonite_dmc,exceptions,13
-alstonite_dmc,hold_slack_ns,0.07287
+alstonite_dmc,hold_slack_ns,0.072872
 alstonite_dmc,max_delays_ns,5.5
 alstonite_dmc,period_ns,7.2727
-alstonite_dmc,power_mw,147.824
-alstonite_dmc,setup_slack_ns,0.21074
+alstonite_dmc,power_mw,147.82
+alstonite_dmc,setup_slack_ns,0.210848
 alstonite_dmc,synth_cells,130229
 alstonite_dmc,timed_endpoints,49189
-alstonite_dmc,wire_length_um,5.24749e+06
+alstonite_dmc,wire_length_um,5.24728e+06

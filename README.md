@@ -4,13 +4,13 @@ Alstonite-DMC is the LPDDR2 memory controller of the domain-controller SoC. It t
 
 ![Routed design](runs/route.png)
 
-The picture is the routed GDS of run `full8` (one `make signoff` from a clean clone of `2ec9053`), the candidate base of release 1.1, Metal1 to TopMetal1, drawn by `flow/route_picture.py`. The six SRAMs are the blocks along the north edge, on the east side and in the south-west, each with its Metal5 supply straps.
+The picture is the routed GDS of run `full9` (one `make signoff` from a clean clone of `85b2d2c`), the database of release 1.1, Metal1 to TopMetal1, drawn by `flow/route_picture.py`. The six SRAMs are the blocks along the north edge, on the east side and in the south-west, each with its Metal5 supply straps.
 
 ## Status
 
-Release 1.0 (commit `797defd`, run `full7`) is the signed-off release. Release 1.1 is not made. Run `full8`, one `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` from a clean clone of `2ec9053` with an empty `build/` and HOME, built the 1.1 base (transition limits, calibrated post-route estimate, spare cells, decap) in 2 hours 43 minutes: its whole sign-off run passed 29 checks and failed only `rebuilt`, because the committed views were still 1.0's (they are now full8's, copied from that run), with setup +0.211 ns at the slow corner against 1.0's +0.012 ns. The own clock report failed at all three corners on one rule, that every `clk_cfg` sink lies inside the `clk_core` range (R12): `clk_cfg` ends 0.086 ns after `clk_core`'s latest sink at slow. That miss stands in `signoff/pending` and blocks the release. Everything is in the run record *Production base of release 1.1*.
+Release 1.1 (commit `85b2d2c`, run `full9`) is the signed-off release, the production base with spare cells, decap and transition limits; release 1.0 (commit `797defd`, run `full7`) stays buildable (see *Release 1.0*). Run `full9`, one `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` from a clean clone of `85b2d2c` with an empty `build/` and HOME, gave SIGNOFF PASS for `alstonite_dmc` in 2 hours 52 minutes, with setup +0.211 ns at the slow corner against 1.0's +0.012 ns and hold +0.073 ns at the fast corner, and the own checks passed on the same database, the clock report at all three corners; `signoff run --release -j 14` on its database gave SIGNOFF PASS. The run before it, `full8` (clean clone of `2ec9053`), missed the clock report's R12 rule (`clk_cfg` ended 0.086 ns after `clk_core`'s latest sink at slow), which the post-route stage now mends on the extraction (trial `trial9`). Everything is in the run record *Production base of release 1.1*.
 
-The RTL is frozen at commit `b0f3067`, with two later changes that a review finding asked for: the lane buffer overrun check (`777abda`) and the `keep` marks on the synchronizer stages (`c7712cc`). Release 1.1 changed no RTL.
+The RTL is frozen at commit `b0f3067`, with two later changes that a review finding asked for: the lane buffer overrun check (`777abda`) and the `keep` marks on the synchronizer stages (`c7712cc`). Release 1.1 changed no RTL: its commits since release 1.0 touch the flow, the constraints, the views and the documents only.
 
 Flat timing across a hierarchy of partitions does not apply to this block: it is hardened flat as one level, so the sign-off run times the whole block at once.
 
@@ -25,27 +25,28 @@ Flat timing across a hierarchy of partitions does not apply to this block: it is
 | Transition limits | 1.0 ns on data nets and 0.45 ns on clock nets in the functional constraints (specification, *Transition limits*), repaired to before routing and after it; the data limit is checked by the sign-off run's `electrical`, the clock limit by `make clock-report` |
 | Spare cells | 70 clusters, 1,330 cells, 1.40% of the cell area after global placement (specification, *Spare cells*, map in `runs/spares.png`) |
 | Decap | 1.0 nF placed ahead of detailed routing and locked (specification, *Decoupling*) |
-| Scan | 13 chains stitched by place inside one clock each (8 on `clk_core`, 1 on `clk_cfg`, 1 per lane), the spare flops on the `clk_core` chains, every scan port buffered, flushed on the routed netlists of full5 to full8 |
-| Clock trees | own balancing after the tree builder; the routed trees of full5 to full8 pass the clock report at slow, typical and fast with the sign-off parasitics |
-| Routing and GDS | full5 to full8: no global-route overflow, no routing marker and no antenna violation after the route stage and after each ECO round; DRC (every part of the deck, no marker; SRAMs as black boxes, density not checked) and LVS pass |
-| Whole sign-off run, `func` and `shift`, slow, typical and fast corners | full7: SIGNOFF PASS, release run SIGNOFF PASS (release 1.0); full8: 29 passed, `rebuilt` failed on 1.0's views, not run again with full8's views |
-| Own checks on the routed database | full5 to full8: clock report (three corners, with the clock transition limit from full8 on), Gray buses, lane latency, scan flush, reset simulation and PHY reset all pass |
-| Hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC, Gray-bus report) | built by `make handoff`; the views of run `full8` are committed in `views/` |
+| Scan | 13 chains stitched by place inside one clock each (8 on `clk_core`, 1 on `clk_cfg`, 1 per lane), the spare flops on the `clk_core` chains, every scan port buffered, flushed on the routed netlists of full5 to full9 |
+| Clock trees | own balancing after the tree builder; the post-route stage moves `clk_cfg` into the `clk_core` sink range on its extraction (from `2dd6c7d`); the routed trees of full5 to full7 and full9 pass the clock report at slow, typical and fast with the sign-off parasitics, full8's missed R12 |
+| Routing and GDS | full5 to full9: no global-route overflow, no routing marker and no antenna violation after the route stage and after each ECO round; DRC (every part of the deck, no marker; SRAMs as black boxes, density not checked) and LVS pass |
+| Whole sign-off run, `func` and `shift`, slow, typical and fast corners | full7: SIGNOFF PASS, release run SIGNOFF PASS (release 1.0); full8: 29 passed, `rebuilt` failed on 1.0's views; full9: SIGNOFF PASS, release run SIGNOFF PASS (release 1.1) |
+| Own checks on the routed database | full5 to full7 and full9: clock report (three corners, with the clock transition limit from full8 on), Gray buses, lane latency, scan flush, reset simulation and PHY reset all pass; full8 failed the clock report on R12 |
+| Hand-off views (GDS, LEF, Liberty and SPEF per corner, netlist, SDC, Gray-bus report) | built by `make handoff`; the views of run `full9` (release 1.1) are committed in `views/` |
 
 ## Release 1.1
 
-Not made: run `full8` misses the clock report's R12 rule (see *Status*). The changes below are in the flow from `2ec9053` on.
+Release 1.1 is commit `85b2d2c` with the database of run `full9`: `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` from a clean checkout of that commit (SIGNOFF PASS, own checks pass), then `signoff run signoff/alstonite_dmc.toml --release -j 14 --out build/signoff/release` on its database (SIGNOFF PASS). To build it again, clone the repository, `git checkout 85b2d2c`, point `build/` at an empty folder and run those two commands (`make signoff` ends with `make own-checks`, the project's own checks); its views are the ones committed at that commit. The record that full9's `--record` wrote, `runs/signoff.csv`, and the removal of the pending row for R12, which full9 closed, came in the commit that marks the release; the row is the project's own and the sign-off run's verdict does not depend on it. The flow's stages repeat exactly at 14 threads: full9 reached the same global-route, detailed-route and post-route figures as full8 and trial `trial9`.
 
 ### What changed against 1.0, and why
 
 | Change | Why | Shown by |
 |---|---|---|
-| `set_max_transition 1.0` on data and `-clock_path 0.45` on clocks in the functional constraints; the flow's setup margin before routing raised from 0.1 to 0.25 ns | 1.0's worst setup path ran through stages at 1.85 ns transition under the library's 2.507 ns default, and its sign-off setup margin was +0.012 ns | full8: setup +0.211 ns, worst stage on the worst path 0.70 ns; `electrical` passes |
-| post-route stage: each output held to its own Liberty capacitance limit less 5%, the estimate of changed nets calibrated per corner and by the last round's measured gap | the estimate gave every corner 0.173 fF/um, about 11% light at the slow corner before any routing detour, and 1.0's repair stopped 0.15 to 0.39 ns optimistic; 0.285 pF for every pin counted clock drivers with a 4.8 pF limit as misses | trial `t1` (run record *Production base of release 1.1*): round 1's gap from 0.147 to 0.055 ns, round 2's none; full8: round 1 estimate +0.203 ns, extracted +0.211 ns |
-| 70 spare clusters (gates, tie cells, two scan flops on `clk_core`, two antenna diodes each), 120 um clear of the SRAMs | a production base needs gates for metal-only changes, the next job among them | full8: 70 clusters, 1.40% of the cell area, scan flush of 13 chains passes, LVS passes; `runs/spares.png` |
-| 1.0 nF of decap ahead of detailed routing, locked | the rows held fill cells only | full8: 31,606 decap cells, 1.0 nF; DRC and routing pass on the final GDS |
+| `set_max_transition 1.0` on data and `-clock_path 0.45` on clocks in the functional constraints; the flow's setup margin before routing raised from 0.1 to 0.25 ns | 1.0's worst setup path ran through stages at 1.85 ns transition under the library's 2.507 ns default, and its sign-off setup margin was +0.012 ns | full8 and full9: setup +0.211 ns, worst stage on the worst path 0.70 ns; `electrical` passes |
+| post-route stage: each output held to its own Liberty capacitance limit less 5%, the estimate of changed nets calibrated per corner and by the last round's measured gap | the estimate gave every corner 0.173 fF/um, about 11% light at the slow corner before any routing detour, and 1.0's repair stopped 0.15 to 0.39 ns optimistic; 0.285 pF for every pin counted clock drivers with a 4.8 pF limit as misses | trial `t1` (run record *Production base of release 1.1*): round 1's gap from 0.147 to 0.055 ns, round 2's none; full8 and full9: round 1 estimate +0.203 ns, extracted +0.211 ns |
+| 70 spare clusters (gates, tie cells, two scan flops on `clk_core`, two antenna diodes each), 120 um clear of the SRAMs | a production base needs gates for metal-only changes, the next job among them | full8 and full9: 70 clusters, 1.40% of the cell area, scan flush of 13 chains passes, LVS passes; `runs/spares.png` |
+| 1.0 nF of decap ahead of detailed routing, locked | the rows held fill cells only | full8 and full9: 31,606 decap cells, 1.0 nF; DRC and routing pass on the final GDS |
 | specification, *Sustained throughput* | the derivation counted only the streamed bank's refresh; the trace places all 243 lost cycles of the workload window | run record *Sustained throughput trace* |
 | SRAM placement trials, read-out of unit bands and camera bus | the crossings over the buffer SRAMs; no change kept (see the weaknesses) | run record *SRAM crossings at placement*, `make unit-bands` |
+| post-route stage: the `clk_cfg` root chain shortened on the extraction where a `clk_cfg` sink lies outside the `clk_core` range (`flow/eco_clock.tcl`) | full8's extracted `clk_cfg` sinks ended 0.086 ns (slow) after `clk_core`'s latest, against R12; the tree stage balances on the placement estimate | trial `trial9` and full9: two of nine root buffers out, `clk_cfg` 0.121, 0.063 and 0.073 ns inside `clk_core`'s range (slow, typical, fast) |
 
 ## Release 1.0
 
@@ -53,9 +54,9 @@ Release 1.0 is commit `797defd` with the database of run `full7`: `make signoff 
 
 ## Known weaknesses
 
-- The ECO's repairs pull against each other: hold repair to its 0.1 ns margin takes setup slack that the setup repair has bought, so the first round ends with little hold margin (trial `t1`: +0.028 ns fast after round 1, +0.086 ns after round 2) and a second round is the rule. In full8 round 1 ended at +0.023 ns hold fast and round 2 at +0.073 ns.
-- Nets cross SRAMs where the placer puts their logic on the far side: the second read buffer SRAM's output and address nets cross the first read buffer SRAM, and nets into the channel between the write buffer SRAMs cross the upper one. Over an SRAM only TopMetal1 runs upright between the supply straps (Metal4 is blocked from `c4b32c9` on), and the detailed router left shorts there that its passes did not clear (15 markers in full3, which the ECO cleared; 41 in full4 with the obstructions). The kit's TopMetal1 tracks were the larger part of that: at their real pitch (`086cce8`) full5's detailed routing reached no marker at the same crossing count. About 150 nets cross the upper read buffer SRAM and about 120 each write buffer SRAM (full3, full4 and full5 alike), since the upper SRAM of each pair faces the channel while the logic of both lies beyond it. Turning the read buffer SRAMs back to back, the upper one facing north, moves the crossings rather than removing them: at placement the upper one's count fell from 146 to 85 and the lower one's rose from 44 to 120, and the setup slack after the clock tree fell from +0.107 to +0.010 ns (trial N, run record *SRAM crossings at placement*). The first plan placed each SRAM output flop in the SRAM's own channel. The flow puts a buffer under each output pin instead and leaves the flop to the placer (specification, *Data buffers*), because a trial on full1's placement put the flops' clock 0.3 ns late behind the channel's one open end (run record *Closure of the misses of run full1*, trial A). Putting the 256 capture flops of the two buffer pairs under their pins in place of the buffers was judged at placement on this count (same record, trial `capflop`) and made it worse (upper read buffer SRAM 187 nets against 146, lower write buffer SRAM 181 against 114 on `3_place.odb`): the flops' outputs, clock, reset and scan nets cross instead, and the read data selection did not follow them into the channel. It was not kept. Regions that held each pair's capture flops or input data registers at its channel mouth during global placement took the pair's own crossings down to between 0 and 31 nets, but the host front end's read slot state then settled between the read stack and the south edge, and 140 to 390 of its nets crossed both read buffer SRAMs. A blockage there during global placement lowered three of the four counts and raised the upper read buffer SRAM's from 146 to 161, and it moved two lane receivers so that `rd_clk0` came within 0.014 ns of its insertion budget (run record *SRAM crossings at placement*). None of them was kept. This finding stays open after three different attempts (regions at the channel mouths, a blockage below the read stack, the read pair back to back), all judged at placement or global routing and none taken through the post-route stage. Release 1.1 keeps 1.0's SRAM order, and run `full8`'s global route has 155, 52, 111 and 117 nets over the read and write buffer SRAMs (full5: 155, 49, 121 and 114). What limits it is that each SRAM pair has one channel with one open end, so the logic of both SRAMs must lie beyond one of them. The candidate for a later run is trial N, whose tree stage ended at +0.010 ns of setup against +0.107 ns.
-- Run full8's setup margin is +0.211 ns at the slow corner (`u_tracker.g_entry[19].bank_r[0]` to `u_tracker.ent_cand_urgent[1]`), but its clock report misses R12: `clk_cfg`'s sinks end 0.086 ns (slow), 0.064 ns (typical) and 0.011 ns (fast) after `clk_core`'s latest, because the balancing set `clk_cfg` on the tree stage's placement estimate and the extracted `clk_core` tree ends earlier. The fix, not made, is to shorten `clk_cfg`'s root delay by about 0.1 ns on the routed tree.
+- The ECO's repairs pull against each other: hold repair to its 0.1 ns margin takes setup slack that the setup repair has bought, so the first round ends with little hold margin (trial `t1`: +0.028 ns fast after round 1, +0.086 ns after round 2) and a second round is the rule. In full8 and full9 round 1 ended at +0.023 ns hold fast and round 2 at +0.073 ns.
+- Nets cross SRAMs where the placer puts their logic on the far side: the second read buffer SRAM's output and address nets cross the first read buffer SRAM, and nets into the channel between the write buffer SRAMs cross the upper one. Over an SRAM only TopMetal1 runs upright between the supply straps (Metal4 is blocked from `c4b32c9` on), and the detailed router left shorts there that its passes did not clear (15 markers in full3, which the ECO cleared; 41 in full4 with the obstructions). The kit's TopMetal1 tracks were the larger part of that: at their real pitch (`086cce8`) full5's detailed routing reached no marker at the same crossing count. About 150 nets cross the upper read buffer SRAM and about 120 each write buffer SRAM (full3, full4 and full5 alike), since the upper SRAM of each pair faces the channel while the logic of both lies beyond it. Turning the read buffer SRAMs back to back, the upper one facing north, moves the crossings rather than removing them: at placement the upper one's count fell from 146 to 85 and the lower one's rose from 44 to 120, and the setup slack after the clock tree fell from +0.107 to +0.010 ns (trial N, run record *SRAM crossings at placement*). The first plan placed each SRAM output flop in the SRAM's own channel. The flow puts a buffer under each output pin instead and leaves the flop to the placer (specification, *Data buffers*), because a trial on full1's placement put the flops' clock 0.3 ns late behind the channel's one open end (run record *Closure of the misses of run full1*, trial A). Putting the 256 capture flops of the two buffer pairs under their pins in place of the buffers was judged at placement on this count (same record, trial `capflop`) and made it worse (upper read buffer SRAM 187 nets against 146, lower write buffer SRAM 181 against 114 on `3_place.odb`): the flops' outputs, clock, reset and scan nets cross instead, and the read data selection did not follow them into the channel. It was not kept. Regions that held each pair's capture flops or input data registers at its channel mouth during global placement took the pair's own crossings down to between 0 and 31 nets, but the host front end's read slot state then settled between the read stack and the south edge, and 140 to 390 of its nets crossed both read buffer SRAMs. A blockage there during global placement lowered three of the four counts and raised the upper read buffer SRAM's from 146 to 161, and it moved two lane receivers so that `rd_clk0` came within 0.014 ns of its insertion budget (run record *SRAM crossings at placement*). None of them was kept. This finding stays open after three different attempts (regions at the channel mouths, a blockage below the read stack, the read pair back to back), all judged at placement or global routing and none taken through the post-route stage. Release 1.1 keeps 1.0's SRAM order, and runs `full8` and `full9`'s global routes have 155, 52, 111 and 117 nets over the read and write buffer SRAMs (full5: 155, 49, 121 and 114). What limits it is that each SRAM pair has one channel with one open end, so the logic of both SRAMs must lie beyond one of them. The candidate for a later run is trial N, whose tree stage ended at +0.010 ns of setup against +0.107 ns.
+- The tree stage still balances `clk_cfg` on the placement estimate, and only the post-route stage puts it inside `clk_core`'s range on the extraction, by taking whole buffers out of its root chain: full9 ends 0.063 ns inside at the typical corner, the tightest. Its estimate of the move from the measured arrivals ran 0.04 ns over the extracted move at the slow corner in trial `trial9` (0.240 against 0.198 ns); a later round takes out more if a corner is still short, but no round can put a buffer back if too many were taken out. Setup at the slow corner is +0.211 ns in full9, above the aim of +0.10 ns.
 - The specification's placement bands below the read stack and the camera bus on Metal5 are a plan that the flow leaves to the tools: the macro script keeps the bands free, but no region holds a unit to its band, and no rule holds the camera bus to Metal5 (specification, *Macros, halos and channels*). `make unit-bands` on full7's routed database finds three lane receivers, both sides of `dmc_phy_tx` and the camera pipe in their bands, the fourth lane receiver (10% inside) and half of the lane merge just above the band beside the read stack, and 77.3% of the camera bus wire on Metal5 and 99.4% inside its band.
 - OpenSTA leaves a `set_max_transition -clock_path` limit out of its slew check (on trial `t1`'s clock tree database, a 0.1 ns clock limit gave no violator while a trunk pin sat at 0.378 ns; a 0.5 ns `-data_path` limit gave 5,887). The sign-off run's `electrical` check therefore holds the clock nets only to the Liberty limits, and the constraints' 0.45 ns clock limit is checked by `make clock-report` at each corner, which fails on a weakened tree root (`make clock-report-fault`). Neither the flow's repairs nor the post-route stage repair clock nets to it: the tree builder and the balancing script set their slews.
 - The spare flops exist only on `clk_core`, so a fix on a lane's `rd_clkN` write side has spare gates but no spare flop. The two diodes of each cluster are unconnected, so a metal-only change must route to them. The spare flops hang on the core reset net, which lengthens it: after detailed placement, the setup repair of the trial with the first spare placement started at -3.078 ns on a reset recovery path (1.0: -0.364 ns) and ended at -0.017 ns.
@@ -77,32 +78,36 @@ Release 1.0 is commit `797defd` with the database of run `full7`: `make signoff 
 
 ## Targets
 
-Figures come from run `full7` (`make signoff NUM_CORES=14` from a clean clone of `797defd`, the database of release 1.0; flow of `086cce8`, views of `0b02077`, RTL of `b0f3067` with `777abda` and `c7712cc`), which gave the same figures as runs `full5` and `full6`: the whole sign-off run with `--record -j 14` on the routed and repaired database, with parasitics extracted at each corner, and the own checks on the same database with the same parasitics, unless the row says otherwise. Full1's figures are given where they show what the closure changed.
+Release 1.1's figures come from run `full9` (`make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record` from a clean clone of `85b2d2c`; RTL of `b0f3067` with `777abda` and `c7712cc`), release 1.0's from run `full7` (`make signoff NUM_CORES=14` from a clean clone of `797defd`): the whole sign-off run with `-j 14` on the routed and repaired database, with parasitics extracted at each corner, and the own checks on the same database with the same parasitics, unless the row says otherwise. Full1's figures are given where they show what the closure changed.
 
-| Target | Limit | Measured | State |
-|---|---|---|---|
-| `clk_core` setup, slow corner | 0 ns | +0.012 ns (`u_wr_queue.crit_total[2]` to `u_axi_front.b_seq[240]`); `shift` +2.708 ns; full1: -1.058 ns | met |
-| hold, all corners, `func` and `shift` | 0 ns | +0.100 ns fast, +0.131 ns typical, +0.153 ns slow, the same in `shift`; full1: -0.122 ns | met |
-| slew, capacitance, fanout | Liberty's and the kit's limits | no miss at any corner; worst slew 0.580 ns against 0.595 ns (`u_rbuf.g_sram[1]` `A_DIN[11]`, slow), capacitance 274.2 fF against 300 fF, fanout 8 of 8; full1: 18, 54 and 5 misses | met |
-| a buffer or pad at every digital port | every port | no port meets logic without a buffer | met |
-| final netlist against the RTL (`rtl`) | proved equal | passes (full1: 2,617 registers unpaired); `equiv` to the synthesized netlist passes | met |
-| sustained row-hit read stream, refresh running | at most 5.0 core cycles a burst | 4.17 | met (workload run) |
-| cells | about 31,000, ceiling 62,000 | 49,715 at `TRACKER_DEPTH` 24 (`make size`, before the RTL freeze) | above the plan, under the ceiling (`size` passes) |
-| SRAMs | six kit SRAMs placed | 6, by script, with halos | met |
-| starting utilization, outline | 52%, 1.3:1 | 53.1%, core 2,046.24 × 1,576.26 um (1.298:1), die 3,304,050 um², `make check-floorplan` | met |
-| layers | signals on Metal1 to TopMetal1, supply pins on the TopMetal1 straps | `routing` passes with the top layer TopMetal1 | met |
-| routing, antennas, DRC, LVS | no marker | all four pass; the whole sign-off run took 99 minutes on 14 threads in full5, 75 of them in the DRC, 40 minutes in full6, 39 of them in the DRC, and 39 minutes in full7 (DRC 2,356 s; 12 minutes for the release run, DRC 678 s) (SRAMs as black boxes, density not checked) | met |
-| `clk_core` and `clk_cfg` insertion, combined spread (R12) | at most 2.7 ns, 0.7 ns, `clk_cfg` inside the `clk_core` range | slow: `clk_core` 1.531 to 2.073 ns, `clk_cfg` 1.975 to 2.043 ns, spread 0.542 ns; typical 0.314 ns; fast 0.238 ns | met at all three corners |
-| each `rd_clkN` insertion and skew | at most 1.0 ns and 0.5 ns | at most 0.737 ns and 0.128 ns (slow); no tree driver above eight loads | met |
-| SRAM clock pins early (R14) | 0 to 0.5 ns before the `clk_core` mean | 0.141 to 0.283 ns (slow), 0.136 to 0.194 ns (typical), 0.104 to 0.140 ns (fast) | met |
-| clock-pin slew, typical corner | at most 0.15 ns | 0.092 ns worst (typical), 0.176 ns (slow) | met |
-| Gray pointer buses | at most 5.5 ns, spread at most 1.0 ns, both corners | 0.459 ns and 0.067 ns worst (slow), 0.189 ns and 0.026 ns (fast) | met |
-| lane pin to read buffer (R7) | at most 10 cycles, equal on all lanes | 9 cycles, 10 with a late synchronizer, on every lane | met |
-| scan | every chain shifts | 13 chains flush on the routed netlist (longest 1,268 flops, 325 s in Icarus for all in full5, 135 s in full6, 118 s in full7) | met |
-| control outputs after reset | none unknown | 23 outputs known, four-state simulation of the synthesized netlist | met |
-| static IR drop | at most 3% per rail | 0.11% on VDD (1.37 mV), 0.11% on VSS (1.30 mV), 145.9 mW, fed over the TopMetal1 pins | met |
-| mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20 | met |
-| coverage | 90% of lines and branches | 99.36% and 98.61% | met |
+| Target | Limit | Release 1.0 (full7) | Release 1.1 (full9) | State |
+|---|---|---|---|---|
+| `clk_core` setup, slow corner | 0 ns | +0.012 ns (`u_wr_queue.crit_total[2]` to `u_axi_front.b_seq[240]`); `shift` +2.708 ns; full1: -1.058 ns | +0.211 ns (`u_tracker.g_entry[19].bank_r[0]` to `u_tracker.ent_cand_urgent[1]`); `shift` +3.356 ns | met |
+| hold, all corners, `func` and `shift` | 0 ns | +0.100 ns fast, +0.131 ns typical, +0.153 ns slow, the same in `shift`; full1: -0.122 ns | +0.073 ns fast, +0.133 ns typical, +0.172 ns slow, the same in `shift` | met |
+| data transition (specification, *Transition limits*) | 1.0 ns, and each pin's Liberty limit | no SDC limit (library default 2.507 ns); 1.85 ns on the worst setup path | 0.70 ns worst stage on the worst setup path | met |
+| slew, capacitance, fanout | Liberty's, the kit's and the constraints' limits | no miss at any corner; worst slew 0.580 ns against 0.595 ns (`u_rbuf.g_sram[1]` `A_DIN[11]`, slow), capacitance 274.2 fF against 300 fF, fanout 8 of 8; full1: 18, 54 and 5 misses | no miss at any corner; worst slew 0.532 ns against 0.595 ns (`u_rbuf.g_sram[1]` `A_DIN[3]`, slow), capacitance nearest its limit 14.1 fF against 64 fF (`u_rbuf.g_sram[0]` `A_DOUT[61]`), fanout 8 of 8 | met |
+| a buffer or pad at every digital port | every port | no port meets logic without a buffer | the same | met |
+| final netlist against the RTL (`rtl`) | proved equal | passes (full1: 2,617 registers unpaired); `equiv` to the synthesized netlist passes | passes, 16 of 11,095 register next states settled by random simulation (see the weaknesses); `equiv` passes | met |
+| sustained row-hit read stream, refresh running | at most 5.0 core cycles a burst | 4.17 | 4.17 | met (workload run) |
+| cells | about 31,000, ceiling 62,000 | 49,715 at `TRACKER_DEPTH` 24 (`make size`, before the RTL freeze); `logic_cells` 60,159 | `logic_cells` 60,159 (the synthesized netlist, spares not counted); 88,026 cells placed in the final layout without fill, decap and taps (`placed_cells`) | above the plan, under the ceiling (`size` passes) |
+| spare cells (specification, *Spare cells*) | about 1 to 2% of the cell area | none | 70 clusters, 1,330 cells, 1.40% | met |
+| decap (specification, *Decoupling*) | ahead of detailed routing, DRC clean | none | 31,606 cells, 1.0 nF | met |
+| SRAMs | six kit SRAMs placed | 6, by script, with halos | the same | met |
+| starting utilization, outline | 52%, 1.3:1 | 53.1%, core 2,046.24 × 1,576.26 um (1.298:1), die 3,304,050 um², `make check-floorplan` | the same outline; 61.4% after routing | met |
+| layers | signals on Metal1 to TopMetal1, supply pins on the TopMetal1 straps | `routing` passes with the top layer TopMetal1 | the same | met |
+| routing, antennas, DRC, LVS | no marker | all four pass; the whole sign-off run took 39 minutes in full7 (DRC 2,356 s; 12 minutes for the release run, DRC 678 s) (SRAMs as black boxes, density not checked) | all four pass; in full9's sign-off run the longest check was the DRC, 2,651 s; the release run took 13 minutes (DRC 797 s) (SRAMs as black boxes, density not checked) | met |
+| `clk_core` and `clk_cfg` insertion, combined spread (R12) | at most 2.7 ns, 0.7 ns, `clk_cfg` inside the `clk_core` range | slow: `clk_core` 1.531 to 2.073 ns, `clk_cfg` 1.975 to 2.043 ns, spread 0.542 ns; typical 0.314 ns; fast 0.238 ns | slow: `clk_core` 1.493 to 2.043 ns, `clk_cfg` 1.779 to 1.922 ns, spread 0.550 ns; typical 0.341 ns (`clk_cfg` 0.063 ns inside); fast 0.270 ns | met at all three corners |
+| clock net transition (specification, *Transition limits*) | 0.45 ns, every corner | no limit | 0.310 ns worst (slow) | met |
+| each `rd_clkN` insertion and skew | at most 1.0 ns and 0.5 ns | at most 0.737 ns and 0.128 ns (slow); no tree driver above eight loads | at most 0.866 ns and 0.164 ns (slow) | met |
+| SRAM clock pins early (R14) | 0 to 0.5 ns before the `clk_core` mean | 0.141 to 0.283 ns (slow), 0.136 to 0.194 ns (typical), 0.104 to 0.140 ns (fast) | 0.092 to 0.321 ns (slow), 0.087 to 0.219 ns (typical), 0.074 to 0.157 ns (fast) | met |
+| clock-pin slew, typical corner | at most 0.15 ns | 0.092 ns worst (typical), 0.176 ns (slow) | 0.071 ns worst (typical), 0.118 ns (slow) | met |
+| Gray pointer buses | at most 5.5 ns, spread at most 1.0 ns, both corners | 0.459 ns and 0.067 ns worst (slow), 0.189 ns and 0.026 ns (fast) | 0.565 ns and 0.203 ns worst (slow), 0.219 ns and 0.067 ns (fast) | met |
+| lane pin to read buffer (R7) | at most 10 cycles, equal on all lanes | 9 cycles, 10 with a late synchronizer, on every lane | the same | met |
+| scan | every chain shifts | 13 chains flush on the routed netlist (longest 1,268 flops, 118 s in Icarus) | 13 chains flush (longest 1,286 flops with the spare flops) | met |
+| control outputs after reset | none unknown | 23 outputs known, four-state simulation of the synthesized netlist | the same | met |
+| static IR drop | at most 3% per rail | 0.11% on VDD (1.37 mV), 0.11% on VSS (1.30 mV), 145.9 mW, fed over the TopMetal1 pins | 0.28% on VDD (3.38 mV), 0.09% on VSS (1.1 mV), 147.8 mW | met |
+| mutants | 26 of 30 and 14 of 20 | 29 of 30, 17 of 20 | the same | met |
+| coverage | 90% of lines and branches | 99.36% and 98.61% | the same | met |
 
 ## Tools
 
@@ -150,13 +155,13 @@ Results go to `build/`, which you can point at a cache folder with a symbolic li
 
 ## Post-route ECO
 
-`make eco` takes the routed database (`5_route.odb`) through rounds of repair and writes the result as `5_route.odb` and `5_route.sdc` of the flow variant `eco`. `make final` then runs the flow's finish stage and the GDS merge in that variant, so the final files are `build/flow/results/ihp-sg13g2/alstonite_dmc/eco/6_final.{odb,gds,v}`. The ECO is redone when `flow/eco.tcl`, `flow/eco_round.tcl`, `flow/eco_extract.tcl`, `flow/route_layers.tcl`, `flow/layer_rc.tcl`, the functional constraints, the routed database or the variables below change.
+`make eco` takes the routed database (`5_route.odb`) through rounds of repair and writes the result as `5_route.odb` and `5_route.sdc` of the flow variant `eco`. `make final` then runs the flow's finish stage and the GDS merge in that variant, so the final files are `build/flow/results/ihp-sg13g2/alstonite_dmc/eco/6_final.{odb,gds,v}`. The ECO is redone when `flow/eco.tcl`, `flow/eco_round.tcl`, `flow/eco_extract.tcl`, `flow/eco_clock.tcl`, `flow/route_layers.tcl`, `flow/layer_rc.tcl`, the functional constraints, the routed database or the variables below change.
 
 `flow/eco.tcl` runs `flow/eco_round.tcl` once a round, each round in an OpenROAD session of its own that reads the database the round before wrote. Round 0 checks the routed database's antennas and the route stage's markers, extracts it and reports its figures. Each round hands its figures to the driver in `round_N.record` and its constraints in `round_N.sdc`.
 
 Each round starts from the parasitics that OpenRCX extracts with the platform's rules, at nominal for the typical corner and with capacitance scaled by 1.12 and 0.88 for the slow and fast corners, as the sign-off run does. Every standard-cell output is counted and repaired `ECO_CAP_MARGIN` percent under its own Liberty capacitance limit (0.3 pF for most cells, 0.6 pF and up for the larger ones, 4.8 pF for `sg13g2_buf_16`), and the SRAM outputs keep their 0.064 pF. Until release 1.0 every pin was held to 0.285 pF, which counted clock tree drivers of `sg13g2_buf_16` as misses that no round could mend. A round then
 
-1. splits clock drivers above the fanout limit into copies at the same depth, and buffers or upsizes the drivers (cell outputs or input ports) of the remaining slew and capacitance misses,
+1. takes delay buffers out of the `clk_cfg` root chain where the last round's extraction put a `clk_cfg` sink outside the `clk_core` sink range, or less than 0.05 ns inside it, at any corner (below), then splits clock drivers above the fanout limit into copies at the same depth, and buffers or upsizes the drivers (cell outputs or input ports) of the remaining slew and capacitance misses,
 2. calibrates the placement estimate that the repairs use for the nets they change (below), then runs `repair_design`, then `repair_timing` for setup and hold at the slow, fast and typical corners, with the clock tree's cells held as they are,
 3. legalizes only new and resized cells, removes the wires of changed nets and of the nets at the markers that the last routing left, and routes them again (incremental global route, then detailed route),
 4. repairs antennas and routes again until none is left, fills, writes `round_N.odb` and extracts it.
@@ -164,6 +169,8 @@ Each round starts from the parasitics that OpenRCX extracts with the platform's 
 The rounds stop when one gains nothing, when nothing is left to repair and the previous round left no antenna violation and no marker, when one leaves as many antenna violations and routing markers as the round before or more, or after `ECO_ROUNDS` rounds. A round that leaves fewer is followed by another, which routes the nets at them again (from `1a71a16`; before, any marker ended the rounds). A round that clears the markers or antennas of its input counts as a gain. The best round without either is kept, and the stage fails if every round has either.
 
 The repairs judge the nets they change on OpenROAD's placement estimate and every other net on the extraction. Until release 1.0 that estimate gave every corner the platform's 0.173 fF/um, where the extraction gives the slow corner 1.12 times the nominal capacitance, so a changed net read about 11% light at the slow corner, and more where the incremental route lengthened it (trial `m04`: the repair's own estimate was 0.15 to 0.39 ns better than extraction after the round). Each round now scales the estimate's wire capacitance at each corner by what the extraction gives over the estimate on the routed nets that the round leaves alone, and by the gap that the last round's own changed nets showed after they were routed again (capacitance and resistance, between 1.0 and 1.5). The round log gives both: `eco: estimate at slow wire capacitance x ...` and `eco: N nets changed by the last round, slow corner: ... pF estimated, ... pF extracted (x ...)` with their routed length against the estimate's on the next line.
+
+The tree stage balances `clk_cfg` into the `clk_core` sink range on the placement estimate, and on the extraction of run full8 `clk_core`'s latest sinks came 0.127 ns earlier and `clk_cfg`'s 0.097 ns later than estimated at the slow corner, so `clk_cfg` ended 0.086 ns after `clk_core`'s latest sink (design review R12). Each round therefore measures both ranges and the arrivals along the `clk_cfg` root chain at each corner on its own extraction, one corner a session (`flow/eco_clock.tcl`); a corner with a `clk_cfg` sink outside the range counts as a miss in the round table (column `clock`), and the next round takes out the number of root buffers, from the port on, that leaves `clk_cfg` furthest inside at the worst corner. The move is estimated from the arrivals with the first buffer's slow edge kept, since the buffer that the port then drives becomes as slow as the first was; trial `trial9` on full8's routed database took out two of nine buffers and moved `clk_cfg` 0.198 ns earlier at the slow corner (run record *Production base of release 1.1*).
 
 The decap cells that the route stage places are locked before each round removes the fillers, since `remove_fillers` takes every unlocked cell of the fill class and the kit's decap cells are of that class.
 
