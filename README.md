@@ -119,7 +119,7 @@ You need the installed `signoff` command, which is the project's sign-off, and O
 signoff run signoff/alstonite_dmc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 ```
 
-`.ci/run` runs this command, then the flow through global placement with its checks (`make ci-place`), and `signoff run --early` on the placed database. CI on commit `7e388a1` passed in 21 minutes (1,265 s).
+`.ci/run` runs this command, then the flow through global placement with its checks (`make ci-place`), and `signoff run --early` on the placed database. A dry run of `.ci/run` on commit `d0ae312` (clean clone, empty HOME, `NUM_CORES=14`) passed its three steps in 12 minutes (698 s).
 
 ## Make targets
 
