@@ -412,7 +412,77 @@ step_done "rewired [dict size $used] spare cells, [dict size $touched] nets touc
 # routing guides are cleared, because the router stops on the guides of a net that it
 # cannot join to its pins (DRT-0218).
 set held {}
+
+# Patch rectangles of routed nets, by net id, from a DEF written now
+# The wire path walker gives a net's segments and vias but not its patches (DEF's RECT, the
+# router's minimum-area and via-enclosure fills), and neither the wire decoder's getRect nor
+# dbWire getShape can be read from Tcl. A held copy without its patches let the router put
+# two wires 0.17 um from a held net's Metal2 patch, which the sign-off's routing check found.
+proc patch_rects {} {
+  set def $::out/held_nets.def
+  write_def $def
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set rects {}
+  set count 0
+  set net_id ""
+  set in_nets 0
+  set scale 1.0
+  set fh [open $def]
+  while {[gets $fh line] >= 0} {
+    if {!$in_nets} {
+      if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+        set scale [expr {double($::dbu) / $units}]
+      }
+      if {[regexp {^NETS \d+} $line]} {
+        set in_nets 1
+      }
+      continue
+    }
+    if {[string match "END NETS*" $line]} break
+    if {[regexp {^\s*- (\S+)} $line -> name]} {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+      }
+      if {$net eq "NULL"} {
+        close $fh
+        error "eco1: $def names a net $name that the database lacks"
+      }
+      set net_id [$net getId]
+      continue
+    }
+    if {[string first RECT $line] < 0} continue
+    if {![regexp {(?:NEW|ROUTED|FIXED|COVER) (\S+)(?: TAPER| TAPERRULE \S+| STYLE \d+)* \( (-?\d+) (-?\d+)(?: -?\d+)? \) RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)} \
+          $line -> layer_name x y dx0 dy0 dx1 dy1]} {
+      close $fh
+      error "eco1: unparsed patch line in $def: $line"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+      close $fh
+      error "eco1: patch on unknown layer $layer_name: $line"
+    }
+    dict lappend rects $net_id [list $layer \
+      [expr {round(($x + $dx0) * $scale)}] [expr {round(($y + $dy0) * $scale)}] \
+      [expr {round(($x + $dx1) * $scale)}] [expr {round(($y + $dy1) * $scale)}]]
+    incr count
+  }
+  close $fh
+  if {!$in_nets} {
+    error "eco1: $def has no NETS section"
+  }
+  if {$count == 0} {
+    error "eco1: $def holds no patch rectangle; the routed base has thousands"
+  }
+  file delete $def
+  step_done "read $count patch rectangles of [dict size $rects] nets"
+  return $rects
+}
+
 proc hold_others {routed} {
+  set rects [patch_rects]
+  set patches 0
   set path [odb::dbWirePath]
   set path_shape [odb::dbWirePathShape]
   set walker [odb::dbWirePathItr]
@@ -440,6 +510,12 @@ proc hold_others {routed} {
         incr shapes
       }
     }
+    if {[dict exists $rects [$net getId]]} {
+      foreach rect [dict get $rects [$net getId]] {
+        odb::dbSBox_create $copy {*}$rect NONE
+        incr patches
+      }
+    }
     set guides {}
     foreach guide [$net getGuides] {
       set box [$guide getBox]
@@ -451,7 +527,7 @@ proc hold_others {routed} {
     $net setSpecial
     dict set ::held [$net getId] [list $net $wire $guides]
   }
-  step_done "held [dict size $::held] nets as special wiring, $shapes shapes"
+  step_done "held [dict size $::held] nets as special wiring, $shapes shapes and $patches patches"
 }
 
 proc release_others {} {
