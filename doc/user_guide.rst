@@ -428,8 +428,10 @@ in ``ECO1_AVOID`` are left out. Nets that run further than ``ECO1_REPEAT_UM`` (3
 chain of spare inverter pairs, or spare buffers for ``read_hit``. The touched nets lose their
 wires and are routed again, by global routing between ``global_route -start_incremental`` and
 ``-end_incremental`` and then ``detailed_route``, while every other net is held as fixed special
-wiring (``ECO1_HOLD`` = ``all``). The router takes the access points that the route stage saved
-(``-no_pin_access``). When markers remain, the signal nets at and near them are routed again
+wiring (``ECO1_HOLD`` = ``all``). A held copy holds the net's segments and vias, walked from its
+wire, and its patch rectangles (DEF's ``RECT``), which the walker does not give and which the stage
+reads from a DEF that it writes just before; the stage stops on a patch line that it cannot parse.
+The router takes the access points that the route stage saved (``-no_pin_access``). When markers remain, the signal nets at and near them are routed again
 too, up to ``ECO1_NEIGHBOUR_ROUNDS`` (3) times, and a gate pin that fails the antenna check gets
 the nearest free spare diode. The stage stops with an error on any marker, antenna net or
 unrouted net left.
