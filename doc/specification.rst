@@ -2152,8 +2152,8 @@ The sign-off's ``equiv`` and ``rtl`` checks compare the netlist register by regi
 patched RTL and its synthesized netlist. The 49 nets whose pins changed are routed again while every other net is held as fixed
 special wiring, so no other net, and no clock net, changes its wiring. The ``frozen`` check
 counts 0 cells added, removed, moved or resized and 49 nets rerouted, the bound in the
-configuration. The sign-off's ``routing`` check still finds two Metal2 spacing misses between a
-rerouted net and a held one, which the router does not report, so release 1.2 is not signed
-off. The flow user guide, *ECO 1*, describes the script, and the run record *Release
+configuration. Each held copy carries the net's patch rectangles as well as its segments and
+vias, since without them the router left two Metal2 spacing misses against held patches that
+the sign-off's ``routing`` check found. The flow user guide, *ECO 1*, describes the script, and the run record *Release
 1.2: metal-only ECO 1 on release 1.1* the trials that shaped it and the figures of run
 ``full10``.

@@ -1,6 +1,6 @@
-===========================================
+============================================
 Release 1.2: metal-only ECO 1 on release 1.1
-===========================================
+============================================
 
 Release 1.2 holds every fill notice three cycles after its second row write, so that a lane
 overrun flagged late sets the unit's error before R can return OKAY (specification, *Fill hold*
@@ -102,11 +102,19 @@ stage's own eight threads. The table gives what each changed and what it showed.
    * - the same, signed off in run ``full10``
      - the sign-off's ``routing`` check found two Metal2 spacing misses that the held route had
        not reported, each between a rerouted net and a held one: ``clknet_8_43__leaf_clk_core_regs``
-       and ``eco1_pending_2``, ``spare_rbuf1_tie_2`` and ``u_axi_front.slot_last[95][1]``. The
-       script now ends with one detailed-route pass with no net held.
+       and ``eco1_pending_2``, ``spare_rbuf1_tie_2`` and ``u_axi_front.slot_last[95][1]``
+   * - held copies with their patch rectangles (``4e8e6b4``)
+     - both misses lay 0.17 um from a held net's Metal2 patch (DEF ``RECT``: the clock net's
+       via-stack patch at (904.32, 274.26) and ``slot_last[95][1]``'s pin patch at
+       (265.44, 576.66)), and the wire path walker that built the held copies gives segments and
+       vias but no patches, so the router never saw them. With the 153,232 patch rectangles of
+       55,299 held nets added to the copies, the same 49 nets routed in 3 minutes, and
+       ``signoff run signoff/alstonite_dmc_eco1.toml --only routing,frozen`` passed (0 router
+       markers, 49 nets rerouted, 554 s). The patch parser had stopped the first try on a line
+       with ``TAPER``, a keyword it did not yet read
 
-The last two attempts to mend those misses inside the stage did not serve, and the script keeps
-neither. Held segment copies drawn 0.05 um wider left 9 markers that three rounds of routing the
+Before the patches were found, two attempts to mend the misses inside the stage did not serve,
+and the script keeps neither. Held segment copies drawn 0.05 um wider left 9 markers that three rounds of routing the
 nearby signal nets again did not clear. A final detailed-route pass with no net held, after the
 held nets' guides had been cleared, removed the wires of the nets without a guide; with the guides
 put back it did the same, and the stage stopped on unrouted nets. The script now puts the guides
@@ -167,10 +175,184 @@ full10's base and gave the same 49 rerouted nets. ``signoff run signoff/alstonit
 --only routing,frozen`` on it: ``frozen`` passed, and ``routing`` failed on the same two misses
 at the same places (740 s).
 
+4. At ``4e8e6b4`` (held copies with their patches) ``make signoff`` kept the base and ran the ECO
+   stage again (3 minutes), the same 27 spares and 49 nets. In its sign-off every check that
+   finished passed except ``rebuilt``, whose three Liberty models differed from those committed
+   from ``16fe146``'s database by a few ps; the run was stopped in its DRC, the views of this database were committed
+   (``718a4a3``), and the run started again.
+5. At ``718a4a3``, ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` kept the base's sign-off,
+   the ECO stage and the patched copy's synthesis by their content hashes, and took 58 minutes
+   with exit code 0:
+
+.. code-block:: none
+
+   signoff-base: build/signoff/alstonite_dmc passed on inputs of equal content, kept
+   eco1: build/flow/results/ihp-sg13g2/alstonite_dmc/eco1/6_final.gds is up to date
+   PASS  rebuilt      7 of 7 items passed, 1 s
+   PASS  bench        20 of 20 items passed, 42 s
+   PASS  slack        36 of 36 items passed, 189 s
+   PASS  frozen       4 of 4 items passed, 307 s
+   PASS  routing      6 of 6 items passed, 656 s
+   PASS  lvs          11 of 11 items passed, 786 s
+   PASS  drc          3 of 3 items passed, 2579 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS alstonite_dmc_eco1: 31 passed; not applicable: levels, faults, record
+   CLOCK REPORT PASS at the slow corner
+   CLOCK REPORT PASS at the fast corner
+   CLOCK REPORT PASS at the typ corner
+   gray_report: PASS
+   lane_latency: PASS
+   scan_flush: PASS in 146 s
+   reset_xcheck: PASS in 12 s
+   check_phy_reset: PASS, no phy_* output register has an active asynchronous set or reset
+   eco1_paths: PASS
+
+The sign-off figures of ``alstonite_dmc_eco1``, recorded in ``runs/signoff.csv`` by this run:
+setup +0.210848 ns (slow), hold +0.072872 ns (fast), 147.858 mW, 0.28% (3.381 mV) of IR drop,
+5,251,929 um of wire and 624,244 vias, 0 DRC markers. The base's rows are release 1.1's, which
+the base run at ``68eddcf`` recorded again unchanged.
+
+6. ``signoff run signoff/alstonite_dmc_eco1.toml --release -j 14 --out
+   build/signoff/release_eco1`` on the same database, with ``runs/signoff.csv`` holding this
+   run's rows: SIGNOFF PASS, 32 passed (``record`` 16 of 16 within its bounds), in 13 minutes
+   (DRC 772 s, LVS 726 s, routing 633 s).
+
+``make eco1-wires`` on this database found 49 nets with changed wiring, all of them touched by
+the change, no other net and no clock net. ``make eco1-picture`` drew ``runs/eco1_spares.png``
+byte for byte as from ``16fe146``'s database, since the cells and their connections are the same.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+The 27 spare cells by cluster and kind, from ``spares_used.txt`` of the ECO stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 12 12 12 12 12 12
+
+   * - Cluster
+     - inv
+     - buf
+     - nand2
+     - nor2
+     - flop
+     - diode
+     - total
+   * - ``rbuf2``
+     - 2
+     - 1
+     - 2
+     - 1
+     - 2
+     -
+     - 8
+   * - ``rbuf1``
+     - 2
+     -
+     -
+     - 1
+     - 1
+     -
+     - 4
+   * - ``grid60``
+     - 1
+     -
+     -
+     - 1
+     -
+     - 1
+     - 3
+   * - ``rbuf3``, ``grid13``
+     - 2 each
+     -
+     -
+     -
+     -
+     -
+     - 4
+   * - ``grid41``
+     - 1
+     - 1
+     -
+     -
+     -
+     -
+     - 2
+   * - ``grid03``
+     - 1
+     -
+     - 1
+     -
+     -
+     -
+     - 2
+   * - ``merge2``, ``lane31``, ``lane32``
+     - 1 each
+     -
+     -
+     -
+     -
+     -
+     - 3
+   * - ``lane30``
+     -
+     - 1
+     -
+     -
+     -
+     -
+     - 1
+   * - all 11 clusters
+     - 14
+     - 3
+     - 3
+     - 3
+     - 3
+     - 1
+     - 27
+
+New paths
+~~~~~~~~~
+
+``make eco1-paths`` on the sign-off parasitics of ``alstonite_dmc_eco1`` (one corner a
+session), worst slack through any joined cell and the whole design's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - setup, joined cells
+     - hold, joined cells
+     - worst transition, joined cells
+     - whole design setup, hold
+   * - slow
+     - +0.395 ns
+     - +0.550 ns
+     - 0.656 ns (``spare_rbuf1_nor2_1``, ``pending_n``)
+     - +0.211 ns, +0.172 ns
+   * - typical
+     - +3.226 ns
+     - +0.324 ns
+     - 0.381 ns (the same cell)
+     - +1.996 ns, +0.133 ns
+   * - fast
+     - +4.734 ns
+     - +0.191 ns
+     - 0.219 ns (the same cell)
+     - +2.792 ns, +0.073 ns
+
+The clock report on the ECO's database gave release 1.1's figures at every corner: at the slow
+corner ``clk_core`` 1.493 to 2.043 ns and ``clk_cfg`` 1.779 to 1.922 ns, spread 0.550 ns; at the
+typical corner ``clk_cfg`` ends at 1.223 ns against ``clk_core``'s 1.286 ns, 0.063 ns inside;
+spread 0.270 ns at the fast corner and 0.341 ns at the typical. ``make lane-latency`` gave 9
+cycles, 10 with a late synchronizer, on every lane.
+
 Not checked
 -----------
 
-Release 1.2's DRC, own checks and release run, the clock report's ``clk_cfg`` margin on the ECO's
-database, and ``make lane-latency`` there (design review E5) were not run. The CI steps of the
-patched copy ran in a dry run of ``.ci/run`` on ``ea447ad`` (clean clone, empty ``HOME``,
-``NUM_CORES=8``), which passed its four steps in 16.6 minutes.
+One ``make signoff`` of ``718a4a3`` from an empty build folder was not run: run ``full10`` built
+the base from empty at ``9d67234`` and kept it, by content hash, at the later commits, whose base
+inputs are equal. Dynamic drop and glitch power were not analysed, as in release 1.1. A dry run
+of ``.ci/run`` on ``718a4a3`` (clean clone, empty ``HOME``, ``NUM_CORES=8``) passed its four steps
+in 14.1 minutes.

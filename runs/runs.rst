@@ -243,6 +243,14 @@ and the utilization of the core with the SRAMs.
      - not measured
      - 0 router markers, 0 antenna nets; LVS passes, DRC not run
      - unchanged
+   * - ``release_1_2.rst``, run ``full10``, ECO 1 at ``718a4a3`` (release 1.2), 27 spares, 49 nets rerouted
+     - SIGNOFF PASS (31 passed); own checks pass; release run SIGNOFF PASS (32 passed)
+     - +0.211 (sign-off, slow)
+     - 0.0
+     - +0.073 (sign-off, fast)
+     - not measured
+     - 0 markers, 0 antenna nets; DRC and LVS pass
+     - unchanged
 
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for
 ``signoff_full1.rst`` and full3, from the sign-off run on extracted parasitics, and the
