@@ -348,11 +348,32 @@ typical corner ``clk_cfg`` ends at 1.223 ns against ``clk_core``'s 1.286 ns, 0.0
 spread 0.270 ns at the fast corner and 0.341 ns at the typical. ``make lane-latency`` gave 9
 cycles, 10 with a late synchronizer, on every lane.
 
+Run full11
+----------
+
+Run ``full11`` is a fresh clone of ``c34e833`` with an empty ``build/`` and an empty ``HOME``,
+run with ``make signoff NUM_CORES=14`` (no ``--record``, so that ``record`` compares with the
+committed rows). It exited 0 after 3 hours 43 minutes:
+
+.. code-block:: none
+
+   SIGNOFF PASS alstonite_dmc: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS alstonite_dmc_eco1: 32 passed; not applicable: levels, faults
+   eco1: wrote 6_1_fill.odb, 27 spares, 49 nets touched
+   eco1_paths: corner slow worst setup 0.395 ns, worst hold 0.550 ns through the joined cells
+   eco1_paths: corner fast worst setup 4.734 ns, worst hold 0.191 ns through the joined cells
+   eco1_paths: corner typ worst setup 3.226 ns, worst hold 0.324 ns through the joined cells
+   lane_latency: PASS
+   scan_flush: PASS in 137 s
+   reset_xcheck: PASS in 14 s
+
+Both ``record`` checks passed (16 of 16), so the base repeated release 1.1's figures and the ECO
+full10's; ``rebuilt`` passed in both, the clock reports passed at all three corners and the
+Gray-bus reports at both. The DRC took 2,664 s for the base and 2,802 s for the ECO.
+
 Not checked
 -----------
 
-One ``make signoff`` of ``718a4a3`` from an empty build folder was not run: run ``full10`` built
-the base from empty at ``9d67234`` and kept it, by content hash, at the later commits, whose base
-inputs are equal. Dynamic drop and glitch power were not analysed, as in release 1.1. A dry run
-of ``.ci/run`` on ``718a4a3`` (clean clone, empty ``HOME``, ``NUM_CORES=8``) passed its four steps
-in 14.1 minutes.
+Dynamic drop and glitch power were not analysed, as in release 1.1. A dry run of ``.ci/run`` on
+``718a4a3`` (clean clone, empty ``HOME``, ``NUM_CORES=8``) passed its four steps in 14.1
+minutes.

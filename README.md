@@ -10,7 +10,7 @@ The picture is the routed GDS of run `full9` (release 1.1), Metal1 to TopMetal1.
 
 Release 1.2 is signed off and is the release to use. It is release 1.1's layout with ECO 1, a metal-only change that holds every read's fill notice three cycles, so that a lane overrun found late sets SLVERR before R can return OKAY with a wrong beat. It is commit `718a4a3` with the database of run `full10`, where the base's sign-off gave SIGNOFF PASS (30 passed) and `make signoff NUM_CORES=14` gave SIGNOFF PASS for `alstonite_dmc_eco1` (31 passed); the own checks and `make eco1-paths` passed on the ECO's database, and the release run of `alstonite_dmc_eco1` gave SIGNOFF PASS. The ECO joined 27 spare cells and rerouted 49 nets with every other net held: no cell was added, removed, moved or resized, and no other net and no clock net changed its wiring. Its record is *Release 1.2: metal-only ECO 1 on release 1.1*.
 
-Run `full10` began as a clean clone of `9d67234` with an empty build folder and an empty `HOME`, whose `make signoff NUM_CORES=14` built release 1.1's database again; the clone was then moved to the ECO commits, and the base's sign-off at `68eddcf` repeated release 1.1's figures exactly. At `718a4a3` `make signoff` kept the base's stages and sign-off by their content hashes (the base's inputs are equal at both commits) and ran the ECO stage, its sign-off and the own checks. One `make signoff` of `718a4a3` from an empty build folder was not run.
+Run `full10` began as a clean clone of `9d67234` with an empty build folder and an empty `HOME`, whose `make signoff NUM_CORES=14` built release 1.1's database again; the clone was then moved to the ECO commits, and the base's sign-off at `68eddcf` repeated release 1.1's figures exactly. At `718a4a3` `make signoff` kept the base's stages and sign-off by their content hashes (the base's inputs are equal at both commits) and ran the ECO stage, its sign-off and the own checks. Run `full11` then repeated the whole chain in one go: `make signoff NUM_CORES=14` from a clean clone of `c34e833` (which marks the release), with an empty build folder and an empty `HOME`, exited 0 in 3 hours 43 minutes with SIGNOFF PASS for `alstonite_dmc` (31 passed, `record` within its bounds) and `alstonite_dmc_eco1` (32 passed), the same figures, the same 27 spares and 49 nets, the committed views rebuilt equal, and every own check and `make eco1-paths` passing.
 
 Releases 1.1 (commit `85b2d2c`, run `full9`) and 1.0 (commit `797defd`, run `full7`) stay buildable. The released RTL and scripts are those of release 1.1, and release 1.2's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy. The RTL has been frozen since commit `b0f3067`, with two later changes that a review finding asked for, the lane buffer overrun check (`777abda`) and `keep` marks on the synchronizer stages (`c7712cc`). What stays open is listed under *Known weaknesses*.
 
