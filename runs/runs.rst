@@ -251,6 +251,14 @@ and the utilization of the core with the SRAMs.
      - not measured
      - 0 markers, 0 antenna nets; DRC and LVS pass
      - unchanged
+   * - ``release_1_2.rst``, run ``full11``, ``make signoff NUM_CORES=14`` from a clean clone of ``c34e833``
+     - SIGNOFF PASS for both (31 and 32 passed, ``record`` within bounds); own checks pass
+     - +0.211 (sign-off, slow)
+     - 0.0
+     - +0.073 (sign-off, fast)
+     - not measured
+     - 0 markers, 0 antenna nets; DRC and LVS pass
+     - unchanged
 
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for
 ``signoff_full1.rst`` and full3, from the sign-off run on extracted parasitics, and the
