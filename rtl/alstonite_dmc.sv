@@ -242,6 +242,8 @@ module alstonite_dmc
   logic                 rb_fill_valid;
   logic [SlotWidth-1:0] rb_fill_slot;
   logic                 rb_fill_err;
+  logic                 rb_fill_pending;
+  logic                 lane_fault;
   logic                 rb_rd_req;
   logic [SlotWidth-1:0] rb_rd_slot;
   logic                 rb_rd_half;
@@ -607,6 +609,8 @@ module alstonite_dmc
     .fill_valid    (rb_fill_valid),
     .fill_slot     (rb_fill_slot),
     .fill_err      (rb_fill_err),
+    .lane_fault    (lane_fault),
+    .fill_pending  (rb_fill_pending),
     .rd_req        (rb_rd_req),
     .rd_slot       (rb_rd_slot),
     .rd_half       (rb_rd_half),
@@ -664,7 +668,9 @@ module alstonite_dmc
     .rb_wr_slot      (rb_wr_slot),
     .rb_wr_half      (rb_wr_half),
     .rb_wr_data      (rb_wr_data),
-    .rb_wr_err       (rb_wr_err)
+    .rb_wr_err       (rb_wr_err),
+    .lane_fault      (lane_fault),
+    .fill_pending    (rb_fill_pending)
   );
 
   // register file on clk_cfg

@@ -28,7 +28,9 @@ module dmc_lane_merge
   output logic [SlotWidth-1:0] rb_wr_slot,
   output logic                 rb_wr_half,
   output logic [127:0]         rb_wr_data,
-  output logic                 rb_wr_err
+  output logic                 rb_wr_err,
+  output logic                 lane_fault,
+  input  logic                 fill_pending
 );
 
   localparam int DrainCycles = 48;
@@ -69,6 +71,7 @@ module dmc_lane_merge
   assign underflow  = seq_active && !seq_discard && |lane_empty;
   assign data_fault = (state == READY || state == QUIESCE) && lanes_ok && (underflow || |lane_overflow);
   assign read_hit   = !lanes_ok || data_fault;
+  assign lane_fault = read_hit;
 
   // count the clean drain
   logic [5:0] drain_count;
@@ -131,11 +134,12 @@ module dmc_lane_merge
   assign train_pop_fault = state == TRAIN_POP && seq_active && |lane_empty;
   assign train_pop_done  = state == TRAIN_POP && seq_active && seq_beat == 2'd3;
 
-  // next state
+  // Count as quiet only once no fill notice is held, because the drain clears
+  // overflow and would hide a flag still due for the last read.
   logic fifo_empty;
   logic quiet;
 
-  assign quiet = !read_issue && fifo_empty && !seq_active;
+  assign quiet = !read_issue && fifo_empty && !fill_pending && !seq_active;
 
   always_comb begin
     state_next = state;

@@ -18,6 +18,10 @@ module dmc_rbuf
   output logic [SlotWidth-1:0] fill_slot,
   output logic                 fill_err,
 
+  // lane faults during the notice hold
+  input  logic                 lane_fault,
+  output logic                 fill_pending,
+
   // R reads
   input  logic                 rd_req,
   input  logic [SlotWidth-1:0] rd_slot,
@@ -28,6 +32,7 @@ module dmc_rbuf
 );
 
   logic       half0_err;
+  logic [2:0] notice_delay;
   logic       grant_stage;
   logic [7:0] sram_addr;
 
@@ -48,21 +53,32 @@ module dmc_rbuf
     );
   end
 
-  // Report a slot once its second half is written
+  // Hold the fill notice three cycles after the second row is written, because an
+  // overrun of the last beat with a late pointer step is flagged only in the third.
+  // A lane fault in the write cycle or the hold marks the unit.
+  assign fill_pending = (wr_valid && wr_half) || |notice_delay;
+
+  // Report a slot once its second half is written and held
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      notice_delay  <= '0;
       fill_valid    <= 1'b0;
       fill_err      <= 1'b0;
       half0_err     <= 1'b0;
       grant_stage   <= 1'b0;
       rd_data_valid <= 1'b0;
     end else begin
-      fill_valid <= wr_valid && wr_half;
+      notice_delay[0] <= wr_valid && wr_half;
+      notice_delay[1] <= notice_delay[0];
+      notice_delay[2] <= notice_delay[1];
+      fill_valid      <= notice_delay[2];
       if (wr_valid && !wr_half) begin
         half0_err <= wr_err;
       end
       if (wr_valid && wr_half) begin
-        fill_err <= wr_err || half0_err;
+        fill_err <= wr_err || half0_err || lane_fault;
+      end else if (fill_pending && lane_fault) begin
+        fill_err <= 1'b1;
       end
       grant_stage   <= rd_grant;
       rd_data_valid <= grant_stage;

@@ -79,6 +79,7 @@ module dmc_tb_axi_master
   int          tx_base    [MaxTxns];
   bit          tx_vector  [MaxTxns];
   bit          tx_may_err [MaxTxns];
+  bit          tx_judged  [MaxTxns];
   bit          tx_custom  [MaxTxns];
   bit          tx_fixed   [MaxTxns];
   int          tx_after   [MaxTxns];
@@ -150,6 +151,16 @@ module dmc_tb_axi_master
   int beats_slverr = 0;
   int lost = 0;
 
+  // R beats of the reads that their test judges itself: transaction, beat, RRESP, data wrong
+  typedef struct packed {
+    int         t;
+    int         beat;
+    logic [1:0] resp;
+    logic       wrong;
+  } judged_beat_t;
+
+  judged_beat_t judged_beats [$];
+
   // vector files
   logic [31:0] vector_txn  [MaxTxns*11+1];
   logic [63:0] vector_wbeat[MaxBeats*2];
@@ -206,6 +217,7 @@ module dmc_tb_axi_master
       tx_state[t] = TxQueued;
       tx_vector[t] = 1'b0;
       tx_may_err[t] = 1'b0;
+      tx_judged[t] = 1'b0;
       tx_custom[t] = 1'b0;
       tx_fixed[t] = 1'b0;
       tx_after[t] = -1;
@@ -588,6 +600,9 @@ module dmc_tb_axi_master
       fail($sformatf("read %0d id %0d: RLAST %0b on beat %0d of %0d", t, tx_request[t].id, last, k,
                      int'(tx_request[t].len) + 1));
     end
+    if (tx_judged[t] && mode == ExpectExact) begin
+      judged_beats.push_back('{t, k, resp, data != beat_data[index]});
+    end
     if (bad(t)) begin
       if (resp != RespSlverr || data != 64'd0) begin
         fail($sformatf("read %0d id %0d with AxSIZE %0d AxBURST %0d: beat %0d RRESP %0d data %016h", t,
@@ -598,7 +613,7 @@ module dmc_tb_axi_master
     end else if (resp != RespOkay) begin
       fail($sformatf("read %0d id %0d addr %08h beat %0d: RRESP %0d", t, tx_request[t].id, tx_request[t].addr, k, resp));
     end else if (mode == ExpectExact) begin
-      if (data != beat_data[index]) begin
+      if (data != beat_data[index] && !tx_judged[t]) begin
         fail($sformatf("read %0d id %0d addr %08h beat %0d: data %016h, expected %016h", t, tx_request[t].id,
                        tx_request[t].addr, k, data, beat_data[index]));
       end

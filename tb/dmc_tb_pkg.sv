@@ -49,6 +49,9 @@ package dmc_tb_pkg;
   localparam int ReadLatency  = 3;
   localparam int PhyReadDelay = 2;
 
+  // hold of a unit's fill notice after its second row write, the read latency's own term
+  localparam int FillHold = 3;
+
   // device content before any write, per 8-byte beat address (addr[27:3])
   function automatic logic [63:0] fill_pattern(logic [24:0] beat_addr);
     logic [63:0] product;
