@@ -20,12 +20,11 @@ ORFS = $(ORFS_CALL) FLOW_VARIANT=$(FLOW_VARIANT)
 
 .PHONY: all size views stale synth floorplan place cts grt route eco final outline ci-place check-place check-floorplan place-timing place-picture spare-picture sram-crossings unit-bands clean \
 	clock-report clock-report-fault gray-report lane-latency scan-flush scan-flush-faults reset-xcheck phy-reset own-checks signoff \
-	signoff-base signoff-eco1 eco1 eco1-synth eco1-signals eco1-paths handoff-update-eco1 eco1-picture eco1-wires
+	signoff-base
 
 all: final
 
 include model/model.mk
-include eco/eco.mk
 
 # SRAM Liberty copies with the output load limit in picofarads
 SRAMS = RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -271,117 +270,12 @@ phy-reset:
 own-checks:
 	$(MAKE) --no-print-directory -k clock-report gray-report lane-latency scan-flush reset-xcheck phy-reset
 
-# Release 1.2: metal-only ECO 1 on the final database of the base
-# The patched RTL copy (eco/eco.mk) is synthesized with the flow's own script into the
-# variant's results, as the sign-off's reference netlist. The ECO script joins spare cells
-# on a copy of the base's final database and writes 6_1_fill.odb of the variant, from which
-# the flow's report stage and GDS merge run. Like the stages above, each step is redone
-# when the content of its inputs changes.
-ECO1_VARIANT = eco1
-ECO1_RESULTS = $(WORK)/results/ihp-sg13g2/alstonite_dmc/$(ECO1_VARIANT)
-ECO1_DIR = $(abspath $(WORK))/objects/ihp-sg13g2/alstonite_dmc/$(ECO1_VARIANT)/eco
-ORFS_ECO1 = $(ORFS_CALL) FLOW_VARIANT=$(ECO1_VARIANT)
-# The ECO routes at a thread count of its own, so that it repeats exactly whatever
-# NUM_CORES the run is given.
-ECO1_THREADS = 8
-# drivers of read_hit and quiet in the base's final netlist (make eco1-signals)
-ECO1_READ_HIT ?= _166792_ Y
-ECO1_QUIET ?= _119392_ Y
-ECO1_ROUTE_ITERATIONS ?= 16
-# longest reach of a spare gate or buffer on a net that the ECO adds
-ECO1_REPEAT_UM ?= 300
-ECO1_NEIGHBOUR_ROUNDS ?= 3
-# nets held as fixed wiring while the touched nets are routed: all, or clock nets alone
-ECO1_HOLD ?= all
-# spare clusters that the ECO leaves out (flow/eco1.tcl says why)
-ECO1_AVOID ?= merge3 grid50 merge1
-ECO1_STAGE_INPUTS = flow/eco1.tcl flow/route_layers.tcl $(ECO_RESULTS)/6_final.odb
-
-eco1-synth: eco1-src views stale
-	@mkdir -p $(ECO1_RESULTS)
-	@sources=$$(ls $(abspath $(ECO1_SRC))/rtl/*.sv | sort | tr '\n' ' '); \
-	hashes=$$(cd $(ECO1_SRC) && sha256sum $(CURDIR)/flow/synth.tcl $(CURDIR)/flow/config.mk rtl/*.sv) || exit 1; \
-	if [ -e $(ECO1_RESULTS)/1_2_yosys.v ] && [ "$$hashes" = "$$(cat $(ECO1_RESULTS)/1_2_yosys.v.sha256 2>/dev/null)" ]; then \
-	  echo "eco1-synth: $(ECO1_RESULTS)/1_2_yosys.v is up to date"; exit 0; \
-	fi; \
-	rm -f $(ECO1_RESULTS)/1_*; \
-	$(ORFS_ECO1) VERILOG_FILES="$$sources" \
-	  $(abspath $(ECO1_RESULTS))/1_2_yosys.v && echo "$$hashes" > $(ECO1_RESULTS)/1_2_yosys.v.sha256
-
-eco1: final
-	@mkdir -p $(ECO1_RESULTS)
-	@hashes=$$(sha256sum $(ECO1_STAGE_INPUTS) && echo "$(ECO1_READ_HIT) $(ECO1_QUIET) $(ECO1_ROUTE_ITERATIONS) $(ECO1_REPEAT_UM) $(ECO1_NEIGHBOUR_ROUNDS) $(ECO1_HOLD) $(ECO1_AVOID) $(ECO1_THREADS)") || exit 1; \
-	if [ -e $(ECO1_RESULTS)/6_final.gds ] && [ "$$hashes" = "$$(cat $(ECO1_RESULTS)/6_final.gds.sha256 2>/dev/null)" ]; then \
-	  echo "eco1: $(ECO1_RESULTS)/6_final.gds is up to date"; exit 0; \
-	fi; \
-	rm -f $(ECO1_RESULTS)/6_*; \
-	mkdir -p $(ECO1_DIR)/scripts && cp flow/eco1.tcl flow/route_layers.tcl $(ECO1_DIR)/scripts/ && \
-	ECO1_INPUT=$(abspath $(ECO_RESULTS))/6_final.odb ECO1_DIR=$(ECO1_DIR) \
-	ECO1_RESULT=$(abspath $(ECO1_RESULTS))/6_1_fill.odb ECO1_READ_HIT="$(ECO1_READ_HIT)" \
-	ECO1_QUIET="$(ECO1_QUIET)" ECO1_ROUTE_ITERATIONS=$(ECO1_ROUTE_ITERATIONS) ECO1_REPEAT_UM=$(ECO1_REPEAT_UM) ECO1_NEIGHBOUR_ROUNDS=$(ECO1_NEIGHBOUR_ROUNDS) ECO1_HOLD=$(ECO1_HOLD) ECO1_AVOID="$(ECO1_AVOID)" \
-	  $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-	  WORK_HOME=$(abspath $(WORK)) NUM_CORES=$(ECO1_THREADS) TRACKER_DEPTH=$(TRACKER_DEPTH) $(ORFS_INPUTS) \
-	  FLOW_VARIANT=$(ECO1_VARIANT) run RUN_SCRIPT=$(ECO1_DIR)/scripts/eco1.tcl RUN_LOG_NAME_STEM=6_0_eco1 && \
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_1_fill.sdc && \
-	$(ORFS_ECO1) do-6_report do-gds && echo "$$hashes" > $(ECO1_RESULTS)/6_final.gds.sha256
-
-# RTL signals against the nets of the base's final netlist, by simulation
-# A probe copy of the RTL brings read_hit and quiet out to ports; every net of the final
-# netlist is simulated against them from the same random register states.
-ECO1_PROBE = $(BUILD)/eco1/probe
-eco1-signals: final
-	rm -rf $(ECO1_PROBE) && mkdir -p $(ECO1_PROBE)
-	cp -r rtl $(ECO1_PROBE)/rtl && patch -s -d $(ECO1_PROBE) -p1 < eco/probe.patch
-	$(ORFS_CALL) FLOW_VARIANT=eco1_probe WORK_HOME=$(abspath $(ECO1_PROBE))/flow SRAM_VIEWS=$(abspath $(VIEWS)) \
-	  VERILOG_FILES="$$(ls $(abspath $(ECO1_PROBE))/rtl/*.sv | sort | tr '\n' ' ')" \
-	  $(abspath $(ECO1_PROBE))/flow/results/ihp-sg13g2/alstonite_dmc/eco1_probe/1_2_yosys.v > $(ECO1_PROBE)/synth.log
-	$(ECO1_SIGNALS) --expect "probe_read_hit=$(ECO1_READ_HIT)" --expect "probe_quiet=$(ECO1_QUIET)"
-	@# the two drivers swapped must fail
-	@if $(ECO1_SIGNALS) --expect "probe_read_hit=$(ECO1_QUIET)" > $(ECO1_PROBE)/swapped.log; then \
-	  echo "FAIL eco_signals passed with the drivers swapped"; exit 1; fi; \
-	grep "FAIL" $(ECO1_PROBE)/swapped.log
-ECO1_SIGNALS = python3 scripts/eco_signals.py --liberty $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-	--probe $(ECO1_PROBE)/flow/results/ihp-sg13g2/alstonite_dmc/eco1_probe/1_2_yosys.v \
-	--netlist $(ECO_RESULTS)/6_final.v
-
-# picture of the joined spare cells (runs/eco1_spares.png), and the nets whose wiring changed
-eco1-picture:
-	openroad -python -exit flow/eco1_picture.py $(ECO1_RESULTS)/6_final.odb $(ECO1_DIR)/spares_used.txt runs/eco1_spares.png
-
-eco1-wires:
-	mkdir -p $(BUILD)/checks_eco1
-	python3 scripts/eco_wire_diff.py $(ECO_RESULTS)/6_final.def $(ECO1_RESULTS)/6_final.def \
-	  --touched $(ECO1_DIR)/nets_touched.txt --list $(BUILD)/checks_eco1/wires_changed.txt
-
-# Copy the views built from the ECO's database over the committed ones of release 1.2.
-handoff-update-eco1:
-	mkdir -p views/eco1
-	cp $(addprefix $(ECO1_HANDOFF)/,$(COMMITTED_VIEWS)) views/eco1/
-
-# setup, hold and slew through the spare cells that ECO 1 joined, at each corner
-ECO1_PATH_SPEF ?= $(ECO1_SIGNOFF_OUT)/parasitics
-eco1-paths:
-	mkdir -p $(BUILD)/checks_eco1
-	status=0; for corner in slow fast typ; do \
-	  CORNER=$$corner ODB=$(ECO1_RESULTS)/6_final.odb SPEF=$$(ls $(ECO1_PATH_SPEF)/$${corner}_*.spef 2>/dev/null | head -n 1) \
-	  SDC=$(FUNC_SDC) USED=$(ECO1_DIR)/spares_used.txt PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(VIEWS) \
-	    openroad -no_splash -threads 4 -log $(BUILD)/checks_eco1/paths_$$corner.log -exit scripts/eco1_paths.tcl > /dev/null 2>&1; \
-	  sed -n '/^cell /,$$p' $(BUILD)/checks_eco1/paths_$$corner.log; \
-	  grep -q "^eco1_paths: PASS" $(BUILD)/checks_eco1/paths_$$corner.log || { echo "FAIL eco1_paths $$corner"; status=1; }; \
-	done; exit $$status
-
-# the level from a clean checkout: flow to GDS, hand-off views, the sign-off runs, own checks
+# the level from a clean checkout: flow to GDS, hand-off views, the sign-off run, own checks
 # The views are built from the sign-off's own extraction, taken first, so that the whole run
 # compares the committed views with views of this very layout. The whole run repeats the
-# extraction exactly. The base's sign-off is kept when it passed on inputs of equal content:
-# every committed file except the documents and the files of release 1.2 alone (the pin
-# table and the record of figures are counted), the base's
-# layout and netlist, and the tool's version. The ECO's sign-off and the own checks on the
-# ECO's database always run.
-ECO1_SIGNOFF_OUT = $(BUILD)/signoff/alstonite_dmc_eco1
-ECO1_HANDOFF = $(BUILD)/handoff_eco1
-ECO1_CHECK_ENV = CHECK_ODB=$(ECO1_RESULTS)/6_final.odb CHECKS=$(BUILD)/checks_eco1 \
-	SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) RESET_NETLIST=$(ECO1_RESULTS)/1_2_yosys.v
+# extraction exactly. The sign-off is kept when it passed on inputs of equal content: every
+# committed file except the documents and the files of release 1.2's ECO (the pin table and
+# the record of figures are counted), the layout and netlist, and the tool's version.
 BASE_SIGNOFF_INPUTS = $(filter-out README.md Makefile .ci/% doc/% runs/% eco/% views/eco1/% flow/eco1.tcl \
 	flow/eco1_picture.py scripts/eco_signals.py scripts/eco1_paths.tcl scripts/eco_wire_diff.py \
 	signoff/alstonite_dmc_eco1.toml,$(TRACKED_FILES)) doc/integration_pins.rst runs/signoff.csv \
@@ -402,18 +296,9 @@ signoff-base: final
 	signoff run signoff/alstonite_dmc.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(SIGNOFF_OUT) && \
 	{ $(BASE_SIGNOFF_HASH); } > $(SIGNOFF_OUT).inputs.sha256
 
-signoff-eco1: eco1 eco1-synth eco1-src
-	signoff run signoff/alstonite_dmc_eco1.toml --only parasitics -j $(NUM_CORES) --out $(ECO1_SIGNOFF_OUT); \
-	status=$$?; $(MAKE) --no-print-directory handoff CHECK_ODB=$(ECO1_RESULTS)/6_final.odb \
-	  SIGNOFF_OUT=$(ECO1_SIGNOFF_OUT) HANDOFF=$(ECO1_HANDOFF) || status=1; \
-	signoff run signoff/alstonite_dmc_eco1.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES) --out $(ECO1_SIGNOFF_OUT) || status=1; \
-	exit $$status
-
 signoff:
 	status=0; $(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory own-checks $(ECO1_CHECK_ENV) || status=1; \
-	$(MAKE) --no-print-directory eco1-paths || status=1; exit $$status
+	$(MAKE) --no-print-directory own-checks || status=1; exit $$status
 
 # cell counts at the tracker depths of the size record
 size:
