@@ -418,6 +418,9 @@ reset together with a core reset, or a configuration reset alone followed by a c
 cold start. The cold start covers what a core reset alone cannot clear in the device: power-up
 state, mode registers and calibration.
 
+Each row gives the cycles from its step to the next on the PHY pins, in the rising ``clk_core``
+edges at which the device samples them. The first row counts from the rise of ``rst_core_n``.
+
 .. list-table::
    :header-rows: 1
    :widths: 50 18 32
@@ -425,32 +428,32 @@ state, mode registers and calibration.
    * - Cold start step
      - Cycles
      - Device rule
-   * - CKE low
-     - 14
+   * - ``rst_core_n`` rises, CKE low
+     - 19
      - tINIT1, 100 ns
-   * - CKE high, wait
-     - 27,500
+   * - CKE high
+     - 27,501
      - tINIT3, 200 us
-   * - PREab, wait tRPab
-     - 1 + 3
-     - RESET needs every bank idle
-   * - MRW MR63, op 0x00 (RESET), wait
-     - 1 + 1,375
+   * - PREab
+     - 4
+     - tRPab, RESET needs every bank idle
+   * - MRW MR63, op 0x00 (RESET)
+     - 1,375
      - tINIT5, 10 us
-   * - MRW MR10, op 0xFF (ZQ initialization), wait
-     - 1 + 138
+   * - MRW MR10, op 0xFF (ZQ initialization)
+     - 138
      - tZQINIT, 1 us
-   * - MRW MR1, op 0x23 (BL8, sequential, wrap, nWR 3), wait
-     - 1 + 5
+   * - MRW MR1, op 0x23 (BL8, sequential, wrap, nWR 3)
+     - 5
      - tMRW
-   * - MRW MR2, op 0x01 (RL 3, WL 1), wait
-     - 1 + 5
+   * - MRW MR2, op 0x01 (RL 3, WL 1)
+     - 5
      - tMRW
-   * - MRW MR3, op 0x02 (40 ohm drive), wait
-     - 1 + 5
-     - tMRW
-   * - then the warm sequence
-     - 166
+   * - MRW MR3, op 0x02 (40 ohm drive), to the PREab of the warm sequence
+     - 23
+     - tMRW + tRFCab
+   * - the warm sequence from its PREab
+     - 148
      -
 
 .. list-table::
@@ -460,21 +463,24 @@ state, mode registers and calibration.
    * - Warm sequence step
      - Cycles
      - Purpose
-   * - CKE high, wait tRFCab
-     - 18
-     - a refresh cut off by the reset still completes
-   * - PREab, wait tRPab
-     - 1 + 3
-     - closes every row left open
-   * - eight REFab, spaced by tRFCab
+   * - ``rst_core_n`` rises, CKE low
+     - 6
+     -
+   * - CKE high
+     - 19
+     - tRFCab + 1, so a refresh cut off by the reset still completes
+   * - PREab
+     - 4
+     - tRPab, closes every row left open
+   * - eight REFab, each followed by tRFCab
      - 144
      - pays the largest refresh debt the reset forgot, sets the device counter to bank 0
    * - refresh pointer to 0, credits to 0, ``init_done``
      -
      -
 
-A cold start takes 29,217 cycles (212 us) and a warm start 166 cycles (1.2 us), the sums of the
-tables above. The reset_cfg run sees RESET 4 cycles after the PREab. Training
+A cold start takes 29,218 cycles (212 us) and a warm start 173 cycles (1.3 us), from the rise of
+``rst_core_n`` to the end of the last REFab's tRFCab, the sums of the tables above. Training
 follows. The 10 us wait after RESET is the longest device auto-initialization time, so the
 sequencer does not poll MR0.
 
