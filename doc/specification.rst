@@ -468,7 +468,8 @@ edges at which the device samples them. The first row counts from the rise of ``
      -
    * - CKE high
      - 19
-     - tRFCab + 1, so a refresh cut off by the reset still completes
+     - tRFCab + 1 of the timing copied at the release, so a refresh cut off by the reset
+       completes
    * - PREab
      - 4
      - tRPab, closes every row left open
@@ -481,8 +482,11 @@ edges at which the device samples them. The first row counts from the rise of ``
 
 A cold start takes 29,218 cycles (212 us) and a warm start 173 cycles (1.3 us), from the rise of
 ``rst_core_n`` to the end of the last REFab's tRFCab, the sums of the tables above. Training
-follows. The 10 us wait after RESET is the longest device auto-initialization time, so the
-sequencer does not poll MR0.
+follows. The warm sequence does not track commands issued before the reset. Its wait after CKE
+high covers every spacing in *LPDDR2 device timing* at the reset values, but a spacing programmed
+longer than that wait, such as WRITE to PRE or tRFCpb, is not guaranteed across a core reset. The
+10 us wait after RESET is the longest device auto-initialization time, so the sequencer does not
+poll MR0.
 
 The PREab before the RESET matters after a configuration reset and a core reset with the device
 still powered, which can leave rows open from before.
