@@ -494,8 +494,10 @@ still powered, which can leave rows open from before.
 Training and timing update
 ==========================
 
-After ``init_done``, after a PHY reset is released, after any lane's write side returns to active,
-after a lane fault and after ``CTRL.RETRAIN``, the lane buffers are drained for 48 cycles with no
+After a core reset the lane buffers are drained for 48 cycles from the cycle their write sides
+leave reset, alongside initialization, and training starts once both are done, so the MRR follows
+``init_done`` by a few cycles. After a PHY reset is released, after any lane's write side returns
+to active, after a lane fault and after ``CTRL.RETRAIN``, they are drained for 48 cycles with no
 READ or MRR issued. ``CTRL.RETRAIN`` first stops new reads and waits until the reads in flight
 have returned and, in release 1.2, until no fill notice is held. Then ``dmc_lane_merge`` raises ``train_req``. From then until the MRR of MR32 has
 issued, the scheduler picks no tracker entry and refreshes only when forced, so the MRR goes out
