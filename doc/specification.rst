@@ -1566,7 +1566,7 @@ needs no counter of its own, because a PRE lies between them, and tRAS + tRP cov
    * - READ to READ, WRITE to WRITE, READ and MRR either way
      - BL/2
      - 4
-   * - READ to WRITE
+   * - READ or MRR to WRITE
      - RL + BL/2 + 2 - WL
      - 8
    * - WRITE to READ or MRR
