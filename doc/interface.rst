@@ -237,8 +237,9 @@ has room, so up to two requests or beats are taken before the conditions below a
   slot for every unit of the request, and either the ID already has reads outstanding or one of
   the 16 read contexts is free. At most 16 IDs can have reads outstanding at once.
 * A write request leaves the AW skid buffer when the B table (32 entries) has a free entry and
-  fewer than two earlier bursts are still waiting for their first W beat. AW never waits for
-  anything else, in particular not for a ring.
+  fewer than two bursts are queued behind the burst at the head of W, so up to five AW handshakes
+  can come before the first W beat. AW never waits for anything else, in particular not for a
+  ring.
 * W data is taken in AW order. Up to two beats can wait in the W skid buffer before their AW
   has arrived. A beat stays in the skid buffer while its unit has no write-buffer slot, while the
   unit's last beat needs a mask entry and none is free, while the previous unit still waits to
