@@ -377,15 +377,18 @@ Registers
    * - 0x60
      - ``STAT_REFRESH``
      - RO
-     - ``[15:0]`` REFpb and REFab commands issued, wrapping
+     - ``[15:0]`` REFpb and REFab commands issued, wrapping (0 after a core reset, kept across
+       a configuration reset)
    * - 0x64
      - ``STAT_FORCED``
      - RO
-     - ``[15:0]`` forced refreshes, wrapping
+     - ``[15:0]`` forced refreshes, wrapping (0 after a core reset, kept across a configuration
+       reset)
    * - 0x68
      - ``STAT_MISS``
      - RO
-     - ``[15:0]`` critical column commands issued with negative slack, wrapping
+     - ``[15:0]`` critical column commands issued with negative slack, wrapping (0 after a core
+       reset, kept across a configuration reset)
 
 Offset 0x08 and every offset not listed are unmapped. ``TIMING0`` to ``TIMING2`` hold what
 software wrote. The core copies them when it leaves a core reset and after an update, and at no
@@ -706,6 +709,7 @@ together with ``rst_core_n``, and ``rst_phy_n`` once the lane read clocks run.
        is still accepted, writes and refresh continue, and reads wait. ``STATUS.phy_in_reset`` is
        1. After release the block trains again before the next READ.
    * - ``rst_cfg_n``
-     - AXI4-Lite ready and valid outputs 0 and a transfer in flight never answered. Registers
-       return to their reset values, ``STATUS.warm_start`` is cleared, and the next core reset
-       runs a cold start. The AXI4 port is not affected.
+     - AXI4-Lite ready and valid outputs 0 and a transfer in flight never answered. ``CTRL``,
+       ``TIMING0`` to ``TIMING2``, ``UPDATE``, ``REFRESH``, ``URGENT`` and ``DEADLINE0`` to
+       ``DEADLINE7`` return to their reset values, ``STATUS.warm_start`` is cleared, and the next
+       core reset runs a cold start. The AXI4 port is not affected.
