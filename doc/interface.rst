@@ -390,7 +390,8 @@ Registers
      - ``[15:0]`` critical column commands issued with negative slack, wrapping (0 after a core
        reset, kept across a configuration reset)
 
-Offset 0x08 and every offset not listed are unmapped. ``TIMING0`` to ``TIMING2`` hold what
+Offset 0x08 and every offset not listed are unmapped. Bits outside the listed fields read 0, and
+writes to them are ignored. ``TIMING0`` to ``TIMING2`` hold what
 software wrote. The core copies them when it leaves a core reset and after an update, and at no
 other time: write 1 to ``UPDATE``, then poll until it reads 0. ``REFRESH``, ``URGENT`` and the
 deadlines act without an update. A new ``t_refi`` is taken at the next refresh tick, and a new
