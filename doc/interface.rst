@@ -237,8 +237,9 @@ has room, so up to two requests or beats are taken before the conditions below a
   slot for every unit of the request, and either the ID already has reads outstanding or one of
   the 16 read contexts is free. At most 16 IDs can have reads outstanding at once.
 * A write request leaves the AW skid buffer when the B table (32 entries) has a free entry and
-  fewer than two earlier bursts are still waiting for their first W beat. AW never waits for
-  anything else, in particular not for a ring.
+  fewer than two bursts are queued behind the burst at the head of W, so up to five AW handshakes
+  can come before the first W beat. AW never waits for anything else, in particular not for a
+  ring.
 * W data is taken in AW order. Up to two beats can wait in the W skid buffer before their AW
   has arrived. A beat stays in the skid buffer while its unit has no write-buffer slot, while the
   unit's last beat needs a mask entry and none is free, while the previous unit still waits to
@@ -376,17 +377,21 @@ Registers
    * - 0x60
      - ``STAT_REFRESH``
      - RO
-     - ``[15:0]`` REFpb and REFab commands issued, wrapping
+     - ``[15:0]`` REFpb and REFab commands issued, wrapping (0 after a core reset, kept across
+       a configuration reset)
    * - 0x64
      - ``STAT_FORCED``
      - RO
-     - ``[15:0]`` forced refreshes, wrapping
+     - ``[15:0]`` forced refreshes, wrapping (0 after a core reset, kept across a configuration
+       reset)
    * - 0x68
      - ``STAT_MISS``
      - RO
-     - ``[15:0]`` critical column commands issued with negative slack, wrapping
+     - ``[15:0]`` critical column commands issued with negative slack, wrapping (0 after a core
+       reset, kept across a configuration reset)
 
-Offset 0x08 and every offset not listed are unmapped. ``TIMING0`` to ``TIMING2`` hold what
+Offset 0x08 and every offset not listed are unmapped. Bits outside the listed fields read 0, and
+writes to them are ignored. ``TIMING0`` to ``TIMING2`` hold what
 software wrote. The core copies them when it leaves a core reset and after an update, and at no
 other time: write 1 to ``UPDATE``, then poll until it reads 0. ``REFRESH``, ``URGENT`` and the
 deadlines act without an update. A new ``t_refi`` is taken at the next refresh tick, and a new
@@ -705,6 +710,7 @@ together with ``rst_core_n``, and ``rst_phy_n`` once the lane read clocks run.
        is still accepted, writes and refresh continue, and reads wait. ``STATUS.phy_in_reset`` is
        1. After release the block trains again before the next READ.
    * - ``rst_cfg_n``
-     - AXI4-Lite ready and valid outputs 0 and a transfer in flight never answered. Registers
-       return to their reset values, ``STATUS.warm_start`` is cleared, and the next core reset
-       runs a cold start. The AXI4 port is not affected.
+     - AXI4-Lite ready and valid outputs 0 and a transfer in flight never answered. ``CTRL``,
+       ``TIMING0`` to ``TIMING2``, ``UPDATE``, ``REFRESH``, ``URGENT`` and ``DEADLINE0`` to
+       ``DEADLINE7`` return to their reset values, ``STATUS.warm_start`` is cleared, and the next
+       core reset runs a cold start. The AXI4 port is not affected.
