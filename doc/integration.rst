@@ -195,7 +195,7 @@ port, since requests in flight across a core reset are never answered.
        low. The lane write sides are held too. After release the AXI ports accept requests from
        the third cycle, and the requests wait until initialization and training are done. The
        device keeps its data across a core reset only if ``rst_core_n`` is low for less than
-       about 2.7 us (one refresh interval less the warm start sequence).
+       about 2.6 us (one refresh interval less the warm start sequence).
    * - ``rst_phy_n``
      - Only the lane read paths are reset. No READ or MRR is issued, and reads in flight complete
        on R with SLVERR. Writes and refresh go on, so the PHY's command and write path must keep

@@ -759,7 +759,7 @@ behind a port is in reset, that port accepts nothing.
        ports accept requests from the third cycle after release, and the requests wait in the
        queues until initialization and training are done. Because the refresh debt can already be
        +8, the device keeps its data across a warm core reset only if the reset is shorter than
-       one refresh interval (3.9 us) less the 1.2 us of the warm sequence.
+       one refresh interval (3.9 us) less the 1.3 us of the warm sequence.
    * - ``rst_phy_n``
      - The lane write sides are reset on their own clocks, and the core stops issuing READ and
        MRR. Reads in flight still write their slots at the trained time, marked with an error, so
