@@ -396,7 +396,8 @@ module dmc_axi_front
       chop_first          <= 2'd0;
       chop_left           <= chop_left - 7'd1;
     end
-    if (chop_step) begin
+    // Load only a legal unit. An error unit steps past a held one, which must stay.
+    if (chop_step && !chop_err) begin
       rq_enq_ring      <= chop_crit;
       rq_enq_unit.row  <= chop_unit_addr[22:9];
       rq_enq_unit.bank <= chop_unit_addr[8:6];

@@ -3110,6 +3110,74 @@ module alstonite_dmc_tb;
     wait_done(t_check, 3000, "read back over both writes");
   endtask
 
+  // Illegal reads among critical reads of one ID that keep the critical read ring full, so
+  // that the last unit of a legal read often waits in the enqueue register when an illegal read
+  // behind it is chopped. Every beat of an illegal read must be SLVERR with zero data, and every
+  // legal read must return exactly, in its ID's order.
+  task automatic illegal_read_case();
+    localparam int Reads = 240;
+    localparam int StallLimit = 2000;
+    int     t;
+    int     bank;
+    int     row;
+    int     kind;
+    int     illegal;
+    int     held;
+    int     checked;
+    longint last_accept;
+
+    // write the region, so that every legal beat is checked
+    for (int b = 0; b < 8; b++) begin
+      for (int r = 230; r < 233; r++) begin
+        void'(u_axi.write(53, dram_address(b, r, 0), 15, 0));
+      end
+    end
+    wait_idle();
+    checked = u_axi.beats_checked;
+
+    // keep four reads queued on AR, one in ten illegal
+    illegal = 0;
+    held = 0;
+    last_accept = cycle;
+    for (int i = 0; i < Reads && cycle - last_accept < StallLimit; i++) begin
+      while (u_axi.ar_queue.size() >= 4 && cycle - last_accept < StallLimit) begin
+        @(posedge clk_core);
+        if (axi_arvalid && axi_arready) begin
+          last_accept = cycle;
+        end else if (axi_arvalid) begin
+          held++;
+        end
+      end
+      bank = traffic_random(8);
+      row = 230 + traffic_random(3);
+      if (i % 10 == 9) begin
+        kind = (i / 10) % 3;
+        t = u_axi.read(52, dram_address(bank, row, traffic_random(3)), kind == 0 ? 0 : kind == 1 ? 3 : 7, 8);
+        u_axi.tx_request[t].size = kind == 0 ? 3'd2 : 3'd3;
+        u_axi.tx_request[t].burst = kind == 1 ? 2'd0 : kind == 2 ? 2'd2 : 2'd1;
+        illegal++;
+      end else begin
+        void'(u_axi.read(52, dram_address(bank, row, traffic_random(3), traffic_random(4)), traffic_random(8), 8));
+      end
+    end
+
+    // every read answered, none stalled behind a lost unit
+    while (!u_axi.idle() && cycle - last_accept < StallLimit) begin
+      @(posedge clk_core);
+      if (axi_rvalid && axi_rready) begin
+        last_accept = cycle;
+      end
+    end
+    $display("hazard illegal reads: %0d of %0d reads illegal, AR held back for %0d cycles, %0d legal beats checked",
+             illegal, Reads, held, u_axi.beats_checked - checked);
+    if (!u_axi.idle()) begin
+      miss($sformatf("illegal reads: %0d reads of ID 52 not answered %0d cycles after the last progress",
+                     u_axi.outstanding(), StallLimit));
+    end else if (held < 100) begin
+      fail("illegal reads: AR was never held back, the critical read ring did not fill, the case was not exercised");
+    end
+  endtask
+
   task automatic test_hazard();
     int          checked;
     int          t_other;
@@ -3337,6 +3405,8 @@ module alstonite_dmc_tb;
     t_write = u_axi.write(26, dram_address(0, 36, 4), 3, 8);
     wait_idle();
     void'(u_axi.read(27, dram_address(0, 36, 4), 3, 0));
+    wait_idle();
+    illegal_read_case();
     finish_test();
   endtask
 
