@@ -492,6 +492,12 @@ issued, the scheduler picks no tracker entry and refreshes only when forced, so 
 as soon as its turnaround allows. Reads are not eligible until ``train_done``. Writes and refresh
 go on during the drain and after the MRR.
 
+The merge unit takes ``CTRL.RETRAIN`` only while trained. The register file therefore holds a
+write of 1 that lands while training runs until it sees ``train_done`` high, and only then raises
+the request, so that write gets a training whose MRR leaves after it. The request is cleared once
+``train_done`` is seen low. Once trained, ``train_done`` stays high until the request is raised
+or a lane fault restarts training, so the ``clk_cfg`` sampling cannot miss it.
+
 The 48 cycles cover a READ issued just before the reset, which arrives no later than the
 longest trained latency the status field can hold (31 cycles) plus the burst (4), the lane skew
 (2) and the synchronizer (3), that is 40 cycles. Both sides of all four lane buffers stay in

@@ -117,6 +117,9 @@ module dmc_cfg
   // update request waiting for the previous acknowledge to fall
   logic upd_request;
 
+  // retrain request waiting for the training under way to end
+  logic retrain_held;
+
   // register image as read back
   logic [31:0] image [64];
 
@@ -124,7 +127,7 @@ module dmc_cfg
     for (int index = 0; index < 64; index++) begin
       image[index] = '0;
     end
-    image[AddrCtrl][0]       = retrain;
+    image[AddrCtrl][0]       = retrain || retrain_held;
     image[AddrStatus][0]     = init_done;
     image[AddrStatus][1]     = train_done;
     image[AddrStatus][2]     = phy_in_reset;
@@ -229,20 +232,31 @@ module dmc_cfg
 
   // control bits
   logic write_one;
+  logic retrain_write;
   logic init_done_q;
 
-  assign write_one = do_write && write_strb[0] && write_data[0];
+  assign write_one     = do_write && write_strb[0] && write_data[0];
+  assign retrain_write = write_one && write_index == AddrCtrl;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retrain     <= 1'b0;
-      warm_start  <= 1'b0;
-      init_done_q <= 1'b1;
-      upd_request <= 1'b0;
-      upd_pending <= 1'b0;
+      retrain       <= 1'b0;
+      retrain_held  <= 1'b0;
+      warm_start    <= 1'b0;
+      init_done_q   <= 1'b1;
+      upd_request   <= 1'b0;
+      upd_pending   <= 1'b0;
     end else begin
+      // Hold a retrain written while training runs until train_done is seen, because the
+      // merge unit takes it only once trained and would miss a request cleared before then.
+      if (retrain_write && !train_done) begin
+        retrain_held <= 1'b1;
+      end else if (train_done) begin
+        retrain_held <= 1'b0;
+      end
+
       // retrain stays set until training has been seen to restart
-      if (write_one && write_index == AddrCtrl) begin
+      if ((retrain_write || retrain_held) && train_done) begin
         retrain <= 1'b1;
       end else if (!train_done) begin
         retrain <= 1'b0;

@@ -2872,6 +2872,54 @@ module alstonite_dmc_tb;
     finish_test();
   endtask
 
+  // cycle of the last W handshake on the configuration port
+  longint cfg_w_cycle = 0;
+
+  always @(posedge clk_cfg) begin
+    if (cfg_wvalid && cfg_wready) begin
+      cfg_w_cycle = cycle;
+    end
+  end
+
+  // A write of 1 to CTRL whose W handshake comes a few cycles after the calibration MRR of the
+  // training that an earlier write started, while that training measures. The second write must
+  // lead to a training whose MRR leaves after it. The bus is idle, so that no read is in flight.
+  task automatic retrain_during_training();
+    localparam int Limit = 2000;
+    int          mrr_before;
+    longint      mrr_cycle;
+    longint      write_cycle;
+    logic [31:0] value;
+    for (int delay = 0; delay < 12; delay += 2) begin
+      mrr_before = u_dev.count_mrr;
+      cfg_write(RegCtrl, 1);
+      while (u_dev.count_mrr == mrr_before) begin
+        @(posedge clk_core);
+      end
+      mrr_cycle = cycle;
+      wait_cycles(delay);
+      cfg_write(RegCtrl, 1);
+      write_cycle = cfg_w_cycle;
+      mrr_before = u_dev.count_mrr;
+      if (write_cycle - mrr_cycle < 0) begin
+        fail("retrain during training: the second write came before the MRR, the case was not exercised");
+      end
+      while (u_dev.count_mrr == mrr_before && cycle - write_cycle < Limit) begin
+        @(posedge clk_core);
+      end
+      if (u_dev.count_mrr == mrr_before) begin
+        cfg_read(RegStatus, value);
+        miss($sformatf("retrain during training: W of CTRL 1 %0d cycles after the MRR, no MRR in the %0d cycles after it (STATUS %08h)",
+                       write_cycle - mrr_cycle, Limit, value));
+        break;
+      end
+      $display("retrain during training: W of CTRL 1 %0d cycles after the MRR, next MRR %0d cycles after the W",
+               write_cycle - mrr_cycle, cycle - write_cycle);
+      wait_ready();
+    end
+    cfg_expect(RegCtrl, 0, "retrain during training, trained again");
+  endtask
+
   // R10: tREFI under the sustained workload, timing values through UPDATE
   task automatic test_timing_update();
     int          counts [8];
@@ -2925,6 +2973,7 @@ module alstonite_dmc_tb;
     // 16 that binds, since four activates at tRRD span only 9 cycles.
     stream_on = 1'b0;
     wait_idle();
+    retrain_during_training();
     u_dev.faw_tightest = 1000;
     u_dev.rrd_tightest = 1000;
     traffic_row_base = 120;
