@@ -19,7 +19,8 @@ ORFS_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_CALL) FLOW_VARIANT=$(FLOW_VARIANT)
 
 .PHONY: all size views stale synth floorplan place cts grt route eco final outline ci-place check-place check-floorplan place-timing place-picture spare-picture sram-crossings unit-bands clean \
-	clock-report clock-report-fault gray-report lane-latency scan-flush scan-flush-faults reset-xcheck phy-reset own-checks signoff \
+	clock-report clock-report-fault gray-report lane-latency scan-flush scan-flush-faults reset-xcheck phy-reset cfg-reset-check \
+	cfg-reset-check-fault own-checks signoff \
 	signoff-base signoff-eco1 eco1 eco1-synth eco1-signals eco1-paths handoff-update-eco1 eco1-picture eco1-wires
 
 all: final
@@ -268,8 +269,24 @@ reset-xcheck:
 phy-reset:
 	python3 scripts/check_phy_reset.py $(RESET_NETLIST)
 
+# register file against a configuration reset that lands on a clk_cfg edge
+CFG_RESET_RTL ?= rtl
+cfg-reset-check:
+	scripts/cfg_reset_check.sh $(CFG_RESET_RTL) $(CHECKS)/cfg_reset
+
+# register values reset straight from the asynchronous net must make the check fail
+cfg-reset-check-fault:
+	rm -rf $(CHECKS)/cfg_reset_fault && mkdir -p $(CHECKS)/cfg_reset_fault/rtl
+	cp rtl/dmc_pkg.sv rtl/dmc_sync.sv rtl/dmc_reset_sync.sv $(CHECKS)/cfg_reset_fault/rtl/
+	sed 's/if (!reset_sync_n) begin/if (!rst_n) begin/' rtl/dmc_cfg.sv > $(CHECKS)/cfg_reset_fault/rtl/dmc_cfg.sv
+	grep -q 'if (!rst_n) begin' $(CHECKS)/cfg_reset_fault/rtl/dmc_cfg.sv
+	if scripts/cfg_reset_check.sh $(CHECKS)/cfg_reset_fault/rtl $(CHECKS)/cfg_reset_fault > $(CHECKS)/cfg_reset_fault/check.log; then \
+	  echo "FAIL cfg_reset passed with the register values reset from the asynchronous net"; exit 1; fi; \
+	grep "^FAIL" $(CHECKS)/cfg_reset_fault/check.log | head -3; \
+	echo "cfg_reset failed on the register values reset from the asynchronous net, as it must"
+
 own-checks:
-	$(MAKE) --no-print-directory -k clock-report gray-report lane-latency scan-flush reset-xcheck phy-reset
+	$(MAKE) --no-print-directory -k clock-report gray-report lane-latency scan-flush reset-xcheck phy-reset cfg-reset-check
 
 # Release 1.2: metal-only ECO 1 on the final database of the base
 # The patched RTL copy (eco/eco.mk) is synthesized with the flow's own script into the

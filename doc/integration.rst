@@ -204,10 +204,12 @@ port, since requests in flight across a core reset are never answered.
        too, because a lost REFpb would put the device's refresh counter out of step with the
        block.
    * - ``rst_cfg_n``
-     - The register file returns to its reset values and an AXI4-Lite transfer in flight is
-       dropped. The core keeps the device timing it holds. ``STATUS.warm_start`` is cleared, so
-       the next core reset is a cold start with the device RESET, and the DRAM contents are lost
-       then. AXI4 traffic continues.
+     - The register file returns to its reset values, all at one ``clk_cfg`` edge, the third or
+       fourth after the assertion, and an AXI4-Lite transfer in flight is dropped. The AXI4-Lite
+       port accepts transfers again from the fifth ``clk_cfg`` edge after the release. The core
+       keeps the device timing it holds. ``STATUS.warm_start`` is cleared, so the next core reset
+       is a cold start with the device RESET, and the DRAM contents are lost then. AXI4 traffic
+       continues.
 
 In ``test_mode`` the reset synchronizers pass their inputs straight through.
 

@@ -682,9 +682,11 @@ Resets at the ports
 While the logic behind a port is in reset, the port accepts nothing: every ready and valid
 output of that port is 0, and the PHY command outputs show a deselect. Each reset is released
 through a two-flop synchronizer, so a port's ready can rise at the earliest on the third rising
-edge of its clock after the reset input rises. A request presented in the first cycle after
-release is accepted as soon as ready rises. At power-up, release ``rst_cfg_n`` before or
-together with ``rst_core_n``, and ``rst_phy_n`` once the lane read clocks run.
+edge of its clock after the reset input rises. The AXI4-Lite port's ready rises on the fifth
+``clk_cfg`` edge, because the register values leave reset through two more flops. A request
+presented in the first cycle after release is accepted as soon as ready rises. At power-up,
+release ``rst_cfg_n`` before or together with ``rst_core_n``, and ``rst_phy_n`` once the lane
+read clocks run.
 
 .. list-table::
    :header-rows: 1
@@ -707,5 +709,6 @@ together with ``rst_core_n``, and ``rst_phy_n`` once the lane read clocks run.
        1. After release the block trains again before the next READ.
    * - ``rst_cfg_n``
      - AXI4-Lite ready and valid outputs 0 and a transfer in flight never answered. Registers
-       return to their reset values, ``STATUS.warm_start`` is cleared, and the next core reset
-       runs a cold start. The AXI4 port is not affected.
+       return to their reset values, all at one ``clk_cfg`` edge, the third or fourth after the
+       assertion. ``STATUS.warm_start`` is cleared, and the next core reset runs a cold start.
+       The AXI4 port is not affected.

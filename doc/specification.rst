@@ -731,8 +731,11 @@ buffer entries that the synchronized write pointer qualifies.
 Resets are active low, asserted asynchronously and released through a two-flop synchronizer in
 each domain. The registers that drive ``phy_*`` and the scheduler's pick and command registers
 take the core reset through two more flops as a synchronous reset, so every output changes only
-on a clock edge and the PHY always captures a whole command. A lane's write side is also held in
-reset while the core is in reset, and the core side of a lane is held while that lane's write
+on a clock edge and the PHY always captures a whole command. The register values that the core
+reads take the configuration reset the same way, so they all change at one ``clk_cfg`` edge and
+the core never copies a word that is partly reset. The AXI4-Lite handshake flops clear at once
+and hold the port's ready low until the values have left reset. A lane's write side is also held
+in reset while the core is in reset, and the core side of a lane is held while that lane's write
 side is in reset, so the two pointers of one buffer always start together. While the logic
 behind a port is in reset, that port accepts nothing.
 
@@ -765,11 +768,12 @@ behind a port is in reset, that port accepts nothing.
      - The register file returns to its reset values and an AXI4-Lite transfer in flight is
        dropped. The core keeps the device timing it copied and reloads it only through the update
        handshake or at the next core reset. ``t_refi``, ``ref_window``, ``URGENT`` and the
-       deadlines take their reset values at the next ``clk_cfg`` edge, the deadlines apply to
-       units inserted afterwards, and a changed ``URGENT`` or ``ref_window`` makes every critical
-       unit in the tracker urgent or due. A timing update in progress is abandoned and the
-       tracker refills again. ``warm_start`` is cleared, so the next core reset is a cold start
-       and the device contents are lost then. Traffic on the AXI4 port continues.
+       deadlines take their reset values together at the third or fourth ``clk_cfg`` edge after
+       the assertion, the deadlines apply to units inserted afterwards, and a changed ``URGENT``
+       or ``ref_window`` makes every critical unit in the tracker urgent or due. A timing update
+       in progress is abandoned and the tracker refills again. ``warm_start`` is cleared, so the
+       next core reset is a cold start and the device contents are lost then. Traffic on the AXI4
+       port continues.
 
 .. list-table::
    :header-rows: 1

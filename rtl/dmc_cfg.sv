@@ -4,11 +4,7 @@ module dmc_cfg
   import dmc_pkg::*;
 (
   input  logic                     clk,
-  // The handshake flops clear at once and the register values on the next
-  // edge, so rst_n is used both ways.
-  /* verilator lint_off SYNCASYNCNET */
   input  logic                     rst_n,
-  /* verilator lint_on SYNCASYNCNET */
   // the protection bits and the address bits outside [7:2] are not decoded
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0]              cfg_awaddr,
@@ -70,6 +66,18 @@ module dmc_cfg
   assign cfg_bresp = 2'b00;
   assign cfg_rresp = 2'b00;
 
+  // Resynchronize the reset so that its assertion also falls on a clock edge.
+  // The handshake flops clear at once, but the values that the core reads must
+  // all change at one edge, or the core could copy a word that is part reset.
+  logic reset_sync_n;
+
+  dmc_sync #(.WIDTH(1)) u_reset_sync (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (rst_n),
+    .q     (reset_sync_n)
+  );
+
   // hold a write until both address and data have arrived
   logic        aw_held;
   logic        w_held;
@@ -94,8 +102,8 @@ module dmc_cfg
     end else begin
       aw_held     <= aw_held_next;
       w_held      <= w_held_next;
-      cfg_awready <= !aw_held_next;
-      cfg_wready  <= !w_held_next;
+      cfg_awready <= !aw_held_next && reset_sync_n;
+      cfg_wready  <= !w_held_next && reset_sync_n;
       if (do_write) begin
         cfg_bvalid <= 1'b1;
       end else if (cfg_bready) begin
@@ -180,7 +188,7 @@ module dmc_cfg
   // Values read by the core are reset on a clock edge only, so a
   // configuration reset never changes them between clk_cfg edges.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_sync_n) begin
       timing.t_rcd   <= 5'd3;
       timing.t_rp    <= 5'd3;
       timing.t_ras   <= 5'd6;
@@ -239,7 +247,7 @@ module dmc_cfg
   assign retrain_write = write_one && write_index == AddrCtrl;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_sync_n) begin
       retrain       <= 1'b0;
       retrain_held  <= 1'b0;
       warm_start    <= 1'b0;
@@ -296,7 +304,7 @@ module dmc_cfg
       cfg_rdata   <= '0;
     end else begin
       cfg_rvalid  <= rvalid_next;
-      cfg_arready <= !rvalid_next;
+      cfg_arready <= !rvalid_next && reset_sync_n;
       if (cfg_arvalid && cfg_arready) begin
         cfg_rdata <= image[cfg_araddr[7:2]];
       end

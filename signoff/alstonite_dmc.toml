@@ -99,7 +99,7 @@ reason = "asserted asynchronously, released through u_rst_phy_core on clk_core a
 scheme = "reset"
 from = ["rst_cfg_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through u_rst_cfg on clk_cfg"
+reason = "asserted asynchronously and released through u_rst_cfg on clk_cfg. The register values take its output only through the second synchroniser u_cfg.u_reset_sync, so they are reset at a clk_cfg edge"
 
 # unread inputs
 [[allow]]
