@@ -331,8 +331,9 @@ Registers
      - RW
      - ``[0]`` RETRAIN (0): a write of 1 stops new reads, waits for the reads in flight (in
        release 1.2 also for their fill notices), starts training again and clears
-       ``STATUS.lane_underflow``. The bit reads 1 until
-       ``train_done`` has fallen and then clears itself. A write of 0 has no effect.
+       ``STATUS.lane_underflow``. A write of 1 while training runs is held until that
+       training is done and then starts another. The bit reads 1 until ``train_done`` has
+       fallen after the write and then clears itself. A write of 0 has no effect.
    * - 0x04
      - ``STATUS``
      - RO
@@ -686,9 +687,11 @@ Resets at the ports
 While the logic behind a port is in reset, the port accepts nothing: every ready and valid
 output of that port is 0, and the PHY command outputs show a deselect. Each reset is released
 through a two-flop synchronizer, so a port's ready can rise at the earliest on the third rising
-edge of its clock after the reset input rises. A request presented in the first cycle after
-release is accepted as soon as ready rises. At power-up, release ``rst_cfg_n`` before or
-together with ``rst_core_n``, and ``rst_phy_n`` once the lane read clocks run.
+edge of its clock after the reset input rises. The AXI4-Lite port's ready rises on the fifth
+``clk_cfg`` edge, because the register values leave reset through two more flops. A request
+presented in the first cycle after release is accepted as soon as ready rises. At power-up,
+release ``rst_cfg_n`` before or together with ``rst_core_n``, and ``rst_phy_n`` once the lane
+read clocks run.
 
 .. list-table::
    :header-rows: 1
@@ -712,5 +715,6 @@ together with ``rst_core_n``, and ``rst_phy_n`` once the lane read clocks run.
    * - ``rst_cfg_n``
      - AXI4-Lite ready and valid outputs 0 and a transfer in flight never answered. ``CTRL``,
        ``TIMING0`` to ``TIMING2``, ``UPDATE``, ``REFRESH``, ``URGENT`` and ``DEADLINE0`` to
-       ``DEADLINE7`` return to their reset values, ``STATUS.warm_start`` is cleared, and the next
-       core reset runs a cold start. The AXI4 port is not affected.
+       ``DEADLINE7`` return to their reset values, all at one ``clk_cfg`` edge, the third or
+       fourth after the assertion. ``STATUS.warm_start`` is cleared, and the next core reset runs
+       a cold start. The AXI4 port is not affected.

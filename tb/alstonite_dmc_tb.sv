@@ -2872,6 +2872,54 @@ module alstonite_dmc_tb;
     finish_test();
   endtask
 
+  // cycle of the last W handshake on the configuration port
+  longint cfg_w_cycle = 0;
+
+  always @(posedge clk_cfg) begin
+    if (cfg_wvalid && cfg_wready) begin
+      cfg_w_cycle = cycle;
+    end
+  end
+
+  // A write of 1 to CTRL whose W handshake comes a few cycles after the calibration MRR of the
+  // training that an earlier write started, while that training measures. The second write must
+  // lead to a training whose MRR leaves after it. The bus is idle, so that no read is in flight.
+  task automatic retrain_during_training();
+    localparam int Limit = 2000;
+    int          mrr_before;
+    longint      mrr_cycle;
+    longint      write_cycle;
+    logic [31:0] value;
+    for (int delay = 0; delay < 12; delay += 2) begin
+      mrr_before = u_dev.count_mrr;
+      cfg_write(RegCtrl, 1);
+      while (u_dev.count_mrr == mrr_before) begin
+        @(posedge clk_core);
+      end
+      mrr_cycle = cycle;
+      wait_cycles(delay);
+      cfg_write(RegCtrl, 1);
+      write_cycle = cfg_w_cycle;
+      mrr_before = u_dev.count_mrr;
+      if (write_cycle - mrr_cycle < 0) begin
+        fail("retrain during training: the second write came before the MRR, the case was not exercised");
+      end
+      while (u_dev.count_mrr == mrr_before && cycle - write_cycle < Limit) begin
+        @(posedge clk_core);
+      end
+      if (u_dev.count_mrr == mrr_before) begin
+        cfg_read(RegStatus, value);
+        miss($sformatf("retrain during training: W of CTRL 1 %0d cycles after the MRR, no MRR in the %0d cycles after it (STATUS %08h)",
+                       write_cycle - mrr_cycle, Limit, value));
+        break;
+      end
+      $display("retrain during training: W of CTRL 1 %0d cycles after the MRR, next MRR %0d cycles after the W",
+               write_cycle - mrr_cycle, cycle - write_cycle);
+      wait_ready();
+    end
+    cfg_expect(RegCtrl, 0, "retrain during training, trained again");
+  endtask
+
   // R10: tREFI under the sustained workload, timing values through UPDATE
   task automatic test_timing_update();
     int          counts [8];
@@ -2925,6 +2973,7 @@ module alstonite_dmc_tb;
     // 16 that binds, since four activates at tRRD span only 9 cycles.
     stream_on = 1'b0;
     wait_idle();
+    retrain_during_training();
     u_dev.faw_tightest = 1000;
     u_dev.rrd_tightest = 1000;
     traffic_row_base = 120;
@@ -3108,6 +3157,74 @@ module alstonite_dmc_tb;
     // the shadow expects the best-effort data in the last eight units
     t_check = u_axi.read(22, dram_address(5, 50, 36), 47, 0);
     wait_done(t_check, 3000, "read back over both writes");
+  endtask
+
+  // Illegal reads among critical reads of one ID that keep the critical read ring full, so
+  // that the last unit of a legal read often waits in the enqueue register when an illegal read
+  // behind it is chopped. Every beat of an illegal read must be SLVERR with zero data, and every
+  // legal read must return exactly, in its ID's order.
+  task automatic illegal_read_case();
+    localparam int Reads = 240;
+    localparam int StallLimit = 2000;
+    int     t;
+    int     bank;
+    int     row;
+    int     kind;
+    int     illegal;
+    int     held;
+    int     checked;
+    longint last_accept;
+
+    // write the region, so that every legal beat is checked
+    for (int b = 0; b < 8; b++) begin
+      for (int r = 230; r < 233; r++) begin
+        void'(u_axi.write(53, dram_address(b, r, 0), 15, 0));
+      end
+    end
+    wait_idle();
+    checked = u_axi.beats_checked;
+
+    // keep four reads queued on AR, one in ten illegal
+    illegal = 0;
+    held = 0;
+    last_accept = cycle;
+    for (int i = 0; i < Reads && cycle - last_accept < StallLimit; i++) begin
+      while (u_axi.ar_queue.size() >= 4 && cycle - last_accept < StallLimit) begin
+        @(posedge clk_core);
+        if (axi_arvalid && axi_arready) begin
+          last_accept = cycle;
+        end else if (axi_arvalid) begin
+          held++;
+        end
+      end
+      bank = traffic_random(8);
+      row = 230 + traffic_random(3);
+      if (i % 10 == 9) begin
+        kind = (i / 10) % 3;
+        t = u_axi.read(52, dram_address(bank, row, traffic_random(3)), kind == 0 ? 0 : kind == 1 ? 3 : 7, 8);
+        u_axi.tx_request[t].size = kind == 0 ? 3'd2 : 3'd3;
+        u_axi.tx_request[t].burst = kind == 1 ? 2'd0 : kind == 2 ? 2'd2 : 2'd1;
+        illegal++;
+      end else begin
+        void'(u_axi.read(52, dram_address(bank, row, traffic_random(3), traffic_random(4)), traffic_random(8), 8));
+      end
+    end
+
+    // every read answered, none stalled behind a lost unit
+    while (!u_axi.idle() && cycle - last_accept < StallLimit) begin
+      @(posedge clk_core);
+      if (axi_rvalid && axi_rready) begin
+        last_accept = cycle;
+      end
+    end
+    $display("hazard illegal reads: %0d of %0d reads illegal, AR held back for %0d cycles, %0d legal beats checked",
+             illegal, Reads, held, u_axi.beats_checked - checked);
+    if (!u_axi.idle()) begin
+      miss($sformatf("illegal reads: %0d reads of ID 52 not answered %0d cycles after the last progress",
+                     u_axi.outstanding(), StallLimit));
+    end else if (held < 100) begin
+      fail("illegal reads: AR was never held back, the critical read ring did not fill, the case was not exercised");
+    end
   endtask
 
   task automatic test_hazard();
@@ -3337,6 +3454,8 @@ module alstonite_dmc_tb;
     t_write = u_axi.write(26, dram_address(0, 36, 4), 3, 8);
     wait_idle();
     void'(u_axi.read(27, dram_address(0, 36, 4), 3, 0));
+    wait_idle();
+    illegal_read_case();
     finish_test();
   endtask
 
