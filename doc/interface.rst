@@ -339,7 +339,7 @@ Registers
      - RO
      - ``[0]`` init_done, ``[1]`` train_done, ``[2]`` phy_in_reset, ``[3]`` update_pending
        (a requested or running update), ``[4]`` lane_underflow (see *PHY read lanes*),
-       ``[12:8]`` trained_latency, ``[16]``
+       ``[13:8]`` trained_latency, ``[16]``
        warm_start (set when ``init_done`` rises, cleared only by ``rst_cfg_n``). All 0 after
        reset.
    * - 0x10
@@ -400,8 +400,8 @@ deadline applies to units that enter the tracker afterwards. A write that change
 (``ref_window``) makes every critical unit in the tracker urgent (due) at once, and units that
 enter afterwards use the new value. A unit becomes urgent when the cycles left to its deadline
 reach ``URGENT``, and due when they reach ``ref_window``, either up to one cycle early.
-``STATUS.trained_latency`` is the common pop time in cycles from a READ on the PHY pins. A read of
-a register sees core status at most two ``clk_cfg`` cycles old.
+``STATUS.trained_latency`` is the common pop time in cycles from a READ on the PHY pins, at most
+36. A read of a register sees core status at most two ``clk_cfg`` cycles old.
 
 PHY command and write side
 ==========================

@@ -511,9 +511,10 @@ the request, so that write gets a training whose MRR leaves after it. The reques
 or a lane fault restarts training, so the ``clk_cfg`` sampling cannot miss it.
 
 The 48 cycles cover a READ issued just before the reset, which arrives no later than the
-longest trained latency the status field can hold (31 cycles) plus the burst (4), the lane skew
-(2) and the synchronizer (3), that is 40 cycles. Both sides of all four lane buffers stay in
-reset or drained meanwhile, so no old beat is taken as the first beat of training.
+longest trained latency that training accepts (36 cycles, see *Read capture and merge*) plus the
+burst (4), the lane skew (2) and the synchronizer (3), that is 45 cycles. Both sides of all four
+lane buffers stay in reset or drained meanwhile, so no old beat is taken as the first beat of
+training.
 
 The scheduler keeps its own copy of the device timing, loaded from ``TIMING0`` to ``TIMING2``
 when the core leaves reset. A write of 1 to ``UPDATE`` raises ``upd_pending``, and a second write
@@ -557,9 +558,13 @@ with OKAY in the testbench.
 Training records the cycle, counted from the MRR on the pins, at which the latest lane first
 shows a beat, and sets one common pop time for all four lanes one cycle later. That cycle of
 margin covers a synchronizer that resolves one edge later than in training and a lane that drifts
-after training. For every READ the four lanes are popped together at the pop time and the three
-cycles after it, merged into 64-bit words, paired into 128-bit rows, and written to the unit's
-slot. A lane that is empty at a pop, or whose buffer is overrun, marks the unit with an error
+after training. The trained latency is the PHY's delay plus 4 cycles, or 5 if training saw the
+synchronizer resolve late, so the longest PHY delay of 31 cycles trains to 36 at most. Training
+accepts up to 36 cycles and starts again if a lane has shown no beat by then. At one READ every
+four cycles, up to nine reads wait between their READ and their pops, and the merge unit keeps
+their slots in a list of ten. For every READ the four lanes are popped together at the pop time
+and the three cycles after it, merged into 64-bit words, paired into 128-bit rows, and written to
+the unit's slot. A lane that is empty at a pop, or whose buffer is overrun, marks the unit with an error
 (SLVERR on R), sets the sticky ``STATUS.lane_underflow``, and sends the lanes back to the drain
 and training by themselves. Every read in flight at that moment returns SLVERR, and reads issued
 after the new training are exact. An overrun during training, or a lane that is empty at a pop
@@ -1954,7 +1959,8 @@ to two cycles of skew.
        of lane 2 by 12 stray beats while idle, by 16 stray beats under a read and by the lane
        arriving four cycles early under a read stream, each reported in ``STATUS`` and by SLVERR,
        with the next trained read exact at its old latency (``+test=overrun`` runs this part
-       alone). In release 1.2 the late-step cases follow.
+       alone). In release 1.2 the late-step cases follow. Then PHY read delays of 28 to 31 cycles
+       at lane phases under half a cycle, which train to 32 to 35 cycles and return exact data.
    * - ``timing_update``
      - a new ``t_refi`` and a timing update under the sustained workload
    * - ``camera``

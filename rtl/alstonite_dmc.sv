@@ -172,7 +172,7 @@ module alstonite_dmc
   // core status for the register file
   logic                    init_done;
   logic                    train_done;
-  logic [4:0]              trained_latency;
+  logic [5:0]              trained_latency;
   logic                    lane_underflow;
   logic [15:0]             stat_refresh;
   logic [15:0]             stat_forced;

@@ -40,7 +40,7 @@ module dmc_cfg
   output logic                     warm_start,
   input  logic                     init_done,
   input  logic                     train_done,
-  input  logic [4:0]               trained_latency,
+  input  logic [5:0]               trained_latency,
   input  logic                     lane_underflow,
   input  logic                     phy_in_reset,
   input  logic [15:0]              stat_refresh,
@@ -141,7 +141,7 @@ module dmc_cfg
     image[AddrStatus][2]     = phy_in_reset;
     image[AddrStatus][3]     = upd_pending || upd_request;
     image[AddrStatus][4]     = lane_underflow;
-    image[AddrStatus][12:8]  = trained_latency;
+    image[AddrStatus][13:8]  = trained_latency;
     image[AddrStatus][16]    = warm_start;
     image[AddrTiming0][24:0] = {timing.t_faw, timing.t_rrd, timing.t_ras, timing.t_rp, timing.t_rcd};
     image[AddrTiming1][24:0] = {timing.wl, timing.rl, timing.t_rtp, timing.t_wtr, timing.t_wr};

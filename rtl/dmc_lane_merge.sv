@@ -22,7 +22,7 @@ module dmc_lane_merge
   output logic                 rd_allowed,
   output logic                 train_req,
   output logic                 train_done,
-  output logic [4:0]           trained_latency,
+  output logic [5:0]           trained_latency,
   output logic                 lane_underflow,
   output logic                 rb_wr_valid,
   output logic [SlotWidth-1:0] rb_wr_slot,
@@ -34,6 +34,13 @@ module dmc_lane_merge
 );
 
   localparam int DrainCycles = 48;
+
+  // Accept a trained latency of up to 36 cycles, a PHY delay of 31 cycles plus its phase,
+  // the synchronizer, the margin and one late resolution in training.
+  localparam int LatencyLimit = 36;
+
+  // At one READ every four cycles, 9 reads wait for their pops at the longest latency.
+  localparam int FifoDepth = 10;
 
   typedef enum logic [2:0] {
     DRAIN,
@@ -90,22 +97,22 @@ module dmc_lane_merge
   end
 
   // measure arrival of the calibration read, counted from the MRR on the pins
-  logic [4:0] measure_count;
+  logic [5:0] measure_count;
   logic [3:0] lane_seen;
   logic       all_seen;
   logic       measure_end;
   logic       measure_timeout;
 
   assign all_seen        = &(lane_seen | ~lane_empty);
-  assign measure_end     = state == MEASURE && all_seen && measure_count != 5'd31;
-  assign measure_timeout = state == MEASURE && !all_seen && measure_count == 5'd31;
+  assign measure_end     = state == MEASURE && all_seen && measure_count != 6'(LatencyLimit);
+  assign measure_timeout = state == MEASURE && measure_count == 6'(LatencyLimit);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       measure_count <= '0;
       lane_seen     <= '0;
     end else if (state == MEASURE) begin
-      measure_count <= measure_count + 5'd1;
+      measure_count <= measure_count + 6'd1;
       lane_seen     <= lane_seen | ~lane_empty;
     end else begin
       measure_count <= '0;
@@ -115,7 +122,7 @@ module dmc_lane_merge
 
   // Set the common pop time one cycle after the latest lane. The sequencer
   // is started from the delay line one cycle before its first pop.
-  logic [4:0] pop_tap;
+  logic [5:0] pop_tap;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -123,7 +130,7 @@ module dmc_lane_merge
       trained_latency <= '0;
     end else if (measure_end) begin
       pop_tap         <= measure_count;
-      trained_latency <= measure_count + 5'd1;
+      trained_latency <= measure_count + 6'd1;
     end
   end
 
@@ -227,8 +234,8 @@ module dmc_lane_merge
   assign read_err = read_hit || !(state == READY || state == QUIESCE);
 
   // delay line of READ issue times
-  logic [31:0] issue_line;
-  logic        pop_start;
+  logic [LatencyLimit-1:0] issue_line;
+  logic                    pop_start;
 
   assign pop_start = issue_line[pop_tap];
 
@@ -236,13 +243,13 @@ module dmc_lane_merge
     if (!rst_n) begin
       issue_line <= '0;
     end else begin
-      issue_line <= {issue_line[30:0], read_issue};
+      issue_line <= {issue_line[LatencyLimit-2:0], read_issue};
     end
   end
 
   // reads in flight, in issue order
-  logic [SlotWidth-1:0] fifo_slot [8];
-  logic [7:0]           fifo_err;
+  logic [SlotWidth-1:0] fifo_slot [FifoDepth];
+  logic [FifoDepth-1:0] fifo_err;
   logic [3:0]           fifo_wr;
   logic [3:0]           fifo_rd;
 
@@ -250,7 +257,7 @@ module dmc_lane_merge
 
   always_ff @(posedge clk) begin
     if (read_issue) begin
-      fifo_slot[fifo_wr[2:0]] <= cmd.slot;
+      fifo_slot[fifo_wr] <= cmd.slot;
     end
   end
 
@@ -261,13 +268,13 @@ module dmc_lane_merge
       fifo_err <= '0;
     end else begin
       if (read_issue) begin
-        fifo_wr <= fifo_wr + 4'd1;
+        fifo_wr <= (fifo_wr == 4'(FifoDepth - 1)) ? 4'd0 : fifo_wr + 4'd1;
       end
       if (pop_start) begin
-        fifo_rd <= fifo_rd + 4'd1;
+        fifo_rd <= (fifo_rd == 4'(FifoDepth - 1)) ? 4'd0 : fifo_rd + 4'd1;
       end
-      for (int i = 0; i < 8; i++) begin
-        if (read_issue && fifo_wr[2:0] == 3'(i)) begin
+      for (int i = 0; i < FifoDepth; i++) begin
+        if (read_issue && fifo_wr == 4'(i)) begin
           fifo_err[i] <= read_err;
         end else if (read_hit) begin
           fifo_err[i] <= 1'b1;
@@ -288,8 +295,8 @@ module dmc_lane_merge
       seq_active  <= 1'b1;
       seq_beat    <= '0;
       seq_discard <= 1'b0;
-      seq_slot    <= fifo_slot[fifo_rd[2:0]];
-      seq_err     <= fifo_err[fifo_rd[2:0]] || read_hit;
+      seq_slot    <= fifo_slot[fifo_rd];
+      seq_err     <= fifo_err[fifo_rd] || read_hit;
     end else if (measure_end) begin
       seq_active  <= 1'b1;
       seq_beat    <= '0;

@@ -535,7 +535,7 @@ module alstonite_dmc_tb;
     u_dev.next_reset = ResetWarm;
     u_axi.ready_cycle = cycle;
     $display("cycle %0d: initialized and trained (STATUS %08h, trained latency %0d)", cycle, status,
-             status[12:8]);
+             status[13:8]);
   endtask
 
   task automatic core_reset_pulse(int cycles, real assert_ns, real release_ns, int expect_kind);
@@ -2086,7 +2086,7 @@ module alstonite_dmc_tb;
 
   // READ on the pins to the first R beat of a read alone: the trained pop time, four pops to the
   // second row write, the fill notice after its hold, and seven cycles from the notice to R
-  function automatic longint read_return(logic [4:0] trained);
+  function automatic longint read_return(logic [5:0] trained);
     return longint'(trained) + 4 + 1 + FillHold + 7;
   endfunction
 
@@ -2094,7 +2094,7 @@ module alstonite_dmc_tb;
 
   // Compare an isolated read with the return time, once a run, so that one wrong hold does not
   // crowd the late step misses out of the report.
-  function automatic void check_return(string name, longint latency, logic [4:0] trained);
+  function automatic void check_return(string name, longint latency, logic [5:0] trained);
     if (latency != read_return(trained) && !return_missed) begin
       return_missed = 1'b1;
       miss($sformatf("%s: READ on the pins to first R beat %0d cycles with trained latency %0d, expected %0d", name,
@@ -2112,7 +2112,7 @@ module alstonite_dmc_tb;
     longint      offset;
     int          t;
     int          slverr_before;
-    watchdog_cycles = 50000;
+    watchdog_cycles = 60000;
     lane_skew = '{0, 2, 1, 0};
     power_up();
     wait_ready();
@@ -2134,20 +2134,20 @@ module alstonite_dmc_tb;
         latency[step] = u_axi.tx_first[t] - u_dev.last_rd_cycle;
       end
       $display("lanes: skew %0d %0d %0d %0d cycles, READ on the pins to first R beat %0d cycles (expected %0d), trained %0d",
-               lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3], latency[step], read_return(status[12:8]),
-               status[12:8]);
+               lane_skew[0], lane_skew[1], lane_skew[2], lane_skew[3], latency[step], read_return(status[13:8]),
+               status[13:8]);
       report_launch(t);
-      check_return("lanes", latency[step], status[12:8]);
+      check_return("lanes", latency[step], status[13:8]);
       if (step == 1 && latency[1] != latency[0]) begin
         fail("R6: read latency moved with the lanes although training did not run");
       end
 
       // R7: every beat is written at the trained pop time, whatever the lane phases
       if (step == 0) begin
-        offset = latency[0] - longint'(status[12:8]);
-      end else if (latency[step] - longint'(status[12:8]) != offset) begin
+        offset = latency[0] - longint'(status[13:8]);
+      end else if (latency[step] - longint'(status[13:8]) != offset) begin
         fail($sformatf("R7: READ to R latency %0d with trained latency %0d, earlier %0d more than the trained latency",
-                       latency[step], status[12:8], offset));
+                       latency[step], status[13:8], offset));
       end
       for (int bank = 0; bank < 8; bank++) begin
         void'(u_axi.read(42 + bank % 2, dram_address(bank, 200, 0), 63, 0));
@@ -2201,11 +2201,11 @@ module alstonite_dmc_tb;
     wait_done(t, 1000, "isolated read after retraining");
     report_launch(t);
     $display("lanes: lane 3 at a skew of 4 cycles, READ on the pins to first R beat %0d cycles (expected %0d), trained %0d",
-             u_axi.tx_first[t] - u_dev.last_rd_cycle, read_return(status[12:8]), status[12:8]);
-    check_return("lanes, lane 3 at a skew of 4", u_axi.tx_first[t] - u_dev.last_rd_cycle, status[12:8]);
-    if (u_axi.tx_first[t] - u_dev.last_rd_cycle - longint'(status[12:8]) != offset) begin
+             u_axi.tx_first[t] - u_dev.last_rd_cycle, read_return(status[13:8]), status[13:8]);
+    check_return("lanes, lane 3 at a skew of 4", u_axi.tx_first[t] - u_dev.last_rd_cycle, status[13:8]);
+    if (u_axi.tx_first[t] - u_dev.last_rd_cycle - longint'(status[13:8]) != offset) begin
       fail($sformatf("R7: READ to R latency %0d with trained latency %0d after retraining",
-                     u_axi.tx_first[t] - u_dev.last_rd_cycle, status[12:8]));
+                     u_axi.tx_first[t] - u_dev.last_rd_cycle, status[13:8]));
     end
     for (int bank = 0; bank < 8; bank++) begin
       void'(u_axi.read(42 + bank % 2, dram_address(bank, 200, 0), 63, 0));
@@ -2255,7 +2255,95 @@ module alstonite_dmc_tb;
     if ($test$plusargs("overrun")) begin
       overrun_case();
     end
+    long_delay_case();
     finish_test();
+  endtask
+
+  // Move the rising edges of one lane to phase_ns after the clk_core edges.
+  task automatic place_lane_phase(int lane, real phase_ns);
+    real offset;
+    real shift;
+    real period;
+    period = real'(period_ps) / 1000.0;
+    @(posedge rd_clk[lane]);
+    offset = $realtime - last_core_edge;
+    shift = phase_ns - offset;
+    if (shift < 0.0) begin
+      shift += period;
+    end
+    rd_shift_ns[lane] = shift;
+    wait_cycles(4);
+  endtask
+
+  // Retrain and poll STATUS until training ends, with a miss instead of a failure, so that a
+  // training that never ends does not stop the run.
+  task automatic retrain_until_done(string name, int limit, output logic [31:0] status);
+    longint start;
+    cfg_write(RegCtrl, 1);
+    wait_cycles(100);
+    start = cycle;
+    cfg_read(RegStatus, status);
+    while (!status[StatusTrainDone] && cycle - start < limit) begin
+      wait_cycles(16);
+      cfg_read(RegStatus, status);
+    end
+    if (!status[StatusTrainDone]) begin
+      miss($sformatf("%s: training did not end in %0d cycles (STATUS %08h)", name, limit, status));
+    end
+  endtask
+
+  // PHY read delays of 28 to 31 cycles from the READ on the pins to the first beat, each lane
+  // at a phase under half a cycle. The READ is on the pins from the edge before the device
+  // model takes it. Training ends at the latest lane's delay plus 4, and reads return exact
+  // data at the trained latency.
+  task automatic long_delay_case();
+    int          delays [4][4];
+    real         phases [4];
+    logic [31:0] status;
+    int          expected;
+    int          t;
+    longint      latency;
+    delays = '{'{28, 28, 28, 28}, '{29, 29, 29, 29}, '{30, 30, 30, 30}, '{29, 31, 30, 31}};
+    phases = '{0.8, 1.7, 2.6, 3.4};
+    wait_idle();
+    for (int lane = 0; lane < 4; lane++) begin
+      place_lane_phase(lane, phases[lane]);
+    end
+    for (int step = 0; step < 4; step++) begin
+      expected = 0;
+      for (int lane = 0; lane < 4; lane++) begin
+        lane_skew[lane] = delays[step][lane] - 1 - ReadLatency - PhyReadDelay;
+        expected = (delays[step][lane] + 4 > expected) ? delays[step][lane] + 4 : expected;
+      end
+      wait_cycles(20);
+      retrain_until_done("long delay", 2000, status);
+      $display("long delay: READ to first beat %0d %0d %0d %0d cycles, STATUS %08h, trained latency %0d (expected %0d)",
+               delays[step][0], delays[step][1], delays[step][2], delays[step][3], status, status[13:8], expected);
+      if (!status[StatusTrainDone]) begin
+        break;
+      end
+      if (int'(status[13:8]) != expected) begin
+        miss($sformatf("long delay: trained latency %0d with the latest lane %0d cycles after the READ, expected %0d",
+                       status[13:8], expected - 4, expected));
+        break;
+      end
+
+      // an isolated read, then sixteen back-to-back units of one row
+      t = u_axi.read(53, dram_address(step, 200, 8), 3, 0);
+      wait_done(t, 1000, "long delay: isolated read");
+      latency = u_axi.tx_first[t] - u_dev.last_rd_cycle;
+      $display("long delay: READ on the pins to first R beat %0d cycles (expected %0d)", latency,
+               read_return(status[13:8]));
+      check_return("long delay", latency, status[13:8]);
+      t = u_axi.read(53, dram_address(step + 4, 200, 0), 63, 0);
+      wait_done(t, 2000, "long delay: read of sixteen units");
+    end
+
+    // lanes back to their usual delay
+    lane_skew = '{0, 2, 1, 0};
+    wait_cycles(20);
+    retrain_until_done("long delay, back to the usual delay", 2000, status);
+    u_axi.ready_cycle = cycle;
   endtask
 
   // beat counts of the skew case at the device, the lane pins and R
@@ -2425,30 +2513,30 @@ module alstonite_dmc_tb;
     case (kind)
       SkewTrain: begin
         if (skew_latency == 0) begin
-          skew_offset = latency - longint'(status[12:8]);
-        end else if (latency - longint'(status[12:8]) != skew_offset) begin
+          skew_offset = latency - longint'(status[13:8]);
+        end else if (latency - longint'(status[13:8]) != skew_offset) begin
           miss($sformatf("skew %s: READ to R %0d with trained latency %0d, expected %0d more", name, latency,
-                         status[12:8], skew_offset));
+                         status[13:8], skew_offset));
         end
         outcome = "exact, retrained";
       end
       SkewMove: begin
-        if (int'(status[12:8]) != skew_trained || latency != skew_latency) begin
+        if (int'(status[13:8]) != skew_trained || latency != skew_latency) begin
           miss($sformatf("skew %s: trained latency %0d, READ to R %0d after a move within the window, expected %0d and %0d",
-                         name, status[12:8], latency, skew_trained, skew_latency));
+                         name, status[13:8], latency, skew_trained, skew_latency));
         end
         outcome = "exact, same latency";
       end
       SkewLate: begin
         if (errors == 0 || !status[StatusUnderflow] || !status[StatusTrainDone] ||
-            int'(status[12:8]) != skew_trained + 2) begin
+            int'(status[13:8]) != skew_trained + 2) begin
           miss($sformatf("skew %s: %0d SLVERR beats, STATUS %08h, expected SLVERR, lane_underflow and retraining to %0d",
                          name, errors, status, skew_trained + 2));
         end
         outcome = "SLVERR, retrained by itself";
       end
       default: begin
-        if (!status[StatusUnderflow] || latency - longint'(status[12:8]) != skew_offset) begin
+        if (!status[StatusUnderflow] || latency - longint'(status[13:8]) != skew_offset) begin
           miss($sformatf("skew %s: STATUS %08h, READ to R %0d, expected the sticky lane_underflow and %0d more",
                          name, status, latency, skew_offset));
         end
@@ -2461,7 +2549,7 @@ module alstonite_dmc_tb;
     if (kind != SkewLate && kind != SkewAfter && status[StatusUnderflow]) begin
       miss($sformatf("skew %s: STATUS %08h shows a lane error inside the trained window", name, status));
     end
-    skew_trained = int'(status[12:8]);
+    skew_trained = int'(status[13:8]);
     if (latency >= 0) begin
       skew_latency = latency;
     end
@@ -2477,7 +2565,7 @@ module alstonite_dmc_tb;
     end
     $display("skew: %-4s  %-13s  %-15s  %-19s  %7d  %9s  %-19s  %6d  %8d  %3d  %s", name,
              $sformatf("%0d %0d %0d %0d", skew[0], skew[1], skew[2], skew[3]), phases.substr(1, phases.len() - 1),
-             $sformatf("%5.2f, %4.2f", latest - earliest, (latest - earliest) / period_ns), int'(status[12:8]),
+             $sformatf("%5.2f, %4.2f", latest - earliest, (latest - earliest) / period_ns), int'(status[13:8]),
              (latency < 0) ? "-" : $sformatf("%0d", latency), counts.substr(1, counts.len() - 1), okay, errors,
              mrr_beats[0], outcome);
 
@@ -2540,7 +2628,7 @@ module alstonite_dmc_tb;
     end
     wait_idle();
     cfg_read(RegStatus, status);
-    trained = int'(status[12:8]);
+    trained = int'(status[13:8]);
     if (status[StatusUnderflow]) begin
       fail($sformatf("overrun: STATUS %08h shows a lane error before the overrun", status));
     end
@@ -2568,7 +2656,7 @@ module alstonite_dmc_tb;
     while (!status[StatusTrainDone] && cycle - start < 2000) begin
       cfg_read(RegStatus, status);
     end
-    if (!status[StatusTrainDone] || !status[StatusUnderflow] || int'(status[12:8]) != trained) begin
+    if (!status[StatusTrainDone] || !status[StatusUnderflow] || int'(status[13:8]) != trained) begin
       fail($sformatf("overrun: STATUS %08h after retraining, expected train_done, lane_underflow and latency %0d",
                      status, trained));
     end
@@ -2576,11 +2664,11 @@ module alstonite_dmc_tb;
     t = u_axi.read(45, dram_address(5, 210, 8), 3, 0);
     wait_done(t, 1000, "overrun: first read after the overrun");
     latency = u_axi.tx_first[t] - u_dev.last_rd_cycle;
-    $display("overrun: first read after retraining, READ to R %0d cycles, trained %0d", latency, status[12:8]);
+    $display("overrun: first read after retraining, READ to R %0d cycles, trained %0d", latency, status[13:8]);
     report_launch(t);
-    if (latency - longint'(status[12:8]) != offset) begin
+    if (latency - longint'(status[13:8]) != offset) begin
       fail($sformatf("overrun: READ to R latency %0d after the overrun, expected %0d", latency,
-                     offset + longint'(status[12:8])));
+                     offset + longint'(status[13:8])));
     end
     for (int bank = 0; bank < 8; bank++) begin
       void'(u_axi.read(46, dram_address(bank, 210, 0), 31, 0));
@@ -2650,7 +2738,7 @@ module alstonite_dmc_tb;
     t = u_axi.read(45, dram_address(4, 210, 12), 3, 0);
     wait_done(t, 1000, "overrun: read after the early lane");
     cfg_read(RegStatus, status);
-    if (status[StatusUnderflow] || u_axi.tx_first[t] - u_dev.last_rd_cycle - longint'(status[12:8]) != offset) begin
+    if (status[StatusUnderflow] || u_axi.tx_first[t] - u_dev.last_rd_cycle - longint'(status[13:8]) != offset) begin
       fail($sformatf("overrun: STATUS %08h, READ to R latency %0d after retraining the early lane", status,
                      u_axi.tx_first[t] - u_dev.last_rd_cycle));
     end
@@ -2831,7 +2919,7 @@ module alstonite_dmc_tb;
     if (u_dev.count_mrr - mrr_before < 2) begin
       miss("late step training: an overrun behind the calibration burst did not restart the training");
     end
-    if (status[StatusUnderflow] || !status[StatusTrainDone] || int'(status[12:8]) != trained) begin
+    if (status[StatusUnderflow] || !status[StatusTrainDone] || int'(status[13:8]) != trained) begin
       miss($sformatf("late step training: STATUS %08h, expected train_done, no lane_underflow and latency %0d",
                      status, trained));
     end
@@ -2854,7 +2942,7 @@ module alstonite_dmc_tb;
     end
     wait_idle();
     cfg_read(RegStatus, status);
-    trained = int'(status[12:8]);
+    trained = int'(status[13:8]);
     $display("late step: lane 2 edges 0.25 ns before clk_core, skew %0d %0d %0d %0d, trained latency %0d", lane_skew[0],
              lane_skew[1], lane_skew[2], lane_skew[3], trained);
     late_step("a", '{1'b1, 1'b0, 1'b0, 1'b0});
