@@ -331,9 +331,11 @@ Registers
      - RW
      - ``[0]`` RETRAIN (0): a write of 1 stops new reads, waits for the reads in flight (in
        release 1.2 also for their fill notices), starts training again and clears
-       ``STATUS.lane_underflow``. A write of 1 while training runs is held until that
-       training is done and then starts another. The bit reads 1 until ``train_done`` has
-       fallen after the write and then clears itself. A write of 0 has no effect.
+       ``STATUS.lane_underflow``. A READ can still reach the PHY pins up to 7 cycles after the
+       write's W handshake, and it returns its data with OKAY. Later reads wait for the
+       training. A write of 1 while training runs is held until that training is done and then
+       starts another. The bit reads 1 until ``train_done`` has fallen after the write and then
+       clears itself. A write of 0 has no effect.
    * - 0x04
      - ``STATUS``
      - RO

@@ -498,8 +498,11 @@ After a core reset the lane buffers are drained for 48 cycles from the cycle the
 leave reset, alongside initialization, and training starts once both are done, so the MRR follows
 ``init_done`` by a few cycles. After a PHY reset is released, after any lane's write side returns
 to active, after a lane fault and after ``CTRL.RETRAIN``, they are drained for 48 cycles with no
-READ or MRR issued. ``CTRL.RETRAIN`` first stops new reads and waits until the reads in flight
-have returned and, in release 1.2, until no fill notice is held. Then ``dmc_lane_merge`` raises ``train_req``. From then until the MRR of MR32 has
+READ or MRR issued. ``CTRL.RETRAIN`` first stops new reads by lowering ``rd_allowed``. A READ
+picked from tracker flags registered before that still reaches the command register within two
+cycles, so the merge unit waits those two cycles, then until the reads in flight have returned
+and, in release 1.2, until no fill notice is held. Such a READ returns its data with OKAY. Then
+``dmc_lane_merge`` raises ``train_req``. From then until the MRR of MR32 has
 issued, the scheduler picks no tracker entry and refreshes only when forced, so the MRR goes out
 as soon as its turnaround allows. Reads are not eligible until ``train_done``. Writes and refresh
 go on during the drain and after the MRR.
@@ -1959,8 +1962,11 @@ to two cycles of skew.
        of lane 2 by 12 stray beats while idle, by 16 stray beats under a read and by the lane
        arriving four cycles early under a read stream, each reported in ``STATUS`` and by SLVERR,
        with the next trained read exact at its old latency (``+test=overrun`` runs this part
-       alone). In release 1.2 the late-step cases follow. Then PHY read delays of 28 to 31 cycles
-       at lane phases under half a cycle, which train to 32 to 35 cycles and return exact data.
+       alone). In release 1.2 the late-step cases follow. Then a lone read with ``CTRL.RETRAIN``
+       written 0 to 23 cycles after its AR, which returns OKAY or waits for the training, with
+       its READ on the pins at most 7 cycles after the write's W handshake, and PHY read delays
+       of 28 to 31 cycles at lane phases under half a cycle, which train to 32 to 35 cycles and
+       return exact data.
    * - ``timing_update``
      - a new ``t_refi`` and a timing update under the sustained workload
    * - ``camera``

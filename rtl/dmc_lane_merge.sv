@@ -141,12 +141,26 @@ module dmc_lane_merge
   assign train_pop_fault = state == TRAIN_POP && seq_active && |lane_empty;
   assign train_pop_done  = state == TRAIN_POP && seq_active && seq_beat == 2'd3;
 
+  // A READ picked from tracker flags registered while rd_allowed was still high
+  // reaches the command register two cycles after rd_allowed falls, one cycle in
+  // the flag register and one in the pick register, so rd_allowed is kept for two
+  // cycles and quiet waits for both to be low.
+  logic [1:0] allowed_history;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      allowed_history <= '0;
+    end else begin
+      allowed_history <= {allowed_history[0], rd_allowed};
+    end
+  end
+
   // Count as quiet only once no fill notice is held, because the drain clears
   // overflow and would hide a flag still due for the last read.
   logic fifo_empty;
   logic quiet;
 
-  assign quiet = !read_issue && fifo_empty && !fill_pending && !seq_active;
+  assign quiet = !read_issue && !(|allowed_history) && fifo_empty && !fill_pending && !seq_active;
 
   always_comb begin
     state_next = state;

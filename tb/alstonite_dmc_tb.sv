@@ -2255,6 +2255,7 @@ module alstonite_dmc_tb;
     if ($test$plusargs("overrun")) begin
       overrun_case();
     end
+    retrain_read_case();
     long_delay_case();
     finish_test();
   endtask
@@ -2280,7 +2281,7 @@ module alstonite_dmc_tb;
   task automatic retrain_until_done(string name, int limit, output logic [31:0] status);
     longint start;
     cfg_write(RegCtrl, 1);
-    wait_cycles(100);
+    wait_cycles(16);
     start = cycle;
     cfg_read(RegStatus, status);
     while (!status[StatusTrainDone] && cycle - start < limit) begin
@@ -2343,6 +2344,90 @@ module alstonite_dmc_tb;
     lane_skew = '{0, 2, 1, 0};
     wait_cycles(20);
     retrain_until_done("long delay, back to the usual delay", 2000, status);
+    u_axi.ready_cycle = cycle;
+  endtask
+
+  // core cycle of the last W handshake on the configuration port
+  longint cfg_w_cycle = 0;
+
+  always @(posedge clk_cfg) begin
+    if (cfg_wvalid && cfg_wready) begin
+      cfg_w_cycle = cycle;
+    end
+  end
+
+  // latest READ on the pins after the W handshake of a CTRL.RETRAIN write, from the interface
+  // specification's CTRL row
+  localparam int RetrainReadLimit = 7;
+
+  // CTRL.RETRAIN written 0 to 23 cycles after the AR of a lone 4-beat read, with the AR at
+  // either phase of clk_cfg, to a closed row and then to the row that a read just before it
+  // opened. The read returns its data with OKAY, or its READ waits for the training.
+  task automatic retrain_read_case();
+    logic [31:0] status;
+    int          t;
+    int          slverr_before;
+    int          reads_before;
+    int          mrr_before;
+    int          acts_before;
+    int          errors;
+    int          gap;
+    longint      ar_cycle;
+    longint      read_cycle;
+    longint      latest;
+    string       outcome;
+    latest = -100;
+    errors = 0;
+    for (int try = 0; try < 48; try++) begin
+      gap = try % 24;
+      wait_idle();
+      if (try >= 24) begin
+        t = u_axi.read(54, dram_address(gap % 8, 200, 48 + gap % 8), 3, 0);
+        wait_done(t, 1000, "retrain read: read that opens the row");
+      end
+      @(posedge clk_core);
+      if (cfg_phase != gap[1]) begin
+        @(posedge clk_core);
+      end
+      slverr_before = u_axi.beats_slverr;
+      reads_before = u_dev.count_rd;
+      mrr_before = u_dev.count_mrr;
+      acts_before = u_dev.count_act;
+      t = u_axi.read(54, dram_address(gap % 8, 200, 16 + gap), 3, 0);
+      u_axi.tx_may_err[t] = 1'b1;
+      do begin
+        @(posedge clk_core);
+      end while (!(axi_arvalid && axi_arready));
+      ar_cycle = cycle;
+      wait_cycles(gap);
+      cfg_write(RegCtrl, 1);
+      wait_done(t, 3000, "retrain read");
+      read_cycle = u_dev.last_rd_cycle;
+      if (u_dev.count_rd == reads_before) begin
+        outcome = "no READ";
+      end else if (u_dev.count_mrr > mrr_before && u_dev.last_mrr_cycle < read_cycle) begin
+        outcome = "READ after the training";
+      end else begin
+        outcome = $sformatf("READ %0d cycles after the W handshake", read_cycle - cfg_w_cycle);
+        latest = (read_cycle - cfg_w_cycle > latest) ? read_cycle - cfg_w_cycle : latest;
+      end
+      if (u_axi.beats_slverr != slverr_before) begin
+        errors++;
+        outcome = {outcome, $sformatf(", %0d SLVERR beats", u_axi.beats_slverr - slverr_before)};
+      end
+      $display("retrain read: %s, CTRL written %0d cycles after the AR, W handshake %0d cycles after it, %s",
+               (u_dev.count_act == acts_before) ? "row open" : "row closed", gap, cfg_w_cycle - ar_cycle, outcome);
+      retrain_until_done("retrain read", 2000, status);
+    end
+    $display("retrain read: latest READ on the pins %0d cycles after the W handshake (at most %0d), %0d reads with SLVERR",
+             latest, RetrainReadLimit, errors);
+    if (errors > 0) begin
+      miss($sformatf("retrain read: %0d of 48 lone reads ended in SLVERR around a CTRL.RETRAIN write", errors));
+    end
+    if (latest > RetrainReadLimit) begin
+      miss($sformatf("retrain read: a READ on the pins %0d cycles after the W handshake of CTRL.RETRAIN, expected at most %0d",
+                     latest, RetrainReadLimit));
+    end
     u_axi.ready_cycle = cycle;
   endtask
 
