@@ -1225,7 +1225,7 @@ module alstonite_dmc_tb;
     cfg_read(RegStatus, status);
 
     // aged after 512 cycles as the oldest, which it is once the eight older stream units are out
-    bound = 512 + 63 + 8 * 19 + 1 + 2 + 2 + 1 + 1 + longint'(status[12:8]) + 5 + FillHold + 4 + 3 + 4;
+    bound = 512 + 63 + 8 * 19 + 1 + 2 + 2 + 1 + 1 + longint'(status[13:8]) + 5 + FillHold + 4 + 3 + 4;
     $display("deadline M3: best-effort read behind urgent row hits %0d cycles (bound %0d)", latency, bound);
     if (latency > bound) begin
       miss($sformatf("M3: best-effort read took %0d cycles behind urgent critical row hits, the bound is %0d", latency,
@@ -1356,8 +1356,8 @@ module alstonite_dmc_tb;
     // Bound of the specification from AR to the last beat: slot drain for the 64 units ahead
     // and its own, eight older urgent critical writes in conflict, three other IDs on R. The
     // fill hold counts twice, in the slot drain and in the read's own return.
-    bound = 1 + (longint'(status[12:8]) + 14 + FillHold + 10 * 65) + 2 + 2 + 1 + (Deadline1 - 16 + 1 + 63 + 19 * 8) +
-            (1 + longint'(status[12:8]) + 5 + FillHold) + 4 * 3 + 3 + 4;
+    bound = 1 + (longint'(status[13:8]) + 14 + FillHold + 10 * 65) + 2 + 2 + 1 + (Deadline1 - 16 + 1 + 63 + 19 * 8) +
+            (1 + longint'(status[13:8]) + 5 + FillHold) + 4 * 3 + 3 + 4;
     $display("deadline C6: critical read behind a full read buffer %0d cycles from its creation, %0d from AR (bound %0d), its AR waited %0d cycles, %0d critical writes",
              latency, u_axi.tx_done[t_crit] - u_axi.tx_present[t_crit], bound,
              u_axi.tx_accept[t_crit] - u_axi.tx_present[t_crit], open);
@@ -1635,7 +1635,7 @@ module alstonite_dmc_tb;
     wait_cycles(200);
 
     // AR 1, chop 2, ring 2, stage 4, the deadline, READ to buffer 1 + Lt + 5, fill hold, R behind 8 IDs, R 3 + 4
-    bound = 1 + 2 + 2 + 4 + BoundUrgent + 1 + longint'(value[12:8]) + 5 + FillHold + 4 * 8 + 3 + 4;
+    bound = 1 + 2 + 2 + 4 + BoundUrgent + 1 + longint'(value[13:8]) + 5 + FillHold + 4 * 8 + 3 + 4;
     slowest = 0;
     for (int i = 0; i < 24; i++) begin
       previous = u_dev.count_refpb;
