@@ -3045,15 +3045,6 @@ module alstonite_dmc_tb;
     finish_test();
   endtask
 
-  // cycle of the last W handshake on the configuration port
-  longint cfg_w_cycle = 0;
-
-  always @(posedge clk_cfg) begin
-    if (cfg_wvalid && cfg_wready) begin
-      cfg_w_cycle = cycle;
-    end
-  end
-
   // A write of 1 to CTRL whose W handshake comes a few cycles after the calibration MRR of the
   // training that an earlier write started, while that training measures. The second write must
   // lead to a training whose MRR leaves after it. The bus is idle, so that no read is in flight.
