@@ -621,7 +621,8 @@ Where requests meet
        units enter the tracker in AW order.
    * - critical and best-effort rings
      - The tracker takes critical heads first and best-effort heads only while more than 8 of
-       its 24 entries are free. The critical ring never waits for the best-effort ring. Units of
+       its 24 entries are free. A best-effort head that has waited 512 cycles stops the critical
+       heads until it is taken. The critical ring never waits for the best-effort ring. Units of
        different IDs enter the tracker in any order.
    * - critical and best-effort reads of one ID
      - Each class has its own ring, so a critical read may be issued before an earlier
@@ -654,18 +655,20 @@ Where requests meet
      - An urgent critical unit goes ahead of every unit that is not urgent. A best-effort unit
        becomes urgent when an urgent unit at its address waits for it, or through a drain mark.
    * - aged unit and critical units
-     - The oldest unit, once it has been the oldest for 512 cycles, is issued ahead of urgent
-       critical units. This happens at most once in any 512 cycles, so every unit is issued
-       within 512 cycles of becoming the oldest plus the time to serve it.
+     - The oldest unit in the tracker, once it has been the oldest for 512 cycles, is issued
+       ahead of urgent critical units. This happens at most once in any 512 cycles, so every
+       unit is issued within 512 cycles of becoming the oldest in the tracker plus the time to
+       serve it. A best-effort unit enters the tracker within 512 cycles of reaching the head of
+       its ring plus the time the tracker takes to free nine entries.
    * - training and reads
      - No READ or MRR is issued from a PHY reset, a core reset, ``CTRL.RETRAIN`` or a lane fault
        until the lanes have been drained for 48 cycles and trained. Reads wait in the block
-       meanwhile. Writes and refresh continue, except from the end of the drain until the
+       meanwhile, new ones outside the tracker, and hold no bank or entry that a write needs. Writes and refresh continue, except from the end of the drain until the
        training MRR has issued, when only forced refreshes go out. Reads already issued when a
        lane fault or PHY reset hits return SLVERR.
    * - timing update and traffic
      - From the write of 1 to ``UPDATE`` the block takes no new unit into the tracker. Units
-       already there complete with the old timing. Units entering afterwards see the new timing.
+       already there complete with the old timing, except reads that wait for training. Units entering afterwards see the new timing.
        AXI requests are still accepted while buffer space lasts. The update takes effect within
        about 500 cycles.
    * - threshold and deadline writes and traffic

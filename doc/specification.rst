@@ -192,8 +192,10 @@ dequeue cycles, the critical ring first.
 The tracker refills through a stage register, at most one unit per cycle, critical heads first
 and reads and writes in turn within a class. Best-effort heads are taken only while more than
 eight entries are free, so with ``TRACKER_DEPTH`` 24 at most 16 entries hold best-effort units
-and 8 are kept for critical units. Refill stops while a timing update is pending and before
-``init_done``. The staged unit is inserted into the lowest free entry, except in a cycle in which
+and 8 are kept for critical units. A best-effort head that has waited ``AGE_LIMIT`` cycles stops
+the critical heads until it is taken. Read heads are not taken while reads are not allowed
+(see *Training and timing update*), so reads that wait for training never take entries from
+writes. Refill stops while a timing update is pending and before ``init_done``. The staged unit is inserted into the lowest free entry, except in a cycle in which
 an ACT is in the command register, because that ACT uses the same row comparators, or in which
 an entry is being freed. At most three cycles in any four are lost this way, so a staged unit is
 inserted within four cycles.
@@ -269,7 +271,7 @@ ready). In each cycle the scheduler selects one command in this order of rank.
      - PRE or ACT of a row miss, then oldest
    * - 9
      - pull-in refresh
-     - only when the tracker and the stage are empty
+     - only when the tracker and the stage hold no unit but reads that wait for training
 
 A linked entry is never a candidate. The initialization sequencer owns the command bus until
 ``init_done`` and picks nothing else meanwhile.
@@ -319,7 +321,8 @@ its urgency instead, one link per cycle. If a link called the
 hold, a critical read linked to an older best-effort write at its address would hold that write
 back for good (review case C1). Without inheritance the write is a best-effort row miss that
 hits of other rows can pass without bound, and the critical read waits with it. A read that is
-not allowed because training is running is not eligible and holds nothing.
+not allowed because training is running is not eligible for any of its commands and holds
+nothing, so it neither opens its row nor keeps it open.
 
 No other stall or bypass exists.
 
@@ -351,6 +354,16 @@ steady stream of critical units (case M3), and its ID would never get its R data
 Ranked below the urgent entries, the rule does not help under a steady critical stream, so it
 ranks above them, below only a forced refresh and the training MRR.
 
+A best-effort unit can also wait at its ring head for as long as critical heads keep the tracker
+filled. A second counter in ``dmc_tracker`` (parameter ``AGE_LIMIT``, 512) counts the cycles in
+which a best-effort head waits, and restarts when a best-effort head is taken. Once it reaches
+``AGE_LIMIT`` the critical heads are not taken, so entries free up, and the best-effort head enters
+as soon as more than eight entries are free. A best-effort unit therefore enters the tracker
+within ``AGE_LIMIT`` cycles of reaching its ring head plus the time the tracker takes to free
+nine entries, and is then issued within ``AGE_LIMIT`` cycles of becoming the oldest entry plus
+the time to serve it. The counter rests while reads are not allowed, because reads that wait for
+training may hold the entries that the head needs.
+
 Refresh
 =======
 
@@ -362,9 +375,11 @@ Every bank holds a credit from -8 to +8, the refreshes it owes, which saturates 
 Every interval of ``REFRESH.t_refi`` cycles adds one to every bank, and a new interval length is
 taken at the next tick whatever the traffic. The bank at the pointer is refreshed:
 
-* when its credit is above 0 and no critical unit for it is due within the refresh window,
+* when its credit is above 0 and no critical unit for it is due within the refresh window
+  (a critical read that waits for training does not count),
 * ahead of everything when its credit reaches +8, after its row is closed,
-* ahead of time down to -8 when the tracker and its stage are empty.
+* ahead of time down to -8 when the tracker and its stage hold no unit but reads that wait for
+  training.
 
 Due and pull-in refreshes also wait while a timing update is pending or the training MRR has not
 yet issued. A forced refresh never waits for either.
@@ -489,8 +504,9 @@ after a lane fault and after ``CTRL.RETRAIN``, the lane buffers are drained for 
 READ or MRR issued. ``CTRL.RETRAIN`` first stops new reads and waits until the reads in flight
 have returned and, in release 1.2, until no fill notice is held. Then ``dmc_lane_merge`` raises ``train_req``. From then until the MRR of MR32 has
 issued, the scheduler picks no tracker entry and refreshes only when forced, so the MRR goes out
-as soon as its turnaround allows. Reads are not eligible until ``train_done``. Writes and refresh
-go on during the drain and after the MRR.
+as soon as its turnaround allows. Reads are not eligible until ``train_done``, new reads stay in
+their rings meanwhile, and reads already in the tracker hold nothing. Writes and refresh go on
+during the drain and after the MRR.
 
 The 48 cycles cover a READ issued just before the reset, which arrives no later than the
 longest trained latency the status field can hold (31 cycles) plus the burst (4), the lane skew
@@ -500,7 +516,8 @@ reset or drained meanwhile, so no old beat is taken as the first beat of trainin
 The scheduler keeps its own copy of the device timing, loaded from ``TIMING0`` to ``TIMING2``
 when the core leaves reset. A write of 1 to ``UPDATE`` raises ``upd_pending``, and a second write
 while one is pending is queued behind it. The tracker stops refilling, and the units already in
-it complete with the old timing. Once the tracker is empty and no counter is running, the
+it complete with the old timing, except reads that wait for training, which are issued with the
+new timing. Once the tracker holds no other unit and no counter is running, the
 scheduler copies ``TIMING0`` to ``TIMING2`` and raises ``upd_ack`` until ``upd_pending`` falls.
 The tracker holds at most 24 units and gets no new ones, each needs at most about 20 cycles when
 every unit misses in one bank, and the last counters run out within tRFCab, so an update takes
@@ -1288,7 +1305,9 @@ From the port to the last beat
      - K\ :sub:`r` ≤ K critical units ahead in the ring leave one per dequeue cycle
    * - stage and insertion
      - 1 to 4
-     - a critical unit always finds one of the 8 entries that best-effort units cannot take,
+     - plus, at most once in any ``AGE_LIMIT`` cycles, the time for the tracker to free nine
+       entries while an aged best-effort head stops the critical heads (see *Aging*);
+       a critical unit always finds one of the 8 entries that best-effort units cannot take,
        unless 8 critical units are already in the tracker, which K counts. The 16 other entries
        may all hold best-effort units.
    * - tracker to column command

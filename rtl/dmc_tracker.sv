@@ -4,6 +4,7 @@ module dmc_tracker
   import dmc_pkg::*;
 #(
   parameter int DEPTH = 32,
+  parameter int AGE_LIMIT = 512,
   localparam int IndexWidth = $clog2(DEPTH),
   localparam int TimeWidth = DeadlineWidth + 1
 ) (
@@ -158,6 +159,9 @@ module dmc_tracker
   logic                  crit_room;
   logic                  best_room;
   logic                  crit_waiting;
+  logic                  rq_crit_ready;
+  logic                  rq_be_ready;
+  logic                  best_aged_q;
   logic                  pop;
   unit_t                 head_unit;
 
@@ -167,15 +171,20 @@ module dmc_tracker
   assign stage_free = ~stage_valid_q | insert;
   assign unclaimed = free_count_q - (IndexWidth + 1)'(stage_valid_q);
 
-  // take critical heads first, best effort only with more than eight entries free
-  assign crit_room = init_done & ~upd_pending & stage_free & (unclaimed != '0);
+  // Take critical heads first, best effort only with more than eight entries free. A
+  // best-effort head that has waited AGE_LIMIT cycles stops the critical heads until it is taken.
+  assign crit_room = init_done & ~upd_pending & stage_free & (unclaimed != '0) & ~best_aged_q;
   assign best_room = init_done & ~upd_pending & stage_free & (unclaimed > (IndexWidth + 1)'(8));
-  assign crit_waiting = rq_crit_valid | wq_crit_valid;
+  assign crit_waiting = (rq_crit_ready | wq_crit_valid) & ~best_aged_q;
 
-  assign rq_crit_pop = crit_room & rq_crit_valid & ~(wq_crit_valid & crit_turn_q);
-  assign wq_crit_pop = crit_room & wq_crit_valid & ~(rq_crit_valid & ~crit_turn_q);
-  assign rq_be_pop = best_room & ~crit_waiting & rq_be_valid & ~(wq_be_valid & best_turn_q);
-  assign wq_be_pop = best_room & ~crit_waiting & wq_be_valid & ~(rq_be_valid & ~best_turn_q);
+  // leave reads in their rings while they may not be issued
+  assign rq_crit_ready = rq_crit_valid & rd_allowed;
+  assign rq_be_ready = rq_be_valid & rd_allowed;
+
+  assign rq_crit_pop = crit_room & rq_crit_ready & ~(wq_crit_valid & crit_turn_q);
+  assign wq_crit_pop = crit_room & wq_crit_valid & ~(rq_crit_ready & ~crit_turn_q);
+  assign rq_be_pop = best_room & ~crit_waiting & rq_be_ready & ~(wq_be_valid & best_turn_q);
+  assign wq_be_pop = best_room & ~crit_waiting & wq_be_valid & ~(rq_be_ready & ~best_turn_q);
   assign pop = rq_crit_pop | wq_crit_pop | rq_be_pop | wq_be_pop;
 
   always_comb begin
@@ -203,6 +212,28 @@ module dmc_tracker
         best_turn_q <= rq_be_pop;
       end
       stage_valid_q <= pop | (stage_valid_q & ~insert);
+    end
+  end
+
+  // Age the best-effort heads until one is taken. The count rests while reads are stopped,
+  // because reads that wait for training may hold the entries that the head needs.
+  localparam int HeadAgeWidth = $clog2(AGE_LIMIT);
+
+  logic                    best_waiting;
+  logic [HeadAgeWidth-1:0] best_age_q;
+
+  assign best_waiting = (rq_be_valid | wq_be_valid) & rd_allowed;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best_age_q <= '0;
+      best_aged_q <= 1'b0;
+    end else if (!best_waiting || rq_be_pop || wq_be_pop) begin
+      best_age_q <= '0;
+      best_aged_q <= 1'b0;
+    end else if (!best_aged_q) begin
+      best_age_q <= best_age_q + HeadAgeWidth'(1);
+      best_aged_q <= best_age_q == HeadAgeWidth'(AGE_LIMIT - 2);
     end
   end
 
@@ -399,6 +430,11 @@ module dmc_tracker
     end
   end
 
+  // stop reads while they may not be issued
+  logic [DEPTH-1:0] read_stopped;
+
+  assign read_stopped = ~write_q & {DEPTH{~rd_allowed}};
+
   // hold for urgent and aged entries that wait on counters
   logic             hold_reads;
   logic             hold_writes;
@@ -501,12 +537,12 @@ module dmc_tracker
     logic column_stop;
 
     assign ranked = urgent_any[i] | aged[i];
-    assign read_blocked = column & ~write_q[i] & ~rd_allowed;
-    assign column_stop = (~aged[i] & (write_q[i] ? hold_writes : hold_reads)) | (~write_q[i] & ~rd_allowed);
+    assign read_blocked = read_stopped[i];
+    assign column_stop = ~aged[i] & (write_q[i] ? hold_writes : hold_reads);
     // skip the bank of an activate or refresh in the pick register, whose row these flags
     // cannot see yet; the pick masks its own last command
     assign bank_stop = bank_held | bank_activated | (~ranked & bank_blocked) | (~aged[i] & bank_aged);
-    assign eligible = pick_enable & live[i] & ~dep_live & ~bank_stop & timing_ready & ~(column & column_stop)
+    assign eligible = pick_enable & live[i] & ~read_blocked & ~dep_live & ~bank_stop & timing_ready & ~(column & column_stop)
                     & ~(~column & ~aged[i] & bank_row_held);
 
     // register the flags; the pick ranks the aged entry from its own mark
@@ -651,7 +687,7 @@ module dmc_tracker
   logic [7:0] due_bank;
 
   for (genvar b = 0; b < 8; b++) begin : g_due
-    assign due_bank[b] = |(valid_q & due_q & in_bank[b]);
+    assign due_bank[b] = |(valid_q & due_q & ~read_stopped & in_bank[b]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -662,7 +698,7 @@ module dmc_tracker
     end
   end
 
-  // count free entries; empty needs an empty stage too
+  // count free entries
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       free_count_q <= (IndexWidth + 1)'(DEPTH);
@@ -671,7 +707,8 @@ module dmc_tracker
     end
   end
 
-  assign empty = (free_count_q == (IndexWidth + 1)'(DEPTH)) & ~stage_valid_q;
+  // report empty with an empty stage and no entry but stopped reads, which use no counter
+  assign empty = ~|(valid_q & ~read_stopped) & ~stage_valid_q;
 
   // show entry fields to the pick
   assign ent_write = write_q;

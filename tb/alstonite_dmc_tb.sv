@@ -988,6 +988,7 @@ module alstonite_dmc_tb;
   task automatic test_reset_phy();
     int          t_mask [26];
     int          accepted;
+    int          answered;
     int          writes_before;
     int          t_held;
     int          t_first;
@@ -1046,15 +1047,18 @@ module alstonite_dmc_tb;
     end
     traffic_on = 1'b0;
     wait_idle();
+    for (int lead = -1; lead < 12; lead += 3) begin
+      waiting_read(lead);
+    end
 
     // Sixteen partial units take the sixteen mask entries, and full units after them need none.
-    // Reads held by a PHY reset fill the tracker's best-effort entries, so the writes stay
-    // queued and keep their entries.
+    // Reads held by a PHY reset, half of them critical, stay in their rings, so the writes enter
+    // the tracker and are answered while the reset lasts.
     @(posedge clk_core);
     #1.9 rst_phy_n = 1'b0;
     wait_cycles(4);
     for (int i = 0; i < 40; i++) begin
-      void'(u_axi.read(54, dram_address(6, 60 + i, 0), 3, 0));
+      void'(u_axi.read(54, dram_address(6, 60 + i, 0), 3, (i % 2 == 1) ? 8 : 0));
     end
     wait_cycles(120);
     writes_before = u_dev.count_wr;
@@ -1068,13 +1072,18 @@ module alstonite_dmc_tb;
     end
     wait_cycles(250);
     accepted = 0;
+    answered = 0;
     for (int i = 0; i < 26; i++) begin
       accepted += (u_axi.tx_wlast[t_mask[i]] >= 0) ? 1 : 0;
+      answered += u_axi.is_done(t_mask[i]) ? 1 : 0;
     end
-    $display("cycle %0d: %0d of 16 partial and 10 full units accepted on W with the reads held, %0d WRITE commands",
-             cycle, accepted, u_dev.count_wr - writes_before);
+    $display("cycle %0d: %0d of 16 partial and 10 full units accepted on W with the reads held, %0d WRITE commands, %0d B",
+             cycle, accepted, u_dev.count_wr - writes_before, answered);
     if (accepted != 26) begin
       fail($sformatf("mask entries: only %0d of 26 units accepted while none could be written", accepted));
+    end
+    if (answered != 26) begin
+      miss($sformatf("PHY reset: %0d of 26 writes answered in 250 cycles with 40 reads waiting for training", answered));
     end
     #2.2 rst_phy_n = 1'b1;
     wait_idle();
@@ -1087,6 +1096,65 @@ module alstonite_dmc_tb;
     end
     verify_region(40, 2, 16, 60);
     finish_test();
+  endtask
+
+  // A read that waits for training holds nothing, whether it is presented during a PHY reset or
+  // lead cycles before it, on its way into the tracker: a write to another row of its bank is
+  // answered, the read's row is not opened again, and a timing update (same values) completes
+  // within about 500 cycles.
+  task automatic waiting_read(int lead);
+    int          t_read;
+    int          t_write;
+    int          activates;
+    longint      start;
+    logic [31:0] value;
+    bit          opened;
+    opened = lead >= 0;
+    if (opened) begin
+      t_read = u_axi.read(57, dram_address(1, 70, 4), 3, 0);
+      do begin
+        @(posedge clk_core);
+      end while (!(axi_arvalid && axi_arready && axi_arid == 6'd57));
+      wait_cycles(lead);
+    end
+    #0.9 rst_phy_n = 1'b0;
+    u_axi.allow_read_errors();
+    wait_cycles(4);
+    u_axi.allow_read_errors();
+    if (!opened) begin
+      t_read = u_axi.read(57, dram_address(1, 70, 8), 3, 0);
+    end
+    wait_cycles(20);
+    activates = u_dev.count_act;
+    start = cycle;
+    t_write = u_axi.write(58, dram_address(1, 71, opened ? 4 : 8), 3, 0);
+    while (!u_axi.is_done(t_write) && cycle - start < 300) begin
+      @(posedge clk_core);
+    end
+    $display("cycle %0d: PHY reset %0d cycles after a read, write to another row of bank 1 %s, %0d ACT", cycle,
+             lead, u_axi.is_done(t_write) ? "answered" : "waiting", u_dev.count_act - activates);
+    if (!u_axi.is_done(t_write)) begin
+      miss($sformatf("PHY reset: write to another row of a waiting read's bank not answered in 300 cycles (read %0d cycles before)",
+                     lead));
+    end
+    if (u_dev.count_act - activates > 1) begin
+      miss($sformatf("PHY reset: %0d ACT for one write beside a read that waits for training", u_dev.count_act - activates));
+    end
+    if (opened) begin
+      start = cycle;
+      cfg_write(RegUpdate, 1);
+      do begin
+        cfg_read(RegUpdate, value);
+      end while (value[0] && cycle - start < 600);
+      $display("cycle %0d: timing update with a read waiting for training, UPDATE reads %0d after %0d cycles", cycle,
+               value[0], cycle - start);
+      if (value[0]) begin
+        miss("PHY reset: timing update not done in 600 cycles with a read waiting for training");
+      end
+    end
+    #2.2 rst_phy_n = 1'b1;
+    wait_done(t_read, 3000, "read that waited for training");
+    wait_done(t_write, 3000, "write beside a read that waited for training");
   endtask
 
   // A lane clock that stops before a PHY reset and starts again 300 cycles after its release keeps
@@ -1438,7 +1506,58 @@ module alstonite_dmc_tb;
     end
     cfg_write(RegUrgent, 16);
     cfg_write(RegRefresh, ResetRefi | (25 << 16));
+    best_effort_aging();
     finish_test();
+  endtask
+
+  // critical one-unit reads to one row, two kept queued on AR
+  bit flood_on = 1'b0;
+  int flood_bank = 0;
+  int flood_col = 0;
+
+  always @(posedge clk_core) begin
+    if (flood_on && rst_core_n && u_axi.ar_queue.size() < 2) begin
+      void'(u_axi.read(flood_col % 4, dram_address(flood_bank, 90, flood_col % 64), 3, 8 + 7));
+      flood_col++;
+    end
+  end
+
+  // A best-effort read to another row of the bank of a critical stream faster than the device.
+  // It waits AGE_LIMIT cycles at its ring head, which then stops the critical heads until more
+  // than eight entries are free, and is issued AGE_LIMIT cycles after it becomes the oldest
+  // entry, plus its service.
+  task automatic best_effort_aging();
+    int          t;
+    longint      start;
+    longint      bound;
+    logic [31:0] status;
+    logic [31:0] deadline;
+    localparam int AgeLimit = 512;
+    wait_idle();
+    cfg_read(RegDeadline0 + 32'(4 * 7), deadline);
+    cfg_write(RegDeadline0 + 32'(4 * 7), 4095);
+    cfg_read(RegStatus, status);
+    flood_bank = 5;
+    flood_on = 1'b1;
+    wait_cycles(100);
+    t = u_axi.read(12, dram_address(5, 91, 3), 3, 0);
+    start = cycle;
+
+    // AR, chop and ring 5, head AGE_LIMIT, nine entries freed by READs tCCD apart and the stage 4,
+    // fifteen older critical entries 4 each, AGE_LIMIT, the aged entry's service 22, four IDs
+    // in turn on R 16, and the return from the READ
+    bound = 5 + AgeLimit + 9 * 4 + 4 + 15 * 4 + AgeLimit + 22 + 16 + read_return(status[12:8]);
+    while (!u_axi.is_done(t) && cycle - start < 2 * bound) begin
+      @(posedge clk_core);
+    end
+    flood_on = 1'b0;
+    $display("aging: best-effort read under a critical stream %s after %0d cycles (bound %0d)",
+             u_axi.is_done(t) ? "returned" : "still waiting", u_axi.is_done(t) ? read_latency(t) : cycle - start, bound);
+    if (!u_axi.is_done(t) || read_latency(t) > bound) begin
+      miss($sformatf("aging: best-effort read under a critical stream not returned within %0d cycles", bound));
+    end
+    wait_idle();
+    cfg_write(RegDeadline0 + 32'(4 * 7), deadline);
   endtask
 
   // W beats and bursts of earlier writes still sending when the AW of write t was presented
