@@ -344,7 +344,9 @@ A counter in ``dmc_sched`` counts the cycles for which the same entry has been t
 tracker, and restarts when that entry leaves, which happens only when its column command is
 picked or the tracker empties. The tracker finds the oldest entry from its registered valid bits
 and age matrix and registers the mark, so the mark is present exactly ``AGE_LIMIT`` cycles after
-the entry became the oldest and the counter compares with ``AGE_LIMIT`` less 3. The aged entry
+the entry became the oldest and the counter compares with ``AGE_LIMIT`` less 3. Reads that wait
+for training are left out of the search, so they keep no other entry from aging, and the counter
+also restarts when they rejoin it. The aged entry
 takes the rank key of an urgent critical row hit, which no other entry can show, so it ranks above
 every urgent entry and a due refresh, still obeys the mask, and is exempt from the holds of
 urgent entries. At
@@ -1930,7 +1932,9 @@ to two cycles of skew.
        at its reset value, the next core reset still warm
    * - ``reset_phy``
      - PHY reset alone in mid-traffic, reads in flight return SLVERR, a read in the first cycle
-       after release, short pulses right after a READ, each lane's clock stopped from before a
+       after release, short pulses right after a READ, a read presented during a held reset or
+       up to 11 cycles before it with a write to another row of its bank answered and a timing
+       update done, writes answered with 40 reads held, each lane's clock stopped from before a
        reset until 300 cycles after it with no READ or MRR meanwhile
    * - ``short_reset``
      - three-cycle core resets right after a READ and during write data (review cases C2, C4)
@@ -1939,7 +1943,8 @@ to two cycles of skew.
        behind another ID's best-effort writes, the slot drain of row misses under a critical write
        stream, a best-effort read behind urgent critical hits (M3) and behind urgent critical
        writes, a critical write behind a full B table, three urgent critical writes to three rows
-       of one bank under read hits, a critical write behind 1,024 best-effort beats on W
+       of one bank under read hits, a critical write behind 1,024 best-effort beats on W, a
+       best-effort read to another row of the bank of a critical stream faster than the device
    * - ``refresh``
      - pull-in, deferral to the limit, the device's own counter, a core reset with debts,
        critical units next to refresh, guaranteed deadlines with ``URGENT`` and the window at 74

@@ -667,21 +667,29 @@ module dmc_tracker
 
   // Find the oldest entry from the registered valid bits, which keeps the pick off this
   // search. It lags one cycle, so the scheduler's age counter makes up for that cycle.
+  // Stopped reads are left out, so they keep no other entry from aging.
+  logic [DEPTH-1:0] ageable;
   logic [DEPTH-1:0] oldest_next;
+  logic             stopped_q;
+
+  assign ageable = valid_q & ~read_stopped;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_oldest
-    assign oldest_next[i] = valid_q[i] & (&(~valid_q | ent_older[i]));
+    assign oldest_next[i] = ageable[i] & (&(~ageable | ent_older[i]));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       oldest_q <= '0;
+      stopped_q <= 1'b0;
     end else begin
       oldest_q <= oldest_next;
+      stopped_q <= |(valid_q & read_stopped);
     end
   end
 
-  assign oldest_valid = |(oldest_q & valid_q);
+  // restart the age count when stopped reads rejoin the search, since one may be older
+  assign oldest_valid = |(oldest_q & ageable) & ~(stopped_q & rd_allowed);
 
   // collect critical units due per bank
   logic [7:0] due_bank;

@@ -1050,6 +1050,7 @@ module alstonite_dmc_tb;
     for (int lead = -1; lead < 12; lead += 3) begin
       waiting_read(lead);
     end
+    aging_beside_waiting_read();
 
     // Sixteen partial units take the sixteen mask entries, and full units after them need none.
     // Reads held by a PHY reset, half of them critical, stay in their rings, so the writes enter
@@ -1155,6 +1156,47 @@ module alstonite_dmc_tb;
     #2.2 rst_phy_n = 1'b1;
     wait_done(t_read, 3000, "read that waited for training");
     wait_done(t_write, 3000, "write beside a read that waited for training");
+  endtask
+
+  // A read that waits for training keeps no other entry from aging. Critical write hits keep a
+  // bank busy, so a best-effort read to another row of it waits in the tracker until a PHY reset
+  // stops it. A best-effort write to a third row of the bank is then issued AGE_LIMIT cycles
+  // after it becomes the oldest entry, plus its service, while the read waits.
+  task automatic aging_beside_waiting_read();
+    int     t_read;
+    int     t_write;
+    longint start;
+    longint bound;
+    localparam int AgeLimit = 512;
+    flood_bank = 2;
+    flood_write = 1'b1;
+    flood_on = 1'b1;
+    wait_cycles(60);
+    t_read = u_axi.read(57, dram_address(2, 72, 0), 3, 0);
+    wait_cycles(40);
+    #1.3 rst_phy_n = 1'b0;
+    wait_cycles(4);
+    t_write = u_axi.write(58, dram_address(2, 73, 0), 3, 0);
+    start = cycle;
+
+    // AW, W behind two writes 13, chop, ring and stage 8, the entries ahead 24 * 4, AGE_LIMIT,
+    // the aged write's service 25 and B 2
+    bound = 13 + 8 + 24 * 4 + AgeLimit + 25 + 2;
+    while (!u_axi.is_done(t_write) && cycle - start < bound) begin
+      @(posedge clk_core);
+    end
+    flood_on = 1'b0;
+    $display("cycle %0d: aging beside a read that waits for training, best-effort write %s after %0d cycles (bound %0d)",
+             cycle, u_axi.is_done(t_write) ? "answered" : "waiting", cycle - start, bound);
+    if (!u_axi.is_done(t_write)) begin
+      miss($sformatf("PHY reset: best-effort write under critical hits not answered in %0d cycles beside a read that waits for training",
+                     bound));
+    end
+    wait_cycles(40);
+    #2.2 rst_phy_n = 1'b1;
+    flood_write = 1'b0;
+    wait_done(t_read, 3000, "read that waited for training beside aging");
+    wait_done(t_write, 3000, "best-effort write under critical hits");
   endtask
 
   // A lane clock that stops before a PHY reset and starts again 300 cycles after its release keeps
@@ -1510,14 +1552,19 @@ module alstonite_dmc_tb;
     finish_test();
   endtask
 
-  // critical one-unit reads to one row, two kept queued on AR
+  // critical one-unit reads or writes to one row, two kept queued on AR or AW
   bit flood_on = 1'b0;
+  bit flood_write = 1'b0;
   int flood_bank = 0;
   int flood_col = 0;
 
   always @(posedge clk_core) begin
-    if (flood_on && rst_core_n && u_axi.ar_queue.size() < 2) begin
+    if (flood_on && rst_core_n && !flood_write && u_axi.ar_queue.size() < 2) begin
       void'(u_axi.read(flood_col % 4, dram_address(flood_bank, 90, flood_col % 64), 3, 8 + 7));
+      flood_col++;
+    end
+    if (flood_on && rst_core_n && flood_write && u_axi.aw_queue.size() < 2) begin
+      void'(u_axi.write(flood_col % 4, dram_address(flood_bank, 90, flood_col % 64), 3, 8 + 7));
       flood_col++;
     end
   end
@@ -3171,8 +3218,9 @@ module alstonite_dmc_tb;
 
   // same-address order
   // A best-effort write follows its ID's critical write in AW order through the rings. The first
-  // critical write units of the run fill the critical ring while a read held by a PHY reset keeps a
-  // timing update pending, so the tracker takes none. A few are then written, and a second update
+  // critical write units of the run fill the critical ring while a write linked behind a read at
+  // its address, which entered the tracker just before a PHY reset, keeps a timing update
+  // pending, so the tracker takes none. A few are then written, and a second update
   // stops the refill again until the tracker is empty. A best-effort write of the same ID over the
   // last eight critical units arrives meanwhile. When the refill resumes, the tracker takes the
   // critical heads as fast as the ring's SRAM gives them and best-effort heads in the cycles
@@ -3180,6 +3228,7 @@ module alstonite_dmc_tb;
   // the ring. The region is read back after both B responses.
   task automatic ring_barrier();
     int          t_held;
+    int          t_linked;
     int          t_crit;
     int          t_best;
     int          t_check;
@@ -3187,10 +3236,15 @@ module alstonite_dmc_tb;
     int          written;
     logic [31:0] value;
 
-    // hold a read in the tracker and the update pending
-    @(posedge clk_core);
-    #1.1 rst_phy_n = 1'b0;
+    // hold a read and a write behind it in the tracker, and the update pending
     t_held = u_axi.read(21, dram_address(6, 51, 0), 3, 0);
+    do begin
+      @(posedge clk_core);
+    end while (!(axi_arvalid && axi_arready && axi_arid == 6'd21));
+    wait_cycles(8);
+    #1.1 rst_phy_n = 1'b0;
+    u_axi.allow_read_errors();
+    t_linked = u_axi.write(21, dram_address(6, 51, 0), 3, 0);
     wait_cycles(30);
     cfg_write(RegUpdate, 1);
     wait_cycles(10);
@@ -3202,8 +3256,9 @@ module alstonite_dmc_tb;
     end
     wait_cycles(20);
     writes = u_dev.count_wr;
-    if (writes != 0 || u_axi.is_done(t_held)) begin
-      fail("barrier: a WRITE or the held read went out while the timing update was pending, the case was not exercised");
+    if (writes != 0 || u_axi.is_done(t_held) || u_axi.is_done(t_linked)) begin
+      fail($sformatf("barrier: a WRITE (%0d) or the held read went out while the timing update was pending, the case was not exercised",
+                     writes));
     end
     #2.0 rst_phy_n = 1'b1;
     $display("cycle %0d: barrier: 48 critical units of ID 20 queued behind a pending timing update, PHY reset released", cycle);
@@ -3416,20 +3471,24 @@ module alstonite_dmc_tb;
     wait_idle();
 
     // R3: a critical write joins its ID's best-effort write still queued, while another ID's
-    // critical write passes through the critical ring. Reads held by a PHY reset fill the
-    // tracker's best-effort entries, so the best-effort writes stay in their ring. The second
-    // pass has 23 writes of another ID queued ahead, so the B table is mostly in use.
+    // critical write passes through the critical ring. A read enters the tracker just before a
+    // PHY reset and waits for training, and best-effort writes of another ID to its address link
+    // behind it and fill the tracker's best-effort entries, so the best-effort writes stay in
+    // their ring. The second pass has 23 such writes, so the B table is mostly in use.
     for (int pass = 0; pass < 2; pass++) begin
-      @(posedge clk_core);
+      void'(u_axi.read(59, dram_address(4, 80 + pass, 0), 3, 0));
+      do begin
+        @(posedge clk_core);
+      end while (!(axi_arvalid && axi_arready && axi_arid == 6'd59));
+      wait_cycles(8);
       #1.3 rst_phy_n = 1'b0;
+      u_axi.allow_read_errors();
       wait_cycles(4);
-      for (int i = 0; i < 40; i++) begin
-        void'(u_axi.read(64, dram_address(4, 80 + i, pass), 3, 0));
+      u_axi.allow_read_errors();
+      for (int i = 0; i < 15 + 8 * pass; i++) begin
+        void'(u_axi.write(60, dram_address(4, 80 + pass, 0), 3, 0));
       end
       wait_cycles(120);
-      for (int i = 0; i < 23 * pass; i++) begin
-        void'(u_axi.write(60, dram_address(5, 40 + i, 3), 3, 0));
-      end
       t_first = u_axi.write(61, dram_address(6, 41, 17 + pass), 3, 0);
       t_other = u_axi.write(62, dram_address(3, 42, 1), 3, 8 + 1);
       wait_done(t_other, 1000, "critical write of another ID");
