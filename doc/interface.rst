@@ -663,13 +663,15 @@ Where requests meet
    * - training and reads
      - No READ or MRR is issued from a PHY reset, a core reset, ``CTRL.RETRAIN`` or a lane fault
        until the lanes have been drained for 48 cycles and trained. Reads wait in the block
-       meanwhile, new ones outside the tracker, and hold no bank or entry that a write needs. Writes and refresh continue, except from the end of the drain until the
-       training MRR has issued, when only forced refreshes go out. Reads already issued when a
-       lane fault or PHY reset hits return SLVERR.
+       meanwhile, new ones outside the tracker, and hold no bank or entry that a write needs.
+       Writes and refresh continue, except from the end of the drain until the training MRR has
+       issued, when only forced refreshes go out. Reads already issued when a lane fault or PHY
+       reset hits return SLVERR.
    * - timing update and traffic
      - From the write of 1 to ``UPDATE`` the block takes no new unit into the tracker. Units
-       already there complete with the old timing, except reads that wait for training. Units entering afterwards see the new timing.
-       AXI requests are still accepted while buffer space lasts. The update takes effect within
+       already there complete with the old timing, except reads that wait for training. Units
+       entering afterwards see the new timing. AXI requests are still accepted while buffer
+       space lasts. The update takes effect within
        about 500 cycles.
    * - threshold and deadline writes and traffic
      - A new deadline applies to units that enter the tracker afterwards. A changed ``URGENT`` or

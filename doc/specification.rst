@@ -193,12 +193,12 @@ The tracker refills through a stage register, at most one unit per cycle, critic
 and reads and writes in turn within a class. Best-effort heads are taken only while more than
 eight entries are free, so with ``TRACKER_DEPTH`` 24 at most 16 entries hold best-effort units
 and 8 are kept for critical units. A best-effort head that has waited ``AGE_LIMIT`` cycles stops
-the critical heads until it is taken. Read heads are not taken while reads are not allowed
-(see *Training and timing update*), so reads that wait for training never take entries from
-writes. Refill stops while a timing update is pending and before ``init_done``. The staged unit is inserted into the lowest free entry, except in a cycle in which
-an ACT is in the command register, because that ACT uses the same row comparators, or in which
-an entry is being freed. At most three cycles in any four are lost this way, so a staged unit is
-inserted within four cycles.
+the critical heads until it is taken (see *Aging*). Read heads are not taken while reads are not
+allowed (see *Training and timing update*), so reads that wait for training take no entries from
+writes. Refill stops while a timing update is pending and before ``init_done``. The staged unit is
+inserted into the lowest free entry, except in a cycle in which an ACT is in the command register,
+because that ACT uses the same row comparators, or in which an entry is being freed. At most
+three cycles in any four are lost this way, so a staged unit is inserted within four cycles.
 
 At insertion the new unit compares its bank, row and column with every valid entry and links to
 the youngest entry at the same address, whatever the two directions. It is not eligible until
@@ -346,11 +346,9 @@ picked or the tracker empties. The tracker finds the oldest entry from its regis
 and age matrix and registers the mark, so the mark is present exactly ``AGE_LIMIT`` cycles after
 the entry became the oldest and the counter compares with ``AGE_LIMIT`` less 3. Reads that wait
 for training are left out of the search, so they keep no other entry from aging, and the counter
-also restarts when they rejoin it. The aged entry
-takes the rank key of an urgent critical row hit, which no other entry can show, so it ranks above
-every urgent entry and a due refresh, still obeys the mask, and is exempt from the holds of
-urgent entries. At
-most one aged entry can therefore interfere with a critical unit in any 512 cycles. Without the
+also restarts when they rejoin it. The aged entry takes the rank key of an urgent critical row
+hit, which no other entry can show, so it ranks above every urgent entry and a due refresh, still
+obeys the mask, and is exempt from the holds of urgent entries. At most one aged entry can therefore interfere with a critical unit in any 512 cycles. Without the
 rule a best-effort unit can wait without bound behind hits to other rows of its bank or behind a
 steady stream of critical units (case M3), and its ID would never get its R data or B response.
 Ranked below the urgent entries, the rule does not help under a steady critical stream, so it
