@@ -663,9 +663,11 @@ Where requests meet
    * - training and reads
      - No READ or MRR is issued from a PHY reset, a core reset, ``CTRL.RETRAIN`` or a lane fault
        until the lanes have been drained for 48 cycles and trained. Reads wait in the block
-       meanwhile, new ones outside the tracker, and hold no bank or entry that a write needs.
-       Writes and refresh continue, except from the end of the drain until the training MRR has
-       issued, when only forced refreshes go out. Reads already issued when a lane fault or PHY
+       meanwhile. New reads stay outside the tracker, and reads already in it keep their entries
+       but hold no bank. Writes and refresh continue, except from the end of the drain until the
+       training MRR has issued, when only forced refreshes go out. Best-effort writes also wait
+       while reads that entered before the reset fill the 16 entries that best-effort units may
+       take, and every write waits while such reads fill all 24. Reads already issued when a lane fault or PHY
        reset hits return SLVERR.
    * - timing update and traffic
      - From the write of 1 to ``UPDATE`` the block takes no new unit into the tracker. Units

@@ -505,8 +505,9 @@ READ or MRR issued. ``CTRL.RETRAIN`` first stops new reads and waits until the r
 have returned and, in release 1.2, until no fill notice is held. Then ``dmc_lane_merge`` raises ``train_req``. From then until the MRR of MR32 has
 issued, the scheduler picks no tracker entry and refreshes only when forced, so the MRR goes out
 as soon as its turnaround allows. Reads are not eligible until ``train_done``, new reads stay in
-their rings meanwhile, and reads already in the tracker hold nothing. Writes and refresh go on
-during the drain and after the MRR.
+their rings meanwhile, and reads already in the tracker keep their entries but hold nothing.
+Writes and refresh go on during the drain and after the MRR, within the entries that those reads
+leave free.
 
 The 48 cycles cover a READ issued just before the reset, which arrives no later than the
 longest trained latency the status field can hold (31 cycles) plus the burst (4), the lane skew
