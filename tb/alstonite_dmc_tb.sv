@@ -988,6 +988,7 @@ module alstonite_dmc_tb;
   task automatic test_reset_phy();
     int          t_mask [26];
     int          accepted;
+    int          answered;
     int          writes_before;
     int          t_held;
     int          t_first;
@@ -1046,15 +1047,19 @@ module alstonite_dmc_tb;
     end
     traffic_on = 1'b0;
     wait_idle();
+    for (int lead = -1; lead < 12; lead += 3) begin
+      waiting_read(lead);
+    end
+    aging_beside_waiting_read();
 
     // Sixteen partial units take the sixteen mask entries, and full units after them need none.
-    // Reads held by a PHY reset fill the tracker's best-effort entries, so the writes stay
-    // queued and keep their entries.
+    // Reads held by a PHY reset, half of them critical, stay in their rings, so the writes enter
+    // the tracker and are answered while the reset lasts.
     @(posedge clk_core);
     #1.9 rst_phy_n = 1'b0;
     wait_cycles(4);
     for (int i = 0; i < 40; i++) begin
-      void'(u_axi.read(54, dram_address(6, 60 + i, 0), 3, 0));
+      void'(u_axi.read(54, dram_address(6, 60 + i, 0), 3, (i % 2 == 1) ? 8 : 0));
     end
     wait_cycles(120);
     writes_before = u_dev.count_wr;
@@ -1068,13 +1073,18 @@ module alstonite_dmc_tb;
     end
     wait_cycles(250);
     accepted = 0;
+    answered = 0;
     for (int i = 0; i < 26; i++) begin
       accepted += (u_axi.tx_wlast[t_mask[i]] >= 0) ? 1 : 0;
+      answered += u_axi.is_done(t_mask[i]) ? 1 : 0;
     end
-    $display("cycle %0d: %0d of 16 partial and 10 full units accepted on W with the reads held, %0d WRITE commands",
-             cycle, accepted, u_dev.count_wr - writes_before);
+    $display("cycle %0d: %0d of 16 partial and 10 full units accepted on W with the reads held, %0d WRITE commands, %0d B",
+             cycle, accepted, u_dev.count_wr - writes_before, answered);
     if (accepted != 26) begin
       fail($sformatf("mask entries: only %0d of 26 units accepted while none could be written", accepted));
+    end
+    if (answered != 26) begin
+      miss($sformatf("PHY reset: %0d of 26 writes answered in 250 cycles with 40 reads waiting for training", answered));
     end
     #2.2 rst_phy_n = 1'b1;
     wait_idle();
@@ -1087,6 +1097,106 @@ module alstonite_dmc_tb;
     end
     verify_region(40, 2, 16, 60);
     finish_test();
+  endtask
+
+  // A read that waits for training holds nothing, whether it is presented during a PHY reset or
+  // lead cycles before it, on its way into the tracker: a write to another row of its bank is
+  // answered, the read's row is not opened again, and a timing update (same values) completes
+  // within about 500 cycles.
+  task automatic waiting_read(int lead);
+    int          t_read;
+    int          t_write;
+    int          activates;
+    longint      start;
+    logic [31:0] value;
+    bit          opened;
+    opened = lead >= 0;
+    if (opened) begin
+      t_read = u_axi.read(57, dram_address(1, 70, 4), 3, 0);
+      do begin
+        @(posedge clk_core);
+      end while (!(axi_arvalid && axi_arready && axi_arid == 6'd57));
+      wait_cycles(lead);
+    end
+    #0.9 rst_phy_n = 1'b0;
+    u_axi.allow_read_errors();
+    wait_cycles(4);
+    u_axi.allow_read_errors();
+    if (!opened) begin
+      t_read = u_axi.read(57, dram_address(1, 70, 8), 3, 0);
+    end
+    wait_cycles(20);
+    activates = u_dev.count_act;
+    start = cycle;
+    t_write = u_axi.write(58, dram_address(1, 71, opened ? 4 : 8), 3, 0);
+    while (!u_axi.is_done(t_write) && cycle - start < 300) begin
+      @(posedge clk_core);
+    end
+    $display("cycle %0d: PHY reset %0d cycles after a read, write to another row of bank 1 %s, %0d ACT", cycle,
+             lead, u_axi.is_done(t_write) ? "answered" : "waiting", u_dev.count_act - activates);
+    if (!u_axi.is_done(t_write)) begin
+      miss($sformatf("PHY reset: write to another row of a waiting read's bank not answered in 300 cycles (read %0d cycles before)",
+                     lead));
+    end
+    if (u_dev.count_act - activates > 1) begin
+      miss($sformatf("PHY reset: %0d ACT for one write beside a read that waits for training", u_dev.count_act - activates));
+    end
+    if (opened) begin
+      start = cycle;
+      cfg_write(RegUpdate, 1);
+      do begin
+        cfg_read(RegUpdate, value);
+      end while (value[0] && cycle - start < 600);
+      $display("cycle %0d: timing update with a read waiting for training, UPDATE reads %0d after %0d cycles", cycle,
+               value[0], cycle - start);
+      if (value[0]) begin
+        miss("PHY reset: timing update not done in 600 cycles with a read waiting for training");
+      end
+    end
+    #2.2 rst_phy_n = 1'b1;
+    wait_done(t_read, 3000, "read that waited for training");
+    wait_done(t_write, 3000, "write beside a read that waited for training");
+  endtask
+
+  // A read that waits for training keeps no other entry from aging. Critical write hits keep a
+  // bank busy, so a best-effort read to another row of it waits in the tracker until a PHY reset
+  // stops it. A best-effort write to a third row of the bank is then issued AGE_LIMIT cycles
+  // after it becomes the oldest entry, plus its service, while the read waits.
+  task automatic aging_beside_waiting_read();
+    int     t_read;
+    int     t_write;
+    longint start;
+    longint bound;
+    localparam int AgeLimit = 512;
+    flood_bank = 2;
+    flood_write = 1'b1;
+    flood_on = 1'b1;
+    wait_cycles(60);
+    t_read = u_axi.read(57, dram_address(2, 72, 0), 3, 0);
+    wait_cycles(40);
+    #1.3 rst_phy_n = 1'b0;
+    wait_cycles(4);
+    t_write = u_axi.write(58, dram_address(2, 73, 0), 3, 0);
+    start = cycle;
+
+    // AW, W behind two writes 13, chop, ring and stage 8, the entries ahead 24 * 4, AGE_LIMIT,
+    // the aged write's service 25 and B 2
+    bound = 13 + 8 + 24 * 4 + AgeLimit + 25 + 2;
+    while (!u_axi.is_done(t_write) && cycle - start < bound) begin
+      @(posedge clk_core);
+    end
+    flood_on = 1'b0;
+    $display("cycle %0d: aging beside a read that waits for training, best-effort write %s after %0d cycles (bound %0d)",
+             cycle, u_axi.is_done(t_write) ? "answered" : "waiting", cycle - start, bound);
+    if (!u_axi.is_done(t_write)) begin
+      miss($sformatf("PHY reset: best-effort write under critical hits not answered in %0d cycles beside a read that waits for training",
+                     bound));
+    end
+    wait_cycles(40);
+    #2.2 rst_phy_n = 1'b1;
+    flood_write = 1'b0;
+    wait_done(t_read, 3000, "read that waited for training beside aging");
+    wait_done(t_write, 3000, "best-effort write under critical hits");
   endtask
 
   // A lane clock that stops before a PHY reset and starts again 300 cycles after its release keeps
@@ -1438,7 +1548,63 @@ module alstonite_dmc_tb;
     end
     cfg_write(RegUrgent, 16);
     cfg_write(RegRefresh, ResetRefi | (25 << 16));
+    best_effort_aging();
     finish_test();
+  endtask
+
+  // critical one-unit reads or writes to one row, two kept queued on AR or AW
+  bit flood_on = 1'b0;
+  bit flood_write = 1'b0;
+  int flood_bank = 0;
+  int flood_col = 0;
+
+  always @(posedge clk_core) begin
+    if (flood_on && rst_core_n && !flood_write && u_axi.ar_queue.size() < 2) begin
+      void'(u_axi.read(flood_col % 4, dram_address(flood_bank, 90, flood_col % 64), 3, 8 + 7));
+      flood_col++;
+    end
+    if (flood_on && rst_core_n && flood_write && u_axi.aw_queue.size() < 2) begin
+      void'(u_axi.write(flood_col % 4, dram_address(flood_bank, 90, flood_col % 64), 3, 8 + 7));
+      flood_col++;
+    end
+  end
+
+  // A best-effort read to another row of the bank of a critical stream faster than the device.
+  // It waits AGE_LIMIT cycles at its ring head, which then stops the critical heads until more
+  // than eight entries are free, and is issued AGE_LIMIT cycles after it becomes the oldest
+  // entry, plus its service.
+  task automatic best_effort_aging();
+    int          t;
+    longint      start;
+    longint      bound;
+    logic [31:0] status;
+    logic [31:0] deadline;
+    localparam int AgeLimit = 512;
+    wait_idle();
+    cfg_read(RegDeadline0 + 32'(4 * 7), deadline);
+    cfg_write(RegDeadline0 + 32'(4 * 7), 4095);
+    cfg_read(RegStatus, status);
+    flood_bank = 5;
+    flood_on = 1'b1;
+    wait_cycles(100);
+    t = u_axi.read(12, dram_address(5, 91, 3), 3, 0);
+    start = cycle;
+
+    // AR, chop and ring 5, head AGE_LIMIT, nine entries freed by READs tCCD apart and the stage 4,
+    // fifteen older critical entries 4 each, AGE_LIMIT, the aged entry's service 22, four IDs
+    // in turn on R 16, and the return from the READ
+    bound = 5 + AgeLimit + 9 * 4 + 4 + 15 * 4 + AgeLimit + 22 + 16 + read_return(status[12:8]);
+    while (!u_axi.is_done(t) && cycle - start < 2 * bound) begin
+      @(posedge clk_core);
+    end
+    flood_on = 1'b0;
+    $display("aging: best-effort read under a critical stream %s after %0d cycles (bound %0d)",
+             u_axi.is_done(t) ? "returned" : "still waiting", u_axi.is_done(t) ? read_latency(t) : cycle - start, bound);
+    if (!u_axi.is_done(t) || read_latency(t) > bound) begin
+      miss($sformatf("aging: best-effort read under a critical stream not returned within %0d cycles", bound));
+    end
+    wait_idle();
+    cfg_write(RegDeadline0 + 32'(4 * 7), deadline);
   endtask
 
   // W beats and bursts of earlier writes still sending when the AW of write t was presented
@@ -3265,8 +3431,9 @@ module alstonite_dmc_tb;
 
   // same-address order
   // A best-effort write follows its ID's critical write in AW order through the rings. The first
-  // critical write units of the run fill the critical ring while a read held by a PHY reset keeps a
-  // timing update pending, so the tracker takes none. A few are then written, and a second update
+  // critical write units of the run fill the critical ring while a write linked behind a read at
+  // its address, which entered the tracker just before a PHY reset, keeps a timing update
+  // pending, so the tracker takes none. A few are then written, and a second update
   // stops the refill again until the tracker is empty. A best-effort write of the same ID over the
   // last eight critical units arrives meanwhile. When the refill resumes, the tracker takes the
   // critical heads as fast as the ring's SRAM gives them and best-effort heads in the cycles
@@ -3274,6 +3441,7 @@ module alstonite_dmc_tb;
   // the ring. The region is read back after both B responses.
   task automatic ring_barrier();
     int          t_held;
+    int          t_linked;
     int          t_crit;
     int          t_best;
     int          t_check;
@@ -3281,10 +3449,15 @@ module alstonite_dmc_tb;
     int          written;
     logic [31:0] value;
 
-    // hold a read in the tracker and the update pending
-    @(posedge clk_core);
-    #1.1 rst_phy_n = 1'b0;
+    // hold a read and a write behind it in the tracker, and the update pending
     t_held = u_axi.read(21, dram_address(6, 51, 0), 3, 0);
+    do begin
+      @(posedge clk_core);
+    end while (!(axi_arvalid && axi_arready && axi_arid == 6'd21));
+    wait_cycles(8);
+    #1.1 rst_phy_n = 1'b0;
+    u_axi.allow_read_errors();
+    t_linked = u_axi.write(21, dram_address(6, 51, 0), 3, 0);
     wait_cycles(30);
     cfg_write(RegUpdate, 1);
     wait_cycles(10);
@@ -3296,8 +3469,9 @@ module alstonite_dmc_tb;
     end
     wait_cycles(20);
     writes = u_dev.count_wr;
-    if (writes != 0 || u_axi.is_done(t_held)) begin
-      fail("barrier: a WRITE or the held read went out while the timing update was pending, the case was not exercised");
+    if (writes != 0 || u_axi.is_done(t_held) || u_axi.is_done(t_linked)) begin
+      fail($sformatf("barrier: a WRITE (%0d) or the held read went out while the timing update was pending, the case was not exercised",
+                     writes));
     end
     #2.0 rst_phy_n = 1'b1;
     $display("cycle %0d: barrier: 48 critical units of ID 20 queued behind a pending timing update, PHY reset released", cycle);
@@ -3578,20 +3752,24 @@ module alstonite_dmc_tb;
     wait_idle();
 
     // R3: a critical write joins its ID's best-effort write still queued, while another ID's
-    // critical write passes through the critical ring. Reads held by a PHY reset fill the
-    // tracker's best-effort entries, so the best-effort writes stay in their ring. The second
-    // pass has 23 writes of another ID queued ahead, so the B table is mostly in use.
+    // critical write passes through the critical ring. A read enters the tracker just before a
+    // PHY reset and waits for training, and best-effort writes of another ID to its address link
+    // behind it and fill the tracker's best-effort entries, so the best-effort writes stay in
+    // their ring. The second pass has 23 such writes, so the B table is mostly in use.
     for (int pass = 0; pass < 2; pass++) begin
-      @(posedge clk_core);
+      void'(u_axi.read(59, dram_address(4, 80 + pass, 0), 3, 0));
+      do begin
+        @(posedge clk_core);
+      end while (!(axi_arvalid && axi_arready && axi_arid == 6'd59));
+      wait_cycles(8);
       #1.3 rst_phy_n = 1'b0;
+      u_axi.allow_read_errors();
       wait_cycles(4);
-      for (int i = 0; i < 40; i++) begin
-        void'(u_axi.read(64, dram_address(4, 80 + i, pass), 3, 0));
+      u_axi.allow_read_errors();
+      for (int i = 0; i < 15 + 8 * pass; i++) begin
+        void'(u_axi.write(60, dram_address(4, 80 + pass, 0), 3, 0));
       end
       wait_cycles(120);
-      for (int i = 0; i < 23 * pass; i++) begin
-        void'(u_axi.write(60, dram_address(5, 40 + i, 3), 3, 0));
-      end
       t_first = u_axi.write(61, dram_address(6, 41, 17 + pass), 3, 0);
       t_other = u_axi.write(62, dram_address(3, 42, 1), 3, 8 + 1);
       wait_done(t_other, 1000, "critical write of another ID");
