@@ -215,12 +215,14 @@ module dmc_tracker
     end
   end
 
-  // Age the best-effort heads until one is taken. The count rests while reads are stopped,
-  // because reads that wait for training may hold the entries that the head needs.
+  // Age the best-effort heads until one is taken. The count restarts while reads are stopped,
+  // because reads that wait for training may hold the entries that the head needs, and when an
+  // aged entry leaves, so that no two aged entries come within AGE_LIMIT cycles.
   localparam int HeadAgeWidth = $clog2(AGE_LIMIT);
 
   logic                    best_waiting;
   logic [HeadAgeWidth-1:0] best_age_q;
+  logic                    aged_left;
 
   assign best_waiting = (rq_be_valid | wq_be_valid) & rd_allowed;
 
@@ -228,7 +230,7 @@ module dmc_tracker
     if (!rst_n) begin
       best_age_q <= '0;
       best_aged_q <= 1'b0;
-    end else if (!best_waiting || rq_be_pop || wq_be_pop) begin
+    end else if (!best_waiting || rq_be_pop || wq_be_pop || aged_left) begin
       best_age_q <= '0;
       best_aged_q <= 1'b0;
     end else if (!best_aged_q) begin
@@ -441,13 +443,34 @@ module dmc_tracker
   logic [DEPTH-1:0] aged;
   logic [7:0]       age_hold_bank;
 
+  // A best-effort head that entered through its count has served its age, so the next
+  // best-effort entry to become the oldest, normally that head, is aged at once. An aged entry
+  // that leaves first cancels this, because the head's count began before it left.
+  logic head_aged_q;
+  logic oldest_best;
+  logic age_mark;
+
+  assign oldest_best = |(oldest_q & ~crit_q);
+  assign age_mark = age_expired | (head_aged_q & oldest_best);
+
+  // the oldest entry left with its mark
+  assign aged_left = age_mark & ~oldest_valid;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_aged_q <= 1'b0;
+    end else begin
+      head_aged_q <= (head_aged_q | (best_aged_q & (rq_be_pop | wq_be_pop))) & ~aged_left;
+    end
+  end
+
   // Register the aged mark, and drop it with the column command that frees the entry. The
   // scheduler's count ends a cycle early to make up for this register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aged <= '0;
     end else begin
-      aged <= age_expired ? oldest_q & live : '0;
+      aged <= age_mark ? oldest_q & live : '0;
     end
   end
 

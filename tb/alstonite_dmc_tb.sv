@@ -1571,11 +1571,14 @@ module alstonite_dmc_tb;
 
   // A best-effort read to another row of the bank of a critical stream faster than the device.
   // It waits AGE_LIMIT cycles at its ring head, which then stops the critical heads until more
-  // than eight entries are free, and is issued AGE_LIMIT cycles after it becomes the oldest
-  // entry, plus its service.
+  // than eight entries are free, and is aged as soon as it is the oldest entry, so it waits
+  // AGE_LIMIT cycles once, plus its service.
   task automatic best_effort_aging();
     int          t;
+    int          t_tracker;
+    int          t_head;
     longint      start;
+    longint      gap;
     longint      bound;
     logic [31:0] status;
     logic [31:0] deadline;
@@ -1591,9 +1594,9 @@ module alstonite_dmc_tb;
     start = cycle;
 
     // AR, chop and ring 5, head AGE_LIMIT, nine entries freed by READs tCCD apart and the stage 4,
-    // fifteen older critical entries 4 each, AGE_LIMIT, the aged entry's service 22, four IDs
-    // in turn on R 16, and the return from the READ
-    bound = 5 + AgeLimit + 9 * 4 + 4 + 15 * 4 + AgeLimit + 22 + 16 + read_return(status[12:8]);
+    // fifteen older critical entries 4 each, the aged entry's service 22, four IDs in turn on
+    // R 16, and the return from the READ
+    bound = 5 + AgeLimit + 9 * 4 + 4 + 15 * 4 + 22 + 16 + read_return(status[12:8]);
     while (!u_axi.is_done(t) && cycle - start < 2 * bound) begin
       @(posedge clk_core);
     end
@@ -1602,6 +1605,47 @@ module alstonite_dmc_tb;
              u_axi.is_done(t) ? "returned" : "still waiting", u_axi.is_done(t) ? read_latency(t) : cycle - start, bound);
     if (!u_axi.is_done(t) || read_latency(t) > bound) begin
       miss($sformatf("aging: best-effort read under a critical stream not returned within %0d cycles", bound));
+    end
+    wait_idle();
+
+    // Pause the stream so that one best-effort read enters the tracker and ages there, then
+    // resume it and present a second one, which reaches its ring head late enough that its head
+    // wait ends after the first one has left. Both go ahead of the stream, but not within
+    // AGE_LIMIT cycles of each other, less the R turns of four IDs.
+    flood_on = 1'b1;
+    wait_cycles(100);
+    flood_on = 1'b0;
+    t_tracker = u_axi.read(12, dram_address(5, 92, 4), 3, 0);
+
+    // wait until the tracker has room for a best-effort unit and few stream units are left
+    start = cycle;
+    while (u_axi.outstanding() > 11 && cycle - start < 1000) begin
+      @(posedge clk_core);
+    end
+
+    // resume the stream, then present the read that waits at the ring head
+    flood_on = 1'b1;
+    wait_cycles(80);
+    t_head = u_axi.read(13, dram_address(5, 93, 5), 3, 0);
+
+    // wait for both
+    start = cycle;
+    while (!(u_axi.is_done(t_tracker) && u_axi.is_done(t_head)) && cycle - start < 3000) begin
+      @(posedge clk_core);
+    end
+    flood_on = 1'b0;
+    if (!u_axi.is_done(t_tracker) || !u_axi.is_done(t_head)) begin
+      miss("aging: two best-effort reads under a critical stream not both returned in 3000 cycles");
+    end else begin
+      gap = u_axi.tx_done[t_head] - u_axi.tx_done[t_tracker];
+      $display("aging: best-effort reads aged in the tracker and at the ring head returned after %0d and %0d cycles, %0d apart",
+               read_latency(t_tracker), read_latency(t_head), gap);
+      if (read_latency(t_tracker) < AgeLimit || read_latency(t_head) < AgeLimit) begin
+        fail("aging: a best-effort read was not held back by the critical stream, the case was not exercised");
+      end
+      if (gap < AgeLimit - 16) begin
+        miss($sformatf("aging: two aged best-effort reads returned %0d cycles apart, AGE_LIMIT is %0d", gap, AgeLimit));
+      end
     end
     wait_idle();
     cfg_write(RegDeadline0 + 32'(4 * 7), deadline);
