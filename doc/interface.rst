@@ -621,9 +621,10 @@ Where requests meet
        units enter the tracker in AW order.
    * - critical and best-effort rings
      - The tracker takes critical heads first and best-effort heads only while more than 8 of
-       its 24 entries are free. A best-effort head that has waited 512 cycles stops the critical
-       heads until it is taken. The critical ring never waits for the best-effort ring. Units of
-       different IDs enter the tracker in any order.
+       its 24 entries are free. A best-effort head that has been the oldest unit for 512 cycles
+       (see aged unit and critical units) stops the critical heads until it is taken. The
+       critical ring never waits for the best-effort ring. Units of different IDs enter the
+       tracker in any order.
    * - critical and best-effort reads of one ID
      - Each class has its own ring, so a critical read may be issued before an earlier
        best-effort read of its ID. R order is still AR order, so the critical read's data waits
@@ -655,11 +656,16 @@ Where requests meet
      - An urgent critical unit goes ahead of every unit that is not urgent. A best-effort unit
        becomes urgent when an urgent unit at its address waits for it, or through a drain mark.
    * - aged unit and critical units
-     - The oldest unit in the tracker, once it has been the oldest for 512 cycles, is issued
-       ahead of urgent critical units. This happens at most once in any 512 cycles, so every
-       unit is issued within 512 cycles of becoming the oldest in the tracker plus the time to
-       serve it. A best-effort unit enters the tracker within 512 cycles of reaching the head of
-       its ring plus the time the tracker takes to free nine entries.
+     - The oldest unit, once it has been the oldest for 512 cycles, is issued ahead of urgent
+       critical units. A best-effort unit at the head of its ring counts as a unit of the block
+       that became the oldest when it reached the head, or later when a best-effort unit last
+       entered the tracker, an aged unit was last issued or reads were last allowed again.
+       After 512 cycles as the oldest it enters the tracker ahead of critical units once 9
+       entries are free, and is issued ahead of urgent critical units as soon as no unit that
+       entered before it is left, unless an older best-effort unit takes that turn first. This
+       happens at most once in any 512 cycles, so every unit is issued within 512 cycles of
+       becoming the oldest plus the time to serve it, which for a unit from a ring head
+       includes freeing 9 entries and serving the units that entered the tracker before it.
    * - training and reads
      - No READ or MRR is issued from a PHY reset, a core reset, ``CTRL.RETRAIN`` or a lane fault
        until the lanes have been drained for 48 cycles and trained. Reads wait in the block

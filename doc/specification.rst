@@ -253,7 +253,8 @@ ready). In each cycle the scheduler selects one command in this order of rank.
    * - 3
      - aged oldest entry
      - the oldest entry once it has been the oldest for ``AGE_LIMIT`` cycles (512, a parameter
-       of ``dmc_sched``), held only by a forced refresh
+       of ``dmc_sched``), or at once after an aged best-effort head (see *Aging*), held only by
+       a forced refresh
    * - 4
      - urgent critical entries
      - then oldest by the age matrix
@@ -348,21 +349,32 @@ the entry became the oldest and the counter compares with ``AGE_LIMIT`` less 3. 
 for training are left out of the search, so they keep no other entry from aging, and the counter
 also restarts when they rejoin it. The aged entry takes the rank key of an urgent critical row
 hit, which no other entry can show, so it ranks above every urgent entry and a due refresh, still
-obeys the mask, and is exempt from the holds of urgent entries. At most one aged entry can therefore interfere with a critical unit in any 512 cycles. Without the
-rule a best-effort unit can wait without bound behind hits to other rows of its bank or behind a
-steady stream of critical units (case M3), and its ID would never get its R data or B response.
-Ranked below the urgent entries, the rule does not help under a steady critical stream, so it
-ranks above them, below only a forced refresh and the training MRR.
+obeys the mask, and is exempt from the holds of urgent entries. Without the rule a best-effort
+unit can wait without bound behind hits to other rows of its bank or behind a steady stream of
+critical units (case M3), and its ID would never get its R data or B response. Ranked below the
+urgent entries, the rule does not help under a steady critical stream, so it ranks above them,
+below only a forced refresh and the training MRR.
 
 A best-effort unit can also wait at its ring head for as long as critical heads keep the tracker
-filled. A second counter in ``dmc_tracker`` (parameter ``AGE_LIMIT``, 512) counts the cycles in
-which a best-effort head waits, and restarts when a best-effort head is taken. Once it reaches
-``AGE_LIMIT`` the critical heads are not taken, so entries free up, and the best-effort head enters
-as soon as more than eight entries are free. A best-effort unit therefore enters the tracker
-within ``AGE_LIMIT`` cycles of reaching its ring head plus the time the tracker takes to free
-nine entries, and is then issued within ``AGE_LIMIT`` cycles of becoming the oldest entry plus
-the time to serve it. The counter rests while reads are not allowed, because reads that wait for
-training may hold the entries that the head needs.
+filled, and that wait counts as its time as the oldest unit. A second counter in ``dmc_tracker``
+(parameter ``AGE_LIMIT``, 512) counts the cycles in which a best-effort head waits. It restarts
+when a best-effort head is taken, when an aged entry leaves the tracker, and while reads are not
+allowed, because reads that wait for training may hold the entries that the head needs. Once it
+reaches ``AGE_LIMIT`` the critical heads are not taken, so entries free up, and the best-effort
+head enters as soon as more than eight entries are free. The tracker registers that this head
+has served its age, and from then on the first best-effort entry that is the oldest, normally
+the head itself, takes the aged mark at once. A best-effort entry older than the head may take
+it, because it has waited at least as long. A best-effort unit is therefore issued within
+``AGE_LIMIT`` cycles of reaching its ring head, or of the last restart of the count after that,
+plus the time the tracker takes to free nine entries, to serve the entries that entered before
+it and to serve it.
+
+Every aged mark follows ``AGE_LIMIT`` cycles in which no entry was aged. The ordinary mark needs
+its entry to be the oldest for that long, and only the oldest entry is ever aged. The mark of a
+head needs its count to reach ``AGE_LIMIT`` after the last aged entry left, because that
+departure restarts the count, and the departure of an aged entry also clears a head's mark that
+is not yet used. At most one aged entry can therefore interfere with a critical unit in any
+``AGE_LIMIT`` cycles.
 
 Refresh
 =======
@@ -1201,7 +1213,8 @@ spend in the block. The bound holds under these conditions.
 * At most K critical units of other requests are in the block ahead of it or become urgent
   while it waits. The system must limit its critical traffic, which the block cannot do.
 * ``REFRESH.ref_window`` is at least ``URGENT``, so an urgent unit is also due.
-* Every deadline register is at most ``AGE_LIMIT`` (512), so at most one aged unit interferes.
+* Every deadline register is at most ``AGE_LIMIT`` (512), so at most one aged unit interferes
+  (see *Aging*).
 * The read request ahead of it on AR has at most 65 units (the AXI port is in order). A write
   also waits on W for the data of the bursts accepted before it, which its bound counts.
 
@@ -1943,7 +1956,9 @@ to two cycles of skew.
        stream, a best-effort read behind urgent critical hits (M3) and behind urgent critical
        writes, a critical write behind a full B table, three urgent critical writes to three rows
        of one bank under read hits, a critical write behind 1,024 best-effort beats on W, a
-       best-effort read to another row of the bank of a critical stream faster than the device
+       best-effort read to another row of the bank of a critical stream faster than the device,
+       issued within ``AGE_LIMIT`` cycles of reaching its ring head plus its service, and two
+       such reads, one aged in the tracker and one at its ring head, ``AGE_LIMIT`` cycles apart
    * - ``refresh``
      - pull-in, deferral to the limit, the device's own counter, a core reset with debts,
        critical units next to refresh, guaranteed deadlines with ``URGENT`` and the window at 74
