@@ -1153,7 +1153,7 @@ module alstonite_dmc_tb;
     localparam int ChopLimit = 2 * 65;
     localparam int BStream = 1500;
     localparam int RowUrgent = 112;
-    watchdog_cycles = 50000;
+    watchdog_cycles = 70000;
     power_up();
     wait_ready();
 
@@ -1438,7 +1438,176 @@ module alstonite_dmc_tb;
     end
     cfg_write(RegUrgent, 16);
     cfg_write(RegRefresh, ResetRefi | (25 << 16));
+    drain_against_miss();
+    drain_against_link();
     finish_test();
+  endtask
+
+  // Drain against an urgent row miss: best-effort one-unit writes to row 100 of bank 7, a new AW
+  // as soon as the last is taken, fill the B table, so drain_wr marks them. Critical one-unit
+  // reads to row 2004 of bank 7, one at a time, must still issue within DEADLINE0 of insertion.
+  task automatic drain_against_miss();
+    localparam int Deadline = 100;
+    localparam int Probes = 6;
+    int          t_probe [Probes];
+    int          t_last;
+    int          count;
+    int          probe;
+    int          col;
+    longint      start;
+    longint      latency;
+    longint      bound;
+    logic [31:0] status;
+    logic [31:0] stat_miss;
+    logic [31:0] stat_miss_before;
+
+    // set URGENT and the window to S0 + 7 and DEADLINE0 to 100
+    wait_idle();
+    cfg_write(RegUrgent, 80);
+    cfg_write(RegRefresh, ResetRefi | (80 << 16));
+    cfg_write(RegDeadline0, Deadline);
+    cfg_read(RegStatMiss, stat_miss_before);
+    cfg_read(RegStatus, status);
+
+    // stream the writes and present each probe once the last is answered
+    start = cycle;
+    col = 0;
+    count = 0;
+    probe = 0;
+    t_last = -1;
+    while (probe < Probes || !u_axi.is_done(t_probe[Probes - 1])) begin
+      @(posedge clk_core);
+      if (u_axi.aw_queue.size() == 0) begin
+        t_last = u_axi.write(col % 4, dram_address(7, 100, col % 64), 3, 0);
+        col++;
+      end
+      if ((axi_awvalid && !axi_awready) || (axi_wvalid && !axi_wready)) begin
+        count++;
+      end
+      if (probe < Probes && cycle - start >= 20 && (probe == 0 || u_axi.is_done(t_probe[probe - 1]))) begin
+        t_probe[probe] = u_axi.read(63, dram_address(7, 2004, probe), 3, 8);
+        probe++;
+      end
+      if (cycle - start > 4000) begin
+        fail("drain against a row miss: the probes were not answered in 4000 cycles");
+        break;
+      end
+    end
+    wait_done(t_last, 4000, "best-effort write to bank 7");
+    cfg_read(RegStatMiss, stat_miss);
+
+    // AR 1, chop 2, ring 2, stage 4, the deadline, READ to buffer 1 + Lt + 5, fill hold, R 3 + 4
+    bound = 1 + 2 + 2 + 4 + Deadline + 1 + longint'(status[12:8]) + 5 + FillHold + 3 + 4;
+    for (int k = 0; k < Probes; k++) begin
+      latency = read_latency(t_probe[k]);
+      $display("deadline drain: critical row miss %0d under marked write hits, %0d cycles (bound %0d)", k, latency,
+               bound);
+      if (latency > bound) begin
+        miss($sformatf("drain: critical row miss %0d took %0d cycles under marked write hits, the bound is %0d", k,
+                       latency, bound));
+      end
+    end
+    $display("deadline drain: %0d writes, AW or W stalled for %0d cycles, %0d late column commands", col, count,
+             stat_miss[15:0] - stat_miss_before[15:0]);
+    if (count < 100) begin
+      fail("drain: the write stream did not stall AW or W, the case was not exercised");
+    end
+    if (stat_miss[15:0] != stat_miss_before[15:0]) begin
+      miss($sformatf("drain: %0d critical column commands issued after their deadline",
+                     stat_miss[15:0] - stat_miss_before[15:0]));
+    end
+    wait_idle();
+    cfg_write(RegDeadline0, 40);
+    cfg_write(RegUrgent, 16);
+    cfg_write(RegRefresh, ResetRefi | (25 << 16));
+  endtask
+
+  // Drain against a link: long best-effort reads of 12 IDs to banks 0 to 3 fill the read buffer,
+  // so drain_rd marks them. Each critical one-unit write to bank 4 to 7 follows a best-effort
+  // write to its unit on AW and links behind it, with URGENT and the window set to S0 + 9 + 1.
+  task automatic drain_against_link();
+    localparam int Deadline = 100;
+    localparam int Pairs = 64;
+    int          t_crit [Pairs];
+    int          t_reads [$];
+    int          count;
+    int          pair;
+    int          length;
+    int          col;
+    int          worst;
+    logic [31:0] state;
+    logic [31:0] stat_miss;
+    logic [31:0] stat_miss_before;
+    longint      start;
+    longint      latency;
+    longint      bound;
+
+    // set URGENT and the window to 83 and DEADLINE0 to 100
+    wait_idle();
+    cfg_write(RegUrgent, 83);
+    cfg_write(RegRefresh, ResetRefi | (83 << 16));
+    cfg_write(RegDeadline0, Deadline);
+    cfg_read(RegStatMiss, stat_miss_before);
+
+    // keep three reads queued on AR and present each pair once the last is answered
+    state = 32'hCAFE_F00D;
+    start = cycle;
+    count = 0;
+    pair = 0;
+    while (pair < Pairs || !u_axi.is_done(t_crit[Pairs - 1])) begin
+      @(posedge clk_core);
+      if (u_axi.ar_queue.size() < 3) begin
+        state = next_random(state);
+        length = 32 * (1 + int'(state % 8));
+        col = (length == 256) ? 0 : int'((state >> 8) % 32'(64 - length / 4 + 1));
+        t_reads.push_back(u_axi.read(int'((state >> 16) % 12), dram_address(int'((state >> 20) % 4), 200 + int'((state >> 24) % 4), col),
+                                     length - 1, 0));
+      end
+      if (axi_arvalid && !axi_arready) begin
+        count++;
+      end
+      if (pair < Pairs && cycle - start >= 300 && (pair == 0 || u_axi.is_done(t_crit[pair - 1]))) begin
+        state = next_random(state);
+        void'(u_axi.write(62, dram_address(4 + int'(state % 4), 300 + int'((state >> 4) % 4), int'((state >> 8) % 64)), 3, 0));
+        t_crit[pair] = u_axi.write(63, dram_address(4 + int'(state % 4), 300 + int'((state >> 4) % 4), int'((state >> 8) % 64)), 3, 8);
+        pair++;
+      end
+      while (t_reads.size() > 0 && u_axi.is_done(t_reads[0])) begin
+        void'(t_reads.pop_front());
+      end
+      if (cycle - start > 20000) begin
+        fail("drain against a link: the critical writes were not answered in 20000 cycles");
+        break;
+      end
+    end
+    wait_idle();
+    cfg_read(RegStatMiss, stat_miss);
+
+    // AW 1, W behind the bursts ahead, chop 2, ring 2, stage 4, the deadline with one link, B 2
+    worst = 0;
+    for (int k = 0; k < Pairs; k++) begin
+      bound = 1 + w_data_wait(t_crit[k]) + 2 + 2 + 4 + Deadline + 2;
+      latency = write_latency(t_crit[k]);
+      if (latency > worst) begin
+        worst = int'(latency);
+      end
+      if (latency > bound) begin
+        miss($sformatf("link: critical write %0d behind a best-effort write took %0d cycles to B, the bound is %0d", k,
+                       latency, bound));
+      end
+    end
+    $display("deadline link: %0d critical writes behind a best-effort write, slowest %0d cycles to B, AR stalled for %0d cycles, %0d late column commands",
+             Pairs, worst, count, stat_miss[15:0] - stat_miss_before[15:0]);
+    if (count < Pairs * 20) begin
+      fail("link: the read stream did not stall AR, the case was not exercised");
+    end
+    if (stat_miss[15:0] != stat_miss_before[15:0]) begin
+      miss($sformatf("link: %0d critical column commands issued after their deadline",
+                     stat_miss[15:0] - stat_miss_before[15:0]));
+    end
+    cfg_write(RegDeadline0, 40);
+    cfg_write(RegUrgent, 16);
+    cfg_write(RegRefresh, ResetRefi | (25 << 16));
   endtask
 
   // W beats and bursts of earlier writes still sending when the AW of write t was presented
