@@ -651,8 +651,10 @@ Where requests meet
        bank owes eight intervals. A forced refresh then goes ahead of every unit, including
        urgent critical ones, and a refresh once issued always completes.
    * - best-effort units and critical units
-     - An urgent critical unit goes ahead of every unit that is not urgent. A best-effort unit
-       becomes urgent when an urgent unit at its address waits for it, or through a drain mark.
+     - An urgent critical unit goes ahead of every unit that is not urgent, and so does a
+       best-effort unit that an urgent critical unit at its address waits for. A best-effort
+       unit also becomes urgent through a drain mark, but only while no urgent critical unit
+       can issue, and then it goes after every urgent critical unit.
    * - aged unit and critical units
      - The oldest unit, once it has been the oldest for 512 cycles, is issued ahead of urgent
        critical units. This happens at most once in any 512 cycles, so every unit is issued

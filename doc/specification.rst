@@ -229,8 +229,10 @@ state of that cycle, for the pick in the next cycle.
 * ready: the bank's and the device's counters allow the entry's next command in the cycle after
   the next.
 * linked: the entry still waits for the entry at its address that it is linked to.
-* urgent: a critical entry whose urgent flag is set, an entry that has inherited urgency, or an
-  entry marked by ``drain_rd`` or ``drain_wr``.
+* urgent: a critical entry whose urgent flag is set or an entry that has inherited urgency from
+  one (critical urgency), or an entry marked by ``drain_rd`` or ``drain_wr`` or one that has
+  inherited urgency only from such an entry (drain urgency). Drain urgency counts only as
+  described under *Drain*.
 
 The refresh unit registers the same kind of flags for its candidate (forced, due, pull-in,
 ready). In each cycle the scheduler selects one command in this order of rank.
@@ -254,10 +256,10 @@ ready). In each cycle the scheduler selects one command in this order of rank.
        of ``dmc_sched``), held only by a forced refresh
    * - 4
      - urgent critical entries
-     - then oldest by the age matrix
+     - critical urgency, or a drain mark on a critical entry, then oldest by the age matrix
    * - 5
      - urgent best-effort entries
-     - inherited urgency or a drain mark
+     - a drain mark, or urgency inherited only from drain urgency
    * - 6
      - due refresh
      - credit above 0 and no critical unit due on the pointer bank
@@ -330,9 +332,17 @@ While AR waits because the read buffer has too few slots or no read context is f
 ``drain_rd`` is high. While W waits for a write-buffer slot or a mask entry, or AW waits because
 every entry of the B table is taken, ``drain_wr`` is high. When the signal rises and no entry of its direction is marked, every read (write) in the
 tracker at that moment is marked and ranks as urgent. Marks stay until the entry issues or the
-signal falls, and a new snapshot is taken once the marked entries have all issued. A marked
-best-effort entry ranks below every urgent critical entry, and its hold can delay an urgent
-critical unit of the other direction by one turnaround, which the critical bound counts.
+signal falls, and a new snapshot is taken once the marked entries have all issued.
+
+Drain urgency counts only in a cycle after one in which no entry with critical urgency could
+issue. An entry with critical urgency can issue when it is not linked and is a write, or a read
+while reads are allowed. While drain urgency does not count, marked entries rank and are held as
+entries that are not urgent and hold nothing, so they are kept off the bank of a waiting critical
+entry and never hold it. Otherwise marked row hits would keep the bank of an urgent critical row miss
+open and restart its counters for as long as the drain lasts. A marked column command of the
+other direction picked before the critical entry's hold acts costs it one turnaround, which the
+critical bound counts. Marked entries get no precedence while critical units are urgent, so the
+drain takes longer by the service of those units, which K counts.
 
 Aging
 -----
@@ -1224,7 +1234,7 @@ command, for a read that needs another row in a bank that has just received a wr
        second ACT
      - 20
      - tRAS 6 + tRP 3 + tRFCpb 9 + tRRD 2
-   * - a drain-marked unit of the other direction that waits on its counters
+   * - a drain-marked unit of the other direction picked before the drain stops counting
      - 8
      - one turnaround, WR to RD or RD to WR
    * - one aged write to its own bank in another row
@@ -1242,9 +1252,11 @@ command, for a read that needs another row in a bank that has just received a wr
 
 Only one refresh of the unit's own bank fits, because the pointer needs eight more REFpb, at
 least 72 cycles, to return to the bank, and a due unit holds an unforced refresh back. Units that
-are not urgent are held off its bank and off the other direction once the hold acts. Marked units
-rank below it, so a drain costs it at most one turnaround, and only one aged unit fits in its
-wait. A younger urgent critical unit whose
+are not urgent are held off its bank and off the other direction once the hold acts. Marks count
+as no urgency from the cycle after it becomes urgent, so a drain costs it at most one turnaround,
+and only one aged unit fits in its wait. The entry at the head of its chain ranks and holds with
+its critical urgency, so each link costs one cycle of inheritance and one turnaround. A younger
+urgent critical unit whose
 counters allow it earlier can still go first, so K\ :sub:`u` counts every other urgent critical
 unit in conflict, not only the older ones. An urgent unit is therefore served within
 S = 73 + 19 K\ :sub:`u` + 9 K\ :sub:`c` cycles, where K\ :sub:`u` ≤ K and K\ :sub:`c` counts the

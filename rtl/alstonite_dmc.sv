@@ -377,6 +377,7 @@ module alstonite_dmc
   logic [TRACKER_DEPTH-1:0]     ent_activate;
   logic [TRACKER_DEPTH-1:0]     ent_write;
   logic [TRACKER_DEPTH-1:0]     ent_crit;
+  logic [TRACKER_DEPTH-1:0]     ent_rank_crit;
   logic [BankWidth-1:0]         ent_bank [TRACKER_DEPTH];
   logic [RowWidth-1:0]          ent_row [TRACKER_DEPTH];
   logic [ColWidth-1:0]          ent_col [TRACKER_DEPTH];
@@ -467,6 +468,7 @@ module alstonite_dmc
     .ent_activate    (ent_activate),
     .ent_write       (ent_write),
     .ent_crit        (ent_crit),
+    .ent_rank_crit   (ent_rank_crit),
     .ent_bank        (ent_bank),
     .ent_row         (ent_row),
     .ent_col         (ent_col),
@@ -498,6 +500,7 @@ module alstonite_dmc
     .ent_activate       (ent_activate),
     .ent_write          (ent_write),
     .ent_crit           (ent_crit),
+    .ent_rank_crit      (ent_rank_crit),
     .ent_bank           (ent_bank),
     .ent_row            (ent_row),
     .ent_col            (ent_col),

@@ -29,6 +29,7 @@ module dmc_sched
   input  logic [DEPTH-1:0]      ent_activate,
   input  logic [DEPTH-1:0]      ent_write,
   input  logic [DEPTH-1:0]      ent_crit,
+  input  logic [DEPTH-1:0]      ent_rank_crit,
   input  logic [BankWidth-1:0]  ent_bank [DEPTH],
   input  logic [RowWidth-1:0]   ent_row [DEPTH],
   input  logic [ColWidth-1:0]   ent_col [DEPTH],
@@ -693,7 +694,7 @@ module dmc_sched
   logic [DEPTH-1:0] ahead [DEPTH];
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_key
-    assign rank_key[i] = {ent_cand_urgent[i] | ent_aged[i], ent_cand_hit[i] | ent_aged[i], ent_crit[i]};
+    assign rank_key[i] = {ent_cand_urgent[i] | ent_aged[i], ent_cand_hit[i] | ent_aged[i], ent_rank_crit[i]};
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_ahead_row

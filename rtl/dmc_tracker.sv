@@ -68,6 +68,7 @@ module dmc_tracker
   output logic [DEPTH-1:0]         ent_activate,
   output logic [DEPTH-1:0]         ent_write,
   output logic [DEPTH-1:0]         ent_crit,
+  output logic [DEPTH-1:0]         ent_rank_crit,
   output logic [BankWidth-1:0]     ent_bank [DEPTH],
   output logic [RowWidth-1:0]      ent_row [DEPTH],
   output logic [ColWidth-1:0]      ent_col [DEPTH],
@@ -126,7 +127,9 @@ module dmc_tracker
   logic [DEPTH-1:0]       tail_q;
   logic [DEPTH-1:0]       row_open_q;
   logic [DEPTH-1:0]       inherit_q;
+  logic [DEPTH-1:0]       inherit_crit_q;
   logic [DEPTH-1:0]       sent_q;
+  logic [DEPTH-1:0]       sent_crit_q;
   logic [DEPTH-1:0]       drain_mark_q;
   logic [DEPTH-1:0]       urgent_q;
   logic [DEPTH-1:0]       due_q;
@@ -346,16 +349,36 @@ module dmc_tracker
   assign urgent_changed = urgent != urgent_seen_q;
   assign window_changed = ref_window != window_seen_q;
 
-  // pass urgency to the entry a waiter depends on, one waiter per cycle
-  logic [DEPTH-1:0]      urgent_any;
+  // Count a drain mark, and urgency inherited from one, only after a cycle in which no entry
+  // with critical urgency could issue. Otherwise marked hits hold the bank and the direction
+  // of an urgent critical entry as critical ones do, and restart its counters for as long as
+  // the drain lasts. The flag is registered to keep its search off the candidate flags.
+  logic [DEPTH-1:0] urgent_crit;
+  logic [DEPTH-1:0] urgent_any;
+  logic             crit_present_q;
+
+  assign urgent_crit = urgent_q | inherit_crit_q;
+  assign urgent_any = urgent_crit | ((inherit_q | drain_mark_q) & {DEPTH{~crit_present_q}});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crit_present_q <= 1'b0;
+    end else begin
+      crit_present_q <= |(live & urgent_crit & ~dep_q & (write_q | {DEPTH{rd_allowed}}));
+    end
+  end
+
+  // pass urgency to the entry a waiter depends on, one waiter per cycle, and critical urgency
+  // again from a waiter that passed only a drain's
   logic [DEPTH-1:0]      pass_request;
   logic [DEPTH-1:0]      pass_from;
   logic [IndexWidth-1:0] pass_entry;
   logic                  pass_valid;
+  logic                  pass_crit;
 
-  assign urgent_any = urgent_q | inherit_q | drain_mark_q;
-  assign pass_request = valid_q & urgent_any & dep_q & ~sent_q;
+  assign pass_request = valid_q & urgent_any & dep_q & ~(sent_q & (sent_crit_q | ~urgent_crit));
   assign pass_from = lowest_one(pass_request);
+  assign pass_crit = |(pass_from & urgent_crit);
 
   // find the entry that the first waiter depends on through a tree of two-way choices
   localparam int Leaves = 1 << IndexWidth;
@@ -434,6 +457,7 @@ module dmc_tracker
     logic row_open_next;
     logic dep_clear;
     logic dep_live;
+    logic pass_to;
     logic column;
     logic activate;
     logic timing_ready;
@@ -444,6 +468,7 @@ module dmc_tracker
     assign bank_hit = bank_q[i] == cmd.bank;
     assign dep_clear = issue_column & (issue_entry == dep_entry_q[i]);
     assign dep_live = dep_q[i] & ~dep_clear;
+    assign pass_to = pass_valid & (pass_entry == IndexWidth'(i));
     assign reached = deadline_q[i][TimeWidth-1:1] == check_time;
 
     // follow the row through the command register
@@ -536,7 +561,9 @@ module dmc_tracker
         tail_q[i] <= 1'b0;
         row_open_q[i] <= 1'b0;
         inherit_q[i] <= 1'b0;
+        inherit_crit_q[i] <= 1'b0;
         sent_q[i] <= 1'b0;
+        sent_crit_q[i] <= 1'b0;
         drain_mark_q[i] <= 1'b0;
         urgent_q[i] <= 1'b0;
         due_q[i] <= 1'b0;
@@ -546,7 +573,9 @@ module dmc_tracker
         tail_q[i] <= 1'b1;
         row_open_q[i] <= new_row_open;
         inherit_q[i] <= 1'b0;
+        inherit_crit_q[i] <= 1'b0;
         sent_q[i] <= 1'b0;
+        sent_crit_q[i] <= 1'b0;
         drain_mark_q[i] <= 1'b0;
         urgent_q[i] <= new_urgent;
         due_q[i] <= new_due;
@@ -555,8 +584,10 @@ module dmc_tracker
         dep_q[i] <= dep_live;
         tail_q[i] <= tail_q[i] & ~(insert & address_match[i]);
         row_open_q[i] <= row_open_next;
-        inherit_q[i] <= live[i] & (inherit_q[i] | (pass_valid & (pass_entry == IndexWidth'(i))));
+        inherit_q[i] <= live[i] & (inherit_q[i] | pass_to);
+        inherit_crit_q[i] <= live[i] & (inherit_crit_q[i] | (pass_to & pass_crit));
         sent_q[i] <= sent_q[i] | pass_from[i];
+        sent_crit_q[i] <= sent_crit_q[i] | (pass_from[i] & urgent_crit[i]);
         if (write_q[i]) begin
           drain_mark_q[i] <= live[i] & drain_wr & (snap_writes | drain_mark_q[i]);
         end else begin
@@ -677,6 +708,7 @@ module dmc_tracker
   assign ent_write = write_q;
   assign ent_aged = aged;
   assign ent_crit = crit_q;
+  assign ent_rank_crit = crit_q | inherit_crit_q;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_fields
     assign ent_bank[i] = bank_q[i];
