@@ -1603,8 +1603,8 @@ collide. ``make model`` builds and runs them outside CI with three threads and t
 compiled with ``-O2 -mcx16``, and fails on any error, on a run past 300 seconds, or on a missing
 verdict. Fields of empty entries and of commands that do not use them are undefined, so that they
 do not multiply the states. No single size of the pick model fits in five minutes, so it runs
-five times at different sizes, derived from the checked-in file by ``sed``. ``make model`` took
-12.6 minutes in all. The models follow ``dmc_axi_front``, ``dmc_req_queue``, ``dmc_tracker``,
+six times at different sizes and timings, derived from the checked-in file by ``sed``.
+``make model`` took 9.1 minutes in all. The models follow ``dmc_axi_front``, ``dmc_req_queue``, ``dmc_tracker``,
 ``dmc_sched`` and ``dmc_refresh`` as they stand in this revision, the hold of an open row (the
 second rule of the hold) included. Only ``pick_pipeline_rows`` reaches the case that this rule
 answers, which needs two urgent entries in one bank and a column command to another bank, so
@@ -1626,32 +1626,37 @@ on a machine shared with other jobs.
        2 B entries, rings of 2, 3 tracker entries with 1 reserved
      - 3,245,984
      - 9,539,316
-     - 106 s
+     - 64 s
    * - ``pick_pipeline``
      - 2 banks, 2 rows, 2 tracker entries with 1 reserved, no drain
      - 10,113,485
      - 20,237,725
-     - 206 s
+     - 119 s
    * - ``pick_pipeline_deep``
      - 1 bank, 2 rows, 3 tracker entries with 1 reserved, no drain
-     - 8,177,094
-     - 18,013,272
-     - 155 s
+     - 8,163,906
+     - 17,992,292
+     - 104 s
    * - ``pick_pipeline_drain``
      - 1 bank, 2 rows, 2 tracker entries with 1 reserved, drain marks
-     - 7,412,729
-     - 28,638,330
-     - 95 s
+     - 7,800,697
+     - 29,897,063
+     - 68 s
+   * - ``pick_pipeline_drain_wr``
+     - as ``pick_pipeline_drain``, with WRITE to PRE 5
+     - 9,556,841
+     - 36,592,931
+     - 86 s
    * - ``pick_pipeline_aging``
      - 1 bank, 2 rows, 2 tracker entries with 1 reserved, aging
      - 2,752,956
      - 5,633,114
-     - 35 s
+     - 24 s
    * - ``pick_pipeline_rows``
      - 2 banks, 2 rows, 3 tracker entries with 1 reserved, no drain, no refresh, tRAS 5
-     - 2,148,813
-     - 4,794,741
-     - 57 s
+     - 2,147,829
+     - 4,793,277
+     - 31 s
 
 Every run ends with no error found.
 
@@ -1680,7 +1685,8 @@ two reads and a write meet at one address and three writes exercise the barrier.
 
 ``pick_pipeline.m`` models the pick cycle by cycle as the RTL registers it: the registered flags,
 the pick register and the command register, the mask and the tracker's skip of an activated bank,
-the ranks, the hold rule, urgency inheritance along same-address links, drain marks, aging, bank
+the ranks, the hold rule, urgency inheritance along same-address links with the level it passes,
+drain marks that count only after a cycle without an unlinked entry of critical urgency, aging, bank
 state, every timing counter with its load one cycle after the pick, the open rows as the command
 register shows them, insertion blocked by an ACT in the command register or a freed entry, the
 refresh pointer and credits with the registered candidate, and a unit able to arrive in any cycle.
@@ -1699,13 +1705,15 @@ the bank its own counter names. It checks that:
 * while an urgent unit waits, at most 3 column commands that serve no urgent unit go first, where
   serving includes the command of the entry an urgent unit is linked to, which rules out
   starvation of urgent units (a column command of the aged entry is not counted),
+* in the runs with drain marks, the same holds for units of critical urgency, so that marked
+  units cannot starve them by counting as urgent,
 * once the oldest entry has aged, it issues its column command within 22 cycles, which rules
   out starvation of any unit.
 
 The three limits are set one above the longest case that the runs reach, so that a change that
 lengthens one is reported. The longest stalls reached are 11 cycles with two banks, 13 with three
-entries and 17 with drain marks, each a due or forced refresh of the waiting units' bank, twice
-in a row when there is one bank. The most column commands that go first are 3, same-direction
+entries and 17 with drain marks (18 with WRITE to PRE at 5, whose run checks 19), each a due or
+forced refresh of the waiting units' bank, twice in a row when there is one bank. The most column commands that go first are 3, same-direction
 hits to another bank while a forced refresh closes and refreshes the urgent unit's bank just
 after its ACT. The longest wait of an aged entry is 21 cycles, an urgent write to its bank and
 then a forced refresh that closes its row just after its ACT.
@@ -1719,9 +1727,11 @@ order of the device's values, with every gap that the mask relies on at 2 or mor
 tRAS 4, tRRD 2, tCCD 4, READ to WRITE 4, WRITE to READ 4, READ to PRE 3, WRITE to PRE 4, tRFCpb 4,
 a refresh tick every 24 cycles and credits of -1 to +2. Counter values 0 to 2 are stored as 0,
 because no signal tells them apart. The model raises a unit's due and urgent flags together, so
-the window in which only the refresh is held back is left out. Only one run each has drain marks
-or aging, at one bank, because with either of them the two-bank run passed 60 million states
-without finishing in five minutes. A tick every 20 cycles made two forced refreshes back to back
+the window in which only the refresh is held back is left out. Only two runs have drain marks and
+one has aging, at one bank, because with either of them the two-bank run passed 60 million states
+without finishing in five minutes. ``pick_pipeline_drain_wr`` runs with WRITE to PRE at 5.
+Marked hits delay an urgent row miss of their bank only while WRITE to PRE is longer than tCCD,
+as on the device (9 against 4). At 4 the miss's PRE turns ready with the next hit and wins. A tick every 20 cycles made two forced refreshes back to back
 miss the next tick, which the scaled timing does not allow, so the tick is every 24 cycles.
 
 ``pick_pipeline_rows`` runs with tRAS at 5 instead of 4. At 4, which is tRCD + 1, it found a gap
@@ -1736,8 +1746,8 @@ Seeded faults
 -------------
 
 ``make model-faults`` seeds one fault at a time into a copy of a model and passes only if the
-verifier reports the expected error. Each was seen to fail as listed, in 3.6 minutes for all
-eight.
+verifier reports the expected error. Each was seen to fail as listed, in 2.3 minutes for all
+nine.
 The state counts of a failing run vary from run to run, because the threads reach the error in
 different orders.
 
@@ -1782,6 +1792,11 @@ different orders.
        closes that row, the two reopen their rows in turn, and reads to the other bank go first
        every time
      - 2,286,955 states, 45 s
+   * - ``pick_pipeline_drain_wr``: drain marks count beside critical urgency
+     - critical unit overtaken without bound: an urgent critical read waits to close its bank, and
+       marked write hits to the open row arrive one at a time, are not held off the bank, and
+       restart its WRITE to PRE every time
+     - 783,383 states, 6 s
 
 Counterexamples
 ---------------

@@ -513,8 +513,8 @@ Models
 
 ``make model`` runs the two Murphi models outside CI. It needs Debian's ``rumur`` and a C compiler,
 and fails on an error, on a run past 300 seconds or on a missing verdict. The pick model runs at
-five sizes, so ``make model`` makes six runs. ``make model-faults`` seeds eight faults, one at a
-time, each of which must be reported (specification, *Models* and *Seeded faults*).
+six sizes and timings, so ``make model`` makes seven runs. ``make model-faults`` seeds nine faults,
+one at a time, each of which must be reported (specification, *Models* and *Seeded faults*).
 
 Continuous integration
 ======================

@@ -9,13 +9,19 @@ PICK_DEEP := -e 's/^  BANKS : 2;/  BANKS : 1;/' -e 's/^  DEPTH : 2;/  DEPTH : 3;
 PICK_DRAIN := -e 's/^  BANKS : 2;/  BANKS : 1;/' -e 's/^  DRAIN : false;/  DRAIN : true;/'
 PICK_AGING := -e 's/^  BANKS : 2;/  BANKS : 1;/' -e 's/^  AGING : false;/  AGING : true;/'
 
+# Marked hits delay an urgent row miss of their bank only while WRITE to PRE is longer than tCCD,
+# as on the device (9 against 4), so the drain runs again with WRITE to PRE at 5. Its longest
+# stall is then 18 cycles.
+PICK_DRAIN_WR := $(PICK_DRAIN) -e 's/^  G_WR_PRE : 4;/  G_WR_PRE : 5;/' -e 's/^  G_MAX : 4;/  G_MAX : 5;/' \
+	-e 's/^  STALL_MAX : 18;/  STALL_MAX : 19;/'
+
 # Three entries in two banks fit only without refresh. tRAS goes up to 5, one above tRCD + 1
 # like the device's 6 against 3, because at 4 an urgent unit that turns ready just as a column
 # command to the other bank is picked loses its row to a PRE that its hold misses by a cycle.
 PICK_ROWS := -e 's/^  DEPTH : 2;/  DEPTH : 3;/' -e 's/^  REFRESH : true;/  REFRESH : false;/' \
 	-e 's/^  G_RAS : 4;/  G_RAS : 5;/' -e 's/^  G_MAX : 4;/  G_MAX : 5;/'
-MODEL_RUNS := axi_order pick_pipeline pick_pipeline_deep pick_pipeline_drain pick_pipeline_aging \
-	pick_pipeline_rows
+MODEL_RUNS := axi_order pick_pipeline pick_pipeline_deep pick_pipeline_drain pick_pipeline_drain_wr \
+	pick_pipeline_aging pick_pipeline_rows
 
 .PHONY: model model-faults
 model: $(MODEL_RUNS:%=$(MODEL_BUILD)/%.log)
@@ -34,6 +40,11 @@ $(MODEL_BUILD)/pick_pipeline_drain.m: model/pick_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
 	sed $(PICK_DRAIN) $< > $@
 	grep -q "^  DRAIN : true;" $@
+
+$(MODEL_BUILD)/pick_pipeline_drain_wr.m: model/pick_pipeline.m
+	@mkdir -p $(MODEL_BUILD)
+	sed $(PICK_DRAIN_WR) $< > $@
+	grep -q "^  G_WR_PRE : 5;" $@
 
 $(MODEL_BUILD)/pick_pipeline_aging.m: model/pick_pipeline.m
 	@mkdir -p $(MODEL_BUILD)
@@ -82,3 +93,4 @@ model-faults:
 	$(call seed_fault,pick_pipeline,,3,REFpb too early)
 	$(call seed_fault,pick_pipeline,$(PICK_AGING),4,oldest unit past its bound)
 	$(call seed_fault,pick_pipeline,$(PICK_ROWS),5,urgent unit overtaken without bound)
+	$(call seed_fault,pick_pipeline,$(PICK_DRAIN_WR),6,critical unit overtaken without bound)

@@ -37,7 +37,7 @@ const
 
   -- seeded fault for make model-faults, 0 in the checked model: 1 a link calls the hold,
   -- 2 no urgency inheritance, 3 no refresh mask after an activate, 4 no aged rank,
-  -- 5 no hold of a waiting entry's open row
+  -- 5 no hold of a waiting entry's open row, 6 drain marks count beside critical urgency
   FAULT : 0;
 
 type
@@ -58,7 +58,9 @@ type
     crit : boolean;
     urgent : boolean;
     inherit : boolean;
+    inherit_crit : boolean;
     sent : boolean;
+    sent_crit : boolean;
     mark : boolean;
     cand : cand_t;
     column : boolean;
@@ -112,8 +114,12 @@ var
   -- the oldest entry has been the oldest for AGE_LIMIT cycles
   age_expired : boolean;
 
+  -- an unlinked entry with critical urgency was in the tracker at the last edge
+  crit_present : boolean;
+
   stall : 0..STALL_MAX;
   overtaken : 0..OVERTAKE_MAX;
+  crit_overtaken : 0..OVERTAKE_MAX;
   aged_wait : 0..AGED_MAX;
 
 function is_column(k : kind_t) : boolean;
@@ -190,6 +196,7 @@ var
   dep_q : array[idx_t] of boolean;
   dep_live : array[idx_t] of boolean;
   target : array[idx_t] of count_t;
+  urgent_crit : array[idx_t] of boolean;
   urgent_any : array[idx_t] of boolean;
   aged : array[idx_t] of boolean;
   oldest_live : boolean;
@@ -205,13 +212,16 @@ var
   eligible : boolean;
   passed : boolean;
   urgent_present : boolean;
+  crit_waiting : boolean;
   serves : boolean;
   n_cand : array[idx_t] of cand_t;
   n_column : array[idx_t] of boolean;
   n_activate : array[idx_t] of boolean;
   n_waiting : array[idx_t] of boolean;
   n_inherit : array[idx_t] of boolean;
+  n_inherit_crit : array[idx_t] of boolean;
   n_sent : array[idx_t] of boolean;
+  n_sent_crit : array[idx_t] of boolean;
   n_mark : array[idx_t] of boolean;
 
   -- refresh candidate
@@ -288,7 +298,8 @@ begin
   for i : idx_t do
     if i < count then
       live[i] := i != freeing;
-      urgent_any[i] := ent[i].urgent | ent[i].inherit | ent[i].mark;
+      urgent_crit[i] := ent[i].urgent | ent[i].inherit_crit;
+      urgent_any[i] := urgent_crit[i] | ((ent[i].inherit | ent[i].mark) & !crit_present);
       aged[i] := age_expired & i = 0 & FAULT != 4;
       dep_q[i] := false;
       dep_live[i] := false;
@@ -368,7 +379,7 @@ begin
       case C_HIT: rank := 6;
       else rank := 8;
       endswitch;
-      if !ent[i].crit then rank := rank + 1; endif;
+      if !(ent[i].crit | ent[i].inherit_crit) then rank := rank + 1; endif;
       if !masked & rank < best then
         best := rank;
         pick_entry := i;
@@ -452,6 +463,31 @@ begin
     endif;
   endif;
 
+  -- Bound the same for units of critical urgency, because under a drain the marked units are
+  -- urgent too and serve none of them. Without the drain both bounds are the same.
+  crit_waiting := false;
+  for i : idx_t do
+    if i < count then
+      if live[i] & urgent_crit[i] then crit_waiting := true; endif;
+    endif;
+  endfor;
+  if !DRAIN | !crit_waiting then
+    crit_overtaken := 0;
+  elsif is_column(pick) then
+    serves := urgent_crit[pick_entry];
+    for j : idx_t do
+      if j > pick_entry & j < count then
+        if urgent_crit[j] & ent[j].bank = pick_bank & ent[j].row = pick_row then serves := true; endif;
+      endif;
+    endfor;
+    if serves then
+      crit_overtaken := 0;
+    elsif ent[pick_entry].cand != C_AGED then
+      assert crit_overtaken < OVERTAKE_MAX "critical unit overtaken without bound";
+      crit_overtaken := crit_overtaken + 1;
+    endif;
+  endif;
+
   if !age_expired | !oldest_live | (is_column(pick) & pick_entry = 0) then
     aged_wait := 0;
   else
@@ -497,20 +533,36 @@ begin
       n_waiting[i] := live[i] & (urgent_any[i] | aged[i]) & (!dep_live[i] | FAULT = 1)
                       & (!ready | dep_live[i]);
       n_inherit[i] := ent[i].inherit;
+      n_inherit_crit[i] := ent[i].inherit_crit;
       n_sent[i] := ent[i].sent;
+      n_sent_crit[i] := ent[i].sent_crit;
       n_mark[i] := ent[i].mark;
     endif;
   endfor;
 
-  -- pass urgency down one link a cycle, the oldest waiter first
+  -- pass urgency down one link a cycle, the oldest waiter first, and critical urgency again
+  -- from a waiter that passed only a drain's
   passed := false;
   for i : idx_t do
     if i < count then
-      if !passed & urgent_any[i] & dep_q[i] & !ent[i].sent & FAULT != 2 then
+      if !passed & urgent_any[i] & dep_q[i] & !(ent[i].sent & (ent[i].sent_crit | !urgent_crit[i]))
+         & FAULT != 2 then
         passed := true;
         n_sent[i] := true;
         n_inherit[target[i]] := true;
+        if urgent_crit[i] then
+          n_sent_crit[i] := true;
+          n_inherit_crit[target[i]] := true;
+        endif;
       endif;
+    endif;
+  endfor;
+
+  -- register the presence of critical urgency, which only drain marks read
+  crit_present := false;
+  for i : idx_t do
+    if i < count then
+      if DRAIN & live[i] & urgent_crit[i] & !dep_q[i] & FAULT != 6 then crit_present := true; endif;
     endif;
   endfor;
 
@@ -607,7 +659,9 @@ begin
       ent[n].activate := n_activate[i];
       ent[n].waiting := n_waiting[i];
       ent[n].inherit := n_inherit[i];
+      ent[n].inherit_crit := n_inherit_crit[i];
       ent[n].sent := n_sent[i];
+      ent[n].sent_crit := n_sent_crit[i];
       ent[n].mark := n_mark[i];
       n := n + 1;
     endif;
@@ -671,8 +725,10 @@ begin
   rc_bank := first;
   dev_ptr := first;
   age_expired := false;
+  crit_present := false;
   stall := 0;
   overtaken := 0;
+  crit_overtaken := 0;
   aged_wait := 0;
 end;
 end;
@@ -698,7 +754,9 @@ ruleset b : bank_t; r : row_t; w : boolean; c : boolean do
     ent[count].crit := c;
     ent[count].urgent := false;
     ent[count].inherit := false;
+    ent[count].inherit_crit := false;
     ent[count].sent := false;
+    ent[count].sent_crit := false;
     ent[count].mark := false;
     ent[count].cand := C_NONE;
     ent[count].column := false;
