@@ -1,9 +1,11 @@
 # Global routing resources
 
 # Keep room on the lower layers for pin access. Metal2 and Metal3 carry most of the pin
-# escapes, and crowding them makes detailed routing slow.
+# escapes, and crowding them makes detailed routing slow. Metal3 is the only horizontal layer
+# at the SRAMs' west edges, where Metal5 is taken away, and at 0.5 those gcells overflowed
+# after all 60 extra passes once the lane merge and tracker grew by about 1,000 cells.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 # Clock nets go on Metal2 to Metal5 and are routed first. The tree's inner nets, from the
