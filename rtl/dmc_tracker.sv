@@ -457,8 +457,14 @@ module dmc_tracker
 
   // stop reads while they may not be issued
   logic [DEPTH-1:0] read_stopped;
+  logic [DEPTH-1:0] chain_stopped;
 
   assign read_stopped = ~write_q & {DEPTH{~rd_allowed}};
+
+  // While reads are stopped, count a linked entry with them. Only a chain whose head is a
+  // stopped read has no unlinked entry that can issue, and a linked entry is never the oldest
+  // of its chain, so this leaves every other chain to the age search and the empty test.
+  assign chain_stopped = read_stopped | (dep_q & {DEPTH{~rd_allowed}});
 
   // hold for urgent and aged entries that wait on counters
   logic             hold_reads;
@@ -726,7 +732,7 @@ module dmc_tracker
   logic [DEPTH-1:0] oldest_next;
   logic             stopped_q;
 
-  assign ageable = valid_q & ~read_stopped;
+  assign ageable = valid_q & ~chain_stopped;
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_oldest
     assign oldest_next[i] = ageable[i] & (&(~ageable | ent_older[i]));
@@ -738,7 +744,7 @@ module dmc_tracker
       stopped_q <= 1'b0;
     end else begin
       oldest_q <= oldest_next;
-      stopped_q <= |(valid_q & read_stopped);
+      stopped_q <= |(valid_q & chain_stopped);
     end
   end
 
@@ -769,8 +775,9 @@ module dmc_tracker
     end
   end
 
-  // report empty with an empty stage and no entry but stopped reads, which use no counter
-  assign empty = ~|(valid_q & ~read_stopped) & ~stage_valid_q;
+  // report empty with an empty stage and no entry but stopped reads and the entries linked
+  // behind them, which use no counter
+  assign empty = ~|(valid_q & ~chain_stopped) & ~stage_valid_q;
 
   // show entry fields to the pick
   assign ent_write = write_q;
