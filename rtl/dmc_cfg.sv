@@ -67,8 +67,9 @@ module dmc_cfg
   assign cfg_rresp = 2'b00;
 
   // Resynchronize the reset so that its assertion also falls on a clock edge.
-  // The handshake flops clear at once, but the values that the core reads must
-  // all change at one edge, or the core could copy a word that is part reset.
+  // The values that the core reads, and every flop that decides when they load,
+  // must change at edges only, or the core could copy a word that is part reset
+  // or part written. Only the response valids clear at once.
   logic reset_sync_n;
 
   dmc_sync #(.WIDTH(1)) u_reset_sync (
@@ -83,32 +84,43 @@ module dmc_cfg
   logic        w_held;
   logic        aw_held_next;
   logic        w_held_next;
+  logic        response_held;
   logic        do_write;
   logic [5:0]  write_index;
   logic [31:0] write_data;
   logic [3:0]  write_strb;
 
-  assign do_write     = aw_held && w_held && !cfg_bvalid;
+  assign do_write     = aw_held && w_held && !response_held;
   assign aw_held_next = (aw_held || (cfg_awvalid && cfg_awready)) && !do_write;
   assign w_held_next  = (w_held || (cfg_wvalid && cfg_wready)) && !do_write;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      aw_held     <= 1'b0;
-      w_held      <= 1'b0;
-      cfg_awready <= 1'b0;
-      cfg_wready  <= 1'b0;
-      cfg_bvalid  <= 1'b0;
+  always_ff @(posedge clk) begin
+    if (!reset_sync_n) begin
+      aw_held       <= 1'b0;
+      w_held        <= 1'b0;
+      response_held <= 1'b0;
+      cfg_awready   <= 1'b0;
+      cfg_wready    <= 1'b0;
     end else begin
       aw_held     <= aw_held_next;
       w_held      <= w_held_next;
-      cfg_awready <= !aw_held_next && reset_sync_n;
-      cfg_wready  <= !w_held_next && reset_sync_n;
+      cfg_awready <= !aw_held_next;
+      cfg_wready  <= !w_held_next;
       if (do_write) begin
-        cfg_bvalid <= 1'b1;
-      end else if (cfg_bready) begin
-        cfg_bvalid <= 1'b0;
+        response_held <= 1'b1;
+      end else if (cfg_bready && cfg_bvalid) begin
+        response_held <= 1'b0;
       end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_bvalid <= 1'b0;
+    end else if (do_write) begin
+      cfg_bvalid <= 1'b1;
+    end else if (cfg_bready) begin
+      cfg_bvalid <= 1'b0;
     end
   end
 

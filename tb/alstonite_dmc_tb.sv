@@ -427,13 +427,16 @@ module alstonite_dmc_tb;
     end
   end
 
-  // the register file is reset synchronously, so allow one clk_cfg edge
+  // The valids and ARREADY clear within one clk_cfg edge. AWREADY and WREADY clear with the
+  // register values, at the third edge through the register file's reset synchronizer.
   always @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
       cfg_reset_edges++;
-      if (cfg_reset_edges >= (powered ? 2 : 3) &&
-          (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid)) begin
-        fail("configuration port ready or valid in configuration reset");
+      if (cfg_reset_edges >= (powered ? 2 : 3) && (cfg_arready || cfg_bvalid || cfg_rvalid)) begin
+        fail("configuration port ARREADY or a valid in configuration reset");
+      end
+      if (cfg_reset_edges >= 4 && (cfg_awready || cfg_wready)) begin
+        fail("configuration port AWREADY or WREADY after the third edge of a configuration reset");
       end
     end else begin
       cfg_reset_edges = 0;
