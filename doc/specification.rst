@@ -1995,7 +1995,9 @@ to two cycles of skew.
        model's vectors
    * - ``reset_core``
      - core reset alone in mid-traffic, a read presented during the reset, a write in the first
-       cycle after release, a second reset under write-heavy traffic
+       cycle after release, a second reset under write-heavy traffic with 16 partial units and a
+       full one taken on W during the warm start, and a reset after which a best-effort write
+       meets its ID's 34 critical units when a timing update stops the refill
    * - ``reset_cfg``
      - configuration reset alone in mid-traffic, a register read during it, every register back
        at its reset value, the next core reset still warm

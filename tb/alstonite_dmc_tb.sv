@@ -786,6 +786,10 @@ module alstonite_dmc_tb;
     int          t_read;
     int          t_write;
     int          t_check;
+    int          t_mask [17];
+    int          writes_before;
+    int          accepted;
+    longint      start;
     logic [31:0] status;
     watchdog_cycles = 50000;
     power_up();
@@ -823,6 +827,34 @@ module alstonite_dmc_tb;
     wait_cycles(1200);
     traffic_on = 1'b0;
     core_reset_pulse(8, 5.3, 1.2, ResetWarm);
+
+    // Sixteen partial units take all sixteen mask entries during the warm start, and a full unit
+    // behind them needs none. No WRITE can free an entry before initialization ends, so W must
+    // take every beat before the first WRITE. The full unit is needed because the W skid buffer
+    // takes the last beat of a unit that waits for an entry.
+    writes_before = u_dev.count_wr;
+    for (int i = 0; i < 17; i++) begin
+      t_mask[i] = u_axi.write(53, dram_address(i % 8, 41, 12 + i / 8), 3, 0);
+      if (i < 16) begin
+        for (int k = 0; k < 4; k++) begin
+          u_axi.set_beat(t_mask[i], k, u_axi.random_data(), (k == 1) ? 8'hE7 : 8'hFF);
+        end
+      end
+    end
+    start = cycle;
+    accepted = 0;
+    while (accepted < 17 && u_dev.count_wr == writes_before && cycle - start < 2000) begin
+      @(posedge clk_core);
+      accepted = 0;
+      for (int i = 0; i < 17; i++) begin
+        accepted += (u_axi.tx_wlast[t_mask[i]] >= 0) ? 1 : 0;
+      end
+    end
+    $display("cycle %0d: mask entries: %0d of 17 units (16 partial, 1 full) accepted on W in the warm start, %0d WRITE commands",
+             cycle, accepted, u_dev.count_wr - writes_before);
+    if (accepted != 17 || u_dev.count_wr != writes_before) begin
+      miss($sformatf("mask entries: %0d of 17 units accepted on W before the first WRITE after a core reset", accepted));
+    end
     wait_ready();
     traffic_write_percent = 50;
     traffic_on = 1'b1;
@@ -838,14 +870,55 @@ module alstonite_dmc_tb;
     wait_cycles(500);
     traffic_on = 1'b0;
     verify_region(40, 2, 16, 60);
+    barrier_after_reset();
 
     // C3: one cold start at power-up, every core reset since then warm
     $display("C3: %0d cold and %0d warm starts, %0d device RESET", u_dev.count_cold, u_dev.count_warm,
              u_dev.count_device_reset);
-    if (u_dev.count_cold != 1 || u_dev.count_warm != 5 || u_dev.count_device_reset != 1) begin
+    if (u_dev.count_cold != 1 || u_dev.count_warm != 6 || u_dev.count_device_reset != 1) begin
       fail("C3: a warm core reset ran the cold sequence or issued a device RESET");
     end
     finish_test();
+  endtask
+
+  // A critical write of 34 units, the first since a core reset, is queued during the warm start,
+  // and a best-effort write of the same ID over its last unit comes once the tracker has taken
+  // the first units. A timing update then stops the refill until the tracker is empty. When the refill resumes, best-effort heads enter in the cycles between critical
+  // heads, so only the barrier keeps the best-effort write behind the critical unit at its address.
+  task automatic barrier_after_reset();
+    int          t_crit;
+    int          t_best;
+    int          t_check;
+    int          writes;
+    logic [31:0] value;
+    writes = u_dev.count_wr;
+    core_reset_pulse(6, 3.4, 2.2, ResetWarm);
+
+    // queue the critical write while initialization runs
+    t_crit = u_axi.write(58, dram_address(3, 42, 0), 135, 8);
+    while (u_axi.tx_wlast[t_crit] < 0) begin
+      @(posedge clk_core);
+    end
+    $display("cycle %0d: barrier after reset: 34 critical units of ID 58 accepted on W, %0d WRITE commands", cycle,
+             u_dev.count_wr - writes);
+    if (u_dev.count_wr != writes) begin
+      fail("barrier after reset: a WRITE went out before the critical write was queued, the case was not exercised");
+    end
+
+    // add the best-effort write and stop the refill after the first WRITE
+    wait_pin_command(3'b001);
+    t_best = u_axi.write(58, dram_address(3, 42, 33), 3, 0);
+    cfg_write(RegUpdate, 1);
+    do begin
+      cfg_read(RegUpdate, value);
+    end while (value[0]);
+    wait_done(t_best, 3000, "best-effort write behind its ID's critical write after a core reset");
+    $display("cycle %0d: barrier after reset: both writes answered, %0d WRITE commands", cycle, u_dev.count_wr - writes);
+    wait_ready();
+
+    // the shadow expects the best-effort data in the last unit
+    t_check = u_axi.read(59, dram_address(3, 42, 32), 7, 0);
+    wait_done(t_check, 3000, "read back over the last critical unit");
   endtask
 
   // C4: the core reset falls between edges during a WRITE, with the command or its data on the pins
