@@ -321,10 +321,12 @@ tell apart.
        its bank is open, and the next ACT of the bank sets it again. In the one cycle between the
        ACT in the pick register and in the command register, the entry is masked as a candidate,
        and the stale flag can only add one cycle of hold to column commands of the other
-       direction when that entry is urgent or aged. Only a model of the pick exact to the cycle
-       could see that.
-   * - 105
-     - ``dmc_rbuf``: ``half0_err`` never written
+       direction when that entry is urgent or aged. That delays one command by one cycle within
+       every bound of the specification, so only a model of the pick exact to the cycle could
+       see it.
+   * - 106
+     - ``dmc_rbuf``: ``wr_valid`` stuck at 0 in the enable of ``half0_err``, which is then never
+       written
      - The first row's error always reaches the second row as well. A lane that is empty at
        beat 0 or 1 raises ``data_fault`` in the same cycle, which sets ``seq_err`` for beats 2
        and 3, and every other cause (a PHY reset, a read issued outside ``READY`` or ``QUIESCE``)
