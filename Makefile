@@ -19,7 +19,7 @@ ORFS_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_CALL) FLOW_VARIANT=$(FLOW_VARIANT)
 
 .PHONY: all size views stale synth floorplan place cts grt route eco final outline ci-place check-place check-floorplan place-timing place-picture spare-picture sram-crossings unit-bands clean \
-	clock-report clock-report-fault gray-report lane-latency scan-flush scan-flush-faults reset-xcheck phy-reset cfg-reset-check \
+	clock-report clock-report-fault gray-report lane-latency lane-relation lane-relation-fault scan-flush scan-flush-faults reset-xcheck phy-reset cfg-reset-check \
 	cfg-reset-check-fault own-checks signoff signoff-base
 
 all: final
@@ -247,6 +247,23 @@ lane-latency:
 	  echo "FAIL lane_latency: exit $$status, see $(CHECKS)/lane_latency.log"; exit 1; \
 	fi
 
+# Gray write pointer step against a new beat at u_lane_merge.merge_word, per lane and corner
+LANE_RELATION_MARGIN ?= 0.1
+lane-relation:
+	SPEF_SLOW=$(SPEF_SLOW) SPEF_FAST=$(SPEF_FAST) THREADS=4 PLATFORM_DIR=$(PLATFORM_DIR) SRAM_VIEWS=$(VIEWS) \
+	SDC=$(FUNC_SDC) LANE_RELATION_MARGIN=$(LANE_RELATION_MARGIN) scripts/lane_relation.sh $(CHECK_ODB) $(CHECKS)/lane_relation
+
+# a Gray bit of lane 1 detoured through 16 buffers must make the relation fail on lane 1
+lane-relation-fault:
+	rm -rf $(CHECKS)/lane_relation_fault && mkdir -p $(CHECKS)/lane_relation_fault
+	openroad -python -exit scripts/bad_gray_detour.py $(CHECK_ODB) $(CHECKS)/lane_relation_fault/detour.odb
+	if $(MAKE) --no-print-directory lane-relation CHECK_ODB=$(CHECKS)/lane_relation_fault/detour.odb \
+	  CHECKS=$(CHECKS)/lane_relation_fault > $(CHECKS)/lane_relation_fault/check.log 2>&1; then \
+	  echo "FAIL lane relation passed with a detoured Gray bit"; exit 1; fi
+	grep -E "^(FAIL .*lane 1 margin|1 )" $(CHECKS)/lane_relation_fault/check.log
+	grep -q "^FAIL slow: lane 1 margin" $(CHECKS)/lane_relation_fault/check.log
+	@echo "lane relation failed on the detoured Gray bit, as it must"
+
 scan-flush:
 	scripts/scan_flush.sh $(CHECK_ODB) $(CHECKS)/scan_flush
 
@@ -284,7 +301,7 @@ cfg-reset-check-fault:
 	echo "cfg_reset failed on the register values reset from the asynchronous net, as it must"
 
 own-checks:
-	$(MAKE) --no-print-directory -k clock-report gray-report lane-latency scan-flush reset-xcheck phy-reset cfg-reset-check
+	$(MAKE) --no-print-directory -k clock-report gray-report lane-latency lane-relation scan-flush reset-xcheck phy-reset cfg-reset-check
 
 # the level from a clean checkout: flow to GDS, hand-off views, the sign-off run, own checks
 # The views are built from the sign-off's own extraction, taken first, so that the whole run
