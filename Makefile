@@ -19,7 +19,7 @@ ORFS_CALL = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS = $(ORFS_CALL) FLOW_VARIANT=$(FLOW_VARIANT)
 
 .PHONY: all size views stale synth floorplan place cts grt route eco final outline ci-place check-place check-floorplan place-timing place-picture spare-picture sram-crossings unit-bands clean \
-	clock-report clock-report-fault gray-report lane-latency lane-relation lane-relation-fault scan-flush scan-flush-faults reset-xcheck phy-reset cfg-reset-check \
+	clock-report clock-report-fault gray-report lane-latency lane-relation lane-relation-fault lane-late-build lane-late lane-late-fault scan-flush scan-flush-faults reset-xcheck phy-reset cfg-reset-check \
 	cfg-reset-check-fault own-checks signoff signoff-base
 
 all: final
@@ -264,6 +264,25 @@ lane-relation-fault:
 	grep -q "^FAIL slow: lane 1 margin" $(CHECKS)/lane_relation_fault/check.log
 	@echo "lane relation failed on the detoured Gray bit, as it must"
 
+# One lane buffer alone, overwritten in the cycle of a pop while the pointer step resolves late.
+# lane-late runs the cases that the timing relation allows, lane-late-fault the one it excludes,
+# which must show a wrong beat passing unflagged.
+LANE_LATE = $(BUILD)/lane_late
+lane-late-build:
+	mkdir -p $(LANE_LATE)
+	iverilog -g2012 -s lane_rx_late_tb -o $(LANE_LATE)/lane_late.vvp \
+	  tests/lane_rx_late_tb.sv rtl/dmc_sync.sv rtl/dmc_lane_rx.sv
+
+lane-late: lane-late-build
+	vvp -n $(LANE_LATE)/lane_late.vvp | tee $(LANE_LATE)/sim.log
+	grep -q '^LANE LATE PASS$$' $(LANE_LATE)/sim.log
+
+lane-late-fault: lane-late-build
+	vvp -n $(LANE_LATE)/lane_late.vvp +broken | tee $(LANE_LATE)/broken.log
+	grep -q '^FAIL lane_late relation broken: .* a wrong beat passes unflagged$$' $(LANE_LATE)/broken.log
+	grep -q '^LANE LATE FAIL' $(LANE_LATE)/broken.log
+	@echo "lane late failed with the timing relation broken, as it must"
+
 scan-flush:
 	scripts/scan_flush.sh $(CHECK_ODB) $(CHECKS)/scan_flush
 
@@ -301,7 +320,7 @@ cfg-reset-check-fault:
 	echo "cfg_reset failed on the register values reset from the asynchronous net, as it must"
 
 own-checks:
-	$(MAKE) --no-print-directory -k clock-report gray-report lane-latency lane-relation scan-flush reset-xcheck phy-reset cfg-reset-check
+	$(MAKE) --no-print-directory -k clock-report gray-report lane-latency lane-relation lane-late scan-flush reset-xcheck phy-reset cfg-reset-check
 
 # the level from a clean checkout: flow to GDS, hand-off views, the sign-off run, own checks
 # The views are built from the sign-off's own extraction, taken first, so that the whole run
