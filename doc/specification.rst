@@ -558,6 +558,32 @@ Against the current read pointer the distance stays at eight or less while the p
 that comparison, a lane arriving four cycles early under a read stream returned overwritten beats
 with OKAY in the testbench.
 
+The comparison cannot tell a write into the head entry in its pop cycle, whose step the first
+synchronizer stage takes one edge late, from a write in the next cycle, which is no overrun. A
+timing relation rules the first case out. For each lane and corner, with propagated clocks and
+every arrival counted from the launching ``rd_clkN`` edge, the earliest arrival of an entry bit
+at ``u_lane_merge.merge_word``, less that register's clock arrival and its hold time, must exceed
+the latest arrival of a Gray bit at the first stage of ``u_wr_ptr_sync``, less that stage's clock
+arrival and plus its setup time, by at least 0.1 ns. Clock-tree delay that both paths share is
+counted once, because both leave on one ``rd_clkN`` edge and are taken on one ``clk_core`` edge.
+A new beat then reaches the merge register at a ``clk_core`` edge only if its pointer step was
+stable at the first stage before that edge. A step that the first stage resolves late therefore
+comes with a pop that takes the old beat, and the new beat is popped in its own turn.
+
+The 0.1 ns covers the first stage's metastability aperture. The aperture lies inside the window
+between the flop's setup and hold times, which is 0.11 to 0.13 ns wide for ``sg13g2_sdfrbpq_1`` at
+the slow corner and 0.04 ns at the fast corner, and the setup time is already in the relation. The margin
+adds a whole window again, for the spread of the aperture between flops and for the difference
+between the parasitics that the check reads and the silicon.
+
+You check the relation with ``make lane-relation`` on the routed database at the slow and fast
+corners, and no constraint holds it. The sign-off requires every crossing to be bounded by a
+maximum delay that leaves out clock latency, with hold false, while the relation compares two
+crossing paths with their latencies. The constraints also name each crossing by its clocks only,
+because the scan swap replaces the registers, so no constraint can tell a lane's entry paths from
+its Gray paths. An entry path is a flop and two gates beside ``merge_word``, only about 0.1 ns
+longer than a Gray path, so the layout has to lengthen the entry paths on purpose.
+
 Training records the cycle, counted from the MRR on the pins, at which the latest lane first
 shows a beat, and sets one common pop time for all four lanes one cycle later. That cycle of
 margin covers a synchronizer that resolves one edge later than in training and a lane that drifts
@@ -641,17 +667,23 @@ An overrun is found from the synchronized write pointer, so it is flagged only a
 the overwritten entry. The entry and the write pointer are written on the same ``rd_clkN`` edge.
 If that edge falls in the pop cycle p of the entry, the pop already takes the new beat, and the
 lane fault (``read_hit`` of the merge unit) follows in p + 3. If the edge falls in the cycle
-before, the fault follows in p + 2. If the first synchronizer stage resolves the pointer step one
-edge late, the data is wrong all the same and the fault comes in p + 4. This last case sizes the
-hold.
+before, the fault follows in p + 2, or in p + 3 if the first synchronizer stage resolves the
+pointer step one edge late. A late step of an edge in cycle p would leave the pointer distance at
+eight and the fault unflagged, but the lane timing relation of *Read capture and merge* rules it
+out. With the step late, the pop in p takes the old beat and nothing is lost. The latest fault
+therefore comes in p + 3.
 
 Count the cycles of a unit from the cycle s in which its pop sequencer starts. The latest fault
-that one of its beats can cause comes in s + 8, four cycles after the pop of beat 3. Release 1.1
+that one of its beats can cause comes in s + 7, three cycles after the pop of beat 3. Release 1.1
 sent the fill notice to the host front end in s + 6, and the R engine could read the slot at once,
 so a unit overrun late could return OKAY with a wrong beat. Release 1.2 holds the notice of every
 unit for three more cycles (``notice_delay`` in ``dmc_rbuf``). A lane fault in any cycle from the
 second row write to the last held cycle sets the unit's error, the write cycle included, because
 the row write does not take the fault of its own cycle.
+
+Two cycles of hold cover every fault up to s + 7, so no lane fault sizes the third cycle. The hold
+stays at three cycles because the read latency of L\ :sub:`t` + 15 and the ``FillHold`` term of the
+bound formulas are derived with it, and three is the longest hold that needs no second register.
 
 .. list-table::
    :header-rows: 1
@@ -690,8 +722,9 @@ the first edge in a simulation without delays. Its late-step model moves a whole
 and pointer together, so it makes faults in p + 2 and p + 3 only. In its cases the latest fault of
 a unit's own beat comes in s + 7 (beat 3 overwritten in its pop cycle). The fault in s + 8 that it
 makes belongs to beat 0 of the next unit, which is marked in any case. A hold of two cycles would
-therefore pass every overrun case, and the third cycle rests on the derivation above. The
-testbench holds it in place by checking the exact return time of a read (*Testbench*).
+therefore pass every overrun case. The testbench holds the three cycles in place by checking the
+exact return time of a read (*Testbench*). ``make lane-late`` simulates a late first stage on
+``dmc_lane_rx`` alone (*Testbench*, *Late first stage*).
 
 Stray beats from the PHY are still taken as data until the buffer overruns, because no pointer
 check can tell them from a burst. An overrun during training still only restarts the training.
@@ -2051,6 +2084,52 @@ RTL, the bench check fails in the ``lanes`` run alone (19 of 20 items), on this 
 
 A hold of four cycles shows 28 cycles on the same line. The bound formulas of M3, C6 (where the hold counts twice) and the refresh case take ``FillHold``
 as well.
+
+Late first stage
+~~~~~~~~~~~~~~~~
+
+``make lane-late`` simulates ``dmc_lane_rx`` alone in Icarus, with the lane's rising edges 1 ns
+before the ``clk_core`` edges. Beats 0 to 7 fill entries 0 to 7, and beat 8 overwrites entry 0
+around the cycle p of its pop. A late first stage is a force on ``u_wr_ptr_sync.sync_stage1`` over
+the one core edge after the write. The entry paths to the merge register are a transport delay of
+0.2 ns, so that the new beat is taken at the edge after its write, or 1.5 ns, so that it is not.
+A wrong beat must raise ``overflow`` by p + 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - Case
+     - First stage
+     - Entry path
+     - Result
+   * - write in p
+     - on time
+     - 0.2 ns
+     - beat 8 popped, ``overflow`` in p + 3
+   * - write in p
+     - late
+     - 1.5 ns
+     - beats 0 to 8 in order, no overrun
+   * - write in p
+     - on time
+     - 1.5 ns
+     - beat 0 popped, ``overflow`` in p + 3
+   * - write in p - 1
+     - late
+     - 0.2 ns
+     - beat 8 popped, ``overflow`` in p + 3
+   * - write in p + 1
+     - on time or late
+     - 0.2 ns
+     - beats 0 to 8 in order, no overrun
+
+``make lane-late-fault`` runs the case that the lane timing relation excludes, a late first stage
+with a 0.2 ns entry path and the write in p, and passes only if the bench reports it:
+
+.. code-block:: text
+
+   FAIL lane_late relation broken: the pop of entry 0 took b008 and overflow never rose, a wrong beat passes unflagged
 
 Size record
 ===========

@@ -468,6 +468,15 @@ says which it used. Results go to ``build/checks``.
    * - ``lane-latency``
      - register stages from each lane's pins to the read buffer, in core cycles
      -
+   * - ``lane-relation``
+     - per lane at the slow and fast corners, the earliest entry bit at ``merge_word`` against the
+       latest Gray bit at the first synchronizer stage, with their clocks, setup and hold, at least
+       ``LANE_RELATION_MARGIN`` (0.1 ns) apart
+     - ``lane-relation-fault`` (a detoured Gray bit of lane 1 must fail)
+   * - ``lane-late``
+     - ``dmc_lane_rx`` alone in Icarus, overwritten at a pop while the first synchronizer stage
+       is late, on the side of the lane timing relation that the layout keeps
+     - ``lane-late-fault`` (the case that the relation excludes must pass a wrong beat)
    * - ``scan-flush``
      - shift through all 13 scan chains in Icarus on the netlist written from ``CHECK_ODB``
      - ``scan-flush-faults`` (three bad chains, each must fail)

@@ -52,6 +52,33 @@ pins. Both failed:
    FAIL lane 2: 11 cycles with a late synchronizer, over the limit of 10
    FAIL lanes differ in latency: lane 0 9 (10), lane 1 9 (10), lane 2 10 (11), lane 3 9 (10)
 
+Lane relation
+-------------
+
+``make lane-relation-fault`` detours lane 1's ``wr_gray`` bit 2 through 16 buffers with
+``scripts/bad_gray_detour.py`` in a copy of ``CHECK_ODB`` and requires the check to fail on
+lane 1. On the database of a trial run after clock tree synthesis, with parasitics estimated
+from placement:
+
+.. code-block:: none
+
+   FAIL slow: lane 1 margin -2.927 ns is under 0.1 ns
+   FAIL fast: lane 1 margin -1.217 ns is under 0.1 ns
+
+The same database failed on every lane without the detour, by -0.023 to -0.151 ns.
+
+Late first stage
+----------------
+
+``make lane-late-fault`` runs ``tests/lane_rx_late_tb.sv`` with ``+broken``, the late first stage
+with a new beat that reaches the merge register at the same edge:
+
+.. code-block:: none
+
+   lane_late relation broken: popped b008 b001 b002 b003 b004 b005 b006 b007 b008
+   FAIL lane_late relation broken: the pop of entry 0 took b008 and overflow never rose, a wrong beat passes unflagged
+   LANE LATE FAIL (1 cases)
+
 Scan flush
 ----------
 

@@ -79,7 +79,7 @@ reason = "level that the write side is out of reset, into clk_core through u_act
 [[crossing]]
 scheme = "qualified"
 from = ["g_lane[*].u_lane_rx.entry"]
-reason = "buffer entries, read at the core's read pointer, which passes an entry only once the synchronised write pointer covers it. An entry that the writer reaches again before its pop is found from the synchronised pointer distance, and its read ends in SLVERR (specification, Read capture and merge)"
+reason = "buffer entries, read at the core's read pointer, which passes an entry only once the synchronised write pointer covers it. An entry that the writer reaches again before its pop is found from the synchronised pointer distance, and its read ends in SLVERR. A new beat reaches u_lane_merge.merge_word at a clk_core edge only when the Gray step written with it is stable at the first synchroniser stage, setup and 0.1 ns before that edge, so a step that the first stage resolves late comes with the old beat. make lane-relation checks this on the routed database at both corners (specification, Read capture and merge)"
 
 # resets
 # The test-mode bypass of each reset synchroniser is held off in func, and shift is not searched.
