@@ -65,7 +65,19 @@ from placement:
    FAIL slow: lane 1 margin -2.927 ns is under 0.1 ns
    FAIL fast: lane 1 margin -1.217 ns is under 0.1 ns
 
-The same database failed on every lane without the detour, by -0.023 to -0.151 ns.
+The same database failed on every lane without the detour, by -0.023 to -0.151 ns. With two
+``sg13g2_dlygate4sd3_1`` in front of each of the 64 lane bits of ``merge_word``
+(``scripts/lane_entry_delay.py``, 128 cells), the copy passed on every lane, by 0.991 to 1.105 ns
+at the slow corner and 0.327 to 0.445 ns at the fast corner, and the worst setup slack into
+``merge_word`` fell from 2.831 to 1.544 ns at the slow corner. One cell a bit (64 cells) left lane
+3 at 0.090 ns at the fast corner. The detour on the passing copy failed on lane 1 alone:
+
+.. code-block:: none
+
+   openroad -python -exit scripts/lane_entry_delay.py 4_cts.odb build/delayed.odb
+   make lane-relation-fault CHECK_ODB=build/delayed.odb
+   FAIL slow: lane 1 margin -1.797 ns is under 0.1 ns
+   FAIL fast: lane 1 margin -0.742 ns is under 0.1 ns
 
 Late first stage
 ----------------

@@ -64,7 +64,7 @@ module lane_rx_late_tb;
   logic [15:0] merge_input;
 
   always @(pop_data) begin
-    merge_input <= #(data_delay * 1ns) pop_data;
+    merge_input <= #(data_delay) pop_data;
   end
 
   // value that the first synchronizer stage keeps over one edge
