@@ -1076,6 +1076,10 @@ Clock budgets
        1.0 ns at both corners. 5.5 ns is below one period, so a pointer change reaches the first
        synchronizer flop before the next capture edge, and the spread limit keeps every bit of one
        Gray step inside one capture window.
+   * - lane entries to ``u_lane_merge.merge_word``
+     - at most 5.5 ns like the Gray buses, and at least 0.1 ns beyond the lane's latest Gray step
+       at its first synchronizer stage, clocks, setup and hold counted (*Read capture and merge*).
+       ``make lane-relation`` checks the lower bound on the routed database at both corners.
    * - AXI4 ports
      - 2.9 ns outside leaves 7.27 - 2.9 - 0.22 = 4.15 ns inside, counted from the mean clock
        arrival
