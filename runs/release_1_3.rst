@@ -1,0 +1,78 @@
+=======================================
+Release 1.3: RTL mends and a new layout
+=======================================
+
+Release 1.3 mends eleven faults of release 1.2 in the RTL and lays the block out again with
+the flow of release 1.1. ECO 1 of release 1.2 is now part of the RTL (``rtl/`` and ``tb/`` hold
+the patches of ``eco/``), so the layout has no metal-only change of its own. This record holds
+each fault with the case that shows it, the run of that case on release 1.2's RTL and after the
+mend, the design review of the mends, the global routing trials that changed one flow setting,
+and the production run.
+
+Faults and their cases
+----------------------
+
+Each case runs inside one of the twelve bench runs, or as an own check where a zero-delay
+simulation of the whole block cannot show the fault. "Before" is the case on release 1.2's RTL
+(commit ``fbfdcd0``), "after" on the mended RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Fault
+     - Mend
+     - Before
+     - After
+   * - An illegal read overwrites the legal unit held in the read queue's enqueue register
+     - the enqueue register loads on a chop step of a legal unit only (``dmc_axi_front``)
+     - ``+test=hazard``, ``illegal_read_case``: 76 reads of ID 52 never answered, watchdog
+     - 24 of 240 reads illegal, 988 legal beats exact
+   * - Drain-marked best-effort hits starve an urgent critical row miss
+     - a drain mark, and urgency inherited from one, count only while no entry of critical
+       urgency can issue (``crit_present_q``, ``dmc_tracker``)
+     - ``+test=deadline``, ``drain_against_miss``: critical row miss after 632 cycles, bound 135
+     - 73 cycles, ``STAT_MISS`` unchanged
+   * - A critical unit behind a best-effort unit at its address misses its deadline among marked reads
+     - inherited critical urgency keeps its level, and the rank key's class bit is
+       ``crit_q | inherit_crit_q``
+     - ``drain_against_link``: 135 cycles to B against 122, 3 late column commands
+     - slowest 57 cycles, none late
+   * - A ``CTRL.RETRAIN`` write fails a READ in the pick pipeline
+     - ``quiet`` also waits until ``rd_allowed`` has been low for two cycles (``dmc_lane_merge``)
+     - ``+test=lanes``, ``retrain_read_case``: 2 of 48 lone reads SLVERR
+     - 48 of 48 OKAY; the latest READ on the pins 7 cycles after the W handshake
+   * - A ``CTRL.RETRAIN`` written during a training's measurement is dropped
+     - a write while ``train_done`` is low is held until training is done (``dmc_cfg``)
+     - ``+test=timing_update``, ``retrain_during_training``: no MRR in 2,000 cycles
+     - the next MRR 58 to 68 cycles after each write
+   * - A read that waits for training reopens its row and blocks writes to its bank
+     - a stopped read is eligible for no command and registers no wait (``dmc_tracker``)
+     - ``+test=reset_phy``: the write beside it unanswered in 300 cycles, 31 ACT
+     - answered with 1 ACT
+   * - Reads that wait for training fill the tracker and stall writes and the timing update
+     - read heads are not taken while reads are stopped, and ``empty`` leaves stopped reads
+       out
+     - ``+test=reset_phy``: 0 of 26 writes answered, ``UPDATE`` 1 after 601 cycles
+     - 26 of 26, update in 13 to 24 cycles
+   * - Best-effort units starve under a critical stream faster than the device
+     - a best-effort ring head that has waited ``AGE_LIMIT`` cycles stops the critical heads,
+       and is aged as soon as it is the oldest entry
+     - ``+test=deadline``, ``best_effort_aging``: still waiting after 1,360 cycles
+     - 653 cycles against the bound of 680, two aged reads 616 cycles apart
+   * - A PHY read delay of 28 to 31 cycles never trains
+     - 6-bit ``measure_count`` and ``trained_latency``, a 36-tap issue line, ten reads in
+       flight, ``STATUS.trained_latency`` ``[13:8]``
+     - ``+test=lanes``, ``long_delay_case``: trained latency 1 at a delay of 28 cycles
+     - trained to 32 to 35, reads exact
+   * - A lane overrun whose pointer step resolves one edge late is not flagged
+     - a timing relation between the entry paths and the Gray paths, checked on the routed
+       database by ``make lane-relation`` at both corners (no RTL change)
+     - ``make lane-late`` with the relation broken: the pop takes the new beat, no flag
+     - with the relation held the late step comes with the old beat; the relation's margin is
+       under *Production run*
+   * - The register file samples the configuration reset's assertion as a synchronous reset
+     - the register values and every flop that decides when they load reset through a
+       synchronizer in ``dmc_cfg``
+     - ``make cfg-reset-check``: ``TIMING0`` can read as any mix of 00711863 and 0090a084
+     - ``CFG RESET CHECK PASS``
