@@ -111,8 +111,7 @@ Units and pipeline
      - two 256x64 SRAMs used as one 256x128 store of 128 units, and 16 byte-mask entries
    * - Read buffer
      - ``dmc_rbuf``
-     - two 256x64 SRAMs used as one 256x128 store of 128 units, the fill notice and, in release
-       1.2, its hold
+     - two 256x64 SRAMs used as one 256x128 store of 128 units, the fill notice and its hold
    * - PHY transmit
      - ``dmc_phy_tx``
      - command, address, write data and mask registers on the pins
@@ -194,11 +193,11 @@ and reads and writes in turn within a class. Best-effort heads are taken only wh
 eight entries are free, so with ``TRACKER_DEPTH`` 24 at most 16 entries hold best-effort units
 and 8 are kept for critical units. A best-effort head that has waited ``AGE_LIMIT`` cycles stops
 the critical heads until it is taken (see *Aging*). Read heads are not taken while reads are not
-allowed (see *Training and timing update*), so reads that wait for training take no entries from
-writes. Refill stops while a timing update is pending and before ``init_done``. The staged unit is
-inserted into the lowest free entry, except in a cycle in which an ACT is in the command register,
-because that ACT uses the same row comparators, or in which an entry is being freed. At most
-three cycles in any four are lost this way, so a staged unit is inserted within four cycles.
+allowed (see *Training and timing update*), so new reads stay in their rings and take no entries
+from writes. Refill stops while a timing update is pending and before ``init_done``. The staged
+unit is inserted into the lowest free entry, except in a cycle in which an ACT is in the command
+register, because that ACT uses the same row comparators, or in which an entry is being freed. At
+most three cycles in any four are lost this way, so a staged unit is inserted within four cycles.
 
 At insertion the new unit compares its bank, row and column with every valid entry and links to
 the youngest entry at the same address, whatever the two directions. It is not eligible until
@@ -538,10 +537,10 @@ to active, after a lane fault and after ``CTRL.RETRAIN``, they are drained for 4
 READ or MRR issued. ``CTRL.RETRAIN`` first stops new reads by lowering ``rd_allowed``. A READ
 picked from tracker flags registered before that still reaches the command register within two
 cycles, so the merge unit waits those two cycles, then until the reads in flight have returned
-and, in release 1.2, until no fill notice is held. Such a READ returns its data with OKAY. Then
-``dmc_lane_merge`` raises ``train_req``. From then until the MRR of MR32 has
-issued, the scheduler picks no tracker entry and refreshes only when forced, so the MRR goes out
-as soon as its turnaround allows. Reads are not eligible until ``train_done``, new reads stay in
+and no fill notice is held (*Fill hold*). Such a READ returns its data with OKAY. Then
+``dmc_lane_merge`` raises ``train_req``. From then until the MRR of MR32 has issued, the
+scheduler picks no tracker entry and refreshes only when forced, so the MRR goes out as soon as
+its turnaround allows. Reads are not eligible until ``train_done``, new reads stay in
 their rings meanwhile, and reads already in the tracker keep their entries but hold nothing.
 Writes and refresh go on during the drain and after the MRR, within the entries that those reads
 leave free.
@@ -616,13 +615,19 @@ the slow corner and 0.04 ns at the fast corner, and the setup time is already in
 adds a whole window again, for the spread of the aperture between flops and for the difference
 between the parasitics that the check reads and the silicon.
 
-You check the relation with ``make lane-relation`` on the routed database at the slow and fast
-corners, and no constraint holds it. The sign-off requires every crossing to be bounded by a
+No constraint can hold the relation. The sign-off requires every crossing to be bounded by a
 maximum delay that leaves out clock latency, with hold false, while the relation compares two
 crossing paths with their latencies. The constraints also name each crossing by its clocks only,
 because the scan swap replaces the registers, so no constraint can tell a lane's entry paths from
 its Gray paths. An entry path is a flop and two gates beside ``merge_word``, only about 0.1 ns
-longer than a Gray path, so the layout has to lengthen the entry paths on purpose.
+longer than a Gray path, so the flow lengthens the entry paths. After detailed placement it puts
+two ``sg13g2_dlygate4sd3_1`` in front of each of the 64 D pins of ``merge_word`` (flow user
+guide, *Flow hooks*), and ``make lane-relation`` checks the relation on the routed database at
+the slow and fast corners. On a trial database after clock tree synthesis, with parasitics
+estimated from placement, two cells per bit gave every lane 0.99 to 1.11 ns of margin at the
+slow corner and 0.33 to 0.45 ns at the fast corner, while one cell per bit left lane 3 at 0.09 ns
+at the fast corner. The two cells take 1.29 ns of the setup slack into ``merge_word``, which keeps
+1.54 ns at the slow corner.
 
 Training records the cycle, counted from the MRR on the pins, at which the latest lane first
 shows a beat, and sets one common pop time for all four lanes one cycle later. That cycle of
@@ -668,9 +673,9 @@ run ``full5``, ``make lane-latency`` counts 9 cycles on every lane, and 10 with 
 synchronizer. Writing the two read-buffer SRAMs one beat apart would remove the pairing wait, but
 the released design does not need that cycle and keeps the paired write.
 
-This latency ends at the row write. The fill hold of release 1.2 (see below) comes after it, so
-the limit of 10 is met as before. The time from a READ on the pins to its first R beat counts the
-hold as a term of its own. For a read with nothing ahead of it on R it is exactly as follows.
+This latency ends at the row write, and the fill hold (see below) comes after it. The time from a
+READ on the pins to its first R beat counts the hold as a term of its own. For a read with nothing
+ahead of it on R it is exactly as follows.
 
 .. list-table::
    :header-rows: 1
@@ -684,16 +689,15 @@ hold as a term of its own. For a read with nothing ahead of it on R it is exactl
      - 4
    * - fill notice register
      - 1
-   * - fill hold, release 1.2 only
+   * - fill hold
      - 3
    * - R engine from the notice: head marked filled, context pick, read task, read-buffer grant,
        SRAM output flop, beat queue, R register
      - 7
    * - READ on the pins to the first R beat
-     - L\ :sub:`t` + 15 (L\ :sub:`t` + 12 in release 1.1)
+     - L\ :sub:`t` + 15
 
-At a trained latency of 12 that is 27 cycles, which the ``lanes`` run measures in the bench check
-of ``alstonite_dmc_eco1``. The same run measures 24 on release 1.1 (``make eco1-bench-on-base``).
+At a trained latency of 12 that is 27 cycles, which the ``lanes`` run measures.
 
 A lane buffer holds a beat from its capture to its pop, at most 4 + 1 + 2 = 7 cycles, plus the
 beat being written, so at most 8 entries are in use under back-to-back bursts. An overrun
@@ -709,21 +713,23 @@ If that edge falls in the pop cycle p of the entry, the pop already takes the ne
 lane fault (``read_hit`` of the merge unit) follows in p + 3. If the edge falls in the cycle
 before, the fault follows in p + 2, or in p + 3 if the first synchronizer stage resolves the
 pointer step one edge late. A late step of an edge in cycle p would leave the pointer distance at
-eight and the fault unflagged, but the lane timing relation of *Read capture and merge* rules it
-out. With the step late, the pop in p takes the old beat and nothing is lost. The latest fault
-therefore comes in p + 3.
+eight and the fault unflagged, but the lane timing relation of *Read capture and merge*, which the
+delay cells in front of ``merge_word`` hold, rules it out. With the step late, the pop in p takes
+the old beat and nothing is lost. The latest fault therefore comes in p + 3.
 
 Count the cycles of a unit from the cycle s in which its pop sequencer starts. The latest fault
-that one of its beats can cause comes in s + 7, three cycles after the pop of beat 3. Release 1.1
-sent the fill notice to the host front end in s + 6, and the R engine could read the slot at once,
-so a unit overrun late could return OKAY with a wrong beat. Release 1.2 holds the notice of every
-unit for three more cycles (``notice_delay`` in ``dmc_rbuf``). A lane fault in any cycle from the
-second row write to the last held cycle sets the unit's error, the write cycle included, because
-the row write does not take the fault of its own cycle.
+that one of its beats can cause comes in s + 7, three cycles after the pop of beat 3. The fill
+notice is ready in s + 6, and the R engine reads the slot as soon as the notice arrives, so the
+read buffer holds the notice of every unit for three cycles (``notice_delay`` in ``dmc_rbuf``)
+and sends it in s + 9. A lane fault in any cycle from the second row write to the last held cycle
+sets the unit's error, the write cycle included, because the row write does not take the fault of
+its own cycle.
 
 Two cycles of hold cover every fault up to s + 7, so no lane fault sizes the third cycle. The hold
-stays at three cycles because the read latency of L\ :sub:`t` + 15 and the ``FillHold`` term of the
-bound formulas are derived with it, and three is the longest hold that needs no second register.
+is three cycles because the read latency of L\ :sub:`t` + 15 and the ``FillHold`` term of the bound
+formulas are derived with it, and three is the longest hold that needs no second register. Every
+notice is held for the same three cycles and units still fill at most one every four cycles, so
+the hold costs no throughput.
 
 .. list-table::
    :header-rows: 1
@@ -734,7 +740,7 @@ bound formulas are derived with it, and three is the longest hold that needs no 
    * - s
      - the pop sequencer starts (``pop_start``)
    * - s + 1 to s + 4
-     - beats 0 to 3 are popped, and a fault marks the row writes as before
+     - beats 0 to 3 are popped, and a fault marks the row writes
    * - s + 3
      - first row written
    * - s + 5
@@ -742,7 +748,7 @@ bound formulas are derived with it, and three is the longest hold that needs no 
    * - s + 5 to s + 8
      - a lane fault sets ``fill_err`` of the unit
    * - s + 9
-     - fill notice to the host front end (s + 6 in release 1.1)
+     - fill notice to the host front end
    * - s + 16
      - first R beat of a read with nothing ahead of it on R
 
@@ -766,9 +772,9 @@ therefore pass every overrun case. The testbench holds the three cycles in place
 exact return time of a read (*Testbench*). ``make lane-late`` simulates a late first stage on
 ``dmc_lane_rx`` alone (*Testbench*, *Late first stage*).
 
-Stray beats from the PHY are still taken as data until the buffer overruns, because no pointer
-check can tell them from a burst. An overrun during training still only restarts the training.
-Both need a PHY that breaks its timing.
+Stray beats from the PHY are taken as data until the buffer overruns, because no pointer check
+can tell them from a burst. An overrun during training only restarts the training. Both need a
+PHY that breaks its timing.
 
 Data buffers
 ============
@@ -825,12 +831,14 @@ Resets are active low, asserted asynchronously and released through a two-flop s
 each domain. The registers that drive ``phy_*`` and the scheduler's pick and command registers
 take the core reset through two more flops as a synchronous reset, so every output changes only
 on a clock edge and the PHY always captures a whole command. The register values that the core
-reads take the configuration reset the same way, so they all change at one ``clk_cfg`` edge and
-the core never copies a word that is partly reset. The AXI4-Lite handshake flops clear at once
-and hold the port's ready low until the values have left reset. A lane's write side is also held
-in reset while the core is in reset, and the core side of a lane is held while that lane's write
-side is in reset, so the two pointers of one buffer always start together. While the logic
-behind a port is in reset, that port accepts nothing.
+reads take the configuration reset the same way, and so do the flops that decide when a write
+loads them (the held address and data of a write, its pending response, ``cfg_awready`` and
+``cfg_wready``). They all change at one ``clk_cfg`` edge, so the core never copies a word that
+is partly reset or partly written. ``cfg_bvalid``, ``cfg_rvalid`` and ``cfg_arready`` clear at
+once, and every ready of the port stays low until the values have left reset. A lane's write
+side is also held in reset while the core is in reset, and the core side of a lane is held while
+that lane's write side is in reset, so the two pointers of one buffer always start together.
+While the logic behind a port is in reset, that port accepts nothing.
 
 .. list-table::
    :header-rows: 1
@@ -1079,7 +1087,7 @@ and 17.9 fF at the typical corner, come from an ngspice run on the kit's cell ne
 clean. Decap placed after routing, as the filler is, breaks it.
 
 The target follows from the free sites after placement, not from a droop budget. In the placed
-database of this release, the free sites hold about 2.7 nF of ``sg13g2_decap_8``, so 1.0 nF takes
+database of run ``full8``, the free sites hold about 2.7 nF of ``sg13g2_decap_8``, so 1.0 nF takes
 a little more than a third of them. The rest stays free for the hold and setup buffers, resized
 cells and antenna diodes that the post-route stage adds, and is filled with fill cells at the
 end. The decap cells are locked, because the post-route stage removes every unlocked cell of the
@@ -1119,7 +1127,8 @@ Clock budgets
    * - lane entries to ``u_lane_merge.merge_word``
      - at most 5.5 ns like the Gray buses, and at least 0.1 ns beyond the lane's latest Gray step
        at its first synchronizer stage, clocks, setup and hold counted (*Read capture and merge*).
-       ``make lane-relation`` checks the lower bound on the routed database at both corners.
+       Two delay cells in front of each ``merge_word`` bit hold the lower bound, and
+       ``make lane-relation`` checks it on the routed database at both corners.
    * - AXI4 ports
      - 2.9 ns outside leaves 7.27 - 2.9 - 0.22 = 4.15 ns inside, counted from the mean clock
        arrival
@@ -1214,7 +1223,7 @@ routing overflow there in a trial (run record *Production base of release 1.1*).
 A cell is named after its cluster, kind and index (``spare_lane21_mux_0``, ``spare_merge0_flop_1``).
 The 1,330 spare cells take 18,289 um², 1.40% of the 1,310,361 um² of standard cells after global
 placement in runs ``full8`` and ``full9``. The lane receivers, the lane merge and the
-read buffer, which a fix of the overrun report (*Read capture and merge*) would touch, hold 20
+read buffer, which a change of the lane read path (*Read capture and merge*) would touch, hold 20
 clusters between them, with 40 flops and 220 gates.
 
 ``flow/spares.tcl`` creates the clusters after global placement, just before the chains are
@@ -1250,7 +1259,7 @@ cell where it is.
 3. For a spare flop, move D from its tie net and add the loads to Q. CLK, RESET_B, SCD, SCE and
    the scan connection from Q to the next flop stay as they are, so the chain still shifts.
 4. Join a spare diode to a net that fails the antenna check. A metal-only change cannot place a
-   new diode, and rerouted nets have needed antenna repair in the ECO rounds so far.
+   new diode, and rerouted nets often need antenna repair.
 5. Remove the wires of every touched net, route them again incrementally, and set
    ``dont_touch`` on the used cells again.
 
@@ -1412,7 +1421,7 @@ From the port to the last beat
        pairing, both row writes and the notice register
    * - fill hold
      - 3
-     - release 1.2 only, from the row write to the notice (*Fill hold*)
+     - from the row write to the notice (*Fill hold*)
    * - R arbitration
      - 4 I
      - round robin per unit over the I other IDs whose oldest slot is filled
@@ -1424,18 +1433,16 @@ From the port to the last beat
      -
 
 L\ :sub:`free`, the time from a READ in the command register to its slot being free again, is
-1 + L\ :sub:`t` + 5 + 3 + 3 + 1 + 4 = L\ :sub:`t` + 17 cycles with the fill hold
-(L\ :sub:`t` + 14 in release 1.1). The hold therefore counts twice in review case C6, once in the
-slot drain and once in the read's own return.
+1 + L\ :sub:`t` + 5 + 3 + 3 + 1 + 4 = L\ :sub:`t` + 17 cycles. The fill hold therefore counts
+twice in review case C6, once in the slot drain and once in the read's own return.
 
 As a worked example take a one-unit critical read with K = 0, ``URGENT`` at 64 so the unit is
 urgent at once, L\ :sub:`t` = 12 cycles and one other ID with data waiting. With free slots the
 read takes at most 1 + 2 + 2 + 4 + 74 + 18 + 3 + 4 + 7 + 3 = 118 cycles (858 ns) from AR to the
 last R beat. In review case C6, with all 128 slots taken and a best-effort request of 65 units
-waiting ahead of it, the drain adds 29 + 10 × 65 = 679 cycles, 797 cycles (5.8 us) in all. Both
-figures are three cycles less without the hold. Each further critical unit ahead adds up to
-19 + 2 cycles. The testbench compares the first R beat with the bound less the last three beats,
-in ``+test=deadline`` (M3 and C6) and ``+test=refresh``.
+waiting ahead of it, the drain adds 29 + 10 × 65 = 679 cycles, 797 cycles (5.8 us) in all. Each
+further critical unit ahead adds up to 19 + 2 cycles. The testbench compares the first R beat with
+the bound less the last three beats, in ``+test=deadline`` (M3 and C6) and ``+test=refresh``.
 
 W carries no ID and is in order, so the beats of a write follow those of every burst accepted on
 AW before it, whatever their ID and class. The front end holds at most five such bursts (two in
@@ -1572,15 +1579,15 @@ workload run beside their bound.
      - 21.7
 
 An interval that loses L cycles carries (536 - L) / 4 bursts, so the stream moves one burst every
-4 × 536 / (536 - L) cycles. The mean of the workload run gives 4.17 cycles a burst and the bound
-gives 4.25, against the limit of 5.0. The bound on held cycles holds for the request sizes of the
+4 × 536 / (536 - L) cycles. The bound gives 4.25 cycles a burst against the limit of 5.0, and the
+means of the table give 4.17. The bound on held cycles holds for the request sizes of the
 workload run (64, 16, 32 and 16 units), of which at most five start in 134 units.
 
-``+test=workload`` measures the figure and prints it as ``FIGURE burst_interval_cycles``. It gave
-4.17 cycles a burst in the sign-off run of ``full5``, and 1,439 bursts in its window of 6,000
-cycles (4.17) in the bench run of ``signoff run --only bench`` at commit ``3968e21``. The run
-record *Sustained throughput trace* counts every lost cycle of that window from the command trace
-and the waveform of the run.
+``+test=workload`` measures the figure and prints it as ``FIGURE burst_interval_cycles``, which
+the bench check of the sign-off reports as ``bench_burst_interval_cycles``: 4.15 cycles a burst.
+The means of the table come from the run record *Sustained throughput trace*, which counts every
+lost cycle of the run's window of 6,000 cycles at commit ``3968e21`` (1,439 bursts, 4.17 cycles a
+burst) from the command trace and the waveform.
 
 LPDDR2 device timing
 ====================
@@ -2042,8 +2049,9 @@ to two cycles of skew.
      - PHY reset alone in mid-traffic, reads in flight return SLVERR, a read in the first cycle
        after release, short pulses right after a READ, a read presented during a held reset or
        up to 11 cycles before it with a write to another row of its bank answered and a timing
-       update done, writes answered with 40 reads held, each lane's clock stopped from before a
-       reset until 300 cycles after it with no READ or MRR meanwhile
+       update done, writes answered with 40 reads held, a best-effort write beside a read that
+       waits for training answered within its aging bound, each lane's clock stopped from before
+       a reset until 300 cycles after it with no READ or MRR meanwhile
    * - ``short_reset``
      - three-cycle core resets right after a READ and during write data (review cases C2, C4)
    * - ``deadline``
@@ -2053,8 +2061,11 @@ to two cycles of skew.
        writes, a critical write behind a full B table, three urgent critical writes to three rows
        of one bank under read hits, a critical write behind 1,024 best-effort beats on W, a
        best-effort read to another row of the bank of a critical stream faster than the device,
-       issued within ``AGE_LIMIT`` cycles of reaching its ring head plus its service, and two
-       such reads, one aged in the tracker and one at its ring head, ``AGE_LIMIT`` cycles apart
+       issued within ``AGE_LIMIT`` cycles of reaching its ring head plus its service, two such
+       reads, one aged in the tracker and one at its ring head, ``AGE_LIMIT`` cycles apart, and
+       with ``URGENT`` and the window at S + 1 or more, critical row misses under drain-marked
+       write hits and critical writes linked behind best-effort writes under drain-marked reads,
+       each within its deadline
    * - ``refresh``
      - pull-in, deferral to the limit, the device's own counter, a core reset with debts,
        critical units next to refresh, guaranteed deadlines with ``URGENT`` and the window at 74
@@ -2066,13 +2077,14 @@ to two cycles of skew.
        of lane 2 by 12 stray beats while idle, by 16 stray beats under a read and by the lane
        arriving four cycles early under a read stream, each reported in ``STATUS`` and by SLVERR,
        with the next trained read exact at its old latency (``+test=overrun`` runs this part
-       alone). In release 1.2 the late-step cases follow. Then a lone read with ``CTRL.RETRAIN``
+       alone). The late-step cases follow. Then a lone read with ``CTRL.RETRAIN``
        written 0 to 23 cycles after its AR, which returns OKAY or waits for the training, with
        its READ on the pins at most 7 cycles after the write's W handshake, and PHY read delays
        of 28 to 31 cycles at lane phases under half a cycle, which train to 32 to 35 cycles and
        return exact data.
    * - ``timing_update``
-     - a new ``t_refi`` and a timing update under the sustained workload
+     - a new ``t_refi`` and a timing update under the sustained workload, and ``CTRL.RETRAIN``
+       written 2 to 12 cycles after a training's MRR, each write followed by an MRR
    * - ``camera``
      - pass-through latency of exactly two cycles, register reset values and field widths, each
        reset alone
@@ -2080,81 +2092,72 @@ to two cycles of skew.
      - same-address order in the tracker, an urgent critical read behind an older best-effort
        write under a row-hit stream, per-ID write order across classes, a read racing a write, a
        best-effort write that reaches the rings while its ID's critical units are still leaving
-       the critical ring
+       the critical ring, illegal reads among critical reads that fill the critical ring, each
+       answered with SLVERR while every legal read returns exact data
 
 Late pointer steps
 ~~~~~~~~~~~~~~~~~~
 
-The cases of release 1.2 are in the testbench patch and run at the end of ``+test=lanes
-+overrun``, so the bench keeps its twelve runs. They model a late pointer step at the pins. Lane
-2's rising edges are placed 0.25 ns before the ``clk_core`` edges, and a chosen write edge is
-moved to 0.25 ns after one, so that write, data and pointer together, reaches the core one cycle
-later. The edge after it is back in place. Lane 2 runs four cycles ahead of training (skew 4, 6,
-5 and 4 cycles, trained latency 16), so the third of four back-to-back bursts overwrites the beats
-of the first unit around their pops. Each case judges every R beat of that unit and of the next,
-and ``STATUS``. The beats are written o for exact, E for SLVERR and W for OKAY with wrong data.
+These cases run at the end of ``+test=lanes +overrun``, so the bench keeps its twelve runs. They
+model a late pointer step at the pins. Lane 2's rising edges are placed 0.25 ns before the
+``clk_core`` edges, and a chosen write edge is moved to 0.25 ns after one, so that write, data and
+pointer together, reaches the core one cycle later. The edge after it is back in place. Lane 2
+runs four cycles ahead of training (skew 4, 6, 5 and 4 cycles, trained latency 16), so the third
+of four back-to-back bursts overwrites the beats of the first unit around their pops. Each case
+judges every R beat of that unit and of the next, and ``STATUS``. The beats are written o for
+exact, E for SLVERR and W for OKAY with wrong data.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 30 14 22 22
+   :widths: 12 36 18 34
 
    * - Case
      - Lane 2 write edges
      - Fault
-     - Release 1.1
-     - Release 1.2
+     - Expected
    * - a
      - beat 0 late, beat 1 in place
      - s + 5
-     - oWWW EEEE, miss
      - EEEE EEEE
    * - b
      - beats 0 to 2 late
      - s + 7
-     - oooW EEEE, miss
      - EEEE EEEE
    * - c
      - beats 0 to 3 late
      - s + 8, next unit
-     - oooo EEEE, passes
      - EEEE EEEE
    * - retrain
      - every edge late, 8 stray beats after the last burst, ``CTRL.RETRAIN`` under a 32-unit read
      - in the quiesce state
-     - oooW oooo, ``lane_underflow`` clear, miss
      - EEEE oooo, ``lane_underflow`` set
    * - training
      - 12 stray beats behind the calibration burst
      - in training
      - 2 MRR, no ``lane_underflow``
-     - 2 MRR, no ``lane_underflow``
    * - return time
      - isolated reads in ``lanes``
      -
-     - 24 cycles at L\ :sub:`t` 12, expected 27, miss
      - 27 cycles at L\ :sub:`t` 12, 29 at 14
 
-Release 1.2's column comes from the bench check of ``signoff run signoff/alstonite_dmc_eco1.toml
---only lock,design,bench``, which passes 20 of 20 items. Release 1.1's comes from ``make
-eco1-bench-on-base``, which runs the patched testbench on the released RTL and keeps its lines in
-``eco/bench_on_1_1.txt``. That target checks that cases a, b and retrain return OKAY with a wrong
-beat on release 1.1, and it fails on case c, which stays as a listed miss. Case c cannot fail on
-release 1.1, because its fault in s + 8 belongs to beat 0 of the next unit, which release 1.1
-already marks, and the late edge moves the overwrite of beat 3 behind its pop (*Fill hold*).
+Without the fill hold, cases a, b and retrain return OKAY with a wrong beat (oWWW, oooW and
+oooW), and the retrain case leaves ``lane_underflow`` clear. Case c passes without the hold as
+well, because its fault in s + 8 belongs to beat 0 of the next unit, which is marked in any case,
+and the late edge moves the overwrite of beat 3 behind its pop (*Fill hold*).
 
 The overrun cases alone pass with a hold of two cycles, so the return time is checked exactly.
 Every isolated read of ``test_lanes`` must show its first R beat L\ :sub:`t` + 4 + 1 +
 ``FillHold`` + 7 cycles after its READ on the pins, the figure of *Read capture and merge*, with
 ``FillHold`` = 3 in the testbench package. The reference model has no timing, so this constant is
-the only place where the bench knows the hold. With a hold of two cycles in a copy of the patched
-RTL, the bench check fails in the ``lanes`` run alone (19 of 20 items), on this line:
+the only place where the bench knows the hold. With a hold of two cycles in a copy of the RTL,
+the bench check fails in the ``lanes`` run alone, on this line:
 
 .. code-block:: text
 
    BENCH FAIL: lanes: READ on the pins to first R beat 26 cycles with trained latency 12, expected 27
 
-A hold of four cycles shows 28 cycles on the same line. The bound formulas of M3, C6 (where the hold counts twice) and the refresh case take ``FillHold``
-as well.
+A hold of four cycles shows 28 cycles on the same line. The bound formulas of M3, C6 (where the
+hold counts twice) and the refresh case take ``FillHold`` as well.
 
 Late first stage
 ~~~~~~~~~~~~~~~~
@@ -2235,109 +2238,3 @@ the nearest, with 16 entries open to best-effort units and 8 kept for critical u
 front end is 20,930 of the cells at depth 24 (4,799 flops), the tracker 10,612 and the scheduler
 5,791. The path fixes and the aging rank took the count to 49,715 cells and 10,935 flops (run
 record *Placement with aging*). All cell counts before routing are estimates.
-
-Release 1.2
-===========
-
-Release 1.2 mends the late overrun report of release 1.1 (*Fill hold*). It is a metal-only change
-on the routed database of release 1.1. Only spare flops and gates of the clusters at the lane
-merge, the read buffer and the host front end are connected, with spare diodes for nets that need
-antenna repair (*Spare cells*). No cell is added, removed, moved or resized, fill included, and
-the pins and the outline stay as they are.
-
-The released RTL, testbench and scripts are not changed, so ``make`` still builds release 1.1's
-database first. The change is kept as two patches, ``eco/rtl.patch`` and ``eco/bench.patch``,
-which ``make eco1-src`` applies without fuzz to a copy in ``build/eco1/src``. The flow variant is
-``eco1``, and the sign-off configuration ``alstonite_dmc_eco1`` takes the limits of the base, a
-``[frozen]`` table and goals of its own.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 78
-
-   * - Module
-     - Change
-   * - ``dmc_rbuf``
-     - three flops (``notice_delay``) behind the second row write, with ``fill_valid`` taken from
-       the last. ``fill_pending`` is high in the write cycle and while any of them is set.
-       ``lane_fault`` sets ``fill_err`` in the write cycle and while ``fill_pending`` is high.
-   * - ``dmc_lane_merge``
-     - ``lane_fault`` is ``read_hit`` brought out, and the quiesce test ``quiet`` also needs
-       ``fill_pending`` low
-   * - ``alstonite_dmc``
-     - the two nets between them
-
-The change needs three flops on ``clk_core`` and a few gates. Every R beat comes three cycles
-later than in release 1.1. The throughput is unchanged, because every notice is delayed by the
-same three cycles and units still fill at most one every four cycles. The sustained workload runs at 4.15 cycles
-a burst in the bench check of ``alstonite_dmc_eco1`` (4.17 on release 1.1 with the same bench).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 45 30
-
-   * - Check
-     - Result on the patched copy
-     - Command
-   * - lock, design, bench
-     - pass, 20 of 20 bench items, 30 s, 15.2 s of simulation for the twelve runs
-     - ``signoff run signoff/alstonite_dmc_eco1.toml --only lock,design,bench -j 4``
-   * - coverage
-     - 99.49% of lines, 98.92% of branches, every changed line reached
-     - ``signoff run signoff/alstonite_dmc_eco1.toml --only coverage,mutants -j 4``
-   * - mutants
-     - 29 of 30, 17 of 20 in control logic
-     - the same run
-
-The four survivors are those of release 1.1 (design review, *Mutants that no test at the ports
-catches*). No mutant of the draw falls in the changed lines, whose test is the exact return time
-(*Testbench*).
-
-Layout change
--------------
-
-``flow/eco1.tcl`` builds the change from 27 spare cells of the final database of release 1.1
-(run ``full10``, which repeats release 1.1's database). The flops and gates of the window sit
-beside the NAND that forms the notice from the lane merge's ``rb_wr_valid`` and ``rb_wr_half``,
-and three nets leave them: the pending notice to the quiesce test, 1.3 mm away, the delayed
-notice to ``fill_valid`` and the window's fault to ``fill_err``, both beside the host front end.
-``read_hit`` comes to the window from its driver.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 12 60
-
-   * - Role
-     - Cells
-     - Spare cells
-   * - notice again and its three delay flops
-     - 1 + 3
-     - ``sg13g2_inv_1``, ``sg13g2_sdfrbpq_1`` (clusters ``rbuf1``, ``rbuf2``)
-   * - pending notice
-     - 4
-     - two ``sg13g2_nor2_1``, ``sg13g2_nand2_1``, ``sg13g2_inv_1``
-   * - quiesce test
-     - 2
-     - ``sg13g2_inv_1``, ``sg13g2_nor2_1`` (cluster ``grid60``)
-   * - window fault and ``fill_err`` input
-     - 3
-     - ``sg13g2_nand2_1`` beside the window, ``sg13g2_inv_1`` and ``sg13g2_nand2_1`` beside
-       ``fill_err`` (cluster ``grid03``)
-   * - long nets
-     - 13
-     - ten ``sg13g2_inv_1`` in pairs (pending notice six, delayed notice two, fault two) and
-       three ``sg13g2_buf_2`` for ``read_hit``, one at most every 300 um
-   * - antenna
-     - 1
-     - ``sg13g2_antennanp`` on the quiesce test's pending input
-
-The delay flops keep CLK, RESET_B and their scan connections, so the chains shift as before.
-The sign-off's ``equiv`` and ``rtl`` checks compare the netlist register by register with the
-patched RTL and its synthesized netlist. The 49 nets whose pins changed are routed again while every other net is held as fixed
-special wiring, so no other net, and no clock net, changes its wiring. The ``frozen`` check
-counts 0 cells added, removed, moved or resized and 49 nets rerouted, the bound in the
-configuration. Each held copy carries the net's patch rectangles as well as its segments and
-vias, since without them the router left two Metal2 spacing misses against held patches that
-the sign-off's ``routing`` check found. The flow user guide, *ECO 1*, describes the script, and the run record *Release
-1.2: metal-only ECO 1 on release 1.1* the trials that shaped it and the figures of run
-``full10``.
