@@ -533,10 +533,9 @@ A beat reaches the read buffer at most 9 cycles after it was launched on the ear
 written in the same cycle.
 
 The first R beat of a read that has nothing ahead of it on R comes exactly L\ :sub:`t` + 15 cycles
-after its READ on the PHY pins, where L\ :sub:`t` is ``STATUS.trained_latency``. This is three
-cycles later than in release 1.1 (L\ :sub:`t` + 12), because release 1.2 holds each unit in the
-read buffer until any overrun of its beats has been found. Every later beat moves by the same
-three cycles, and the throughput is unchanged.
+after its READ on the PHY pins, where L\ :sub:`t` is ``STATUS.trained_latency``. This includes
+three cycles for which the block holds each unit in the read buffer until any overrun of its
+beats has been found.
 
 Each lane buffer holds eight beats. A lane that sends beats that no READ or MRR asked for, or that
 moves early by more than that one cycle while reads stream, can overrun its buffer. The block
@@ -544,22 +543,18 @@ then returns SLVERR for every read in flight, sets ``STATUS.lane_underflow``, dr
 lanes and trains them again by itself, and holds new reads until training is done. The first read
 after that training returns exact data at the trained latency.
 
-In release 1.2 no R beat returns OKAY with data that was overwritten in its lane buffer before
-its pop. A lane fault in the cycle in which a unit's second row is written, or in the three
-cycles after it, before the unit's fill notice leaves, returns SLVERR on every beat of that
-unit. In release 1.1 a unit whose overrun was found after its second row write could return OKAY
-with a wrong beat.
+No R beat returns OKAY with data that was overwritten in its lane buffer before its pop. A lane
+fault in the cycle in which a unit's second row is written, or in the three cycles after it,
+before the unit's fill notice leaves, returns SLVERR on every beat of that unit.
 
 ``STATUS.lane_underflow`` is set when a lane is empty at a pop or its buffer is overrun while
 reads are allowed, and ``CTRL.RETRAIN`` clears it. This includes an overrun that is found while a
-retraining waits for the last reads in flight and their fill notices, which release 1.1 could
-miss because its drain started first.
+retraining waits for the last reads in flight and their fill notices.
 
-Two behaviours are unchanged. Beats that no READ asked for are taken as data until the buffer
-overruns, because no pointer check can tell them from a burst, so a read that completes before
-the overrun can return those beats with OKAY. An overrun during training, or a lane that is
-empty at a pop of the calibration burst, only restarts the training and does not set
-``STATUS.lane_underflow``.
+Beats that no READ asked for are taken as data until the buffer overruns, because no pointer
+check can tell them from a burst, so a read that completes before the overrun can return those
+beats with OKAY. An overrun during training, or a lane that is empty at a pop of the calibration
+burst, only restarts the training and does not set ``STATUS.lane_underflow``.
 
 Camera stream
 =============
@@ -687,9 +682,9 @@ Where requests meet
        reset hits return SLVERR.
    * - timing update and traffic
      - From the write of 1 to ``UPDATE`` the block takes no new unit into the tracker. Units
-       already there complete with the old timing, except reads that wait for training. Units
-       entering afterwards see the new timing. AXI requests are still accepted while buffer
-       space lasts. The update takes effect within
+       already there complete with the old timing, except reads that wait for training and the
+       units linked behind them at their addresses. Units entering afterwards see the new timing.
+       AXI requests are still accepted while buffer space lasts. The update takes effect within
        about 500 cycles.
    * - threshold and deadline writes and traffic
      - A new deadline applies to units that enter the tracker afterwards. A changed ``URGENT`` or
