@@ -307,10 +307,8 @@ says in its first line that it is generated and by what. The sign-off run compar
 copies with the ones just built, so the committed copies belong to the layout that was signed
 off.
 
-The views of release 1.2 are under ``views/eco1/``, built from the ECO variant's database
-(``eco1/6_final.odb``) and the parasitics of its own sign-off run in run ``full10``. The views
-of release 1.1 stay under ``views/``, where the base configuration checks them. Both releases
-share the pin table in this folder.
+The views under ``views/eco1/`` belong to release 1.2 and are used only when that release is
+built at its own commit (flow user guide, *ECO 1*).
 
 .. list-table::
    :header-rows: 1
@@ -409,44 +407,19 @@ corners apart:
      - 1.150 to 2.483
      - 0.734 to 1.669
 
-Changes in release 1.2
-======================
-
-Release 1.2 is a metal-only change of release 1.1 (specification, *Release 1.2*). What you see
-change is limited to this list.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Item
-     - Change from release 1.1
-   * - pins, outline, LEF, SDC, pin table, Gray-bus report
-     - none, the files are equal byte for byte
-   * - Liberty models
-     - new timing figures, from the rerouted nets and the joined spare cells
-   * - GDS
-     - metal and via shapes of the 49 rerouted nets only; every cell, fill and decap cell stays
-       where it was
-   * - R latency
-     - every read's first R beat comes three ``clk_core`` cycles later (interface
-       specification, *PHY read lanes*)
-   * - read errors
-     - a unit whose lane data was overwritten before its notice now returns SLVERR, never OKAY
-       (interface specification, *PHY read lanes*)
-
-If your chip was timed against release 1.1's models, time it again against the models of
-``views/eco1/``. The latency budget of a master that counts R cycles must allow the three extra
-cycles.
-
 Crossings and latency
 =====================
 
 Each lane crosses into ``clk_core`` only through its own buffer. The SDC bounds every path
 between a ``rd_clkN`` and ``clk_core`` by 5.5 ns with ``set_max_delay -ignore_clock_latency``
 and removes hold on them, and you must keep these bounds if you time the netlist flat. Do not
-replace them with clock groups. The Gray-bus report of run ``full5`` (sign-off SPEFs,
-``views/alstonite_dmc_gray_report.txt``) gives:
+replace them with clock groups. Inside each lane, delay cells keep the entry paths to the merge
+register later than the Gray pointer step at its first synchronizer stage, which the block's own
+check measures on the routed database (specification, *Read capture and merge*). No constraint
+states this relation, so flat timing does not check it.
+
+The Gray-bus report of run ``full5`` (sign-off SPEFs, ``views/alstonite_dmc_gray_report.txt``)
+gives:
 
 .. list-table::
    :header-rows: 1
