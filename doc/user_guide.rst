@@ -16,25 +16,22 @@ You build the block from a clean checkout with one command:
 
    make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record
 
-The target first builds release 1.1's layout, the base: the flow to GDS with the post-route
-stage. It signs the base off (``make signoff-base``): it extracts the parasitics with the base
-configuration, builds the hand-off views from that extraction into ``build/handoff/`` and runs the
-whole sign-off of ``alstonite_dmc``. It then applies ECO 1 (``make eco1``), synthesizes the
-patched RTL copy (``make eco1-synth``) and signs the ECO variant off in the same way
-(``make signoff-eco1``, configuration ``alstonite_dmc_eco1``, views into ``build/handoff_eco1/``).
-Last come the own checks on the ECO's database and ``make eco1-paths``. The views are built from
-each sign-off's own extraction, taken first, so that each whole run compares the committed views
-with views of this very layout. The target exits non-zero when any part fails, and the last line
-of each sign-off run gives its verdict. Only SIGNOFF PASS is signed off.
+The target lays the block out from the RTL in ``rtl/`` with the flow to GDS and the post-route
+stage (``make final``). It then signs the layout off (``make signoff-base``): it extracts the
+parasitics, builds the hand-off views from that extraction into ``build/handoff/`` and runs the
+whole sign-off of ``alstonite_dmc`` into ``build/signoff/alstonite_dmc``. Last come the own
+checks (``make own-checks``, *Own checks*). The views are built from the
+sign-off's own extraction, taken first, so that the whole run compares the committed views with
+views of this very layout. The target exits non-zero when any part fails, and the last line of
+the sign-off run gives its verdict. Only SIGNOFF PASS is signed off.
 
-The base's sign-off is kept when a run of it passed on inputs of equal content: every committed
-file except the documents, the run records and the files of release 1.2 alone (the pin table and
-``runs/signoff.csv`` are counted), the base's layout and netlist, and the tool's version. Their
-hash is in ``build/signoff/alstonite_dmc.inputs.sha256``. The ECO's sign-off always runs. At 14
-threads the base took 2 hours 52 minutes in run ``full9``, of which the post-route stage took
-57 minutes and the DRC of the sign-off run 2,651 s (run record *Production base of release 1.1*,
-*Run full9: release 1.1*). Run ``full10`` gives the times of release 1.2 (run record *Release
-1.2: metal-only ECO 1 on release 1.1*).
+The sign-off is kept when a run of it passed on inputs of equal content: the layout, the netlist,
+the tool's version and every committed file except the README, the ``Makefile``, ``.ci/``, the
+documents, the run records and the files of ECO 1 (*ECO 1*). The pin table and
+``runs/signoff.csv`` are counted. The hash is in ``build/signoff/alstonite_dmc.inputs.sha256``.
+The own checks always run. At 14 threads the build took 2 hours 52 minutes in run ``full9``, of
+which the post-route stage took 57 minutes and the DRC of the sign-off run 2,651 s (run record
+*Production base of release 1.1*, *Run full9: release 1.1*).
 
 ``--record`` writes the run's figures to ``runs/signoff.csv``. A release is then judged on the
 same database by the release run, which also compares the figures with that file and accepts no
@@ -42,10 +39,9 @@ open item:
 
 .. code-block:: none
 
-   signoff run signoff/alstonite_dmc_eco1.toml --release -j 14 --out build/signoff/release_eco1
+   signoff run signoff/alstonite_dmc.toml --release -j 14 --out build/signoff/release
 
-The base's release run is ``signoff run signoff/alstonite_dmc.toml --release -j 14 --out
-build/signoff/release``. It took 13 minutes on full9's database. The flow's stages repeat exactly at 14 threads. Run
+It took 13 minutes on full9's database. The flow's stages repeat exactly at 14 threads. Run
 ``full9`` reached the same global-route, detailed-route and post-route figures as run ``full8``
 and trial ``trial9``, and runs ``full6`` and ``full7`` repeated ``full5``, which had been built
 at 6, 8 and 14 threads over two sessions.
@@ -71,8 +67,11 @@ The flow stages each restart from the last saved database, and ``make`` alone bu
    * - ``final``
      - the finish stage and the GDS merge in the variant ``eco``
    * - ``signoff``
-     - ``final``, the sign-off extraction into ``build/signoff/alstonite_dmc``, ``make handoff``,
-       the whole sign-off run with ``SIGNOFF_FLAGS`` into the same folder, then ``make own-checks``
+     - ``signoff-base``, then ``own-checks``
+   * - ``signoff-base``
+     - ``final``, the sign-off extraction into ``build/signoff/alstonite_dmc``, ``make handoff``
+       and the whole sign-off run with ``SIGNOFF_FLAGS`` into the same folder, or nothing when
+       the last run passed on inputs of equal content
    * - ``ci-place``
      - the flow through global placement, then ``check-place`` and ``check-floorplan``
    * - ``check-place``
@@ -82,7 +81,8 @@ The flow stages each restart from the last saved database, and ``make`` alone bu
      - utilization, outline, keep-outs, pin sides, macro orientation, scan chains and routing
        layers on ``FLOORPLAN`` and ``PLACED``
    * - ``own-checks``
-     - the project's own checks on ``CHECK_ODB`` (*Own checks*)
+     - the project's own checks on ``CHECK_ODB`` (*Own checks*). Each check is also a target of
+       its own, and so is each fault target of that section.
    * - ``place-timing``
      - setup and hold on ``PLACE_TIMING_ODB`` at the slow and fast corners, with the worst paths by
        register group (``build/flow/place_timing.log``, ``build/flow/place_paths.txt``)
@@ -190,6 +190,12 @@ You set these on the command line, for example ``make place NUM_CORES=4``.
    * - ``RESET_NETLIST``
      - ``1_2_yosys.v`` of the variant
      - netlist of ``reset-xcheck`` and ``phy-reset``
+   * - ``LANE_RELATION_MARGIN``
+     - 0.1 ns
+     - least margin of the lane timing relation in ``lane-relation``
+   * - ``CFG_RESET_RTL``
+     - ``rtl``
+     - RTL folder of ``cfg-reset-check``
    * - ``HANDOFF_ODB``, ``HANDOFF_GDS``, ``HANDOFF_SPEF_SLOW``, ``_TYP``, ``_FAST``
      - ``CHECK_ODB``, the ``6_final.gds`` beside it, and ``SPEF_SLOW``, ``_TYP``, ``_FAST``
      - inputs of the hand-off views
@@ -214,8 +220,8 @@ on the command line:
      - percent by which the repairs before routing stay under the capacitance and slew limits
    * - ``SETUP_SLACK_MARGIN``
      - 0.25 ns
-     - setup margin of the repairs before routing (0.1 ns until release 1.0). It covers the
-       0.19 ns by which run ``full5``'s extraction read worse than its global-route estimate.
+     - setup margin of the repairs before routing. It covers the 0.19 ns by which run
+       ``full5``'s extraction read worse than its global-route estimate.
    * - ``DETAILED_ROUTE_END_ITERATION``
      - 8
      - passes of the route stage's detailed routing
@@ -226,6 +232,70 @@ on the command line:
    * - ``VERILOG_FILES``
      - ``rtl/*.sv``
      - the RTL
+
+Flow hooks
+==========
+
+``flow/config.mk`` hands each stage of the stock flow the project's scripts in ``flow/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 54
+
+   * - Stage
+     - Script
+     - What it does
+   * - synthesis
+     - ``synth.tcl``
+     - Yosys's steps written out, so that every register stays apart and keeps its RTL name
+   * - floorplan
+     - ``tracks.tcl``, ``layer_rc.tcl``
+     - Metal1 to Metal5 tracks on the cell grid, and wire parasitics of the estimates with
+       Metal5 and TopMetal1 fitted to extracted nets
+   * -
+     - ``scan_replace.tcl``, ``macros.tcl``, ``rows.tcl``, ``pdn.tcl``
+     - scan flop swap, SRAM placement, rows cut under the SRAM halos, power grid
+   * - placement
+     - ``pins.tcl``, ``sram_buffers.tcl``
+     - pin regions by interface and edge, buffers under the SRAM outputs held during global
+       placement
+   * -
+     - ``post_global_place.tcl``
+     - releases those buffers, then creates the spare clusters (``spares.tcl``), stitches the
+       scan chains and buffers the scan ports
+   * -
+     - ``post_detail_place.tcl``
+     - the lane entry delay cells, setup repair and detailed placement again
+   * - clock tree
+     - ``pre_cts.tcl``, ``post_cts.tcl``
+     - SRAM clock pins kept off the tree, then ``clk_cfg`` and the SRAM clock pins balanced
+       against ``clk_core`` (``clock_balance.tcl``) and the timing repaired on the built tree
+   * - routing
+     - ``route_layers.tcl``
+     - global routing layer adjustments, clock routing layers and spacing, and signal wires
+       kept off Metal4 and Metal5 over the SRAMs
+   * -
+     - ``decap.tcl``
+     - decap cells by static drop before detailed routing (specification, *Decoupling*)
+
+``flow/supplies.tcl`` joins the cells that a stage added to the supplies, after the resizer, both
+placement hooks, the clock tree, global routing and the filler.
+
+After detailed placement, ``flow/post_detail_place.tcl`` puts two ``sg13g2_dlygate4sd3_1``
+(``lane_entry_delay_0`` to ``lane_entry_delay_127``) in front of the D pin of each of the 64
+``u_lane_merge.merge_word`` registers, so that the lane timing relation holds (specification,
+*Read capture and merge*). The cells start at their register's place, and the setup repair and
+detailed placement that follow in the same script legalize them. The script stops with an error
+unless it finds exactly 64 registers. ``make lane-relation`` checks the relation on the routed
+database (*Own checks*).
+
+Just before global routing, ``flow/route_layers.tcl`` holds back part of each layer's capacity
+from the global router: 0.65 on Metal2, 0.4 on Metal3 and 0.15 on Metal4 to TopMetal1, so that
+room for pin access is left on the lower layers. The placer keeps the platform's lighter
+adjustments. Metal3 is the only horizontal layer at the west edges of the write buffer, write
+queue and read buffer SRAMs, where Metal5 is blocked. With the present RTL, an adjustment of 0.5
+left up to 273 overflows there after all 60 extra passes of global routing, and 0.4 routed the
+same database with no overflow after 10.
 
 Reusing a build folder
 ======================
@@ -277,8 +347,8 @@ for the typical corner and with the capacitance scaled by 1.12 and 0.88 for the 
 corners, as the sign-off run does. Each standard-cell output is counted and repaired
 ``ECO_CAP_MARGIN`` percent under its own Liberty capacitance limit (0.3 pF for most cells, 0.6 pF
 and up for the larger ones, 4.8 pF for ``sg13g2_buf_16``). The SRAM outputs keep their 0.064 pF.
-Until release 1.0 all pins were held to 0.285 pF, which counted the clock tree drivers of
-``sg13g2_buf_16`` as misses that no round could mend. A round then does the following:
+One limit for all pins would count the clock tree drivers of ``sg13g2_buf_16`` as misses that no
+round can mend. A round then does the following:
 
 1. It takes delay buffers out of the ``clk_cfg`` root chain where the last round's extraction put
    a ``clk_cfg`` sink outside the ``clk_core`` sink range, or less than 0.05 ns inside it, at any
@@ -302,27 +372,26 @@ The rounds stop when one of these holds:
 * ``ECO_ROUNDS`` rounds have run.
 
 A round that leaves fewer markers or antennas than the round before is followed by another, which
-routes the nets at them again (from commit ``1a71a16``, before which any marker ended the rounds).
+routes the nets at them again.
 A round that clears the markers or antennas of its input counts as a gain. The best round without
 either is kept, and the stage fails if every round has either.
 
-Run ``full3`` ran all rounds in one session, and its second round's detailed routing stopped with
-DRT-0206 on nets whose pins the round had changed while their old wires were still in place.
-Hence each round has a session of its own (run record *Closure of the misses of run full1*, *ECO
-rounds in sessions of their own*).
+Each round has a session of its own, because in one session for all rounds the second round's
+detailed routing stopped with DRT-0206 on nets whose pins the round had changed while their old
+wires were still in place (run record *Closure of the misses of run full1*, *ECO rounds in
+sessions of their own*).
 
 The estimate of changed nets
 ----------------------------
 
 The repairs judge the nets that they change on OpenROAD's placement estimate and every other net
-on the extraction. Until release 1.0 that estimate gave all corners the platform's 0.173 fF/um,
-where the extraction gives the slow corner 1.12 times the nominal capacitance. A changed net
-therefore read about 11% light at the slow corner, and more where the incremental route lengthened
-it. In trial ``m04`` the repair's own estimate was 0.15 to 0.39 ns better than the extraction
-after the round.
+on the extraction. Unscaled, that estimate gives all corners the platform's 0.173 fF/um, where the
+extraction gives the slow corner 1.12 times the nominal capacitance, so a changed net reads about
+11% light at the slow corner, and more where the incremental route lengthens it. In trial ``m04``
+the repair's own estimate was 0.15 to 0.39 ns better than the extraction after the round.
 
-Each round now scales the estimate's wire capacitance at each corner by what the extraction gives
-over the estimate on the routed nets that the round leaves alone. It also scales the wire
+Each round therefore scales the estimate's wire capacitance at each corner by what the extraction
+gives over the estimate on the routed nets that the round leaves alone. It also scales the wire
 capacitance and resistance by the gap that the last round's own changed nets showed after they
 were routed again, bounded to 1.0 to 1.5. The round log gives both:
 
@@ -408,48 +477,26 @@ took 57 minutes for rounds 0 to 2.
 ECO 1
 =====
 
-``flow/eco1.tcl`` makes release 1.2 from the base's final database (``eco/6_final.odb``) in one
-OpenROAD session of its own at ``ECO1_THREADS`` (8) threads, whatever ``NUM_CORES`` is, so that
-it repeats exactly. It writes ``6_1_fill.odb`` of the variant ``eco1``, and the flow's report
-stage and GDS merge run from there. The stage is redone when the script, the route settings, the
-base's database or one of its settings changes.
-
-The script finds the two flops it rewires by their register names and the lane merge's
-``read_hit`` and ``quiet`` by their drivers in the base's netlist (``ECO1_READ_HIT`` and
-``ECO1_QUIET``). ``make eco1-signals`` checks those drivers: it synthesizes a probe copy of the
-RTL with the two signals brought out to ports (``eco/probe.patch``) and simulates it with the
-base's final netlist from 4,096 shared random register states (``scripts/eco_signals.py``). It
-passes when each named driver's net equals its signal, and checks that it fails with the two
-drivers swapped.
-
-Each spare cell is the free one of its kind nearest the logic it joins. A gate whose output lies
-under another net's Metal2, with less than 0.4 um of it clear, is passed over, and the clusters
-in ``ECO1_AVOID`` are left out. Nets that run further than ``ECO1_REPEAT_UM`` (300 um) get a
-chain of spare inverter pairs, or spare buffers for ``read_hit``. The touched nets lose their
-wires and are routed again, by global routing between ``global_route -start_incremental`` and
-``-end_incremental`` and then ``detailed_route``, while every other net is held as fixed special
-wiring (``ECO1_HOLD`` = ``all``). A held copy holds the net's segments and vias, walked from its
-wire, and its patch rectangles (DEF's ``RECT``), which the walker does not give and which the stage
-reads from a DEF that it writes just before; the stage stops on a patch line that it cannot parse.
-The router takes the access points that the route stage saved (``-no_pin_access``). When markers remain, the signal nets at and near them are routed again
-too, up to ``ECO1_NEIGHBOUR_ROUNDS`` (3) times, and a gate pin that fails the antenna check gets
-the nearest free spare diode. The stage stops with an error on any marker, antenna net or
-unrouted net left.
-
-The stage writes ``spares_used.txt`` (cell, kind, role and place) and ``nets_touched.txt`` beside
-its log in ``objects/ihp-sg13g2/alstonite_dmc/eco1/eco/``. ``make eco1-wires`` compares the DEFs
-of the base and the variant net by net and lists every net whose wiring changed, and
-``make eco1-picture`` draws the joined cells and their nets into ``runs/eco1_spares.png``.
-``make eco1-paths`` reports setup, hold and transition through every joined cell at each corner
-from the sign-off parasitics of ``alstonite_dmc_eco1``.
+Release 1.2 was built as a metal-only change, ECO 1, on the routed database of release 1.1, and
+is built again at commit ``718a4a3``. The RTL and testbench in ``rtl/`` and ``tb/`` contain its
+changes, so the build lays them out like the rest of the design. Its patches and scripts stay in
+the tree, run only at that commit and take no part in the build or in CI: ``eco/`` with the
+targets in ``eco/eco.mk``, which the ``Makefile`` does not include, ``flow/eco1.tcl``,
+``flow/eco1_picture.py``, ``scripts/eco_signals.py``, ``scripts/eco1_paths.tcl``,
+``scripts/eco_wire_diff.py``, ``signoff/alstonite_dmc_eco1.toml`` and the views in
+``views/eco1/``. The run record *Release 1.2: metal-only ECO 1 on release 1.1* describes the
+change and its run.
 
 Own checks
 ==========
 
-``make own-checks`` runs the project's own checks on ``CHECK_ODB`` and keeps going past a failing
-one. Each check exits non-zero with a ``FAIL`` line on a miss. Routed figures take the sign-off
-run's extracted parasitics when they exist, and the router's estimate otherwise, and each report
-says which it used. Results go to ``build/checks``.
+``make own-checks`` runs the project's own checks and keeps going past a failing one: the checks
+of the routed database ``CHECK_ODB``, the checks of the synthesized netlist ``RESET_NETLIST`` and
+the simulations of single units. Each check exits non-zero with a ``FAIL`` line on a miss. Routed
+figures take the sign-off run's extracted parasitics when they exist, and the router's estimate
+otherwise, and each report says which it used. Results go to ``build/checks``, those of
+``lane-late`` to ``build/lane_late``. Each fault target gives its check a bad input and fails
+unless the check fails on it. ``make own-checks`` runs no fault target.
 
 .. list-table::
    :header-rows: 1
@@ -487,10 +534,17 @@ says which it used. Results go to ``build/checks``.
    * - ``phy-reset``
      - no ``phy_*`` output register may have an asynchronous reset
      -
+   * - ``cfg-reset-check``
+     - ``dmc_cfg`` with its reset synchronizers in two copies in Verilator, ``rst_cfg_n`` falling
+       0.05 ns before a ``clk_cfg`` edge in one and 0.05 ns after it in the other. No bit of a
+       word that the core reads may differ between the copies after that edge, each copy must
+       change every word from its programmed to its reset value at one edge, and a write taken
+       as soon as the port is ready after release must land.
+     - ``cfg-reset-check-fault`` (register values reset from the asynchronous net must fail)
 
-The scripts that made the bad inputs of the other checks, and the lines that the checks printed
-on them, are in the run record *Own checks and their faults*. The figures of the release come
-from full9 (run record *Production base of release 1.1*, *Own checks on full9*).
+The scripts that made the bad inputs of the checks without a fault target, and the lines that
+every check printed on its bad input, are in the run record *Own checks and their faults*. The
+routed figures of a release are in its run record.
 
 The sign-off run's ``electrical`` check holds the data nets to the functional constraints' 1.0 ns
 transition limit. OpenSTA leaves a ``set_max_transition -clock_path`` limit out of its slew check,
@@ -529,9 +583,10 @@ Continuous integration
 ======================
 
 ``.ci/run`` is what CI calls on each landing. It first looks for ``make``, ``rsync``,
-``python3``, ``verilator``, ``yosys``, ``openroad`` and ``signoff``. When one is missing it installs
-``make``, ``rsync`` and ``python3`` with ``apt-get``, and it stops if a tool is still missing. It then runs four steps, with ``NUM_CORES`` threads (8
-unless set, and passed to ``-j``):
+``python3``, ``verilator``, ``iverilog``, ``vvp``, ``yosys``, ``openroad`` and ``signoff``. When
+one is missing it installs ``make``, ``rsync``, ``python3`` and ``iverilog`` with ``apt-get``, and
+it stops if a tool is still missing. It then runs four steps, with ``NUM_CORES`` threads (8 unless
+set, and passed to ``-j``):
 
 1. the test command, which is the function part of the sign-off run:
 
@@ -539,14 +594,15 @@ unless set, and passed to ``-j``):
 
       signoff run signoff/alstonite_dmc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 
-2. ``make eco1-src`` and the same function checks of ``alstonite_dmc_eco1`` on the patched copy,
-   into ``build/signoff/ci_eco1_function``,
+2. the unit checks that a simulation of the whole block cannot make, each with the fault target
+   that must fail: ``make cfg-reset-check cfg-reset-check-fault lane-late lane-late-fault``,
 3. ``make ci-place``, the flow through global placement with its checks,
 4. ``signoff run signoff/alstonite_dmc.toml --early`` on the placed database
    ``build/flow/results/ihp-sg13g2/alstonite_dmc/base/3_3_place_gp.odb``, into
    ``build/signoff/ci_early``.
 
 Each step prints a pass or ``FAIL`` line, and the script fails if any step fails. A dry run of
-``.ci/run`` on commit ``ea447ad`` (clean clone, empty ``HOME``, ``NUM_CORES=8``) passed its four
-steps in 16.6 minutes. The run record *CI placement gate* gives the time of each step
-of the placement gate at 8 threads and the checks seen failing.
+``.ci/run`` on commit ``ea447ad`` (clean clone, empty ``HOME``, ``NUM_CORES=8``), whose second
+step was a function check of ECO 1's patched copy, passed its four steps in 16.6 minutes. The
+unit-check step alone passes in 42 s. The run record *CI placement gate* gives the time of each
+step of the placement gate at 8 threads and the checks seen failing.
