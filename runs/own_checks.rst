@@ -1,6 +1,6 @@
-==========================
+===========================
 Own checks and their faults
-==========================
+===========================
 
 Each of the project's own checks exits non-zero with a ``FAIL`` line on a miss, and each was
 run once on a bad input made by a script that is kept beside it. This record gives the
@@ -65,16 +65,16 @@ from placement:
    FAIL slow: lane 1 margin -2.927 ns is under 0.1 ns
    FAIL fast: lane 1 margin -1.217 ns is under 0.1 ns
 
-The same database failed on every lane without the detour, by -0.023 to -0.151 ns. With two
-``sg13g2_dlygate4sd3_1`` in front of each of the 64 lane bits of ``merge_word``
-(``scripts/lane_entry_delay.py``, 128 cells), the copy passed on every lane, by 0.991 to 1.105 ns
-at the slow corner and 0.327 to 0.445 ns at the fast corner, and the worst setup slack into
-``merge_word`` fell from 2.831 to 1.544 ns at the slow corner. One cell a bit (64 cells) left lane
-3 at 0.090 ns at the fast corner. The detour on the passing copy failed on lane 1 alone:
+That database has no lane entry delay cells, and it failed on every lane without the detour, by
+-0.023 to -0.151 ns. A copy of it with two ``sg13g2_dlygate4sd3_1`` in front of each of the 64
+lane bits of ``merge_word`` (128 cells), the cells that the flow places after detailed placement
+(flow user guide, *Flow hooks*), passed on every lane, by 0.991 to 1.105 ns at the slow corner and
+0.327 to 0.445 ns at the fast corner, and the worst setup slack into ``merge_word`` fell from
+2.831 to 1.544 ns at the slow corner. One cell per bit (64 cells) left lane 3 at 0.090 ns at the
+fast corner. The detour on the passing copy failed on lane 1 alone:
 
 .. code-block:: none
 
-   openroad -python -exit scripts/lane_entry_delay.py 4_cts.odb build/delayed.odb
    make lane-relation-fault CHECK_ODB=build/delayed.odb
    FAIL slow: lane 1 margin -1.797 ns is under 0.1 ns
    FAIL fast: lane 1 margin -0.742 ns is under 0.1 ns
@@ -121,6 +121,26 @@ inactive in a copy of the synthesized netlist. With ``--port axi_bvalid``:
 This fault showed only with ``axi_bready`` held at 0, since a ready of 1 loads a known value
 on the first edge, so the testbench holds every ready low.
 
+Configuration reset
+-------------------
+
+``make cfg-reset-check-fault`` copies ``dmc_cfg.sv`` with its register values taking the
+configuration reset net as a synchronous reset, without the register file's own synchronizer, and
+runs ``scripts/cfg_reset_check.sh`` on the copy. The check failed on every register word that the
+core reads:
+
+.. code-block:: none
+
+   FAIL: TIMING0 after edge 52 can read as any mix of 00711863 and 0090a084, for example 00100000
+   FAIL: TIMING1 after edge 52 can read as any mix of 00118843 and 00118c64, for example 00118840
+   FAIL: TIMING2 after edge 52 can read as any mix of 00000249 and 000002ec, for example 00000248
+   ...
+   FAIL: DEADLINE7 after edge 52 can read as any mix of 000001e0 and 00000800, for example 00000000
+   CFG RESET CHECK FAIL: 13 faults
+
+``make cfg-reset-check cfg-reset-check-fault lane-late lane-late-fault``, the unit-check step of CI,
+passed in 42 s.
+
 PHY reset
 ---------
 
@@ -135,5 +155,5 @@ Floorplan and placement
 -----------------------
 
 ``make check-floorplan`` (starting utilization, outline, keep-outs, pin sides, scan chains
-and layers) and ``make check-place`` were seen to fail in the runs recorded in
-``ci_place.rst``.
+and layers) and ``make check-place`` were seen to fail in the runs of the run record *CI
+placement gate*.
