@@ -626,8 +626,8 @@ guide, *Flow hooks*), and ``make lane-relation`` checks the relation on the rout
 the slow and fast corners. On a trial database after clock tree synthesis, with parasitics
 estimated from placement, two cells per bit gave every lane 0.99 to 1.11 ns of margin at the
 slow corner and 0.33 to 0.45 ns at the fast corner, while one cell per bit left lane 3 at 0.09 ns
-at the fast corner. The two cells take 1.29 ns of the setup slack into ``merge_word``, which keeps
-1.54 ns at the slow corner.
+at the fast corner. There the two cells took 1.29 ns of the setup slack into ``merge_word``, which
+kept 1.54 ns at the slow corner.
 
 Training records the cycle, counted from the MRR on the pins, at which the latest lane first
 shows a beat, and sets one common pop time for all four lanes one cycle later. That cycle of
