@@ -98,7 +98,7 @@ Units and pipeline
      - ``dmc_tracker``
      - ``TRACKER_DEPTH`` entries in flops (24), each with bank, row, column, deadline, class,
        direction, slot and same-address link, an age matrix, the stage register that refills it,
-       and the registered flags
+       the wait count of the best-effort ring heads, and the registered flags
    * - Scheduler
      - ``dmc_sched``
      - pick, pick register, bank state, per-bank and device timing counters, the age counter
@@ -728,8 +728,8 @@ its own cycle.
 Two cycles of hold cover every fault up to s + 7, so no lane fault sizes the third cycle. The hold
 is three cycles because the read latency of L\ :sub:`t` + 15 and the ``FillHold`` term of the bound
 formulas are derived with it, and three is the longest hold that needs no second register. Every
-notice is held for the same three cycles and units still fill at most one every four cycles, so
-the hold costs no throughput.
+notice is held for the same three cycles and units fill at most one every four cycles, so the
+hold costs no throughput.
 
 .. list-table::
    :header-rows: 1
