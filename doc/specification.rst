@@ -537,10 +537,10 @@ to active, after a lane fault and after ``CTRL.RETRAIN``, they are drained for 4
 READ or MRR issued. ``CTRL.RETRAIN`` first stops new reads by lowering ``rd_allowed``. A READ
 picked from tracker flags registered before that still reaches the command register within two
 cycles, so the merge unit waits those two cycles, then until the reads in flight have returned
-and no fill notice is held (*Fill hold*). Such a READ returns its data with OKAY. Then
-``dmc_lane_merge`` raises ``train_req``. From then until the MRR of MR32 has issued, the
-scheduler picks no tracker entry and refreshes only when forced, so the MRR goes out as soon as
-its turnaround allows. Reads are not eligible until ``train_done``, new reads stay in
+and until no fill notice is held (*Fill hold*). Such a READ returns its data with OKAY. Then
+``dmc_lane_merge`` raises ``train_req``. From then until the MRR of MR32 has
+issued, the scheduler picks no tracker entry and refreshes only when forced, so the MRR goes out
+as soon as its turnaround allows. Reads are not eligible until ``train_done``, new reads stay in
 their rings meanwhile, and reads already in the tracker keep their entries but hold nothing.
 Writes and refresh go on during the drain and after the MRR, within the entries that those reads
 leave free.
