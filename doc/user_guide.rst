@@ -284,9 +284,9 @@ placement hooks, the clock tree, global routing and the filler.
 After detailed placement, ``flow/post_detail_place.tcl`` puts two ``sg13g2_dlygate4sd3_1``
 (``lane_entry_delay_0`` to ``lane_entry_delay_127``) in front of the D pin of each of the 64
 ``u_lane_merge.merge_word`` registers, so that the lane timing relation holds (specification,
-*Read capture and merge*). The cells start at their register's place, and the setup repair and
-detailed placement that follow in the same script legalize them. The script stops with an error
-unless it finds exactly 64 registers. ``make lane-relation`` checks the relation on the routed
+*Read capture and merge*). The cells start at their register's place, and the detailed placement
+that follows the setup repair in the same script legalizes them. The cells are not marked
+``dont_touch``. The script stops with an error unless it finds exactly 64 registers. ``make lane-relation`` checks the relation on the routed
 database (*Own checks*).
 
 Just before global routing, ``flow/route_layers.tcl`` holds back part of each layer's capacity
