@@ -1053,7 +1053,9 @@ module alstonite_dmc_tb;
     for (int lead = -1; lead < 12; lead += 3) begin
       waiting_read(lead);
     end
-    aging_beside_waiting_read();
+    linked_write_update();
+    aging_beside_waiting_read(1'b0);
+    aging_beside_waiting_read(1'b1);
 
     // Sixteen partial units take the sixteen mask entries, and full units after them need none.
     // Reads held by a PHY reset, half of them critical, stay in their rings, so the writes enter
@@ -1161,15 +1163,73 @@ module alstonite_dmc_tb;
     wait_done(t_write, 3000, "write beside a read that waited for training");
   endtask
 
-  // A read that waits for training keeps no other entry from aging. Critical write hits keep a
-  // bank busy, so a best-effort read to another row of it waits in the tracker until a PHY reset
-  // stops it. A best-effort write to a third row of the bank is then issued AGE_LIMIT cycles
-  // after it becomes the oldest entry, plus its service, while the read waits.
-  task automatic aging_beside_waiting_read();
+  // A write linked behind a read that waits for training waits with it and keeps neither the
+  // tracker from counting as empty nor the refill stopped: a timing update written during the PHY
+  // reset completes within about 500 cycles, and a critical write to another bank is answered.
+  task automatic linked_write_update();
+    int          t_read;
+    int          t_linked;
+    int          t_other;
+    int          reads;
+    longint      start;
+    logic [31:0] value;
+
+    // hold a read in the tracker and link a write to its unit behind it
+    do begin
+      cfg_read(RegStatus, value);
+    end while (!value[StatusTrainDone]);
+    t_read = u_axi.read(57, dram_address(1, 74, 4), 3, 0);
+    do begin
+      @(posedge clk_core);
+    end while (!(axi_arvalid && axi_arready && axi_arid == 6'd57));
+    wait_cycles(8);
+    reads = u_dev.count_rd;
+    #0.9 rst_phy_n = 1'b0;
+    u_axi.allow_read_errors();
+    wait_cycles(4);
+    u_axi.allow_read_errors();
+    t_linked = u_axi.write(58, dram_address(1, 74, 4), 3, 0);
+    wait_cycles(30);
+
+    // update, then a critical write to another bank
+    start = cycle;
+    cfg_write(RegUpdate, 1);
+    t_other = u_axi.write(59, dram_address(5, 80, 0), 3, 8);
+    do begin
+      cfg_read(RegUpdate, value);
+    end while (value[0] && cycle - start < 600);
+    while (!u_axi.is_done(t_other) && cycle - start < 600) begin
+      @(posedge clk_core);
+    end
+    $display("cycle %0d: write linked behind a read that waits for training, UPDATE reads %0d, critical write to bank 5 %s, %0d cycles after the update",
+             cycle, value[0], u_axi.is_done(t_other) ? "answered" : "waiting", cycle - start);
+    if (u_dev.count_rd != reads || u_axi.is_done(t_linked)) begin
+      fail("PHY reset: the read went out before the reset or the write was not linked behind it, the case was not exercised");
+    end
+    if (value[0]) begin
+      miss("PHY reset: timing update not done in 600 cycles with a write linked behind a read that waits for training");
+    end
+    if (!u_axi.is_done(t_other)) begin
+      miss("PHY reset: critical write not answered in 600 cycles beside a write linked behind a read that waits for training");
+    end
+    #2.2 rst_phy_n = 1'b1;
+    wait_done(t_read, 3000, "read with a linked write that waited for training");
+    wait_done(t_linked, 3000, "write linked behind a read that waited for training");
+    wait_done(t_other, 3000, "critical write beside a linked write");
+  endtask
+
+  // A read that waits for training keeps no other entry from aging, nor does a write linked
+  // behind it. Critical write hits keep a bank busy, so a best-effort read to another row of it
+  // waits in the tracker until a PHY reset stops it. A best-effort write to a third row of the
+  // bank is then issued AGE_LIMIT cycles after it becomes the oldest entry, plus its service,
+  // while the read waits.
+  task automatic aging_beside_waiting_read(bit linked);
     int     t_read;
+    int     t_linked;
     int     t_write;
     longint start;
     longint bound;
+    string  beside;
     localparam int AgeLimit = 512;
     flood_bank = 2;
     flood_write = 1'b1;
@@ -1179,6 +1239,10 @@ module alstonite_dmc_tb;
     wait_cycles(40);
     #1.3 rst_phy_n = 1'b0;
     wait_cycles(4);
+    if (linked) begin
+      t_linked = u_axi.write(56, dram_address(2, 72, 0), 3, 0);
+      wait_cycles(4);
+    end
     t_write = u_axi.write(58, dram_address(2, 73, 0), 3, 0);
     start = cycle;
 
@@ -1189,16 +1253,23 @@ module alstonite_dmc_tb;
       @(posedge clk_core);
     end
     flood_on = 1'b0;
-    $display("cycle %0d: aging beside a read that waits for training, best-effort write %s after %0d cycles (bound %0d)",
-             cycle, u_axi.is_done(t_write) ? "answered" : "waiting", cycle - start, bound);
+    beside = linked ? "a read that waits for training and a write linked behind it" : "a read that waits for training";
+    $display("cycle %0d: aging beside %s, best-effort write %s after %0d cycles (bound %0d)", cycle, beside,
+             u_axi.is_done(t_write) ? "answered" : "waiting", cycle - start, bound);
+    if (linked && u_axi.is_done(t_linked)) begin
+      fail("PHY reset: the write to the waiting read's unit was answered, so it was not linked, the case was not exercised");
+    end
     if (!u_axi.is_done(t_write)) begin
-      miss($sformatf("PHY reset: best-effort write under critical hits not answered in %0d cycles beside a read that waits for training",
-                     bound));
+      miss($sformatf("PHY reset: best-effort write under critical hits not answered in %0d cycles beside %s", bound,
+                     beside));
     end
     wait_cycles(40);
     #2.2 rst_phy_n = 1'b1;
     flood_write = 1'b0;
     wait_done(t_read, 3000, "read that waited for training beside aging");
+    if (linked) begin
+      wait_done(t_linked, 3000, "write linked behind a read that waited for training beside aging");
+    end
     wait_done(t_write, 3000, "best-effort write under critical hits");
   endtask
 
