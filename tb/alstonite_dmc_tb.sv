@@ -3717,70 +3717,57 @@ module alstonite_dmc_tb;
   endtask
 
   // same-address order
-  // A best-effort write follows its ID's critical write in AW order through the rings. The first
-  // critical write units of the run fill the critical ring while a write linked behind a read at
-  // its address, which entered the tracker just before a PHY reset, keeps a timing update
-  // pending, so the tracker takes none. A few are then written, and a second update
-  // stops the refill again until the tracker is empty. A best-effort write of the same ID over the
-  // last eight critical units arrives meanwhile. When the refill resumes, the tracker takes the
-  // critical heads as fast as the ring's SRAM gives them and best-effort heads in the cycles
-  // between, so only the best-effort write's barrier keeps it behind the critical units still in
-  // the ring. The region is read back after both B responses.
+  // A best-effort write follows its ID's critical write in AW order through the rings. Row
+  // misses of one bank fill the tracker, and a timing update then stops the refill until they
+  // have all been served, so the first critical write units of the run and a best-effort write
+  // of the same ID over the last eight of them queue in their rings meanwhile. When the refill
+  // resumes, the tracker is empty and takes the critical heads as fast as the ring's SRAM gives
+  // them and best-effort heads in the cycles between, so only the best-effort write's barrier
+  // keeps it behind the critical units still in the ring. The region is read back after both B
+  // responses.
   task automatic ring_barrier();
-    int          t_held;
-    int          t_linked;
+    int          t_slow [24];
     int          t_crit;
     int          t_best;
     int          t_check;
-    int          writes;
-    int          written;
+    longint      start;
+    longint      queued;
     logic [31:0] value;
 
-    // hold a read and a write behind it in the tracker, and the update pending
-    t_held = u_axi.read(21, dram_address(6, 51, 0), 3, 0);
-    do begin
+    // fill the tracker with row misses of bank 4, sixteen best-effort and eight critical
+    for (int i = 0; i < 24; i++) begin
+      t_slow[i] = u_axi.write(i < 16 ? 23 : 24, dram_address(4, 80 + i, 0), 3, i < 16 ? 0 : 8 + 7);
+    end
+    while (u_axi.tx_wlast[t_slow[23]] < 0) begin
       @(posedge clk_core);
-    end while (!(axi_arvalid && axi_arready && axi_arid == 6'd21));
-    wait_cycles(8);
-    #1.1 rst_phy_n = 1'b0;
-    u_axi.allow_read_errors();
-    t_linked = u_axi.write(21, dram_address(6, 51, 0), 3, 0);
-    wait_cycles(30);
-    cfg_write(RegUpdate, 1);
+    end
     wait_cycles(10);
 
-    // queue the first critical write units of the run
-    t_crit = u_axi.write(20, dram_address(5, 50, 0), 191, 8 + 7);
-    while (u_axi.tx_wlast[t_crit] < 0) begin
-      @(posedge clk_core);
-    end
-    wait_cycles(20);
-    writes = u_dev.count_wr;
-    if (writes != 0 || u_axi.is_done(t_held) || u_axi.is_done(t_linked)) begin
-      fail($sformatf("barrier: a WRITE (%0d) or the held read went out while the timing update was pending, the case was not exercised",
-                     writes));
-    end
-    #2.0 rst_phy_n = 1'b1;
-    $display("cycle %0d: barrier: 48 critical units of ID 20 queued behind a pending timing update, PHY reset released", cycle);
-
-    // stop the refill again after a few WRITEs, then queue the best-effort write
-    while (u_dev.count_wr < writes + 5) begin
-      @(posedge clk_core);
-    end
+    // stop the refill, then queue the critical write and the best-effort write behind it
+    start = cycle;
     cfg_write(RegUpdate, 1);
-    written = u_dev.count_wr - writes;
-    t_best = u_axi.write(20, dram_address(5, 50, 40), 31, 0);
+    t_crit = u_axi.write(20, dram_address(5, 50, 0), 95, 8 + 7);
+    t_best = u_axi.write(20, dram_address(5, 50, 16), 31, 0);
+    while (u_axi.tx_wlast[t_best] < 0) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(4);
+    queued = cycle;
+    cfg_read(RegUpdate, value);
+    $display("cycle %0d: barrier: 24 critical units of ID 20 and 8 best-effort units over the last 8 queued %0d cycles after a timing update behind 24 row misses, UPDATE %0d",
+             cycle, queued - start, value[0]);
+    if (!value[0] || u_dev.wr_time[5] >= start) begin
+      fail("barrier: the refill resumed or a WRITE to bank 5 went out before the best-effort write was queued, the case was not exercised");
+    end
+
+    // both answered, the best-effort data last
+    do begin
+      cfg_read(RegUpdate, value);
+    end while (value[0] && cycle - start < 600);
+    $display("cycle %0d: barrier: UPDATE reads %0d %0d cycles after it was written", cycle, value[0], cycle - start);
     wait_done(t_best, 3000, "best-effort write behind its ID's critical write");
     wait_idle();
-    cfg_read(RegUpdate, value);
-    $display("cycle %0d: barrier: refill stopped again after %0d critical units were written, UPDATE %0d", cycle,
-             written, value[0]);
-    if (written >= 24) begin
-      fail("barrier: the second update came after most critical units had left the ring, the case was not exercised");
-    end
-
-    // the shadow expects the best-effort data in the last eight units
-    t_check = u_axi.read(22, dram_address(5, 50, 36), 47, 0);
+    t_check = u_axi.read(22, dram_address(5, 50, 12), 47, 0);
     wait_done(t_check, 3000, "read back over both writes");
   endtask
 
