@@ -253,6 +253,10 @@ module cfg_reset_tb;
   int          assert_edge;
   int          ready_edge;
   int          release_edge;
+  int          cut_index;
+  logic [31:0] cut_value;
+  int          cut_phase [2];
+  int          phase_now;
 
   initial begin
     // power-up reset, then program every register the core reads
@@ -330,6 +334,83 @@ module cfg_reset_tb;
              value);
     if (value != programmed[0] || word(0, 0) != programmed[0] || word(1, 0) != programmed[0]) begin
       fault($sformatf("a write taken as soon as the port was ready was lost (TIMING0 %08h)", value));
+    end
+
+    // A write whose value loads at the edge at which the reset is asserted is whole or absent in
+    // each copy, and both copies must agree, because the spread of the reset net over that edge
+    // could otherwise load part of the word.
+    for (int cut = 0; cut < 2; cut++) begin
+      cut_index = cut == 0 ? 0 : 3;
+      cut_value = cut == 0 ? 32'h0090_A083 : 32'h0030_0430;
+      if (cut_index != 0) begin
+        write_register(offsets[cut_index], programmed[cut_index]);
+      end
+      repeat (2) @(posedge clk_cfg);
+
+      // take AW and W at one edge, so the value loads at the next
+      @(negedge clk_cfg);
+      awaddr = offsets[cut_index];
+      awvalid = 1'b1;
+      wdata = cut_value;
+      wvalid = 1'b1;
+      do begin
+        @(posedge clk_cfg);
+      end while (!(awready[0] && wready[0]));
+      #1;
+      awvalid = 1'b0;
+      wvalid = 1'b0;
+
+      // assert the reset across the loading edge
+      #(Period - Skew - 1.0);
+      rst_early_n = 1'b0;
+      #(2 * Skew);
+      rst_late_n = 1'b0;
+      assert_edge = edge_count;
+      $display("cfg_reset: write of %08h to %s loads at edge %0d, at which the reset is asserted", cut_value,
+               names[cut_index], assert_edge);
+
+      // the copies agree after the uncertain edge, and each takes the written word whole, then
+      // its reset value
+      #1;
+      for (int index = 0; index < Words; index++) begin
+        if (word(0, index) != word(1, index)) begin
+          fault($sformatf("cut write: %s after edge %0d can read as any mix of %08h and %08h, for example %08h",
+                          names[index], assert_edge, word(0, index), word(1, index), word(0, index) & word(1, index)));
+        end
+      end
+      cut_phase = '{0, 0};
+      for (int step = 0; step < 6; step++) begin
+        for (int copy = 0; copy < 2; copy++) begin
+          value = word(copy, cut_index);
+          phase_now = value == programmed[cut_index] ? 0 : value == cut_value ? 1 : value == reset_value[cut_index] ? 2 : 3;
+          if (phase_now == 3 || phase_now < cut_phase[copy]) begin
+            fault($sformatf("cut write: %s copy: %s reads %08h after edge %0d, not the old, the written or the reset value in order",
+                            copy == 0 ? "early" : "late", names[cut_index], value, edge_count));
+          end else begin
+            cut_phase[copy] = phase_now;
+          end
+        end
+        $display("cfg_reset: after edge %0d %s reads %08h in the early copy and %08h in the late copy", edge_count,
+                 names[cut_index], word(0, cut_index), word(1, cut_index));
+        @(posedge clk_cfg);
+        #1;
+      end
+      for (int copy = 0; copy < 2; copy++) begin
+        for (int index = 0; index < Words; index++) begin
+          if (word(copy, index) != reset_value[index]) begin
+            fault($sformatf("cut write: %s copy: %s reads %08h 6 edges after the assertion, not its reset value",
+                            copy == 0 ? "early" : "late", names[index], word(copy, index)));
+          end
+        end
+      end
+
+      // release both
+      #4.0;
+      rst_early_n = 1'b1;
+      rst_late_n = 1'b1;
+      while (!awready[0]) begin
+        @(posedge clk_cfg);
+      end
     end
 
     if (failures == 0) begin
