@@ -2800,18 +2800,28 @@ module alstonite_dmc_tb;
     u_axi.ready_cycle = cycle;
   endtask
 
-  // core cycle of the last W handshake on the configuration port
+  // core cycles of the last W handshake and of the last rise of BVALID on the configuration port
   longint cfg_w_cycle = 0;
+  longint cfg_b_cycle = 0;
+  longint cfg_edge_cycle = 0;
+  bit     cfg_bvalid_seen = 1'b0;
 
   always @(posedge clk_cfg) begin
     if (cfg_wvalid && cfg_wready) begin
       cfg_w_cycle = cycle;
     end
+    if (cfg_bvalid && !cfg_bvalid_seen) begin
+      cfg_b_cycle = cfg_edge_cycle;
+    end
+    cfg_bvalid_seen = cfg_bvalid;
+    cfg_edge_cycle = cycle;
   end
 
-  // latest READ on the pins after the W handshake of a CTRL.RETRAIN write, from the interface
+  // latest READ on the pins after the edge at which BVALID of a CTRL.RETRAIN write rises, and
+  // after its W handshake with AW in the same cycle and BREADY high, from the interface
   // specification's CTRL row
-  localparam int RetrainReadLimit = 7;
+  localparam int RetrainReadLimit = 5;
+  localparam int RetrainReadLimitW = 7;
 
   // CTRL.RETRAIN written 0 to 23 cycles after the AR of a lone 4-beat read, with the AR at
   // either phase of clk_cfg, to a closed row and then to the row that a read just before it
@@ -2828,8 +2838,10 @@ module alstonite_dmc_tb;
     longint      ar_cycle;
     longint      read_cycle;
     longint      latest;
+    longint      latest_b;
     string       outcome;
     latest = -100;
+    latest_b = -100;
     errors = 0;
     for (int try = 0; try < 48; try++) begin
       gap = try % 24;
@@ -2861,8 +2873,10 @@ module alstonite_dmc_tb;
       end else if (u_dev.count_mrr > mrr_before && u_dev.last_mrr_cycle < read_cycle) begin
         outcome = "READ after the training";
       end else begin
-        outcome = $sformatf("READ %0d cycles after the W handshake", read_cycle - cfg_w_cycle);
+        outcome = $sformatf("READ %0d cycles after the W handshake and %0d after BVALID rose", read_cycle - cfg_w_cycle,
+                            read_cycle - cfg_b_cycle);
         latest = (read_cycle - cfg_w_cycle > latest) ? read_cycle - cfg_w_cycle : latest;
+        latest_b = (read_cycle - cfg_b_cycle > latest_b) ? read_cycle - cfg_b_cycle : latest_b;
       end
       if (u_axi.beats_slverr != slverr_before) begin
         errors++;
@@ -2872,14 +2886,18 @@ module alstonite_dmc_tb;
                (u_dev.count_act == acts_before) ? "row open" : "row closed", gap, cfg_w_cycle - ar_cycle, outcome);
       retrain_until_done("retrain read", 2000, status);
     end
-    $display("retrain read: latest READ on the pins %0d cycles after the W handshake (at most %0d), %0d reads with SLVERR",
-             latest, RetrainReadLimit, errors);
+    $display("retrain read: latest READ on the pins %0d cycles after BVALID rose (at most %0d) and %0d after the W handshake (at most %0d), %0d reads with SLVERR",
+             latest_b, RetrainReadLimit, latest, RetrainReadLimitW, errors);
     if (errors > 0) begin
       miss($sformatf("retrain read: %0d of 48 lone reads ended in SLVERR around a CTRL.RETRAIN write", errors));
     end
-    if (latest > RetrainReadLimit) begin
+    if (latest_b > RetrainReadLimit) begin
+      miss($sformatf("retrain read: a READ on the pins %0d cycles after BVALID of CTRL.RETRAIN rose, expected at most %0d",
+                     latest_b, RetrainReadLimit));
+    end
+    if (latest > RetrainReadLimitW) begin
       miss($sformatf("retrain read: a READ on the pins %0d cycles after the W handshake of CTRL.RETRAIN, expected at most %0d",
-                     latest, RetrainReadLimit));
+                     latest, RetrainReadLimitW));
     end
     u_axi.ready_cycle = cycle;
   endtask
