@@ -264,7 +264,11 @@ AXI4-Lite configuration port
 The configuration port runs on ``clk_cfg`` and follows AXI4-Lite with 32-bit data. Address bits
 ``[7:2]`` are decoded and ``[31:8]`` and ``[1:0]`` are ignored. Every response is OKAY. A read of
 an unmapped address returns 0. A write to a read-only or unmapped address is ignored. Write
-strobes are honoured per byte. ``cfg_awprot`` and ``cfg_arprot`` are ignored.
+strobes are honoured per byte. ``cfg_awprot`` and ``cfg_arprot`` are ignored. A write is
+performed once both its AW and its W have arrived and the response of any earlier write has been
+taken, and its BVALID rises at the ``clk_cfg`` edge at which its register loads. A configuration
+reset clears BVALID, RVALID and ARREADY at once and AWREADY and WREADY later (see *Resets at the
+ports*).
 
 .. list-table::
    :header-rows: 1
@@ -331,11 +335,13 @@ Registers
      - RW
      - ``[0]`` RETRAIN (0): a write of 1 stops new reads, waits for the reads in flight (in
        release 1.2 also for their fill notices), starts training again and clears
-       ``STATUS.lane_underflow``. A READ can still reach the PHY pins up to 7 cycles after the
-       write's W handshake, and it returns its data with OKAY. Later reads wait for the
-       training. A write of 1 while training runs is held until that training is done and then
-       starts another. The bit reads 1 until ``train_done`` has fallen after the write and then
-       clears itself. A write of 0 has no effect.
+       ``STATUS.lane_underflow``. A READ can still reach the PHY pins up to 5 ``clk_core`` cycles
+       after the ``clk_cfg`` edge at which the write's BVALID rises, and it returns its data with
+       OKAY. With AW and W in the same cycle and BREADY high, that edge follows the W handshake
+       by one ``clk_cfg`` cycle, so the READ comes at most 7 cycles after the W handshake. Later
+       reads wait for the training. A write of 1 while training runs is held until that training
+       is done and then starts another. The bit reads 1 until ``train_done`` has fallen after the
+       write and then clears itself. A write of 0 has no effect.
    * - 0x04
      - ``STATUS``
      - RO
@@ -687,10 +693,10 @@ Where requests meet
        reset hits return SLVERR.
    * - timing update and traffic
      - From the write of 1 to ``UPDATE`` the block takes no new unit into the tracker. Units
-       already there complete with the old timing, except reads that wait for training. Units
-       entering afterwards see the new timing. AXI requests are still accepted while buffer
-       space lasts. The update takes effect within
-       about 500 cycles.
+       already there complete with the old timing, except reads that wait for training and the
+       units at their addresses that wait behind them. Units entering afterwards see the new
+       timing. AXI requests are still accepted while buffer space lasts. The update takes effect
+       within about 500 cycles.
    * - threshold and deadline writes and traffic
      - A new deadline applies to units that enter the tracker afterwards. A changed ``URGENT`` or
        ``ref_window`` makes every critical unit already in the tracker urgent or due at once.
@@ -701,14 +707,15 @@ Where requests meet
 Resets at the ports
 ===================
 
-While the logic behind a port is in reset, the port accepts nothing: every ready and valid
-output of that port is 0, and the PHY command outputs show a deselect. Each reset is released
-through a two-flop synchronizer, so a port's ready can rise at the earliest on the third rising
-edge of its clock after the reset input rises. The AXI4-Lite port's ready rises on the fifth
-``clk_cfg`` edge, because the register values leave reset through two more flops. A request
-presented in the first cycle after release is accepted as soon as ready rises. At power-up,
-release ``rst_cfg_n`` before or together with ``rst_core_n``, and ``rst_phy_n`` once the lane
-read clocks run.
+While the logic behind a port is in reset, the port accepts nothing: every ready and valid output
+of that port is 0, and the PHY command outputs show a deselect. The one exception is AWREADY and
+WREADY of the AXI4-Lite port, which clear a few ``clk_cfg`` edges after the assertion (see
+``rst_cfg_n`` below). Each reset is released through a two-flop synchronizer, so a port's ready
+can rise at the earliest on the third rising edge of its clock after the reset input rises. The
+AXI4-Lite port's ready rises on the fifth ``clk_cfg`` edge, because the register values leave
+reset through two more flops. A request presented in the first cycle after release is accepted as
+soon as ready rises. At power-up, release ``rst_cfg_n`` before or together with ``rst_core_n``,
+and ``rst_phy_n`` once the lane read clocks run.
 
 .. list-table::
    :header-rows: 1
@@ -730,8 +737,11 @@ read clocks run.
        is still accepted, writes and refresh continue, and reads wait. ``STATUS.phy_in_reset`` is
        1. After release the block trains again before the next READ.
    * - ``rst_cfg_n``
-     - AXI4-Lite ready and valid outputs 0 and a transfer in flight never answered. ``CTRL``,
-       ``TIMING0`` to ``TIMING2``, ``UPDATE``, ``REFRESH``, ``URGENT`` and ``DEADLINE0`` to
-       ``DEADLINE7`` return to their reset values, all at one ``clk_cfg`` edge, the third or
-       fourth after the assertion. ``STATUS.warm_start`` is cleared, and the next core reset runs
-       a cold start. The AXI4 port is not affected.
+     - BVALID, RVALID and ARREADY are 0 from the assertion, and a transfer in flight is never
+       answered. ``CTRL``, ``TIMING0`` to ``TIMING2``, ``UPDATE``, ``REFRESH``, ``URGENT`` and
+       ``DEADLINE0`` to ``DEADLINE7`` return to their reset values, all at one ``clk_cfg`` edge,
+       the third after the assertion (the fourth if the assertion meets the setup window of an
+       edge), and AWREADY and WREADY fall at the same edge. A write whose AW and W are accepted
+       in between may load its register, whole, before the reset value, but is never answered.
+       ``STATUS.warm_start`` is cleared, and the next core reset runs a cold start. The AXI4 port
+       is not affected.

@@ -274,7 +274,8 @@ ready). In each cycle the scheduler selects one command in this order of rank.
      - PRE or ACT of a row miss, then oldest
    * - 9
      - pull-in refresh
-     - only when the tracker and the stage hold no unit but reads that wait for training
+     - only when the tracker and the stage hold no unit but reads that wait for training and
+       the entries linked behind them
 
 A linked entry is never a candidate. The initialization sequencer owns the command bus until
 ``init_done`` and picks nothing else meanwhile.
@@ -356,14 +357,16 @@ tracker, and restarts when that entry leaves, which happens only when its column
 picked or the tracker empties. The tracker finds the oldest entry from its registered valid bits
 and age matrix and registers the mark, so the mark is present exactly ``AGE_LIMIT`` cycles after
 the entry became the oldest and the counter compares with ``AGE_LIMIT`` less 3. Reads that wait
-for training are left out of the search, so they keep no other entry from aging, and the counter
-also restarts when they rejoin it. The aged entry takes the rank key of an urgent critical row
-hit, which no other entry can show, so it ranks above every urgent entry and a due refresh, still
-obeys the mask, and is exempt from the holds of urgent entries. Without the rule a best-effort
-unit can wait without bound behind hits to other rows of its bank or behind a steady stream of
-critical units (case M3), and its ID would never get its R data or B response. Ranked below the
-urgent entries, the rule does not help under a steady critical stream, so it ranks above them,
-below only a forced refresh and the training MRR.
+for training and the entries linked behind them are left out of the search, so they keep no other
+entry from aging, and the counter also restarts when they rejoin it. While reads are not allowed
+the search leaves out every linked entry, which costs nothing, because a linked entry is never
+the oldest of its chain. The aged entry takes the rank key of an urgent critical row hit, which
+no other entry can show, so it ranks above every urgent entry and a due refresh, still obeys the
+mask, and is exempt from the holds of urgent entries. Without the rule a best-effort unit can
+wait without bound behind hits to other rows of its bank or behind a steady stream of critical
+units (case M3), and its ID would never get its R data or B response. Ranked below the urgent
+entries, the rule does not help under a steady critical stream, so it ranks above them, below
+only a forced refresh and the training MRR.
 
 A best-effort unit can also wait at its ring head for as long as critical heads keep the tracker
 filled, and that wait counts as its time as the oldest unit. A second counter in ``dmc_tracker``
@@ -401,7 +404,7 @@ taken at the next tick whatever the traffic. The bank at the pointer is refreshe
   (a critical read that waits for training does not count),
 * ahead of everything when its credit reaches +8, after its row is closed,
 * ahead of time down to -8 when the tracker and its stage hold no unit but reads that wait for
-  training.
+  training and the entries linked behind them.
 
 Due and pull-in refreshes also wait while a timing update is pending or the training MRR has not
 yet issued. A forced refresh never waits for either.
@@ -561,9 +564,10 @@ training.
 The scheduler keeps its own copy of the device timing, loaded from ``TIMING0`` to ``TIMING2``
 when the core leaves reset. A write of 1 to ``UPDATE`` raises ``upd_pending``, and a second write
 while one is pending is queued behind it. The tracker stops refilling, and the units already in
-it complete with the old timing, except reads that wait for training, which are issued with the
-new timing. Once the tracker holds no other unit and no counter is running, the
-scheduler copies ``TIMING0`` to ``TIMING2`` and raises ``upd_ack`` until ``upd_pending`` falls.
+it complete with the old timing, except reads that wait for training and the entries linked
+behind them, which are issued with the new timing. Once the tracker holds no other unit and no
+counter is running, the scheduler copies ``TIMING0`` to ``TIMING2`` and raises ``upd_ack`` until
+``upd_pending`` falls.
 The tracker holds at most 24 units and gets no new ones, each needs at most about 20 cycles when
 every unit misses in one bank, and the last counters run out within tRFCab, so an update takes
 effect within about 24 × 20 + 18 = 498 cycles, even under the sustained workload. ``t_refi``,
@@ -793,11 +797,13 @@ each domain. The registers that drive ``phy_*`` and the scheduler's pick and com
 take the core reset through two more flops as a synchronous reset, so every output changes only
 on a clock edge and the PHY always captures a whole command. The register values that the core
 reads take the configuration reset the same way, so they all change at one ``clk_cfg`` edge and
-the core never copies a word that is partly reset. The AXI4-Lite handshake flops clear at once
-and hold the port's ready low until the values have left reset. A lane's write side is also held
-in reset while the core is in reset, and the core side of a lane is held while that lane's write
-side is in reset, so the two pointers of one buffer always start together. While the logic
-behind a port is in reset, that port accepts nothing.
+the core never copies a word that is partly reset. The flops that decide when a register write
+loads (the held AW and W, the pending response, AWREADY and WREADY) take the configuration reset
+the same way, so a write cut by the reset loads whole or not at all. BVALID, RVALID and ARREADY
+clear at once. A lane's write side is also held in reset while the core is in reset, and the core
+side of a lane is held while that lane's write side is in reset, so the two pointers of one
+buffer always start together. While the logic behind a port is in reset, that port accepts
+nothing.
 
 .. list-table::
    :header-rows: 1
@@ -2003,8 +2009,10 @@ to two cycles of skew.
      - PHY reset alone in mid-traffic, reads in flight return SLVERR, a read in the first cycle
        after release, short pulses right after a READ, a read presented during a held reset or
        up to 11 cycles before it with a write to another row of its bank answered and a timing
-       update done, writes answered with 40 reads held, each lane's clock stopped from before a
-       reset until 300 cycles after it with no READ or MRR meanwhile
+       update done, a write linked behind such a read with a timing update done and a critical
+       write answered, a best-effort write aged beside such a read with and without a write
+       linked behind it, writes answered with 40 reads held, each lane's clock stopped from
+       before a reset until 300 cycles after it with no READ or MRR meanwhile
    * - ``short_reset``
      - three-cycle core resets right after a READ and during write data (review cases C2, C4)
    * - ``deadline``
@@ -2029,9 +2037,9 @@ to two cycles of skew.
        with the next trained read exact at its old latency (``+test=overrun`` runs this part
        alone). In release 1.2 the late-step cases follow. Then a lone read with ``CTRL.RETRAIN``
        written 0 to 23 cycles after its AR, which returns OKAY or waits for the training, with
-       its READ on the pins at most 7 cycles after the write's W handshake, and PHY read delays
-       of 28 to 31 cycles at lane phases under half a cycle, which train to 32 to 35 cycles and
-       return exact data.
+       its READ on the pins at most 5 cycles after the edge at which the write's BVALID rose and
+       7 cycles after its W handshake, and PHY read delays of 28 to 31 cycles at lane phases
+       under half a cycle, which train to 32 to 35 cycles and return exact data.
    * - ``timing_update``
      - a new ``t_refi`` and a timing update under the sustained workload
    * - ``camera``

@@ -478,6 +478,12 @@ says which it used. Results go to ``build/checks``.
    * - ``phy-reset``
      - no ``phy_*`` output register may have an asynchronous reset
      -
+   * - ``cfg-reset-check``
+     - the register file in two copies with ``rst_cfg_n`` asserted just before and just after
+       one ``clk_cfg`` edge, alone and with a register write that loads at that edge: no word
+       that the core reads may differ between the copies after that edge, and each copy changes
+       it whole
+     - ``cfg-reset-check-fault`` (values reset from the asynchronous net must fail)
 
 The scripts that made the bad inputs of the other checks, and the lines that the checks printed
 on them, are in the run record *Own checks and their faults*. The figures of the release come
