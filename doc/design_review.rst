@@ -14,6 +14,16 @@ to E5. Their cycles count from the cycle s in which a unit's pop sequencer start
 *Fill hold*). Their bench cases run in ``+test=lanes +overrun`` of the sign-off bench of
 ``alstonite_dmc_eco1``, and ``make eco1-bench-on-base`` runs them on release 1.1.
 
+The architecture changes of release 1.3 (error units in the host front end, the tracker's rank,
+hold, drain, admission and aging rules, the register file's reset and ``CTRL.RETRAIN``
+handshake, and the training range of the lane merge) were reviewed against the specification and
+the RTL at ``42ff169`` and gave cases A1 to A5. The lane drain (45 of its 48 cycles needed at a
+trained latency of 36), the list of reads in flight (9 of its 10 entries needed), the trained
+latency of at most 36 for a PHY delay of up to 31 cycles and S\ :sub:`0` = 73 were computed
+again and hold. None of A1 to A5 is handled by that RTL, so each fix is open. Their cases ran as
+scratch additions to the bench or as directed simulations of one unit, and no test of the tree
+covers them yet.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 7 30 25
@@ -288,6 +298,78 @@ to E5. Their cycles count from the cycle s in which a unit's pop sequencer start
      - ``make lane-latency`` on the ``eco1`` database in run ``full10``: 9 cycles, 10 with a late
        synchronizer, on all four lanes; ``+test=deadline`` (M3, and C6 with the hold twice) and
        ``+test=refresh`` with ``FillHold`` = 3 pass in the bench check of ``alstonite_dmc_eco1``
+
+   * - A1
+     - A read to bank 1 is in the tracker when ``rst_phy_n`` falls, before its READ, and a write
+       to the same unit links behind it. The tracker counts as empty only without that write, so
+       a write of 1 to ``UPDATE`` stays pending for the whole PHY reset, and refill stops
+       meanwhile. A critical write to bank 5 waits with it. In a reset of 3,000 cycles
+       ``UPDATE`` still read 1 at the end and no WRITE reached the pins, against an update within
+       about 500 cycles and writes that go on during a PHY reset. Without the ``UPDATE`` write the
+       critical write is answered after 23 cycles.
+     - medium
+     - Open, the RTL does not handle it yet. An entry linked to a read that waits for training,
+       directly or along its chain, should count as waiting for training wherever such reads
+       are left out (the empty test here and the oldest-entry search in A2). A flag per entry,
+       registered one link per cycle, keeps this off the candidate path.
+     - No test yet. Shown by a scratch case in ``+test=reset_phy``. The ``ring_barrier`` case of
+       ``+test=hazard`` relies on this behaviour to keep the update pending and must find
+       another way once it is fixed.
+   * - A2
+     - Critical write hits keep bank 2 busy. A best-effort read to row 72 waits in the tracker
+       when ``rst_phy_n`` falls, a best-effort write to the same unit links behind it, and a
+       best-effort write to row 73 follows. The linked write is now the oldest entry that may
+       age. It takes the aged mark after 512 cycles, cannot issue, and keeps the mark for the
+       whole reset, so no other entry ages and the write to row 73 was not answered in 3,000
+       cycles. Without the linked write it is answered after 574 cycles, within the bound of 656.
+     - medium
+     - Open, the RTL does not handle it yet. The flag of A1 also leaves such entries out of the
+       oldest-entry search.
+     - No test yet. Shown by a scratch variant of ``aging_beside_waiting_read`` in
+       ``+test=reset_phy`` with the linked write added.
+   * - A3
+     - A register write whose value loads at the ``clk_cfg`` edge at which ``rst_cfg_n`` is
+       asserted. The values take the reset two edges later, but their write enable
+       (``do_write``) comes from the handshake flops, which the reset clears at once. Across the
+       spread of the reset net some bits of the word can take the new value and others keep the
+       old one. For two ``clk_cfg`` cycles the core can then read ``TIMING0`` with t_rcd 0 (4
+       programmed, 3 written) and copy it if an update is pending and the scheduler is idle, or
+       take at a refresh tick a ``t_refi`` of any bitwise mix from 0 to 1,206 (134 programmed,
+       1,072 written).
+     - low
+     - Open, the RTL does not handle it yet. The write enable of the values should come only
+       from flops that take the reset through the same synchronizer as the values, for example
+       copies of ``aw_held``, ``w_held`` and the response state, so that a write cut by the
+       reset is either whole or absent.
+     - No test yet. A copy of ``make cfg-reset-check`` with the write loading at the assertion
+       edge: the early copy keeps 0090a084 and the late copy takes 0090a083 after edges 54 and
+       55, a difference that the check's own rule counts as a fault.
+   * - A4
+     - ``CTRL.RETRAIN`` written while the response of an earlier register write waits for
+       BREADY, or with W ahead of AW. The register file performs a write only when both have
+       arrived and no response is pending, so reads stop only then. With BREADY held low for 20
+       ``clk_cfg`` cycles, ``retrain`` rose 23 ``clk_cfg`` edges (46 core cycles) after the W
+       handshake, and READs reached the pins meanwhile, against the interface's bound of 7
+       cycles after the W handshake.
+     - low
+     - Open in the interface specification. The bound should count from the edge at which the
+       write's BVALID rises, which is also the edge that sets ``retrain``. That edge comes two
+       core cycles after a W handshake taken together with AW, so the measured 7 cycles become 5.
+     - No test yet. Shown by a directed simulation of ``dmc_cfg`` with BREADY held low. The
+       retrain case of ``+test=lanes`` sends AW and W together with BREADY high.
+   * - A5
+     - Entry 0 of a lane buffer is popped in core cycle p while the ``rd_clkN`` edge of that
+       cycle writes the lane's ninth beat into it, and the first synchronizer stage takes the
+       pointer step one edge late. The comparison with the read pointer of two cycles before
+       sees a distance of 8, so if that beat is the last before a pause ``overflow`` never rises.
+       The pops return beats 8, 1 to 7 and 8 again, and the unit would return OKAY with a wrong
+       beat, against the interface's promise that no R beat returns OKAY with overwritten data.
+     - medium
+     - Open, the RTL does not handle it yet. ``dmc_lane_rx`` and the *Fill hold* derivation are
+       those of release 1.2, and neither a detection of the late step nor a timing relation on
+       the lane entry paths checked on the routed database is part of the reviewed tree.
+     - No test yet. Shown by a directed simulation of ``dmc_lane_rx`` that holds the first stage
+       of ``u_wr_ptr_sync`` over one core edge (``overflow`` rises without the hold).
 
 Mutants that no test at the ports catches
 -----------------------------------------
