@@ -20,9 +20,9 @@ handshake, and the training range of the lane merge) were reviewed against the s
 the RTL at ``42ff169`` and gave cases A1 to A5. The lane drain (45 of its 48 cycles needed at a
 trained latency of 36), the list of reads in flight (9 of its 10 entries needed), the trained
 latency of at most 36 for a PHY delay of up to 31 cycles and S\ :sub:`0` = 73 were computed
-again and hold. None of A1 to A5 is handled by that RTL, so each fix is open. Their cases ran as
-scratch additions to the bench or as directed simulations of one unit, and no test of the tree
-covers them yet.
+again and hold. A1 to A3 are fixed in the RTL and A4 in the interface specification, each with a
+test that fails on the RTL at ``42ff169`` or measures the corrected bound. A5 is handled by the
+lane timing relation.
 
 .. list-table::
    :header-rows: 1
@@ -308,13 +308,14 @@ covers them yet.
        about 500 cycles and writes that go on during a PHY reset. Without the ``UPDATE`` write the
        critical write is answered after 23 cycles.
      - medium
-     - Open, the RTL does not handle it yet. An entry linked to a read that waits for training,
-       directly or along its chain, should count as waiting for training wherever such reads
-       are left out (the empty test here and the oldest-entry search in A2). A flag per entry,
-       registered one link per cycle, keeps this off the candidate path.
-     - No test yet. Shown by a scratch case in ``+test=reset_phy``. The ``ring_barrier`` case of
-       ``+test=hazard`` relies on this behaviour to keep the update pending and must find
-       another way once it is fixed.
+     - Fixed in ``72543ae``. While reads are not allowed, the tracker counts every linked entry
+       with the reads that wait for training in the empty test and the oldest-entry search. A
+       linked entry is never the oldest of its chain, so only the entries behind a waiting read
+       change anything.
+     - ``+test=reset_phy``, case ``linked_write_update``: ``UPDATE`` done and the critical write
+       answered within 600 cycles (30 cycles on the fixed RTL, neither at ``42ff169``). The
+       ``ring_barrier`` case of ``+test=hazard`` now stops the refill with an update behind 24
+       row misses.
    * - A2
      - Critical write hits keep bank 2 busy. A best-effort read to row 72 waits in the tracker
        when ``rst_phy_n`` falls, a best-effort write to the same unit links behind it, and a
@@ -323,10 +324,9 @@ covers them yet.
        whole reset, so no other entry ages and the write to row 73 was not answered in 3,000
        cycles. Without the linked write it is answered after 574 cycles, within the bound of 656.
      - medium
-     - Open, the RTL does not handle it yet. The flag of A1 also leaves such entries out of the
-       oldest-entry search.
-     - No test yet. Shown by a scratch variant of ``aging_beside_waiting_read`` in
-       ``+test=reset_phy`` with the linked write added.
+     - Fixed in ``72543ae``, with A1.
+     - ``+test=reset_phy``, case ``aging_beside_waiting_read`` with the linked write: answered
+       after 572 cycles against the bound of 656 (still waiting at 656 at ``42ff169``).
    * - A3
      - A register write whose value loads at the ``clk_cfg`` edge at which ``rst_cfg_n`` is
        asserted. The values take the reset two edges later, but their write enable
@@ -337,13 +337,12 @@ covers them yet.
        take at a refresh tick a ``t_refi`` of any bitwise mix from 0 to 1,206 (134 programmed,
        1,072 written).
      - low
-     - Open, the RTL does not handle it yet. The write enable of the values should come only
-       from flops that take the reset through the same synchronizer as the values, for example
-       copies of ``aw_held``, ``w_held`` and the response state, so that a write cut by the
-       reset is either whole or absent.
-     - No test yet. A copy of ``make cfg-reset-check`` with the write loading at the assertion
-       edge: the early copy keeps 0090a084 and the late copy takes 0090a083 after edges 54 and
-       55, a difference that the check's own rule counts as a fault.
+     - Fixed in ``98c3d74``. ``aw_held``, ``w_held``, the pending response, AWREADY and WREADY
+       take the reset through the register file's synchronizer, like the values, so a write cut
+       by the reset loads whole or not at all. BVALID, RVALID and ARREADY still clear at once.
+     - ``make cfg-reset-check``, cut-write case for ``TIMING0`` and ``REFRESH``: both copies load
+       0090a083 and 00300430 (at ``42ff169`` the early copy keeps 0090a084 and 00300086).
+       ``make cfg-reset-check-fault`` still fails.
    * - A4
      - ``CTRL.RETRAIN`` written while the response of an earlier register write waits for
        BREADY, or with W ahead of AW. The register file performs a write only when both have
@@ -352,11 +351,13 @@ covers them yet.
        handshake, and READs reached the pins meanwhile, against the interface's bound of 7
        cycles after the W handshake.
      - low
-     - Open in the interface specification. The bound should count from the edge at which the
-       write's BVALID rises, which is also the edge that sets ``retrain``. That edge comes two
-       core cycles after a W handshake taken together with AW, so the measured 7 cycles become 5.
-     - No test yet. Shown by a directed simulation of ``dmc_cfg`` with BREADY held low. The
-       retrain case of ``+test=lanes`` sends AW and W together with BREADY high.
+     - Fixed in the interface specification (``CTRL``, ``aa915ee``). The bound counts 5
+       ``clk_core`` cycles from the ``clk_cfg`` edge at which the write's BVALID rises, the edge
+       that performs the write and sets ``retrain``. With AW and W together and BREADY high
+       that edge comes two core cycles after the W handshake, which keeps the 7 cycles.
+     - ``+test=lanes``, ``retrain_read_case``: the latest READ of 48 tries comes 5 cycles after
+       BVALID rose and 7 after the W handshake, each checked against its bound. Its master sends
+       AW and W together with BREADY high, so BREADY low is not run.
    * - A5
      - Entry 0 of a lane buffer is popped in core cycle p while the ``rd_clkN`` edge of that
        cycle writes the lane's ninth beat into it, and the first synchronizer stage takes the
@@ -365,11 +366,10 @@ covers them yet.
        The pops return beats 8, 1 to 7 and 8 again, and the unit would return OKAY with a wrong
        beat, against the interface's promise that no R beat returns OKAY with overwritten data.
      - medium
-     - Open, the RTL does not handle it yet. ``dmc_lane_rx`` and the *Fill hold* derivation are
-       those of release 1.2, and neither a detection of the late step nor a timing relation on
-       the lane entry paths checked on the routed database is part of the reviewed tree.
-     - No test yet. Shown by a directed simulation of ``dmc_lane_rx`` that holds the first stage
-       of ``u_wr_ptr_sync`` over one core edge (``overflow`` rises without the hold).
+     - Handled by the lane timing relation (specification, *Read capture and merge*): a new
+       beat reaches ``merge_word`` only once its Gray step has resolved, so a pop in the cycle
+       of a late step takes the old beat, and the *Fill hold* is derived with it.
+     - ``make lane-relation`` on the routed database and ``make lane-late``
 
 Mutants that no test at the ports catches
 -----------------------------------------
