@@ -3737,8 +3737,8 @@ module alstonite_dmc_tb;
   // same-address order
   // A best-effort write follows its ID's critical write in AW order through the rings. Row
   // misses of one bank fill the tracker, and a timing update then stops the refill until they
-  // have all been served, so the first critical write units of the run and a best-effort write
-  // of the same ID over the last eight of them queue in their rings meanwhile. When the refill
+  // have all been served, so the critical write units of ID 20 and a best-effort write of the
+  // same ID over the last eight of them queue in their rings meanwhile. When the refill
   // resumes, the tracker is empty and takes the critical heads as fast as the ring's SRAM gives
   // them and best-effort heads in the cycles between, so only the best-effort write's barrier
   // keeps it behind the critical units still in the ring. The region is read back after both B
