@@ -14,6 +14,16 @@ to E5. Their cycles count from the cycle s in which a unit's pop sequencer start
 *Fill hold*). Their bench cases run in ``+test=lanes +overrun`` of the sign-off bench of
 ``alstonite_dmc_eco1``, and ``make eco1-bench-on-base`` runs them on release 1.1.
 
+The architecture changes of release 1.3 (error units in the host front end, the tracker's rank,
+hold, drain, admission and aging rules, the register file's reset and ``CTRL.RETRAIN``
+handshake, and the training range of the lane merge) were reviewed against the specification and
+the RTL at ``42ff169`` and gave cases A1 to A5. The lane drain (45 of its 48 cycles needed at a
+trained latency of 36), the list of reads in flight (9 of its 10 entries needed), the trained
+latency of at most 36 for a PHY delay of up to 31 cycles and S\ :sub:`0` = 73 were computed
+again and hold. A1 to A3 are fixed in the RTL and A4 in the interface specification, each with a
+test that fails on the RTL at ``42ff169`` or measures the corrected bound. A5 is handled by the
+lane timing relation.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 7 30 25
@@ -288,6 +298,78 @@ to E5. Their cycles count from the cycle s in which a unit's pop sequencer start
      - ``make lane-latency`` on the ``eco1`` database in run ``full10``: 9 cycles, 10 with a late
        synchronizer, on all four lanes; ``+test=deadline`` (M3, and C6 with the hold twice) and
        ``+test=refresh`` with ``FillHold`` = 3 pass in the bench check of ``alstonite_dmc_eco1``
+
+   * - A1
+     - A read to bank 1 is in the tracker when ``rst_phy_n`` falls, before its READ, and a write
+       to the same unit links behind it. The tracker counts as empty only without that write, so
+       a write of 1 to ``UPDATE`` stays pending for the whole PHY reset, and refill stops
+       meanwhile. A critical write to bank 5 waits with it. In a reset of 3,000 cycles
+       ``UPDATE`` still read 1 at the end and no WRITE reached the pins, against an update within
+       about 500 cycles and writes that go on during a PHY reset. Without the ``UPDATE`` write the
+       critical write is answered after 23 cycles.
+     - medium
+     - Fixed in ``72543ae``. While reads are not allowed, the tracker counts every linked entry
+       with the reads that wait for training in the empty test and the oldest-entry search. A
+       linked entry is never the oldest of its chain, so only the entries behind a waiting read
+       change anything.
+     - ``+test=reset_phy``, case ``linked_write_update``: ``UPDATE`` done and the critical write
+       answered within 600 cycles (30 cycles on the fixed RTL, neither at ``42ff169``). The
+       ``ring_barrier`` case of ``+test=hazard`` now stops the refill with an update behind 24
+       row misses.
+   * - A2
+     - Critical write hits keep bank 2 busy. A best-effort read to row 72 waits in the tracker
+       when ``rst_phy_n`` falls, a best-effort write to the same unit links behind it, and a
+       best-effort write to row 73 follows. The linked write is now the oldest entry that may
+       age. It takes the aged mark after 512 cycles, cannot issue, and keeps the mark for the
+       whole reset, so no other entry ages and the write to row 73 was not answered in 3,000
+       cycles. Without the linked write it is answered after 574 cycles, within the bound of 656.
+     - medium
+     - Fixed in ``72543ae``, with A1.
+     - ``+test=reset_phy``, case ``aging_beside_waiting_read`` with the linked write: answered
+       after 572 cycles against the bound of 656 (still waiting at 656 at ``42ff169``).
+   * - A3
+     - A register write whose value loads at the ``clk_cfg`` edge at which ``rst_cfg_n`` is
+       asserted. The values take the reset two edges later, but their write enable
+       (``do_write``) comes from the handshake flops, which the reset clears at once. Across the
+       spread of the reset net some bits of the word can take the new value and others keep the
+       old one. For two ``clk_cfg`` cycles the core can then read ``TIMING0`` with t_rcd 0 (4
+       programmed, 3 written) and copy it if an update is pending and the scheduler is idle, or
+       take at a refresh tick a ``t_refi`` of any bitwise mix from 0 to 1,206 (134 programmed,
+       1,072 written).
+     - low
+     - Fixed in ``98c3d74``. ``aw_held``, ``w_held``, the pending response, AWREADY and WREADY
+       take the reset through the register file's synchronizer, like the values, so a write cut
+       by the reset loads whole or not at all. BVALID, RVALID and ARREADY still clear at once.
+     - ``make cfg-reset-check``, cut-write case for ``TIMING0`` and ``REFRESH``: both copies load
+       0090a083 and 00300430 (at ``42ff169`` the early copy keeps 0090a084 and 00300086).
+       ``make cfg-reset-check-fault`` still fails.
+   * - A4
+     - ``CTRL.RETRAIN`` written while the response of an earlier register write waits for
+       BREADY, or with W ahead of AW. The register file performs a write only when both have
+       arrived and no response is pending, so reads stop only then. With BREADY held low for 20
+       ``clk_cfg`` cycles, ``retrain`` rose 23 ``clk_cfg`` edges (46 core cycles) after the W
+       handshake, and READs reached the pins meanwhile, against the interface's bound of 7
+       cycles after the W handshake.
+     - low
+     - Fixed in the interface specification (``CTRL``, ``aa915ee``). The bound counts 5
+       ``clk_core`` cycles from the ``clk_cfg`` edge at which the write's BVALID rises, the edge
+       that performs the write and sets ``retrain``. With AW and W together and BREADY high
+       that edge comes two core cycles after the W handshake, which keeps the 7 cycles.
+     - ``+test=lanes``, ``retrain_read_case``: the latest READ of 48 tries comes 5 cycles after
+       BVALID rose and 7 after the W handshake, each checked against its bound. Its master sends
+       AW and W together with BREADY high, so BREADY low is not run.
+   * - A5
+     - Entry 0 of a lane buffer is popped in core cycle p while the ``rd_clkN`` edge of that
+       cycle writes the lane's ninth beat into it, and the first synchronizer stage takes the
+       pointer step one edge late. The comparison with the read pointer of two cycles before
+       sees a distance of 8, so if that beat is the last before a pause ``overflow`` never rises.
+       The pops return beats 8, 1 to 7 and 8 again, and the unit would return OKAY with a wrong
+       beat, against the interface's promise that no R beat returns OKAY with overwritten data.
+     - medium
+     - Handled by the lane timing relation (specification, *Read capture and merge*): a new
+       beat reaches ``merge_word`` only once its Gray step has resolved, so a pop in the cycle
+       of a late step takes the old beat, and the *Fill hold* is derived with it.
+     - ``make lane-relation`` on the routed database and ``make lane-late``
 
 Mutants that no test at the ports catches
 -----------------------------------------

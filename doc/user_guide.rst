@@ -535,12 +535,12 @@ unless the check fails on it. ``make own-checks`` runs no fault target.
      - no ``phy_*`` output register may have an asynchronous reset
      -
    * - ``cfg-reset-check``
-     - ``dmc_cfg`` with its reset synchronizers in two copies in Verilator, ``rst_cfg_n`` falling
-       0.05 ns before a ``clk_cfg`` edge in one and 0.05 ns after it in the other. No bit of a
-       word that the core reads may differ between the copies after that edge, each copy must
-       change every word from its programmed to its reset value at one edge, and a write taken
-       as soon as the port is ready after release must land.
-     - ``cfg-reset-check-fault`` (register values reset from the asynchronous net must fail)
+     - the register file in two copies with ``rst_cfg_n`` asserted 0.05 ns before one
+       ``clk_cfg`` edge in one and 0.05 ns after it in the other, alone and with a register write
+       that loads at that edge: no word that the core reads may differ between the copies after
+       that edge, each copy changes it whole, and a write taken as soon as the port is ready after
+       release must land
+     - ``cfg-reset-check-fault`` (values reset from the asynchronous net must fail)
 
 The scripts that made the bad inputs of the checks without a fault target, and the lines that
 every check printed on its bad input, are in the run record *Own checks and their faults*. The

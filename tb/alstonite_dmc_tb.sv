@@ -1126,7 +1126,9 @@ module alstonite_dmc_tb;
     for (int lead = -1; lead < 12; lead += 3) begin
       waiting_read(lead);
     end
-    aging_beside_waiting_read();
+    linked_write_update();
+    aging_beside_waiting_read(1'b0);
+    aging_beside_waiting_read(1'b1);
 
     // Sixteen partial units take the sixteen mask entries, and full units after them need none.
     // Reads held by a PHY reset, half of them critical, stay in their rings, so the writes enter
@@ -1234,15 +1236,73 @@ module alstonite_dmc_tb;
     wait_done(t_write, 3000, "write beside a read that waited for training");
   endtask
 
-  // A read that waits for training keeps no other entry from aging. Critical write hits keep a
-  // bank busy, so a best-effort read to another row of it waits in the tracker until a PHY reset
-  // stops it. A best-effort write to a third row of the bank is then issued AGE_LIMIT cycles
-  // after it becomes the oldest entry, plus its service, while the read waits.
-  task automatic aging_beside_waiting_read();
+  // A write linked behind a read that waits for training waits with it and keeps neither the
+  // tracker from counting as empty nor the refill stopped: a timing update written during the PHY
+  // reset completes within about 500 cycles, and a critical write to another bank is answered.
+  task automatic linked_write_update();
+    int          t_read;
+    int          t_linked;
+    int          t_other;
+    int          reads;
+    longint      start;
+    logic [31:0] value;
+
+    // hold a read in the tracker and link a write to its unit behind it
+    do begin
+      cfg_read(RegStatus, value);
+    end while (!value[StatusTrainDone]);
+    t_read = u_axi.read(57, dram_address(1, 74, 4), 3, 0);
+    do begin
+      @(posedge clk_core);
+    end while (!(axi_arvalid && axi_arready && axi_arid == 6'd57));
+    wait_cycles(8);
+    reads = u_dev.count_rd;
+    #0.9 rst_phy_n = 1'b0;
+    u_axi.allow_read_errors();
+    wait_cycles(4);
+    u_axi.allow_read_errors();
+    t_linked = u_axi.write(58, dram_address(1, 74, 4), 3, 0);
+    wait_cycles(30);
+
+    // update, then a critical write to another bank
+    start = cycle;
+    cfg_write(RegUpdate, 1);
+    t_other = u_axi.write(59, dram_address(5, 80, 0), 3, 8);
+    do begin
+      cfg_read(RegUpdate, value);
+    end while (value[0] && cycle - start < 600);
+    while (!u_axi.is_done(t_other) && cycle - start < 600) begin
+      @(posedge clk_core);
+    end
+    $display("cycle %0d: write linked behind a read that waits for training, UPDATE reads %0d, critical write to bank 5 %s, %0d cycles after the update",
+             cycle, value[0], u_axi.is_done(t_other) ? "answered" : "waiting", cycle - start);
+    if (u_dev.count_rd != reads || u_axi.is_done(t_linked)) begin
+      fail("PHY reset: the read went out before the reset or the write was not linked behind it, the case was not exercised");
+    end
+    if (value[0]) begin
+      miss("PHY reset: timing update not done in 600 cycles with a write linked behind a read that waits for training");
+    end
+    if (!u_axi.is_done(t_other)) begin
+      miss("PHY reset: critical write not answered in 600 cycles beside a write linked behind a read that waits for training");
+    end
+    #2.2 rst_phy_n = 1'b1;
+    wait_done(t_read, 3000, "read with a linked write that waited for training");
+    wait_done(t_linked, 3000, "write linked behind a read that waited for training");
+    wait_done(t_other, 3000, "critical write beside a linked write");
+  endtask
+
+  // A read that waits for training keeps no other entry from aging, nor does a write linked
+  // behind it. Critical write hits keep a bank busy, so a best-effort read to another row of it
+  // waits in the tracker until a PHY reset stops it. A best-effort write to a third row of the
+  // bank is then issued AGE_LIMIT cycles after it becomes the oldest entry, plus its service,
+  // while the read waits.
+  task automatic aging_beside_waiting_read(bit linked);
     int     t_read;
+    int     t_linked;
     int     t_write;
     longint start;
     longint bound;
+    string  beside;
     localparam int AgeLimit = 512;
     flood_bank = 2;
     flood_write = 1'b1;
@@ -1252,6 +1312,10 @@ module alstonite_dmc_tb;
     wait_cycles(40);
     #1.3 rst_phy_n = 1'b0;
     wait_cycles(4);
+    if (linked) begin
+      t_linked = u_axi.write(56, dram_address(2, 72, 0), 3, 0);
+      wait_cycles(4);
+    end
     t_write = u_axi.write(58, dram_address(2, 73, 0), 3, 0);
     start = cycle;
 
@@ -1262,16 +1326,23 @@ module alstonite_dmc_tb;
       @(posedge clk_core);
     end
     flood_on = 1'b0;
-    $display("cycle %0d: aging beside a read that waits for training, best-effort write %s after %0d cycles (bound %0d)",
-             cycle, u_axi.is_done(t_write) ? "answered" : "waiting", cycle - start, bound);
+    beside = linked ? "a read that waits for training and a write linked behind it" : "a read that waits for training";
+    $display("cycle %0d: aging beside %s, best-effort write %s after %0d cycles (bound %0d)", cycle, beside,
+             u_axi.is_done(t_write) ? "answered" : "waiting", cycle - start, bound);
+    if (linked && u_axi.is_done(t_linked)) begin
+      fail("PHY reset: the write to the waiting read's unit was answered, so it was not linked, the case was not exercised");
+    end
     if (!u_axi.is_done(t_write)) begin
-      miss($sformatf("PHY reset: best-effort write under critical hits not answered in %0d cycles beside a read that waits for training",
-                     bound));
+      miss($sformatf("PHY reset: best-effort write under critical hits not answered in %0d cycles beside %s", bound,
+                     beside));
     end
     wait_cycles(40);
     #2.2 rst_phy_n = 1'b1;
     flood_write = 1'b0;
     wait_done(t_read, 3000, "read that waited for training beside aging");
+    if (linked) begin
+      wait_done(t_linked, 3000, "write linked behind a read that waited for training beside aging");
+    end
     wait_done(t_write, 3000, "best-effort write under critical hits");
   endtask
 
@@ -2802,18 +2873,28 @@ module alstonite_dmc_tb;
     u_axi.ready_cycle = cycle;
   endtask
 
-  // core cycle of the last W handshake on the configuration port
+  // core cycles of the last W handshake and of the last rise of BVALID on the configuration port
   longint cfg_w_cycle = 0;
+  longint cfg_b_cycle = 0;
+  longint cfg_edge_cycle = 0;
+  bit     cfg_bvalid_seen = 1'b0;
 
   always @(posedge clk_cfg) begin
     if (cfg_wvalid && cfg_wready) begin
       cfg_w_cycle = cycle;
     end
+    if (cfg_bvalid && !cfg_bvalid_seen) begin
+      cfg_b_cycle = cfg_edge_cycle;
+    end
+    cfg_bvalid_seen = cfg_bvalid;
+    cfg_edge_cycle = cycle;
   end
 
-  // latest READ on the pins after the W handshake of a CTRL.RETRAIN write, from the interface
+  // latest READ on the pins after the edge at which BVALID of a CTRL.RETRAIN write rises, and
+  // after its W handshake with AW in the same cycle and BREADY high, from the interface
   // specification's CTRL row
-  localparam int RetrainReadLimit = 7;
+  localparam int RetrainReadLimit = 5;
+  localparam int RetrainReadLimitW = 7;
 
   // CTRL.RETRAIN written 0 to 23 cycles after the AR of a lone 4-beat read, with the AR at
   // either phase of clk_cfg, to a closed row and then to the row that a read just before it
@@ -2830,8 +2911,10 @@ module alstonite_dmc_tb;
     longint      ar_cycle;
     longint      read_cycle;
     longint      latest;
+    longint      latest_b;
     string       outcome;
     latest = -100;
+    latest_b = -100;
     errors = 0;
     for (int try = 0; try < 48; try++) begin
       gap = try % 24;
@@ -2863,8 +2946,10 @@ module alstonite_dmc_tb;
       end else if (u_dev.count_mrr > mrr_before && u_dev.last_mrr_cycle < read_cycle) begin
         outcome = "READ after the training";
       end else begin
-        outcome = $sformatf("READ %0d cycles after the W handshake", read_cycle - cfg_w_cycle);
+        outcome = $sformatf("READ %0d cycles after the W handshake and %0d after BVALID rose", read_cycle - cfg_w_cycle,
+                            read_cycle - cfg_b_cycle);
         latest = (read_cycle - cfg_w_cycle > latest) ? read_cycle - cfg_w_cycle : latest;
+        latest_b = (read_cycle - cfg_b_cycle > latest_b) ? read_cycle - cfg_b_cycle : latest_b;
       end
       if (u_axi.beats_slverr != slverr_before) begin
         errors++;
@@ -2874,14 +2959,18 @@ module alstonite_dmc_tb;
                (u_dev.count_act == acts_before) ? "row open" : "row closed", gap, cfg_w_cycle - ar_cycle, outcome);
       retrain_until_done("retrain read", 2000, status);
     end
-    $display("retrain read: latest READ on the pins %0d cycles after the W handshake (at most %0d), %0d reads with SLVERR",
-             latest, RetrainReadLimit, errors);
+    $display("retrain read: latest READ on the pins %0d cycles after BVALID rose (at most %0d) and %0d after the W handshake (at most %0d), %0d reads with SLVERR",
+             latest_b, RetrainReadLimit, latest, RetrainReadLimitW, errors);
     if (errors > 0) begin
       miss($sformatf("retrain read: %0d of 48 lone reads ended in SLVERR around a CTRL.RETRAIN write", errors));
     end
-    if (latest > RetrainReadLimit) begin
+    if (latest_b > RetrainReadLimit) begin
+      miss($sformatf("retrain read: a READ on the pins %0d cycles after BVALID of CTRL.RETRAIN rose, expected at most %0d",
+                     latest_b, RetrainReadLimit));
+    end
+    if (latest > RetrainReadLimitW) begin
       miss($sformatf("retrain read: a READ on the pins %0d cycles after the W handshake of CTRL.RETRAIN, expected at most %0d",
-                     latest, RetrainReadLimit));
+                     latest, RetrainReadLimitW));
     end
     u_axi.ready_cycle = cycle;
   endtask
@@ -3719,70 +3808,57 @@ module alstonite_dmc_tb;
   endtask
 
   // same-address order
-  // A best-effort write follows its ID's critical write in AW order through the rings. The first
-  // critical write units of the run fill the critical ring while a write linked behind a read at
-  // its address, which entered the tracker just before a PHY reset, keeps a timing update
-  // pending, so the tracker takes none. A few are then written, and a second update
-  // stops the refill again until the tracker is empty. A best-effort write of the same ID over the
-  // last eight critical units arrives meanwhile. When the refill resumes, the tracker takes the
-  // critical heads as fast as the ring's SRAM gives them and best-effort heads in the cycles
-  // between, so only the best-effort write's barrier keeps it behind the critical units still in
-  // the ring. The region is read back after both B responses.
+  // A best-effort write follows its ID's critical write in AW order through the rings. Row
+  // misses of one bank fill the tracker, and a timing update then stops the refill until they
+  // have all been served, so the critical write units of ID 20 and a best-effort write of the
+  // same ID over the last eight of them queue in their rings meanwhile. When the refill
+  // resumes, the tracker is empty and takes the critical heads as fast as the ring's SRAM gives
+  // them and best-effort heads in the cycles between, so only the best-effort write's barrier
+  // keeps it behind the critical units still in the ring. The region is read back after both B
+  // responses.
   task automatic ring_barrier();
-    int          t_held;
-    int          t_linked;
+    int          t_slow [24];
     int          t_crit;
     int          t_best;
     int          t_check;
-    int          writes;
-    int          written;
+    longint      start;
+    longint      queued;
     logic [31:0] value;
 
-    // hold a read and a write behind it in the tracker, and the update pending
-    t_held = u_axi.read(21, dram_address(6, 51, 0), 3, 0);
-    do begin
+    // fill the tracker with row misses of bank 4, sixteen best-effort and eight critical
+    for (int i = 0; i < 24; i++) begin
+      t_slow[i] = u_axi.write(i < 16 ? 23 : 24, dram_address(4, 80 + i, 0), 3, i < 16 ? 0 : 8 + 7);
+    end
+    while (u_axi.tx_wlast[t_slow[23]] < 0) begin
       @(posedge clk_core);
-    end while (!(axi_arvalid && axi_arready && axi_arid == 6'd21));
-    wait_cycles(8);
-    #1.1 rst_phy_n = 1'b0;
-    u_axi.allow_read_errors();
-    t_linked = u_axi.write(21, dram_address(6, 51, 0), 3, 0);
-    wait_cycles(30);
-    cfg_write(RegUpdate, 1);
+    end
     wait_cycles(10);
 
-    // queue the first critical write units of the run
-    t_crit = u_axi.write(20, dram_address(5, 50, 0), 191, 8 + 7);
-    while (u_axi.tx_wlast[t_crit] < 0) begin
-      @(posedge clk_core);
-    end
-    wait_cycles(20);
-    writes = u_dev.count_wr;
-    if (writes != 0 || u_axi.is_done(t_held) || u_axi.is_done(t_linked)) begin
-      fail($sformatf("barrier: a WRITE (%0d) or the held read went out while the timing update was pending, the case was not exercised",
-                     writes));
-    end
-    #2.0 rst_phy_n = 1'b1;
-    $display("cycle %0d: barrier: 48 critical units of ID 20 queued behind a pending timing update, PHY reset released", cycle);
-
-    // stop the refill again after a few WRITEs, then queue the best-effort write
-    while (u_dev.count_wr < writes + 5) begin
-      @(posedge clk_core);
-    end
+    // stop the refill, then queue the critical write and the best-effort write behind it
+    start = cycle;
     cfg_write(RegUpdate, 1);
-    written = u_dev.count_wr - writes;
-    t_best = u_axi.write(20, dram_address(5, 50, 40), 31, 0);
+    t_crit = u_axi.write(20, dram_address(5, 50, 0), 95, 8 + 7);
+    t_best = u_axi.write(20, dram_address(5, 50, 16), 31, 0);
+    while (u_axi.tx_wlast[t_best] < 0) begin
+      @(posedge clk_core);
+    end
+    wait_cycles(4);
+    queued = cycle;
+    cfg_read(RegUpdate, value);
+    $display("cycle %0d: barrier: 24 critical units of ID 20 and 8 best-effort units over the last 8 queued %0d cycles after a timing update behind 24 row misses, UPDATE %0d",
+             cycle, queued - start, value[0]);
+    if (!value[0] || u_dev.wr_time[5] >= start) begin
+      fail("barrier: the refill resumed or a WRITE to bank 5 went out before the best-effort write was queued, the case was not exercised");
+    end
+
+    // both answered, the best-effort data last
+    do begin
+      cfg_read(RegUpdate, value);
+    end while (value[0] && cycle - start < 600);
+    $display("cycle %0d: barrier: UPDATE reads %0d %0d cycles after it was written", cycle, value[0], cycle - start);
     wait_done(t_best, 3000, "best-effort write behind its ID's critical write");
     wait_idle();
-    cfg_read(RegUpdate, value);
-    $display("cycle %0d: barrier: refill stopped again after %0d critical units were written, UPDATE %0d", cycle,
-             written, value[0]);
-    if (written >= 24) begin
-      fail("barrier: the second update came after most critical units had left the ring, the case was not exercised");
-    end
-
-    // the shadow expects the best-effort data in the last eight units
-    t_check = u_axi.read(22, dram_address(5, 50, 36), 47, 0);
+    t_check = u_axi.read(22, dram_address(5, 50, 12), 47, 0);
     wait_done(t_check, 3000, "read back over both writes");
   endtask
 
