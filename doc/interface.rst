@@ -333,8 +333,8 @@ Registers
    * - 0x00
      - ``CTRL``
      - RW
-     - ``[0]`` RETRAIN (0): a write of 1 stops new reads, waits for the reads in flight (in
-       release 1.2 also for their fill notices), starts training again and clears
+     - ``[0]`` RETRAIN (0): a write of 1 stops new reads, waits for the reads in flight and
+       their fill notices, starts training again and clears
        ``STATUS.lane_underflow``. A READ can still reach the PHY pins up to 5 ``clk_core`` cycles
        after the ``clk_cfg`` edge at which the write's BVALID rises, and it returns its data with
        OKAY. With AW and W in the same cycle and BREADY high, that edge follows the W handshake

@@ -76,3 +76,74 @@ simulation of the whole block cannot show the fault. "Before" is the case on rel
        synchronizer in ``dmc_cfg``
      - ``make cfg-reset-check``: ``TIMING0`` can read as any mix of 00711863 and 0090a084
      - ``CFG RESET CHECK PASS``
+
+The review of the mends (design review table, cases A1 to A5) found three more faults of the
+same causes, which are mended in the RTL of the layout: a write linked behind a read that waits
+for training kept the tracker from counting as empty, so a timing update stopped the refill for
+the whole PHY reset (A1), and became the oldest entry and took the aged mark, so no other entry
+aged (A2); and a configuration write cut by ``rst_cfg_n`` could load part of a word, because its
+write enable came from handshake flops that the reset cleared at once (A3). A4 corrected the
+``CTRL.RETRAIN`` bound in the interface specification, and A5 is the lane relation.
+
+.. code-block:: none
+
+   42ff169 tracker, +test=reset_phy:
+     miss: PHY reset: critical write not answered in 600 cycles beside a write linked behind a read that waits for training
+     cycle 36594: aging beside a read that waits for training and a write linked behind it, best-effort write  waiting after 656 cycles (bound 656)
+   42ff169 register file, make cfg-reset-check:
+     FAIL: cut write: TIMING0 after edge 75 can read as any mix of 0090a084 and 0090a083, for example 0090a080
+   mended:
+     cycle 34323: ... UPDATE reads 0, critical write to bank 5 answered, 30 cycles after the update
+     cycle 35937: ... and a write linked behind it, best-effort write answered after 572 cycles (bound 656)
+     CFG RESET CHECK PASS
+
+The function checks on the mended RTL (``signoff run --only lock,design,bench,coverage,mutants``
+at ``ba2fc4a``) passed: bench 20 of 20 with ``bench_burst_interval_cycles`` 4.15, coverage
+99.51% of lines and 98.96% of branches, mutants 29 of 30 and 17 of 20. Two mutants that the
+first draw on the mended RTL left alive (``mask_free[15]`` stuck at 0 and ``crit_pop_seq[5]``
+inverted) are caught by two cases added to ``+test=reset_core``.
+
+Global routing
+--------------
+
+The first trial of the mended RTL (``make grt`` at 14 threads) ended global routing with 273
+overflows after all 60 extra passes, and a 6-thread trial with 50. The congestion reports put
+the overflow in single columns of gcells at the west edges of the write buffer SRAMs (x 1,274
+to 1,282 um), of the write queue SRAM (x 1,462 to 1,469 um) and, at 14 threads, along the die's
+west edge beside the read buffer SRAMs, all horizontal. There Metal3 is the only horizontal layer
+left, because Metal5 carries no signal over an SRAM, and the flow gave Metal3 an adjustment of
+0.5. Release 1.2's RTL had routed with 6 extra passes, and release 1.3 adds about 1,000 cells in
+the lane merge and the tracker.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Metal3 adjustment
+     - Database
+     - Extra passes
+     - Overflow
+   * - 0.5
+     - trial at 14 threads (``ed18a13``)
+     - 60
+     - 273 (Metal3 and Metal5 at the SRAM edges)
+   * - 0.5
+     - trial at 6 threads (``fa517c9``)
+     - 60
+     - 50
+   * - 0.4
+     - the same tree database as the 14-thread trial
+     - 10
+     - 0
+
+``flow/route_layers.tcl`` now sets 0.4 on Metal3, and the production run routed globally with no
+overflow.
+
+Lane entry delay
+----------------
+
+The lane timing relation (specification, *Read capture and merge*) failed on every lane of the
+trial's tree database, by 0.02 to 0.15 ns before its 0.1 ns margin, because an entry path is a
+flop and two gates placed beside ``merge_word``. Two ``sg13g2_dlygate4sd3_1`` in front of each of
+the 64 ``merge_word`` bits passed every lane on a copy of that database, by 0.99 to 1.11 ns at the
+slow corner and 0.33 to 0.45 ns at the fast corner; one cell a bit left lane 3 at 0.09 ns at the
+fast corner. ``flow/post_detail_place.tcl`` places the two cells a bit after detailed placement.
