@@ -5,7 +5,8 @@
 # a round runs while something is missed or the last database has antenna nets or routing
 # markers, up to ECO_ROUNDS rounds, and the rounds stop early when one gains nothing or
 # leaves as many markers and antenna nets as the round before. The best clean round is
-# copied to ECO_RESULT with its constraints.
+# copied to ECO_RESULT with its constraints. A round whose inputs hash as in an earlier run
+# of this stage is taken from that run.
 
 set out $::env(ECO_DIR)
 set script_dir [file dirname [file normalize [info script]]]
@@ -39,21 +40,32 @@ proc nothing_missed {figures} {
   return [expr {$misses == 0 && $tns >= 0.0}]
 }
 
-# Run one round in a session of its own; its output goes to this log as it comes.
-proc run_round {round input input_drc} {
-  set ::env(ECO_ROUND) $round
-  set ::env(ECO_ROUND_INPUT) $input
-  set ::env(ECO_ROUND_DRC) $input_drc
-  file delete $::out/round_$round.record
-  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
-  if {[catch {exec $openroad -no_splash -threads $::env(NUM_CORES) -exit \
-    $::script_dir/eco_round.tcl >@ stdout 2>@ stderr} message]} {
-    error "eco: round $round stopped: $message"
+# Hash a round's inputs: its database and marker report, the round's scripts, the
+# constraints and layer parasitics, and its settings. The driver script is left out.
+proc round_key {round input input_drc} {
+  set files [list $input]
+  if {[file exists $input_drc]} {
+    lappend files $input_drc
   }
-  set record $::out/round_$round.record
-  if {![file exists $record]} {
-    error "eco: round $round wrote no $record"
+  foreach script [lsort [glob $::script_dir/*.tcl]] {
+    if {[file tail $script] ne "eco.tcl"} {
+      lappend files $script
+    }
   }
+  foreach name {FUNC_SDC LAYER_PARASITICS_FILE} {
+    if {[info exists ::env($name)] && [file exists $::env($name)]} {
+      lappend files $::env($name)
+    }
+  }
+  set settings [list $round]
+  foreach name {ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_CAP_MARGIN ECO_ROUTE_ITERATIONS NUM_CORES FILL_CELLS} {
+    lappend settings [expr {[info exists ::env($name)] ? $::env($name) : ""}]
+  }
+  set sums [lmap line [split [exec sha256sum {*}$files] "\n"] {lindex $line 0}]
+  return [lindex [exec sha256sum << [join [concat $sums $settings] "\n"]] 0]
+}
+
+proc read_record {record} {
   set stream [open $record]
   set entry [string trim [read $stream]]
   close $stream
@@ -62,6 +74,40 @@ proc run_round {round input input_drc} {
       error "eco: $record has no $key"
     }
   }
+  return $entry
+}
+
+# Run one round in a session of its own; its output goes to this log as it comes.
+proc run_round {round input input_drc} {
+  set record $::out/round_$round.record
+  set key [round_key $round $input $input_drc]
+  if {[file exists $record] && [file exists $record.key] && [file exists $::out/round_$round.odb]} {
+    set stream [open $record.key]
+    set kept [string trim [read $stream]]
+    close $stream
+    if {$kept eq $key} {
+      puts "eco: round $round taken from an earlier run with inputs of equal content"
+      set entry [read_record $record]
+      dict set entry minutes [expr {([clock seconds] - $::block_start) / 60.0}]
+      return $entry
+    }
+  }
+  set ::env(ECO_ROUND) $round
+  set ::env(ECO_ROUND_INPUT) $input
+  set ::env(ECO_ROUND_DRC) $input_drc
+  file delete $record $record.key
+  set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+  if {[catch {exec $openroad -no_splash -threads $::env(NUM_CORES) -exit \
+    $::script_dir/eco_round.tcl >@ stdout 2>@ stderr} message]} {
+    error "eco: round $round stopped: $message"
+  }
+  if {![file exists $record]} {
+    error "eco: round $round wrote no $record"
+  }
+  set entry [read_record $record]
+  set stream [open $record.key w]
+  puts $stream $key
+  close $stream
   dict set entry minutes [expr {([clock seconds] - $::block_start) / 60.0}]
   return $entry
 }
@@ -80,12 +126,14 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   set figures [dict get $entry figures]
   set antennas [dict get $entry antennas]
   set markers [dict get $entry markers]
-  # A round that leaves markers or antenna nets is followed by another only if it left
-  # fewer than the round before, since the next round reroutes the nets at them again.
+  # A round that leaves markers or antenna nets is followed by another, which reroutes the
+  # nets at them again, if it left fewer than the round before or the round before left
+  # none. In run full13 round 1 left four TopMetal1 shorts over a read buffer SRAM after a
+  # clean round 0, which kept round 0 with its hold misses.
   if {$antennas > 0 || $markers > 0} {
     set before [expr {[dict get $previous antennas] + [dict get $previous markers]}]
-    if {$antennas + $markers < $before && $round < $::env(ECO_ROUNDS)} {
-      puts "eco: round $round left $antennas antenna nets and $markers routing markers, fewer than $before, so another round follows"
+    if {($antennas + $markers < $before || $before == 0) && $round < $::env(ECO_ROUNDS)} {
+      puts "eco: round $round left $antennas antenna nets and $markers routing markers, against $before before, so another round follows"
       continue
     }
     puts "eco: ROUND $round LEFT $antennas ANTENNA NETS AND $markers ROUTING MARKERS, no further round"
