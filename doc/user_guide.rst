@@ -340,7 +340,11 @@ Rounds
 ``flow/eco.tcl`` runs ``flow/eco_round.tcl`` once a round, each round in an OpenROAD session of
 its own that reads the database that the round before wrote. Round 0 checks the routed database's
 antennas and the route stage's markers, extracts it and reports its figures. Each round hands its
-figures to the driver in ``round_N.record`` and its constraints in ``round_N.sdc``.
+figures to the driver in ``round_N.record`` and its constraints in ``round_N.sdc``. The driver
+keeps a hash of each round's inputs in ``round_N.record.key`` (the input database and marker
+report, the round's scripts, the constraints, the layer parasitics and the settings), and takes
+a round whose inputs hash the same from the earlier run instead of running it again, so that a
+change to the driver alone reruns only the rounds it adds.
 
 Each round starts from the parasitics that OpenRCX extracts with the platform's rules, at nominal
 for the typical corner and with the capacitance scaled by 1.12 and 0.88 for the slow and fast
@@ -369,10 +373,11 @@ The rounds stop when one of these holds:
 * a round gains nothing,
 * nothing is left to repair and the previous round left no antenna violation and no marker,
 * a round leaves as many antenna violations and routing markers as the round before, or more,
+  where the round before left some,
 * ``ECO_ROUNDS`` rounds have run.
 
-A round that leaves fewer markers or antennas than the round before is followed by another, which
-routes the nets at them again.
+A round that leaves markers or antennas is followed by another, which routes the nets at them
+again, if it left fewer than the round before or the round before left none.
 A round that clears the markers or antennas of its input counts as a gain. The best round without
 either is kept, and the stage fails if every round has either.
 
