@@ -128,13 +128,15 @@ ECO_SETUP_MARGIN ?= 0.2
 ECO_HOLD_MARGIN ?= 0.1
 ECO_CAP_MARGIN ?= 5
 ECO_ROUTE_ITERATIONS ?= 16
+# reach around routing markers that a round left twice, for the round that reroutes the nets there
+ECO_WIDEN_UM ?= 20
 ORFS_ECO = $(ORFS_CALL) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_DIR = $(abspath $(WORK))/objects/ihp-sg13g2/alstonite_dmc/$(ECO_VARIANT)/rounds
 ECO_INPUTS = flow/eco.tcl flow/eco_round.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/route_layers.tcl flow/layer_rc.tcl $(FUNC_SDC) $(RESULTS)/5_route.odb
 
 eco: route
 	@mkdir -p $(ECO_RESULTS)
-	@hashes=$$(sha256sum $(ECO_INPUTS) && echo "$(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ROUTE_ITERATIONS)") || exit 1; \
+	@hashes=$$(sha256sum $(ECO_INPUTS) && echo "$(ECO_ROUNDS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_CAP_MARGIN) $(ECO_ROUTE_ITERATIONS) $(ECO_WIDEN_UM)") || exit 1; \
 	if [ -e $(ECO_RESULTS)/5_route.odb ] && [ "$$hashes" = "$$(cat $(ECO_RESULTS)/5_route.odb.sha256 2>/dev/null)" ]; then \
 	  echo "eco: $(ECO_RESULTS)/5_route.odb is up to date"; exit 0; \
 	fi; \
@@ -144,7 +146,7 @@ eco: route
 	ECO_INPUT_DRC=$(abspath $(WORK))/reports/ihp-sg13g2/alstonite_dmc/$(FLOW_VARIANT)/5_route_drc.rpt \
 	ECO_DIR=$(ECO_DIR) ECO_RESULT=$(abspath $(ECO_RESULTS))/5_route.odb ECO_ROUNDS=$(ECO_ROUNDS) \
 	ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_CAP_MARGIN=$(ECO_CAP_MARGIN) \
-	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
+	ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) ECO_WIDEN_UM=$(ECO_WIDEN_UM) \
 	  $(ORFS_ECO) run RUN_SCRIPT=$(ECO_DIR)/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	echo "$$hashes" > $(ECO_RESULTS)/5_route.odb.sha256
 

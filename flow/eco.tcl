@@ -47,10 +47,8 @@ proc round_key {round input input_drc} {
   if {[file exists $input_drc]} {
     lappend files $input_drc
   }
-  foreach script [lsort [glob $::script_dir/*.tcl]] {
-    if {[file tail $script] ne "eco.tcl"} {
-      lappend files $script
-    }
+  foreach script {eco_clock.tcl eco_extract.tcl eco_round.tcl route_layers.tcl} {
+    lappend files $::script_dir/$script
   }
   foreach name {FUNC_SDC LAYER_PARASITICS_FILE} {
     if {[info exists ::env($name)] && [file exists $::env($name)]} {
@@ -75,6 +73,66 @@ proc read_record {record} {
     }
   }
   return $entry
+}
+
+# Name every signal net whose pins span a marker's box, widened by ECO_WIDEN_UM, in a copy of
+# the marker report, so that the next round reroutes the whole crowd of nets there and not only
+# the nets that the router named. A crowd of nets crossing an SRAM on TopMetal1 kept its shorts
+# in run full13 when only the named nets were routed again.
+proc widen_markers {odb report wide} {
+  set db [odb::dbDatabase_create]
+  odb::read_db $db $odb
+  set block [[$db getChip] getBlock]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {$::env(ECO_WIDEN_UM) * $dbu}]
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  set boxes {}
+  foreach {all x0 y0 x1 y1} [regexp -all -inline -line \
+    {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [expr {$x0 * $dbu - $margin}] [expr {$y0 * $dbu - $margin}] \
+      [expr {$x1 * $dbu + $margin}] [expr {$y1 * $dbu + $margin}]]
+  }
+  if {[llength $boxes] == 0} {
+    error "eco: no marker box read from $report"
+  }
+  set names {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ni {SIGNAL}} continue
+    set iterms [$net getITerms]
+    if {[llength $iterms] + [llength [$net getBTerms]] < 2} continue
+    set first 1
+    foreach iterm $iterms {
+      set pin [$iterm getBBox]
+      if {$first} {
+        lassign [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]] nx0 ny0 nx1 ny1
+        set first 0
+      } else {
+        set nx0 [expr {min($nx0, [$pin xMin])}]
+        set ny0 [expr {min($ny0, [$pin yMin])}]
+        set nx1 [expr {max($nx1, [$pin xMax])}]
+        set ny1 [expr {max($ny1, [$pin yMax])}]
+      }
+    }
+    if {$first} continue
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      if {$nx1 >= $bx0 && $nx0 <= $bx1 && $ny1 >= $by0 && $ny0 <= $by1} {
+        lappend names "net:[$net getName]"
+        break
+      }
+    }
+  }
+  odb::dbDatabase_destroy $db
+  set stream [open $wide w]
+  puts -nonewline $stream $text
+  foreach name $names {
+    puts $stream "violation type: Crowd"
+    puts $stream "\tsrcs: $name"
+  }
+  close $stream
+  puts "eco: [llength $names] nets whose pins span the [llength $boxes] markers, widened by $::env(ECO_WIDEN_UM) um, rerouted next"
 }
 
 # Run one round in a session of its own; its output goes to this log as it comes.
@@ -121,6 +179,11 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     break
   }
   set input_drc [expr {$round == 1 ? $::env(ECO_INPUT_DRC) : "$out/drc_[expr {$round - 1}].rpt"}]
+  if {[dict exists $previous widen]} {
+    set wide $out/drc_[expr {$round - 1}]_wide.rpt
+    widen_markers [dict get $previous odb] $input_drc $wide
+    set input_drc $wide
+  }
   set entry [run_round $round [dict get $previous odb] $input_drc]
   lappend history $entry
   set figures [dict get $entry figures]
@@ -134,6 +197,12 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set before [expr {[dict get $previous antennas] + [dict get $previous markers]}]
     if {($antennas + $markers < $before || $before == 0) && $round < $::env(ECO_ROUNDS)} {
       puts "eco: round $round left $antennas antenna nets and $markers routing markers, against $before before, so another round follows"
+      continue
+    }
+    # Once the named nets alone have been routed again, try once with the crowd around them.
+    if {$markers > 0 && $round < $::env(ECO_ROUNDS) && ![dict exists $previous widen]} {
+      puts "eco: round $round left $markers routing markers again, so the next round reroutes the nets around them"
+      lset history end [dict set entry widen 1]
       continue
     }
     puts "eco: ROUND $round LEFT $antennas ANTENNA NETS AND $markers ROUTING MARKERS, no further round"
