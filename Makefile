@@ -129,7 +129,8 @@ ECO_HOLD_MARGIN ?= 0.1
 ECO_CAP_MARGIN ?= 5
 ECO_ROUTE_ITERATIONS ?= 16
 # reach around routing markers that a round left twice, for the round that reroutes the nets there
-ECO_WIDEN_UM ?= 20
+# with twice the detailed routing passes
+ECO_WIDEN_UM ?= 60
 ORFS_ECO = $(ORFS_CALL) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_DIR = $(abspath $(WORK))/objects/ihp-sg13g2/alstonite_dmc/$(ECO_VARIANT)/rounds
 ECO_INPUTS = flow/eco.tcl flow/eco_round.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/route_layers.tcl flow/layer_rc.tcl $(FUNC_SDC) $(RESULTS)/5_route.odb

@@ -183,6 +183,7 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     set wide $out/drc_[expr {$round - 1}]_wide.rpt
     widen_markers [dict get $previous odb] $input_drc $wide
     set input_drc $wide
+    set ::env(ECO_ROUTE_ITERATIONS) [expr {2 * $::env(ECO_ROUTE_ITERATIONS)}]
   }
   set entry [run_round $round [dict get $previous odb] $input_drc]
   lappend history $entry
