@@ -391,13 +391,13 @@ tell apart.
        with the tracker empty and every counter idle, so that refresh is timed by the new values.
        The copy cycle is not visible at the ports (``UPDATE`` clears a few cycles later through
        ``clk_cfg``), and the new values are those that the host has declared valid for the device.
-   * - 97
+   * - 96
      - ``dmc_sched``: ``prev_activate_q`` held in reset
      - The mask of the refresh candidate for the bank of an ACT or REFpb two picks back is
        redundant for every timing that the specification allows. The candidate is registered
        from the counters that the pick register has already loaded, and tRAS and tRFCpb of 3 or
        more cycles keep it not ready then.
-   * - 98
+   * - 97
      - ``dmc_tracker``: ``cmd_pre`` stuck at 0
      - An entry's open-row flag is then not cleared by a PRE, but the flag is read only while
        its bank is open, and the next ACT of the bank sets it again. In the one cycle between the
@@ -406,7 +406,7 @@ tell apart.
        direction when that entry is urgent or aged. That delays one command by one cycle within
        every bound of the specification, so only a model of the pick exact to the cycle could
        see it.
-   * - 106
+   * - 105
      - ``dmc_rbuf``: ``wr_valid`` stuck at 0 in the enable of ``half0_err``, which is then never
        written
      - The first row's error always reaches the second row as well. A lane that is empty at

@@ -3,7 +3,7 @@ Release 1.2: metal-only ECO 1 on release 1.1
 ============================================
 
 Release 1.2 holds every fill notice three cycles after its second row write, so that a lane
-overrun flagged late sets the unit's error before R can return OKAY (specification, *Fill hold*
+overrun flagged late sets the unit's error before R can return OKAY (specification at ``718a4a3``, *Fill hold*
 and *Release 1.2*). The change is made on the final database of release 1.1 with spare cells
 only. This record holds the failing run of the new bench cases on release 1.1, the trials that
 shaped the ECO script (``flow/eco1.tcl``), and run ``full10``, which built the base again and

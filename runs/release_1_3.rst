@@ -147,3 +147,43 @@ flop and two gates placed beside ``merge_word``. Two ``sg13g2_dlygate4sd3_1`` in
 the 64 ``merge_word`` bits passed every lane on a copy of that database, by 0.99 to 1.11 ns at the
 slow corner and 0.33 to 0.45 ns at the fast corner; one cell a bit left lane 3 at 0.09 ns at the
 fast corner. ``flow/post_detail_place.tcl`` places the two cells a bit after detailed placement.
+
+Run full13
+----------
+
+Run ``full13`` is a clean clone of ``98c3d74`` with an empty ``build/`` and an empty ``HOME``,
+moved to ``e199871`` before detailed placement (the lane entry delay), whose ``make final
+NUM_CORES=14`` built the layout. Placement, the tree and global routing kept their content
+hashes across that move. Global routing had no overflow after 6 extra passes, and the detailed
+router left no marker. ``flow/post_detail_place.tcl`` reported
+``lane entry delay: 128 sg13g2_dlygate4sd3_1 in front of 64 merge_word bits``.
+
+The post-route stage then showed a case that its rules did not cover. Round 1 met setup and hold
+but its routing left four TopMetal1 shorts among nets that cross the lower read buffer SRAM
+(x 136 to 157 um, y 367 to 431 um), and the stage stopped and kept round 0, whose hold was
+-0.162 ns at the slow corner. The stage now follows such a round with another, takes rounds
+whose inputs hash the same from the earlier run, and, when the same markers come back, reroutes
+every net whose pins span them in one more round with twice the routing passes:
+
+.. code-block:: none
+
+   eco: round  setup slow (ns)   tns (ns)  endpoints  hold slow  hold fast  hold typ  slew  cap  fanout  clock  antennas  markers
+   eco:     0            0.072      0.000          0     -0.162     -0.118    -0.099     0    0       3      1         0        0
+   eco:     1            0.165      0.000          0      0.152      0.030     0.092     0    0       0      1         0        4
+   eco:     2            0.148      0.000          0      0.200      0.100     0.138     0    0       0      0         0        4
+
+Round 2 took one more ``clk_cfg`` root buffer out, which put ``clk_cfg`` 0.020 ns inside the
+``clk_core`` range at the slow corner, 0.071 ns at the fast and 0.094 ns at the typical corner,
+and routed the six named nets again, which left four shorts in the same place. A round 3 that
+rerouted the 27 nets whose pins span the markers widened by 20 um ended its 16 passes at five
+shorts, 15 to 30 um further west among the same crossing nets (``sram_output_33``, ``_41`` and
+``_45``, two hold buffer nets and a clock leaf net):
+
+.. code-block:: none
+
+   violation type: Short
+   	srcs: net:net44062 net:sram_output_33_net9152
+   	bbox = (122.1800, 377.6000) - (123.8200, 392.6800) on Layer TopMetal1
+   violation type: Short
+   	srcs: net:sram_output_45_net9164 net:sram_output_41_net9160
+   	bbox = (128.7400, 387.6800) - (130.3800, 412.4200) on Layer TopMetal1
