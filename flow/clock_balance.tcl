@@ -446,6 +446,41 @@ puts [format "clk_cfg after: %.3f to %.3f ns, %d delay cells" $cfg_low $cfg_high
 # keeps it inside 0 to 0.5 ns at every corner.
 set sram_lead 0.30
 set sram_buffer sg13g2_buf_16
+
+# Take taps only from the ungated clk_core tree. A tree behind a clock gate carries clk_core
+# too, and in run full13 the read queue's SRAM was joined to the camera's gated east clock.
+proc balance_ungated {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set input ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} {
+      return 0
+    }
+    set net [$input getNet]
+    if {[llength [$net getBTerms]] > 0} {
+      return [expr {[[lindex [$net getBTerms] 0] getName] eq "clk_core"}]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
 set taps {}
 foreach inst [$balance_block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
@@ -458,6 +493,7 @@ foreach inst [$balance_block getInsts] {
   set pin [get_pins "[$inst getName]/[[$output getMTerm] getName]"]
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
+  if {![balance_ungated $inst]} continue
   lappend taps [list $inst [$output getNet] [get_property $pin arrival_max_rise]]
 }
 puts "clk_core tree buffers that can take an SRAM: [llength $taps]"
