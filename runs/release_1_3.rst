@@ -187,3 +187,39 @@ shorts, 15 to 30 um further west among the same crossing nets (``sram_output_33`
    violation type: Short
    	srcs: net:sram_output_45_net9164 net:sram_output_41_net9160
    	bbox = (128.7400, 387.6800) - (130.3800, 412.4200) on Layer TopMetal1
+
+Round 3 rerouted the 292 nets whose pins span the markers widened by 60 um, with 32 routing
+passes, and left no marker and no antenna net. It was kept:
+
+.. code-block:: none
+
+   eco:     3            0.172      0.000          0      0.200      0.091     0.136     0    0       0      0         0        0
+   eco: round 3 kept
+
+The whole sign-off run at ``79b58f5`` (``--record -j 14``) failed. Its equivalence checks found
+``u_rd_queue.u_sram.u_macro/A_CLK`` different from the RTL: the tree stage had joined the read
+queue's SRAM clock to ``clkbuf_0_u_cam_pipe.east_gclk``, the root of the camera's gated clock,
+which carries ``clk_core`` as well. The gate-level runs of the bench, and the power and drop
+checks that take their activity from the workload on the final netlist, failed with it.
+Routing, LVS, antennas, slack, electrical, clocks, crossings, placement, grid, macros, size,
+rebuilt, bench, coverage and mutants passed. ``flow/clock_balance.tcl`` now takes an SRAM's tap
+only from buffers whose drivers lead back to the ``clk_core`` port without a clock gate; on
+full13's tree database that keeps 1,900 clock buffers and leaves out 288, the camera's gated
+roots among them. No layout has been built with it yet.
+
+.. code-block:: none
+
+   FAIL  rtl          4 of 6 items passed, 596 s
+           fail macros: 1 of 1564 macro inputs differ from the RTL: u_rd_queue.u_sram.u_macro/A_CLK
+   FAIL  equiv        5 of 6 items passed, 451 s
+   FAIL  gatesim      13 of 24 items passed, 389 s
+   ERROR power        0 of 1 items passed, 356 s
+
+The own checks on the same database (``make own-checks``) passed the Gray buses, lane latency
+(9 or 10 cycles on every lane), the lane relation (1.02 to 1.19 ns of margin at the slow corner,
+0.46 to 0.51 ns at the fast), the scan flush (175 s), the reset simulation, the PHY reset and the
+register file reset. The clock report missed two targets: seven clock pins over the 0.45 ns
+transition limit, worst 0.540 ns at the slow corner on ``clknet_8_232__leaf_clk_core_regs``,
+whose driver sits about 300 um from its seven leaf buffers, and the write queue's SRAM clock
+0.004 ns after the ``clk_core`` mean at the slow corner, outside its 0 to 0.5 ns lead. The DRC
+of the sign-off run had not ended when this record was written.

@@ -259,15 +259,54 @@ and the utilization of the core with the SRAMs.
      - not measured
      - 0 markers, 0 antenna nets; DRC and LVS pass
      - unchanged
-
+   * - ``release_1_3.rst``, trial ``trial1``, release 1.3's RTL in part, ``make grt NUM_CORES=6``, Metal3 adjustment 0.5
+     - global route
+     - not measured
+     - not measured
+     - not measured
+     - 50 after 60 extra passes
+     - not routed
+     - 88,221 cells placed
+   * - ``release_1_3.rst``, trial ``trial2``, ``make grt NUM_CORES=14`` at ``ed18a13``, Metal3 adjustment 0.5
+     - global route
+     - not measured
+     - not measured
+     - not measured
+     - 273 after 60 extra passes
+     - not routed
+     - not measured
+   * - ``release_1_3.rst``, trial2's tree database routed globally with a Metal3 adjustment of 0.4
+     - global route
+     - not measured
+     - not measured
+     - not measured
+     - 0 after 10 extra passes
+     - not routed
+     - unchanged
+   * - ``release_1_3.rst``, run ``full12`` at ``42ff169``, stopped after global routing for the review's mends
+     - global route
+     - +0.249 (tree stage estimate)
+     - 0.0
+     - +0.030 (tree stage estimate)
+     - 0 after 6 extra passes
+     - not routed
+     - not measured
+   * - ``release_1_3.rst``, run ``full13``, ``make final NUM_CORES=14`` from a clean clone of ``98c3d74``, moved to ``e199871`` before detailed placement and to the post-route commits, whole sign-off at ``79b58f5``
+     - SIGNOFF FAIL: ``rtl``, ``equiv``, ``gatesim`` fail and ``power``, ``ir`` stop on the read queue SRAM's clock taken from the camera's gated tree; two own targets missed
+     - +0.172 (post-route stage, slow)
+     - 0.0
+     - +0.091 (post-route stage, fast)
+     - 0 after 6 extra passes
+     - 0 markers after round 3, 0 antenna nets; LVS passes
+     - 90,428 cells locked in round 3
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for
 ``signoff_full1.rst`` and full3, from the sign-off run on extracted parasitics, and the
 overflow is the global router's. The routed picture ``runs/route.png`` is drawn from the GDS
-of full9, the database of release 1.1, by ``flow/route_picture.py`` with the kit's layer
+of full13, the database of release 1.3, by ``flow/route_picture.py`` with the kit's layer
 properties; earlier pictures are replaced (full6's GDS drew full5's picture byte for byte, and
 full7's differed from it in 0.5% of the pixels, see ``closure.rst``). ``handoff_full1.rst``
 records the hand-off views built from full1's database; the committed views are now those
-of full9 (release 1.1).
+of full13 (release 1.3).
 
 ``runs/place.png`` shows the database of ``place_aging.rst`` and is written by
 ``make place-picture PLACE_TIMING_ODB=...`` (``flow/place_picture.py``). SRAMs are slate

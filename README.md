@@ -4,15 +4,37 @@ Alstonite-DMC is the LPDDR2 memory controller of the domain-controller SoC. It t
 
 ![Routed design](runs/route.png)
 
-The picture is the routed GDS of run `full9` (release 1.1), Metal1 to TopMetal1. The six SRAMs lie along the north edge, on the east side and in the south-west, each with its Metal5 supply straps. Release 1.2 changes only the wiring of 49 nets, and its run record draws the spare cells that it joined.
+The picture is the routed GDS of run `full13` (release 1.3), Metal1 to TopMetal1. The six SRAMs lie along the north edge, on the east side and in the south-west, each with its Metal5 supply straps.
 
 ## Status
 
-Release 1.2 is signed off and is the release to use. It is release 1.1's layout with ECO 1, a metal-only change that holds every read's fill notice three cycles, so that a lane overrun found late sets SLVERR before R can return OKAY with a wrong beat. It is commit `718a4a3` with the database of run `full10`, where the base's sign-off gave SIGNOFF PASS (30 passed) and `make signoff NUM_CORES=14` gave SIGNOFF PASS for `alstonite_dmc_eco1` (31 passed); the own checks and `make eco1-paths` passed on the ECO's database, and the release run of `alstonite_dmc_eco1` gave SIGNOFF PASS. The ECO joined 27 spare cells and rerouted 49 nets with every other net held: no cell was added, removed, moved or resized, and no other net and no clock net changed its wiring. Its record is *Release 1.2: metal-only ECO 1 on release 1.1*.
+Release 1.2 (commit `718a4a3`, run `full10`) is signed off and stays the release to use. Release 1.3, which mends eleven faults of release 1.2 in the RTL and lays the block out again, is not signed off yet. Its RTL, bench, unit checks and documents are complete, and the function checks pass (bench 20 of 20, coverage 99.51% and 98.96%, mutants 29 of 30 and 17 of 20, at `ba2fc4a`). Its layout, run `full13`, routed with no marker and met setup (+0.172 ns) and hold (+0.091 ns fast) in the post-route stage, but the whole sign-off run at `79b58f5` fails, and two own targets are missed:
 
-Run `full10` began as a clean clone of `9d67234` with an empty build folder and an empty `HOME`, whose `make signoff NUM_CORES=14` built release 1.1's database again; the clone was then moved to the ECO commits, and the base's sign-off at `68eddcf` repeated release 1.1's figures exactly. At `718a4a3` `make signoff` kept the base's stages and sign-off by their content hashes (the base's inputs are equal at both commits) and ran the ECO stage, its sign-off and the own checks. Run `full11` then repeated the whole chain in one go: `make signoff NUM_CORES=14` from a clean clone of `c34e833` (which marks the release), with an empty build folder and an empty `HOME`, exited 0 in 3 hours 43 minutes with SIGNOFF PASS for `alstonite_dmc` (31 passed, `record` within its bounds) and `alstonite_dmc_eco1` (32 passed), the same figures, the same 27 spares and 49 nets, the committed views rebuilt equal, and every own check and `make eco1-paths` passing.
+| Check on run full13 | Result |
+|---|---|
+| `rtl`, `equiv` | FAIL: `u_rd_queue.u_sram.u_macro/A_CLK` differs from the RTL, because the tree stage joined the read queue's SRAM clock to the camera's gated clock tree; `flow/clock_balance.tcl` now takes SRAM taps from the ungated `clk_core` tree only (`e3a9ec0`), and no layout has been built with that change |
+| `gatesim`, `power`, `ir` | FAIL and ERROR, from the same clock: the final netlist fails the bench |
+| routing, LVS, antennas, slack, electrical, clocks, crossings, placement, grid, macros, size, rebuilt, bench, coverage, mutants | pass in that run |
+| clock net transition, 0.45 ns | missed: 0.540 ns at the slow corner on one leaf net, `clknet_8_232__leaf_clk_core_regs`, whose driver sits 300 um from its seven leaf buffers (`make clock-report`) |
+| SRAM clock pins early (R14), 0 to 0.5 ns | missed by 0.004 ns at `u_wr_queue.u_sram.u_macro/A_CLK`, slow corner |
+| `clk_cfg` inside `clk_core`, Gray buses, lane latency, lane relation, scan flush, reset, PHY reset, register file reset | pass (`make own-checks`; lane relation margin 1.02 to 1.19 ns slow, 0.46 to 0.51 ns fast) |
 
-Releases 1.1 (commit `85b2d2c`, run `full9`) and 1.0 (commit `797defd`, run `full7`) stay buildable. The released RTL and scripts are those of release 1.1, and release 1.2's RTL and bench changes are the patches in `eco/`, which `make` applies to a copy. The RTL has been frozen since commit `b0f3067`, with two later changes that a review finding asked for, the lane buffer overrun check (`777abda`) and `keep` marks on the synchronizer stages (`c7712cc`). What stays open is listed under *Known weaknesses*.
+The next step is a new run from the tree stage with `e3a9ec0`, with the clock net's driver placed near its leaves, followed by the sign-off.
+
+Releases 1.2 (commit `718a4a3`, run `full10`), 1.1 (commit `85b2d2c`, run `full9`) and 1.0 (commit `797defd`, run `full7`) stay buildable (*Building each release*). From release 1.3 on, `rtl/` and `tb/` hold release 1.2's patches as the tree's own sources, and the build lays the block out from that RTL. The RTL changed for release 1.3 only for the faults below, each named with its failing case in its commit. What stays open is listed under *Known weaknesses*.
+
+Release 1.3 mends these faults of release 1.2, each with a case that fails on release 1.2's RTL and passes on the mended RTL (run record *Release 1.3: RTL mends and a new layout*):
+
+| Fault | Case |
+|---|---|
+| an illegal read overwrote the legal unit held in the read queue's enqueue register | `+test=hazard` |
+| drain-marked best-effort hits starved an urgent critical row miss, and an inherited urgency ranked as a drain mark | `+test=deadline` |
+| a `CTRL.RETRAIN` write failed a READ in the pick pipeline, and one written during a training was dropped | `+test=lanes`, `+test=timing_update` |
+| reads that wait for training reopened their rows, filled the tracker and stalled writes, aging and the timing update, also through writes linked behind them | `+test=reset_phy` |
+| best-effort units starved under a critical stream faster than the device | `+test=deadline` |
+| a PHY read delay of 28 to 31 cycles never trained | `+test=lanes` |
+| a lane overrun whose pointer step resolves one edge late was not flagged | `make lane-late`, `make lane-relation` |
+| the register file took the configuration reset's assertion, and a write cut by it, as a mixed word | `make cfg-reset-check` |
 
 ## Targets
 
@@ -52,14 +74,16 @@ A later release adds its column before State.
 
 ## Building each release
 
-To build release 1.2 again, clone the repository, check out `718a4a3`, point `build/` at an empty folder and run:
+Release 1.3 is built from the current commit the same way as the releases below (`make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`), once its layout passes. `make signoff` builds the database from the RTL with the flow, extracts parasitics with the sign-off, builds the hand-off views, runs the whole sign-off and ends with the own checks on the final database. The stages repeat exactly at 14 threads.
+
+To build release 1.2 again, check out `718a4a3` the same way and run:
 
 ```
 make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record
 signoff run signoff/alstonite_dmc_eco1.toml --release -j 14 --out build/signoff/release_eco1
 ```
 
-`make signoff` builds release 1.1's database from the frozen RTL and scripts and signs it off, applies the patches in `eco/` to a copy and synthesizes it, runs ECO 1 on the base's final database (`make eco1`, eight threads, pinned), signs off `alstonite_dmc_eco1`, and ends with the own checks and `make eco1-paths` on the ECO's database. Release 1.2's views are in `views/eco1`, the base's in `views`. Full10's rows of `alstonite_dmc_eco1` in `runs/signoff.csv` came in the commit that marks the release; the base's rows are release 1.1's, which full10's base run recorded again unchanged.
+At that commit `make signoff` builds release 1.1's database from release 1.1's RTL and scripts and signs it off, applies the patches in `eco/` to a copy and synthesizes it, runs ECO 1 on the base's final database (`make eco1`, eight threads, pinned), signs off `alstonite_dmc_eco1`, and ends with the own checks and `make eco1-paths` on the ECO's database. Release 1.2's views are in `views/eco1`. The ECO 1 scripts and patches (`eco/`, `flow/eco1.tcl`, `signoff/alstonite_dmc_eco1.toml` and the scripts they call) stay in the tree as they ran, but later commits neither build nor test them, because `rtl/` and `tb/` now hold the patches.
 
 To build release 1.1 again, check out `85b2d2c` the same way and run:
 
@@ -68,15 +92,15 @@ make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record
 signoff run signoff/alstonite_dmc.toml --release -j 14 --out build/signoff/release
 ```
 
-`make signoff` ends with the own checks, and the views are those committed at that commit. Full9's `runs/signoff.csv` and the removal of the pending row for R12 came in commit `d0ae312`, which marks the release. That row is the project's own, and the verdict does not depend on it. The stages repeat exactly at 14 threads.
+`make signoff` ends with the own checks, and the views are those committed at that commit. Full9's `runs/signoff.csv` and the removal of the pending row for R12 came in commit `d0ae312`, which marks the release.
 
-Release 1.0 is built in the same way from `797defd`, with `make signoff NUM_CORES=14` and the same release run, which gave SIGNOFF PASS on full7's database. An earlier release run at `6f3d553` on full5's database also passed, and `797defd` replaces it because full5 was not one `make signoff` from a clean checkout.
+Release 1.0 is built in the same way from `797defd`, with `make signoff NUM_CORES=14` and the same release run, which gave SIGNOFF PASS on full7's database.
 
-The flow user guide describes the make targets, the flow variables, the post-route stage, ECO 1 and how to reuse a build folder.
+The flow user guide describes the make targets, the flow variables and hooks, the post-route stage and how to reuse a build folder.
 
 ## Tools
 
-You need the installed `signoff` command, which is the project's sign-off, and only its SIGNOFF PASS signs the block off. You also need OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`), Verilator, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. The scan flush and the reset simulation need Icarus Verilog, and `make model` needs Debian's `rumur` and a C compiler.
+You need the installed `signoff` command, which is the project's sign-off, and only its SIGNOFF PASS signs the block off. You also need OpenROAD-flow-scripts with OpenROAD and Yosys (`read_slang`), Verilator, Icarus Verilog, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`. The scan flush, the reset simulation and the lane late-step check run in Icarus Verilog, and `make model` needs Debian's `rumur` and a C compiler.
 
 ## Test command
 
@@ -84,35 +108,37 @@ You need the installed `signoff` command, which is the project's sign-off, and o
 signoff run signoff/alstonite_dmc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 ```
 
-`.ci/run` runs this command, then the same function checks of release 1.2 on the patched copy (`make eco1-src`, configuration `alstonite_dmc_eco1`), the flow through global placement with its checks (`make ci-place`), and `signoff run --early` on the placed database. A dry run of `.ci/run` on commit `718a4a3` (clean clone, empty HOME, `NUM_CORES=8`) passed its four steps in 14.1 minutes.
+`.ci/run` runs this command, then the unit checks that a whole-block simulation cannot make (`make cfg-reset-check lane-late` with their fault targets, which must fail), the flow through global placement with its checks (`make ci-place`), and `signoff run --early` on the placed database. A dry run of `.ci/run` on commit `b0beb32` (clean clone, empty HOME, `NUM_CORES=4`, beside a layout run) passed its four steps in 17.5 minutes.
 
 ## Known weaknesses
 
-- Post-route hold repair takes setup slack that the setup repair bought, so a second round is the rule. In full9 round 1 ended at +0.023 ns of hold at the fast corner and round 2 at +0.073 ns (run record *Production base of release 1.1*, *Run full9: release 1.1*).
-- About 150 nets cross the upper read buffer SRAM and about 120 each write buffer SRAM, because each SRAM pair has one channel with one open end. Three different attempts were not kept, and the candidate for a later run, trial N, ended the tree stage at +0.010 ns of setup against +0.107 ns (run record *SRAM crossings at placement*).
-- Only the post-route stage puts `clk_cfg` inside `clk_core`'s range, by taking out root buffers that no later round can put back. Full9 ends 0.063 ns inside at the typical corner, the tightest (run record *Production base of release 1.1*, *Trial trial9*).
-- No region holds the units to their bands below the read stack, and no rule holds the camera bus to Metal5. In full7 one lane receiver and half of the lane merge sit just above their band, and 77.3% of the bus wire is on Metal5 (specification, *Macros, halos and channels*).
-- OpenSTA leaves a `-clock_path` transition limit out of its slew check, so only `make clock-report` checks the 0.45 ns clock limit, and no repair works to it. Full9's worst clock net is at 0.310 ns (flow user guide, *Own checks*).
-- Spare flops exist only on `clk_core`, so a fix on a lane's `rd_clkN` side has no spare flop, and the spare diodes are unconnected. The spare flops lengthen the core reset net, on which the first spare trial's setup repair started at -3.078 ns (specification, *Spare cells*, and run record *Production base of release 1.1*, *Spare cells and global routing*).
-- The SRAM channel mouths are near their routing capacity, since spare clusters near one made global routing overflow (143) in a trial. A change that adds cells near a mouth should be judged at global routing first (run record *Production base of release 1.1*, *Spare cells and global routing*).
+- Reads that entered the tracker before a PHY reset keep their entries until training is done. If 16 best-effort reads hold entries, best-effort writes wait for the whole reset, and if critical reads hold all 24, every write waits. Freeing them would need units to leave the tracker unissued (interface specification, *Where requests meet*).
+- Drain marks give way to critical urgency across the whole tracker, not per bank: while any critical unit is urgent, a drain gets no precedence in any bank, and the drain takes longer by that unit's service (specification, *Drain*).
+- One wait count serves the best-effort heads of both rings, so when both wait, the second can wait about 1,024 cycles after reaching its head. The count also restarts when reads are stopped or an aged entry leaves, which can delay a head by up to 512 cycles around a training (specification, *Aging*). The pick model (`make model`) covers the ordinary aged mark, not the mark that a head which entered through its count takes at once.
+- A `CTRL.RETRAIN` written while a training runs gets a training of its own after it, even when the write came before that training's MRR.
+- `AWREADY` and `WREADY` stay high until the third `clk_cfg` edge after `rst_cfg_n` falls, so a write accepted then may load its register and is never answered (interface specification, *Registers*). The bench's configuration master always holds BREADY high, so the `CTRL.RETRAIN` bound counted from BVALID with a held-back response rests on a directed simulation of the register file, not on the bench.
+- The lane timing relation that makes a late pointer step harmless is held by two delay cells in front of each `merge_word` bit, placed by the flow, and checked by `make lane-relation` on the routed database. No SDC constraint holds it, the delay cells carry no `dont_touch` mark, and only that check would see a repair that weakened them. The check credits the clock tree that both paths share, worked out on the worst path of each endpoint. The whole-block bench cannot make a synchronizer resolve late, so the fault is shown only by `make lane-late` with the relation broken (specification, *Read capture and merge*, *Fill hold*).
+- Beats that no READ asked for are still taken as data until the buffer overruns, and an overrun during training only restarts the training (interface specification, *PHY read lanes*).
+- The late-step bench case c of release 1.2 cannot fail on release 1.1, so release 1.2's `make eco1-bench-on-base` (at `718a4a3`) fails on it as a listed miss.
+- Post-route hold repair takes setup slack that the setup repair bought, and its buffers can crowd the nets that cross an SRAM on TopMetal1. In full13 rounds 1 and 2 left four shorts there, and only a round that rerouted the 292 nets around them with twice the routing passes cleared them (run record *Release 1.3*, *Run full13*).
+- About 150 nets cross the upper read buffer SRAM and about 120 each write buffer SRAM, because each SRAM pair has one channel with one open end (run record *SRAM crossings at placement*).
+- Only the post-route stage puts `clk_cfg` inside `clk_core`'s range, by taking out root buffers that no later round can put back (run record *Production base of release 1.1*, *Trial trial9*).
+- No region holds the units to their bands below the read stack, and no rule holds the camera bus to Metal5 (specification, *Macros, halos and channels*).
+- OpenSTA leaves a `-clock_path` transition limit out of its slew check, so only `make clock-report` checks the 0.45 ns clock limit, and no repair works to it (flow user guide, *Own checks*).
+- Spare flops exist only on `clk_core`, so a fix on a lane's `rd_clkN` side has no spare flop, and the spare diodes are unconnected. The spare flops lengthen the core reset net (specification, *Spare cells*).
+- The SRAM channel mouths are near their routing capacity. With release 1.3's RTL global routing overflowed there at a Metal3 adjustment of 0.5, and routes at 0.4, which leaves less room for pin access on Metal3 (run record *Release 1.3*, *Global routing*).
 - The 1.0 nF of decap follows from the free sites after placement, not from a droop budget, and no dynamic drop was analysed (integration notes, *Supply*).
-- The post-route stage's routed-length report covers only the changed nets that `report_wire_length` lists (506 of 697 in trial `t1`), while the capacitance gap that drives the correction covers all of them (flow user guide, *The estimate of changed nets*).
-- The picture drawn from full7's GDS differs from full5's in 9,701 of 1,984,000 pixels. Full5's GDS is not kept, so whether the GDS or only the drawing differs was not settled (run record *Closure of the misses of run full1*, *Run full7*).
-- On the placement estimate `clk_cfg`'s earliest sink comes before `clk_core`'s at the fast corner (0.042 ns in full3), because long wires scale less than cells from slow to fast. On the routed databases the report passes (run record *Closure of the misses of run full1*, *Run full3*).
-- In release 1.1 a lane buffer overrun is found in the third core cycle after the overwritten entry is popped, or the fourth with a late pointer step, so a unit that completes earlier can return OKAY with a wrong beat. Release 1.2 mends it, at three cycles more on every read's R (specification, *Fill hold*).
-- The late-step bench case c (beats 0 to 3 late) cannot fail on release 1.1, since at the pins its flag belongs to the next unit, so `make eco1-bench-on-base` fails on it as a listed miss. A flag four cycles after the pop needs a synchronizer that resolves late, which the zero-delay simulation cannot show (specification, *Testbench*).
-- No functional case needs the third hold cycle. Only the exact return-time check of `+test=lanes` holds it, and the reference model has no timing (specification, *Testbench*).
-- Beats that no READ asked for are still taken as data until the buffer overruns, and an overrun during training only restarts the training. The second now has a bench case in the patched bench (interface specification, *PHY read lanes*).
-- The ECO names the drivers of `read_hit` and `quiet` by their instance names in the base's netlist, which `make eco1-signals` checks by simulation, and it leaves out spare clusters `merge3`, `grid50` and `merge1`, whose tie nets could not be routed again around the held wires (flow user guide, *ECO 1*).
+- The post-route stage's routed-length report covers only the changed nets that `report_wire_length` lists, while the capacitance gap that drives the correction covers all of them (flow user guide, *The estimate of changed nets*).
+- On the placement estimate `clk_cfg`'s earliest sink can come before `clk_core`'s at the fast corner, because long wires scale less than cells from slow to fast. On the routed databases the report passes.
 - The write bound counts the W data of up to five earlier bursts, which `URGENT` and deadlines cannot cover, so a system that needs a short write bound must limit the burst length on W (specification, *Critical worst-case bound*).
-- Four mutants survive (20, 97, 98 and 105), because no test at the ports can tell them apart (design review table, *Mutants that no test at the ports catches*).
+- Four mutants survive (20, 96, 97 and 105), because no test at the ports can tell them apart (design review table, *Mutants that no test at the ports catches*).
 - The bench's aged-read refresh check fails on any PRE or REFpb to the aged entry's bank during its wait, so it could misfire on a bench change that makes a legal forced refresh there (specification, *Testbench*).
-- The `rtl` check settles 16 of its 35,006 compare points (`u_axi_front.cb_mask[24]` to `[26]` and 13 more) by 20,000 random cycles, not by proof (run record *Closure of the misses of run full1*, *Run full7*).
-- The sustained row-hit stream runs at 4.17 cycles a burst, and 33 of its 243 lost cycles come from wait flags that outlive the drain marks by a cycle. No run measures the derived bound of 4.25 (run record *Sustained throughput trace*).
+- In full13's sign-off the `rtl` check left 17 of 11,189 register next states undecided (`u_sched.last_activate_q`, `u_axi_front.cb_mask[24]` to `[27]` and 12 more) beside the SRAM clock difference; whether they settle by random simulation once the clock is mended is not known.
+- No run measures the derived row-hit bound of 4.25 cycles a burst; the bench measures 4.15 (run record *Sustained throughput trace*).
 - The host front end is 21,000 cells, so the block is about 60% above the planned size (run record *Tracker depth and size*).
 - The kit's SRAM Liberty gives the output load limit in farads where the unit is picofarads, so the flow reads run-time copies, and the sign-off run takes the same 64 fF (flow user guide, *Make targets*).
 - The flow's Metal5 wire capacitance, 0.208 fF/um against the platform's 0.086 fF/um, is fitted on the extracted nets of run full1 alone (run record *Closure of the misses of run full1*, *Estimated against extracted parasitics*).
-- The Liberty models give the summed cell area and supply pins without arcs, and `rst_phy_n` has an arc to `clk_cfg` that exists only in test mode (integration notes, *Views*, and run record *Hand-off views of run full1*).
+- The Liberty models give the summed cell area and supply pins without arcs, and `rst_phy_n` has an arc to `clk_cfg` that exists only in test mode (integration notes, *Views*).
 
 ## Documents
 
