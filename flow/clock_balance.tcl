@@ -80,13 +80,13 @@ proc balance_insert {pin_name cell {prefix clock_delay}} {
     -net_name "${name}_net" -location [balance_pin_location $iterm]
 }
 
-# Put repeaters at most 200 um apart on the wire from a driver to one buffer's input, the
+# Put repeaters at most spacing apart on the wire from a driver to one buffer's input, the
 # first at the load, so that a long branch keeps a sharp clock edge.
-proc balance_repeaters {load_pin from to} {
+proc balance_repeaters {load_pin from to {spacing 200.0}} {
   lassign $from from_x from_y
   lassign $to to_x to_y
   set distance [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
-  set repeaters [expr {int($distance / 200.0)}]
+  set repeaters [expr {int($distance / $spacing)}]
   set load [get_pins $load_pin]
   for {set step $repeaters} {$step >= 1} {incr step -1} {
     set fraction [expr {double($step) / $repeaters}]
@@ -512,6 +512,14 @@ puts [format "clk_cfg after: %.3f to %.3f ns, %d delay cells" $cfg_low $cfg_high
 # 0 to 0.5 ns at every corner.
 set sram_lead 0.42
 set sram_buffer sg13g2_buf_16
+# A branch stage (the SRAM buffer or a repeater) took 0.14 ns at the slow corner on the
+# estimate of run full13 and of a first tree of run full14, nearly all of it in the cell
+# (400 um of wire adds about 0.01 ns by an Elmore estimate). With repeaters 200 um apart, the write queue's SRAM, farthest from the
+# clock port, found no tap early enough for the lead but the tree's first level, 1,190 um
+# away behind five repeaters, and still came 0.288 ns before the mean. Repeaters 400 um apart
+# halve the stages.
+set sram_spacing 400.0
+set sram_stage_delay 0.14
 
 # Take taps only from the ungated clk_core tree. A tree behind a clock gate carries clk_core
 # too, and in run full13 the read queue's SRAM was joined to the camera's gated east clock.
@@ -581,8 +589,8 @@ foreach inst [$balance_block getInsts] {
     lassign $tap tap_inst tap_net tap_arrival
     lassign [balance_location $tap_inst] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    set stages [expr {1 + int($distance / 200.0)}]
-    if {$tap_arrival + $stages * $stage_delay > $target - 0.03} continue
+    set stages [expr {1 + int($distance / $sram_spacing)}]
+    if {$tap_arrival + $stages * $sram_stage_delay > $target - 0.03} continue
     if {$distance < $best_distance} {
       set best $tap
       set best_distance $distance
@@ -604,7 +612,7 @@ foreach inst [$balance_block getInsts] {
   incr ::balance_count
 
   # repeaters from the tap to the pin
-  set repeaters [balance_repeaters "[$inst getName]/A_CLK" [list $tap_x $tap_y] [list $pin_x $pin_y]]
+  set repeaters [balance_repeaters "[$inst getName]/A_CLK" [list $tap_x $tap_y] [list $pin_x $pin_y] $sram_spacing]
 
   set pin [get_pins [$inst getName]/A_CLK]
   set arrival [balance_pin [$inst getName]/A_CLK [list $pin] $target]
