@@ -214,68 +214,6 @@ for {set pass 0} {$pass < 3} {incr pass} {
 }
 puts "tree nets above $fanout_limit loads: $split_buffers split buffers"
 
-# Branch buffers far from their loads
-# The tree builder places a branch point that falls on an SRAM at the nearest free row, which
-# can be a channel beyond the SRAM. In run full13 clkbuf_8_232__f_clk_core_regs sat in the
-# channel between the two write buffer SRAMs, 455 um from the centre of its seven leaf
-# buffers below them, and the routed net reached 0.540 ns of slew at their inputs at the slow
-# corner, over the 0.45 ns clock limit. A tree buffer whose three or more loads centre more
-# than move_limit from it moves onto the load nearest that centre, so that the long wire
-# carries its single input and no stage is added. Moving a buffer moves a load of its
-# driver, so the pass repeats. Two-load nets are the H-tree's upper levels, whose loads lie
-# on both sides, and stay. The legalizer places the moved buffers after the repair.
-# (An extra buffer at the loads instead, tried on full13's placement, added a stage to 14
-# branches, and the clk_core sinks spread over 0.67 ns against 0.47 ns.)
-set move_limit 250.0
-set moved_buffers 0
-for {set pass 0} {$pass < 3} {incr pass} {
-  set moved_before $moved_buffers
-  foreach net [$balance_block getNets] {
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {$driver eq "" || [llength $loads] < 3} continue
-    set inst [$driver getInst]
-    if {![string match clkbuf_* [$inst getName]]} continue
-    lassign [balance_pin_location $driver] driver_x driver_y
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $loads {
-      lassign [balance_pin_location $iterm] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set center_x [expr {$sum_x / [llength $loads]}]
-    set center_y [expr {$sum_y / [llength $loads]}]
-    set distance [expr {abs($center_x - $driver_x) + abs($center_y - $driver_y)}]
-    if {$distance <= $move_limit} continue
-    set nearest ""
-    set nearest_distance 1e12
-    foreach iterm $loads {
-      lassign [balance_pin_location $iterm] x y
-      set d [expr {abs($x - $center_x) + abs($y - $center_y)}]
-      if {$d < $nearest_distance} {
-        set nearest [$iterm getInst]
-        set nearest_distance $d
-      }
-    }
-    lassign [$nearest getLocation] x y
-    $inst setOrient [$nearest getOrient]
-    $inst setLocation $x $y
-    incr moved_buffers
-    puts [format "[$net getName]: %d loads centred %.0f um from [$inst getName], moved onto [$nearest getName]" \
-      [llength $loads] $distance]
-  }
-  if {$moved_buffers == $moved_before} break
-}
-puts "tree buffers whose loads centre over $move_limit um away: $moved_buffers moves"
-
 # Far sinks
 # The tree builder hangs some registers straight on a branch net, up to 1,100 um from its
 # buffer, where the clock slew reaches 0.38 ns at the typical corner. Give each group of

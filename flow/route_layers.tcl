@@ -8,7 +8,15 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.4
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
-# Clock nets go on Metal2 to Metal5 and are routed first. The tree's inner nets, from the
+# Clock nets go on Metal2 to TopMetal1 and are routed first. A clock net whose pins lie on
+# both sides of an SRAM can cross it only on TopMetal1, since the SRAM takes Metal1 to Metal4
+# and carries its Metal5 straps. Held to Metal2 to Metal5 until run full13, such nets went
+# round the SRAMs' ends: clknet_8_232__leaf_clk_core_regs, from its driver in the channel
+# between the write buffer SRAMs to seven leaf buffers below them, reached 0.540 ns of slew
+# (limit 0.45 ns), and in a first global route of run full14, which ended with 174
+# overflowing gcells at the mouths of the read and write buffer SRAM channels, clock nets
+# passed through 118 of them, and clock nets alone filled 49 of the 95 inside the SRAMs'
+# edges, where no horizontal track is left. The tree's inner nets, from the
 # roots to the leaf buffers, get twice the spacing on Metal2 to Metal5, so that their delay
 # after routing stays near the estimate of the tree and coupling does not widen the spread.
 # In run full1 the clk_core spread with clk_cfg grew from 0.48 ns after the tree to 0.675 ns
@@ -16,7 +24,7 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 # with a pin within 150 um of an SRAM: the router gives up the rule on a net in an
 # overflowing gcell only one net at a time, with a whole new set of passes for each, and in
 # run full2 every such net sat at the mouths of the SRAM channels.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal2-Metal5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal2-TopMetal1
 create_ndr -name clock_spacing -spacing {Metal2:Metal5 *2}
 set ndr_block [ord::get_db_block]
 set ndr_reach [expr {150 * [$ndr_block getDbUnitsPerMicron]}]
