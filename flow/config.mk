@@ -107,13 +107,8 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/route_layers.tcl
 # Global routing may end with overflow and leave it to detailed routing. In run full2 the
 # last dozen overflows sat in gcells at the mouths of the SRAM channels, several of them
 # with no capacity left at all next to the SRAM edge, and each extra round of the router
-# took five minutes to move them. The stage log gives the overflow that is left. In both
-# global routes of run full14's tree database the overflow was down to one gcell after ten
-# extra passes (congestion-10.rpt) and then grew to 150 to 220 as the router went on, until
-# it gave up with GRT-0230 at pass 56 and kept the last result, 223. Run full13 ended at
-# none after six. The router stops after ten passes and leaves what is left to detailed
-# routing.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# took five minutes to move them. The stage log gives the overflow that is left.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 10 -allow_congestion -verbose
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/supplies.tcl
 export PRE_DETAIL_ROUTE_TCL = $(PROJECT_DIR)/flow/decap.tcl
 export POST_FILLCELL_TCL = $(PROJECT_DIR)/flow/supplies.tcl

@@ -3,9 +3,13 @@
 # Keep room on the lower layers for pin access. Metal2 and Metal3 carry most of the pin
 # escapes, and crowding them makes detailed routing slow. Metal3 is the only horizontal layer
 # at the SRAMs' west edges, where Metal5 is taken away, and at 0.5 those gcells overflowed
-# after all 60 extra passes once the lane merge and tracker grew by about 1,000 cells.
+# after all 60 extra passes once the lane merge and tracker grew by about 1,000 cells. At 0.4,
+# run full14's tree database (release 1.3 with its SRAM clock branches) still left 13
+# horizontal overflows after ten passes, all at the west mouth of the channel between the
+# write buffer SRAMs (x 1,267 to 1,317 um, y 1,072 to 1,152 um), and the routing of the nets
+# that the repair changed then stopped with GRT-0232.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.4
+set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 
 # Clock nets go on Metal2 to TopMetal1 and are routed first. A clock net whose pins lie on
