@@ -290,12 +290,17 @@ that follows the setup repair in the same script legalizes them. The cells are n
 database (*Own checks*).
 
 Just before global routing, ``flow/route_layers.tcl`` holds back part of each layer's capacity
-from the global router: 0.65 on Metal2, 0.4 on Metal3 and 0.15 on Metal4 to TopMetal1, so that
+from the global router: 0.65 on Metal2, 0.3 on Metal3 and 0.15 on Metal4 to TopMetal1, so that
 room for pin access is left on the lower layers. The placer keeps the platform's lighter
 adjustments. Metal3 is the only horizontal layer at the west edges of the write buffer, write
 queue and read buffer SRAMs, where Metal5 is blocked. With the present RTL, an adjustment of 0.5
-left up to 273 overflows there after all 60 extra passes of global routing, and 0.4 routed the
-same database with no overflow after 10.
+left up to 273 overflows there after all 60 extra passes of global routing. At 0.4 one tree
+database routed with no overflow after 10 passes, and the tree database of release 1.3's layout
+(run ``full14``) did not: the overflow fell to one gcell and grew again to over 200, or, stopped
+after ten passes, left 13 at the west mouth of the channel between the write buffer SRAMs. At 0.3
+it routed with no overflow after 9 passes. Clock nets take Metal2 to TopMetal1, because a clock
+net with pins on both sides of an SRAM can cross it only on TopMetal1 and otherwise goes round
+the SRAM's end, through the channel mouths.
 
 Reusing a build folder
 ======================

@@ -548,6 +548,78 @@ proc split_clock_drivers {} {
   return $count
 }
 
+# Clock drivers far from their loads
+# The tree builder places a branch point that falls on an SRAM at the nearest free row. In
+# run full14 clkbuf_8_232__f_clk_core_regs sat in the channel between the write buffer SRAMs
+# with its seven leaf buffers below them, 455 um away across the SRAM, which no clock wire
+# crossed: the routed net went round the SRAMs' west end, its leaf inputs reached 0.552 ns of
+# slew against the 0.45 ns clock limit, and its 493 registers arrived up to 2.411 ns at the
+# slow corner, 0.82 ns after the earliest. A tree driver whose loads see more than the
+# limit on the last extraction and centre more than clock_move_reach from it moves onto the
+# load nearest that centre. Its input net then takes the long wire, with one load on it.
+# The moved driver is taken out of the placement record, so that the legalizer places it
+# and its nets are routed again.
+set clock_move_reach 250.0
+proc clock_net_limit {} {
+  if {![regexp -line {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)} [exec cat $::env(FUNC_SDC)] -> limit]} {
+    error "eco: no set_max_transition -clock_path in $::env(FUNC_SDC)"
+  }
+  return $limit
+}
+
+proc move_far_clock_drivers {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [clock_net_limit]
+  set count 0
+  foreach name [dict keys $::clock_cells] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set loads [clock_loads $net]
+    if {[llength $loads] < 2} continue
+    set worst 0.0
+    foreach load $loads {
+      set iterm [lindex $load 2]
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] != 1} {
+        error "eco: no single pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+      }
+      set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    }
+    if {$worst <= $limit} continue
+    set center_x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 0}]] / double([llength $loads])}]
+    set center_y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex $load 1}]] / double([llength $loads])}]
+    set box [$output getBBox]
+    set out_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set out_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set distance [expr {(abs($out_x - $center_x) + abs($out_y - $center_y)) / $dbu}]
+    if {$distance <= $::clock_move_reach} continue
+    set nearest ""
+    set nearest_distance 1e18
+    foreach load $loads {
+      lassign $load x y iterm
+      set d [expr {abs($x - $center_x) + abs($y - $center_y)}]
+      if {$d < $nearest_distance} {
+        set nearest [$iterm getInst]
+        set nearest_distance $d
+      }
+    }
+    lassign [$nearest getLocation] x y
+    $inst setOrient [$nearest getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict unset ::places [$inst getId]
+    lappend ::edited $name
+    incr count
+    puts [format "eco: %s moved onto %s: %d loads at up to %.3f ns of slew, centred %.0f um away" \
+      $name [$nearest getName] [llength $loads] $worst $distance]
+  }
+  return $count
+}
+
 # Buffer slew and capacitance misses
 # repair_design judges a net by its own estimate of the wire, which is far shorter than
 # the routed one on these nets, and leaves them. A driver over its limit gets a buffer next
@@ -892,9 +964,10 @@ step_done "round $round clk_cfg root, $cfg_removed buffers taken out"
 
 # Fix electrical misses by script
 set split_count [split_clock_drivers]
+set moved_count [move_far_clock_drivers]
 set fixed_count [buffer_electrical_misses $out/checks_[expr {$round - 1}].rpt]
 global_connect
-step_done "round $round split $split_count clock drivers, fix $fixed_count electrical misses"
+step_done "round $round split $split_count clock drivers, moved $moved_count, fix $fixed_count electrical misses"
 
 # Estimate every net, then put the extracted parasitics back over the estimates
 # The repairs estimate again only the nets they change, and stop (EST-0104) if any net
