@@ -135,6 +135,27 @@ proc widen_markers {odb report wide} {
   puts "eco: [llength $names] nets whose pins span the [llength $boxes] markers, widened by $::env(ECO_WIDEN_UM) um, rerouted next"
 }
 
+# Clock tree cells (clkbuf_*) of one database placed elsewhere in another
+proc clock_cells_moved {before after} {
+  set places {}
+  set moved 0
+  foreach {odb pass} [list $before 0 $after 1] {
+    set db [odb::dbDatabase_create]
+    odb::read_db $db $odb
+    foreach inst [[[$db getChip] getBlock] getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} continue
+      set place [list {*}[$inst getLocation] [$inst getOrient]]
+      if {$pass == 0} {
+        dict set places [$inst getName] $place
+      } elseif {[dict exists $places [$inst getName]] && [dict get $places [$inst getName]] ne $place} {
+        incr moved
+      }
+    }
+    odb::dbDatabase_destroy $db
+  }
+  return $moved
+}
+
 # Run one round in a session of its own; its output goes to this log as it comes.
 proc run_round {round input input_drc} {
   set record $::out/round_$round.record
@@ -208,6 +229,16 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
     }
     puts "eco: ROUND $round LEFT $antennas ANTENNA NETS AND $markers ROUTING MARKERS, no further round"
     break
+  }
+  # A round that moved clock tree drivers repaired its paths on the clock arrivals of its
+  # input, so another round follows, whatever its timing. In run full14 round 1 moved two
+  # drivers far from their loads, which put the clk_core sinks within 0.52 ns of each other
+  # (0.82 ns before), and its repairs, made on the old arrivals, left setup at -0.202 ns and
+  # hold at -0.380 ns.
+  set moved [clock_cells_moved [dict get $previous odb] [dict get $entry odb]]
+  if {$moved > 0 && $round < $::env(ECO_ROUNDS)} {
+    puts "eco: round $round moved $moved clock tree cells, so another round follows"
+    continue
   }
   # A round that cleared the input's markers or antennas has gained, whatever its timing.
   if {![gains [dict get $previous figures] $figures] &&
