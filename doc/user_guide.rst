@@ -335,7 +335,8 @@ result as ``5_route.odb`` and ``5_route.sdc`` of the flow variant ``eco``. ``mak
 runs the flow's finish stage and the GDS merge in that variant, so the final files are
 ``build/flow/results/ihp-sg13g2/alstonite_dmc/eco/6_final.{odb,gds,v}``. The stage is redone when
 one of these changes: ``flow/eco.tcl``, ``flow/eco_round.tcl``, ``flow/eco_extract.tcl``,
-``flow/eco_clock.tcl``, ``flow/route_layers.tcl``, ``flow/layer_rc.tcl``, the functional
+``flow/eco_clock.tcl``, ``flow/eco_sram_clock.tcl``, ``flow/route_layers.tcl``,
+``flow/layer_rc.tcl``, the functional
 constraints, the routed database or the variables below. It runs from copies of its scripts,
 because OpenROAD reads a script as it goes and an edit during the run would break it.
 
@@ -362,8 +363,10 @@ round can mend. A round then does the following:
 1. It takes delay buffers out of the ``clk_cfg`` root chain where the last round's extraction put
    a ``clk_cfg`` sink outside the ``clk_core`` sink range, or less than 0.05 ns inside it, at any
    corner (*The clk_cfg root*). It then splits clock drivers above the fanout limit into copies
-   at the same depth, and buffers or upsizes the drivers (cell outputs or input ports) of the
-   remaining slew and capacitance misses.
+   at the same depth. A clock tree driver whose loads see more than the constraints' 0.45 ns
+   clock limit on the last extraction, and centre more than 250 um from it, moves onto the load
+   nearest that centre, and its nets are routed again. It then buffers or upsizes the drivers
+   (cell outputs or input ports) of the remaining slew and capacitance misses.
 2. It calibrates the placement estimate that the repairs use for the nets that they change
    (*The estimate of changed nets*), then runs ``repair_design``, then ``repair_timing`` for setup
    and hold at the slow, fast and typical corners, with the clock tree's cells held as they are.
@@ -382,9 +385,21 @@ The rounds stop when one of these holds:
 * ``ECO_ROUNDS`` rounds have run.
 
 A round that leaves markers or antennas is followed by another, which routes the nets at them
-again, if it left fewer than the round before or the round before left none.
+again, if it left fewer than the round before or the round before left none. A round that moved
+clock tree cells is followed by another whatever its timing, since its repairs worked on the
+clock arrivals of its input.
 A round that clears the markers or antennas of its input counts as a gain. The best round without
 either is kept, and the stage fails if every round has either.
+
+After the rounds, ``flow/eco_sram_clock.tcl`` reads the kept round's database with its slow
+extraction. Each SRAM clock pin that comes less than 0.10 ns before the ``clk_core`` register
+mean gets a new ``sg13g2_buf_16`` beside the nearest ``clk_core`` tree buffer whose input arrives
+at least 0.45 ns before the mean (0.25 ns of lead and 0.20 ns for the new stage), with fewer than
+eight loads on that input net and no other SRAM inside the box between it and the pin. The new
+buffer drives the pin alone, the pin's old branch is removed, only the new cell is legalized,
+and the changed nets are routed again. The script stops on any marker, antenna violation or
+unrouted net, and its result is the stage's ``5_route.odb``. A database with no late SRAM pin
+passes unchanged.
 
 Each round has a session of its own, because in one session for all rounds the second round's
 detailed routing stopped with DRT-0206 on nets whose pins the round had changed while their old

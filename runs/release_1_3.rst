@@ -223,3 +223,143 @@ transition limit, worst 0.540 ns at the slow corner on ``clknet_8_232__leaf_clk_
 whose driver sits about 300 um from its seven leaf buffers, and the write queue's SRAM clock
 0.004 ns after the ``clk_core`` mean at the slow corner, outside its 0 to 0.5 ns lead. The DRC
 of the sign-off run had not ended when this record was written.
+
+Run full14
+----------
+
+Run ``full14`` is a clone whose build folder took full13's results up to detailed placement,
+whose inputs hash the same at every commit below, with an empty ``HOME``. The tree stage and
+everything after it ran in full14 at 14 threads. The clone was reset to each commit below before
+the stage that the commit changed.
+
+The tree stage and global routing were built six times on full13's placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree and routing setting
+     - Result
+   * - a buffer at the loads of each tree net whose loads centre more than 250 um from its
+       driver (not committed)
+     - 14 such buffers, on 14 branches, two of them first-level nets; the ``clk_core`` sinks
+       spread over 0.67 ns on the placement estimate, against 0.47 ns in full13. Stopped
+   * - the driver moved onto its load nearest that centre instead, SRAM lead 0.42 ns with
+       repeaters 200 um apart (``22ad22d``)
+     - 13 buffers moved, sinks 1.715 to 2.164 ns; the write queue's SRAM found no tap early
+       enough but the tree's first level, 1,190 um away behind five repeaters, and came
+       0.288 ns before the mean. Stopped
+   * - SRAM clock repeaters 400 um apart, 0.14 ns a stage (``3624987``)
+     - SRAM leads 0.40 to 0.47 ns; global routing was down to one overflowing gcell after 10
+       passes and ended after 56 (GRT-0230) with 223 overflows at the read and write buffer
+       SRAM channel mouths. Clock nets passed through 118 of the 174 overflowing gcells and
+       alone filled 49 of the 95 inside the SRAMs' edges
+   * - no moved buffers, clock nets on Metal2 to TopMetal1 (``897e5de``)
+     - the tree of full13 but for the SRAM branches; global routing again at one gcell after
+       10 passes and at 207 overflows after 40. Stopped
+   * - ten passes only (``8d94f31``)
+     - 13 overflows, all horizontal at the west mouth of the channel between the write buffer
+       SRAMs; the flow's incremental route after the repair stopped with GRT-0232
+   * - Metal3 adjustment 0.3 and 60 passes again (``48189b3``)
+     - no overflow after 9 passes
+
+Detailed routing of the last tree database ended with no marker after the antenna repair. The
+post-route stage's round 0 read setup -0.123 ns (five endpoints) and hold -0.189 ns at the
+slow corner, and the ``clk_core`` sinks from 1.592 to 2.412 ns at the slow corner, 0.82 ns
+apart against the limit of 0.7 ns. The latest 493 registers sat behind
+``clknet_8_232__leaf_clk_core_regs`` again: the tree builder had put its driver in the channel
+between the write buffer SRAMs, its seven leaf buffers lie below them, and the routed net went
+round the SRAMs' west end, with 0.552 ns of slew at the leaf inputs. Clock nets may take
+TopMetal1, but the router did not take this one across the SRAM. A first run of the post-route
+stage, which did not move clock drivers, met timing in round 1 (setup +0.081 ns, hold
++0.062 ns fast) with the same clock figures, and was stopped.
+
+The post-route stage now moves a tree driver whose loads see more than the 0.45 ns clock limit
+on the last extraction, and centre more than 250 um from it, onto the load nearest that centre,
+and routes its nets again. Round 1 moved two drivers:
+
+.. code-block:: none
+
+   eco: clkbuf_5_31_0_clk_core_regs moved onto clkbuf_8_254__f_clk_core_regs: 8 loads at up to 0.519 ns of slew, centred 388 um away
+   eco: clkbuf_8_232__f_clk_core_regs moved onto clkbuf_leaf_992_clk_core_regs: 7 loads at up to 0.552 ns of slew, centred 455 um away
+   eco: clock slow clk_core 1.591 to 2.109 ns, clk_cfg 1.917 to 2.262 ns, clk_cfg -0.153 ns inside
+
+Its repairs had been made on the old clock arrivals, so it left setup at -0.202 ns and hold at
+-0.380 ns, and the stage kept round 0 as a round that gained nothing. A round that moves clock
+tree cells is now followed by another; rounds 0 and 1 were taken from that run by their input
+hashes.
+
+Round 2 took two root buffers out of ``clk_cfg`` and repaired on the new arrivals, and round 3
+buffered the last slew miss, at a write buffer SRAM's data pin (0.80 ns against its 0.60 ns
+limit). Round 3 was kept:
+
+.. code-block:: none
+
+   eco: round  setup slow (ns)   tns (ns)  endpoints  hold slow  hold fast  hold typ  slew  cap  fanout  clock  antennas  markers
+   eco:     0           -0.123     -0.458          5     -0.189     -0.065    -0.078     1    0       2      1         0        0
+   eco:     1           -0.202     -1.373         13     -0.380     -0.241    -0.286     2    0       0      2         0        0
+   eco:     2            0.180      0.000          0      0.145      0.073     0.133     1    0       0      0         0        0
+   eco:     3            0.202      0.000          0      0.145      0.090     0.133     0    0       0      0         0        0
+   eco: round 3 kept
+
+On round 3's database the own clock report passed the spread (``clk_core`` with ``clk_cfg``
+1.591 to 2.109 ns, 0.518 ns, at the slow corner) and the clock net transition (0.394 ns worst),
+but the write queue's SRAM clock came 0.053 to 0.063 ns after the ``clk_core`` mean at the
+three corners. Its branch came from ``clkbuf_2_2_0_clk_core_regs``, south of the write buffer
+SRAMs, 975 um from the pin; the tree stage had put its two repeaters on the straight line, in
+the channel between those SRAMs and above them, and each routed segment went round their west
+end:
+
+.. code-block:: none
+
+   u_wr_queue.u_sram.u_macro/A_CLK          arrival 1.848  from clock_repeater_13142777 (sg13g2_buf_8) at 1752 1440
+   clock_repeater_13142777/A  slew 0.333    arrival 1.620  from clock_repeater_13242778 (sg13g2_buf_8) at 1640 1111
+   clock_repeater_13242778/A  slew 0.292    arrival 1.173  from sram_clock_13042776 (sg13g2_buf_16) at 1528 722
+   sram_clock_13042776/A      slew 0.053    arrival 0.893  from clkbuf_2_2_0_clk_core_regs at 1522 714
+
+The post-route stage now ends with ``flow/eco_sram_clock.tcl`` on the kept round: an SRAM
+clock pin less than 0.10 ns before the ``clk_core`` mean gets a new buffer beside the nearest
+``clk_core`` tree buffer whose input arrives early enough and has no SRAM between it and the
+pin, and the old branch is removed:
+
+.. code-block:: none
+
+   eco_sram_clock: u_wr_queue.u_sram.u_macro/A_CLK now from sram_clock_eco_0 beside clkbuf_5_31_0_clk_core_regs (input at 1.249 ns), 125 um away; removed clock_repeater_13142777, clock_repeater_13242778, sram_clock_13042776
+
+The step routed the changed nets with no marker and no antenna net. The own checks on the final
+database (``make own-checks``) passed at every corner:
+
+.. code-block:: none
+
+   clk_core with clk_cfg: 1.591 to 2.120 ns, spread 0.529 ns          (slow; 0.397 ns typical, 0.323 ns fast)
+   clock net slew: worst 0.394 ns at clkbuf_leaf_906_clk_core_regs/A, 0 of 14824 pins over 0.450 ns
+   u_wr_queue.u_sram.u_macro/A_CLK             1.426 ns,  0.367 ns before the clk_core mean
+   SRAM clock leads 0.137 to 0.367 ns (slow), 0.093 to 0.235 ns (typical), 0.069 to 0.161 ns (fast)
+   lane relation margins 0.936 to 1.198 ns (slow), 0.340 to 0.507 ns (fast)
+   scan_flush: PASS in 145 s; reset_xcheck: PASS; check_phy_reset: PASS; cfg_reset: PASS; LANE LATE PASS
+
+The whole sign-off run with ``--record`` (at ``29c108a``, ``-j 14``) ran on the kept round 3
+before the SRAM clock step, whose database differs from the final one in that branch alone. It
+gave SIGNOFF PASS with 30 checks passed, DRC 2,279 s, and wrote ``runs/signoff.csv``: setup
++0.202 ns (slow), hold +0.090 ns (fast), 149.43 mW, no DRC or routing marker. Its own clock
+report missed only the write queue's SRAM clock (-0.053 ns at the slow corner), which the step
+then mended.
+
+The release run (``signoff run --release -j 14``) at ``0b9621c``, with the views of the final
+database committed, ran on the final database and gave SIGNOFF PASS in 15 minutes:
+
+.. code-block:: none
+
+   PASS  rtl          7 of 7 items passed, 620 s
+           note: not a full proof: 16 of 35285 compare points rest on 20000 random cycles (u_axi_front.cb_mask[24], u_axi_front.cb_mask[25], u_axi_front.cb_mask[26] and 13 more)
+   PASS  drc          3 of 3 items passed, 888 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       16 of 16 items passed, 0 s
+   figures: bench_burst_interval_cycles=4.15 synth_cells=1.3269e+05 die_area_um2=3.304e+06 core_area_um2=3.2254e+06 cell_area_um2=1.4993e+06 wire_length_um=5.4356e+06 power_mw=149.31 period_ns=7.2727 setup_slack_ns=0.2023 hold_slack_ns=0.090014 timed_endpoints=49631 exceptions=13 excepted_endpoints=436 max_delays_ns=5.5
+   SIGNOFF PASS alstonite_dmc: 31 passed; not applicable: frozen, levels, faults
+
+Setup is +0.202 ns at the slow corner (``u_tracker.g_entry[4].bank_r[2]`` to
+``u_sched.c_bank[6]``), hold +0.090 ns at the fast corner, +0.137 ns typical and +0.192 ns
+slow, and the mutant survivors are 20, 96, 97 and 105, as in the draw on the mended RTL. The
+release run's DRC leaves the kit's extra rules out above 10,000 cells; they ran, clean, only in
+the whole run on the database before the SRAM clock step, which differs from the final one in
+the write queue's SRAM clock branch.

@@ -299,14 +299,47 @@ and the utilization of the core with the SRAMs.
      - 0 after 6 extra passes
      - 0 markers after round 3, 0 antenna nets; LVS passes
      - 90,428 cells locked in round 3
+   * - ``release_1_3.rst``, run ``full14``, tree stage with the SRAM branches of ``3624987`` and moved branch drivers, on full13's placement
+     - global route
+     - not measured
+     - not measured
+     - not measured
+     - 223 after 56 extra passes (GRT-0230)
+     - not routed
+     - not measured
+   * - ``release_1_3.rst``, run ``full14``, no moved drivers, clock nets on Metal2 to TopMetal1 (``897e5de``)
+     - global route, stopped
+     - not measured
+     - not measured
+     - not measured
+     - 207 after 40 extra passes (one gcell after 10)
+     - not routed
+     - not measured
+   * - ``release_1_3.rst``, run ``full14``, ten extra passes (``8d94f31``)
+     - global route, stopped by GRT-0232 in the incremental route after the repair
+     - not measured
+     - not measured
+     - not measured
+     - 13 after 10 extra passes
+     - not routed
+     - not measured
+   * - ``release_1_3.rst``, run ``full14``, Metal3 adjustment 0.3 (``48189b3``), post-route stage at ``98e50ee``
+     - SIGNOFF PASS: release run at ``0b9621c`` on the final database, after the SRAM clock step
+     - +0.202 (release run, slow)
+     - 0.0
+     - +0.090 (release run, fast)
+     - 0 after 9 extra passes
+     - 0 markers, 0 antenna nets; DRC and LVS pass
+     - 1,499,290 um², 62.4 %
+
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for
 ``signoff_full1.rst`` and full3, from the sign-off run on extracted parasitics, and the
 overflow is the global router's. The routed picture ``runs/route.png`` is drawn from the GDS
-of full13, the database of release 1.3, by ``flow/route_picture.py`` with the kit's layer
+of full14, the database of release 1.3, by ``flow/route_picture.py`` with the kit's layer
 properties; earlier pictures are replaced (full6's GDS drew full5's picture byte for byte, and
 full7's differed from it in 0.5% of the pixels, see ``closure.rst``). ``handoff_full1.rst``
 records the hand-off views built from full1's database; the committed views are now those
-of full13 (release 1.3).
+of full14 (release 1.3).
 
 ``runs/place.png`` shows the database of ``place_aging.rst`` and is written by
 ``make place-picture PLACE_TIMING_ODB=...`` (``flow/place_picture.py``). SRAMs are slate
