@@ -325,7 +325,9 @@ pin, and the old branch is removed:
 
    eco_sram_clock: u_wr_queue.u_sram.u_macro/A_CLK now from sram_clock_eco_0 beside clkbuf_5_31_0_clk_core_regs (input at 1.249 ns), 125 um away; removed clock_repeater_13142777, clock_repeater_13242778, sram_clock_13042776
 
-The step routed the changed nets with no marker and no antenna net. The own checks on the final
+The step ran in a copy of full14's build folder, since the whole sign-off run below was still
+reading full14's final files; rounds 0 to 3 were taken there by their input hashes. It routed
+the changed nets with no marker and no antenna net. The own checks on the final
 database (``make own-checks``) passed at every corner:
 
 .. code-block:: none

@@ -323,7 +323,7 @@ and the utilization of the core with the SRAMs.
      - 13 after 10 extra passes
      - not routed
      - not measured
-   * - ``release_1_3.rst``, run ``full14``, Metal3 adjustment 0.3 (``48189b3``), post-route stage at ``98e50ee``
+   * - ``release_1_3.rst``, run ``full14``, Metal3 adjustment 0.3 (``48189b3``), post-route stage with its SRAM clock step at ``d3059a9``
      - SIGNOFF PASS: release run at ``0b9621c`` on the final database, after the SRAM clock step
      - +0.202 (release run, slow)
      - 0.0
