@@ -69,7 +69,7 @@ module dmc_cfg
   // Resynchronize the reset so that its assertion also falls on a clock edge.
   // The values that the core reads, and every flop that decides when they load,
   // must change at edges only, or the core could copy a word that is part reset
-  // or part written. Only the response valids clear at once.
+  // or part written. The readies and response valids clear at once.
   logic reset_sync_n;
 
   dmc_sync #(.WIDTH(1)) u_reset_sync (
@@ -99,18 +99,25 @@ module dmc_cfg
       aw_held       <= 1'b0;
       w_held        <= 1'b0;
       response_held <= 1'b0;
-      cfg_awready   <= 1'b0;
-      cfg_wready    <= 1'b0;
     end else begin
-      aw_held     <= aw_held_next;
-      w_held      <= w_held_next;
-      cfg_awready <= !aw_held_next;
-      cfg_wready  <= !w_held_next;
+      aw_held <= aw_held_next;
+      w_held  <= w_held_next;
       if (do_write) begin
         response_held <= 1'b1;
       end else if (cfg_bready && cfg_bvalid) begin
         response_held <= 1'b0;
       end
+    end
+  end
+
+  // clear the readies at the assertion, and hold them until the held flags leave reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_awready <= 1'b0;
+      cfg_wready  <= 1'b0;
+    end else begin
+      cfg_awready <= !aw_held_next && reset_sync_n;
+      cfg_wready  <= !w_held_next && reset_sync_n;
     end
   end
 

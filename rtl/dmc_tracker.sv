@@ -164,7 +164,14 @@ module dmc_tracker
   logic                  crit_waiting;
   logic                  rq_crit_ready;
   logic                  rq_be_ready;
-  logic                  best_aged_q;
+  logic                  best_aged;
+  logic                  read_aged;
+  logic                  write_aged;
+  logic                  take_read_aged;
+  logic                  take_write_aged;
+  logic                  read_first_q;
+  logic                  head_aged_q;
+  logic                  aged_left;
   logic                  pop;
   unit_t                 head_unit;
 
@@ -174,20 +181,62 @@ module dmc_tracker
   assign stage_free = ~stage_valid_q | insert;
   assign unclaimed = free_count_q - (IndexWidth + 1)'(stage_valid_q);
 
-  // Take critical heads first, best effort only with more than eight entries free. A
-  // best-effort head that has waited AGE_LIMIT cycles stops the critical heads until it is taken.
-  assign crit_room = init_done & ~upd_pending & stage_free & (unclaimed != '0) & ~best_aged_q;
+  // Take critical heads first, best effort only with more than eight entries free. An aged
+  // best-effort head stops the critical heads until it is taken.
+  assign best_aged = read_aged | write_aged;
+  assign crit_room = init_done & ~upd_pending & stage_free & (unclaimed != '0) & ~best_aged;
   assign best_room = init_done & ~upd_pending & stage_free & (unclaimed > (IndexWidth + 1)'(8));
-  assign crit_waiting = (rq_crit_ready | wq_crit_valid) & ~best_aged_q;
+  assign crit_waiting = (rq_crit_ready | wq_crit_valid) & ~best_aged;
 
-  // leave reads in their rings while they may not be issued
-  assign rq_crit_ready = rq_crit_valid & rd_allowed;
-  assign rq_be_ready = rq_be_valid & rd_allowed;
+  // Limit the reads in the tracker to DEPTH - 9 entries, and best-effort reads to DEPTH - 17.
+  // Reads that wait for training then always leave nine entries to writes, so best-effort
+  // writes still enter, and the read limit stops a critical read only while eight critical
+  // reads are in the tracker.
+  localparam int ReadLimit = DEPTH - 9;
+  localparam int BestReadLimit = DEPTH - 17;
+
+  logic [IndexWidth:0] reads_q;
+  logic [IndexWidth:0] best_reads_q;
+  logic [IndexWidth:0] reads_next;
+  logic [IndexWidth:0] best_reads_next;
+  logic                read_room_q;
+  logic                best_read_room_q;
+  logic                read_freed;
+  logic                best_read_freed;
+
+  assign read_freed = issue_column & |(issue_onehot & ~write_q);
+  assign best_read_freed = issue_column & |(issue_onehot & ~write_q & ~crit_q);
+  assign reads_next = reads_q + (IndexWidth + 1)'(rq_crit_pop | rq_be_pop) - (IndexWidth + 1)'(read_freed);
+  assign best_reads_next = best_reads_q + (IndexWidth + 1)'(rq_be_pop) - (IndexWidth + 1)'(best_read_freed);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reads_q <= '0;
+      best_reads_q <= '0;
+      read_room_q <= 1'b1;
+      best_read_room_q <= 1'b1;
+    end else begin
+      reads_q <= reads_next;
+      best_reads_q <= best_reads_next;
+      read_room_q <= reads_next < (IndexWidth + 1)'(ReadLimit);
+      best_read_room_q <= best_reads_next < (IndexWidth + 1)'(BestReadLimit);
+    end
+  end
+
+  // leave reads in their rings while they may not be issued or the tracker holds its share
+  assign rq_crit_ready = rq_crit_valid & rd_allowed & read_room_q;
+  assign rq_be_ready = rq_be_valid & rd_allowed & read_room_q & best_read_room_q;
+
+  // take an aged head first, the one that reached its head first if both are aged
+  assign take_read_aged = read_aged & (~write_aged | read_first_q);
+  assign take_write_aged = write_aged & ~take_read_aged;
 
   assign rq_crit_pop = crit_room & rq_crit_ready & ~(wq_crit_valid & crit_turn_q);
   assign wq_crit_pop = crit_room & wq_crit_valid & ~(rq_crit_ready & ~crit_turn_q);
-  assign rq_be_pop = best_room & ~crit_waiting & rq_be_ready & ~(wq_be_valid & best_turn_q);
-  assign wq_be_pop = best_room & ~crit_waiting & wq_be_valid & ~(rq_be_ready & ~best_turn_q);
+  assign rq_be_pop = best_room & ((take_read_aged & rq_be_ready)
+                                  | (~best_aged & ~crit_waiting & rq_be_ready & ~(wq_be_valid & best_turn_q)));
+  assign wq_be_pop = best_room & (take_write_aged
+                                  | (~best_aged & ~crit_waiting & wq_be_valid & ~(rq_be_ready & ~best_turn_q)));
   assign pop = rq_crit_pop | wq_crit_pop | rq_be_pop | wq_be_pop;
 
   always_comb begin
@@ -218,29 +267,72 @@ module dmc_tracker
     end
   end
 
-  // Age the best-effort heads until one is taken. The count restarts while reads are stopped,
-  // because reads that wait for training may hold the entries that the head needs, and when an
-  // aged entry leaves, so that no two aged entries come within AGE_LIMIT cycles.
+  // Age each best-effort head from the cycle it reached its head. A read head counts only
+  // while reads are allowed, and a write head counts through a PHY reset.
   localparam int HeadAgeWidth = $clog2(AGE_LIMIT);
 
-  logic                    best_waiting;
-  logic [HeadAgeWidth-1:0] best_age_q;
-  logic                    aged_left;
-
-  assign best_waiting = (rq_be_valid | wq_be_valid) & rd_allowed;
+  logic [HeadAgeWidth-1:0] read_age_q;
+  logic [HeadAgeWidth-1:0] write_age_q;
+  logic                    read_expired_q;
+  logic                    write_expired_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      best_age_q <= '0;
-      best_aged_q <= 1'b0;
-    end else if (!best_waiting || rq_be_pop || wq_be_pop || aged_left) begin
-      best_age_q <= '0;
-      best_aged_q <= 1'b0;
-    end else if (!best_aged_q) begin
-      best_age_q <= best_age_q + HeadAgeWidth'(1);
-      best_aged_q <= best_age_q == HeadAgeWidth'(AGE_LIMIT - 2);
+      read_age_q <= '0;
+      read_expired_q <= 1'b0;
+    end else if (!rq_be_valid || rq_be_pop) begin
+      read_age_q <= '0;
+      read_expired_q <= 1'b0;
+    end else if (rd_allowed && !read_expired_q) begin
+      read_age_q <= read_age_q + HeadAgeWidth'(1);
+      read_expired_q <= read_age_q == HeadAgeWidth'(AGE_LIMIT - 2);
     end
   end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_age_q <= '0;
+      write_expired_q <= 1'b0;
+    end else if (!wq_be_valid || wq_be_pop) begin
+      write_age_q <= '0;
+      write_expired_q <= 1'b0;
+    end else if (!write_expired_q) begin
+      write_age_q <= write_age_q + HeadAgeWidth'(1);
+      write_expired_q <= write_age_q == HeadAgeWidth'(AGE_LIMIT - 2);
+    end
+  end
+
+  // note which head came first; a new head is younger than the other one
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_first_q <= 1'b0;
+    end else if (!rq_be_valid || rq_be_pop) begin
+      read_first_q <= 1'b0;
+    end else if (!wq_be_valid || wq_be_pop) begin
+      read_first_q <= 1'b1;
+    end
+  end
+
+  // Space aged entries AGE_LIMIT cycles apart. A head's count runs on meanwhile, and the head
+  // is aged once the gap has passed and no aged head waits in the tracker.
+  logic [HeadAgeWidth-1:0] gap_count_q;
+  logic                    gap_done_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_count_q <= '0;
+      gap_done_q <= 1'b1;
+    end else if (aged_left) begin
+      gap_count_q <= '0;
+      gap_done_q <= 1'b0;
+    end else if (!gap_done_q) begin
+      gap_count_q <= gap_count_q + HeadAgeWidth'(1);
+      gap_done_q <= gap_count_q == HeadAgeWidth'(AGE_LIMIT - 2);
+    end
+  end
+
+  assign read_aged = read_expired_q & rq_be_valid & rd_allowed & gap_done_q & ~head_aged_q;
+  assign write_aged = write_expired_q & wq_be_valid & gap_done_q & ~head_aged_q;
 
   always_ff @(posedge clk) begin
     if (pop) begin
@@ -474,8 +566,7 @@ module dmc_tracker
 
   // A best-effort head that entered through its count has served its age, so the next
   // best-effort entry to become the oldest, normally that head, is aged at once. An aged entry
-  // that leaves first cancels this, because the head's count began before it left.
-  logic head_aged_q;
+  // that leaves first uses this up.
   logic oldest_best;
   logic age_mark;
 
@@ -489,7 +580,7 @@ module dmc_tracker
     if (!rst_n) begin
       head_aged_q <= 1'b0;
     end else begin
-      head_aged_q <= (head_aged_q | (best_aged_q & (rq_be_pop | wq_be_pop))) & ~aged_left;
+      head_aged_q <= (head_aged_q | (best_aged & (rq_be_pop | wq_be_pop))) & ~aged_left;
     end
   end
 
@@ -730,7 +821,6 @@ module dmc_tracker
   // Stopped reads are left out, so they keep no other entry from aging.
   logic [DEPTH-1:0] ageable;
   logic [DEPTH-1:0] oldest_next;
-  logic             stopped_q;
 
   assign ageable = valid_q & ~chain_stopped;
 
@@ -741,15 +831,14 @@ module dmc_tracker
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       oldest_q <= '0;
-      stopped_q <= 1'b0;
     end else begin
       oldest_q <= oldest_next;
-      stopped_q <= |(valid_q & chain_stopped);
     end
   end
 
-  // restart the age count when stopped reads rejoin the search, since one may be older
-  assign oldest_valid = |(oldest_q & ageable) & ~(stopped_q & rd_allowed);
+  // A read that rejoins the search older than the oldest entry takes over its count, because
+  // it has been in the block at least as long.
+  assign oldest_valid = |(oldest_q & ageable);
 
   // collect critical units due per bank
   logic [7:0] due_bank;
