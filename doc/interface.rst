@@ -267,8 +267,7 @@ an unmapped address returns 0. A write to a read-only or unmapped address is ign
 strobes are honoured per byte. ``cfg_awprot`` and ``cfg_arprot`` are ignored. A write is
 performed once both its AW and its W have arrived and the response of any earlier write has been
 taken, and its BVALID rises at the ``clk_cfg`` edge at which its register loads. A configuration
-reset clears BVALID, RVALID and ARREADY at once and AWREADY and WREADY later (see *Resets at the
-ports*).
+reset clears every ready and valid output of the port at once (see *Resets at the ports*).
 
 .. list-table::
    :header-rows: 1
@@ -630,10 +629,11 @@ Where requests meet
        units enter the tracker in AW order.
    * - critical and best-effort rings
      - The tracker takes critical heads first and best-effort heads only while more than 8 of
-       its 24 entries are free. A best-effort head that has been the oldest unit for 512 cycles
-       (see aged unit and critical units) stops the critical heads until it is taken. The
-       critical ring never waits for the best-effort ring. Units of different IDs enter the
-       tracker in any order.
+       its 24 entries are free. Reads take at most 15 entries and best-effort reads at most 7,
+       so a read head waits while the tracker holds that many reads, and the heads of the other
+       direction go on. An aged best-effort head (see aged unit and critical units) stops the
+       critical heads until it is taken. The critical ring never waits for the best-effort ring.
+       Units of different IDs enter the tracker in any order.
    * - critical and best-effort reads of one ID
      - Each class has its own ring, so a critical read may be issued before an earlier
        best-effort read of its ID. R order is still AR order, so the critical read's data waits
@@ -668,24 +668,24 @@ Where requests meet
        can issue, and then it goes after every urgent critical unit.
    * - aged unit and critical units
      - The oldest unit, once it has been the oldest for 512 cycles, is issued ahead of urgent
-       critical units. A best-effort unit at the head of its ring counts as a unit of the block
-       that became the oldest when it reached the head, or later when a best-effort unit last
-       entered the tracker, an aged unit was last issued or reads were last allowed again.
-       After 512 cycles as the oldest it enters the tracker ahead of critical units once 9
-       entries are free, and is issued ahead of urgent critical units as soon as no unit that
-       entered before it is left, unless an older best-effort unit takes that turn first. This
-       happens at most once in any 512 cycles, so every unit is issued within 512 cycles of
-       becoming the oldest plus the time to serve it, which for a unit from a ring head
-       includes freeing 9 entries and serving the units that entered the tracker before it.
+       critical units. This happens at most once in any 512 cycles, so every unit is issued
+       within 512 cycles of becoming the oldest plus the time to serve it. A best-effort unit
+       waiting at the head of its ring ages from the cycle it reached the head, which is no
+       later than the cycle it became the oldest unit of the block. A write head keeps aging
+       through a PHY reset and a training, and a read head ages while reads are allowed. An
+       aged head enters the tracker ahead of critical units once 9 entries are free, the head
+       that reached its head first if both are aged, and is then issued ahead of urgent
+       critical units as soon as no unit that entered the tracker before it is left. For a unit
+       from a ring head the time to serve it is therefore the time to free 9 entries, to serve
+       the units that entered the tracker before it and to serve the unit itself.
    * - training and reads
      - No READ or MRR is issued from a PHY reset, a core reset, ``CTRL.RETRAIN`` or a lane fault
        until the lanes have been drained for 48 cycles and trained. Reads wait in the block
        meanwhile. New reads stay outside the tracker, and reads already in it keep their entries
-       but hold no bank. Writes and refresh continue, except from the end of the drain until the
-       training MRR has issued, when only forced refreshes go out. Best-effort writes also wait
-       while reads that entered before the reset fill the 16 entries that best-effort units may
-       take, and every write waits while such reads fill all 24. Reads already issued when a lane fault or PHY
-       reset hits return SLVERR.
+       but hold no bank. They hold at most 15 entries, so at least 9 stay open to writes. Writes
+       and refresh continue, except from the end of the drain until the training MRR has
+       issued, when only forced refreshes go out. A write to the address of a waiting read waits
+       behind it. Reads already issued when a lane fault or PHY reset hits return SLVERR.
    * - timing update and traffic
      - From the write of 1 to ``UPDATE`` the block takes no new unit into the tracker. Units
        already there complete with the old timing, except reads that wait for training and the
@@ -703,13 +703,11 @@ Resets at the ports
 ===================
 
 While the logic behind a port is in reset, the port accepts nothing: every ready and valid output
-of that port is 0, and the PHY command outputs show a deselect. The one exception is AWREADY and
-WREADY of the AXI4-Lite port, which clear a few ``clk_cfg`` edges after the assertion (see
-``rst_cfg_n`` below). Each reset is released through a two-flop synchronizer, so a port's ready
-can rise at the earliest on the third rising edge of its clock after the reset input rises. The
-AXI4-Lite port's ready rises on the fifth ``clk_cfg`` edge, because the register values leave
-reset through two more flops. A request presented in the first cycle after release is accepted as
-soon as ready rises. At power-up, release ``rst_cfg_n`` before or together with ``rst_core_n``,
+of that port is 0 from the assertion, and the PHY command outputs show a deselect. Each reset is
+released through a two-flop synchronizer, so a port's ready can rise at the earliest on the third
+rising edge of its clock after the reset input rises. The AXI4-Lite port's ready rises on the
+fifth ``clk_cfg`` edge, because the register values leave reset through two more flops. A request
+presented in the first cycle after release is accepted as soon as ready rises. At power-up, release ``rst_cfg_n`` before or together with ``rst_core_n``,
 and ``rst_phy_n`` once the lane read clocks run.
 
 .. list-table::
@@ -732,11 +730,12 @@ and ``rst_phy_n`` once the lane read clocks run.
        is still accepted, writes and refresh continue, and reads wait. ``STATUS.phy_in_reset`` is
        1. After release the block trains again before the next READ.
    * - ``rst_cfg_n``
-     - BVALID, RVALID and ARREADY are 0 from the assertion, and a transfer in flight is never
-       answered. ``CTRL``, ``TIMING0`` to ``TIMING2``, ``UPDATE``, ``REFRESH``, ``URGENT`` and
-       ``DEADLINE0`` to ``DEADLINE7`` return to their reset values, all at one ``clk_cfg`` edge,
-       the third after the assertion (the fourth if the assertion meets the setup window of an
-       edge), and AWREADY and WREADY fall at the same edge. A write whose AW and W are accepted
-       in between may load its register, whole, before the reset value, but is never answered.
+     - AWREADY, WREADY, BVALID, ARREADY and RVALID are 0 from the assertion, so no transfer is
+       accepted in reset, and a transfer in flight is never answered. ``CTRL``, ``TIMING0`` to
+       ``TIMING2``, ``UPDATE``, ``REFRESH``, ``URGENT`` and ``DEADLINE0`` to ``DEADLINE7`` return
+       to their reset values, all at one ``clk_cfg`` edge, the third after the assertion (the
+       fourth if the assertion meets the setup window of an edge). A write whose AW and W were
+       both accepted before the assertion may load its register, whole, before the reset value,
+       but is never answered.
        ``STATUS.warm_start`` is cleared, and the next core reset runs a cold start. The AXI4 port
        is not affected.

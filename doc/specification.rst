@@ -191,10 +191,19 @@ dequeue cycles, the critical ring first.
 The tracker refills through a stage register, at most one unit per cycle, critical heads first
 and reads and writes in turn within a class. Best-effort heads are taken only while more than
 eight entries are free, so with ``TRACKER_DEPTH`` 24 at most 16 entries hold best-effort units
-and 8 are kept for critical units. A best-effort head that has waited ``AGE_LIMIT`` cycles stops
-the critical heads until it is taken (see *Aging*). Read heads are not taken while reads are not
-allowed (see *Training and timing update*), so new reads stay in their rings and take no entries
-from writes. Refill stops while a timing update is pending and before ``init_done``. The staged
+and 8 are kept for critical units. An aged best-effort head stops the critical heads until it is
+taken (see *Aging*). Read heads are not taken while reads are not allowed (see *Training and
+timing update*), so new reads stay in their rings and take no entries from writes.
+
+Reads that entered before reads were stopped keep their entries until training is done, so the
+tracker limits the reads it holds. Counting the stage, reads take at most ``TRACKER_DEPTH`` - 9
+entries and best-effort reads at most ``TRACKER_DEPTH`` - 17, 15 and 7 at depth 24. Waiting
+reads therefore leave nine entries to writes, which is what a best-effort write needs to enter
+when no other write is in the tracker. A read head at its limit does not take its turn, so the
+write head of its class goes on. The read limit stops a critical read only while at least
+``TRACKER_DEPTH`` - 9 - (``TRACKER_DEPTH`` - 17) = 8 critical reads are in the tracker, the
+case that the critical bound already counts in K, so the bound keeps its terms. With the limits
+the ``workload`` run still measures 4.15 cycles a burst for the sustained row-hit stream. Refill stops while a timing update is pending and before ``init_done``. The staged
 unit is inserted into the lowest free entry, except in a cycle in which an ACT is in the command
 register, because that ACT uses the same row comparators, or in which an entry is being freed. At
 most three cycles in any four are lost this way, so a staged unit is inserted within four cycles.
@@ -351,41 +360,51 @@ drain takes longer by the service of those units, which K counts.
 Aging
 -----
 
-A counter in ``dmc_sched`` counts the cycles for which the same entry has been the oldest in the
-tracker, and restarts when that entry leaves, which happens only when its column command is
+A counter in ``dmc_sched`` counts the cycles for which an entry has been the oldest in the
+tracker, and restarts when the oldest entry leaves, which happens only when its column command is
 picked or the tracker empties. The tracker finds the oldest entry from its registered valid bits
 and age matrix and registers the mark, so the mark is present exactly ``AGE_LIMIT`` cycles after
-the entry became the oldest and the counter compares with ``AGE_LIMIT`` less 3. Reads that wait
-for training and the entries linked behind them are left out of the search, so they keep no other
-entry from aging, and the counter also restarts when they rejoin it. While reads are not allowed
-the search leaves out every linked entry, which costs nothing, because a linked entry is never
-the oldest of its chain. The aged entry takes the rank key of an urgent critical row hit, which
-no other entry can show, so it ranks above every urgent entry and a due refresh, still obeys the
-mask, and is exempt from the holds of urgent entries. Without the rule a best-effort unit can
-wait without bound behind hits to other rows of its bank or behind a steady stream of critical
-units (case M3), and its ID would never get its R data or B response. Ranked below the urgent
-entries, the rule does not help under a steady critical stream, so it ranks above them, below
-only a forced refresh and the training MRR.
+the count started and the counter compares with ``AGE_LIMIT`` less 3. Reads that wait for
+training and the entries linked behind them are left out of the search, so they keep no other
+entry from aging. While reads are not allowed the search leaves out every linked entry, which
+costs nothing, because a linked entry is never the oldest of its chain. A read that rejoins the
+search older than the oldest entry takes over the count without a restart, because it has been in
+the block at least as long. The aged entry takes the rank key of an urgent critical row hit,
+which no other entry can show, so it ranks above every urgent entry and a due refresh, still
+obeys the mask, and is exempt from the holds of urgent entries. Without the rule a best-effort
+unit can wait without bound behind hits to other rows of its bank or behind a steady stream of
+critical units (case M3), and its ID would never get its R data or B response. Ranked below the
+urgent entries, the rule does not help under a steady critical stream, so it ranks above them,
+below only a forced refresh and the training MRR.
 
 A best-effort unit can also wait at its ring head for as long as critical heads keep the tracker
-filled, and that wait counts as its time as the oldest unit. A second counter in ``dmc_tracker``
-(parameter ``AGE_LIMIT``, 512) counts the cycles in which a best-effort head waits. It restarts
-when a best-effort head is taken, when an aged entry leaves the tracker, and while reads are not
-allowed, because reads that wait for training may hold the entries that the head needs. Once it
-reaches ``AGE_LIMIT`` the critical heads are not taken, so entries free up, and the best-effort
-head enters as soon as more than eight entries are free. The tracker registers that this head
-has served its age, and from then on the first best-effort entry that is the oldest, normally
-the head itself, takes the aged mark at once. A best-effort entry older than the head may take
-it, because it has waited at least as long. A best-effort unit is therefore issued within
-``AGE_LIMIT`` cycles of reaching its ring head, or of the last restart of the count after that,
-plus the time the tracker takes to free nine entries, to serve the entries that entered before
-it and to serve it.
+filled. Every unit older than it in its own ring has left, so the head is the oldest unit of the
+block once the older units in the other rings and the tracker have left, and never before it
+reached the head. Each best-effort head therefore has its own counter in ``dmc_tracker``
+(parameter ``AGE_LIMIT``, 512), which counts from the cycle the unit reached the head and
+restarts only when that head is taken. A write head counts in every cycle, through a PHY reset
+and a training too, because writes are issued then. A read head counts only while reads are
+allowed and holds its count otherwise. Once a count reaches ``AGE_LIMIT`` the head is aged, and
+the critical heads are not taken, so entries free up, and the aged head enters as soon as more
+than eight entries are free (and, for a read, the read limits allow). When both heads are aged,
+the one that reached its head first enters first. The tracker registers that this head has
+served its age, and from then on the first best-effort entry that is the oldest, normally the
+head itself, takes the aged mark at once. A best-effort entry older than the head may take it,
+because it has waited at least as long. A best-effort unit is therefore issued within
+``AGE_LIMIT`` cycles of becoming the oldest unit of the block, plus the time the tracker takes to
+free nine entries, to serve the entries that entered before it and to serve it.
 
-Every aged mark follows ``AGE_LIMIT`` cycles in which no entry was aged. The ordinary mark needs
-its entry to be the oldest for that long, and only the oldest entry is ever aged. The mark of a
-head needs its count to reach ``AGE_LIMIT`` after the last aged entry left, because that
-departure restarts the count, and the departure of an aged entry also clears a head's mark that
-is not yet used. At most one aged entry can therefore interfere with a critical unit in any
+The rings keep no common arrival order, so the tracker orders the two best-effort heads by the
+cycle each reached its head. A head that reached its head later but was accepted earlier than
+the other head loses the turn when both are aged, and then waits for the gap below. The ``deadline``
+and ``reset_phy`` runs measure the bound on one head alone.
+
+Every aged mark follows ``AGE_LIMIT`` cycles in which no aged entry left. The ordinary mark needs
+its entry to be the oldest for that long, and only the oldest entry is ever aged. A gap counter
+in ``dmc_tracker`` starts when an aged entry leaves, and a head is aged only after the gap has
+run ``AGE_LIMIT`` cycles and while no head that entered aged waits in the tracker. The heads'
+own counts run on meanwhile. The departure of an aged entry also clears a head's mark that is
+not yet used. At most one aged entry can therefore interfere with a critical unit in any
 ``AGE_LIMIT`` cycles.
 
 Refresh
@@ -545,8 +564,9 @@ and until no fill notice is held (*Fill hold*). Such a READ returns its data wit
 issued, the scheduler picks no tracker entry and refreshes only when forced, so the MRR goes out
 as soon as its turnaround allows. Reads are not eligible until ``train_done``, new reads stay in
 their rings meanwhile, and reads already in the tracker keep their entries but hold nothing.
-Writes and refresh go on during the drain and after the MRR, within the entries that those reads
-leave free.
+Reads never hold more than ``TRACKER_DEPTH`` - 9 entries (see *Request queues and tracker*), so
+writes and refresh go on during the drain and after the MRR in at least nine entries, and
+best-effort writes still enter.
 
 The merge unit takes ``CTRL.RETRAIN`` only while trained. The register file therefore holds a
 write of 1 that lands while training runs until it sees ``train_done`` high, and only then raises
@@ -837,9 +857,10 @@ take the core reset through two more flops as a synchronous reset, so every outp
 on a clock edge and the PHY always captures a whole command. The register values that the core
 reads take the configuration reset the same way, so they all change at one ``clk_cfg`` edge and
 the core never copies a word that is partly reset. The flops that decide when a register write
-loads (the held AW and W, the pending response, AWREADY and WREADY) take the configuration reset
-the same way, so a write cut by the reset loads whole or not at all. BVALID, RVALID and ARREADY
-clear at once. A lane's write side is also held in reset while the core is in reset, and the core
+loads (the held AW and W and the pending response) take the configuration reset
+the same way, so a write cut by the reset loads whole or not at all. AWREADY, WREADY, BVALID,
+ARREADY and RVALID clear at once, and the readies stay low until the held flags leave reset, so
+no transfer is accepted in reset. A lane's write side is also held in reset while the core is in reset, and the core
 side of a lane is held while that lane's write side is in reset, so the two pointers of one
 buffer always start together. While the logic behind a port is in reset, that port accepts
 nothing.
@@ -1415,7 +1436,8 @@ From the port to the last beat
        entries while an aged best-effort head stops the critical heads (see *Aging*);
        a critical unit always finds one of the 8 entries that best-effort units cannot take,
        unless 8 critical units are already in the tracker, which K counts. The 16 other entries
-       may all hold best-effort units.
+       may all hold best-effort units. The read limit stops a critical read only with 8
+       critical reads in the tracker, which K counts too.
    * - tracker to column command
      - max(D, D - ``URGENT`` + 1 + S)
      - as above, with S including the hold rule, the drain and a forced refresh

@@ -116,11 +116,10 @@ signoff run signoff/alstonite_dmc.toml --only lock,design,bench,coverage,mutants
 
 ## Known weaknesses
 
-- Reads that entered the tracker before a PHY reset keep their entries until training is done. If 16 best-effort reads hold entries, best-effort writes wait for the whole reset, and if critical reads hold all 24, every write waits. Freeing them would need units to leave the tracker unissued (interface specification, *Where requests meet*).
 - Drain marks give way to critical urgency across the whole tracker, not per bank: while any critical unit is urgent, a drain gets no precedence in any bank, and the drain takes longer by that unit's service (specification, *Drain*).
-- One wait count serves the best-effort heads of both rings, so when both wait, the second can wait about 1,024 cycles after reaching its head. The count also restarts when reads are stopped or an aged entry leaves, which can delay a head by up to 512 cycles around a training (specification, *Aging*). The pick model (`make model`) covers the ordinary aged mark, not the mark that a head which entered through its count takes at once.
+- The two best-effort rings keep no common arrival order, so when both heads are aged the tracker takes the one that reached its head first. If the other head's unit was accepted earlier, it waits for the next aged turn, up to `AGE_LIMIT` cycles after the first aged unit leaves, and so can exceed the aging bound by that much (specification, *Aging*). The pick model (`make model`) covers the ordinary aged mark, not the mark that a head which entered through its count takes at once.
 - A `CTRL.RETRAIN` written while a training runs gets a training of its own after it, even when the write came before that training's MRR.
-- `AWREADY` and `WREADY` stay high until the third `clk_cfg` edge after `rst_cfg_n` falls, so a write accepted then may load its register and is never answered (interface specification, *Registers*). The bench's configuration master always holds BREADY high, so the `CTRL.RETRAIN` bound counted from BVALID with a held-back response rests on a directed simulation of the register file, not on the bench.
+- The bench's configuration master always holds BREADY high, so the `CTRL.RETRAIN` bound counted from BVALID with a held-back response rests on a directed simulation of the register file, not on the bench.
 - The lane timing relation that makes a late pointer step harmless is held by two delay cells in front of each `merge_word` bit, placed by the flow, and checked by `make lane-relation` on the routed database. No SDC constraint holds it, the delay cells carry no `dont_touch` mark, and only that check would see a repair that weakened them. The check credits the clock tree that both paths share, worked out on the worst path of each endpoint. The whole-block bench cannot make a synchronizer resolve late, so the fault is shown only by `make lane-late` with the relation broken (specification, *Read capture and merge*, *Fill hold*).
 - Beats that no READ asked for are still taken as data until the buffer overruns, and an overrun during training only restarts the training (interface specification, *PHY read lanes*).
 - The late-step bench case c of release 1.2 cannot fail on release 1.1, so release 1.2's `make eco1-bench-on-base` (at `718a4a3`) fails on it as a listed miss.
