@@ -538,10 +538,12 @@ A beat reaches the read buffer at most 9 cycles after it was launched on the ear
 10 if training saw a synchronizer resolve one edge late, and all four lanes of one beat are
 written in the same cycle.
 
-The first R beat of a read that has nothing ahead of it on R comes exactly L\ :sub:`t` + 15 cycles
-after its READ on the PHY pins, where L\ :sub:`t` is ``STATUS.trained_latency``. This includes
-three cycles for which the block holds each unit in the read buffer until any overrun of its
-beats has been found.
+The first R beat of a read that has nothing ahead of it on R comes L\ :sub:`t` + 15 cycles after
+its READ on the PHY pins, where L\ :sub:`t` is ``STATUS.trained_latency``, or L\ :sub:`t` + 16
+cycles if another READ is on the pins 7 or 9 cycles after it. That READ's data then takes the read
+buffer in the cycle in which the first read's data would be read out. The figure includes three
+cycles for which the block holds each unit in the read buffer until any overrun of its beats has
+been found.
 
 Each lane buffer holds eight beats. A lane that sends beats that no READ or MRR asked for, or that
 moves early by more than that one cycle while reads stream, can overrun its buffer. The block

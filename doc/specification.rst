@@ -678,8 +678,8 @@ synchronizer. Writing the two read-buffer SRAMs one beat apart would remove the 
 the released design does not need that cycle and keeps the paired write.
 
 This latency ends at the row write, and the fill hold (see below) comes after it. The time from a
-READ on the pins to its first R beat counts the hold as a term of its own. For a read with nothing
-ahead of it on R it is exactly as follows.
+READ on the pins to its first R beat counts the hold as a term of its own. For an isolated read,
+one with nothing ahead of it on R and no READ 7 or 9 cycles after it, it is exactly as follows.
 
 .. list-table::
    :header-rows: 1
@@ -701,7 +701,11 @@ ahead of it on R it is exactly as follows.
    * - READ on the pins to the first R beat
      - L\ :sub:`t` + 15
 
-At a trained latency of 12 that is 27 cycles, which the ``lanes`` run measures.
+At a trained latency of 12 that is 27 cycles, which the ``lanes`` run measures on isolated reads.
+A READ 7 or 9 cycles after the read writes one of its rows into the read buffer in the cycle in
+which the R engine's read would be granted. The capture write takes the port (*Data buffers*), so
+the R engine reads one cycle later and the first beat comes L\ :sub:`t` + 16 cycles after the
+READ.
 
 A lane buffer holds a beat from its capture to its pop, at most 4 + 1 + 2 = 7 cycles, plus the
 beat being written, so at most 8 entries are in use under back-to-back bursts. An overrun
@@ -730,10 +734,10 @@ sets the unit's error, the write cycle included, because the row write does not 
 its own cycle.
 
 Two cycles of hold cover every fault up to s + 7, so no lane fault sizes the third cycle. The hold
-is three cycles because the read latency of L\ :sub:`t` + 15 and the ``FillHold`` term of the bound
-formulas are derived with it, and three is the longest hold that needs no second register. Every
-notice is held for the same three cycles and units fill at most one every four cycles, so the
-hold costs no throughput.
+is three cycles because the return time of an isolated read, L\ :sub:`t` + 15, and the
+``FillHold`` term of the bound formulas are derived with it, and three is the longest hold that
+needs no second register. Every notice is held for the same three cycles and units fill at most
+one every four cycles, so the hold costs no throughput.
 
 .. list-table::
    :header-rows: 1
@@ -754,7 +758,7 @@ hold costs no throughput.
    * - s + 9
      - fill notice to the host front end
    * - s + 16
-     - first R beat of a read with nothing ahead of it on R
+     - first R beat of an isolated read
 
 The notice carries the slot and error that the read buffer registers at the second row write.
 The next unit's second row is written in s + 9 at the soonest, in the cycle in which the notice
@@ -786,7 +790,12 @@ Data buffers
 Both buffers pair their two SRAMs as one 128-bit word, so a unit is two rows (row = slot × 2 +
 half) and every access moves two beats. The read buffer gives its port to capture writes
 whenever they come and lets the R engine read in the other cycles, with the data two cycles after
-the grant. At one burst every four cycles that is exactly half each. The write buffer gives its
+the grant. At one burst every four cycles that is exactly half each. A unit's two rows are written
+two cycles apart and READs are at least four cycles apart, so capture writes never come in two
+cycles in a row, and a read of the R engine waits one cycle at most. The R engine also reads two
+cycles apart, so after such a wait the other row write of the same READ falls between its reads.
+A READ therefore delays a stream of R engine reads once at most, and two READs that delay it in
+turn are an odd number of cycles apart, so at least five. The write buffer gives its
 port to PHY reads first and to W writes in the other cycles. A W beat that cannot be written
 holds ``axi_wready`` low. The 16 byte-mask entries of 32 bits each are flops in ``dmc_wbuf``.
 
@@ -1427,24 +1436,30 @@ From the port to the last beat
      - 3
      - from the row write to the notice (*Fill hold*)
    * - R arbitration
-     - 4 I
-     - round robin per unit over the I other IDs whose oldest slot is filled
+     - 5 I
+     - round robin per unit over the I other IDs whose oldest slot is filled, 4 cycles a unit and
+       one for capture writes
    * - R engine from the notice to the first beat
-     - 7
-     - as in *Read capture and merge*
+     - 8
+     - 7 as in *Read capture and merge*, and one for a capture write at the grant
    * - the other three beats of the unit
-     - 3
-     -
+     - 4
+     - 3, and one for a capture write at the read of the second row
 
-L\ :sub:`free`, the time from a READ in the command register to its slot being free again, is
-1 + L\ :sub:`t` + 5 + 3 + 3 + 1 + 4 = L\ :sub:`t` + 17 cycles. The fill hold therefore counts
-twice in review case C6, once in the slot drain and once in the read's own return.
+Capture writes take the read buffer's port first, so by the rule of *Data buffers* they add at
+most one cycle to the R terms for each unit ahead of the read on R and one for each of the read's
+own two rows.
+
+L\ :sub:`free`, the time from a READ in the command register to its slot being free again, is at
+most 1 + L\ :sub:`t` + 5 + 3 + 3 + 1 + 4 + 2 = L\ :sub:`t` + 19 cycles, where the last two cycles
+are capture writes at the reads of its two rows. The fill hold therefore counts twice in review
+case C6, once in the slot drain and once in the read's own return.
 
 As a worked example take a one-unit critical read with K = 0, ``URGENT`` at 64 so the unit is
 urgent at once, L\ :sub:`t` = 12 cycles and one other ID with data waiting. With free slots the
-read takes at most 1 + 2 + 2 + 4 + 74 + 18 + 3 + 4 + 7 + 3 = 118 cycles (858 ns) from AR to the
+read takes at most 1 + 2 + 2 + 4 + 74 + 18 + 3 + 5 + 8 + 4 = 121 cycles (880 ns) from AR to the
 last R beat. In review case C6, with all 128 slots taken and a best-effort request of 65 units
-waiting ahead of it, the drain adds 29 + 10 × 65 = 679 cycles, 797 cycles (5.8 us) in all. Each
+waiting ahead of it, the drain adds 31 + 10 × 65 = 681 cycles, 802 cycles (5.8 us) in all. Each
 further critical unit ahead adds up to 19 + 2 cycles. The testbench compares the first R beat with
 the bound less the last three beats, in ``+test=deadline`` (M3 and C6) and ``+test=refresh``.
 
@@ -2078,15 +2093,15 @@ to two cycles of skew.
        forced refresh against aged reads to another bank and to its own
    * - ``lanes`` with ``+overrun``
      - lane phases and skew, moved after training, with no lost or repeated beat, the exact time
-       from READ to the first R beat, a late lane reported as SLVERR, retraining, then an overrun
-       of lane 2 by 12 stray beats while idle, by 16 stray beats under a read and by the lane
-       arriving four cycles early under a read stream, each reported in ``STATUS`` and by SLVERR,
-       with the next trained read exact at its old latency (``+test=overrun`` runs this part
-       alone). The late-step cases follow. Then a lone read with ``CTRL.RETRAIN``
-       written 0 to 23 cycles after its AR, which returns OKAY or waits for the training, with
-       its READ on the pins at most 5 cycles after the edge at which the write's BVALID rose and
-       7 cycles after its W handshake, and PHY read delays of 28 to 31 cycles at lane phases
-       under half a cycle, which train to 32 to 35 cycles and return exact data.
+       from READ to the first R beat of an isolated read, a late lane reported as SLVERR,
+       retraining, then an overrun of lane 2 by 12 stray beats while idle, by 16 stray beats under a
+       read and by the lane arriving four cycles early under a read stream, each reported in
+       ``STATUS`` and by SLVERR, with the next trained read exact at its old latency
+       (``+test=overrun`` runs this part alone). The late-step cases follow. Then a lone read with
+       ``CTRL.RETRAIN`` written 0 to 23 cycles after its AR, which returns OKAY or waits for the
+       training, with its READ on the pins at most 5 cycles after the edge at which the write's
+       BVALID rose and 7 cycles after its W handshake, and PHY read delays of 28 to 31 cycles at
+       lane phases under half a cycle, which train to 32 to 35 cycles and return exact data.
    * - ``timing_update``
      - a new ``t_refi`` and a timing update under the sustained workload, and ``CTRL.RETRAIN``
        written 2 to 12 cycles after a training's MRR, each write followed by an MRR

@@ -1482,7 +1482,7 @@ module alstonite_dmc_tb;
     cfg_read(RegStatus, status);
 
     // aged after 512 cycles as the oldest, which it is once the eight older stream units are out
-    bound = 512 + 63 + 8 * 19 + 1 + 2 + 2 + 1 + 1 + longint'(status[13:8]) + 5 + FillHold + 4 + 3 + 4;
+    bound = 512 + 63 + 8 * 19 + 1 + 2 + 2 + 1 + 1 + longint'(status[13:8]) + 5 + FillHold + 5 + 8;
     $display("deadline M3: best-effort read behind urgent row hits %0d cycles (bound %0d)", latency, bound);
     if (latency > bound) begin
       miss($sformatf("M3: best-effort read took %0d cycles behind urgent critical row hits, the bound is %0d", latency,
@@ -1613,8 +1613,8 @@ module alstonite_dmc_tb;
     // Bound of the specification from AR to the last beat: slot drain for the 64 units ahead
     // and its own, eight older urgent critical writes in conflict, three other IDs on R. The
     // fill hold counts twice, in the slot drain and in the read's own return.
-    bound = 1 + (longint'(status[13:8]) + 14 + FillHold + 10 * 65) + 2 + 2 + 1 + (Deadline1 - 16 + 1 + 63 + 19 * 8) +
-            (1 + longint'(status[13:8]) + 5 + FillHold) + 4 * 3 + 3 + 4;
+    bound = 1 + (longint'(status[13:8]) + 16 + FillHold + 10 * 65) + 2 + 2 + 1 + (Deadline1 - 16 + 1 + 63 + 19 * 8) +
+            (1 + longint'(status[13:8]) + 5 + FillHold) + 5 * 3 + 8;
     $display("deadline C6: critical read behind a full read buffer %0d cycles from its creation, %0d from AR (bound %0d), its AR waited %0d cycles, %0d critical writes",
              latency, u_axi.tx_done[t_crit] - u_axi.tx_present[t_crit], bound,
              u_axi.tx_accept[t_crit] - u_axi.tx_present[t_crit], open);
@@ -1744,8 +1744,8 @@ module alstonite_dmc_tb;
 
     // AR, chop and ring 5, head AGE_LIMIT, nine entries freed by READs tCCD apart and the stage 4,
     // fifteen older critical entries 4 each, the aged entry's service 22, four IDs in turn on
-    // R 16, and the return from the READ
-    bound = 5 + AgeLimit + 9 * 4 + 4 + 15 * 4 + 22 + 16 + read_return(status[12:8]);
+    // R 20, and the return from the READ with a capture write at its grant
+    bound = 5 + AgeLimit + 9 * 4 + 4 + 15 * 4 + 22 + 20 + read_return(status[12:8]) + 1;
     while (!u_axi.is_done(t) && cycle - start < 2 * bound) begin
       @(posedge clk_core);
     end
@@ -1853,8 +1853,8 @@ module alstonite_dmc_tb;
     wait_done(t_last, 4000, "best-effort write to bank 7");
     cfg_read(RegStatMiss, stat_miss);
 
-    // AR 1, chop 2, ring 2, stage 4, the deadline, READ to buffer 1 + Lt + 5, fill hold, R 3 + 4
-    bound = 1 + 2 + 2 + 4 + Deadline + 1 + longint'(status[12:8]) + 5 + FillHold + 3 + 4;
+    // AR 1, chop 2, ring 2, stage 4, the deadline, READ to buffer 1 + Lt + 5, fill hold, R engine 8
+    bound = 1 + 2 + 2 + 4 + Deadline + 1 + longint'(status[12:8]) + 5 + FillHold + 8;
     for (int k = 0; k < Probes; k++) begin
       latency = read_latency(t_probe[k]);
       $display("deadline drain: critical row miss %0d under marked write hits, %0d cycles (bound %0d)", k, latency,
@@ -2160,8 +2160,8 @@ module alstonite_dmc_tb;
     traffic_on = 1'b1;
     wait_cycles(200);
 
-    // AR 1, chop 2, ring 2, stage 4, the deadline, READ to buffer 1 + Lt + 5, fill hold, R behind 8 IDs, R 3 + 4
-    bound = 1 + 2 + 2 + 4 + BoundUrgent + 1 + longint'(value[13:8]) + 5 + FillHold + 4 * 8 + 3 + 4;
+    // AR 1, chop 2, ring 2, stage 4, the deadline, READ to buffer 1 + Lt + 5, fill hold, R behind 8 IDs, R engine 8
+    bound = 1 + 2 + 2 + 4 + BoundUrgent + 1 + longint'(value[13:8]) + 5 + FillHold + 5 * 8 + 8;
     slowest = 0;
     for (int i = 0; i < 24; i++) begin
       previous = u_dev.count_refpb;
