@@ -347,6 +347,9 @@ module alstonite_dmc_tb;
   // EdgeMoveNs after its place, and the edge after it is back in place.
   localparam real EdgeMoveNs = 0.5;
 
+  // lane clocks that the PHY stops, held low in whole periods so that each resumes at its phase
+  bit rd_clk_stopped [4] = '{1'b0, 1'b0, 1'b0, 1'b0};
+
   task automatic lane_clock(int lane);
     real moved;
     real move;
@@ -360,6 +363,9 @@ module alstonite_dmc_tb;
       #(real'(half_low_ps) / 1000.0 + rd_shift_ns[lane] + move - moved);
       moved = move;
       rd_shift_ns[lane] = 0.0;
+      while (rd_clk_stopped[lane]) begin
+        #(real'(period_ps) / 1000.0);
+      end
     end
   endtask
 
@@ -427,8 +433,9 @@ module alstonite_dmc_tb;
     end
   end
 
-  // The valids and ARREADY clear within one clk_cfg edge. AWREADY and WREADY clear with the
-  // register values, at the third edge through the register file's reset synchronizer.
+  // The valids and ARREADY are judged here from the second edge of a configuration reset, and
+  // AWREADY and WREADY from the fourth. The configuration reset cases judge all of them from the
+  // assertion.
   always @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
       cfg_reset_edges++;
@@ -440,6 +447,64 @@ module alstonite_dmc_tb;
       end
     end else begin
       cfg_reset_edges = 0;
+    end
+  end
+
+  // configuration port closed in reset, judged at both clk_core edges while enabled
+  bit      cfg_closed_on = 1'b0;
+  int      cfg_closed_faults = 0;
+  string   cfg_closed_first = "";
+  realtime cfg_closed_first_ns = 0.0;
+  int      cfg_taken_in_reset = 0;
+
+  // ready and valid outputs of the configuration port that are not 0
+  function automatic string cfg_port_open();
+    string open;
+    open = "";
+    if (cfg_awready !== 1'b0) begin
+      open = {open, $sformatf(" AWREADY %b", cfg_awready)};
+    end
+    if (cfg_wready !== 1'b0) begin
+      open = {open, $sformatf(" WREADY %b", cfg_wready)};
+    end
+    if (cfg_arready !== 1'b0) begin
+      open = {open, $sformatf(" ARREADY %b", cfg_arready)};
+    end
+    if (cfg_bvalid !== 1'b0) begin
+      open = {open, $sformatf(" BVALID %b", cfg_bvalid)};
+    end
+    if (cfg_rvalid !== 1'b0) begin
+      open = {open, $sformatf(" RVALID %b", cfg_rvalid)};
+    end
+    return open;
+  endfunction
+
+  function automatic void judge_cfg_closed();
+    string open;
+    open = cfg_port_open();
+    if (cfg_closed_on && !rst_cfg_n && open != "") begin
+      if (cfg_closed_faults == 0) begin
+        cfg_closed_first = open.substr(1, open.len() - 1);
+        cfg_closed_first_ns = $realtime;
+      end
+      cfg_closed_faults++;
+    end
+  endfunction
+
+  always @(posedge clk_core or negedge clk_core) begin
+    judge_cfg_closed();
+  end
+
+  int cfg_closed_edges = 0;
+  int cfg_taken_edge = 0;
+
+  always @(posedge clk_cfg) begin
+    if (cfg_closed_on && !rst_cfg_n) begin
+      cfg_closed_edges++;
+      if ((cfg_awvalid && cfg_awready) || (cfg_wvalid && cfg_wready)) begin
+        cfg_taken_in_reset++;
+        cfg_taken_edge = (cfg_taken_edge == 0) ? cfg_closed_edges : cfg_taken_edge;
+      end
     end
   end
 
@@ -984,14 +1049,125 @@ module alstonite_dmc_tb;
     wait_ready();
   endtask
 
+  // A configuration reset falls offset_ns after a clk_cfg edge E0, and a write of 100 to URGENT
+  // is driven from the next edge E1 on, held until taken. The port accepts nothing in reset, so
+  // the write is taken after the release, answered, and loads.
+  task automatic cfg_reset_with_write(int trial, real offset_ns);
+    logic [31:0] value;
+    realtime     asserted;
+    int          edges;
+    int          aw_edge;
+    int          w_edge;
+    int          b_edge;
+    int          taken;
+    string       seen;
+    wait (u_cfg.served_count == u_cfg.request_count);
+    cfg_closed_faults = 0;
+    cfg_closed_edges = 0;
+    cfg_taken_in_reset = 0;
+    cfg_taken_edge = 0;
+
+    // assert between E0 and E1
+    @(posedge clk_cfg);
+    #(offset_ns) rst_cfg_n = 1'b0;
+    asserted = $realtime;
+    cfg_closed_on = 1'b1;
+
+    // queue the write, the master picks it up at E1
+    u_cfg.request_write = 1'b1;
+    u_cfg.request_addr = RegUrgent;
+    u_cfg.request_data = 100;
+    u_cfg.request_strobe = 4'hF;
+    u_cfg.request_count++;
+
+    // sample just after the assertion
+    #0.1;
+    judge_cfg_closed();
+
+    // hold for eight clk_cfg edges, release between edges
+    repeat (8) @(posedge clk_cfg);
+    #3.1 rst_cfg_n = 1'b1;
+    cfg_closed_on = 1'b0;
+
+    // Count clk_cfg edges from the release. Ready rises on the fifth edge, so AW and W are taken
+    // by the sixth, and B follows within three more: the register load, BVALID and its handshake.
+    edges = 0;
+    aw_edge = 0;
+    w_edge = 0;
+    b_edge = 0;
+    while (edges < 12 && b_edge == 0) begin
+      @(posedge clk_cfg);
+      edges++;
+      if (aw_edge == 0 && cfg_awvalid && cfg_awready) begin
+        aw_edge = edges;
+      end
+      if (w_edge == 0 && cfg_wvalid && cfg_wready) begin
+        w_edge = edges;
+      end
+      if (cfg_bvalid && cfg_bready) begin
+        b_edge = edges;
+      end
+    end
+    wait_cycles(2);
+    seen = (cfg_closed_faults == 0) ? "port closed" :
+           $sformatf("%s %0.3f ns after the assertion", cfg_closed_first, cfg_closed_first_ns - asserted);
+    if (cfg_taken_in_reset > 0) begin
+      seen = $sformatf("%s, AW or W taken at clk_cfg edge %0d of the reset", seen, cfg_taken_edge);
+    end
+    $display("cycle %0d: configuration reset %0d, %0.1f ns after a clk_cfg edge: %s, after the release AW taken at edge %0d, W at %0d, B at %0d",
+             cycle, trial, offset_ns, seen, aw_edge, w_edge, b_edge);
+    if (cfg_closed_faults > 0 || cfg_taken_in_reset > 0) begin
+      miss($sformatf("configuration reset %0d, %0.1f ns after a clk_cfg edge: %s", trial, offset_ns, seen));
+    end
+    taken = (aw_edge > w_edge) ? aw_edge : w_edge;
+    if (aw_edge == 0 || w_edge == 0 || taken > 6 || b_edge == 0 || b_edge > taken + 3) begin
+      miss($sformatf("configuration reset %0d: write presented in reset taken at release edges %0d (AW) and %0d (W), answered at %0d",
+                     trial, aw_edge, w_edge, b_edge));
+    end
+
+    // drop a write that the reset took, so the master is free again
+    if (u_cfg.served_count != u_cfg.request_count) begin
+      u_cfg.abandon();
+    end
+    cfg_read(RegUrgent, value);
+    if (value != 100) begin
+      miss($sformatf("configuration reset %0d: URGENT reads %0d after the write presented in reset, expected 100", trial,
+                     value));
+    end
+  endtask
+
   // configuration reset alone in mid-traffic
   task automatic test_reset_cfg();
     logic [31:0] value;
     int          handshakes;
     int          next_start;
+    real         offsets [4] = '{0.2, 4.6, 9.1, 14.3};
     watchdog_cycles = 80000;
+
+    // judge the port at power-up once the first clk_cfg edge has applied the reset
+    fork
+      begin
+        @(posedge clk_cfg);
+        @(negedge clk_core);
+        cfg_closed_faults = 0;
+        cfg_closed_on = 1'b1;
+      end
+    join_none
     power_up();
+    cfg_closed_on = 1'b0;
+    $display("cycle %0d: configuration port at power-up: %s", cycle,
+             (cfg_closed_faults == 0) ? "closed through the reset" : cfg_closed_first);
+    if (cfg_closed_faults > 0) begin
+      miss($sformatf("configuration port at power-up: %s at %0.3f ns in reset", cfg_closed_first, cfg_closed_first_ns));
+    end
     wait_ready();
+
+    // Reset the idle port with a write presented from the next edge. The offsets put the
+    // assertion in each clk_cfg phase, 0.2 ns after one edge and 0.25 ns before the next.
+    for (int trial = 0; trial < 4; trial++) begin
+      cfg_reset_with_write(trial, offsets[trial]);
+    end
+    cfg_write(RegUrgent, 16);
 
     // core takes slower timing through the update handshake
     cfg_write(RegTiming0, timing0(4, 4, 8, 3, 9));
@@ -1070,7 +1246,7 @@ module alstonite_dmc_tb;
     int          t_first;
     logic [31:0] status;
     longint      last_read;
-    watchdog_cycles = 50000;
+    watchdog_cycles = 70000;
     power_up();
     wait_ready();
     traffic_write_percent = 30;
@@ -1170,11 +1346,182 @@ module alstonite_dmc_tb;
     if (status[StatusUnderflow] || !status[StatusTrainDone]) begin
       fail($sformatf("STATUS %08h after PHY resets", status));
     end
+    // The reads are issued one every tCCD, and a best-effort entry freed by a READ is refilled a
+    // few cycles later, so the reset falls once at each phase of that cadence.
+    for (int lead = 90; lead < 94; lead++) begin
+      writes_beside_admitted_reads(1'b0, lead);
+      writes_beside_admitted_reads(1'b1, lead);
+    end
+    aging_in_phy_reset();
     for (int lane = 0; lane < 4; lane++) begin
       late_lane_clock(lane);
     end
     verify_region(40, 2, 16, 60);
     finish_test();
+  endtask
+
+  // Forty four-unit reads of 16 IDs, each to a new row of banks 0 to 3, more than the read
+  // buffer's 128 slots, and a PHY reset lead cycles after the first AR, while most wait. Twenty
+  // one-unit writes of 8 IDs, half critical, to one row of bank 7 come 100 cycles into the reset
+  // and are answered while the reads wait, whatever their class. After the release every read
+  // returns, with SLVERR only for units whose READ was on the pins before the reset.
+  task automatic writes_beside_admitted_reads(bit critical, int lead);
+    localparam int Reads = 40;
+    localparam int Writes = 20;
+    int          t_read [Reads];
+    int          t_write [Writes];
+    int          reads_before;
+    int          slverr_before;
+    int          issued;
+    int          answered;
+    int          slverr_units;
+    longint      start;
+    longint      last_b;
+    longint      bound;
+    logic [31:0] status;
+    string       kind;
+    kind = critical ? "critical" : "best-effort";
+    wait_idle();
+    reads_before = u_dev.count_rd;
+    slverr_before = u_axi.beats_slverr;
+
+    // queue the reads
+    for (int i = 0; i < Reads; i++) begin
+      t_read[i] = u_axi.read(20 + i % 16, dram_address(i % 4, 300 + i, (i * 4) % 64), 15, (critical ? 8 : 0) + i % 8);
+    end
+
+    // assert the PHY reset lead cycles after the first AR
+    do begin
+      @(posedge clk_core);
+    end while (!(axi_arvalid && axi_arready));
+    wait_cycles(lead);
+    #1.7 rst_phy_n = 1'b0;
+    u_axi.allow_read_errors();
+    for (int i = 0; i < 5; i++) begin
+      wait_cycles(1);
+      u_axi.allow_read_errors();
+    end
+    issued = u_dev.count_rd - reads_before;
+    $display("cycle %0d: PHY reset %0d cycles after the first of %0d %s reads, %0d of %0d units issued", cycle, lead, Reads,
+             kind, issued, Reads * 4);
+    if (issued * 2 > Reads * 4) begin
+      fail("PHY reset: most reads were issued before the reset, the case was not exercised");
+    end
+
+    // stop the lane clocks once the bursts in flight have left the lane models
+    wait_cycles(15);
+    for (int lane = 0; lane < 4; lane++) begin
+      rd_clk_stopped[lane] = 1'b1;
+    end
+    wait_cycles(80);
+
+    // queue the writes, 100 cycles into the reset
+    for (int i = 0; i < Writes; i++) begin
+      t_write[i] = u_axi.write(40 + i % 8, dram_address(7, 1000, i), 3, (i % 2 == 1) ? 8 + 1 : 0);
+    end
+    start = cycle;
+
+    // AW 1, the W beats of 20 units 80, chop, ring, stage and insertion of the last unit 12, the
+    // 20 WRITEs tCCD apart 80, a turnaround from the last READ 8, PRE and ACT of row 1000 12, two
+    // refreshes of bank 7 40 and B 2
+    bound = 1 + Writes * 4 + 12 + Writes * 4 + 8 + 12 + 2 * 20 + 2;
+    answered = 0;
+    while (answered < Writes && cycle - start < bound) begin
+      @(posedge clk_core);
+      answered = 0;
+      for (int i = 0; i < Writes; i++) begin
+        answered += u_axi.is_done(t_write[i]) ? 1 : 0;
+      end
+    end
+    $display("cycle %0d: PHY reset with %s reads admitted: %0d of %0d writes answered in %0d cycles (bound %0d)", cycle,
+             kind, answered, Writes, cycle - start, bound);
+    if (answered < Writes) begin
+      miss($sformatf("PHY reset %0d cycles after the first AR: %0d of %0d writes answered within %0d cycles with %0d %s reads admitted before the reset",
+                     lead, answered, Writes, bound, Reads, kind));
+    end
+
+    // restart the lane clocks, then release
+    for (int lane = 0; lane < 4; lane++) begin
+      rd_clk_stopped[lane] = 1'b0;
+    end
+    wait_cycles(4);
+    #2.2 rst_phy_n = 1'b1;
+    wait_idle();
+    last_b = 0;
+    for (int i = 0; i < Writes; i++) begin
+      last_b = (u_axi.tx_done[t_write[i]] > last_b) ? u_axi.tx_done[t_write[i]] : last_b;
+    end
+    slverr_units = (u_axi.beats_slverr - slverr_before) / 4;
+    cfg_read(RegStatus, status);
+    $display("cycle %0d: %s reads after the release: every read returned, %0d units with SLVERR, last write answered %0d cycles after the writes came",
+             cycle, kind, slverr_units, last_b - start);
+    if (slverr_units > issued) begin
+      miss($sformatf("PHY reset: %0d units returned SLVERR, only %0d were issued before the reset", slverr_units, issued));
+    end
+    if (status[StatusUnderflow] || !status[StatusTrainDone]) begin
+      fail($sformatf("STATUS %08h after a PHY reset with %s reads admitted", status, kind));
+    end
+  endtask
+
+  // Critical writes to new rows of one bank, faster than the device, keep the tracker full
+  // during a PHY reset. A best-effort write to another row of that bank keeps its aging
+  // meanwhile, so its WRITE comes within AGE_LIMIT cycles of reaching its ring head plus its
+  // service.
+  task automatic aging_in_phy_reset();
+    localparam int AgeLimit = 512;
+    localparam int Bank = 6;
+    localparam int Row = 1500;
+    int          t;
+    longint      start;
+    longint      issued;
+    longint      waited;
+    longint      bound;
+    logic [31:0] deadline;
+    string       state;
+    wait_idle();
+    cfg_read(RegDeadline0 + 32'(4 * 7), deadline);
+    cfg_write(RegDeadline0 + 32'(4 * 7), 4095);
+    @(posedge clk_core);
+    #1.3 rst_phy_n = 1'b0;
+    wait_cycles(4);
+
+    // stream critical writes, then present the best-effort one
+    pin_commands.delete();
+    flood_bank = Bank;
+    flood_write = 1'b1;
+    flood_new_rows = 1'b1;
+    flood_on = 1'b1;
+    wait_cycles(600);
+    t = u_axi.write(44, dram_address(Bank, Row, 9), 3, 0);
+    start = cycle;
+
+    // Its data ends the W wait, so it reaches its ring head within chop and ring 4. Then
+    // AGE_LIMIT, nine entries freed by row-miss WRITEs of the bank 19 each, the stage 4, the
+    // fifteen entries that entered before it 19 each, its own row miss 19, and two refreshes of
+    // the bank 20 each.
+    bound = 4 + AgeLimit + 9 * 19 + 4 + 15 * 19 + 19 + 2 * 20;
+    while (!u_axi.is_done(t) && cycle - start < 2 * bound) begin
+      @(posedge clk_core);
+    end
+    flood_on = 1'b0;
+    issued = pin_command_cycle(1'b1, Bank, Row);
+    waited = (issued >= 0 && u_axi.tx_wlast[t] >= 0) ? issued - u_axi.tx_wlast[t] : cycle - start;
+    state = (issued >= 0) ? "issued" : "not issued";
+    $display("cycle %0d: aging in PHY reset: best-effort write under critical row misses %s %0d cycles after its last W beat (bound %0d)",
+             cycle, state, waited, bound);
+    if (issued < 0 || waited > bound) begin
+      miss($sformatf("PHY reset: best-effort write under critical writes %s %0d cycles after its data, the bound is %0d",
+                     state, waited, bound));
+    end else if (waited < AgeLimit) begin
+      fail("PHY reset: the best-effort write was not held back by the critical writes, the case was not exercised");
+    end
+
+    // release and restore
+    #2.2 rst_phy_n = 1'b1;
+    flood_write = 1'b0;
+    flood_new_rows = 1'b0;
+    wait_idle();
+    cfg_write(RegDeadline0 + 32'(4 * 7), deadline);
   endtask
 
   // A read that waits for training holds nothing, whether it is presented during a PHY reset or
@@ -1696,27 +2043,71 @@ module alstonite_dmc_tb;
     cfg_write(RegUrgent, 16);
     cfg_write(RegRefresh, ResetRefi | (25 << 16));
     best_effort_aging();
+    aged_read_before_write();
     drain_against_miss();
     drain_against_link();
     finish_test();
   endtask
 
-  // critical one-unit reads or writes to one row, two kept queued on AR or AW
+  // critical one-unit reads or writes to one row, or each to a new row, two kept queued on AR or AW
   bit flood_on = 1'b0;
   bit flood_write = 1'b0;
+  bit flood_new_rows = 1'b0;
   int flood_bank = 0;
   int flood_col = 0;
 
   always @(posedge clk_core) begin
+    int row;
+    row = flood_new_rows ? 2000 + flood_col % 1000 : 90;
     if (flood_on && rst_core_n && !flood_write && u_axi.ar_queue.size() < 2) begin
-      void'(u_axi.read(flood_col % 4, dram_address(flood_bank, 90, flood_col % 64), 3, 8 + 7));
+      void'(u_axi.read(flood_col % 4, dram_address(flood_bank, row, flood_col % 64), 3, 8 + 7));
       flood_col++;
     end
     if (flood_on && rst_core_n && flood_write && u_axi.aw_queue.size() < 2) begin
-      void'(u_axi.write(flood_col % 4, dram_address(flood_bank, 90, flood_col % 64), 3, 8 + 7));
+      void'(u_axi.write(flood_col % 4, dram_address(flood_bank, row, flood_col % 64), 3, 8 + 7));
       flood_col++;
     end
   end
+
+  // column commands on the PHY pins with the row that the bank's last ACT opened, in the cycle
+  // in which they leave the command register
+  typedef struct packed {
+    longint      when;
+    logic        write;
+    logic [2:0]  bank;
+    logic [13:0] row;
+  } pin_command_t;
+
+  logic [13:0]  pin_open_row [8];
+  pin_command_t pin_commands [$];
+
+  always @(negedge clk_core) begin
+    logic [9:0] rise;
+    logic [9:0] fall;
+    rise = phy_ca[9:0];
+    fall = phy_ca[19:10];
+    if (rst_core_n && !phy_cs_n && !rise[0] && rise[1]) begin
+      pin_open_row[rise[9:7]] = {fall[8], rise[6:2], fall[7:0]};
+    end
+    if (rst_core_n && !phy_cs_n && rise[0] && !rise[1]) begin
+      pin_commands.push_back('{cycle, !rise[2], rise[9:7], pin_open_row[rise[9:7]]});
+    end
+  end
+
+  // cycle of the n-th READ or WRITE to one row of a bank since the log was cleared, -1 if none
+  function automatic longint pin_command_cycle(bit write, int bank, int row, int n = 1);
+    int seen;
+    seen = 0;
+    foreach (pin_commands[i]) begin
+      if (pin_commands[i].write == write && pin_commands[i].bank == 3'(bank) && pin_commands[i].row == 14'(row)) begin
+        seen++;
+        if (seen == n) begin
+          return pin_commands[i].when;
+        end
+      end
+    end
+    return -1;
+  endfunction
 
   // A best-effort read to another row of the bank of a critical stream faster than the device.
   // It waits AGE_LIMIT cycles at its ring head, which then stops the critical heads until more
@@ -1795,6 +2186,82 @@ module alstonite_dmc_tb;
       if (gap < AgeLimit - 16) begin
         miss($sformatf("aging: two aged best-effort reads returned %0d cycles apart, AGE_LIMIT is %0d", gap, AgeLimit));
       end
+    end
+    wait_idle();
+    cfg_write(RegDeadline0 + 32'(4 * 7), deadline);
+  endtask
+
+  // A best-effort read R to another row of the bank of a critical read stream, then a best-effort
+  // write W to an idle bank. A best-effort read was taken last, so the write ring has the next
+  // best-effort turn, but R is older. R becomes the oldest unit of the block when the last
+  // critical read accepted before it is issued, and its READ comes within AGE_LIMIT cycles of
+  // that plus its service.
+  task automatic aged_read_before_write();
+    localparam int AgeLimit = 512;
+    localparam int Bank = 4;
+    int          t_first;
+    int          t_start;
+    int          t_read;
+    int          t_write;
+    int          older;
+    longint      start;
+    longint      oldest;
+    longint      issued;
+    longint      write_issued;
+    longint      bound;
+    logic [31:0] deadline;
+    wait_idle();
+    cfg_read(RegDeadline0 + 32'(4 * 7), deadline);
+    cfg_write(RegDeadline0 + 32'(4 * 7), 4095);
+
+    // hand the best-effort turn to the write ring
+    t_first = u_axi.read(40, dram_address(Bank, 94, 0), 3, 0);
+    wait_done(t_first, 2000, "best-effort read before the stream");
+
+    // start the critical stream, R 300 cycles later and W 40 cycles after R
+    pin_commands.delete();
+    t_start = u_axi.tx_count;
+    flood_bank = Bank;
+    flood_write = 1'b0;
+    flood_on = 1'b1;
+    wait_cycles(300);
+    t_read = u_axi.read(40, dram_address(Bank, 95, 7), 3, 0);
+    wait_cycles(40);
+    t_write = u_axi.write(41, dram_address(1, 96, 7), 3, 0);
+    start = cycle;
+    while (!(u_axi.is_done(t_read) && u_axi.is_done(t_write)) && cycle - start < 3000) begin
+      @(posedge clk_core);
+    end
+    flood_on = 1'b0;
+
+    // AR is in order, so every read queued before R was accepted before it
+    older = 0;
+    for (int t = t_start; t < t_read; t++) begin
+      if (u_axi.tx_request[t].write || u_axi.tx_request[t].id >= 4) begin
+        fail("aging: a transaction other than the critical stream came before R, the case was not exercised");
+      end
+      older++;
+    end
+    oldest = pin_command_cycle(1'b0, Bank, 90, older);
+    issued = pin_command_cycle(1'b0, Bank, 95);
+    write_issued = pin_command_cycle(1'b1, 1, 96);
+
+    // Nine entries freed by READs tCCD apart and the stage 4, the fifteen entries that entered
+    // before it 4 each, its own row miss 22, and one refresh of the bank 20, so 142 cycles of
+    // service. The critical reads are row hits and never urgent with DEADLINE7 at 4095.
+    bound = AgeLimit + 9 * 4 + 4 + 15 * 4 + 22 + 20;
+    $display("aging: %0d critical reads before R, the last READ at cycle %0d, R's READ at %0d (%0d cycles, bound %0d), W's WRITE at %0d",
+             older, oldest, issued, issued - oldest, bound, write_issued);
+    if (oldest < 0) begin
+      fail($sformatf("aging: only part of the %0d critical reads before R seen on the pins", older));
+    end else if (issued < 0) begin
+      miss($sformatf("aging: best-effort read R not issued within %0d cycles of its AR", cycle - start + 40));
+    end else if (issued - oldest > bound) begin
+      miss($sformatf("aging: best-effort read R issued %0d cycles after it became the oldest unit, the bound is %0d (the younger write W at cycle %0d, R at %0d)",
+                     issued - oldest, bound, write_issued, issued));
+    end
+    if (issued >= 0 && issued - u_axi.tx_accept[t_read] < AgeLimit) begin
+      fail("aging: R was not held back by the critical stream, the case was not exercised");
     end
     wait_idle();
     cfg_write(RegDeadline0 + 32'(4 * 7), deadline);

@@ -91,6 +91,14 @@ module dmc_tb_cfg_master
     served_count++;
   endfunction
 
+  // drop the access in progress, for a write that a configuration reset took and never answers
+  function automatic void abandon();
+    awvalid_next = 1'b0;
+    wvalid_next = 1'b0;
+    arvalid_next = 1'b0;
+    finish('0);
+  endfunction
+
   always @(posedge clk) begin
     if (busy && request_write) begin
       if (bvalid && bready && address_done && data_done) begin
