@@ -433,17 +433,14 @@ module alstonite_dmc_tb;
     end
   end
 
-  // The valids and ARREADY are judged here from the second edge of a configuration reset, and
-  // AWREADY and WREADY from the fourth. The configuration reset cases judge all of them from the
-  // assertion.
+  // The readies and valids are judged here from the second edge of a configuration reset. The
+  // configuration reset cases judge them from the assertion.
   always @(posedge clk_cfg) begin
     if (!rst_cfg_n) begin
       cfg_reset_edges++;
-      if (cfg_reset_edges >= (powered ? 2 : 3) && (cfg_arready || cfg_bvalid || cfg_rvalid)) begin
-        fail("configuration port ARREADY or a valid in configuration reset");
-      end
-      if (cfg_reset_edges >= 4 && (cfg_awready || cfg_wready)) begin
-        fail("configuration port AWREADY or WREADY after the third edge of a configuration reset");
+      if (cfg_reset_edges >= (powered ? 2 : 3)
+          && (cfg_awready || cfg_wready || cfg_arready || cfg_bvalid || cfg_rvalid)) begin
+        fail("configuration port ready or valid in configuration reset");
       end
     end else begin
       cfg_reset_edges = 0;
@@ -2136,7 +2133,7 @@ module alstonite_dmc_tb;
     // AR, chop and ring 5, head AGE_LIMIT, nine entries freed by READs tCCD apart and the stage 4,
     // fifteen older critical entries 4 each, the aged entry's service 22, four IDs in turn on
     // R 20, and the return from the READ with a capture write at its grant
-    bound = 5 + AgeLimit + 9 * 4 + 4 + 15 * 4 + 22 + 20 + read_return(status[12:8]) + 1;
+    bound = 5 + AgeLimit + 9 * 4 + 4 + 15 * 4 + 22 + 20 + read_return(status[13:8]) + 1;
     while (!u_axi.is_done(t) && cycle - start < 2 * bound) begin
       @(posedge clk_core);
     end
@@ -2321,7 +2318,7 @@ module alstonite_dmc_tb;
     cfg_read(RegStatMiss, stat_miss);
 
     // AR 1, chop 2, ring 2, stage 4, the deadline, READ to buffer 1 + Lt + 5, fill hold, R engine 8
-    bound = 1 + 2 + 2 + 4 + Deadline + 1 + longint'(status[12:8]) + 5 + FillHold + 8;
+    bound = 1 + 2 + 2 + 4 + Deadline + 1 + longint'(status[13:8]) + 5 + FillHold + 8;
     for (int k = 0; k < Probes; k++) begin
       latency = read_latency(t_probe[k]);
       $display("deadline drain: critical row miss %0d under marked write hits, %0d cycles (bound %0d)", k, latency,
