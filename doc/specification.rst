@@ -396,8 +396,8 @@ free nine entries, to serve the entries that entered before it and to serve it.
 
 The rings keep no common arrival order, so the tracker orders the two best-effort heads by the
 cycle each reached its head. A head that reached its head later but was accepted earlier than
-the other head loses the turn when both are aged, and then waits for the gap below. The ``deadline``
-and ``reset_phy`` runs measure the bound on one head alone.
+the other head loses the turn when both are aged, and then waits for the gap below. No bench run
+makes that case.
 
 Every aged mark follows ``AGE_LIMIT`` cycles in which no aged entry left. The ordinary mark needs
 its entry to be the oldest for that long, and only the oldest entry is ever aged. A gap counter
@@ -2085,7 +2085,10 @@ to two cycles of skew.
        meets its ID's 34 critical units when a timing update stops the refill
    * - ``reset_cfg``
      - configuration reset alone in mid-traffic, a register read during it, every register back
-       at its reset value, the next core reset still warm
+       at its reset value, the next core reset still warm, and four resets asserted at either
+       phase of ``clk_cfg`` and near an edge with a write to ``URGENT`` presented from the next
+       edge, every ready and valid 0 from the assertion, the write taken only after the release
+       and answered
    * - ``reset_phy``
      - PHY reset alone in mid-traffic, reads in flight return SLVERR, a read in the first cycle
        after release, short pulses right after a READ, a read presented during a held reset or
@@ -2093,7 +2096,11 @@ to two cycles of skew.
        update done, a write linked behind such a read with a timing update done and a critical
        write answered, a best-effort write aged beside such a read with and without a write
        linked behind it, writes answered with 40 reads held, each lane's clock stopped from
-       before a reset until 300 cycles after it with no READ or MRR meanwhile
+       before a reset until 300 cycles after it with no READ or MRR meanwhile, 20 writes of
+       both classes answered within 235 cycles while 40 best-effort or 40 critical reads admitted
+       before the reset wait, with the reset at each step of the READ pattern, and a best-effort
+       write to a row miss under a critical write stream faster than the device, in a held PHY
+       reset, issued within ``AGE_LIMIT`` cycles of becoming the oldest unit plus its service
    * - ``short_reset``
      - three-cycle core resets right after a READ and during write data (review cases C2, C4)
    * - ``deadline``
@@ -2104,7 +2111,10 @@ to two cycles of skew.
        of one bank under read hits, a critical write behind 1,024 best-effort beats on W, a
        best-effort read to another row of the bank of a critical stream faster than the device,
        issued within ``AGE_LIMIT`` cycles of reaching its ring head plus its service, two such
-       reads, one aged in the tracker and one at its ring head, ``AGE_LIMIT`` cycles apart, and
+       reads, one aged in the tracker and one at its ring head, ``AGE_LIMIT`` cycles apart, such a
+       read with a younger best-effort write at the other ring head, issued within
+       ``AGE_LIMIT`` cycles of becoming the oldest unit (measured from the READ on the pins of
+       the last critical read accepted before it) plus its service, and
        with ``URGENT`` and the window at S + 1 or more, critical row misses under drain-marked
        write hits and critical writes linked behind best-effort writes under drain-marked reads,
        each within its deadline
