@@ -170,8 +170,11 @@ module dmc_tracker
   logic                  take_read_aged;
   logic                  take_write_aged;
   logic                  read_first_q;
-  logic                  head_aged_q;
+  logic                  head_aged;
+  logic                  stage_aged_q;
+  logic [DEPTH-1:0]      head_mark_q;
   logic                  aged_left;
+  logic                  stuck_full_q;
   logic                  pop;
   unit_t                 head_unit;
 
@@ -256,6 +259,7 @@ module dmc_tracker
       crit_turn_q <= 1'b0;
       best_turn_q <= 1'b0;
       stage_valid_q <= 1'b0;
+      stage_aged_q <= 1'b0;
     end else begin
       if (rq_crit_pop | wq_crit_pop) begin
         crit_turn_q <= rq_crit_pop;
@@ -264,6 +268,7 @@ module dmc_tracker
         best_turn_q <= rq_be_pop;
       end
       stage_valid_q <= pop | (stage_valid_q & ~insert);
+      stage_aged_q <= pop ? best_aged : stage_aged_q & ~insert & ~aged_left;
     end
   end
 
@@ -331,8 +336,8 @@ module dmc_tracker
     end
   end
 
-  assign read_aged = read_expired_q & rq_be_valid & rd_allowed & gap_done_q & ~head_aged_q;
-  assign write_aged = write_expired_q & wq_be_valid & gap_done_q & ~head_aged_q;
+  assign read_aged = read_expired_q & rq_be_valid & rd_allowed & gap_done_q & ~head_aged;
+  assign write_aged = write_expired_q & wq_be_valid & gap_done_q & ~head_aged & ~stuck_full_q;
 
   always_ff @(posedge clk) begin
     if (pop) begin
@@ -550,6 +555,7 @@ module dmc_tracker
   // stop reads while they may not be issued
   logic [DEPTH-1:0] read_stopped;
   logic [DEPTH-1:0] chain_stopped;
+  logic [DEPTH-1:0] ageable;
 
   assign read_stopped = ~write_q & {DEPTH{~rd_allowed}};
 
@@ -558,39 +564,83 @@ module dmc_tracker
   // of its chain, so this leaves every other chain to the age search and the empty test.
   assign chain_stopped = read_stopped | (dep_q & {DEPTH{~rd_allowed}});
 
+  // Count the entries that wait for training. Writes linked behind waiting reads can take more
+  // than the nine entries that the read limits leave, and then an aged write head could never
+  // enter, so it does not stop the critical heads.
+  logic [IndexWidth:0] stuck_count;
+
+  always_comb begin
+    stuck_count = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      stuck_count = stuck_count + (IndexWidth + 1)'(valid_q[i] & chain_stopped[i]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stuck_full_q <= 1'b0;
+    end else begin
+      stuck_full_q <= stuck_count > (IndexWidth + 1)'(ReadLimit);
+    end
+  end
+
   // hold for urgent and aged entries that wait on counters
   logic             hold_reads;
   logic             hold_writes;
   logic [DEPTH-1:0] aged;
   logic [7:0]       age_hold_bank;
 
-  // A best-effort head that entered through its count has served its age, so the next
-  // best-effort entry to become the oldest, normally that head, is aged at once. An aged entry
-  // that leaves first uses this up.
-  logic oldest_best;
-  logic age_mark;
+  // A head that entered through its count has served its age, so its entry takes the aged
+  // mark as soon as no critical entry that entered before it is left. Best-effort entries that
+  // entered first do not hold it back, because the rings keep no common arrival order. An aged
+  // entry that leaves first, or a stop of reads, uses the mark up.
+  logic [DEPTH-1:0] head_ready_next;
+  logic [DEPTH-1:0] head_ready_q;
+  logic             aged_freed;
 
-  assign oldest_best = |(oldest_q & ~crit_q);
-  assign age_mark = age_expired | (head_aged_q & oldest_best);
+  assign head_aged = (stage_valid_q & stage_aged_q) | |(valid_q & head_mark_q);
 
-  // the oldest entry left with its mark
-  assign aged_left = age_mark & ~oldest_valid;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_head
+    logic [DEPTH-1:0] ahead;
+
+    for (genvar j = 0; j < DEPTH; j++) begin : g_ahead
+      if (j == i) begin : g_self
+        assign ahead[j] = 1'b0;
+      end else begin : g_other
+        assign ahead[j] = ent_older[j][i];
+      end
+    end
+
+    assign head_ready_next[i] = head_mark_q[i] & ageable[i] & ~|(ageable & crit_q & ahead);
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_aged_q <= 1'b0;
+      head_ready_q <= '0;
     end else begin
-      head_aged_q <= (head_aged_q | (best_aged & (rq_be_pop | wq_be_pop))) & ~aged_left;
+      head_ready_q <= head_ready_next;
     end
   end
 
-  // Register the aged mark, and drop it with the column command that frees the entry. The
-  // scheduler's count ends a cycle early to make up for this register.
+  // An aged entry left, which restarts the scheduler's count as well
+  assign aged_freed = |(aged & freeing);
+  assign aged_left = (age_expired & ~oldest_valid) | aged_freed;
+
+  // Register the aged mark, and drop it with the column command that frees the entry. An entry
+  // keeps its mark until it leaves or its read is stopped, also when a read that rejoins the
+  // search becomes the oldest. The scheduler's count ends a cycle early to make up for this
+  // register.
+  logic [DEPTH-1:0] aged_keep;
+
+  assign aged_keep = aged & live & ~chain_stopped;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       aged <= '0;
+    end else if (|aged_keep) begin
+      aged <= aged_keep;
     end else begin
-      aged <= age_mark ? oldest_q & live : '0;
+      aged <= age_expired ? oldest_q & live : head_ready_q & live;
     end
   end
 
@@ -723,6 +773,7 @@ module dmc_tracker
         drain_mark_q[i] <= 1'b0;
         urgent_q[i] <= 1'b0;
         due_q[i] <= 1'b0;
+        head_mark_q[i] <= 1'b0;
       end else if (insert_at[i]) begin
         valid_q[i] <= 1'b1;
         dep_q[i] <= new_dep;
@@ -735,6 +786,7 @@ module dmc_tracker
         drain_mark_q[i] <= 1'b0;
         urgent_q[i] <= new_urgent;
         due_q[i] <= new_due;
+        head_mark_q[i] <= stage_aged_q & ~aged_left;
       end else begin
         valid_q[i] <= live[i];
         dep_q[i] <= dep_live;
@@ -752,6 +804,7 @@ module dmc_tracker
         // the slack passes every value on its way down, so equality is enough
         urgent_q[i] <= crit_q[i] & (urgent_q[i] | urgent_changed | (reached & ~check_due));
         due_q[i] <= crit_q[i] & (due_q[i] | window_changed | (reached & check_due));
+        head_mark_q[i] <= live[i] & head_mark_q[i] & ~aged_left & ~read_stopped[i];
       end
     end
 
@@ -819,7 +872,6 @@ module dmc_tracker
   // Find the oldest entry from the registered valid bits, which keeps the pick off this
   // search. It lags one cycle, so the scheduler's age counter makes up for that cycle.
   // Stopped reads are left out, so they keep no other entry from aging.
-  logic [DEPTH-1:0] ageable;
   logic [DEPTH-1:0] oldest_next;
 
   assign ageable = valid_q & ~chain_stopped;
@@ -838,7 +890,7 @@ module dmc_tracker
 
   // A read that rejoins the search older than the oldest entry takes over its count, because
   // it has been in the block at least as long.
-  assign oldest_valid = |(oldest_q & ageable);
+  assign oldest_valid = |(oldest_q & ageable) & ~aged_freed;
 
   // collect critical units due per bank
   logic [7:0] due_bank;
