@@ -24,6 +24,13 @@ again and hold. A1 to A3 are fixed in the RTL and A4 in the interface specificat
 test that fails on the RTL at ``42ff169`` or measures the corrected bound. A5 is handled by the
 lane timing relation.
 
+The changes of release 1.4 to the tracker (the read limits, one age count per best-effort head
+with a gap count, and the configuration port's readies) were reviewed against the specification
+and the RTL at ``62c3cac`` and gave cases B1 to B4. The counts of reads in the tracker were
+compared with its entries in every cycle of ten bench runs, with no difference. B1 and B2 are
+fixed in the RTL, each with a test that fails at ``62c3cac``, and B3 and B4 in the interface
+specification.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 7 30 25
@@ -337,9 +344,10 @@ lane timing relation.
        take at a refresh tick a ``t_refi`` of any bitwise mix from 0 to 1,206 (134 programmed,
        1,072 written).
      - low
-     - Fixed in ``98c3d74``. ``aw_held``, ``w_held``, the pending response, AWREADY and WREADY
-       take the reset through the register file's synchronizer, like the values, so a write cut
-       by the reset loads whole or not at all. BVALID, RVALID and ARREADY still clear at once.
+     - Fixed in ``98c3d74``. ``aw_held``, ``w_held`` and the pending response take the reset
+       through the register file's synchronizer, like the values, so a write cut by the reset
+       loads whole or not at all. Every ready and valid of the port clears at once (AWREADY and
+       WREADY from ``62c3cac``).
      - ``make cfg-reset-check``, cut-write case for ``TIMING0`` and ``REFRESH``: both copies load
        0090a083 and 00300430 (at ``42ff169`` the early copy keeps 0090a084 and 00300086).
        ``make cfg-reset-check-fault`` still fails.
@@ -370,6 +378,43 @@ lane timing relation.
        beat reaches ``merge_word`` only once its Gray step has resolved, so a pop in the cycle
        of a late step takes the old beat, and the *Fill hold* is derived with it.
      - ``make lane-relation`` on the routed database and ``make lane-late``
+   * - B1
+     - 40 critical four-unit reads, ``rst_phy_n`` asserted 91 cycles after the first AR and
+       held, then a best-effort write to the unit of a read that waits, 20 best-effort writes to
+       bank 7 and a critical write to bank 5. The linked write makes 16 entries wait for
+       training, so no best-effort write finds the 9 free entries it needs. The write head ages
+       and stops the critical heads, and the critical write was not answered in 3,000 cycles.
+     - high
+     - Fixed in ``13f7021``. While more than ``TRACKER_DEPTH`` - 9 entries wait for training, a
+       write head is not aged. The best-effort writes still wait for the training (README,
+       *Known weaknesses*).
+     - ``+test=reset_phy``, linked-write case: the critical write is answered during the held
+       reset
+   * - B2
+     - A best-effort read R waits at its ring head behind the read limits under a critical
+       read stream, and a younger best-effort write Y to the same bank enters. R's head ages and
+       R enters, but Y, older in the tracker, takes the head's mark and leaves, which uses the
+       mark up. R is issued 803 cycles after it became the oldest unit, against 654.
+     - medium
+     - Fixed in ``13f7021``. The aged head's own entry carries the mark, and takes it once no
+       critical entry that entered before it is left.
+     - ``+test=deadline``, aged read with the younger write in its bank: R within 654 cycles
+       (270 on the fixed RTL)
+   * - B3
+     - The interface row on the rings said both that an aged best-effort head stops the
+       critical heads and that the critical ring never waits for the best-effort ring.
+     - low
+     - Fixed in the interface specification (*Where requests meet*): a critical unit never
+       waits behind a best-effort unit in its ring, and an aged head stops the critical heads
+       until it is taken.
+     - reading
+   * - B4
+     - The interface row on aging stated the 512-cycle rule without the exception of two
+       best-effort units of different rings, which the specification's *Aging* gives.
+     - low
+     - Fixed in the interface specification (*Where requests meet*, aged unit and critical
+       units).
+     - reading
 
 Mutants that no test at the ports catches
 -----------------------------------------

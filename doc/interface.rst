@@ -634,8 +634,9 @@ Where requests meet
        its 24 entries are free. Reads take at most 15 entries and best-effort reads at most 7,
        so a read head waits while the tracker holds that many reads, and the heads of the other
        direction go on. An aged best-effort head (see aged unit and critical units) stops the
-       critical heads until it is taken. The critical ring never waits for the best-effort ring.
-       Units of different IDs enter the tracker in any order.
+       critical heads until it is taken, which needs 9 free entries. A critical unit never waits
+       behind a best-effort unit in its ring. Units of different IDs enter the tracker in any
+       order.
    * - critical and best-effort reads of one ID
      - Each class has its own ring, so a critical read may be issued before an earlier
        best-effort read of its ID. R order is still AR order, so the critical read's data waits
@@ -677,9 +678,12 @@ Where requests meet
        through a PHY reset and a training, and a read head ages while reads are allowed. An
        aged head enters the tracker ahead of critical units once 9 entries are free, the head
        that reached its head first if both are aged, and is then issued ahead of urgent
-       critical units as soon as no unit that entered the tracker before it is left. For a unit
-       from a ring head the time to serve it is therefore the time to free 9 entries, to serve
-       the units that entered the tracker before it and to serve the unit itself.
+       critical units as soon as no critical unit that entered the tracker before it is left.
+       For a unit from a ring head the time to serve it is therefore the time to free 9 entries,
+       to serve the critical units that entered the tracker before it and to serve the unit
+       itself. The two rings keep no common arrival order, so of two best-effort units of
+       different rings the one accepted first can lose its turn to the other and then wait up
+       to 512 cycles more.
    * - training and reads
      - No READ or MRR is issued from a PHY reset, a core reset, ``CTRL.RETRAIN`` or a lane fault
        until the lanes have been drained for 48 cycles and trained. Reads wait in the block
@@ -687,7 +691,9 @@ Where requests meet
        but hold no bank. They hold at most 15 entries, so at least 9 stay open to writes. Writes
        and refresh continue, except from the end of the drain until the training MRR has
        issued, when only forced refreshes go out. A write to the address of a waiting read waits
-       behind it. Reads already issued when a lane fault or PHY reset hits return SLVERR.
+       behind it and keeps its entry, so while such writes hold entries beyond those 15,
+       best-effort writes wait for the training. Reads already issued when a lane fault or PHY
+       reset hits return SLVERR.
    * - timing update and traffic
      - From the write of 1 to ``UPDATE`` the block takes no new unit into the tracker. Units
        already there complete with the old timing, except reads that wait for training and the

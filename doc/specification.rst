@@ -387,24 +387,34 @@ and a training too, because writes are issued then. A read head counts only whil
 allowed and holds its count otherwise. Once a count reaches ``AGE_LIMIT`` the head is aged, and
 the critical heads are not taken, so entries free up, and the aged head enters as soon as more
 than eight entries are free (and, for a read, the read limits allow). When both heads are aged,
-the one that reached its head first enters first. The tracker registers that this head has
-served its age, and from then on the first best-effort entry that is the oldest, normally the
-head itself, takes the aged mark at once. A best-effort entry older than the head may take it,
-because it has waited at least as long. A best-effort unit is therefore issued within
-``AGE_LIMIT`` cycles of becoming the oldest unit of the block, plus the time the tracker takes to
-free nine entries, to serve the entries that entered before it and to serve it.
+the one that reached its head first enters first. While reads are stopped and more than
+``TRACKER_DEPTH`` - 9 entries wait for training, which only writes linked behind waiting reads
+can cause, nine entries can never be free, so a write head is not aged then and the critical
+heads go on.
+
+The head's entry carries a flag that it has served its age, and takes the aged mark as soon as
+no critical entry that entered the tracker before it is left. Best-effort entries that entered
+before it do not hold it back. A best-effort write can enter while a best-effort read head
+waits for the read limits, so it may be older in the tracker and still younger in the block.
+A best-effort unit is therefore issued within ``AGE_LIMIT`` cycles of becoming the oldest unit of
+the block, plus the time the tracker takes to free nine entries, to serve the critical entries
+that entered before it and to serve it. An aged mark stays on its entry until the entry leaves
+or, for a read, reads are stopped, so a read that rejoins the search older than an aged entry
+does not take its mark.
 
 The rings keep no common arrival order, so the tracker orders the two best-effort heads by the
 cycle each reached its head. A head that reached its head later but was accepted earlier than
-the other head loses the turn when both are aged, and then waits for the gap below. No bench run
-makes that case.
+the other head loses the turn when both are aged, and then waits for the gap below. In the same
+way a best-effort entry that entered the tracker before an aged head but was accepted before it
+waits for the head and then for its own count. No bench run makes these cases.
 
 Every aged mark follows ``AGE_LIMIT`` cycles in which no aged entry left. The ordinary mark needs
 its entry to be the oldest for that long, and only the oldest entry is ever aged. A gap counter
 in ``dmc_tracker`` starts when an aged entry leaves, and a head is aged only after the gap has
 run ``AGE_LIMIT`` cycles and while no head that entered aged waits in the tracker. The heads'
-own counts run on meanwhile. The departure of an aged entry also clears a head's mark that is
-not yet used. At most one aged entry can therefore interfere with a critical unit in any
+own counts run on meanwhile. The departure of any aged entry restarts the counter in
+``dmc_sched`` too, and clears a head's flag that is not yet used. A stop of reads clears the
+flag of a read. At most one aged entry can therefore interfere with a critical unit in any
 ``AGE_LIMIT`` cycles.
 
 Refresh

@@ -117,7 +117,8 @@ signoff run signoff/alstonite_dmc.toml --only lock,design,bench,coverage,mutants
 ## Known weaknesses
 
 - Drain marks give way to critical urgency across the whole tracker, not per bank: while any critical unit is urgent, a drain gets no precedence in any bank, and the drain takes longer by that unit's service (specification, *Drain*).
-- The two best-effort rings keep no common arrival order, so when both heads are aged the tracker takes the one that reached its head first. If the other head's unit was accepted earlier, it waits for the next aged turn, up to `AGE_LIMIT` cycles after the first aged unit leaves, and so can exceed the aging bound by that much (specification, *Aging*). The pick model (`make model`) covers the ordinary aged mark, not the mark that a head which entered through its count takes at once.
+- The two best-effort rings keep no common arrival order, so when both heads are aged the tracker takes the one that reached its head first, and an aged head's entry goes ahead of best-effort entries that entered the tracker before it. A best-effort unit that loses such a turn although it was accepted first waits up to `AGE_LIMIT` cycles more, and so can exceed the aging bound by that much. No bench run makes the case (specification, *Aging*).
+- A write to the unit of a read that waits for training links behind it and keeps its entry for the whole training. The read limits leave nine entries to writes, so one such write beside 15 waiting reads, or nine beside fewer, stops best-effort writes until training is done. Critical writes go on, and an aged best-effort write head then stops no critical head (interface specification, *Where requests meet*, training and reads). The pick model (`make model`) covers the ordinary aged mark, not the mark that a head which entered through its count takes at once.
 - A `CTRL.RETRAIN` written while a training runs gets a training of its own after it, even when the write came before that training's MRR.
 - The bench's configuration master always holds BREADY high, so the `CTRL.RETRAIN` bound counted from BVALID with a held-back response rests on a directed simulation of the register file, not on the bench.
 - The lane timing relation that makes a late pointer step harmless is held by two delay cells in front of each `merge_word` bit, placed by the flow, and checked by `make lane-relation` on the routed database. No SDC constraint holds it, the delay cells carry no `dont_touch` mark, and only that check would see a repair that weakened them. The check credits the clock tree that both paths share, worked out on the worst path of each endpoint. The whole-block bench cannot make a synchronizer resolve late, so the fault is shown only by `make lane-late` with the relation broken (specification, *Read capture and merge*, *Fill hold*).
