@@ -2098,9 +2098,12 @@ to two cycles of skew.
        linked behind it, writes answered with 40 reads held, each lane's clock stopped from
        before a reset until 300 cycles after it with no READ or MRR meanwhile, 20 writes of
        both classes answered within 235 cycles while 40 best-effort or 40 critical reads admitted
-       before the reset wait, with the reset at each step of the READ pattern, and a best-effort
-       write to a row miss under a critical write stream faster than the device, in a held PHY
-       reset, issued within ``AGE_LIMIT`` cycles of becoming the oldest unit plus its service
+       before the reset wait, with the reset at each step of the READ pattern, a critical write
+       answered within its bound while best-effort writes linked behind such reads leave the
+       aged best-effort write head no entry to enter, with every unit read back after the
+       release, and a best-effort write to a row miss under a critical write stream faster than
+       the device, in a held PHY reset, issued within ``AGE_LIMIT`` cycles of becoming the oldest
+       unit plus its service
    * - ``short_reset``
      - three-cycle core resets right after a READ and during write data (review cases C2, C4)
    * - ``deadline``
@@ -2114,10 +2117,11 @@ to two cycles of skew.
        reads, one aged in the tracker and one at its ring head, ``AGE_LIMIT`` cycles apart, such a
        read with a younger best-effort write at the other ring head, issued within
        ``AGE_LIMIT`` cycles of becoming the oldest unit (measured from the READ on the pins of
-       the last critical read accepted before it) plus its service, and
-       with ``URGENT`` and the window at S + 1 or more, critical row misses under drain-marked
-       write hits and critical writes linked behind best-effort writes under drain-marked reads,
-       each within its deadline
+       the last critical read accepted before it) plus its service, also with the write in the
+       stream's bank, which follows within ``AGE_LIMIT`` cycles of the read's READ plus its
+       service, and with ``URGENT`` and the window at S + 1 or more, critical row misses under
+       drain-marked write hits and critical writes linked behind best-effort writes under
+       drain-marked reads, each within its deadline
    * - ``refresh``
      - pull-in, deferral to the limit, the device's own counter, a core reset with debts,
        critical units next to refresh, guaranteed deadlines with ``URGENT`` and the window at 74

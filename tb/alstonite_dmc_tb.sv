@@ -1349,6 +1349,8 @@ module alstonite_dmc_tb;
       writes_beside_admitted_reads(1'b0, lead);
       writes_beside_admitted_reads(1'b1, lead);
     end
+    critical_write_past_aged_head(1'b1);
+    critical_write_past_aged_head(1'b0);
     aging_in_phy_reset();
     for (int lane = 0; lane < 4; lane++) begin
       late_lane_clock(lane);
@@ -1457,6 +1459,152 @@ module alstonite_dmc_tb;
     end
     if (status[StatusUnderflow] || !status[StatusTrainDone]) begin
       fail($sformatf("STATUS %08h after a PHY reset with %s reads admitted", status, kind));
+    end
+  endtask
+
+  // The reads of the case above with the reset 91 cycles after the first AR, and best-effort
+  // writes to the unit of a read that waits, which link behind it until 16 entries wait for
+  // training, such as 15 critical reads and one write, or 7 best-effort reads and nine writes.
+  // The best-effort writes at the ring head then find only the 8 free entries that a best-effort
+  // unit may not take, and the head ages. A critical write presented 1,200 cycles later is still
+  // answered within its bound while the reset lasts. The best-effort writes wait for the
+  // training, and after the release every read and write completes with its data.
+  task automatic critical_write_past_aged_head(bit critical);
+    localparam int Reads = 40;
+    localparam int Writes = 20;
+    localparam int Lead = 91;
+    int          t_write [Writes];
+    int          t_linked [$];
+    int          t_critical;
+    int          waiting;
+    int          links;
+    int          issued;
+    int          answered;
+    int          reads_before;
+    int          ahead;
+    longint      latency;
+    longint      bound;
+    longint      service;
+    logic [31:0] linked_unit;
+    logic [31:0] status;
+    string       kind;
+    string       state;
+    kind = critical ? "critical" : "best-effort";
+    wait_idle();
+    reads_before = u_dev.count_rd;
+    pin_commands.delete();
+
+    // queue the reads
+    for (int i = 0; i < Reads; i++) begin
+      void'(u_axi.read(20 + i % 16, dram_address(i % 4, 300 + i, (i * 4) % 64), 15, (critical ? 8 : 0) + i % 8));
+    end
+
+    // assert the PHY reset Lead cycles after the first AR
+    do begin
+      @(posedge clk_core);
+    end while (!(axi_arvalid && axi_arready));
+    wait_cycles(Lead);
+    #1.7 rst_phy_n = 1'b0;
+    u_axi.allow_read_errors();
+    for (int i = 0; i < 5; i++) begin
+      wait_cycles(1);
+      u_axi.allow_read_errors();
+    end
+    issued = u_dev.count_rd - reads_before;
+
+    // stop the lane clocks once the bursts in flight have left the lane models
+    wait_cycles(15);
+    for (int lane = 0; lane < 4; lane++) begin
+      rd_clk_stopped[lane] = 1'b1;
+    end
+    wait_cycles(80);
+
+    // find the first read with no READ on the pins
+    waiting = -1;
+    for (int i = 0; i < Reads && waiting < 0; i++) begin
+      if (pin_command_cycle(1'b0, i % 4, 300 + i) < 0) begin
+        waiting = i;
+      end
+    end
+    if (waiting < 0) begin
+      fail("PHY reset: every read was issued before the reset, the case was not exercised");
+    end
+
+    // Link writes to its first unit until 16 entries wait. Reads hold at most 15 entries, 7 if
+    // best-effort, and one or two fewer when the reset falls before a freed entry is refilled.
+    // A best-effort write enters only while more than eight entries are free, so the writes
+    // that are not needed stay at the ring head.
+    links = critical ? 16 - 15 + 2 : 16 - 7 + 1;
+    linked_unit = dram_address(waiting % 4, 300 + waiting, (waiting * 4) % 64);
+    for (int k = 0; k < links; k++) begin
+      t_linked.push_back(u_axi.write(60, linked_unit, 3, 0));
+    end
+    wait_cycles(100);
+    $display("cycle %0d: PHY reset %0d cycles after the first of %0d %s reads, %0d of %0d units issued, %0d writes to the unit of the read to bank %0d row %0d",
+             cycle, Lead, Reads, kind, issued, Reads * 4, links, waiting % 4, 300 + waiting);
+
+    // queue twenty best-effort writes, then the critical write once their head has aged
+    for (int i = 0; i < Writes; i++) begin
+      t_write[i] = u_axi.write(40 + i % 8, dram_address(7, 1000, i), 3, 0);
+    end
+    wait_cycles(1200);
+    t_critical = u_axi.write(50, dram_address(5, 80, 0), 3, 8);
+    answered = 0;
+    for (int i = 0; i < Writes; i++) begin
+      answered += u_axi.is_done(t_write[i]) ? 1 : 0;
+    end
+    if (answered == Writes) begin
+      fail("PHY reset: every best-effort write was answered before the critical write, so no head aged, the case was not exercised");
+    end
+
+    // Bound it as a one-unit critical write. AW 1, W 5 with no beat left ahead on W, chop 2, ring
+    // and refill 2, stage and insertion 4, max(D, D - URGENT + 1 + S) with DEADLINE0 40 and
+    // URGENT 16, and B 2. S = 73 + 19 K counts up to 15 critical reads in the tracker in K,
+    // although they wait for training, so 399 cycles, or 114 beside best-effort reads. The aged
+    // head cannot enter while 16 entries wait, so the time to free nine entries is left out.
+    ahead = critical ? 15 : 0;
+    service = 73 + 19 * ahead;
+    bound = 1 + 5 + 2 + 2 + 4 + ((40 > 40 - 16 + 1 + service) ? 40 : 40 - 16 + 1 + service) + 2;
+    while (!u_axi.is_done(t_critical) && cycle - u_axi.tx_create[t_critical] < bound) begin
+      @(posedge clk_core);
+    end
+    latency = u_axi.is_done(t_critical) ? write_latency(t_critical) : cycle - u_axi.tx_create[t_critical];
+    state = "waiting";
+    if (u_axi.is_done(t_critical)) begin
+      state = "answered";
+    end
+    answered = 0;
+    for (int i = 0; i < Writes; i++) begin
+      answered += u_axi.is_done(t_write[i]) ? 1 : 0;
+    end
+    $display("cycle %0d: critical write past an aged best-effort write head, beside %s reads, %s after %0d cycles (bound %0d), %0d of %0d best-effort writes answered",
+             cycle, kind, state, latency, bound, answered, Writes);
+    if (!u_axi.is_done(t_critical)) begin
+      miss($sformatf("PHY reset: critical write not answered within %0d cycles beside %s reads and writes linked behind them that wait for training, and an aged best-effort write head",
+                     bound, kind));
+    end
+    foreach (t_linked[k]) begin
+      if (u_axi.is_done(t_linked[k])) begin
+        fail("PHY reset: a write to the waiting read's unit was answered, so it was not linked, the case was not exercised");
+      end
+    end
+
+    // restart the lane clocks, release, and read every written unit back
+    for (int lane = 0; lane < 4; lane++) begin
+      rd_clk_stopped[lane] = 1'b0;
+    end
+    wait_cycles(4);
+    #2.2 rst_phy_n = 1'b1;
+    wait_idle();
+    void'(u_axi.read(61, linked_unit, 3, 0));
+    void'(u_axi.read(61, dram_address(7, 1000, 0), Writes * 4 - 1, 0));
+    void'(u_axi.read(61, dram_address(5, 80, 0), 3, 0));
+    wait_idle();
+    cfg_read(RegStatus, status);
+    $display("cycle %0d: %s reads after the release: every read and write done, the written units read back",
+             cycle, kind);
+    if (status[StatusUnderflow] || !status[StatusTrainDone]) begin
+      fail($sformatf("STATUS %08h after a PHY reset with writes linked behind %s reads", status, kind));
     end
   endtask
 
@@ -2040,7 +2188,8 @@ module alstonite_dmc_tb;
     cfg_write(RegUrgent, 16);
     cfg_write(RegRefresh, ResetRefi | (25 << 16));
     best_effort_aging();
-    aged_read_before_write();
+    aged_read_before_write(1);
+    aged_read_before_write(4);
     drain_against_miss();
     drain_against_link();
     finish_test();
@@ -2189,11 +2338,14 @@ module alstonite_dmc_tb;
   endtask
 
   // A best-effort read R to another row of the bank of a critical read stream, then a best-effort
-  // write W to an idle bank. A best-effort read was taken last, so the write ring has the next
-  // best-effort turn, but R is older. R becomes the oldest unit of the block when the last
-  // critical read accepted before it is issued, and its READ comes within AGE_LIMIT cycles of
-  // that plus its service.
-  task automatic aged_read_before_write();
+  // write W to write_bank, an idle bank or the stream's own. A best-effort read was taken last, so
+  // the write ring has the next best-effort turn, but R is older. R becomes the oldest unit of the
+  // block when the last critical read accepted before it is issued, and its READ comes within
+  // AGE_LIMIT cycles of that plus its service. In the stream's bank W waits too. The read limit
+  // holds R at its ring head while W enters the tracker, so W is older there, and R's head
+  // still ages first. W becomes the oldest unit when R leaves, and its WRITE comes within
+  // AGE_LIMIT cycles of R's READ plus its service.
+  task automatic aged_read_before_write(int write_bank);
     localparam int AgeLimit = 512;
     localparam int Bank = 4;
     int          t_first;
@@ -2206,6 +2358,7 @@ module alstonite_dmc_tb;
     longint      issued;
     longint      write_issued;
     longint      bound;
+    longint      write_bound;
     logic [31:0] deadline;
     wait_idle();
     cfg_read(RegDeadline0 + 32'(4 * 7), deadline);
@@ -2224,7 +2377,7 @@ module alstonite_dmc_tb;
     wait_cycles(300);
     t_read = u_axi.read(40, dram_address(Bank, 95, 7), 3, 0);
     wait_cycles(40);
-    t_write = u_axi.write(41, dram_address(1, 96, 7), 3, 0);
+    t_write = u_axi.write(41, dram_address(write_bank, 96, 7), 3, 0);
     start = cycle;
     while (!(u_axi.is_done(t_read) && u_axi.is_done(t_write)) && cycle - start < 3000) begin
       @(posedge clk_core);
@@ -2241,14 +2394,14 @@ module alstonite_dmc_tb;
     end
     oldest = pin_command_cycle(1'b0, Bank, 90, older);
     issued = pin_command_cycle(1'b0, Bank, 95);
-    write_issued = pin_command_cycle(1'b1, 1, 96);
+    write_issued = pin_command_cycle(1'b1, write_bank, 96);
 
     // Nine entries freed by READs tCCD apart and the stage 4, the fifteen entries that entered
     // before it 4 each, its own row miss 22, and one refresh of the bank 20, so 142 cycles of
     // service. The critical reads are row hits and never urgent with DEADLINE7 at 4095.
     bound = AgeLimit + 9 * 4 + 4 + 15 * 4 + 22 + 20;
-    $display("aging: %0d critical reads before R, the last READ at cycle %0d, R's READ at %0d (%0d cycles, bound %0d), W's WRITE at %0d",
-             older, oldest, issued, issued - oldest, bound, write_issued);
+    $display("aging: %0d critical reads before R, the last READ at cycle %0d, R's READ at %0d (%0d cycles, bound %0d), W to bank %0d, its WRITE at %0d",
+             older, oldest, issued, issued - oldest, bound, write_bank, write_issued);
     if (oldest < 0) begin
       fail($sformatf("aging: only part of the %0d critical reads before R seen on the pins", older));
     end else if (issued < 0) begin
@@ -2259,6 +2412,23 @@ module alstonite_dmc_tb;
     end
     if (issued >= 0 && issued - u_axi.tx_accept[t_read] < AgeLimit) begin
       fail("aging: R was not held back by the critical stream, the case was not exercised");
+    end
+
+    // Bound W from R's READ. W is already in the tracker when R leaves, so no entry is freed or
+    // served ahead of it, and the scheduler's count starts with R's pick, before R's READ reaches
+    // the pins. Then W's own row miss 22 and one refresh of the bank 20, as for R. A WRITE before
+    // R's READ did not wait.
+    write_bound = AgeLimit + 22 + 20;
+    if (write_bank == Bank && issued >= 0 && write_issued >= issued) begin
+      $display("aging: W in the stream's bank issued %0d cycles after R's READ (bound %0d)", write_issued - issued,
+               write_bound);
+    end
+    if (write_issued < 0) begin
+      miss($sformatf("aging: best-effort write W to bank %0d not issued within %0d cycles of its AW", write_bank,
+                     cycle - start));
+    end else if (issued >= 0 && write_issued - issued > write_bound) begin
+      miss($sformatf("aging: best-effort write W issued %0d cycles after R's READ, when it became the oldest unit, the bound is %0d",
+                     write_issued - issued, write_bound));
     end
     wait_idle();
     cfg_write(RegDeadline0 + 32'(4 * 7), deadline);
