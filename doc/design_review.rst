@@ -388,8 +388,9 @@ specification.
      - Fixed in ``13f7021``. While more than ``TRACKER_DEPTH`` - 9 entries wait for training, a
        write head is not aged. The best-effort writes still wait for the training (README,
        *Known weaknesses*).
-     - ``+test=reset_phy``, linked-write case: the critical write is answered during the held
-       reset
+     - ``+test=reset_phy``, case ``critical_write_past_aged_head`` beside critical and beside
+       best-effort reads: the critical write answered after 22 cycles (bounds 399 and 114), and
+       not within either bound at ``62c3cac``
    * - B2
      - A best-effort read R waits at its ring head behind the read limits under a critical
        read stream, and a younger best-effort write Y to the same bank enters. R's head ages and
@@ -398,8 +399,9 @@ specification.
      - medium
      - Fixed in ``13f7021``. The aged head's own entry carries the mark, and takes it once no
        critical entry that entered before it is left.
-     - ``+test=deadline``, aged read with the younger write in its bank: R within 654 cycles
-       (270 on the fixed RTL)
+     - ``+test=deadline``, case ``aged_read_before_write`` with the write in the stream's bank:
+       R 265 cycles after it became the oldest (bound 654, 798 at ``62c3cac``), the write 521
+       cycles after R's READ (bound 554)
    * - B3
      - The interface row on the rings said both that an aged best-effort head stops the
        critical heads and that the critical ring never waits for the best-effort ring.
