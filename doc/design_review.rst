@@ -438,13 +438,13 @@ tell apart.
        with the tracker empty and every counter idle, so that refresh is timed by the new values.
        The copy cycle is not visible at the ports (``UPDATE`` clears a few cycles later through
        ``clk_cfg``), and the new values are those that the host has declared valid for the device.
-   * - 96
+   * - 97
      - ``dmc_sched``: ``prev_activate_q`` held in reset
      - The mask of the refresh candidate for the bank of an ACT or REFpb two picks back is
        redundant for every timing that the specification allows. The candidate is registered
        from the counters that the pick register has already loaded, and tRAS and tRFCpb of 3 or
        more cycles keep it not ready then.
-   * - 97
+   * - 98
      - ``dmc_tracker``: ``cmd_pre`` stuck at 0
      - An entry's open-row flag is then not cleared by a PRE, but the flag is read only while
        its bank is open, and the next ACT of the bank sets it again. In the one cycle between the
