@@ -8,6 +8,16 @@ The picture is the routed GDS of run `full14` (release 1.3), Metal1 to TopMetal1
 
 ## Status
 
+The RTL on this branch mends three faults of release 1.3 and two that a review of those mends found (table below). Its layout, run `full15` from a clean clone of `13f7021`, is being built and is not signed off yet, so release 1.3 stays the release to use, built from its own commit (*Building each release*). Release 1.3's database does not match this RTL.
+
+| Fault of release 1.3 | Case |
+|---|---|
+| a configuration reset left AWREADY and WREADY high for two `clk_cfg` edges, so a register write was taken in reset and never answered | `+test=reset_cfg` |
+| reads admitted before a PHY reset kept their entries and stopped best-effort writes, or every write, for the whole reset | `+test=reset_phy` |
+| one wait count served both best-effort ring heads, took the head whose turn it was and restarted for the other, and stood still while reads were stopped | `+test=deadline`, `+test=reset_phy` |
+| (review B1) an aged best-effort write head that could not enter stopped the critical heads for a whole PHY reset | `+test=reset_phy` |
+| (review B2) a younger best-effort entry took an aged head's mark and used it up | `+test=deadline` |
+
 Release 1.3 (commit `0b9621c`, run `full14`) is signed off: the sign-off's release run at that commit gave SIGNOFF PASS on run full14's final database (31 checks passed), and the own checks pass on the same database. It is the release to use. It mends eleven faults of release 1.2 in the RTL and lays the block out again; its figures are in the Release 1.3 column of *Targets*.
 
 Run full14 took run full13's placement, whose inputs hash the same, and built the tree and everything after it again (run record *Release 1.3*, *Run full14*). Against full13 the flow changed in the tree stage, in routing and in the post-route stage:
