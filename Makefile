@@ -133,7 +133,7 @@ ECO_ROUTE_ITERATIONS ?= 16
 ECO_WIDEN_UM ?= 60
 ORFS_ECO = $(ORFS_CALL) FLOW_VARIANT=$(ECO_VARIANT)
 ECO_DIR = $(abspath $(WORK))/objects/ihp-sg13g2/alstonite_dmc/$(ECO_VARIANT)/rounds
-ECO_INPUTS = flow/eco.tcl flow/eco_round.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/eco_sram_clock.tcl flow/route_layers.tcl flow/layer_rc.tcl $(FUNC_SDC) $(RESULTS)/5_route.odb
+ECO_INPUTS = flow/eco.tcl flow/eco_round.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/eco_sram_clock.tcl flow/eco_hold_trim.tcl flow/route_layers.tcl flow/layer_rc.tcl $(FUNC_SDC) $(RESULTS)/5_route.odb
 
 eco: route
 	@mkdir -p $(ECO_RESULTS)
@@ -142,7 +142,7 @@ eco: route
 	  echo "eco: $(ECO_RESULTS)/5_route.odb is up to date"; exit 0; \
 	fi; \
 	rm -f $(ECO_RESULTS)/5_route.* $(ECO_RESULTS)/6_*; \
-	mkdir -p $(ECO_DIR)/scripts && cp flow/eco.tcl flow/eco_round.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/eco_sram_clock.tcl flow/route_layers.tcl $(ECO_DIR)/scripts/ && \
+	mkdir -p $(ECO_DIR)/scripts && cp flow/eco.tcl flow/eco_round.tcl flow/eco_extract.tcl flow/eco_clock.tcl flow/eco_sram_clock.tcl flow/eco_hold_trim.tcl flow/route_layers.tcl $(ECO_DIR)/scripts/ && \
 	ECO_INPUT=$(abspath $(RESULTS))/5_route.odb \
 	ECO_INPUT_DRC=$(abspath $(WORK))/reports/ihp-sg13g2/alstonite_dmc/$(FLOW_VARIANT)/5_route_drc.rpt \
 	ECO_DIR=$(ECO_DIR) ECO_RESULT=$(abspath $(ECO_RESULTS))/5_route.odb ECO_ROUNDS=$(ECO_ROUNDS) \

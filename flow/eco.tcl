@@ -283,13 +283,24 @@ puts "eco: round [dict get $best round] kept"
 if {[dict get $best antennas] != 0 || [dict get $best markers] != 0} {
   error "eco: round [dict get $best round] has [dict get $best antennas] antenna nets and [dict get $best markers] routing markers"
 }
+# Delay cells on the paths that the kept round left short of setup are made smaller
+# (flow/eco_hold_trim.tcl), in a session of its own.
+set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
+set ::env(ECO_TRIM_INPUT) [dict get $best odb]
+set ::env(ECO_TRIM_SPEF_PREFIX) $out/round_[dict get $best round]_
+set ::env(ECO_TRIM_OUTPUT) $out/trim.odb
+set ::env(ECO_TRIM_DRC) $out/drc_trim.rpt
+if {[catch {exec $openroad -no_splash -threads $::env(NUM_CORES) -exit \
+  $::script_dir/eco_hold_trim.tcl >@ stdout 2>@ stderr} message]} {
+  error "eco: hold trim step stopped: $message"
+}
+
 # SRAM clock pins that the kept round left late get new drivers (flow/eco_sram_clock.tcl),
 # in a session of its own, which writes the result.
-set ::env(ECO_SRAM_INPUT) [dict get $best odb]
+set ::env(ECO_SRAM_INPUT) $out/trim.odb
 set ::env(ECO_SRAM_SPEF) $out/round_[dict get $best round]_slow.spef
 set ::env(ECO_SRAM_OUTPUT) $::env(ECO_RESULT)
 set ::env(ECO_SRAM_DRC) $out/drc_sram.rpt
-set openroad [expr {[info exists ::env(OPENROAD_EXE)] ? $::env(OPENROAD_EXE) : "openroad"}]
 if {[catch {exec $openroad -no_splash -threads $::env(NUM_CORES) -exit \
   $::script_dir/eco_sram_clock.tcl >@ stdout 2>@ stderr} message]} {
   error "eco: SRAM clock step stopped: $message"
