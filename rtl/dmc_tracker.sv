@@ -172,7 +172,9 @@ module dmc_tracker
   logic                  read_first_q;
   logic                  head_aged;
   logic                  stage_aged_q;
-  logic [DEPTH-1:0]      head_mark_q;
+  logic [DEPTH-1:0]      head_mark;
+  logic                  head_held_q;
+  logic [IndexWidth-1:0] head_entry_q;
   logic                  aged_left;
   logic                  stuck_full_q;
   logic                  pop;
@@ -594,31 +596,37 @@ module dmc_tracker
   // mark as soon as no critical entry that entered before it is left. Best-effort entries that
   // entered first do not hold it back, because the rings keep no common arrival order. An aged
   // entry that leaves first, or a stop of reads, uses the mark up.
-  logic [DEPTH-1:0] head_ready_next;
-  logic [DEPTH-1:0] head_ready_q;
+  logic [DEPTH-1:0] crit_before_q;
+  logic             head_ready_q;
   logic             aged_freed;
 
-  assign head_aged = (stage_valid_q & stage_aged_q) | |(valid_q & head_mark_q);
-
-  for (genvar i = 0; i < DEPTH; i++) begin : g_head
-    logic [DEPTH-1:0] ahead;
-
-    for (genvar j = 0; j < DEPTH; j++) begin : g_ahead
-      if (j == i) begin : g_self
-        assign ahead[j] = 1'b0;
-      end else begin : g_other
-        assign ahead[j] = ent_older[j][i];
-      end
-    end
-
-    assign head_ready_next[i] = head_mark_q[i] & ageable[i] & ~|(ageable & crit_q & ahead);
-  end
-
+  // keep the entry of an aged head until it leaves, the mark is used up or its read stops
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      head_ready_q <= '0;
+      head_held_q <= 1'b0;
+      head_entry_q <= '0;
+    end else if (insert & stage_aged_q & ~aged_left) begin
+      head_held_q <= 1'b1;
+      head_entry_q <= encode(free_first_q);
     end else begin
-      head_ready_q <= head_ready_next;
+      head_held_q <= head_held_q & ~aged_left & |(head_mark & live & ~read_stopped);
+    end
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_head
+    assign head_mark[i] = head_held_q & (head_entry_q == IndexWidth'(i));
+  end
+
+  assign head_aged = (stage_valid_q & stage_aged_q) | head_held_q;
+
+  // note the critical entries already in the tracker when the aged head enters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crit_before_q <= '0;
+      head_ready_q <= 1'b0;
+    end else begin
+      crit_before_q <= (insert & stage_aged_q ? crit_q : crit_before_q) & live;
+      head_ready_q <= |(head_mark & ageable) & ~|(crit_before_q & ageable);
     end
   end
 
@@ -640,7 +648,7 @@ module dmc_tracker
     end else if (|aged_keep) begin
       aged <= aged_keep;
     end else begin
-      aged <= age_expired ? oldest_q & live : head_ready_q & live;
+      aged <= age_expired ? oldest_q & live : head_mark & live & {DEPTH{head_ready_q}};
     end
   end
 
@@ -773,7 +781,6 @@ module dmc_tracker
         drain_mark_q[i] <= 1'b0;
         urgent_q[i] <= 1'b0;
         due_q[i] <= 1'b0;
-        head_mark_q[i] <= 1'b0;
       end else if (insert_at[i]) begin
         valid_q[i] <= 1'b1;
         dep_q[i] <= new_dep;
@@ -786,7 +793,6 @@ module dmc_tracker
         drain_mark_q[i] <= 1'b0;
         urgent_q[i] <= new_urgent;
         due_q[i] <= new_due;
-        head_mark_q[i] <= stage_aged_q & ~aged_left;
       end else begin
         valid_q[i] <= live[i];
         dep_q[i] <= dep_live;
@@ -804,7 +810,6 @@ module dmc_tracker
         // the slack passes every value on its way down, so equality is enough
         urgent_q[i] <= crit_q[i] & (urgent_q[i] | urgent_changed | (reached & ~check_due));
         due_q[i] <= crit_q[i] & (due_q[i] | window_changed | (reached & check_due));
-        head_mark_q[i] <= live[i] & head_mark_q[i] & ~aged_left & ~read_stopped[i];
       end
     end
 
