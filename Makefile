@@ -45,7 +45,7 @@ $(VIEWS)/%.lib: $(PLATFORM_DIR)/lib/%.lib
 # redoes nothing, and an older file with new content is still caught.
 STAGE_INPUTS = \
 	1_2_yosys.v:flow/synth.tcl \
-	2_1_floorplan.odb:flow/tracks.tcl,flow/scan_replace.tcl,flow/layer_rc.tcl \
+	2_1_floorplan.odb:flow/tracks.tcl,flow/scan_replace.tcl,flow/ties.tcl,flow/layer_rc.tcl \
 	2_2_floorplan_macro.odb:flow/macros.tcl \
 	2_3_floorplan_tapcell.odb:flow/rows.tcl \
 	2_4_floorplan_pdn.odb:flow/pdn.tcl \

@@ -58,6 +58,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 # placement buffer what needs it.
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_replace.tcl
+
+# Tie cells are shared by up to eight loads (flow/ties.tcl, sourced by the floorplan hook).
+export SKIP_REPAIR_TIE_FANOUT = 1
 export MACRO_PLACE_HALO = 20 20
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/macros.tcl
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/rows.tcl

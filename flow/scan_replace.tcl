@@ -1,5 +1,7 @@
 # Scan flop swap
 
+source $::env(PROJECT_DIR)/flow/ties.tcl
+
 # Swap every flip-flop for its scan twin before the power grid is built, since
 # scan_replace fails on this kit once the grid exists. Chains are stitched after
 # global placement by scan_stitch.tcl.
