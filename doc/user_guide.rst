@@ -253,8 +253,9 @@ Flow hooks
      - Metal1 to Metal5 tracks on the cell grid, and wire parasitics of the estimates with
        Metal5 and TopMetal1 fitted to extracted nets
    * -
-     - ``scan_replace.tcl``, ``macros.tcl``, ``rows.tcl``, ``pdn.tcl``
-     - scan flop swap, SRAM placement, rows cut under the SRAM halos, power grid
+     - ``ties.tcl``, ``scan_replace.tcl``, ``macros.tcl``, ``rows.tcl``, ``pdn.tcl``
+     - tie cells of up to eight loads each (the flow's own tie repair is skipped), scan flop
+       swap, SRAM placement, rows cut under the SRAM halos, power grid
    * - placement
      - ``pins.tcl``, ``sram_buffers.tcl``
      - pin regions by interface and edge, buffers under the SRAM outputs held during global
@@ -335,7 +336,8 @@ result as ``5_route.odb`` and ``5_route.sdc`` of the flow variant ``eco``. ``mak
 runs the flow's finish stage and the GDS merge in that variant, so the final files are
 ``build/flow/results/ihp-sg13g2/alstonite_dmc/eco/6_final.{odb,gds,v}``. The stage is redone when
 one of these changes: ``flow/eco.tcl``, ``flow/eco_round.tcl``, ``flow/eco_extract.tcl``,
-``flow/eco_clock.tcl``, ``flow/eco_sram_clock.tcl``, ``flow/route_layers.tcl``,
+``flow/eco_clock.tcl``, ``flow/eco_hold_trim.tcl``, ``flow/eco_sram_clock.tcl``,
+``flow/route_layers.tcl``,
 ``flow/layer_rc.tcl``, the functional
 constraints, the routed database or the variables below. It runs from copies of its scripts,
 because OpenROAD reads a script as it goes and an edit during the run would break it.
@@ -391,8 +393,17 @@ clock arrivals of its input.
 A round that clears the markers or antennas of its input counts as a gain. The best round without
 either is kept, and the stage fails if every round has either.
 
-After the rounds, ``flow/eco_sram_clock.tcl`` reads the kept round's database with its slow
-extraction. Each SRAM clock pin that comes less than 0.10 ns before the ``clk_core`` register
+After the rounds, ``flow/eco_hold_trim.tcl`` reads the kept round's database with its
+extraction at every corner. Hold repair puts delay cells on the paths from input ports, and a
+later setup repair cannot take them out. For each endpoint under +0.03 ns at the slow corner,
+the step swaps the ``sg13g2_dlygate4sd3_1`` and ``sg13g2_dlygate4sd2_1`` cells of its worst
+path for the next smaller cell of the family, largest first, and keeps a swap only while the
+worst hold slack through the cell stays at least 0.05 ns at every corner and the endpoint gains.
+The smaller cells are narrower, so no cell moves, and the swapped cells' nets are routed again.
+The step stops on an endpoint that still misses setup, on any marker, antenna violation or
+unrouted net, and passes a database with no such endpoint unchanged.
+
+Then ``flow/eco_sram_clock.tcl`` reads that database with the kept round's slow extraction. Each SRAM clock pin that comes less than 0.10 ns before the ``clk_core`` register
 mean gets a new ``sg13g2_buf_16`` beside the nearest ``clk_core`` tree buffer whose input arrives
 at least 0.45 ns before the mean (0.25 ns of lead and 0.20 ns for the new stage), with fewer than
 eight loads on that input net and no other SRAM inside the box between it and the pin. The new
