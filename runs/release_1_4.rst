@@ -1,0 +1,175 @@
+=========================================
+Release 1.4: three mends and a new layout
+=========================================
+
+Release 1.4 mends three faults of release 1.3 in the RTL, and two more that a review of those
+mends found, and lays the block out again with the flow of release 1.3. This record holds each
+fault with the case that shows it, the run of that case before and after the mend, the review,
+and the production run.
+
+Faults and their cases
+----------------------
+
+Each case runs inside one of the twelve bench runs. "Before" is the case on release 1.3's RTL
+(commit ``8aa8b25``) or, for the review's cases, on the first mend (``62c3cac``), and "after" on
+the RTL of the layout (``13f7021``). Cycles count ``clk_core`` edges of the bench run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 26 26
+
+   * - Fault
+     - Mend
+     - Before
+     - After
+   * - A configuration reset leaves AWREADY and WREADY high for two ``clk_cfg`` edges, so a
+       register write is taken in reset and never answered
+     - AWREADY and WREADY clear at the assertion and stay low until the held flags leave reset
+       (``dmc_cfg``)
+     - ``+test=reset_cfg``: AWREADY and WREADY 1 0.1 ns after the assertion, AW and W taken at
+       the second ``clk_cfg`` edge of the reset, no BVALID, ``URGENT`` 16 after the release, in
+       four of four resets
+     - every ready and valid 0 from the assertion, AW and W taken at the sixth edge after the
+       release, B at the eighth, ``URGENT`` 100
+   * - Reads admitted before a PHY reset keep their entries and stop best-effort writes, or
+       every write, for the whole reset
+     - reads take at most ``TRACKER_DEPTH`` - 9 entries and best-effort reads at most
+       ``TRACKER_DEPTH`` - 17 (15 and 7), counted from the pop to the column command
+       (``dmc_tracker``)
+     - ``+test=reset_phy``: 10 of 20 writes answered within 235 cycles beside 40 best-effort
+       or 40 critical reads, the reset at each of the four steps of the READ pattern
+     - 20 of 20 answered in 99 to 110 cycles, SLVERR only on units whose READ was issued
+   * - One wait count serves both best-effort heads, an expiry takes the head whose turn it
+       is, the pop restarts the other head's age, and the count stands still while reads are
+       stopped
+     - a count per head from the cycle it reached the head, a write head's through a PHY
+       reset; the head that came first goes first; a gap count spaces aged entries without
+       restarting any head (``dmc_tracker``)
+     - ``+test=deadline``: best-effort read R issued 938 cycles after it became the oldest
+       unit (bound 654) while a younger write went first; ``+test=reset_phy``: a best-effort
+       write under a critical write stream in a held PHY reset not issued after 2,070 cycles
+       (bound 1,035)
+     - R after 250 cycles; the write after 878 cycles
+   * - (review B1) An aged best-effort write head that cannot enter stops the critical heads
+       for a whole PHY reset, when writes linked behind waiting reads fill the tracker
+     - while more than ``TRACKER_DEPTH`` - 9 entries wait for training, a write head is not
+       aged
+     - ``+test=reset_phy``, ``critical_write_past_aged_head``: the critical write not answered
+       within 399 cycles beside critical reads (114 beside best-effort reads)
+     - answered after 22 cycles in both
+   * - (review B2) A younger best-effort write, older in the tracker, takes an aged read
+       head's mark and uses it up
+     - the aged head's own entry carries the mark, and takes it once no critical entry that
+       entered before it is left; marks stay on their entries
+     - ``+test=deadline``, ``aged_read_before_write`` in the stream's bank: R 798 cycles after
+       it became the oldest (bound 654)
+     - R after 265 cycles, the write 521 cycles after R's READ (bound 554)
+
+The review (design review table, cases B1 to B4) worked the mends through cycle by cycle in a
+copy of the bench with a monitor that compared the tracker's read counts with its entries in
+every cycle of ten runs, with no difference. B3 and B4 corrected the interface specification.
+B1 leaves one case open: a write to the unit of a read that waits for training links behind it
+and keeps its entry, so such writes beside 15 waiting reads stop best-effort writes until the
+training (README, *Known weaknesses*).
+
+The function checks on the RTL of the layout and the final bench (``signoff run --only
+lock,design,bench,coverage,mutants -j 3`` at ``2a53635``) passed: bench 20 of 20 with
+``bench_burst_interval_cycles`` 4.15, coverage 99.52% of lines and 98.99% of branches, mutants
+29 of 30 and 17 of 20. The survivors are the four of release 1.3, numbered 20, 97, 98 and 105
+in this draw.
+
+Run full15
+----------
+
+Run ``full15`` is a clean clone of ``13f7021`` with an empty ``build/`` and an empty ``HOME``,
+built with ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record``. The first start, at ``62c3cac``,
+was stopped during global routing once the review had found B1 and B2. Synthesis to detailed
+routing took 2 hours 20 minutes together with the rounds below. Global routing ended with no
+overflow after 10 extra passes, and detailed routing with no marker.
+
+The post-route stage ran its three rounds. Round 1 took two root buffers out of ``clk_cfg``,
+split two clock drivers and moved two, which put ``clk_core`` with ``clk_cfg`` at 0.639 ns of
+spread at the slow corner, and its repairs, made on the old clock arrivals, left setup and hold
+short. Rounds 2 and 3 repaired on the new arrivals:
+
+.. code-block:: none
+
+   eco: round  setup slow (ns)   tns (ns)  endpoints  hold slow  hold fast  hold typ  slew  cap  fanout  clock  antennas  markers
+   eco:     0           -0.220     -0.815          7     -0.128     -0.086    -0.095     4    0       2      1         0        0
+   eco:     1           -0.128     -0.525         10     -0.211     -0.097    -0.129     0    0       0      0         0        0
+   eco:     2           -0.058     -0.058          1      0.190      0.066     0.143     0    0       0      0         0        0
+   eco:     3           -0.049     -0.049          1      0.190      0.066     0.143     0    0       0      0         0        0
+   eco: round 3 kept
+
+The one endpoint left is ``u_axi_front.w_spare[0]`` from ``axi_wstrb[6]``. Hold repair had put
+four ``sg13g2_dlygate4sd3_1`` cells on that path, 2.76 ns of the slow corner's 3.7 ns of data
+path, because the port's minimum input delay is 0. Setup repair cannot take a hold cell out,
+and round 3's three setup passes left the path at -0.083 ns on their estimate.
+
+The post-route stage now ends its rounds with ``flow/eco_hold_trim.tcl`` (``bdff8ba``), which
+swaps the delay cells on such a path for smaller ones where hold allows. Run in the same build
+folder, the rounds were taken from the earlier run by their input hashes, and the step swapped
+three cells:
+
+.. code-block:: none
+
+   eco_hold_trim: hold44139 sg13g2_dlygate4sd3_1 to sg13g2_dlygate4sd2_1, ... setup -0.049 to -0.031 ns, hold through it 0.638 ns
+   eco_hold_trim: hold44103 sg13g2_dlygate4sd3_1 to sg13g2_dlygate4sd2_1, ... setup -0.031 to 0.022 ns, hold through it 0.901 ns
+   eco_hold_trim: hold44104 sg13g2_dlygate4sd3_1 to sg13g2_dlygate4sd2_1, ... setup 0.022 to 0.327 ns, hold through it 0.777 ns
+   eco_hold_trim: slow setup 0.151 ns, hold 0.190 ns
+   eco_hold_trim: fast setup 2.461 ns, hold 0.066 ns
+   eco_hold_trim: 3 delay cells swapped, 0 markers, 0 antenna nets
+
+The same step with a hold margin of 5 ns, run by hand on round 3, kept every cell and stopped
+with ``eco_hold_trim: u_axi_front.w_spare[0]$_DFFE_PP_/D still misses setup by 0.049 ns``. No
+SRAM clock pin was late, so the SRAM clock step left the database unchanged.
+
+The whole sign-off run on that database passed ``slack`` (36 of 36), ``rtl``, ``equiv``,
+``gatesim``, ``crossings``, ``structure``, ``clocks``, ``electrical``, ``ir``, ``routing`` and
+the function checks. ``rebuilt`` failed, because the committed views were still release 1.3's.
+The run was stopped in its DRC once the floorplan check below had shown that this RTL could not
+be released, so DRC, LVS and the own checks did not run on full15.
+
+Floorplan area
+--------------
+
+CI's floorplan check (``make ci-place``, ``check-floorplan``) measures the starting utilization
+of the synthesized netlist with its scan flops and tie cells. Release 1.3 started at 53.6%, and
+``13f7021`` at 54.21%, over the target of 52% ± 2%. Mapped alone, the tracker had grown from
+219,907 um² at ``8aa8b25`` to 234,647 um², most of it in the comparison of every entry with every
+older critical entry and in two per-entry flag vectors of the head's mark. ``0d6e64b`` keeps the
+head's entry as an index and notes the critical entries ahead of it when it enters, with the
+same results in the bench and in the review's cases cycle for cycle: 229,271 um², 54.02%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Floorplan of ``make ci-place``
+     - cells (um²)
+     - tie cells
+     - utilization
+   * - ``13f7021``, a tie cell per tied pin
+     - 1,234,188
+     - 9,117
+     - 54.21%
+   * - ``0d6e64b``, a tie cell per tied pin
+     - 1,227,930
+     - 9,117
+     - 54.02%
+   * - ``6556acc``, tie cells of up to eight loads
+     - 1,170,036
+     - 1,139
+     - 52.22%
+
+Of the 9,117 tie cells, 8,306 held ``RESET_B`` of the flops without a reset high, one cell a pin,
+66,168 um² in all. ``6556acc`` skips the flow's tie repair and gives each tie cell up to eight
+loads in order of instance name (``flow/ties.tcl``). ``make ci-place`` at six threads on that
+commit passed the placement checks and ``check-floorplan``, 1,960 of 1,960.
+
+Run full16
+----------
+
+Run ``full16`` is a clean clone of ``6556acc`` with an empty ``build/`` and an empty ``HOME``,
+built with ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record``. It was started and has not ended;
+release 1.4 is signed off only when it or a later run gives SIGNOFF PASS with the own checks.
