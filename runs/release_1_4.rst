@@ -83,8 +83,8 @@ Run full15
 
 Run ``full15`` is a clean clone of ``13f7021`` with an empty ``build/`` and an empty ``HOME``,
 built with ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record``. The first start, at ``62c3cac``,
-was stopped during global routing once the review had found B1 and B2. Synthesis to detailed
-routing took 2 hours 20 minutes together with the rounds below. Global routing ended with no
+was stopped during global routing once the review had found B1 and B2. From synthesis to the
+kept post-route round took 2 hours 20 minutes. Global routing ended with no
 overflow after 10 extra passes, and detailed routing with no marker.
 
 The post-route stage ran its three rounds. Round 1 took two root buffers out of ``clk_cfg``,
@@ -159,7 +159,7 @@ same results in the bench and in the review's cases cycle for cycle: 229,271 umÂ
      - 54.02%
    * - ``6556acc``, tie cells of up to eight loads
      - 1,170,036
-     - 1,139
+     - 1,140
      - 52.22%
 
 Of the 9,117 tie cells, 8,306 held ``RESET_B`` of the flops without a reset high, one cell a pin,
