@@ -331,6 +331,22 @@ and the utilization of the core with the SRAMs.
      - 0 after 9 extra passes
      - 0 markers, 0 antenna nets; DRC and LVS pass
      - 1,499,290 um², 62.4 %
+   * - ``release_1_4.rst``, run ``full15``, ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` from a clean clone of ``13f7021``, hold trim step of ``bdff8ba`` on its kept round
+     - whole sign-off stopped in DRC: ``slack``, ``rtl``, ``equiv``, ``gatesim`` and 21 more passed, ``rebuilt`` failed (views of release 1.3); floorplan check 54.21%
+     - -0.049 (post-route stage, slow); +0.151 after the hold trim (its estimate)
+     - 0.0 after the hold trim
+     - +0.066 (post-route stage, fast)
+     - 0 after 10 extra passes
+     - 0 markers, 0 antenna nets
+     - 91,515 cells locked in round 3
+   * - ``release_1_4.rst``, run ``full16``, ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` from a clean clone of ``6556acc``
+     - started, not ended
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - 52.22% at the floorplan (``make ci-place``)
 
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for
 ``signoff_full1.rst`` and full3, from the sign-off run on extracted parasitics, and the
