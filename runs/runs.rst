@@ -332,7 +332,7 @@ and the utilization of the core with the SRAMs.
      - 0 markers, 0 antenna nets; DRC and LVS pass
      - 1,499,290 um², 62.4 %
    * - ``release_1_4.rst``, run ``full15``, ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` from a clean clone of ``13f7021``, hold trim step of ``bdff8ba`` on its kept round
-     - whole sign-off stopped in DRC: ``slack``, ``rtl``, ``equiv``, ``gatesim`` and 21 more passed, ``rebuilt`` failed (views of release 1.3); floorplan check 54.21%
+     - whole sign-off stopped in DRC: ``slack``, ``rtl``, ``equiv``, ``gatesim`` and 22 more passed, ``rebuilt`` failed (views of release 1.3); floorplan check 54.21%
      - -0.049 (post-route stage, slow); +0.151 after the hold trim (its estimate)
      - 0.0 after the hold trim
      - +0.066 (post-route stage, fast)
