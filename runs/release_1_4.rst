@@ -76,7 +76,10 @@ The function checks on the RTL of the layout and the final bench (``signoff run 
 lock,design,bench,coverage,mutants -j 3`` at ``2a53635``) passed: bench 20 of 20 with
 ``bench_burst_interval_cycles`` 4.15, coverage 99.52% of lines and 98.99% of branches, mutants
 29 of 30 and 17 of 20. The survivors are the four of release 1.3, numbered 20, 97, 98 and 105
-in this draw.
+in this draw. On the tracker of ``0d6e64b`` (CI's function checks in a clean clone at
+``c3223f9``, two threads) coverage is 99.52% of lines and 98.99% of branches and the mutants 28
+of 30 and 17 of 20. The new survivor 26 takes the aged head's mark while its entry is out of the
+age search, which no test at the ports can show (design review table).
 
 Run full15
 ----------

@@ -152,7 +152,7 @@ signoff run signoff/alstonite_dmc.toml --only lock,design,bench,coverage,mutants
 - The post-route stage's routed-length report covers only the changed nets that `report_wire_length` lists, while the capacitance gap that drives the correction covers all of them (flow user guide, *The estimate of changed nets*).
 - On the placement estimate `clk_cfg`'s earliest sink can come before `clk_core`'s at the fast corner, because long wires scale less than cells from slow to fast. On the routed databases the report passes.
 - The write bound counts the W data of up to five earlier bursts, which `URGENT` and deadlines cannot cover, so a system that needs a short write bound must limit the burst length on W (specification, *Critical worst-case bound*).
-- Four mutants survive (20, 97, 98 and 105 in the draw on release 1.4's RTL), because no test at the ports can tell them apart (design review table, *Mutants that no test at the ports catches*).
+- Five mutants survive (20, 26, 97, 98 and 105 in the draw on the RTL here; 28 of 30 and 17 of 20 caught), because no test at the ports can tell them apart (design review table, *Mutants that no test at the ports catches*).
 - The bench's aged-read refresh check fails on any PRE or REFpb to the aged entry's bank during its wait, so it could misfire on a bench change that makes a legal forced refresh there (specification, *Testbench*).
 - The `rtl` check of release 1.3's final netlist settles 16 of its 35,285 compare points (`u_axi_front.cb_mask[24]` and 15 more) by 20,000 random cycles, not by proof.
 - No run measures the derived row-hit bound of 4.25 cycles a burst; the bench measures 4.15 (run record *Sustained throughput trace*).
