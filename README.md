@@ -124,7 +124,7 @@ You need the installed `signoff` command, which is the project's sign-off, and o
 signoff run signoff/alstonite_dmc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 ```
 
-`.ci/run` runs this command, then the unit checks that a whole-block simulation cannot make (`make cfg-reset-check lane-late` with their fault targets, which must fail), the flow through global placement with its checks (`make ci-place`), and `signoff run --early` on the placed database. A dry run of `.ci/run` on commit `0b78a54` (clean clone, empty HOME, `NUM_CORES=4`, beside a DRC run of the sign-off) passed its four steps in 16.5 minutes.
+`.ci/run` runs this command, then the unit checks that a whole-block simulation cannot make (`make cfg-reset-check lane-late` with their fault targets, which must fail), the flow through global placement with its checks (`make ci-place`), and `signoff run --early` on the placed database. A dry run of `.ci/run` on commit `c3223f9` (clean clone, empty HOME, `NUM_CORES=2`, beside a layout run at 14 threads) passed its four steps in 28 minutes.
 
 ## Known weaknesses
 
