@@ -174,5 +174,9 @@ Run full16
 ----------
 
 Run ``full16`` is a clean clone of ``6556acc`` with an empty ``build/`` and an empty ``HOME``,
-built with ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record``. It was started and has not ended;
+built with ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record``. Synthesis to global routing
+took 33 minutes: the tree stage put the SRAM clock pins 0.378 to 0.475 ns before the ``clk_core``
+mean on its estimate, global routing ended with no overflow, and the repair after it left
+-0.021 ns at one SRAM data pin on the estimate. Detailed routing ended its passes with one
+marker and went on to antenna repair. The run had not ended when this record was written;
 release 1.4 is signed off only when it or a later run gives SIGNOFF PASS with the own checks.

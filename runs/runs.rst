@@ -340,12 +340,12 @@ and the utilization of the core with the SRAMs.
      - 0 markers, 0 antenna nets
      - 91,515 cells locked in round 3
    * - ``release_1_4.rst``, run ``full16``, ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` from a clean clone of ``6556acc``
-     - started, not ended
+     - detailed routing, not ended
+     - -0.021 (global route estimate, after repair)
+     - -0.021 (estimate)
      - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not routed
+     - 0
+     - 1 marker after the router's passes, antenna repair running
      - 52.22% at the floorplan (``make ci-place``)
 
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for

@@ -10,7 +10,7 @@ The picture is the routed GDS of run `full14` (release 1.3), Metal1 to TopMetal1
 
 The RTL on this branch mends three faults of release 1.3 and two that a review of those mends found (table below). It is not laid out and signed off yet, so release 1.3 stays the release to use, built from its own commit (*Building each release*). Release 1.3's database does not match this RTL.
 
-Run `full15`, a clean clone of `13f7021` with `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`, laid out the first form of the mends (run record *Release 1.4*, *Run full15*). Its kept post-route round missed setup by 0.049 ns on a path from `axi_wstrb[6]` through four hold delay cells. The post-route stage now makes such cells smaller where hold allows (`flow/eco_hold_trim.tcl`, `bdff8ba`), and on full15's database the sign-off's `slack`, `rtl`, `equiv`, `gatesim`, `crossings`, `ir` and `routing` checks then passed; its DRC and LVS were stopped unfinished. CI's floorplan check put that RTL's starting utilization at 54.21%, over the target of 52% ± 2%. The tracker's mend now takes less area (`0d6e64b`) and tie cells are shared by up to eight loads (`6556acc`), which starts the layout at 52.22%. Run `full16`, a clean clone of `6556acc`, is the layout of this RTL; it was started and has not ended.
+Run `full15`, a clean clone of `13f7021` with `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`, laid out the first form of the mends (run record *Release 1.4*, *Run full15*). Its kept post-route round missed setup by 0.049 ns on a path from `axi_wstrb[6]` through four hold delay cells. The post-route stage now makes such cells smaller where hold allows (`flow/eco_hold_trim.tcl`, `bdff8ba`), and on full15's database the sign-off's `slack`, `rtl`, `equiv`, `gatesim`, `crossings`, `ir` and `routing` checks then passed; its DRC and LVS were stopped unfinished. CI's floorplan check put that RTL's starting utilization at 54.21%, over the target of 52% ± 2%. The tracker's mend now takes less area (`0d6e64b`) and tie cells are shared by up to eight loads (`6556acc`), which starts the layout at 52.22%. Run `full16`, a clean clone of `6556acc`, is the layout of this RTL. When this README was written it had reached detailed routing (global routing ended with no overflow), and its post-route stage, sign-off run and own checks had not run.
 
 | Fault of release 1.3 | Case |
 |---|---|
