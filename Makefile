@@ -50,7 +50,7 @@ STAGE_INPUTS = \
 	2_3_floorplan_tapcell.odb:flow/rows.tcl \
 	2_4_floorplan_pdn.odb:flow/pdn.tcl \
 	3_2_place_iop.odb:flow/pins.tcl \
-	3_3_place_gp.odb:flow/post_global_place.tcl,flow/sram_buffers.tcl,flow/spares.tcl,flow/scan_stitch.tcl,flow/scan_port_buffers.tcl,flow/supplies.tcl \
+	3_3_place_gp.odb:flow/post_global_place.tcl,flow/ties_by_place.tcl,flow/sram_buffers.tcl,flow/spares.tcl,flow/scan_stitch.tcl,flow/scan_port_buffers.tcl,flow/supplies.tcl \
 	3_4_place_resized.odb:flow/supplies.tcl \
 	3_5_place_dp.odb:flow/post_detail_place.tcl,flow/supplies.tcl \
 	4_1_cts.odb:flow/pre_cts.tcl,flow/clock_balance.tcl,flow/post_cts.tcl,flow/supplies.tcl,$(FUNC_SDC) \

@@ -39,8 +39,23 @@ proc count_checks {report} {
     if {![string match "*(VIOLATED)*" $line]} continue
     if {$section eq "fanout"} {
       regexp {^(\S+)\s+([0-9]+)} $line -> name limit
-      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
-      set loads [llength [$net getBTerms]]
+      # the driver is a cell pin or a port of the block
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+      } else {
+        set bterm [[ord::get_db_block] findBTerm $name]
+        if {$bterm eq "NULL"} {
+          error "count_checks: no pin or port $name in the fanout report $report"
+        }
+        set net [$bterm getNet]
+      }
+      set loads 0
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+          incr loads
+        }
+      }
       foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
           incr loads

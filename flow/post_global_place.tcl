@@ -6,6 +6,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+source $::env(PROJECT_DIR)/flow/ties_by_place.tcl
 source $::env(PROJECT_DIR)/flow/spares.tcl
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
 source $::env(PROJECT_DIR)/flow/scan_port_buffers.tcl
