@@ -982,8 +982,9 @@ removes, plus the SRAMs, over the core.
 The die is 2,066.40 × 1,598.94 um, with the core 10.08 um (21 sites) in from the west and east
 edges and 11.34 um (3 rows) in from the south and north. The outline is fixed at RTL freeze.
 
-Each tie cell serves up to eight loads. Most tied pins are ``RESET_B`` of the flops without a
-reset, and with a cell for each pin the ties took 2.1% of the core. The RTL of release 1.4 starts
+Each tie cell serves up to eight loads, grouped by place after global placement so that no
+tie net spans more than 100 um. Most tied pins are ``RESET_B`` of the flops without a reset,
+and with a cell for each pin the ties took 2.1% of the core. The RTL of release 1.4 starts
 at 52.2% (``make ci-place`` at ``6556acc``).
 
 Macros, halos and channels

@@ -262,8 +262,9 @@ Flow hooks
        placement
    * -
      - ``post_global_place.tcl``
-     - releases those buffers, then creates the spare clusters (``spares.tcl``), stitches the
-       scan chains and buffers the scan ports
+     - releases those buffers, groups the tie loads again by place (``ties_by_place.tcl``),
+       then creates the spare clusters (``spares.tcl``), stitches the scan chains and buffers
+       the scan ports
    * -
      - ``post_detail_place.tcl``
      - the lane entry delay cells, setup repair and detailed placement again
@@ -278,6 +279,15 @@ Flow hooks
    * -
      - ``decap.tcl``
      - decap cells by static drop before detailed routing (specification, *Decoupling*)
+
+``flow/ties.tcl`` gives each tie cell up to eight loads in order of instance name, because
+nothing is placed at the floorplan. After global placement ``flow/ties_by_place.tcl`` splits
+the loads of those cells by place: across the longer side of their bounding box at a multiple
+of eight loads, and then at the widest gap while a group spans more than 100 um of
+half-perimeter. Each group gets a tie cell at the median of its loads, the floorplan's cells
+first and new ``tie_place_*`` cells where the splits made more groups; the detailed placement
+legalizes them. It prints, for each tie kind, the cells it added and the widest tie net
+before and after. Ports and spare clusters keep their own tie cells.
 
 ``flow/supplies.tcl`` joins the cells that a stage added to the supplies, after the resizer, both
 placement hooks, the clock tree, global routing and the filler.

@@ -178,5 +178,48 @@ built with ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record``. Synthesis to gl
 took 33 minutes: the tree stage put the SRAM clock pins 0.378 to 0.475 ns before the ``clk_core``
 mean on its estimate, global routing ended with no overflow, and the repair after it left
 -0.021 ns at one SRAM data pin on the estimate. Detailed routing ended its passes with one
-marker and went on to antenna repair. The run had not ended when this record was written;
-release 1.4 is signed off only when it or a later run gives SIGNOFF PASS with the own checks.
+marker and went on to antenna repair. The session ended there; ``make signoff`` started again
+in the same clone and build folder took every stage up to global routing by its input hashes
+and routed again, with the same result: one marker after antenna repair, a Metal5 short
+between ``tie_shared_32_net`` and ``tie_shared_30_net`` at (86.3, 274.2) um.
+
+The post-route stage then stopped in round 0, after the extraction: ``count_checks`` looked up
+each pin of the fanout report with ``get_pins``, and the report named the port ``scan_en``,
+whose net has 12 loads, nine of them antenna diodes. No post-route round, sign-off run or own
+check ran on full16. Round 0's report showed five slew misses at the BIST address pins of the
+first write buffer SRAM (0.74 ns against 0.60 ns), all on one tie net.
+
+Tie nets of the routed database, by the half-perimeter of their pins:
+
+.. code-block:: none
+
+   tie nets 1,139; over 100 um 721; over 300 um 241
+   widest   tie_shared_50_net   2,838 um   u_sched.picked_ma[7:6] D and the BIST address of u_wbuf.g_sram[0]
+            tie_shared_760_net  2,147 um   RESET_B of u_sched.c_bank[0] and the D of three reset synchronizers
+            tie_shared_165_net  1,885 um   RESET_B of u_axi_front.advance_ctx
+
+``flow/ties.tcl`` takes the loads in order of instance name at the floorplan, so a group of
+eight can join bit 0 of one register with bits 10 and 11 of it, or the last bits of one unit
+with the first of the next, wherever the placer puts them. ``e6d3fe2`` adds
+``flow/ties_by_place.tcl``, which the global placement hook runs first: it splits each tie
+kind's loads by place and moves each cell to the median of its loads. Run by hand on full16's
+global placement database:
+
+.. code-block:: none
+
+   ties_by_place: sg13g2_tielo, 794 loads on 107 cells (7 new); widest net 97.5 um, was 2838.6; nets over 100 um 0, were 84
+   ties_by_place: sg13g2_tiehi, 8306 loads on 1169 cells (130 new); widest net 99.7 um, was 2146.5; nets over 100 um 0, were 617
+
+The 137 new cells add 994 um² after the floorplan, under 0.1% of the core. The same commit
+makes ``count_checks`` take a port's net when the name is a port, count only the net's output
+ports as loads, and stop with a message on a name that is neither; on round 0's report it
+counts five slew misses and no fanout miss once the diodes are left aside, and on a copy of
+the report with a made-up name it stops.
+
+Run full17
+----------
+
+Run ``full17`` is run full16's clone moved to ``e6d3fe2``, with a copy of full16's build folder
+and an empty ``HOME``, built with ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record``. It took
+full16's results up to the pin placement by their input hashes and built global placement and
+every stage after it again. The run had not ended when this record was written.

@@ -340,13 +340,21 @@ and the utilization of the core with the SRAMs.
      - 0 markers, 0 antenna nets
      - 91,515 cells locked in round 3
    * - ``release_1_4.rst``, run ``full16``, ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`` from a clean clone of ``6556acc``
-     - detailed routing, not ended
+     - post-route stage stopped in round 0 (``count_checks`` on the port ``scan_en``); tie nets up to 2,838 um
      - -0.021 (global route estimate, after repair)
      - -0.021 (estimate)
      - not measured
      - 0
-     - 1 marker after the router's passes, antenna repair running
+     - 1 marker (a short between two tie nets on Metal5) after antenna repair
      - 52.22% at the floorplan (``make ci-place``)
+   * - ``release_1_4.rst``, run ``full17``, full16's clone at ``e6d3fe2`` (tie loads by place), from global placement on
+     - running
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
+     - not measured
 
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for
 ``signoff_full1.rst`` and full3, from the sign-off run on extracted parasitics, and the

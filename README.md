@@ -10,7 +10,7 @@ The picture is the routed GDS of run `full14` (release 1.3), Metal1 to TopMetal1
 
 The RTL on this branch mends three faults of release 1.3 and two that a review of those mends found (table below). It is not laid out and signed off yet, so release 1.3 stays the release to use, built from its own commit (*Building each release*). Release 1.3's database does not match this RTL.
 
-Run `full15`, a clean clone of `13f7021` with `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`, laid out the first form of the mends (run record *Release 1.4*, *Run full15*). Its kept post-route round missed setup by 0.049 ns on a path from `axi_wstrb[6]` through four hold delay cells. The post-route stage now makes such cells smaller where hold allows (`flow/eco_hold_trim.tcl`, `bdff8ba`), and on full15's database the sign-off's `slack`, `rtl`, `equiv`, `gatesim`, `crossings`, `ir` and `routing` checks then passed; its DRC and LVS were stopped unfinished. CI's floorplan check put that RTL's starting utilization at 54.21%, over the target of 52% ± 2%. The tracker's mend now takes less area (`0d6e64b`) and tie cells are shared by up to eight loads (`6556acc`), which starts the layout at 52.22%. Run `full16`, a clean clone of `6556acc`, is the layout of this RTL. When this README was written it had reached detailed routing (global routing ended with no overflow), and its post-route stage, sign-off run and own checks had not run.
+Run `full15`, a clean clone of `13f7021` with `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`, laid out the first form of the mends (run record *Release 1.4*, *Run full15*). Its kept post-route round missed setup by 0.049 ns on a path from `axi_wstrb[6]` through four hold delay cells. The post-route stage now makes such cells smaller where hold allows (`flow/eco_hold_trim.tcl`, `bdff8ba`), and on full15's database the sign-off's `slack`, `rtl`, `equiv`, `gatesim`, `crossings`, `ir` and `routing` checks then passed; its DRC and LVS were stopped unfinished. CI's floorplan check put that RTL's starting utilization at 54.21%, over the target of 52% ± 2%. The tracker's mend now takes less area (`0d6e64b`) and tie cells are shared by up to eight loads (`6556acc`), which starts the layout at 52.22%. Run `full16`, a clean clone of `6556acc`, routed this RTL with one marker, a short between two tie nets, and its post-route stage stopped in round 0 on a port in the fanout report (run record *Release 1.4*, *Run full16*). Its tie nets spanned up to 2.8 mm, because the floorplan shares tie cells among loads in order of name; tie loads are now grouped again by place after global placement (`flow/ties_by_place.tcl`, `e6d3fe2`), which leaves no tie net over 100 um for 137 more tie cells. Run `full17`, full16's clone at `e6d3fe2`, lays the block out again from global placement; when this README was written its sign-off run and own checks had not run.
 
 | Fault of release 1.3 | Case |
 |---|---|
@@ -131,7 +131,7 @@ signoff run signoff/alstonite_dmc.toml --only lock,design,bench,coverage,mutants
 - Drain marks give way to critical urgency across the whole tracker, not per bank: while any critical unit is urgent, a drain gets no precedence in any bank, and the drain takes longer by that unit's service (specification, *Drain*).
 - The two best-effort rings keep no common arrival order, so when both heads are aged the tracker takes the one that reached its head first, and an aged head's entry goes ahead of best-effort entries that entered the tracker before it. A best-effort unit that loses such a turn although it was accepted first waits up to `AGE_LIMIT` cycles more, and so can exceed the aging bound by that much. No bench run makes the case (specification, *Aging*).
 - The hold trim step of the post-route stage judges hold on the kept round's extraction with the swapped cells in place and their nets not yet routed again; only the sign-off run's extraction judges the result (flow user guide, *Rounds*).
-- Shared tie cells take their loads in order of instance name, not by place, so one tie net can reach loads that placement puts far apart.
+- The tie cells that the grouping by place adds after global placement (137 on run full16's placement) are not in the floorplan's starting utilization, which CI checks.
 - A write to the unit of a read that waits for training links behind it and keeps its entry for the whole training. The read limits leave nine entries to writes, so one such write beside 15 waiting reads, or nine beside fewer, stops best-effort writes until training is done. Critical writes go on, and an aged best-effort write head then stops no critical head (interface specification, *Where requests meet*, training and reads). The pick model (`make model`) covers the ordinary aged mark, not the mark that a head which entered through its count takes at once.
 - A `CTRL.RETRAIN` written while a training runs gets a training of its own after it, even when the write came before that training's MRR.
 - The bench's configuration master always holds BREADY high, so the `CTRL.RETRAIN` bound counted from BVALID with a held-back response rests on a directed simulation of the register file, not on the bench.
