@@ -69,12 +69,28 @@ proc tie_spans {nets} {
   return [list $worst $long]
 }
 
-foreach setting {TIELO_CELL_AND_PORT TIEHI_CELL_AND_PORT} {
-  lassign $::env($setting) cell port
+# The tie settings of the platform are not in the environment at this stage, so the shared
+# cells are taken by name, and each kind by its master, whose one output is the tie port.
+set tie_kinds {}
+foreach inst [$tie_block getInsts] {
+  if {[string match tie_shared_* [$inst getName]]} {
+    dict lappend tie_kinds [[$inst getMaster] getName] $inst
+  }
+}
+if {![dict size $tie_kinds]} {
+  error "ties_by_place: no tie_shared_* cells in the database"
+}
+
+foreach cell [lsort [dict keys $tie_kinds]] {
+  set port ""
+  foreach mterm [[[ord::get_db] findMaster $cell] getMTerms] {
+    if {[$mterm getSigType] eq "SIGNAL" && [$mterm getIoType] eq "OUTPUT"} {
+      set port [$mterm getName]
+    }
+  }
   set cells {}
   set loads {}
-  foreach inst [$tie_block getInsts] {
-    if {[[$inst getMaster] getName] ne $cell || ![string match tie_shared_* [$inst getName]]} continue
+  foreach inst [dict get $tie_kinds $cell] {
     set net [[$inst findITerm $port] getNet]
     if {$net eq "NULL"} continue
     lappend cells $inst
