@@ -219,7 +219,9 @@ the report with a made-up name it stops.
 Run full17
 ----------
 
-Run ``full17`` is run full16's clone moved to ``e6d3fe2``, with a copy of full16's build folder
+Run ``full17`` is run full16's clone moved to ``e3797ae``, with a copy of full16's build folder
 and an empty ``HOME``, built with ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record``. It took
 full16's results up to the pin placement by their input hashes and built global placement and
-every stage after it again. The run had not ended when this record was written.
+every stage after it again. Its first start, at ``e6d3fe2``, stopped in the global placement
+hook, because the platform's tie cell settings are not in that stage's environment;
+``e3797ae`` takes the shared cells by name and each cell's port from its master. The run had not ended when this record was written.
