@@ -24,7 +24,16 @@ set ::spare_tie [[ord::get_db] findMaster sg13g2_tielo]
 
 # Find the scan flop, clock net and reset net of the clk_core flops
 # The reset is the net that most clk_core flops share, which must come from the core
-# reset synchronizer and not from a port.
+# reset synchronizer and not from a port. Tie nets, which hold RESET_B of the flops without
+# a reset in groups of up to eight as the buffered reset's nets do, are left out.
+proc spare_tied {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set spare_masters {}
 set spare_clocks {}
 set spare_resets {}
@@ -35,7 +44,7 @@ foreach register [all_registers -clock clk_core -edge_triggered] {
   dict incr spare_masters $master
   foreach {pin counts} {CLK spare_clocks RESET_B spare_resets} {
     set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && ![spare_tied [$iterm getNet]]} {
       dict incr $counts [[$iterm getNet] getName]
     }
   }
