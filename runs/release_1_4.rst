@@ -219,9 +219,12 @@ the report with a made-up name it stops.
 Run full17
 ----------
 
-Run ``full17`` is run full16's clone moved to ``e3797ae``, with a copy of full16's build folder
+Run ``full17`` is run full16's clone moved to ``96e275e``, with a copy of full16's build folder
 and an empty ``HOME``, built with ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record``. It took
 full16's results up to the pin placement by their input hashes and built global placement and
-every stage after it again. Its first start, at ``e6d3fe2``, stopped in the global placement
-hook, because the platform's tie cell settings are not in that stage's environment;
-``e3797ae`` takes the shared cells by name and each cell's port from its master. The run had not ended when this record was written.
+every stage after it again. Two earlier starts stopped in the global placement hook. At
+``e6d3fe2`` the platform's tie cell settings were not in that stage's environment, and
+``e3797ae`` takes the shared cells by name and each cell's port from its master. At
+``e3797ae`` ``flow/spares.tcl`` took a tie net for the core reset: it picks the ``RESET_B``
+net that most ``clk_core`` scan flops share, and the buffered reset's nets and the tie nets
+both hold eight. ``96e275e`` leaves tie nets out of that count. The run had not ended when this record was written.

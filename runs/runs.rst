@@ -347,7 +347,7 @@ and the utilization of the core with the SRAMs.
      - 0
      - 1 marker (a short between two tie nets on Metal5) after antenna repair
      - 52.22% at the floorplan (``make ci-place``)
-   * - ``release_1_4.rst``, run ``full17``, full16's clone at ``e3797ae`` (tie loads by place), from global placement on
+   * - ``release_1_4.rst``, run ``full17``, full16's clone at ``96e275e`` (tie loads by place), from global placement on
      - running
      - not measured
      - not measured

@@ -10,7 +10,7 @@ The picture is the routed GDS of run `full14` (release 1.3), Metal1 to TopMetal1
 
 The RTL on this branch mends three faults of release 1.3 and two that a review of those mends found (table below). It is not laid out and signed off yet, so release 1.3 stays the release to use, built from its own commit (*Building each release*). Release 1.3's database does not match this RTL.
 
-Run `full15`, a clean clone of `13f7021` with `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`, laid out the first form of the mends (run record *Release 1.4*, *Run full15*). Its kept post-route round missed setup by 0.049 ns on a path from `axi_wstrb[6]` through four hold delay cells. The post-route stage now makes such cells smaller where hold allows (`flow/eco_hold_trim.tcl`, `bdff8ba`), and on full15's database the sign-off's `slack`, `rtl`, `equiv`, `gatesim`, `crossings`, `ir` and `routing` checks then passed; its DRC and LVS were stopped unfinished. CI's floorplan check put that RTL's starting utilization at 54.21%, over the target of 52% ± 2%. The tracker's mend now takes less area (`0d6e64b`) and tie cells are shared by up to eight loads (`6556acc`), which starts the layout at 52.22%. Run `full16`, a clean clone of `6556acc`, routed this RTL with one marker, a short between two tie nets, and its post-route stage stopped in round 0 on a port in the fanout report (run record *Release 1.4*, *Run full16*). Its tie nets spanned up to 2.8 mm, because the floorplan shares tie cells among loads in order of name; tie loads are now grouped again by place after global placement (`flow/ties_by_place.tcl`, `e6d3fe2`), which leaves no tie net over 100 um for 137 more tie cells. Run `full17`, full16's clone at `e3797ae`, lays the block out again from global placement; when this README was written its sign-off run and own checks had not run.
+Run `full15`, a clean clone of `13f7021` with `make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record`, laid out the first form of the mends (run record *Release 1.4*, *Run full15*). Its kept post-route round missed setup by 0.049 ns on a path from `axi_wstrb[6]` through four hold delay cells. The post-route stage now makes such cells smaller where hold allows (`flow/eco_hold_trim.tcl`, `bdff8ba`), and on full15's database the sign-off's `slack`, `rtl`, `equiv`, `gatesim`, `crossings`, `ir` and `routing` checks then passed; its DRC and LVS were stopped unfinished. CI's floorplan check put that RTL's starting utilization at 54.21%, over the target of 52% ± 2%. The tracker's mend now takes less area (`0d6e64b`) and tie cells are shared by up to eight loads (`6556acc`), which starts the layout at 52.22%. Run `full16`, a clean clone of `6556acc`, routed this RTL with one marker, a short between two tie nets, and its post-route stage stopped in round 0 on a port in the fanout report (run record *Release 1.4*, *Run full16*). Its tie nets spanned up to 2.8 mm, because the floorplan shares tie cells among loads in order of name; tie loads are now grouped again by place after global placement (`flow/ties_by_place.tcl`, `e6d3fe2`), which leaves no tie net over 100 um for 137 more tie cells. Run `full17`, full16's clone at `96e275e`, lays the block out again from global placement; when this README was written its sign-off run and own checks had not run.
 
 | Fault of release 1.3 | Case |
 |---|---|
