@@ -227,4 +227,34 @@ every stage after it again. Two earlier starts stopped in the global placement h
 ``e3797ae`` takes the shared cells by name and each cell's port from its master. At
 ``e3797ae`` ``flow/spares.tcl`` took a tie net for the core reset: it picks the ``RESET_B``
 net that most ``clk_core`` scan flops share, and the buffered reset's nets and the tie nets
-both hold eight. ``96e275e`` leaves tie nets out of that count. The run had not ended when this record was written.
+both hold eight. ``96e275e`` leaves tie nets out of that count.
+
+From global placement to the end of the post-route stage took 2 hours 7 minutes. The grouping
+by place gave the same figures as by hand (1,169 ``tiehi`` and 107 ``tielo`` cells, no tie net
+over 100 um), and the spare clusters took the same core reset net as in full16. The tree stage
+put the SRAM clock pins 0.375 to 0.474 ns before the ``clk_core`` mean on its estimate. Global
+routing ended with no overflow (Metal2 62.8%, Metal3 51.3% of the resources), and the repair
+after it left one endpoint under its 0.25 ns setup margin and a hold margin of 0.020 ns at one
+SRAM data pin, on the estimate. Detailed routing took 29 minutes: its passes ended with no
+marker, and two rounds of antenna repair (66 and 8 diodes) each ended with no marker.
+
+The post-route stage:
+
+.. code-block:: none
+
+   eco: round  setup slow (ns)   tns (ns)  endpoints  hold slow  hold fast  hold typ  slew  cap  fanout  clock  antennas  markers  minutes
+   eco:     0           -0.242     -2.515         20     -0.194     -0.064    -0.095     2    0       2      0         0        0      4.4
+   eco:     1            0.098      0.000          0      0.015     -0.005     0.012     0    0       0      0         0        0     27.3
+   eco:     2            0.183      0.000          0      0.125      0.055     0.107     1    0       0      0         0        0     49.2
+   eco:     3            0.103      0.000          0      0.125      0.056     0.109     0    0       0      0         0        0     71.9
+   eco: round 3 kept
+   eco: clock slow clk_core 1.566 to 2.107 ns, clk_cfg 1.836 to 1.979 ns, clk_cfg 0.129 ns inside
+   eco_hold_trim: no endpoint under 0.03 ns at the slow corner, database unchanged
+   eco_sram_clock: no SRAM clock pin less than 0.10 ns before the mean, database unchanged
+
+Round 0's misses at the slow corner (two slews of 1.08 ns against 1.0 ns at ``_200940_``, two
+fanouts over eight without the antenna diodes) were gone after round 1. The hold trim and the
+SRAM clock step left round 3's database as it was: at the slow corner the SRAM clock pins came
+0.156 ns (the write queue's) to 0.455 ns (the read queue's) before the ``clk_core`` mean.
+
+The run had not ended when this record was written.
