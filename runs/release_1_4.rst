@@ -3,9 +3,11 @@ Release 1.4: three mends and a new layout
 =========================================
 
 Release 1.4 mends three faults of release 1.3 in the RTL, and two more that a review of those
-mends found, and lays the block out again with the flow of release 1.3. This record holds each
-fault with the case that shows it, the run of that case before and after the mend, the review,
-and the production run.
+mends found, and lays the block out again with the flow of release 1.3 and three changes: tie
+cells shared by place, a hold trim step after the post-route rounds, and two script mends that
+the runs showed. This record holds each fault with the case that shows it, the run of that case
+before and after the mend, the review, the floorplan area, and runs full15 and full16, which
+were not released, and full17, the release (SIGNOFF PASS at ``689222d``).
 
 Faults and their cases
 ----------------------
@@ -257,4 +259,31 @@ fanouts over eight without the antenna diodes) were gone after round 1. The hold
 SRAM clock step left round 3's database as it was: at the slow corner the SRAM clock pins came
 0.156 ns (the write queue's) to 0.455 ns (the read queue's) before the ``clk_core`` mean.
 
-The run had not ended when this record was written.
+The sign-off's extraction, the hand-off views and the whole sign-off run followed. The views'
+read-back at a top of their own passed at each corner (worst setup and hold slack 1.361 and
+0.532 ns slow, 3.035 and 0.186 ns fast). The whole run gave SIGNOFF FAIL with 29 checks passed
+and ``rebuilt`` failed, because the committed views were still release 1.3's; DRC, with the
+kit's extra rules, passed in 2,207 s. Its ``--record`` wrote ``runs/signoff.csv``:
+
+.. code-block:: none
+
+   setup/func/slow_1p08V_125C   0.10314 ns   u_sched.issue_onehot[15]$_SDFF_PN0_/Q to u_tracker.ent_cand_urgent[10]$_DFF_PN0_/D
+   hold/func/slow_1p08V_125C    0.12544 ns   u_axi_front.wq_enq_unit[24]$_DFFE_PP_/Q to u_wr_queue.u_sram.u_macro/A_DIN[24]
+   hold (fast, func and shift)  0.05638 ns
+   slew/func/slow_1p08V_125C    0 pins over; worst _237430_/A2 0.9418 ns (at most 1)
+   mutants                      28 of 30 caught, control 17 of 20
+   rtl                          16 of 35483 compare points rest on 20000 random cycles
+   figures: logic_cells 62187, placed_cells 82439, cell area 1,436,167 um², utilization 60.5 %,
+            power 148.95 mW, IR drop 0.148 % (1.772 mV)
+
+Against release 1.3 the placed cells fell from 90,587 to 82,439 and the cell area from
+1,499,290 to 1,436,167 um², most of it the tie cells. The own checks then passed on the same
+database: clock report at the three corners, Gray buses, lane latency, lane relation, lane
+late step, scan flush (13 chains, longest 1,305 flops, 137 s), reset simulation, PHY reset and
+configuration reset.
+
+The views built from this database and the record figures were committed in ``689222d``. The
+release run at that commit, ``signoff run signoff/alstonite_dmc.toml --release -j 14 --out
+build/signoff/release`` on the same database, gave SIGNOFF PASS (31 checks passed,
+``record`` 16 of 16) in 11 minutes; its DRC left the kit's extra rules out, as the
+release run does above 10,000 cells, and took 676 s.

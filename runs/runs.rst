@@ -348,13 +348,13 @@ and the utilization of the core with the SRAMs.
      - 1 marker (a short between two tie nets on Metal5) after antenna repair
      - 52.22% at the floorplan (``make ci-place``)
    * - ``release_1_4.rst``, run ``full17``, full16's clone at ``96e275e`` (tie loads by place), from global placement on
-     - running
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
-     - not measured
+     - SIGNOFF PASS: release run at ``689222d`` on the final database; the whole run before it failed only ``rebuilt`` (views of release 1.3)
+     - +0.103 (sign-off, slow)
+     - 0.0
+     - +0.056 (sign-off, fast)
+     - 0
+     - 0 markers, 0 antenna nets; DRC and LVS pass
+     - 1,436,167 um², 60.5 %
 
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for
 ``signoff_full1.rst`` and full3, from the sign-off run on extracted parasitics, and the
