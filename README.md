@@ -96,7 +96,7 @@ make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record
 signoff run signoff/alstonite_dmc.toml --release -j 14 --out build/signoff/release
 ```
 
-`make signoff` builds the database from the RTL with the flow, extracts parasitics with the sign-off, builds the hand-off views, runs the whole sign-off and ends with the own checks on the final database. The stages repeat exactly at 14 threads. Run full17 reached this database in steps: it took run full16's results up to the pin placement, whose inputs hash the same, and built global placement and everything after it at `96e275e`, which differs from `689222d` only in documents, the committed views and `runs/signoff.csv` (run record *Release 1.4*, *Run full17*). Its whole sign-off run with `--record`, which wrote `runs/signoff.csv`, failed only `rebuilt`, because the views committed then were release 1.3's; the release run ran at `689222d` on the same final database.
+`make signoff` builds the database from the RTL with the flow, extracts parasitics with the sign-off, builds the hand-off views, runs the whole sign-off and ends with the own checks on the final database. The thread count is pinned at 14; no clean repeat of release 1.4's build has been run, so that it repeats exactly is not shown for this release. Run full17 reached this database in steps: it took run full16's results up to the pin placement, whose inputs hash the same, and built global placement and everything after it at `96e275e`, which differs from `689222d` only in documents, the committed views and `runs/signoff.csv` (run record *Release 1.4*, *Run full17*). Its whole sign-off run with `--record`, which wrote `runs/signoff.csv`, failed only `rebuilt`, because the views committed then were release 1.3's; the release run ran at `689222d` on the same final database.
 
 To build release 1.3 again, check out `0b9621c` (or a later commit that changes only documents) into a clean clone with `build/` linked to an empty folder and run:
 
