@@ -180,7 +180,7 @@ built with ``make signoff NUM_CORES=14 SIGNOFF_FLAGS=--record``. Synthesis to gl
 took 33 minutes: the tree stage put the SRAM clock pins 0.378 to 0.475 ns before the ``clk_core``
 mean on its estimate, global routing ended with no overflow, and the repair after it left
 -0.021 ns at one SRAM data pin on the estimate. Detailed routing ended its passes with one
-marker and went on to antenna repair. The session ended there; ``make signoff`` started again
+marker and went on to antenna repair. The run was stopped there; ``make signoff`` started again
 in the same clone and build folder took every stage up to global routing by its input hashes
 and routed again, with the same result: one marker after antenna repair, a Metal5 short
 between ``tie_shared_32_net`` and ``tie_shared_30_net`` at (86.3, 274.2) um.
