@@ -139,7 +139,7 @@ You need the installed `signoff` command, which is the project's sign-off, and o
 signoff run signoff/alstonite_dmc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 ```
 
-`.ci/run` runs this command, then the unit checks that a whole-block simulation cannot make (`make cfg-reset-check lane-late` with their fault targets, which must fail), the flow through global placement with its checks (`make ci-place`), and `signoff run --early` on the placed database. A dry run of `.ci/run` on commit `94259cb` (clean clone, empty HOME, `NUM_CORES=2`, beside a layout run at 14 threads) passed its four steps in 24 minutes.
+`.ci/run` runs this command, then the unit checks that a whole-block simulation cannot make (`make cfg-reset-check lane-late` with their fault targets, which must fail), the flow through global placement with its checks (`make ci-place`), and `signoff run --early` on the placed database. A dry run of `.ci/run` on commit `083016e` (clean clone, empty HOME, `NUM_CORES=8`) passed its four steps in 18 minutes.
 
 ## Known weaknesses
 
