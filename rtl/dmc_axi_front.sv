@@ -380,6 +380,17 @@ module dmc_axi_front
     end
   end
 
+  // count best-effort write units queued, to stamp best-effort read units
+  logic [OrderWidth-1:0] be_write_order;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      be_write_order <= '0;
+    end else if (wq_enq_valid && wq_enq_ready && !wq_enq_ring) begin
+      be_write_order <= be_write_order + OrderWidth'(1);
+    end
+  end
+
   // A burst never crosses 4 KB, so only addr[11:5] counts up.
   always_ff @(posedge clk) begin
     if (ar_take) begin
@@ -404,9 +415,13 @@ module dmc_axi_front
       rq_enq_unit.col  <= chop_unit_addr[5:0];
       rq_enq_unit.slot <= read_slot;
       rq_enq_unit.crit <= chop_crit;
-      rq_enq_unit.aux  <= chop_crit ? {4'd0, chop_deadline} : 7'd0;
-      rq_enq_unit.btag <= '0;
-      rq_enq_unit.mask <= '0;
+      if (chop_crit) begin
+        rq_enq_unit.aux  <= {4'd0, chop_deadline};
+        rq_enq_unit.btag <= '0;
+        rq_enq_unit.mask <= '0;
+      end else begin
+        {rq_enq_unit.aux, rq_enq_unit.btag, rq_enq_unit.mask} <= be_write_order;
+      end
     end
   end
 

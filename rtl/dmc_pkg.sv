@@ -15,6 +15,10 @@ package dmc_pkg;
   localparam int Deadlines   = 8;
   localparam int DeadlineWidth = 12;
 
+  // A best-effort read unit carries in aux, btag and mask the number of best-effort write
+  // units queued before it, which orders the two best-effort rings.
+  localparam int OrderWidth  = 17;
+
   // scan chains: 0 to 7 on clk_core, 8 on clk_cfg, 9 to 12 on rd_clk0 to rd_clk3
   localparam int ScanChains  = 13;
 

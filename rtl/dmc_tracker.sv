@@ -124,6 +124,7 @@ module dmc_tracker
   logic [MaskWidth-1:0]   mask_q [DEPTH];
   logic [TimeWidth-1:0]   deadline_q [DEPTH];
   logic [DEPTH-1:0]       dep_q;
+  logic [DEPTH-1:0]       dep_hold;
   logic [IndexWidth-1:0]  dep_entry_q [DEPTH];
   logic [DEPTH-1:0]       tail_q;
   logic [DEPTH-1:0]       row_open_q;
@@ -136,6 +137,8 @@ module dmc_tracker
   logic [DEPTH-1:0]       due_q;
   logic [DEPTH-1:0]       wait_q;
   logic [PairCount-1:0]   older_q;
+  logic [DEPTH-1:0]       stale_q;
+  logic [DEPTH-1:0]       placed_after;
   logic [DEPTH-1:0]       oldest_q;
 
   logic [IndexWidth:0]    free_count_q;
@@ -167,16 +170,15 @@ module dmc_tracker
   logic                  best_aged;
   logic                  read_aged;
   logic                  write_aged;
-  logic                  take_read_aged;
-  logic                  take_write_aged;
-  logic                  read_first_q;
   logic                  head_aged;
   logic                  stage_aged_q;
+  logic [TimeWidth-1:0]  stage_order_q;
+  logic                  stage_stale_q;
   logic [DEPTH-1:0]      head_mark;
   logic                  head_held_q;
   logic [IndexWidth-1:0] head_entry_q;
   logic                  aged_left;
-  logic                  stuck_full_q;
+  logic                  head_stopped;
   logic                  pop;
   unit_t                 head_unit;
 
@@ -232,15 +234,11 @@ module dmc_tracker
   assign rq_crit_ready = rq_crit_valid & rd_allowed & read_room_q;
   assign rq_be_ready = rq_be_valid & rd_allowed & read_room_q & best_read_room_q;
 
-  // take an aged head first, the one that reached its head first if both are aged
-  assign take_read_aged = read_aged & (~write_aged | read_first_q);
-  assign take_write_aged = write_aged & ~take_read_aged;
-
   assign rq_crit_pop = crit_room & rq_crit_ready & ~(wq_crit_valid & crit_turn_q);
   assign wq_crit_pop = crit_room & wq_crit_valid & ~(rq_crit_ready & ~crit_turn_q);
-  assign rq_be_pop = best_room & ((take_read_aged & rq_be_ready)
+  assign rq_be_pop = best_room & ((read_aged & rq_be_ready)
                                   | (~best_aged & ~crit_waiting & rq_be_ready & ~(wq_be_valid & best_turn_q)));
-  assign wq_be_pop = best_room & (take_write_aged
+  assign wq_be_pop = best_room & (write_aged
                                   | (~best_aged & ~crit_waiting & wq_be_valid & ~(rq_be_ready & ~best_turn_q)));
   assign pop = rq_crit_pop | wq_crit_pop | rq_be_pop | wq_be_pop;
 
@@ -309,14 +307,32 @@ module dmc_tracker
     end
   end
 
-  // note which head came first; a new head is younger than the other one
+  // Order the best-effort heads by the cycle each unit was queued. A read unit carries the
+  // count of best-effort write units queued before it, and write_order_q counts those taken,
+  // so the read head is the older one when the write head's count is not below its own. The
+  // comparison is registered, and it holds only while neither head has changed since.
+  logic [OrderWidth-1:0] write_order_q;
+  logic [OrderWidth-1:0] read_head_order;
+  logic [OrderWidth-1:0] read_head_lead;
+  logic                  read_head_stale;
+  logic                  read_older_q;
+  logic                  order_known_q;
+
+  assign read_head_order = {rq_be_unit.aux, rq_be_unit.btag, rq_be_unit.mask};
+  assign read_head_lead = write_order_q - read_head_order;
+  assign read_head_stale = ~read_head_lead[OrderWidth-1] & (read_head_lead[OrderWidth-2:TimeWidth-2] != '0);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_first_q <= 1'b0;
-    end else if (!rq_be_valid || rq_be_pop) begin
-      read_first_q <= 1'b0;
-    end else if (!wq_be_valid || wq_be_pop) begin
-      read_first_q <= 1'b1;
+      write_order_q <= '0;
+      read_older_q <= 1'b0;
+      order_known_q <= 1'b0;
+    end else begin
+      if (wq_be_pop) begin
+        write_order_q <= write_order_q + OrderWidth'(1);
+      end
+      read_older_q <= ~read_head_lead[OrderWidth-1];
+      order_known_q <= rq_be_valid & ~rq_be_pop & ~wq_be_pop;
     end
   end
 
@@ -329,7 +345,7 @@ module dmc_tracker
     if (!rst_n) begin
       gap_count_q <= '0;
       gap_done_q <= 1'b1;
-    end else if (aged_left) begin
+    end else if (aged_left | head_stopped) begin
       gap_count_q <= '0;
       gap_done_q <= 1'b0;
     end else if (!gap_done_q) begin
@@ -338,13 +354,19 @@ module dmc_tracker
     end
   end
 
-  assign read_aged = read_expired_q & rq_be_valid & rd_allowed & gap_done_q & ~head_aged;
-  assign write_aged = write_expired_q & wq_be_valid & gap_done_q & ~head_aged & ~stuck_full_q;
+  // Only the older head ages, unless it is a read while reads are stopped. A younger head
+  // that is past its count waits for the older one.
+  assign read_aged = read_expired_q & rq_be_valid & rd_allowed & gap_done_q & ~head_aged
+                   & (~wq_be_valid | (order_known_q & read_older_q));
+  assign write_aged = write_expired_q & wq_be_valid & gap_done_q & ~head_aged
+                    & (~rq_be_valid | ~rd_allowed | (order_known_q & ~read_older_q));
 
   always_ff @(posedge clk) begin
     if (pop) begin
       stage_unit_q <= head_unit;
       stage_write_q <= wq_crit_pop | wq_be_pop;
+      stage_order_q <= rq_be_pop ? read_head_order[TimeWidth-1:0] : write_order_q[TimeWidth-1:0];
+      stage_stale_q <= rq_be_pop & read_head_stale;
     end
   end
 
@@ -496,7 +518,7 @@ module dmc_tracker
     if (!rst_n) begin
       crit_present_q <= 1'b0;
     end else begin
-      crit_present_q <= |(live & urgent_crit & ~dep_q & (write_q | {DEPTH{rd_allowed}}));
+      crit_present_q <= |(live & urgent_crit & ~dep_hold & (write_q | {DEPTH{rd_allowed}}));
     end
   end
 
@@ -561,30 +583,40 @@ module dmc_tracker
 
   assign read_stopped = ~write_q & {DEPTH{~rd_allowed}};
 
-  // While reads are stopped, count a linked entry with them. Only a chain whose head is a
-  // stopped read has no unlinked entry that can issue, and a linked entry is never the oldest
-  // of its chain, so this leaves every other chain to the age search and the empty test.
-  assign chain_stopped = read_stopped | (dep_q & {DEPTH{~rd_allowed}});
+  // While reads are stopped, a write linked behind a read with no write ahead of it in its
+  // chain does not wait for that read. The read then returns the write's data, which the
+  // ordering of a read and a write before the write's B allows, and reads that wait for
+  // training keep no write out of the tracker.
+  logic [DEPTH-1:0] read_clear_q;
+  logic [DEPTH-1:0] passing_q;
+  logic [DEPTH-1:0] dep_read_clear;
 
-  // Count the entries that wait for training. Writes linked behind waiting reads can take more
-  // than the nine entries that the read limits leave, and then an aged write head could never
-  // enter, so it does not stop the critical heads.
-  logic [IndexWidth:0] stuck_count;
+  for (genvar i = 0; i < DEPTH; i++) begin : g_pass
+    logic [DEPTH-1:0] linked_to;
 
-  always_comb begin
-    stuck_count = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      stuck_count = stuck_count + (IndexWidth + 1)'(valid_q[i] & chain_stopped[i]);
+    for (genvar j = 0; j < DEPTH; j++) begin : g_link
+      assign linked_to[j] = dep_entry_q[i] == IndexWidth'(j);
     end
+    assign dep_read_clear[i] = |(linked_to & read_clear_q);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stuck_full_q <= 1'b0;
+      read_clear_q <= '0;
+      passing_q <= '0;
     end else begin
-      stuck_full_q <= stuck_count > (IndexWidth + 1)'(ReadLimit);
+      read_clear_q <= live & ~write_q & (~dep_q | dep_read_clear);
+      passing_q <= write_q & dep_read_clear;
     end
   end
+
+  assign dep_hold = dep_q & ~(passing_q & {DEPTH{~rd_allowed}});
+
+  // While reads are stopped, count a linked entry with them, unless it passes. Only a chain
+  // whose head is a stopped read has no unlinked entry that can issue, and a linked entry is
+  // never the oldest of its chain, so this leaves every other chain to the age search and the
+  // empty test.
+  assign chain_stopped = read_stopped | (dep_hold & {DEPTH{~rd_allowed}});
 
   // hold for urgent and aged entries that wait on counters
   logic             hold_reads;
@@ -593,10 +625,10 @@ module dmc_tracker
   logic [7:0]       age_hold_bank;
 
   // A head that entered through its count has served its age, so its entry takes the aged
-  // mark as soon as no critical entry that entered before it is left. Best-effort entries that
-  // entered first do not hold it back, because the rings keep no common arrival order. An aged
-  // entry that leaves first, or a stop of reads, uses the mark up.
-  logic [DEPTH-1:0] crit_before_q;
+  // mark as soon as no entry ahead of it is left: a critical entry that entered before it, or
+  // a best-effort entry queued before it. An aged entry that leaves first, or a stop of reads,
+  // uses the mark up.
+  logic [DEPTH-1:0] ahead_q;
   logic             head_ready_q;
   logic             aged_freed;
 
@@ -619,20 +651,23 @@ module dmc_tracker
 
   assign head_aged = (stage_valid_q & stage_aged_q) | head_held_q;
 
-  // note the critical entries already in the tracker when the aged head enters
+  // note the entries ahead of the aged head when it enters
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      crit_before_q <= '0;
+      ahead_q <= '0;
       head_ready_q <= 1'b0;
     end else begin
-      crit_before_q <= (insert & stage_aged_q ? crit_q : crit_before_q) & live;
-      head_ready_q <= |(head_mark & ageable) & ~|(crit_before_q & ageable);
+      ahead_q <= (insert & stage_aged_q ? crit_q | ~placed_after : ahead_q) & live;
+      head_ready_q <= |(head_mark & ageable) & ~|(ahead_q & ageable);
     end
   end
 
-  // An aged entry left, which restarts the scheduler's count as well
-  assign aged_freed = |(aged & freeing);
+  // An aged entry or the aged head's entry left, which restarts the scheduler's count as well.
+  // A head whose read is stopped restarts the gap, because it has already kept critical heads
+  // out.
+  assign aged_freed = |((aged | head_mark) & freeing);
   assign aged_left = (age_expired & ~oldest_valid) | aged_freed;
+  assign head_stopped = |(head_mark & read_stopped);
 
   // Register the aged mark, and drop it with the column command that frees the entry. An entry
   // keeps its mark until it leaves or its read is stopped, also when a read that rejoins the
@@ -671,6 +706,7 @@ module dmc_tracker
     logic row_open_next;
     logic dep_clear;
     logic dep_live;
+    logic dep_wait;
     logic pass_to;
     logic column;
     logic activate;
@@ -682,6 +718,7 @@ module dmc_tracker
     assign bank_hit = bank_q[i] == cmd.bank;
     assign dep_clear = issue_column & (issue_entry == dep_entry_q[i]);
     assign dep_live = dep_q[i] & ~dep_clear;
+    assign dep_wait = dep_hold[i] & ~dep_clear;
     assign pass_to = pass_valid & (pass_entry == IndexWidth'(i));
     assign reached = deadline_q[i][TimeWidth-1:1] == check_time;
 
@@ -745,7 +782,7 @@ module dmc_tracker
     // skip the bank of an activate or refresh in the pick register, whose row these flags
     // cannot see yet; the pick masks its own last command
     assign bank_stop = bank_held | bank_activated | (~ranked & bank_blocked) | (~aged[i] & bank_aged);
-    assign eligible = pick_enable & live[i] & ~read_blocked & ~dep_live & ~bank_stop & timing_ready & ~(column & column_stop)
+    assign eligible = pick_enable & live[i] & ~read_blocked & ~dep_wait & ~bank_stop & timing_ready & ~(column & column_stop)
                     & ~(~column & ~aged[i] & bank_row_held);
 
     // register the flags; the pick ranks the aged entry from its own mark
@@ -763,7 +800,7 @@ module dmc_tracker
         ent_cand_other[i] <= eligible & ~urgent_any[i] & ~column;
         ent_column[i] <= column;
         ent_activate[i] <= activate;
-        wait_q[i] <= live[i] & ranked & ~dep_live & ~timing_ready & ~read_blocked;
+        wait_q[i] <= live[i] & ranked & ~dep_wait & ~timing_ready & ~read_blocked;
       end
     end
 
@@ -836,7 +873,7 @@ module dmc_tracker
         btag_r <= stage_unit_q.btag;
         mask_r <= stage_unit_q.mask;
         dep_entry_r <= new_dep_entry;
-        deadline_r <= new_deadline;
+        deadline_r <= stage_unit_q.crit ? new_deadline : stage_order_q;
       end
     end
 
@@ -853,11 +890,74 @@ module dmc_tracker
 
   end
 
+  // Place a best-effort unit ahead of the best-effort entries of the other ring that were
+  // queued after it, and ahead of every entry younger than the oldest of those. Best-effort
+  // entries then stand in the age matrix in the order they were queued. A best-effort entry
+  // keeps its order count in its deadline field, which only critical entries use.
+  logic [DEPTH-1:0] other_ring;
+  logic [DEPTH-1:0] queued_after;
+
+  assign other_ring = valid_q & ~crit_q & (write_q ^ {DEPTH{stage_write_q}}) & {DEPTH{~stage_unit_q.crit}};
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_order
+    logic [TimeWidth-1:0] lead;
+    logic                 later;
+
+    // a write queued with a read's count or later is younger than the read
+    assign lead = deadline_q[i] - stage_order_q;
+    assign later = ~lead[TimeWidth-1] & (~stage_write_q | (lead != '0));
+    assign queued_after[i] = other_ring[i] & ((stage_stale_q & ~stale_q[i]) | (~(stage_stale_q ^ stale_q[i]) & later));
+  end
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_placed
+    logic [DEPTH-1:0] from;
+
+    for (genvar j = 0; j < DEPTH; j++) begin : g_from
+      assign from[j] = queued_after[j] & ent_older[j][i];
+    end
+    assign placed_after[i] = |from;
+  end
+
   // keep the age matrix; older_q set means the lower index is older
   for (genvar i = 0; i < DEPTH; i++) begin : g_age_row
     for (genvar j = i + 1; j < DEPTH; j++) begin : g_age_col
       always_ff @(posedge clk) begin
-        older_q[pair(i, j)] <= load_at[j] | (older_q[pair(i, j)] & ~load_at[i]);
+        if (load_at[j]) begin
+          older_q[pair(i, j)] <= ~placed_after[i];
+        end else if (load_at[i]) begin
+          older_q[pair(i, j)] <= placed_after[j];
+        end
+      end
+    end
+  end
+
+  // Mark an entry whose order count lags the write count by 2048 or more, one entry a cycle,
+  // so that counts of long-waiting entries are never compared across the wrap.
+  logic [IndexWidth-1:0] sweep_q;
+  logic [TimeWidth-1:0]  sweep_order;
+  logic [TimeWidth-1:0]  sweep_lag;
+
+  always_comb begin
+    sweep_order = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      sweep_order = sweep_order | ((sweep_q == IndexWidth'(i)) ? deadline_q[i] : '0);
+    end
+  end
+
+  assign sweep_lag = write_order_q[TimeWidth-1:0] - sweep_order;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_q <= '0;
+      stale_q <= '0;
+    end else begin
+      sweep_q <= (sweep_q == IndexWidth'(DEPTH - 1)) ? '0 : sweep_q + IndexWidth'(1);
+      for (int i = 0; i < DEPTH; i++) begin
+        if (insert_at[i]) begin
+          stale_q[i] <= stage_stale_q;
+        end else if ((sweep_q == IndexWidth'(i)) && (sweep_lag[TimeWidth-1:TimeWidth-2] == 2'b01)) begin
+          stale_q[i] <= 1'b1;
+        end
       end
     end
   end
