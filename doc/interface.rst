@@ -602,8 +602,9 @@ Where requests meet
    * - two units at one address in the tracker
      - They are issued in the order in which they entered the tracker, whatever their
        directions, classes and IDs. A read sees every write that entered before it and no write
-       that entered after it. The order in which units of different requests enter the tracker
-       is free, except as the rows below state.
+       that entered after it, except while it waits for training (see training and reads). The
+       order in which units of different requests enter the tracker is free, except as the rows
+       below state.
    * - a read and a write to one address before the write's B
      - The order is free: the read may return the old or the new data, or for a burst that
        spans several units, a mix per unit. If both are in the tracker at the same time, the
@@ -675,29 +676,29 @@ Where requests meet
        within 512 cycles of becoming the oldest plus the time to serve it. A best-effort unit
        waiting at the head of its ring ages from the cycle it reached the head, which is no
        later than the cycle it became the oldest unit of the block. A write head keeps aging
-       through a PHY reset and a training, and a read head ages while reads are allowed. An
-       aged head enters the tracker ahead of critical units once 9 entries are free, the head
-       that reached its head first if both are aged, and is then issued ahead of urgent
-       critical units as soon as no critical unit that entered the tracker before it is left.
-       For a unit from a ring head the time to serve it is therefore the time to free 9 entries,
-       to serve the critical units that entered the tracker before it and to serve the unit
-       itself. The two rings keep no common arrival order, so of two best-effort units of
-       different rings the one accepted first can lose its turn to the other and then wait up
-       to 512 cycles more.
+       through a PHY reset and a training, and a read head ages while reads are allowed.
+       Best-effort units take their turns in the order in which they were queued: a read unit
+       when its request is cut into units, a write unit when its data is complete. Of the two
+       best-effort heads only the one queued first ages, unless it is a read while reads are
+       stopped. An aged head enters the tracker ahead of critical units once 9 entries are
+       free, and is then issued ahead of urgent critical units as soon as no critical unit that
+       entered the tracker before it, and no best-effort unit queued before it, is left. For a
+       unit from a ring head the time to serve it is therefore the time to free 9 entries, to
+       serve those units and to serve the unit itself.
    * - training and reads
      - No READ or MRR is issued from a PHY reset, a core reset, ``CTRL.RETRAIN`` or a lane fault
        until the lanes have been drained for 48 cycles and trained. Reads wait in the block
        meanwhile. New reads stay outside the tracker, and reads already in it keep their entries
        but hold no bank. They hold at most 15 entries, so at least 9 stay open to writes. Writes
        and refresh continue, except from the end of the drain until the training MRR has
-       issued, when only forced refreshes go out. A write to the address of a waiting read waits
-       behind it and keeps its entry, so while such writes hold entries beyond those 15,
-       best-effort writes wait for the training. Reads already issued when a lane fault or PHY
-       reset hits return SLVERR.
+       issued, when only forced refreshes go out. A write to the address of a waiting read does
+       not wait for it, only for the writes to that address that entered before it, and the
+       read then returns the write's data. Reads already issued when a lane fault or PHY reset
+       hits return SLVERR.
    * - timing update and traffic
      - From the write of 1 to ``UPDATE`` the block takes no new unit into the tracker. Units
-       already there complete with the old timing, except reads that wait for training and the
-       units at their addresses that wait behind them. Units entering afterwards see the new
+       already there complete with the old timing, except reads that wait for training. Units
+       entering afterwards see the new
        timing. AXI requests are still accepted while buffer space lasts. The update takes effect
        within about 500 cycles.
    * - threshold and deadline writes and traffic

@@ -217,6 +217,16 @@ address the order in which they entered the tracker. Linking only units of which
 is not enough: with two reads and then a write at one address, the write would wait only for the
 younger read and could pass the older one (case M5 below).
 
+While reads are stopped for training, a write linked behind a read that has no write ahead of it
+in its chain does not wait for that read. It waits only for the writes at its address that
+entered before it, is issued during the training, and the read returns its data afterwards,
+which the interface allows for a read and a write before the write's B. Otherwise such writes
+would keep their entries for the whole training beside up to 15 waiting reads, and with eight or
+fewer entries free no best-effort write would enter, so the units waiting on W would keep the
+mask entries and stop W for every write. Each read entry keeps a flag that no write is ahead of
+it in its chain, which passes along a chain of reads one link per cycle, and each write entry a
+flag that the entry it is linked to is such a read.
+
 A critical unit stores its deadline as an absolute time, the insertion time plus the deadline
 register that its ``AxQOS[2:0]`` selected, on a 13-bit time base that counts every cycle. Its
 ``urgent`` flag is set once the time reaches the deadline less ``URGENT``, and its ``due`` flag
@@ -224,7 +234,7 @@ once it reaches the deadline less ``REFRESH.ref_window``. Both flags are sticky.
 compare the urgency threshold and odd cycles the due threshold, so either flag can be set up to
 one cycle early. A write that changes ``URGENT`` or ``ref_window`` sets the flag on every critical
 entry, because the comparison for the new value may already have passed. A best-effort unit has
-no deadline.
+no deadline, and its entry keeps its order count (see *Aging*) in the deadline field.
 
 Pick and bank-state update
 ==========================
@@ -386,36 +396,55 @@ restarts only when that head is taken. A write head counts in every cycle, throu
 and a training too, because writes are issued then. A read head counts only while reads are
 allowed and holds its count otherwise. Once a count reaches ``AGE_LIMIT`` the head is aged, and
 the critical heads are not taken, so entries free up, and the aged head enters as soon as more
-than eight entries are free (and, for a read, the read limits allow). When both heads are aged,
-the one that reached its head first enters first. While reads are stopped and more than
-``TRACKER_DEPTH`` - 9 entries wait for training, which only writes linked behind waiting reads
-can cause, nine entries can never be free, so a write head is not aged then and the critical
-heads go on.
+than eight entries are free (and, for a read, the read limits allow). Reads that wait for
+training hold at most ``TRACKER_DEPTH`` - 9 entries and keep no write waiting (see *Request
+queues and tracker*), so nine entries always come free.
+
+Best-effort units take their turns in the order in which they were queued, a read unit when the
+chopper cuts it from its request and a write unit when its data is complete. Only the head that
+was queued first ages. The other head's count runs on, and it ages once the first has been taken
+and the gap below has run. While reads are stopped the write head ages whatever the read head's
+place, because the read head cannot enter.
 
 The head's entry carries a flag that it has served its age, and takes the aged mark as soon as
-no critical entry that entered the tracker before it is left. Best-effort entries that entered
-before it do not hold it back. A best-effort write can enter while a best-effort read head
-waits for the read limits, so it may be older in the tracker and still younger in the block.
-A best-effort unit is therefore issued within ``AGE_LIMIT`` cycles of becoming the oldest unit of
-the block, plus the time the tracker takes to free nine entries, to serve the critical entries
-that entered before it and to serve it. An aged mark stays on its entry until the entry leaves
-or, for a read, reads are stopped, so a read that rejoins the search older than an aged entry
-does not take its mark.
+no critical entry that entered the tracker before it, and no best-effort entry queued before it,
+is left. A best-effort unit is therefore issued within ``AGE_LIMIT`` cycles of becoming the
+oldest unit of the block, plus the time the tracker takes to free nine entries, to serve those
+entries and to serve it. An aged mark stays on its entry until the entry leaves or, for a read,
+reads are stopped, so a read that rejoins the search older than an aged entry does not take its
+mark.
 
-The rings keep no common arrival order, so the tracker orders the two best-effort heads by the
-cycle each reached its head. A head that reached its head later but was accepted earlier than
-the other head loses the turn when both are aged, and then waits for the gap below. In the same
-way a best-effort entry that entered the tracker before an aged head but was accepted before it
-waits for the head and then for its own count. No bench run makes these cases.
+The order comes from counts. The chopper writes into each best-effort read unit, in its
+``aux``, ``btag`` and ``mask`` fields, which a read does not otherwise use, the number of
+best-effort write units queued before it, modulo 2\ :sup:`17`. The tracker counts the
+best-effort write units it takes, so the write head's count is its own place in the write ring,
+and the read head was queued first when the write head's count is not below the read's. The
+comparison is registered and holds only while neither head has changed, which can delay an
+aged turn by a cycle. A best-effort entry keeps the low 13 bits of its count in its deadline
+field. At insertion a best-effort unit is placed in the age matrix ahead of every best-effort
+entry of the other ring that was queued after it, and ahead of every entry younger than the
+oldest of those, so the best-effort entries stand in the age matrix in the order they were
+queued, and the critical entries keep their order of entry among themselves.
+
+Counts are compared modulo 2\ :sup:`13` in the tracker. An entry, or a read head, whose count
+lags the tracker's write count by 2,048 or more is marked stale, which a sweep does for one entry
+a cycle, so within 24 cycles. A stale unit counts as queued before every unit that is not stale,
+and two stale units are compared by their counts, which is exact while they were queued fewer
+than 4,096 best-effort write units apart. The sweep's delay can reverse two units queued fewer
+than 24 best-effort write units apart while the older waits to be marked. A read head's count is compared on 17 bits, which is
+exact while fewer than 65,536 best-effort write units were taken since the read was queued, some
+262,000 cycles of writes at one unit every four cycles during a held PHY reset.
 
 Every aged mark follows ``AGE_LIMIT`` cycles in which no aged entry left. The ordinary mark needs
 its entry to be the oldest for that long, and only the oldest entry is ever aged. A gap counter
-in ``dmc_tracker`` starts when an aged entry leaves, and a head is aged only after the gap has
-run ``AGE_LIMIT`` cycles and while no head that entered aged waits in the tracker. The heads'
-own counts run on meanwhile. The departure of any aged entry restarts the counter in
-``dmc_sched`` too, and clears a head's flag that is not yet used. A stop of reads clears the
-flag of a read. At most one aged entry can therefore interfere with a critical unit in any
-``AGE_LIMIT`` cycles.
+in ``dmc_tracker`` starts when an aged entry leaves, when the aged head's entry leaves before it
+took the mark, and when the aged head's read is stopped, because the head has already kept the
+critical heads out. A head is aged only after the gap has run ``AGE_LIMIT`` cycles and while no
+head that entered aged waits in the tracker. The heads' own counts run on meanwhile. The
+departure of an aged entry or of the aged head's entry restarts the counter in ``dmc_sched``
+too, and clears a head's flag that is not yet used. A stop of reads clears the flag of a read.
+At most one aged entry can therefore interfere with a critical unit in any ``AGE_LIMIT``
+cycles.
 
 Refresh
 =======
@@ -593,8 +622,8 @@ training.
 The scheduler keeps its own copy of the device timing, loaded from ``TIMING0`` to ``TIMING2``
 when the core leaves reset. A write of 1 to ``UPDATE`` raises ``upd_pending``, and a second write
 while one is pending is queued behind it. The tracker stops refilling, and the units already in
-it complete with the old timing, except reads that wait for training and the entries linked
-behind them, which are issued with the new timing. Once the tracker holds no other unit and no
+it complete with the old timing, except reads that wait for training, which are issued with the
+new timing. Once the tracker holds no other unit and no
 counter is running, the scheduler copies ``TIMING0`` to ``TIMING2`` and raises ``upd_ack`` until
 ``upd_pending`` falls.
 The tracker holds at most 24 units and gets no new ones, each needs at most about 20 cycles when
