@@ -1243,7 +1243,7 @@ module alstonite_dmc_tb;
     int          t_first;
     logic [31:0] status;
     longint      last_read;
-    watchdog_cycles = 70000;
+    watchdog_cycles = 80000;
     power_up();
     wait_ready();
     traffic_write_percent = 30;
@@ -1351,6 +1351,10 @@ module alstonite_dmc_tb;
     end
     critical_write_past_aged_head(1'b1);
     critical_write_past_aged_head(1'b0);
+    writes_past_linked_writes(1, 1'b1);
+    writes_past_linked_writes(1, 1'b0);
+    writes_past_linked_writes(9, 1'b1);
+    writes_past_linked_writes(9, 1'b0);
     aging_in_phy_reset();
     for (int lane = 0; lane < 4; lane++) begin
       late_lane_clock(lane);
@@ -1838,6 +1842,181 @@ module alstonite_dmc_tb;
     wait_done(t_write, 3000, "best-effort write under critical hits");
   endtask
 
+  // Sixty critical one-unit reads to new rows of bank 0 and a PHY reset once they are queued, so
+  // that 15 of them wait for training in the tracker, and one or nine writes to the units of
+  // waiting reads, which link behind them. Twenty best-effort partial writes to bank 7 and four
+  // critical writes to bank 6 follow and are answered while the reset lasts. After the release
+  // every read returns, a waiting read with the old data or that of the write to its unit, and
+  // every written unit reads back.
+  task automatic writes_past_linked_writes(int links, bit critical);
+    localparam int Reads = 60;
+    localparam int ReadLimit = 15;
+    localparam int PartialWrites = 20;
+    localparam int CriticalWrites = 4;
+    localparam int Bound = 1000;
+    int          t_read [Reads];
+    int          t_write [PartialWrites + CriticalWrites];
+    int          t_linked [$];
+    int          target [$];
+    logic [63:0] linked_data [$];
+    int          waiting [$];
+    int          reads_before;
+    int          writes_before;
+    int          slverr_before;
+    int          slverr_units;
+    int          issued;
+    int          answered;
+    int          with_data;
+    int          linked_done;
+    int          either;
+    int          index;
+    int          read_t;
+    longint      reset_cycle;
+    longint      last_create;
+    longint      latency;
+    longint      slowest;
+    logic [31:0] status;
+    string       kind;
+    kind = critical ? "critical" : "best-effort";
+    wait_idle();
+    reads_before = u_dev.count_rd;
+    slverr_before = u_axi.beats_slverr;
+    pin_commands.delete();
+
+    // queue the reads, then assert the PHY reset eight cycles after the last AR
+    for (int i = 0; i < Reads; i++) begin
+      t_read[i] = u_axi.read(i % 16, dram_address(0, 3000 + i, i), 3, 8 + i % 8);
+    end
+    do begin
+      @(posedge clk_core);
+    end while (!(axi_arvalid && axi_arready && axi_araddr == dram_address(0, 3000 + Reads - 1, Reads - 1)));
+    wait_cycles(8);
+    #1.7 rst_phy_n = 1'b0;
+    reset_cycle = cycle;
+    u_axi.allow_read_errors();
+    for (int i = 0; i < 5; i++) begin
+      wait_cycles(1);
+      u_axi.allow_read_errors();
+    end
+    issued = u_dev.count_rd - reads_before;
+    if (Reads - issued <= ReadLimit) begin
+      fail("PHY reset: too few reads left waiting for training, the case was not exercised");
+    end
+
+    // stop the lane clocks once the bursts in flight have left the lane models
+    wait_cycles(15);
+    for (int lane = 0; lane < 4; lane++) begin
+      rd_clk_stopped[lane] = 1'b1;
+    end
+
+    // Reads enter the tracker in AR order and leave it by deadline, so the reads that wait in it
+    // are the first 15 with no READ on the pins.
+    foreach (t_read[i]) begin
+      if (pin_command_cycle(1'b0, 0, 3000 + i) < 0) begin
+        waiting.push_back(i);
+      end
+    end
+
+    // link writes to the units of waiting reads, 52 cycles into the reset, the ninth for one write
+    wait_cycles(32);
+    for (int k = 0; k < links; k++) begin
+      target.push_back(waiting[(links == 1) ? 8 : 1 + k]);
+      t_linked.push_back(u_axi.write(50 + k, dram_address(0, 3000 + target[k], target[k]), 3, critical ? 8 : 0));
+      for (int b = 0; b < 4; b++) begin
+        linked_data.push_back(u_axi.random_data());
+        u_axi.set_beat(t_linked[k], b, linked_data[k * 4 + b], 8'hFF);
+      end
+    end
+    $display("cycle %0d: PHY reset at cycle %0d with %0d of %0d critical reads issued, %0d %s writes to the units of waiting reads, the first to read %0d",
+             cycle, reset_cycle, issued, Reads, links, kind, target[0]);
+
+    // best-effort writes with a partial strobe on every beat, then critical writes
+    wait_cycles(50);
+    writes_before = u_dev.count_wr;
+    for (int i = 0; i < PartialWrites; i++) begin
+      t_write[i] = u_axi.write(20 + i % 8, dram_address(7, 1000, i), 3, 0);
+      for (int b = 0; b < 4; b++) begin
+        u_axi.set_beat(t_write[i], b, u_axi.random_data(), 8'hFF ^ (8'h01 << ((i + b) % 8)));
+      end
+    end
+    wait_cycles(68);
+    for (int i = 0; i < CriticalWrites; i++) begin
+      t_write[PartialWrites + i] = u_axi.write(30 + i, dram_address(6, 1000, i), 3, 8);
+    end
+    last_create = cycle;
+
+    // Writes and refresh continue in a PHY reset, so each write is answered within a few hundred
+    // cycles of its AW: 24 units of W beats and 24 WRITEs tCCD apart are about 200 cycles, and
+    // row misses, turnarounds, refreshes and a wait for a B-table entry add less than that again.
+    // A bound of 1,000 keeps clear of those and still separates them from a stop.
+    answered = 0;
+    while (answered < PartialWrites + CriticalWrites && cycle - last_create <= Bound) begin
+      @(posedge clk_core);
+      answered = 0;
+      foreach (t_write[i]) begin
+        answered += u_axi.is_done(t_write[i]) ? 1 : 0;
+      end
+    end
+    slowest = 0;
+    with_data = 0;
+    linked_done = 0;
+    foreach (t_linked[k]) begin
+      linked_done += u_axi.is_done(t_linked[k]) ? 1 : 0;
+    end
+    foreach (t_write[i]) begin
+      with_data += (u_axi.tx_wlast[t_write[i]] >= 0) ? 1 : 0;
+      latency = u_axi.is_done(t_write[i]) ? u_axi.tx_done[t_write[i]] - u_axi.tx_create[t_write[i]]
+                                         : cycle - u_axi.tx_create[t_write[i]];
+      slowest = (latency > slowest) ? latency : slowest;
+    end
+    $display("cycle %0d: PHY reset with %0d %s writes to waiting reads' units, %0d of them answered: %0d of %0d writes to banks 6 and 7 with their W data in, %0d answered, %0d WRITE commands, slowest %0d cycles from its AW (bound %0d)",
+             cycle, links, kind, linked_done, with_data, PartialWrites + CriticalWrites, answered, u_dev.count_wr - writes_before, slowest,
+             Bound);
+    if (answered < PartialWrites + CriticalWrites || slowest > Bound) begin
+      fail($sformatf("PHY reset: %0d of %0d writes to other banks answered within %0d cycles of their AW, slowest %0d, with %0d %s writes linked behind reads that wait for training",
+                     answered, PartialWrites + CriticalWrites, Bound, slowest, links, kind));
+    end
+
+    // a waiting read may return the old data or that of the write to its unit
+    either = 0;
+    foreach (t_linked[k]) begin
+      read_t = t_read[target[k]];
+      if (u_axi.tx_wlast[t_linked[k]] >= 0 && u_axi.tx_beat[read_t] == 0) begin
+        either++;
+        for (int b = 0; b < 4; b++) begin
+          index = u_axi.tx_base[read_t] + b;
+          u_axi.beat_expect[index] = u_axi.ExpectEither;
+          u_axi.beat_alt[index] = linked_data[k * 4 + b];
+        end
+      end
+    end
+
+    // restart the lane clocks, release, and read every written unit back
+    for (int lane = 0; lane < 4; lane++) begin
+      rd_clk_stopped[lane] = 1'b0;
+    end
+    wait_cycles(4);
+    #2.2 rst_phy_n = 1'b1;
+    wait_idle();
+    slverr_units = (u_axi.beats_slverr - slverr_before) / 4;
+    cfg_read(RegStatus, status);
+    $display("cycle %0d: every read returned after the release, %0d units with SLVERR, %0d READs before the reset, %0d reads checked for the old or the linked data",
+             cycle, slverr_units, issued, either);
+    if (slverr_units > issued) begin
+      fail($sformatf("PHY reset: %0d units returned SLVERR, only %0d were issued before the reset", slverr_units, issued));
+    end
+    if (status[StatusUnderflow] || !status[StatusTrainDone]) begin
+      fail($sformatf("STATUS %08h after a PHY reset with %s writes linked behind waiting reads", status, kind));
+    end
+    foreach (t_linked[k]) begin
+      void'(u_axi.read(61, dram_address(0, 3000 + target[k], target[k]), 3, 0));
+    end
+    void'(u_axi.read(61, dram_address(7, 1000, 0), PartialWrites * 4 - 1, 0));
+    void'(u_axi.read(61, dram_address(6, 1000, 0), CriticalWrites * 4 - 1, 0));
+    wait_idle();
+    $display("cycle %0d: %s writes behind waiting reads: the written units read back", cycle, kind);
+  endtask
+
   // A lane clock that stops before a PHY reset and starts again 300 cycles after its release keeps
   // that lane's write side in reset, so no READ or MRR may issue until it runs. A read waits meanwhile.
   task automatic late_lane_clock(int lane);
@@ -1902,7 +2081,7 @@ module alstonite_dmc_tb;
     localparam int ChopLimit = 2 * 65;
     localparam int BStream = 1500;
     localparam int RowUrgent = 112;
-    watchdog_cycles = 70000;
+    watchdog_cycles = 80000;
     power_up();
     wait_ready();
 
@@ -2190,6 +2369,8 @@ module alstonite_dmc_tb;
     best_effort_aging();
     aged_read_before_write(1);
     aged_read_before_write(4);
+    aged_heads_in_acceptance_order();
+    aging_gap_after_early_issue();
     drain_against_miss();
     drain_against_link();
     finish_test();
@@ -2431,6 +2612,171 @@ module alstonite_dmc_tb;
                      write_issued - issued, write_bound));
     end
     wait_idle();
+    cfg_write(RegDeadline0 + 32'(4 * 7), deadline);
+  endtask
+
+  // Two best-effort reads R0 and R, two cycles apart, and a best-effort write W 96 cycles after
+  // R0, all to new rows of the bank of a critical write stream faster than the device. R reaches
+  // its ring head only when R0 enters the tracker, while W reaches its head at once, yet R was
+  // accepted first. R's READ must come before W's WRITE, and within AGE_LIMIT cycles of
+  // becoming the oldest unit of the block plus its service.
+  task automatic aged_heads_in_acceptance_order();
+    localparam int AgeLimit = 512;
+    localparam int Bank = 4;
+    localparam int Bound = 1000;
+    int          t_start;
+    int          t_first;
+    int          t_read;
+    int          t_write;
+    longint      start;
+    longint      first_issued;
+    longint      issued;
+    longint      write_issued;
+    longint      oldest;
+    longint      command;
+    logic [31:0] deadline;
+    wait_idle();
+    cfg_read(RegDeadline0 + 32'(4 * 7), deadline);
+    cfg_write(RegDeadline0 + 32'(4 * 7), 4095);
+
+    // start the critical stream, then R0, R and W
+    pin_commands.delete();
+    t_start = u_axi.tx_count;
+    flood_bank = Bank;
+    flood_write = 1'b1;
+    flood_new_rows = 1'b1;
+    flood_on = 1'b1;
+    wait_cycles(587);
+    t_first = u_axi.read(42, dram_address(Bank, 9000, 0), 3, 0);
+    wait_cycles(2);
+    t_read = u_axi.read(40, dram_address(Bank, 9100, 0), 3, 0);
+    wait_cycles(94);
+    t_write = u_axi.write(41, dram_address(Bank, 9200, 0), 3, 0);
+    start = cycle;
+    while (!(u_axi.is_done(t_read) && u_axi.is_done(t_write)) && cycle - start < 4000) begin
+      @(posedge clk_core);
+    end
+    flood_on = 1'b0;
+    first_issued = pin_command_cycle(1'b0, Bank, 9000);
+    issued = pin_command_cycle(1'b0, Bank, 9100);
+    write_issued = pin_command_cycle(1'b1, Bank, 9200);
+
+    // find when R became the oldest unit, at the last command of the units accepted before it
+    oldest = first_issued;
+    for (int t = t_start; t < u_axi.tx_count; t++) begin
+      if (u_axi.tx_request[t].write && u_axi.tx_request[t].id < 4 && u_axi.tx_wlast[t] >= 0 &&
+          u_axi.tx_accept[t] < u_axi.tx_accept[t_read]) begin
+        command = pin_command_cycle(1'b1, Bank, int'(u_axi.tx_request[t].addr[27:14]));
+        oldest = (command > oldest) ? command : oldest;
+      end
+    end
+
+    // Bound R from R0's READ, because R's head count starts when R0 enters the tracker, before
+    // that READ. AGE_LIMIT, nine entries freed, the critical entries that entered before R (at
+    // most 15) and R itself, each a row miss of about 15 cycles here, and a refresh of the bank
+    // come to about 930 cycles, so 1,000.
+    $display("aging: R0's READ at cycle %0d (%0d cycles after its AR), the last older unit issued at %0d, R's READ at %0d (%0d cycles after R0's, bound %0d), W's WRITE at %0d",
+             first_issued, first_issued - u_axi.tx_accept[t_first], oldest, issued, issued - first_issued, Bound,
+             write_issued);
+    if (first_issued < 0 || first_issued - u_axi.tx_accept[t_first] < AgeLimit) begin
+      fail("aging: R0 was not held back by the critical stream, the case was not exercised");
+    end
+    if (issued < 0 || issued - first_issued > Bound) begin
+      fail($sformatf("aging: best-effort read R issued %0d cycles after R0's READ, the bound is %0d",
+                     (issued < 0) ? cycle - first_issued : issued - first_issued, Bound));
+    end
+    if (write_issued >= 0 && write_issued < issued) begin
+      fail($sformatf("aging: best-effort write W issued at cycle %0d, %0d cycles before R's READ, although R was accepted first",
+                     write_issued, issued - write_issued));
+    end
+    wait_idle();
+    flood_write = 1'b0;
+    flood_new_rows = 1'b0;
+    cfg_write(RegDeadline0 + 32'(4 * 7), deadline);
+  endtask
+
+  // A critical write stream to new rows of bank 0, faster than the device, keeps more critical
+  // units with their data waiting than the tracker holds, so a best-effort head enters only once
+  // aged. R0, a best-effort read to idle bank 1, is issued as soon as it enters, and W, a
+  // best-effort write to idle bank 3 presented 81 cycles after R0, may then not be aged until
+  // AGE_LIMIT cycles after R0 left.
+  task automatic aging_gap_after_early_issue();
+    localparam int AgeLimit = 512;
+    localparam int TrackerDepth = 24;
+    int          t_start;
+    int          t_first;
+    int          t_write;
+    int          waiting;
+    int          fewest;
+    longint      start;
+    longint      first_issued;
+    longint      write_issued;
+    longint      last_cycle;
+    longint      write_at [int];
+    logic [31:0] deadline;
+    wait_idle();
+    cfg_read(RegDeadline0 + 32'(4 * 7), deadline);
+    cfg_write(RegDeadline0 + 32'(4 * 7), 4095);
+
+    // start the critical stream, then R0 and W
+    pin_commands.delete();
+    t_start = u_axi.tx_count;
+    flood_bank = 0;
+    flood_write = 1'b1;
+    flood_new_rows = 1'b1;
+    flood_on = 1'b1;
+    wait_cycles(587);
+    t_first = u_axi.read(42, dram_address(1, 1900, 0), 3, 0);
+    wait_cycles(81);
+    t_write = u_axi.write(41, dram_address(3, 2100, 0), 3, 0);
+    start = cycle;
+    while (!u_axi.is_done(t_write) && cycle - start < 3000) begin
+      @(posedge clk_core);
+    end
+    flood_on = 1'b0;
+    first_issued = pin_command_cycle(1'b0, 1, 1900);
+    write_issued = pin_command_cycle(1'b1, 3, 2100);
+
+    // count the stream units with their data in and no WRITE yet, from R0's AR to W's WRITE
+    foreach (pin_commands[i]) begin
+      if (pin_commands[i].write && pin_commands[i].bank == 3'd0 && !write_at.exists(int'(pin_commands[i].row))) begin
+        write_at[int'(pin_commands[i].row)] = pin_commands[i].when;
+      end
+    end
+    last_cycle = (write_issued >= 0) ? write_issued : cycle;
+    fewest = 1 << 30;
+    for (longint c = u_axi.tx_accept[t_first]; c <= last_cycle; c++) begin
+      waiting = 0;
+      for (int t = t_start; t < u_axi.tx_count; t++) begin
+        if (u_axi.tx_request[t].write && u_axi.tx_request[t].id < 4 && u_axi.tx_wlast[t] >= 0 &&
+            u_axi.tx_wlast[t] <= c) begin
+          if (!write_at.exists(int'(u_axi.tx_request[t].addr[27:14])) ||
+              write_at[int'(u_axi.tx_request[t].addr[27:14])] > c) begin
+            waiting++;
+          end
+        end
+      end
+      fewest = (waiting < fewest) ? waiting : fewest;
+    end
+    $display("aging: R0's READ at cycle %0d (%0d cycles after its AR), W's WRITE at %0d (%0d cycles after R0's READ, at least %0d), at least %0d critical units with data waiting",
+             first_issued, first_issued - u_axi.tx_accept[t_first], write_issued, write_issued - first_issued, AgeLimit,
+             fewest);
+    if (first_issued < 0 || first_issued - u_axi.tx_accept[t_first] < AgeLimit) begin
+      fail("aging: R0 was not held back by the critical stream, the case was not exercised");
+    end
+    if (fewest <= TrackerDepth) begin
+      fail($sformatf("aging: only %0d critical units with data waited, the tracker holds %0d, the case was not exercised",
+                     fewest, TrackerDepth));
+    end
+    if (write_issued < 0) begin
+      fail($sformatf("aging: best-effort write W not issued within %0d cycles of its AW", cycle - start));
+    end else if (write_issued - first_issued < AgeLimit) begin
+      fail($sformatf("aging: best-effort write W issued %0d cycles after the aged read R0, AGE_LIMIT is %0d",
+                     write_issued - first_issued, AgeLimit));
+    end
+    wait_idle();
+    flood_write = 1'b0;
+    flood_new_rows = 1'b0;
     cfg_write(RegDeadline0 + 32'(4 * 7), deadline);
   endtask
 
