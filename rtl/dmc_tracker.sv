@@ -89,6 +89,9 @@ module dmc_tracker
 
   localparam int PairCount = DEPTH * (DEPTH - 1) / 2;
 
+  // order counts kept in an entry; a count that lags by a quarter of the range is stale
+  localparam int RankWidth = 10;
+
   // lowest set bit as one-hot, through a prefix OR
   function automatic logic [DEPTH-1:0] lowest_one(input logic [DEPTH-1:0] request);
     logic [DEPTH-1:0] prefix;
@@ -172,7 +175,7 @@ module dmc_tracker
   logic                  write_aged;
   logic                  head_aged;
   logic                  stage_aged_q;
-  logic [TimeWidth-1:0]  stage_order_q;
+  logic [RankWidth-1:0]  stage_order_q;
   logic                  stage_stale_q;
   logic [DEPTH-1:0]      head_mark;
   logic                  head_held_q;
@@ -320,7 +323,7 @@ module dmc_tracker
 
   assign read_head_order = {rq_be_unit.aux, rq_be_unit.btag, rq_be_unit.mask};
   assign read_head_lead = write_order_q - read_head_order;
-  assign read_head_stale = ~read_head_lead[OrderWidth-1] & (read_head_lead[OrderWidth-2:TimeWidth-2] != '0);
+  assign read_head_stale = ~read_head_lead[OrderWidth-1] & (read_head_lead[OrderWidth-2:RankWidth-2] != '0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -365,7 +368,7 @@ module dmc_tracker
     if (pop) begin
       stage_unit_q <= head_unit;
       stage_write_q <= wq_crit_pop | wq_be_pop;
-      stage_order_q <= rq_be_pop ? read_head_order[TimeWidth-1:0] : write_order_q[TimeWidth-1:0];
+      stage_order_q <= rq_be_pop ? read_head_order[RankWidth-1:0] : write_order_q[RankWidth-1:0];
       stage_stale_q <= rq_be_pop & read_head_stale;
     end
   end
@@ -454,6 +457,7 @@ module dmc_tracker
   logic                 check_due;
   logic [TimeWidth-1:0] new_slack;
   logic [TimeWidth-1:0] new_deadline;
+  logic [TimeWidth-1:0] new_field;
   logic                 new_urgent;
   logic                 new_due;
 
@@ -481,6 +485,7 @@ module dmc_tracker
   assign check_time = check_time_q;
   assign new_slack = {1'b0, deadline[stage_unit_q.aux[2:0]]};
   assign new_deadline = now_q + new_slack;
+  assign new_field = stage_unit_q.crit ? new_deadline : TimeWidth'(stage_order_q);
   assign new_urgent = stage_unit_q.crit & (new_slack <= urgent_limit);
   assign new_due = stage_unit_q.crit & (new_slack <= due_limit);
 
@@ -591,13 +596,12 @@ module dmc_tracker
   logic [DEPTH-1:0] passing_q;
   logic [DEPTH-1:0] dep_read_clear;
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_pass
-    logic [DEPTH-1:0] linked_to;
+  logic [Leaves-1:0] read_clear_all;
 
-    for (genvar j = 0; j < DEPTH; j++) begin : g_link
-      assign linked_to[j] = dep_entry_q[i] == IndexWidth'(j);
-    end
-    assign dep_read_clear[i] = |(linked_to & read_clear_q);
+  assign read_clear_all = Leaves'(read_clear_q);
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_pass
+    assign dep_read_clear[i] = read_clear_all[dep_entry_q[i]];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -873,7 +877,7 @@ module dmc_tracker
         btag_r <= stage_unit_q.btag;
         mask_r <= stage_unit_q.mask;
         dep_entry_r <= new_dep_entry;
-        deadline_r <= stage_unit_q.crit ? new_deadline : stage_order_q;
+        deadline_r <= new_field;
       end
     end
 
@@ -894,19 +898,21 @@ module dmc_tracker
   // queued after it, and ahead of every entry younger than the oldest of those. Best-effort
   // entries then stand in the age matrix in the order they were queued. A best-effort entry
   // keeps its order count in its deadline field, which only critical entries use.
-  logic [DEPTH-1:0] other_ring;
-  logic [DEPTH-1:0] queued_after;
+  logic [DEPTH-1:0]     other_ring;
+  logic [DEPTH-1:0]     queued_after;
+  logic [RankWidth-1:0] stage_rank;
 
   assign other_ring = valid_q & ~crit_q & (write_q ^ {DEPTH{stage_write_q}}) & {DEPTH{~stage_unit_q.crit}};
 
-  for (genvar i = 0; i < DEPTH; i++) begin : g_order
-    logic [TimeWidth-1:0] lead;
-    logic                 later;
+  // A write queued with a read's count or later is younger than the read, so a staged write
+  // compares with its count plus one.
+  assign stage_rank = stage_order_q + RankWidth'(stage_write_q);
 
-    // a write queued with a read's count or later is younger than the read
-    assign lead = deadline_q[i] - stage_order_q;
-    assign later = ~lead[TimeWidth-1] & (~stage_write_q | (lead != '0));
-    assign queued_after[i] = other_ring[i] & ((stage_stale_q & ~stale_q[i]) | (~(stage_stale_q ^ stale_q[i]) & later));
+  for (genvar i = 0; i < DEPTH; i++) begin : g_order
+    logic [RankWidth-1:0] lead;
+
+    assign lead = deadline_q[i][RankWidth-1:0] - stage_rank;
+    assign queued_after[i] = other_ring[i] & ((stage_stale_q & ~stale_q[i]) | (~(stage_stale_q ^ stale_q[i]) & ~lead[RankWidth-1]));
   end
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_placed
@@ -931,20 +937,19 @@ module dmc_tracker
     end
   end
 
-  // Mark an entry whose order count lags the write count by 2048 or more, one entry a cycle,
+  // Mark an entry whose order count lags the write count by 256 or more, one entry a cycle,
   // so that counts of long-waiting entries are never compared across the wrap.
   logic [IndexWidth-1:0] sweep_q;
-  logic [TimeWidth-1:0]  sweep_order;
-  logic [TimeWidth-1:0]  sweep_lag;
+  logic [RankWidth-1:0]  sweep_order;
+  logic [RankWidth-1:0]  sweep_lag;
+  logic [RankWidth-1:0]  order_all [Leaves];
 
-  always_comb begin
-    sweep_order = '0;
-    for (int i = 0; i < DEPTH; i++) begin
-      sweep_order = sweep_order | ((sweep_q == IndexWidth'(i)) ? deadline_q[i] : '0);
-    end
+  for (genvar i = 0; i < Leaves; i++) begin : g_sweep
+    assign order_all[i] = (i < DEPTH) ? deadline_q[i % DEPTH][RankWidth-1:0] : '0;
   end
 
-  assign sweep_lag = write_order_q[TimeWidth-1:0] - sweep_order;
+  assign sweep_order = order_all[sweep_q];
+  assign sweep_lag = write_order_q[RankWidth-1:0] - sweep_order;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -955,7 +960,7 @@ module dmc_tracker
       for (int i = 0; i < DEPTH; i++) begin
         if (insert_at[i]) begin
           stale_q[i] <= stage_stale_q;
-        end else if ((sweep_q == IndexWidth'(i)) && (sweep_lag[TimeWidth-1:TimeWidth-2] == 2'b01)) begin
+        end else if ((sweep_q == IndexWidth'(i)) && (sweep_lag[RankWidth-1:RankWidth-2] == 2'b01)) begin
           stale_q[i] <= 1'b1;
         end
       end
