@@ -1728,18 +1728,20 @@ module alstonite_dmc_tb;
     wait_done(t_write, 3000, "write beside a read that waited for training");
   endtask
 
-  // A write linked behind a read that waits for training waits with it and keeps neither the
-  // tracker from counting as empty nor the refill stopped: a timing update written during the PHY
-  // reset completes within about 500 cycles, and a critical write to another bank is answered.
+  // A write to the unit of a read that waits for training does not wait for that read. It is
+  // answered while the PHY reset holds, a timing update written meanwhile completes within about
+  // 500 cycles, and a critical write to another bank is answered. After the release the read
+  // returns and the unit holds the write's data.
   task automatic linked_write_update();
     int          t_read;
     int          t_linked;
     int          t_other;
     int          reads;
     longint      start;
+    longint      bound;
     logic [31:0] value;
 
-    // hold a read in the tracker and link a write to its unit behind it
+    // hold a read in the tracker and write to its unit
     do begin
       cfg_read(RegStatus, value);
     end while (!value[StatusTrainDone]);
@@ -1754,7 +1756,19 @@ module alstonite_dmc_tb;
     wait_cycles(4);
     u_axi.allow_read_errors();
     t_linked = u_axi.write(58, dram_address(1, 74, 4), 3, 0);
-    wait_cycles(30);
+
+    // AW 1, W 4, chop 2, ring 2, stage 4, a row miss 19, a refresh of the bank 20 and B 2
+    bound = 1 + 4 + 2 + 2 + 4 + 19 + 20 + 2;
+    start = cycle;
+    while (!u_axi.is_done(t_linked) && cycle - start < bound) begin
+      @(posedge clk_core);
+    end
+    $display("cycle %0d: write to the unit of a read that waits for training %s after %0d cycles in the PHY reset (bound %0d)",
+             cycle, u_axi.is_done(t_linked) ? "answered" : "waiting", cycle - start, bound);
+    if (!u_axi.is_done(t_linked)) begin
+      miss($sformatf("PHY reset: write to the unit of a read that waits for training not answered within %0d cycles",
+                     bound));
+    end
 
     // update, then a critical write to another bank
     start = cycle;
@@ -1766,21 +1780,27 @@ module alstonite_dmc_tb;
     while (!u_axi.is_done(t_other) && cycle - start < 600) begin
       @(posedge clk_core);
     end
-    $display("cycle %0d: write linked behind a read that waits for training, UPDATE reads %0d, critical write to bank 5 %s, %0d cycles after the update",
+    $display("cycle %0d: read waiting for training, UPDATE reads %0d, critical write to bank 5 %s, %0d cycles after the update",
              cycle, value[0], u_axi.is_done(t_other) ? "answered" : "waiting", cycle - start);
-    if (u_dev.count_rd != reads || u_axi.is_done(t_linked)) begin
-      fail("PHY reset: the read went out before the reset or the write was not linked behind it, the case was not exercised");
+    if (u_dev.count_rd != reads) begin
+      fail("PHY reset: the read went out before the reset, the case was not exercised");
     end
+
+    // expect OKAY data, because the read was never issued
+    u_axi.tx_may_err[t_read] = 1'b0;
     if (value[0]) begin
-      miss("PHY reset: timing update not done in 600 cycles with a write linked behind a read that waits for training");
+      miss("PHY reset: timing update not done in 600 cycles with a read waiting for training");
     end
     if (!u_axi.is_done(t_other)) begin
-      miss("PHY reset: critical write not answered in 600 cycles beside a write linked behind a read that waits for training");
+      miss("PHY reset: critical write not answered in 600 cycles beside a read that waits for training");
     end
+
+    // release, then read the unit back
     #2.2 rst_phy_n = 1'b1;
-    wait_done(t_read, 3000, "read with a linked write that waited for training");
-    wait_done(t_linked, 3000, "write linked behind a read that waited for training");
-    wait_done(t_other, 3000, "critical write beside a linked write");
+    wait_done(t_read, 3000, "read that waited for training with a write to its unit");
+    wait_done(t_linked, 3000, "write to the unit of a read that waited for training");
+    wait_done(t_other, 3000, "critical write beside a read that waited for training");
+    wait_done(u_axi.read(60, dram_address(1, 74, 4), 3, 0), 3000, "read back of the written unit");
   endtask
 
   // A read that waits for training keeps no other entry from aging, nor does a write linked
@@ -2863,8 +2883,12 @@ module alstonite_dmc_tb;
   endtask
 
   // An aged read waits for its turnaround with the write streams held, so a quiet bus of 10
-  // cycles or more, with no READ to bank 3 since the last stream WRITE, means that it waits.
+  // cycles or more, with no READ to bank 3 since the last stream WRITE, means that it waits. A
+  // wait counts only after a stream WRITE and while a read to bank 3 is presented and not yet
+  // returned, because a refresh at any other time waits for no read.
   bit     aged_watch = 1'b0;
+  bit     aged_stream_seen = 1'b0;
+  int     aged_read = -1;
   int     aged_exercised = 0;
   longint aged_last_write = 0;
   longint aged_wait_start = 0;
@@ -2873,13 +2897,16 @@ module alstonite_dmc_tb;
   longint aged_tick [$];
 
   always @(posedge clk_core) begin
+    bit pending;
     bit quiet;
     if (aged_watch) begin
       #0.1;
-      quiet = cycle - aged_last_write >= 10 && u_dev.rd_time[3] < aged_last_write;
+      pending = aged_stream_seen && aged_read >= 0 && u_axi.tx_state[aged_read] != u_axi.TxQueued
+                && !u_axi.is_done(aged_read);
+      quiet = pending && cycle - aged_last_write >= 10 && u_dev.rd_time[3] < aged_last_write;
       if (u_dev.refpb_time[2] == cycle) begin
         aged_ref2.push_back(cycle);
-        if (cycle - aged_last_write >= 7 && u_dev.rd_time[3] < aged_last_write) begin
+        if (pending && cycle - aged_last_write >= 7 && u_dev.rd_time[3] < aged_last_write) begin
           aged_exercised++;
           $display("cycle %0d: refresh pointer moves to bank 3, %0d cycles into the aged read's wait", cycle,
                    cycle - aged_last_write);
@@ -2898,6 +2925,7 @@ module alstonite_dmc_tb;
       end
       if (u_dev.wr_time[2] == cycle || u_dev.wr_time[5] == cycle) begin
         aged_last_write = cycle;
+        aged_stream_seen = 1'b1;
       end
       if (u_dev.next_tick != aged_next_tick) begin
         aged_tick.push_back(aged_next_tick);
@@ -2934,13 +2962,15 @@ module alstonite_dmc_tb;
       write_stream(2, 38);
       write_stream(5, 39);
     join_none
-    aged_last_write = cycle;
+    aged_stream_seen = 1'b0;
+    aged_read = -1;
     aged_watch = 1'b1;
     wait_cycles(450);
 
     // measure the first read's time to age and the pointer's time from a tick to bank 3
     start = cycle;
     t = u_axi.read(37, dram_address(3, 105, 0), 3, 0);
+    aged_read = t;
     wait_done(t, 2000, "aged read");
     age_offset = aged_wait_start - start;
     pointer_offset = 0;
@@ -2968,6 +2998,7 @@ module alstonite_dmc_tb;
       end
       wait_cycles(int'(target - cycle));
       t = u_axi.read(37, dram_address(3, 105, 2 + 2 * k), 3, 0);
+      aged_read = t;
       wait_done(t, 2000, "aged read");
       trials++;
     end
@@ -4564,6 +4595,23 @@ module alstonite_dmc_tb;
     end
   endtask
 
+  // critical one-unit writes to new rows of bank 4, at most held_limit open
+  int held_limit = 0;
+  int held_col = 0;
+  int held_open [$];
+
+  always @(posedge clk_core) begin
+    for (int i = held_open.size() - 1; i >= 0; i--) begin
+      if (u_axi.is_done(held_open[i])) begin
+        held_open.delete(i);
+      end
+    end
+    if (held_limit > 0 && rst_core_n && held_open.size() < held_limit && u_axi.aw_queue.size() < 2) begin
+      held_open.push_back(u_axi.write(held_col % 4, dram_address(4, 2000 + held_col % 1000, held_col % 64), 3, 8 + 7));
+      held_col++;
+    end
+  end
+
   task automatic test_hazard();
     int          checked;
     int          t_other;
@@ -4579,6 +4627,8 @@ module alstonite_dmc_tb;
     logic [31:0] stat_miss;
     logic [31:0] stat_miss_before;
     logic [63:0] data;
+    logic [31:0] deadline;
+    localparam int AgeLimit = 512;
     localparam int M7Urgent = 83;
     localparam int M7Deadline = 120;
     localparam int M7Stream = 900;
@@ -4751,24 +4801,15 @@ module alstonite_dmc_tb;
     wait_idle();
 
     // R3: a critical write joins its ID's best-effort write still queued, while another ID's
-    // critical write passes through the critical ring. A read enters the tracker just before a
-    // PHY reset and waits for training, and best-effort writes of another ID to its address link
-    // behind it and fill the tracker's best-effort entries, so the best-effort writes stay in
-    // their ring. The second pass has 23 such writes, so the B table is mostly in use.
+    // critical write passes through the critical ring. Critical row misses to bank 4, faster
+    // than the device, keep the tracker full, so the best-effort write of ID 61 can enter only
+    // once aged, AGE_LIMIT cycles after its data. The second pass keeps 28 of them open, so the
+    // B table is mostly in use.
+    cfg_read(RegDeadline0 + 32'(4 * 7), deadline);
+    cfg_write(RegDeadline0 + 32'(4 * 7), 4095);
     for (int pass = 0; pass < 2; pass++) begin
-      void'(u_axi.read(59, dram_address(4, 80 + pass, 0), 3, 0));
-      do begin
-        @(posedge clk_core);
-      end while (!(axi_arvalid && axi_arready && axi_arid == 6'd59));
-      wait_cycles(8);
-      #1.3 rst_phy_n = 1'b0;
-      u_axi.allow_read_errors();
-      wait_cycles(4);
-      u_axi.allow_read_errors();
-      for (int i = 0; i < 15 + 8 * pass; i++) begin
-        void'(u_axi.write(60, dram_address(4, 80 + pass, 0), 3, 0));
-      end
-      wait_cycles(120);
+      held_limit = pass ? 28 : 22;
+      wait_cycles(100);
       t_first = u_axi.write(61, dram_address(6, 41, 17 + pass), 3, 0);
       t_other = u_axi.write(62, dram_address(3, 42, 1), 3, 8 + 1);
       wait_done(t_other, 1000, "critical write of another ID");
@@ -4777,10 +4818,16 @@ module alstonite_dmc_tb;
         @(posedge clk_core);
       end
       wait_cycles(60);
-      if (u_axi.is_done(t_first) || u_axi.is_done(t_second)) begin
-        fail("R3: a write of ID 61 finished while its best-effort unit should be held, the case was not exercised");
+      $display("cycle %0d: R3 pass %0d, %0d critical writes open, %0d of ID 61's two writes answered %0d cycles after the best-effort write's data",
+               cycle, pass, held_open.size(), int'(u_axi.is_done(t_first)) + int'(u_axi.is_done(t_second)),
+               cycle - u_axi.tx_wlast[t_first]);
+
+      // The best-effort write goes to an idle bank, so only the full tracker keeps it out, and
+      // only until it ages.
+      if (u_axi.is_done(t_first) || u_axi.is_done(t_second) || cycle - u_axi.tx_wlast[t_first] >= AgeLimit) begin
+        fail("R3: a write of ID 61 finished, or its best-effort write could have aged, while the critical stream should hold it, the case was not exercised");
       end
-      #2.0 rst_phy_n = 1'b1;
+      held_limit = 0;
       wait_idle();
       if (u_axi.tx_done[t_first] >= u_axi.tx_done[t_second]) begin
         fail("R3: write B responses of one ID out of AW order");
@@ -4788,6 +4835,7 @@ module alstonite_dmc_tb;
       void'(u_axi.read(63, dram_address(6, 41, 17 + pass), 3, 0));
       wait_idle();
     end
+    cfg_write(RegDeadline0 + 32'(4 * 7), deadline);
 
     // a read racing a write to the same address gets one of the two
     void'(u_axi.read(24, dram_address(0, 35, 0), 255, 0));
