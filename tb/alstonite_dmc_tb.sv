@@ -1463,32 +1463,48 @@ module alstonite_dmc_tb;
   endtask
 
   // The reads of the case above with the reset 91 cycles after the first AR, and best-effort
-  // writes to the unit of a read that waits, which link behind it until 16 entries wait for
-  // training, such as 15 critical reads and one write, or 7 best-effort reads and nine writes.
-  // The best-effort writes at the ring head then find only the 8 free entries that a best-effort
-  // unit may not take, and the head ages. A critical write presented 1,200 cycles later is still
-  // answered within its bound while the reset lasts. The best-effort writes wait for the
-  // training, and after the release every read and write completes with its data.
+  // writes to the unit of a read that waits. The first of them passes the read and the others
+  // follow it, so all are answered while the reset lasts. Critical writes to new rows of bank 6,
+  // more than the device serves, then keep fewer than nine entries free, so the head of twelve
+  // best-effort writes ages and stops the critical heads. A critical write that comes then is
+  // answered within its bound, the aged write goes out while the critical writes still come, and
+  // once they end the other best-effort writes enter through the nine entries that the waiting
+  // reads leave and are answered in the reset. After the release every read and write completes
+  // with its data.
   task automatic critical_write_past_aged_head(bit critical);
     localparam int Reads = 40;
-    localparam int Writes = 20;
+    localparam int Writes = 12;
     localparam int Lead = 91;
+    localparam int AgeLimit = 512;
+    localparam int StreamBank = 6;
     int          t_write [Writes];
     int          t_linked [$];
+    int          links;
     int          t_critical;
     int          waiting;
-    int          links;
     int          issued;
     int          answered;
     int          reads_before;
     int          ahead;
+    bit          sent;
+    longint      start;
     longint      latency;
     longint      bound;
     longint      service;
+    longint      stream_end;
+    longint      aged_issued;
+    longint      aged_wait;
     logic [31:0] linked_unit;
     logic [31:0] status;
     string       kind;
     string       state;
+    // Keep the stream's state static, because under Verilator a forked process works on its own
+    // copy of the task's automatic variables.
+    static int   t_stream [$];
+    static int   stream;
+    static int   stream_count;
+    static bit   stream_on;
+    static bit   stream_held;
     kind = critical ? "critical" : "best-effort";
     wait_idle();
     reads_before = u_dev.count_rd;
@@ -1530,63 +1546,151 @@ module alstonite_dmc_tb;
       fail("PHY reset: every read was issued before the reset, the case was not exercised");
     end
 
-    // Link writes to its first unit until 16 entries wait. Reads hold at most 15 entries, 7 if
-    // best-effort, and one or two fewer when the reset falls before a freed entry is refilled.
-    // A best-effort write enters only while more than eight entries are free, so the writes
-    // that are not needed stay at the ring head.
+    // Write its first unit so often that the reads and these writes would hold 16 entries or
+    // more if the writes waited for the read. Reads hold at most 15 entries, 7 if best-effort,
+    // and one or two fewer when the reset falls before a freed entry is refilled.
     links = critical ? 16 - 15 + 2 : 16 - 7 + 1;
     linked_unit = dram_address(waiting % 4, 300 + waiting, (waiting * 4) % 64);
+    t_linked.delete();
     for (int k = 0; k < links; k++) begin
       t_linked.push_back(u_axi.write(60, linked_unit, 3, 0));
     end
-    wait_cycles(100);
-    $display("cycle %0d: PHY reset %0d cycles after the first of %0d %s reads, %0d of %0d units issued, %0d writes to the unit of the read to bank %0d row %0d",
-             cycle, Lead, Reads, kind, issued, Reads * 4, links, waiting % 4, 300 + waiting);
+    start = cycle;
 
-    // queue twenty best-effort writes, then the critical write once their head has aged
+    // The waiting reads leave nine entries free, so a best-effort write enters at the latest when
+    // the one before it has left. AW 1, the W beats of every write, 5 (N + 4) / 4 rounded up + B
+    // with N beats and B bursts ahead of the last, chop and ring 4, PRE and ACT of the read's row
+    // 12, for each write the head refill 2, stage and insertion 4 and the flags, pick and command
+    // registers 3, two refreshes of the bank 40 and B 2.
+    bound = 1 + (5 * 4 * links + 3) / 4 + links - 1 + 4 + 12 + links * (2 + 4 + 3) + 2 * 20 + 2;
+    answered = 0;
+    while (answered < links && cycle - start < bound) begin
+      @(posedge clk_core);
+      answered = 0;
+      foreach (t_linked[k]) begin
+        answered += u_axi.is_done(t_linked[k]) ? 1 : 0;
+      end
+    end
+    $display("cycle %0d: PHY reset %0d cycles after the first of %0d %s reads, %0d of %0d units issued, %0d of %0d writes to the unit of the waiting read to bank %0d row %0d answered in %0d cycles (bound %0d)",
+             cycle, Lead, Reads, kind, issued, Reads * 4, answered, links, waiting % 4, 300 + waiting, cycle - start, bound);
+    if (answered < links) begin
+      miss($sformatf("PHY reset: %0d of %0d writes to the unit of a read that waits for training answered within %0d cycles beside %s reads",
+                     answered, links, bound, kind));
+    end
+
+    // Keep critical writes, each to a new row of one bank, outstanding: enough to leave at most
+    // eight entries free when the tracker holds two reads fewer than their limit, and six more
+    // for the writes between AW and the tracker. With the best-effort writes and the critical
+    // write they take at most 30 of the 32 B table entries, so AW never waits for one.
+    stream = critical ? 24 - 8 - (15 - 2) + 6 : 24 - 8 - (7 - 2) + 6;
+    t_stream.delete();
+    stream_on = 1'b1;
+    stream_held = 1'b0;
+    stream_count = 0;
+    fork
+      while (stream_on) begin
+        int open;
+        open = 0;
+        foreach (t_stream[k]) begin
+          open += u_axi.is_done(t_stream[k]) ? 0 : 1;
+        end
+        if (open < stream && !stream_held) begin
+          t_stream.push_back(u_axi.write(stream_count % 4, dram_address(StreamBank, 2500 + stream_count, stream_count % 64), 3, 8 + 7));
+          stream_count++;
+        end
+        @(posedge clk_core);
+      end
+    join_none
+    wait_cycles(100);
+
+    // queue the best-effort writes, then the critical write once their head has aged
     for (int i = 0; i < Writes; i++) begin
       t_write[i] = u_axi.write(40 + i % 8, dram_address(7, 1000, i), 3, 0);
     end
-    wait_cycles(1200);
-    t_critical = u_axi.write(50, dram_address(5, 80, 0), 3, 8);
-    answered = 0;
-    for (int i = 0; i < Writes; i++) begin
-      answered += u_axi.is_done(t_write[i]) ? 1 : 0;
+    while (u_axi.tx_wlast[t_write[0]] < 0) begin
+      @(posedge clk_core);
     end
-    if (answered == Writes) begin
-      fail("PHY reset: every best-effort write was answered before the critical write, so no head aged, the case was not exercised");
+    while (cycle - u_axi.tx_wlast[t_write[0]] < 4 + AgeLimit + 8) begin
+      @(posedge clk_core);
     end
 
+    // present it with no W beat of the stream left ahead of it
+    stream_held = 1'b1;
+    do begin
+      @(posedge clk_core);
+      sent = 1'b1;
+      foreach (t_stream[k]) begin
+        sent &= u_axi.tx_wlast[t_stream[k]] >= 0;
+      end
+    end while (!sent);
+    t_critical = u_axi.write(50, dram_address(5, 80, 0), 3, 8);
+    stream_held = 1'b0;
+
     // Bound it as a one-unit critical write. AW 1, W 5 with no beat left ahead on W, chop 2, ring
-    // and refill 2, stage and insertion 4, max(D, D - URGENT + 1 + S) with DEADLINE0 40 and
-    // URGENT 16, and B 2. S = 73 + 19 K counts up to 15 critical reads in the tracker in K,
-    // although they wait for training, so 399 cycles, or 114 beside best-effort reads. The aged
-    // head cannot enter while 16 entries wait, so the time to free nine entries is left out.
+    // and refill 2 + 2 K, stage and insertion 4, and once the time for the tracker to free nine
+    // entries for the aged head, nine row-miss WRITEs of the stream's bank 19 each. The K stream
+    // writes ahead of it cost 19 each, and two refreshes of that bank 20 each. Then
+    // max(D, D - URGENT + 1 + S) with DEADLINE0 40 and URGENT 16, and B 2. S = 73 + 19 K counts
+    // the 15 critical reads in the tracker in K, although they wait for training.
     ahead = critical ? 15 : 0;
     service = 73 + 19 * ahead;
-    bound = 1 + 5 + 2 + 2 + 4 + ((40 > 40 - 16 + 1 + service) ? 40 : 40 - 16 + 1 + service) + 2;
+    bound = 1 + 5 + 2 + 2 + 2 * stream + 4 + 9 * 19 + stream * 19 + 2 * 20
+          + ((40 > 40 - 16 + 1 + service) ? 40 : 40 - 16 + 1 + service) + 2;
     while (!u_axi.is_done(t_critical) && cycle - u_axi.tx_create[t_critical] < bound) begin
       @(posedge clk_core);
     end
     latency = u_axi.is_done(t_critical) ? write_latency(t_critical) : cycle - u_axi.tx_create[t_critical];
-    state = "waiting";
-    if (u_axi.is_done(t_critical)) begin
-      state = "answered";
-    end
-    answered = 0;
-    for (int i = 0; i < Writes; i++) begin
-      answered += u_axi.is_done(t_write[i]) ? 1 : 0;
-    end
-    $display("cycle %0d: critical write past an aged best-effort write head, beside %s reads, %s after %0d cycles (bound %0d), %0d of %0d best-effort writes answered",
-             cycle, kind, state, latency, bound, answered, Writes);
+    state = u_axi.is_done(t_critical) ? "answered" : "waiting";
+    $display("cycle %0d: critical write past an aged best-effort write head, beside %s reads and %0d critical writes kept open, %s after %0d cycles (bound %0d)",
+             cycle, kind, stream, state, latency, bound);
     if (!u_axi.is_done(t_critical)) begin
-      miss($sformatf("PHY reset: critical write not answered within %0d cycles beside %s reads and writes linked behind them that wait for training, and an aged best-effort write head",
+      miss($sformatf("PHY reset: critical write not answered within %0d cycles beside %s reads that wait for training and an aged best-effort write head",
                      bound, kind));
     end
-    foreach (t_linked[k]) begin
-      if (u_axi.is_done(t_linked[k])) begin
-        fail("PHY reset: a write to the waiting read's unit was answered, so it was not linked, the case was not exercised");
+
+    // The aged head's WRITE, from its last W beat: chop and ring 4, AGE_LIMIT, nine entries
+    // freed by row-miss WRITEs of the stream's bank 19 each, the stage 4, the fifteen other
+    // entries that entered before it 19 each, its own row miss 19, and two refreshes of the bank
+    // 20 each.
+    bound = 4 + AgeLimit + 9 * 19 + 4 + 15 * 19 + 19 + 2 * 20;
+    while (pin_command_cycle(1'b1, 7, 1000) < 0 && cycle - u_axi.tx_wlast[t_write[0]] < bound) begin
+      @(posedge clk_core);
+    end
+    aged_issued = pin_command_cycle(1'b1, 7, 1000);
+    aged_wait = (aged_issued >= 0) ? aged_issued - u_axi.tx_wlast[t_write[0]] : cycle - u_axi.tx_wlast[t_write[0]];
+    state = (aged_issued >= 0) ? "issued" : "not issued";
+    $display("cycle %0d: aged best-effort write head %s %0d cycles after its last W beat (bound %0d), the critical write came after %0d",
+             cycle, state, aged_wait, bound, u_axi.tx_present[t_critical] - u_axi.tx_wlast[t_write[0]]);
+
+    // end the stream
+    stream_on = 1'b0;
+    stream_end = cycle;
+    wait_cycles(1);
+    if (aged_issued < 0 || aged_wait > bound) begin
+      miss($sformatf("PHY reset: aged best-effort write head not issued within %0d cycles of its data under critical writes beside %s reads",
+                     bound, kind));
+    end
+    if (aged_issued >= 0 && (aged_wait < AgeLimit || aged_issued < u_axi.tx_present[t_critical])) begin
+      fail("PHY reset: the best-effort write head was issued before it aged or before the critical write came, so no head aged, the case was not exercised");
+    end
+
+    // The other best-effort writes, from the end of the stream: the stream writes still open,
+    // row misses of their bank 19 each, then the writes one at a time as above, 2 + 4 + 3 each,
+    // PRE and ACT of row 1000 12, two refreshes of bank 7 40 and B 2.
+    bound = stream * 19 + (Writes - 1) * (2 + 4 + 3) + 12 + 2 * 20 + 2;
+    answered = 0;
+    while (answered < Writes && cycle - stream_end < bound) begin
+      @(posedge clk_core);
+      answered = 0;
+      for (int i = 0; i < Writes; i++) begin
+        answered += u_axi.is_done(t_write[i]) ? 1 : 0;
       end
+    end
+    $display("cycle %0d: %0d of %0d best-effort writes answered %0d cycles after the critical writes ended (bound %0d)",
+             cycle, answered, Writes, cycle - stream_end, bound);
+    if (answered < Writes) begin
+      miss($sformatf("PHY reset: %0d of %0d best-effort writes answered within %0d cycles of the end of the critical writes beside %s reads that wait for training",
+                     answered, Writes, bound, kind));
     end
 
     // restart the lane clocks, release, and read every written unit back
@@ -1604,7 +1708,7 @@ module alstonite_dmc_tb;
     $display("cycle %0d: %s reads after the release: every read and write done, the written units read back",
              cycle, kind);
     if (status[StatusUnderflow] || !status[StatusTrainDone]) begin
-      fail($sformatf("STATUS %08h after a PHY reset with writes linked behind %s reads", status, kind));
+      fail($sformatf("STATUS %08h after a PHY reset with writes to the units of waiting %s reads", status, kind));
     end
   endtask
 
@@ -1783,19 +1887,29 @@ module alstonite_dmc_tb;
     wait_done(t_other, 3000, "critical write beside a linked write");
   endtask
 
-  // A read that waits for training keeps no other entry from aging, nor does a write linked
-  // behind it. Critical write hits keep a bank busy, so a best-effort read to another row of it
-  // waits in the tracker until a PHY reset stops it. A best-effort write to a third row of the
-  // bank is then issued AGE_LIMIT cycles after it becomes the oldest entry, plus its service,
-  // while the read waits.
+  // A read that waits for training keeps no other entry from aging. Critical write hits keep a
+  // bank busy, so a best-effort read to another row of it waits in the tracker until a PHY reset
+  // stops it. A best-effort write to a third row of the bank is then issued AGE_LIMIT cycles
+  // after it becomes the oldest entry, plus its service, while the read waits. A best-effort
+  // write to the read's unit, queued just before it, does not wait for the read. It is the older
+  // of the two, so it is aged and answered first, in the reset, and the read returns after the
+  // release with the unit holding the write's data.
   task automatic aging_beside_waiting_read(bit linked);
     int     t_read;
     int     t_linked;
     int     t_write;
+    int     t_back;
+    int     checked;
     longint start;
+    longint own_bound;
     longint bound;
+    longint linked_latency;
+    longint linked_issued;
+    longint write_issued;
     string  beside;
+    string  state;
     localparam int AgeLimit = 512;
+    pin_commands.delete();
     flood_bank = 2;
     flood_write = 1'b1;
     flood_on = 1'b1;
@@ -1812,30 +1926,60 @@ module alstonite_dmc_tb;
     start = cycle;
 
     // AW, W behind two writes 13, chop, ring and stage 8, the entries ahead 24 * 4, AGE_LIMIT,
-    // the aged write's service 25 and B 2
-    bound = 13 + 8 + 24 * 4 + AgeLimit + 25 + 2;
+    // the aged write's service 25 and B 2. Beside the write to the read's unit, which is older,
+    // this write becomes the oldest only when that one leaves, aged within the same terms, and
+    // then waits AGE_LIMIT and its own service once more.
+    own_bound = 13 + 8 + 24 * 4 + AgeLimit + 25 + 2;
+    bound = linked ? own_bound + AgeLimit + 25 : own_bound;
     while (!u_axi.is_done(t_write) && cycle - start < bound) begin
       @(posedge clk_core);
     end
     flood_on = 1'b0;
-    beside = linked ? "a read that waits for training and a write linked behind it" : "a read that waits for training";
+    beside = linked ? "a read that waits for training and a write to its unit" : "a read that waits for training";
     $display("cycle %0d: aging beside %s, best-effort write %s after %0d cycles (bound %0d)", cycle, beside,
              u_axi.is_done(t_write) ? "answered" : "waiting", cycle - start, bound);
-    if (linked && u_axi.is_done(t_linked)) begin
-      fail("PHY reset: the write to the waiting read's unit was answered, so it was not linked, the case was not exercised");
-    end
     if (!u_axi.is_done(t_write)) begin
       miss($sformatf("PHY reset: best-effort write under critical hits not answered in %0d cycles beside %s", bound,
                      beside));
+    end
+
+    // the write to the read's unit, answered in the reset
+    if (linked) begin
+      linked_latency = u_axi.is_done(t_linked) ? u_axi.tx_done[t_linked] - u_axi.tx_create[t_linked] : cycle - u_axi.tx_create[t_linked];
+      state = u_axi.is_done(t_linked) ? "answered" : "waiting";
+      $display("cycle %0d: best-effort write to the unit of the waiting read %s after %0d cycles (bound %0d)", cycle,
+               state, linked_latency, own_bound);
+      if (!u_axi.is_done(t_linked) || linked_latency > own_bound) begin
+        miss($sformatf("PHY reset: best-effort write to the unit of a read that waits for training not answered in the reset within %0d cycles",
+                       own_bound));
+      end
     end
     wait_cycles(40);
     #2.2 rst_phy_n = 1'b1;
     flood_write = 1'b0;
     wait_done(t_read, 3000, "read that waited for training beside aging");
     if (linked) begin
-      wait_done(t_linked, 3000, "write linked behind a read that waited for training beside aging");
+      wait_done(t_linked, 3000, "write to the unit of a read that waited for training beside aging");
     end
     wait_done(t_write, 3000, "best-effort write under critical hits");
+
+    // WRITE order of the two best-effort writes, and the unit read back
+    if (linked) begin
+      linked_issued = pin_command_cycle(1'b1, 2, 72);
+      write_issued = pin_command_cycle(1'b1, 2, 73);
+      $display("cycle %0d: WRITE of the older best-effort write at %0d, of the younger at %0d", cycle, linked_issued,
+               write_issued);
+      if (linked_issued < 0 || write_issued < 0 || linked_issued > write_issued) begin
+        miss("PHY reset: the best-effort write queued first was issued after the one queued after it");
+      end
+      checked = u_axi.beats_checked;
+      t_back = u_axi.read(57, dram_address(2, 72, 0), 3, 0);
+      wait_done(t_back, 3000, "read back of the unit of a read that waited for training");
+      if (u_axi.beats_checked - checked < 4) begin
+        fail("PHY reset: the read back of the waiting read's unit was not checked against the write's data");
+      end
+      $display("cycle %0d: the waiting read returned, its unit holds the write's data", cycle);
+    end
   endtask
 
   // A lane clock that stops before a PHY reset and starts again 300 cycles after its release keeps
