@@ -157,6 +157,22 @@ module dmc_tracker
   assign cmd_preab = cmd_valid & (cmd.kind == CMD_PREAB);
   assign issue_entry = encode(issue_onehot);
 
+  // A linked entry that issues has passed a read that waits for training. The entries linked
+  // to it then link to that read instead, and the read takes back the tail of its address.
+  logic                  issue_linked;
+  logic                  issue_tail;
+  logic [IndexWidth-1:0] issue_dep_entry;
+
+  always_comb begin
+    issue_dep_entry = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      issue_dep_entry = issue_dep_entry | (issue_onehot[i] ? dep_entry_q[i] : '0);
+    end
+  end
+
+  assign issue_linked = issue_column & |(issue_onehot & dep_q);
+  assign issue_tail = |(issue_onehot & tail_q);
+
   // refill the stage from the queue heads
 
   logic                  stage_valid_q;
@@ -591,7 +607,8 @@ module dmc_tracker
   // While reads are stopped, a write linked behind a read with no write ahead of it in its
   // chain does not wait for that read. The read then returns the write's data, which the
   // ordering of a read and a write before the write's B allows, and reads that wait for
-  // training keep no write out of the tracker.
+  // training keep no write out of the tracker. Both flags start clear in a new entry, whose
+  // fields load in the same cycle.
   logic [DEPTH-1:0] read_clear_q;
   logic [DEPTH-1:0] passing_q;
   logic [DEPTH-1:0] dep_read_clear;
@@ -609,8 +626,8 @@ module dmc_tracker
       read_clear_q <= '0;
       passing_q <= '0;
     end else begin
-      read_clear_q <= live & ~write_q & (~dep_q | dep_read_clear);
-      passing_q <= write_q & dep_read_clear;
+      read_clear_q <= live & ~insert_at & ~write_q & (~dep_q | dep_read_clear);
+      passing_q <= live & ~insert_at & write_q & dep_read_clear;
     end
   end
 
@@ -666,12 +683,12 @@ module dmc_tracker
     end
   end
 
-  // An aged entry or the aged head's entry left, which restarts the scheduler's count as well.
-  // A head whose read is stopped restarts the gap, because it has already kept critical heads
-  // out.
-  assign aged_freed = |((aged | head_mark) & freeing);
+  // An aged entry left, which restarts the scheduler's count as well. The aged head's entry
+  // that leaves before it took the mark, or whose read is stopped, restarts the gap only,
+  // because the head has already kept the critical heads out.
+  assign aged_freed = |(aged & freeing);
   assign aged_left = (age_expired & ~oldest_valid) | aged_freed;
-  assign head_stopped = |(head_mark & read_stopped);
+  assign head_stopped = |(head_mark & (freeing | read_stopped));
 
   // Register the aged mark, and drop it with the column command that frees the entry. An entry
   // keeps its mark until it leaves or its read is stopped, also when a read that rejoins the
@@ -710,6 +727,7 @@ module dmc_tracker
     logic row_open_next;
     logic dep_clear;
     logic dep_live;
+    logic dep_relink;
     logic dep_wait;
     logic pass_to;
     logic column;
@@ -721,7 +739,8 @@ module dmc_tracker
 
     assign bank_hit = bank_q[i] == cmd.bank;
     assign dep_clear = issue_column & (issue_entry == dep_entry_q[i]);
-    assign dep_live = dep_q[i] & ~dep_clear;
+    assign dep_relink = dep_q[i] & dep_clear & issue_linked;
+    assign dep_live = dep_q[i] & (~dep_clear | issue_linked);
     assign dep_wait = dep_hold[i] & ~dep_clear;
     assign pass_to = pass_valid & (pass_entry == IndexWidth'(i));
     assign reached = deadline_q[i][TimeWidth-1:1] == check_time;
@@ -786,7 +805,7 @@ module dmc_tracker
     // skip the bank of an activate or refresh in the pick register, whose row these flags
     // cannot see yet; the pick masks its own last command
     assign bank_stop = bank_held | bank_activated | (~ranked & bank_blocked) | (~aged[i] & bank_aged);
-    assign eligible = pick_enable & live[i] & ~read_blocked & ~dep_wait & ~bank_stop & timing_ready & ~(column & column_stop)
+    assign eligible = pick_enable & live[i] & ~read_blocked & ~dep_wait & ~dep_relink & ~bank_stop & timing_ready & ~(column & column_stop)
                     & ~(~column & ~aged[i] & bank_row_held);
 
     // register the flags; the pick ranks the aged entry from its own mark
@@ -804,7 +823,7 @@ module dmc_tracker
         ent_cand_other[i] <= eligible & ~urgent_any[i] & ~column;
         ent_column[i] <= column;
         ent_activate[i] <= activate;
-        wait_q[i] <= live[i] & ranked & ~dep_wait & ~timing_ready & ~read_blocked;
+        wait_q[i] <= live[i] & ranked & ~dep_wait & ~dep_relink & ~timing_ready & ~read_blocked;
       end
     end
 
@@ -837,7 +856,8 @@ module dmc_tracker
       end else begin
         valid_q[i] <= live[i];
         dep_q[i] <= dep_live;
-        tail_q[i] <= tail_q[i] & ~(insert & address_match[i]);
+        tail_q[i] <= (tail_q[i] & ~(insert & address_match[i]))
+                   | (issue_linked & issue_tail & (issue_dep_entry == IndexWidth'(i)));
         row_open_q[i] <= row_open_next;
         inherit_q[i] <= live[i] & (inherit_q[i] | pass_to);
         inherit_crit_q[i] <= live[i] & (inherit_crit_q[i] | (pass_to & pass_crit));
@@ -876,8 +896,15 @@ module dmc_tracker
         slot_r <= stage_unit_q.slot;
         btag_r <= stage_unit_q.btag;
         mask_r <= stage_unit_q.mask;
-        dep_entry_r <= new_dep_entry;
         deadline_r <= new_field;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (load_at[i]) begin
+        dep_entry_r <= new_dep_entry;
+      end else if (dep_relink) begin
+        dep_entry_r <= issue_dep_entry;
       end
     end
 
