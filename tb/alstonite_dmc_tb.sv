@@ -2534,6 +2534,11 @@ module alstonite_dmc_tb;
     aged_read_before_write(1);
     aged_read_before_write(4);
     aged_heads_in_acceptance_order();
+
+    // W in entry 6, then in an entry above R's
+    read_placed_before_write(51);
+    read_placed_before_write(50);
+
     aging_gap_after_early_issue();
     drain_against_miss();
     drain_against_link();
@@ -2857,6 +2862,111 @@ module alstonite_dmc_tb;
     flood_write = 1'b0;
     flood_new_rows = 1'b0;
     cfg_write(RegDeadline0 + 32'(4 * 7), deadline);
+  endtask
+
+  // A best-effort read R, then a best-effort write W, to new rows of the bank of a critical
+  // read stream faster than the device. A critical write X to a third row of the bank takes a
+  // sixteenth entry, which leaves eight free, so neither head enters while the stream runs. The
+  // stream then pauses after a given number of units, and the tracker frees the entries of the
+  // last fifteen in the order they entered. The best-effort turn belongs to the write ring, so
+  // W takes the first entry freed and R the next one, and R is placed ahead of W. R's READ must
+  // come before W's WRITE, and within AGE_LIMIT cycles of becoming the oldest unit plus its
+  // service. Entries are taken lowest index first, so the number of units decides which entry
+  // W takes.
+  task automatic read_placed_before_write(int units);
+    localparam int AgeLimit = 512;
+    localparam int Bank = 4;
+    localparam int MaxOpen = 32;
+    int          t_first;
+    int          t_read;
+    int          sent;
+    int          open [$];
+    bit          paused;
+    longint      start;
+    longint      cross_issued;
+    longint      last_older;
+    longint      issued;
+    longint      write_issued;
+    longint      oldest;
+    longint      bound;
+    logic [31:0] deadline [2];
+    wait_idle();
+    cfg_read(RegDeadline0 + 32'(4 * 6), deadline[0]);
+    cfg_read(RegDeadline0 + 32'(4 * 7), deadline[1]);
+
+    // let X go urgent well after W and R enter, which is about 100 cycles after X
+    cfg_write(RegDeadline0 + 32'(4 * 6), 300);
+    cfg_write(RegDeadline0 + 32'(4 * 7), 4095);
+
+    // hand the best-effort turn to the write ring
+    t_first = u_axi.read(40, dram_address(Bank, 94, 0), 3, 0);
+    wait_done(t_first, 2000, "best-effort read before the stream");
+
+    // stream one-unit critical row hits, with X at 60 cycles, R at 70 and W at 80
+    pin_commands.delete();
+    t_read = -1;
+    sent = 0;
+    paused = 1'b0;
+    issued = -1;
+    write_issued = -1;
+    start = cycle;
+    while (issued < 0 && write_issued < 0 && cycle - start < 3000) begin
+      @(posedge clk_core);
+      while (open.size() > 0 && u_axi.is_done(open[0])) begin
+        void'(open.pop_front());
+      end
+      if (!paused && open.size() < MaxOpen) begin
+        open.push_back(u_axi.read(20 + sent % 4, dram_address(Bank, 90, sent % 64), 3, 8 + 7));
+        sent++;
+        paused = sent == units;
+      end
+      if (cycle - start == 60) begin
+        void'(u_axi.write(42, dram_address(Bank, 97, 0), 3, 8 + 6));
+      end
+      if (cycle - start == 70) begin
+        t_read = u_axi.read(40, dram_address(Bank, 95, 0), 3, 0);
+      end
+      if (cycle - start == 80) begin
+        void'(u_axi.write(41, dram_address(Bank, 96, 0), 3, 0));
+      end
+
+      // resume once W and R have taken the first two entries freed
+      if (paused && sent == units && pin_command_cycle(1'b0, Bank, 90, units - 12) >= 0) begin
+        paused = 1'b0;
+      end
+      if (t_read >= 0) begin
+        issued = pin_command_cycle(1'b0, Bank, 95);
+        write_issued = pin_command_cycle(1'b1, Bank, 96);
+      end
+    end
+    wait_idle();
+    issued = pin_command_cycle(1'b0, Bank, 95);
+    write_issued = pin_command_cycle(1'b1, Bank, 96);
+    cross_issued = pin_command_cycle(1'b1, Bank, 97);
+    last_older = pin_command_cycle(1'b0, Bank, 90, units);
+    oldest = (cross_issued > last_older) ? cross_issued : last_older;
+
+    // R is the oldest unit once X and the units before the pause have left. It is already in
+    // the tracker, so AGE_LIMIT, its own row miss 22 and one refresh of the bank 20 follow.
+    bound = AgeLimit + 22 + 20;
+    $display("aging: %0d critical reads before the pause, X's WRITE at cycle %0d, the last of them at %0d, R's READ at %0d (%0d cycles, bound %0d), W's WRITE at %0d",
+             units, cross_issued, last_older, issued, issued - oldest, bound, write_issued);
+    if (last_older < 0 || cross_issued < 0) begin
+      fail("aging: the units older than R were not all seen on the pins");
+    end
+    if (issued < 0 || issued - u_axi.tx_accept[t_read] < AgeLimit) begin
+      fail("aging: R was not held back by the critical stream, the case was not exercised");
+    end
+    if (write_issued < issued) begin
+      miss($sformatf("aging: best-effort write W issued at cycle %0d, %0d cycles before R's READ, although R was queued first",
+                     write_issued, issued - write_issued));
+    end
+    if (issued - oldest > bound) begin
+      miss($sformatf("aging: best-effort read R issued %0d cycles after it became the oldest unit, the bound is %0d",
+                     issued - oldest, bound));
+    end
+    cfg_write(RegDeadline0 + 32'(4 * 6), deadline[0]);
+    cfg_write(RegDeadline0 + 32'(4 * 7), deadline[1]);
   endtask
 
   // A critical write stream to new rows of bank 0, faster than the device, keeps more critical
