@@ -1355,6 +1355,8 @@ module alstonite_dmc_tb;
     writes_past_linked_writes(1, 1'b0);
     writes_past_linked_writes(9, 1'b1);
     writes_past_linked_writes(9, 1'b0);
+    one_id_writes_beside_waiting_reads();
+    write_behind_read_after_training();
     aging_in_phy_reset();
     for (int lane = 0; lane < 4; lane++) begin
       late_lane_clock(lane);
@@ -2181,6 +2183,277 @@ module alstonite_dmc_tb;
     $display("cycle %0d: %s writes behind waiting reads: the written units read back", cycle, kind);
   endtask
 
+  // Forty critical four-unit reads and a PHY reset 91 cycles after the first AR, so that reads
+  // wait for training in the tracker. Pairs of one-unit writes of ID 40 then go to one unit of
+  // bank 7, the first critical at DEADLINE7 and the second urgent at once, from 3 to 8 cycles
+  // apart. Two writes to another row of bank 7 and to bank 6 go just before each pair, so the
+  // pair finds the bank open on another row and takes the entries that they used. Both writes
+  // of a pair are issued in AW order, so the unit holds the second write's data.
+  task automatic one_id_writes_beside_waiting_reads();
+    localparam int Reads = 40;
+    localparam int Lead = 91;
+    localparam int Trials = 24;
+    localparam int Row = 4000;
+    int          t_first;
+    int          t_second;
+    int          t_before [2];
+    int          reads_before;
+    int          issued;
+    int          gap;
+    int          wrong;
+    logic [63:0] first_data [4];
+    logic [63:0] second_data [4];
+    logic [63:0] held [4];
+    logic [31:0] deadline_short;
+    logic [31:0] deadline_long;
+    bit          second;
+    bit          first;
+    string       kind;
+    wait_idle();
+    cfg_read(RegDeadline0, deadline_short);
+    cfg_read(RegDeadline0 + 32'(4 * 7), deadline_long);
+    cfg_write(RegDeadline0, 4);
+    cfg_write(RegDeadline0 + 32'(4 * 7), 4095);
+    reads_before = u_dev.count_rd;
+
+    // queue the reads, then assert the PHY reset Lead cycles after the first AR
+    for (int i = 0; i < Reads; i++) begin
+      void'(u_axi.read(20 + i % 16, dram_address(i % 4, 300 + i, (i * 4) % 64), 15, 8 + i % 8));
+    end
+    do begin
+      @(posedge clk_core);
+    end while (!(axi_arvalid && axi_arready));
+    wait_cycles(Lead);
+    #1.7 rst_phy_n = 1'b0;
+    u_axi.allow_read_errors();
+    for (int i = 0; i < 5; i++) begin
+      wait_cycles(1);
+      u_axi.allow_read_errors();
+    end
+    issued = u_dev.count_rd - reads_before;
+    if (issued * 2 > Reads * 4) begin
+      fail("PHY reset: most reads were issued before the reset, the case was not exercised");
+    end
+
+    // stop the lane clocks once the bursts in flight have left the lane models
+    wait_cycles(15);
+    for (int lane = 0; lane < 4; lane++) begin
+      rd_clk_stopped[lane] = 1'b1;
+    end
+    wait_cycles(20);
+
+    // run the pairs, each checked in the device once both are answered
+    wrong = 0;
+    for (int k = 0; k < Trials; k++) begin
+      gap = 3 + k % 6;
+      t_before[0] = u_axi.write(44, dram_address(6, Row + 200 + k, 5), 3, 8 + 7);
+      t_before[1] = u_axi.write(45, dram_address(7, Row + 100 + k, 0), 3, 8 + 7);
+      wait_done(t_before[0], 1000, "write before a pair of one ID");
+      wait_done(t_before[1], 1000, "write before a pair of one ID");
+      wait_cycles(20);
+      t_first = u_axi.write(40, dram_address(7, Row + k, 0), 3, 8 + 7);
+      for (int b = 0; b < 4; b++) begin
+        first_data[b] = u_axi.random_data();
+        u_axi.set_beat(t_first, b, first_data[b], 8'hFF);
+      end
+      wait_cycles(gap);
+      t_second = u_axi.write(40, dram_address(7, Row + k, 0), 3, 8);
+      for (int b = 0; b < 4; b++) begin
+        second_data[b] = u_axi.random_data();
+        u_axi.set_beat(t_second, b, second_data[b], 8'hFF);
+      end
+      wait_done(t_first, 1000, "first write of a pair of one ID");
+      wait_done(t_second, 1000, "second write of a pair of one ID");
+
+      // wait for the last WRITE's data to reach the device
+      wait_cycles(30);
+      second = 1'b1;
+      first = 1'b1;
+      for (int b = 0; b < 4; b++) begin
+        held[b] = u_dev.read_beat(u_dev.beat_address(7, 14'(Row + k), 6'd0, b));
+        second &= held[b] == second_data[b];
+        first &= held[b] == first_data[b];
+      end
+      if (!second) begin
+        wrong++;
+        kind = first ? "the first write's data" : "neither write's data";
+        miss($sformatf("PHY reset: two writes of ID 40 to bank 7 row %0d, AW %0d cycles apart and both answered in the reset, left %s (%016h)",
+                       Row + k, u_axi.tx_present[t_second] - u_axi.tx_present[t_first], kind, held[0]));
+      end
+    end
+    $display("cycle %0d: PHY reset with %0d of %0d read units issued before it, %0d pairs of writes of one ID, %0d left other data than the second write's",
+             cycle, issued, Reads * 4, Trials, wrong);
+
+    // restart the lane clocks, release, and restore the deadlines
+    for (int lane = 0; lane < 4; lane++) begin
+      rd_clk_stopped[lane] = 1'b0;
+    end
+    wait_cycles(4);
+    #2.2 rst_phy_n = 1'b1;
+    wait_idle();
+    cfg_write(RegDeadline0, deadline_short);
+    cfg_write(RegDeadline0 + 32'(4 * 7), deadline_long);
+  endtask
+
+  // Forty critical four-unit reads as in the case above, all at DEADLINE0, with a one-unit
+  // critical read R at DEADLINE7 after the first five, and a PHY reset 81 or 91 cycles after the
+  // first AR. A best-effort write W1 to R's unit passes R while R waits for training, and is
+  // answered in the reset. Once a READ on the pins shows that reads are allowed again, a critical
+  // write W2 to the unit enters the tracker behind R, which no longer waits. W2 must then wait for
+  // R, so R returns W1's data. The two leads give different tracker contents at the release.
+  task automatic write_behind_read_after_training();
+    localparam int Reads = 40;
+    localparam int Row = 4300;
+    localparam int Position = 5;
+    int          leads [2] = '{81, 91};
+    int          t_read;
+    int          t_first;
+    int          t_second;
+    int          reads_before;
+    int          wrong;
+    int          exercised;
+    longint      start;
+    longint      bound;
+    longint      first_read;
+    longint      read_issued;
+    longint      first_issued;
+    longint      second_issued;
+    logic [63:0] first_data [4];
+    logic [31:0] unit;
+    logic [31:0] deadline_short;
+    logic [31:0] deadline_long;
+    bit          entered;
+    string       state;
+    wait_idle();
+    cfg_read(RegDeadline0, deadline_short);
+    cfg_read(RegDeadline0 + 32'(4 * 7), deadline_long);
+    cfg_write(RegDeadline0, 30);
+    cfg_write(RegDeadline0 + 32'(4 * 7), 4095);
+    unit = dram_address(0, Row, 0);
+    exercised = 0;
+    foreach (leads[n]) begin
+      wait_idle();
+      pin_commands.delete();
+
+      // queue the reads with R among them, then assert the PHY reset
+      for (int i = 0; i < Reads; i++) begin
+        if (i == Position) begin
+          t_read = u_axi.read(50, unit, 3, 8 + 7);
+        end
+        void'(u_axi.read(20 + i % 16, dram_address(i % 4, 300 + i, (i * 4) % 64), 15, 8));
+      end
+      do begin
+        @(posedge clk_core);
+      end while (!(axi_arvalid && axi_arready));
+      wait_cycles(leads[n]);
+      #1.7 rst_phy_n = 1'b0;
+      u_axi.allow_read_errors();
+      for (int i = 0; i < 5; i++) begin
+        wait_cycles(1);
+        u_axi.allow_read_errors();
+      end
+
+      // Reads enter the tracker in AR order, so R is in it once a read queued after it was
+      // issued. R itself must still wait, so that it returns OKAY data.
+      entered = 1'b0;
+      for (int i = Position; i < Reads; i++) begin
+        entered |= pin_command_cycle(1'b0, i % 4, 300 + i) >= 0;
+      end
+      entered &= pin_command_cycle(1'b0, 0, Row) < 0;
+      if (entered) begin
+        u_axi.tx_may_err[t_read] = 1'b0;
+      end
+
+      // stop the lane clocks once the bursts in flight have left the lane models
+      wait_cycles(15);
+      for (int lane = 0; lane < 4; lane++) begin
+        rd_clk_stopped[lane] = 1'b1;
+      end
+      wait_cycles(20);
+
+      // write W1 in the reset
+      t_first = u_axi.write(51, unit, 3, 0);
+      for (int b = 0; b < 4; b++) begin
+        first_data[b] = u_axi.random_data();
+        u_axi.set_beat(t_first, b, first_data[b], 8'hFF);
+      end
+
+      // AW 1, W 4, chop 2, ring 2, stage 4, a row miss 19, a refresh of the bank 20 and B 2
+      bound = 1 + 4 + 2 + 2 + 4 + 19 + 20 + 2;
+      start = cycle;
+      while (!u_axi.is_done(t_first) && cycle - start < bound) begin
+        @(posedge clk_core);
+      end
+      if (!u_axi.is_done(t_first)) begin
+        miss($sformatf("PHY reset: write to the unit of a read that waits for training not answered within %0d cycles",
+                       bound));
+        wait_done(t_first, 3000, "write to the unit of a read that waits for training");
+      end
+
+      // restart the lane clocks, release, and wait for the first READ
+      for (int lane = 0; lane < 4; lane++) begin
+        rd_clk_stopped[lane] = 1'b0;
+      end
+      wait_cycles(4);
+      #2.2 rst_phy_n = 1'b1;
+      start = cycle;
+      reads_before = u_dev.count_rd;
+      while (u_dev.count_rd == reads_before && cycle - start < 3000) begin
+        @(posedge clk_core);
+      end
+      if (u_dev.count_rd == reads_before) begin
+        fail("PHY reset: no READ within 3000 cycles of the release");
+      end
+      first_read = cycle;
+
+      // write W2 once reads are allowed
+      t_second = u_axi.write(52, unit, 3, 8);
+      do begin
+        @(posedge clk_core);
+      end while (!(axi_awvalid && axi_awready && axi_awid == 6'd52));
+      wait_cycles(1);
+
+      // W1 was written in the reset, so R must return W1's data
+      if (entered && u_axi.tx_beat[t_read] == 0) begin
+        u_axi.tx_judged[t_read] = 1'b1;
+        for (int b = 0; b < 4; b++) begin
+          u_axi.beat_data[u_axi.tx_base[t_read] + b] = first_data[b];
+          u_axi.beat_expect[u_axi.tx_base[t_read] + b] = u_axi.ExpectExact;
+        end
+      end
+      wait_done(t_read, 3000, "read that waited for training");
+      wait_done(t_second, 3000, "write after the training");
+      read_issued = pin_command_cycle(1'b0, 0, Row);
+      first_issued = pin_command_cycle(1'b1, 0, Row);
+      second_issued = pin_command_cycle(1'b1, 0, Row, 2);
+      wrong = 0;
+      foreach (u_axi.judged_beats[i]) begin
+        if (u_axi.judged_beats[i].t == t_read && (u_axi.judged_beats[i].wrong || u_axi.judged_beats[i].resp != RespOkay)) begin
+          wrong++;
+        end
+      end
+      state = entered ? "waiting in the tracker" : "not known to wait in the tracker";
+      $display("cycle %0d: PHY reset %0d cycles after the first AR, R %s, W1's WRITE at cycle %0d, W1's B at %0d, the first READ after the release at %0d, W2's last W beat at %0d, R's READ at %0d, W2's WRITE at %0d, %0d of R's beats without W1's data",
+               cycle, leads[n], state, first_issued, u_axi.tx_done[t_first], first_read, u_axi.tx_wlast[t_second],
+               read_issued, second_issued, wrong);
+
+      // W2 enters the tracker within chop 2, ring 2 and stage 4 of its last W beat
+      if (entered && u_axi.tx_judged[t_read] && read_issued >= u_axi.tx_wlast[t_second] + 2 + 2 + 4) begin
+        exercised++;
+      end
+      if (entered && (wrong > 0 || second_issued < read_issued)) begin
+        miss($sformatf("PHY reset %0d cycles after the first AR: write W2, presented after the first READ that followed the release, passed read R to its unit (W2's WRITE at cycle %0d, R's READ at %0d, %0d of R's beats without W1's data)",
+                       leads[n], second_issued, read_issued, wrong));
+      end
+      wait_idle();
+    end
+    if (exercised == 0) begin
+      fail("PHY reset: R was never in the tracker when W2 entered it, the case was not exercised");
+    end
+    cfg_write(RegDeadline0, deadline_short);
+    cfg_write(RegDeadline0 + 32'(4 * 7), deadline_long);
+  endtask
+
   // A lane clock that stops before a PHY reset and starts again 300 cycles after its release keeps
   // that lane's write side in reset, so no READ or MRR may issue until it runs. A read waits meanwhile.
   task automatic late_lane_clock(int lane);
@@ -2535,6 +2808,7 @@ module alstonite_dmc_tb;
     aged_read_before_write(4);
     aged_heads_in_acceptance_order();
     aging_gap_after_early_issue();
+    oldest_read_past_early_aged_write();
     drain_against_miss();
     drain_against_link();
     finish_test();
@@ -2937,6 +3211,143 @@ module alstonite_dmc_tb;
     end else if (write_issued - first_issued < AgeLimit) begin
       fail($sformatf("aging: best-effort write W issued %0d cycles after the aged read R0, AGE_LIMIT is %0d",
                      write_issued - first_issued, AgeLimit));
+    end
+    wait_idle();
+    flood_write = 1'b0;
+    flood_new_rows = 1'b0;
+    cfg_write(RegDeadline0 + 32'(4 * 7), deadline);
+  endtask
+
+  // A critical write stream to new rows of bank 4, faster than the device, pauses after
+  // 60 cycles, so that a best-effort read O to another row of bank 4 enters the tracker at
+  // once and becomes its oldest entry when the stream units ahead of it are issued. The stream
+  // then fills the tracker again, and W, a best-effort write to idle bank 3, 13 to 22 cycles
+  // after O, ages at its ring head, enters and is issued at once, before O and without the aged
+  // mark. O must still be issued within AGE_LIMIT cycles of becoming the oldest entry plus its
+  // service. Four timings place W's WRITE at different points of O's count.
+  task automatic oldest_read_past_early_aged_write();
+    localparam int AgeLimit = 512;
+    localparam int TrackerDepth = 24;
+    localparam int Bank = 4;
+    localparam int Row = 9500;
+    localparam int Settle = 40;
+    localparam int ReadDelay = 60;
+    int          write_delays [4] = '{13, 16, 19, 22};
+    int          t_start;
+    int          t_read;
+    int          t_write;
+    int          waiting;
+    int          most;
+    int          row;
+    int          exercised;
+    bit          at_once;
+    longint      entry;
+    longint      start;
+    longint      last_data;
+    longint      oldest;
+    longint      command;
+    longint      issued;
+    longint      write_issued;
+    longint      bound;
+    longint      write_at [int];
+    logic [31:0] deadline;
+    string       state;
+    wait_idle();
+    cfg_read(RegDeadline0 + 32'(4 * 7), deadline);
+    cfg_write(RegDeadline0 + 32'(4 * 7), 4095);
+    flood_bank = Bank;
+    flood_write = 1'b1;
+    flood_new_rows = 1'b1;
+    exercised = 0;
+    foreach (write_delays[n]) begin
+
+      // let the aging gap of earlier units run out
+      wait_idle();
+      wait_cycles(AgeLimit + 88);
+
+      // start the critical stream and pause it, so that no critical head comes with O
+      pin_commands.delete();
+      write_at.delete();
+      t_start = u_axi.tx_count;
+      flood_on = 1'b1;
+      wait_cycles(ReadDelay);
+      flood_on = 1'b0;
+      wait_cycles(Settle);
+      t_read = u_axi.read(42, dram_address(Bank, Row + n, 0), 3, 0);
+      do begin
+        @(posedge clk_core);
+      end while (!(axi_arvalid && axi_arready && axi_arid == 6'd42));
+
+      // With more than eight entries free and no critical head, O enters within AR 1, chop and
+      // ring 4 and the stage 4. The stream resumes after that, so no later unit enters before it.
+      entry = cycle + 1 + 4 + 4;
+      wait_cycles(1 + 4 + 4);
+      flood_on = 1'b1;
+      wait_cycles(write_delays[n] - 9);
+      t_write = u_axi.write(41, dram_address(3, Row + n, 0), 3, 0);
+      start = cycle;
+      while (!(u_axi.is_done(t_read) && u_axi.is_done(t_write)) && cycle - start < 4000) begin
+        @(posedge clk_core);
+      end
+      flood_on = 1'b0;
+      issued = pin_command_cycle(1'b0, Bank, Row + n);
+      write_issued = pin_command_cycle(1'b1, 3, Row + n);
+
+      // find the first WRITE of each stream row
+      foreach (pin_commands[i]) begin
+        if (pin_commands[i].write && pin_commands[i].bank == 3'(Bank) && !write_at.exists(int'(pin_commands[i].row))) begin
+          write_at[int'(pin_commands[i].row)] = pin_commands[i].when;
+        end
+      end
+
+      // Count the stream units with their data in and no WRITE yet while O enters, which the
+      // tracker's entries cannot exceed. Every unit ahead of O had its data in before the pause,
+      // and O is the oldest entry once the last of them is issued.
+      most = 0;
+      for (longint c = u_axi.tx_accept[t_read]; c <= entry; c++) begin
+        waiting = 0;
+        for (int t = t_start; t < u_axi.tx_count; t++) begin
+          row = int'(u_axi.tx_request[t].addr[27:14]);
+          if (u_axi.tx_request[t].write && u_axi.tx_request[t].id < 4 && u_axi.tx_wlast[t] >= 0 &&
+              u_axi.tx_wlast[t] <= c && (!write_at.exists(row) || write_at[row] > c)) begin
+            waiting++;
+          end
+        end
+        most = (waiting > most) ? waiting : most;
+      end
+      last_data = -1;
+      oldest = -1;
+      for (int t = t_start; t < u_axi.tx_count; t++) begin
+        row = int'(u_axi.tx_request[t].addr[27:14]);
+        if (u_axi.tx_request[t].write && u_axi.tx_request[t].id < 4 && u_axi.tx_wlast[t] >= 0 &&
+            u_axi.tx_wlast[t] <= entry) begin
+          command = write_at.exists(row) ? write_at[row] : cycle;
+          oldest = (command > oldest) ? command : oldest;
+          last_data = (u_axi.tx_wlast[t] > last_data) ? u_axi.tx_wlast[t] : last_data;
+        end
+      end
+
+      // The last stream unit ahead must be inserted, after chop 2, ring 2 and the stage 4, before
+      // O's AR.
+      at_once = most <= TrackerDepth - 9 && last_data + 2 + 2 + 4 <= u_axi.tx_accept[t_read];
+
+      // AGE_LIMIT, a column command already picked 4, O's own row miss after a WRITE 22, and two
+      // refreshes of the bank 20 each. The stream units are never urgent with DEADLINE7 at 4095.
+      bound = AgeLimit + 4 + 22 + 2 * 20;
+      state = at_once ? "entered at once" : "may have waited at its ring head";
+      $display("aging: O %s with %0d stream units waiting, the last unit ahead of it issued at cycle %0d, O's READ at %0d (%0d cycles, bound %0d), W's WRITE at %0d (%0d cycles after its last W beat)",
+               state, most, oldest, issued, issued - oldest, bound, write_issued, write_issued - u_axi.tx_wlast[t_write]);
+      if (at_once && write_issued > oldest && write_issued < oldest + AgeLimit && write_issued < issued &&
+          write_issued - u_axi.tx_wlast[t_write] >= AgeLimit) begin
+        exercised++;
+      end
+      if (at_once && (issued < 0 || issued - oldest > bound)) begin
+        miss($sformatf("aging: best-effort read O issued %0d cycles after it became the oldest entry, the bound is %0d (best-effort write W aged and issued at cycle %0d)",
+                       (issued < 0) ? cycle - oldest : issued - oldest, bound, write_issued));
+      end
+    end
+    if (exercised == 0) begin
+      fail("aging: W was never aged and issued while O was the oldest entry, the case was not exercised");
     end
     wait_idle();
     flood_write = 1'b0;
