@@ -31,6 +31,14 @@ compared with its entries in every cycle of ten bench runs, with no difference. 
 fixed in the RTL, each with a test that fails at ``62c3cac``, and B3 and B4 in the interface
 specification.
 
+The changes of release 1.5 to the tracker (writes that pass reads waiting for training, the
+best-effort units ordered by the cycle they were queued, and the gap's restarts) were reviewed
+against the specification and the RTL at ``8446e0a`` in a copy of the bench with two monitors,
+one that flags a column command ahead of an older entry at its address and one that records how
+long each entry had been the oldest, and gave cases D1 to D3. The monitors found no other fault
+in the bench's runs. D1 to D3 are fixed in the RTL at ``0ab860f``, each with a test that fails at
+``8446e0a``.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 7 30 25
@@ -385,12 +393,11 @@ specification.
        training, so no best-effort write finds the 9 free entries it needs. The write head ages
        and stops the critical heads, and the critical write was not answered in 3,000 cycles.
      - high
-     - Fixed in ``13f7021``. While more than ``TRACKER_DEPTH`` - 9 entries wait for training, a
-       write head is not aged. The best-effort writes still wait for the training (README,
-       *Known weaknesses*).
+     - Fixed in ``13f7021`` by not aging a write head while more than ``TRACKER_DEPTH`` - 9
+       entries wait for training. Since release 1.5 a write to the unit of a waiting read
+       passes it, so nine entries always come free and that rule is gone.
      - ``+test=reset_phy``, case ``critical_write_past_aged_head`` beside critical and beside
-       best-effort reads: the critical write answered after 22 cycles (bounds 399 and 114), and
-       not within either bound at ``62c3cac``
+       best-effort reads, with the writes to the waiting reads' units answered in the reset
    * - B2
      - A best-effort read R waits at its ring head behind the read limits under a critical
        read stream, and a younger best-effort write Y to the same bank enters. R's head ages and
@@ -415,8 +422,39 @@ specification.
        best-effort units of different rings, which the specification's *Aging* gives.
      - low
      - Fixed in the interface specification (*Where requests meet*, aged unit and critical
-       units).
+       units). Since release 1.5 best-effort units take their turns in the order they were
+       queued, and the exception is gone.
      - reading
+   * - D1
+     - 40 critical four-unit reads, ``rst_phy_n`` asserted 91 cycles after the first AR, then
+       two writes of one ID to one unit of bank 7, the first critical with ``DEADLINE7`` 4095 and
+       the second with QoS 8 and ``DEADLINE0`` 4, 3 to 8 cycles apart. The second write issued
+       first in 3 of 12 trials, and the device kept the first write's data. The pass flags of a
+       new entry were registered from the fields of its previous unit in the cycle of insertion.
+     - high
+     - Fixed in ``0ab860f``: both flags start clear in a new entry.
+     - ``+test=reset_phy``, case ``one_id_writes_beside_waiting_reads``: 0 of 24 pairs leave the
+       first write's data (6 of 24 at ``8446e0a``)
+   * - D2
+     - A write to the unit of a read that waits for training passes it and leaves, which takes
+       the address's tail along. A second write to the unit, presented once reads are allowed
+       again, is not linked and goes ahead of the read, which returns its data.
+     - medium
+     - Fixed in ``0ab860f``: the entries linked to a write that passes relink to the read it
+       passed, which takes back the tail.
+     - ``+test=reset_phy``, case ``write_behind_read_after_training`` at two leads of the reset:
+       the read returns the first write's data before the second write's WRITE (the second
+       write passed it at ``8446e0a``)
+   * - D3
+     - A best-effort read O is the oldest entry under a critical write stream, and a best-effort
+       write W to an idle bank ages at its ring head, enters and issues at once without the mark.
+       Its departure restarted the scheduler's count, so O was issued 1,004 cycles after it
+       became the oldest.
+     - medium
+     - Fixed in ``0ab860f``: only a marked entry's departure restarts the scheduler's count; the
+       head's departure restarts the gap count.
+     - ``+test=deadline``, case ``oldest_read_past_early_aged_write``: O after 526 cycles (bound
+       578; 1,006 to 1,021 at ``8446e0a``)
 
 Mutants that no test at the ports catches
 -----------------------------------------

@@ -441,10 +441,13 @@ in ``dmc_tracker`` starts when an aged entry leaves, when the aged head's entry 
 took the mark, and when the aged head's read is stopped, because the head has already kept the
 critical heads out. A head is aged only after the gap has run ``AGE_LIMIT`` cycles and while no
 head that entered aged waits in the tracker. The heads' own counts run on meanwhile. The
-departure of an aged entry or of the aged head's entry restarts the counter in ``dmc_sched``
-too, and clears a head's flag that is not yet used. A stop of reads clears the flag of a read.
-At most one aged entry can therefore interfere with a critical unit in any ``AGE_LIMIT``
-cycles.
+departure of an entry with the aged mark restarts the counter in ``dmc_sched`` too, and clears a
+head's flag that is not yet used. The departure of a head's entry that never took the mark does
+not restart that counter, because the mark did not pass the oldest entry, which would otherwise
+wait up to ``AGE_LIMIT`` cycles more. A stop of reads clears the flag of a read. At most one aged
+mark and one stop of the critical heads by an aged head can therefore interfere with a critical
+unit in any ``AGE_LIMIT`` cycles, which the critical bound counts as one aged unit in S and one
+time to free nine entries.
 
 Refresh
 =======
@@ -2137,17 +2140,23 @@ to two cycles of skew.
      - PHY reset alone in mid-traffic, reads in flight return SLVERR, a read in the first cycle
        after release, short pulses right after a READ, a read presented during a held reset or
        up to 11 cycles before it with a write to another row of its bank answered and a timing
-       update done, a write linked behind such a read with a timing update done and a critical
-       write answered, a best-effort write aged beside such a read with and without a write
-       linked behind it, writes answered with 40 reads held, each lane's clock stopped from
+       update done, a write to such a read's unit answered during the reset with a timing update
+       done and a critical write answered, and the unit holding the write's data afterwards, a
+       best-effort write aged beside such a read, and beside a write to its unit that is aged
+       first and issued first, writes answered with 40 reads held, each lane's clock stopped from
        before a reset until 300 cycles after it with no READ or MRR meanwhile, 20 writes of
        both classes answered within 235 cycles while 40 best-effort or 40 critical reads admitted
-       before the reset wait, with the reset at each step of the READ pattern, a critical write
-       answered within its bound while best-effort writes linked behind such reads leave the
-       aged best-effort write head no entry to enter, with every unit read back after the
-       release, and a best-effort write to a row miss under a critical write stream faster than
-       the device, in a held PHY reset, issued within ``AGE_LIMIT`` cycles of becoming the oldest
-       unit plus its service
+       before the reset wait, with the reset at each step of the READ pattern, writes to the
+       units of such reads answered during the reset beside a critical write stream, the aged
+       best-effort write head and a critical write each within its bound, with every unit read
+       back after the release, 24 writes to other banks answered within 1,000 cycles of their AW
+       beside 60 critical reads of which up to 15 wait in the tracker and one or nine writes of
+       either class to their units, 24 pairs of writes of one ID to one unit in such a reset,
+       each leaving the second write's data, a write to the unit of such a read that passes it
+       in the reset and a second write after the release that waits for the read, and a
+       best-effort write to a row miss under a critical write stream faster than the device, in
+       a held PHY reset, issued within ``AGE_LIMIT`` cycles of becoming the oldest unit plus its
+       service
    * - ``short_reset``
      - three-cycle core resets right after a READ and during write data (review cases C2, C4)
    * - ``deadline``
@@ -2165,7 +2174,14 @@ to two cycles of skew.
        stream's bank, which follows within ``AGE_LIMIT`` cycles of the read's READ plus its
        service, and with ``URGENT`` and the window at S + 1 or more, critical row misses under
        drain-marked write hits and critical writes linked behind best-effort writes under
-       drain-marked reads, each within its deadline
+       drain-marked reads, each within its deadline, two best-effort reads and a younger
+       best-effort write under a critical stream, the second read issued before the write and
+       within 1,000 cycles of the first read's READ, a best-effort read issued before it took
+       the aged mark followed by a best-effort write no less than ``AGE_LIMIT`` cycles later, a
+       best-effort read that enters the tracker after a younger best-effort write and is issued
+       first, within ``AGE_LIMIT`` cycles of the last older unit plus its service, and a
+       best-effort read that stays within its aging bound while an aged best-effort write to an
+       idle bank enters and issues without the mark
    * - ``refresh``
      - pull-in, deferral to the limit, the device's own counter, a core reset with debts,
        critical units next to refresh, guaranteed deadlines with ``URGENT`` and the window at 74
@@ -2190,9 +2206,10 @@ to two cycles of skew.
        reset alone
    * - ``hazard``
      - same-address order in the tracker, an urgent critical read behind an older best-effort
-       write under a row-hit stream, per-ID write order across classes, a read racing a write, a
-       best-effort write that reaches the rings while its ID's critical units are still leaving
-       the critical ring, illegal reads among critical reads that fill the critical ring, each
+       write under a row-hit stream, per-ID write order across classes, a critical write that
+       joins its ID's best-effort write held in its ring by a critical write stream, a read racing
+       a write, a best-effort write that reaches the rings while its ID's critical units are still
+       leaving the critical ring, illegal reads among critical reads that fill the critical ring, each
        answered with SLVERR while every legal read returns exact data
 
 Late pointer steps

@@ -144,10 +144,11 @@ signoff run signoff/alstonite_dmc.toml --only lock,design,bench,coverage,mutants
 ## Known weaknesses
 
 - Drain marks give way to critical urgency across the whole tracker, not per bank: while any critical unit is urgent, a drain gets no precedence in any bank, and the drain takes longer by that unit's service (specification, *Drain*).
-- The two best-effort rings keep no common arrival order, so when both heads are aged the tracker takes the one that reached its head first, and an aged head's entry goes ahead of best-effort entries that entered the tracker before it. A best-effort unit that loses such a turn although it was accepted first waits up to `AGE_LIMIT` cycles more, and so can exceed the aging bound by that much. No bench run makes the case (specification, *Aging*).
+- Best-effort units are ordered by counts of best-effort write units, which the tracker compares on 10 bits and a read head's on 17. A unit whose count lags by 256 counts as queued before every other unit, so two such units are ordered by their counts only while they were queued fewer than 512 write units apart, and the sweep that marks them can reverse two units queued fewer than 24 apart for up to 24 cycles. A read queued before 65,536 best-effort write units were taken, which a held PHY reset of over 262,000 cycles under a full write load would need, is ordered wrongly. No bench run reaches these limits (specification, *Aging*).
+- The bench case of the age placement (`read_placed_before_write`) puts its write into tracker entry 6 by the timing of the cases before it, which the ports cannot check, so a later change of those cases can leave that entry's placement untested.
 - The hold trim step of the post-route stage judges hold on the kept round's extraction with the swapped cells in place and their nets not yet routed again; only the sign-off run's extraction judges the result (flow user guide, *Rounds*).
 - The tie cells that the grouping by place adds after global placement (137 in run full17) are not in the floorplan's starting utilization, which CI checks. The grouping keeps a tie net within 100 um of half-perimeter, a bound chosen here, not derived from a limit.
-- A write to the unit of a read that waits for training links behind it and keeps its entry for the whole training. The read limits leave nine entries to writes, so one such write beside 15 waiting reads, or nine beside fewer, stops best-effort writes until training is done. Critical writes go on, and an aged best-effort write head then stops no critical head (interface specification, *Where requests meet*, training and reads). The pick model (`make model`) covers the ordinary aged mark, not the mark that a head which entered through its count takes at once.
+- The Murphi models (`make model`) leave training out, so the writes that pass reads waiting for training are checked only by the bench, and the pick model covers the ordinary aged mark, not the mark that a head which entered through its count takes at once, nor the order of the best-effort rings.
 - A `CTRL.RETRAIN` written while a training runs gets a training of its own after it, even when the write came before that training's MRR.
 - The bench's configuration master always holds BREADY high, so the `CTRL.RETRAIN` bound counted from BVALID with a held-back response rests on a directed simulation of the register file, not on the bench.
 - The lane timing relation that makes a late pointer step harmless is held by two delay cells in front of each `merge_word` bit, placed by the flow, and checked by `make lane-relation` on the routed database. No SDC constraint holds it, the delay cells carry no `dont_touch` mark, and only that check would see a repair that weakened them. The check credits the clock tree that both paths share, worked out on the worst path of each endpoint. The whole-block bench cannot make a synchronizer resolve late, so the fault is shown only by `make lane-late` with the relation broken (specification, *Read capture and merge*, *Fill hold*).
