@@ -459,7 +459,7 @@ in the bench's runs. D1 to D3 are fixed in the RTL at ``0ab860f``, each with a t
 Mutants that no test at the ports catches
 -----------------------------------------
 
-The sign-off mutant check leaves five survivors (both bars are met). Each was read against the RTL,
+The sign-off mutant check leaves four survivors (both bars are met). Each was read against the RTL,
 and none changes what the ports show in a way that a test written from the specification can
 tell apart.
 
@@ -470,20 +470,12 @@ tell apart.
    * - Number
      - Change
      - Why no port test catches it
-   * - 20
+   * - 22
      - ``dmc_sched``: ``~rc_due_q`` stuck at 1 in ``update_idle``
      - The timing copy can then be taken in the one cycle in which a due refresh is registered
        with the tracker empty and every counter idle, so that refresh is timed by the new values.
        The copy cycle is not visible at the ports (``UPDATE`` clears a few cycles later through
        ``clk_cfg``), and the new values are those that the host has declared valid for the device.
-   * - 26
-     - ``dmc_tracker``: ``|(head_mark & ageable)`` stuck at 1 in ``head_ready_q``
-     - The aged head's entry then takes its mark also while it is out of the age search. Its
-       mark is cleared when it leaves or its read stops, so that happens only while reads are
-       stopped and the entry is a write linked behind a read that waits. A linked entry is
-       never eligible and registers no wait, so the mark holds no bank and ranks nothing. When
-       reads are allowed again the entry takes the mark one cycle later without the mutant,
-       and it stays linked until the read ahead of it has issued, which takes longer.
    * - 97
      - ``dmc_sched``: ``prev_activate_q`` held in reset
      - The mask of the refresh candidate for the bank of an ACT or REFpb two picks back is
