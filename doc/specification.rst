@@ -1016,8 +1016,10 @@ edges and 11.34 um (3 rows) in from the south and north. The outline is fixed at
 
 Each tie cell serves up to eight loads, grouped by place after global placement so that no
 tie net spans more than 100 um. Most tied pins are ``RESET_B`` of the flops without a reset,
-and with a cell for each pin the ties took 2.1% of the core. The RTL of release 1.4 starts
-at 52.2% (``make ci-place`` at ``6556acc``).
+and with a cell for each pin the ties took 2.1% of the core. The RTL of release 1.5 starts
+at 53.8% (``make check-floorplan`` on run full18's floorplan, RTL of ``0ab860f``), against 52.2%
+for release 1.4, because the tracker's order counts and pass flags add about 51,000 um² of
+cells.
 
 Macros, halos and channels
 --------------------------

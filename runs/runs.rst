@@ -355,15 +355,39 @@ and the utilization of the core with the SRAMs.
      - 0
      - 0 markers, 0 antenna nets; DRC and LVS pass
      - 1,436,167 um², 60.5 %
+   * - ``release_1_5.rst``, run ``full18``, first start at ``a002ba4``
+     - global placement, stopped: floorplan 54.1% of the core
+     - not measured
+     - not measured
+     - not measured
+     - not routed
+     - not routed
+     - 1,744,645 um² with the SRAMs at the floorplan, 54.1 %
+   * - ``release_1_5.rst``, run ``full18``, second start at ``8446e0a``
+     - global routing, stopped for review cases D1 to D3
+     - not measured
+     - not measured
+     - not measured
+     - not converged after 54 extra passes; 87 on a copy of its tree database after 60
+     - not routed
+     - 53.8% at the floorplan
+   * - ``release_1_5.rst``, run ``full18``, clean clone at ``0ab860f``
+     - SIGNOFF PASS: release run at ``c5b8fab`` on the final database; the whole run before it failed only ``rebuilt`` (views of release 1.4)
+     - +0.201 (sign-off, slow)
+     - 0.0
+     - +0.069 (sign-off, fast)
+     - 0
+     - 0 markers, 0 antenna nets; DRC and LVS pass
+     - 1,502,436 um², 62.5 %
 
 From ``cts_balance.rst`` on, timing comes from the flow's own repair report or, for
 ``signoff_full1.rst`` and full3, from the sign-off run on extracted parasitics, and the
 overflow is the global router's. The routed picture ``runs/route.png`` is drawn from the GDS
-of full14, the database of release 1.3, by ``flow/route_picture.py`` with the kit's layer
+of full18, the database of release 1.5, by ``flow/route_picture.py`` with the kit's layer
 properties; earlier pictures are replaced (full6's GDS drew full5's picture byte for byte, and
 full7's differed from it in 0.5% of the pixels, see ``closure.rst``). ``handoff_full1.rst``
 records the hand-off views built from full1's database; the committed views are now those
-of full14 (release 1.3).
+of full18 (release 1.5).
 
 ``runs/place.png`` shows the database of ``place_aging.rst`` and is written by
 ``make place-picture PLACE_TIMING_ODB=...`` (``flow/place_picture.py``). SRAMs are slate
